@@ -1,0 +1,172 @@
+lachute design review
+=====================
+
+Before design work the plan was worked through with concrete cases and its budgets were recomputed. Each finding
+below comes with a failing case that was checked against the plan. A second pass over the revised plan gave the six
+cases at the end of the table. The fixes are part of *lachute specification* and *lachute ports and registers*. The
+last column names the testbench run (``+test=NAME``) or the implementation run that must show that a fix works.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 32 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Prefix P has 98 units against a threshold of 100. Four other prefixes each share one row entry with P
+       and add 5, so P's estimate becomes 103 while none of P's own updates crosses 100. An edge-triggered
+       flag does not fire, and P is not expanded or listed.
+     - serious
+     - Threshold flags are level triggered. Every update whose estimate after the update is at or above a
+       threshold raises the flag, and repeats are removed by the key's own lookup, the table write history
+       and the recent-request filter.
+     - ``+test=collisions``
+   * - 2
+     - The merge waits on report_ready. A collector that holds report_ready low for 365 cycles during the
+       /64 pass stretches the pause to 2,049 cycles.
+     - serious
+     - The merge never waits. It writes each set back with its conditioned counts and a report-pending bit,
+       and a separate streamer sends the pending words during the pause and into the next epoch.
+     - ``+test=pause``
+   * - 3
+     - With one set index per level for both list ways, 64 sets lose at least one heavy prefix in 21% of
+       epochs at 20 prefixes and in 84% at 40.
+     - serious
+     - Each way has its own hash, an insert may make up to four moves, and each level has a four-entry
+       stash. The simulated loss at 64 prefixes per level sets the stated capacity, and every loss is
+       counted.
+     - ``+test=capacity``, list capacity script
+   * - 4
+     - In a second epoch with persistent tables, 32 equal-rate flows under different /16 prefixes reach the
+       report threshold at all four levels within 32 cycles. That is 128 insert requests against at most two
+       list writes per cycle.
+     - serious
+     - A dropped request is raised again by the prefix's next flagged update, because flags are level
+       triggered. The queue depth and the burst it absorbs are stated.
+     - ``+test=capacity``
+   * - 5
+     - A core reset alone clears the core's copy of the configuration while the ring side, with req and ack
+       both low, sees nothing and does not send again. The core then counts with reset thresholds while ring
+       reads show the programmed ones.
+     - serious
+     - The core's synchronised reset crosses into the ring domain, and its release makes the ring side send
+       the whole image again. key_ready stays low until the clear is done and one whole image has arrived.
+     - ``+test=resets``
+   * - 6
+     - A /32 prefix at 6,000 units is below a threshold of 10,000 and is not listed. The threshold is lowered
+       to 5,000 and the next update (6,000 to 6,001) crosses nothing, so the prefix ends the epoch at 20,000
+       without a report.
+     - serious
+     - Flags are level triggered (finding 1), and configuration takes effect only at the next epoch start.
+     - ``+test=config``
+   * - 7
+     - If report_ready is only seen through a register, the report output either sends a record twice or
+       drops one.
+     - serious
+     - report_ready drives the hold enable of the report output register and its skid register directly.
+       This is the only input with logic ahead of its register, and it has 538 ps before clock offsets.
+     - every run (random report_ready with an exactly-once check), sign-off timing
+   * - 8
+     - A 30-bit descendant sum saturates at 1.07e9 units while a /64 estimate can reach 1.18e9. The /48
+       ancestor is then reported with about 1e8 units it does not have, and the error climbs to /32 and /16.
+     - serious
+     - The level leaves the list word, because the list region gives it, and the descendant sum becomes 31
+       bits, saturating at the largest estimate.
+     - ``+test=saturation``
+   * - 9
+     - The plan's synthesis figures give 53.4% utilisation, taps add 0.7 points and routing grows cell area
+       by 8% to 24% on this platform, so a routed slice lands at 56% to 66% against a window of 52% to 54%.
+     - serious
+     - The slice outline is fixed from the first routed slice, and the top outline is derived from it.
+     - first routed slice, utilisation measurement, die area goal at RTL freeze
+   * - 10
+     - With centred pins, the west slices' pin clusters land over the expansion-table macros, which leaves
+       about 4 um of spine height for 112 flops per slice and 77 command nets.
+     - serious
+     - Each slice's pins form one cluster at the end of its spine-facing edge beside the central channel,
+       so all four clusters meet at the middle of the spine.
+     - CI floorplan check, global-route congestion of the first top placement
+   * - 11
+     - The estimate return was one stage short. With the spine estimate register at edge 10, the split
+       decision falls at edge 11 and the table write at edge 13.
+     - minor
+     - The pipeline is renumbered and the 13-cycle split window is stated. Key to sketch write stays at 7
+       cycles.
+     - ``+test=splits``
+   * - 12
+     - Computing 64-byte units from key_len ahead of the input register puts logic in the 490 ps input
+       budget of the ECO revision.
+     - minor
+     - key_len is registered as it arrives and the units are computed at edge 1.
+     - sign-off timing of the key inputs, both revisions
+   * - 13
+     - The report registers cannot stand within 20 um of the report pins. In the spine they are more than
+       90 um from the north pins and more than 110 um from the ECO's east pins, and moving them in the ECO
+       would shift their clock arrival by more than 5 ps.
+     - minor
+     - The claim is removed. The registers stay at the foot of the north channel, both routes are budgeted,
+       and the ECO's buffers are counted against its 4% limit.
+     - base and ECO sign-off timing of report_data, ECO touched-instance count
+   * - 14
+     - The slice's own IR run feeds its M6 straps along their whole length, but the top reaches them only
+       where its M7 straps cross. About 0.5% of drop at a 40 um crossing pitch is seen by neither level.
+     - minor
+     - The top's M7 straps are placed at about a 10 um pitch, and the slice's IR run is fed only at those
+       crossings.
+     - slice sign-off IR run
+   * - 15
+     - A conditioned count in bytes needs 37 bits, and the record has 32.
+     - minor
+     - The count is given in 64-byte units, as the sketch keeps it.
+     - ``+test=directed``
+   * - 16
+     - A prefix crosses the report threshold with the last frames it sends in the epoch, and each of its
+       requests finds the insert queue full. No later frame raises the request again, so the prefix is not
+       listed and its heavy traffic is missing from the reports.
+     - serious
+     - Partly fixed. The recent-request filter keeps repeats out of the queue, and the queue is drained
+       before the /64 pass so that no queued request is lost at the epoch end. A request that finds the
+       queue full is still dropped, and a prefix whose flagged updates are all dropped is missed. Each drop
+       is counted (COUNTER[6]). This weakness stays open.
+     - ``+test=review`` (the miss and the count)
+   * - 17
+     - Reports carry no epoch. With report_ready held low across a pause, records of two epochs wait together
+       and can leave interleaved, so a collector cannot tell which epoch a record belongs to.
+     - serious
+     - Every epoch ends with a marker record that carries its epoch number. All records of the oldest waiting
+       epoch leave before its marker and before any record of the next epoch. At most two epochs wait, and a
+       third epoch's records are dropped and counted (COUNTER[7]) while its marker is still sent.
+     - ``+test=review``
+   * - 18
+     - A record held across one pause is sent in the next epoch. Its word then returns as a live candidate
+       with its old descendant sum, and the next merge reports it again with wrong figures.
+     - serious
+     - A word is written empty when its record leaves. Lookups and merges ignore pending words, and an
+       estimate field of zero marks an empty word.
+     - ``+test=review``
+   * - 19
+     - Two splits into one table set fall within 13 cycles. The second key's lookup was too early to see the
+       first write, chooses the same way, and overwrites the new expansion.
+     - serious
+     - Split control keeps every table write since the deciding key's lookup and corrects that lookup with it
+       before it stalls or writes.
+     - ``+test=splits``
+   * - 20
+     - A prefix at the 31-bit ceiling whose descendant sum also saturates gets a conditioned count of zero,
+       so it falls below the threshold and disappears from the reports.
+     - serious
+     - A candidate whose final estimate is saturated is always reported, with the saturated bit set.
+     - ``+test=saturation``
+   * - 21
+     - While a ring node is in reset it cannot refuse a frame, so a write or read sent to it is lost without
+       notice.
+     - serious
+     - The ring port has a ring_ready output, low from the node's reset until its synchronised reset has
+       ended, and the controller keeps the ring idle until it is high.
+     - ``+test=ring``, ``+test=resets``
