@@ -5,38 +5,22 @@ package lachute_hash_pkg;
 
   localparam int ROW_HASH_BITS = 9;
   localparam int ROW_HASH_COUNT = 5;
-  localparam logic [8:0] ROW_MATRIX [5][64] = '{
-    '{9'h15a, 9'hf3, 9'hb7, 9'h1fa, 9'h19d, 9'hf1, 9'h1ed, 9'h7f, 9'h105, 9'hf0, 9'h7d, 9'h1d7, 9'h172, 9'hb9, 9'h111, 9'h115, 9'h120, 9'h16e, 9'h16d, 9'h1e3, 9'h4a, 9'h1f6, 9'hb4, 9'hdb, 9'h1b6, 9'h18, 9'h88, 9'h1d6, 9'hdf, 9'ha6, 9'h1cc, 9'h2, 9'h24, 9'h107, 9'h23, 9'h1fc, 9'h18, 9'h1fb, 9'hdd, 9'hd7, 9'h170, 9'h18f, 9'h13f, 9'h25, 9'h48, 9'h1bf, 9'h148, 9'h3f, 9'h1af, 9'h1f4, 9'h2f, 9'hdd, 9'h145, 9'h52, 9'ha, 9'h4e, 9'h93, 9'hb7, 9'hde, 9'h189, 9'h24, 9'h67, 9'hc5, 9'hd3},
-    '{9'h3b, 9'h1a5, 9'h16c, 9'h17f, 9'hcb, 9'h4d, 9'hfb, 9'h1c1, 9'h4f, 9'h1a8, 9'hf9, 9'h104, 9'hf9, 9'h14e, 9'h2e, 9'h4e, 9'h6, 9'h100, 9'h180, 9'h144, 9'h80, 9'h15c, 9'hfd, 9'h1a, 9'h1c9, 9'h8, 9'h4b, 9'h33, 9'h7, 9'h119, 9'h1cf, 9'h149, 9'h163, 9'hf9, 9'h1dd, 9'h7e, 9'h1ba, 9'hac, 9'h151, 9'he0, 9'hb8, 9'h136, 9'h118, 9'h1f2, 9'h1b7, 9'h1a5, 9'h124, 9'h161, 9'ha, 9'h166, 9'h1a1, 9'h172, 9'h11f, 9'h12e, 9'h1be, 9'hd9, 9'h100, 9'ha8, 9'h106, 9'h127, 9'h11b, 9'h117, 9'h27, 9'hdc},
-    '{9'h156, 9'h108, 9'h112, 9'hf, 9'h97, 9'h92, 9'hf8, 9'h16e, 9'h1b7, 9'h1c, 9'hd, 9'h171, 9'h9c, 9'h4, 9'h183, 9'h5a, 9'h184, 9'h14c, 9'h149, 9'h73, 9'ha6, 9'h1c6, 9'h1c1, 9'h8f, 9'h4, 9'h11c, 9'h181, 9'h3c, 9'h180, 9'h1ae, 9'h1c4, 9'h48, 9'hf4, 9'h1b5, 9'h7, 9'h1d6, 9'h1b1, 9'h190, 9'h19f, 9'h1ee, 9'h9f, 9'h10f, 9'h172, 9'hb7, 9'h16c, 9'h24, 9'h67, 9'h67, 9'h160, 9'h1e0, 9'hd4, 9'h7b, 9'hfc, 9'h1f4, 9'he7, 9'h114, 9'hbd, 9'hcb, 9'hdd, 9'h156, 9'hca, 9'h78, 9'h19c, 9'hd0},
-    '{9'h11e, 9'h72, 9'hb2, 9'h13e, 9'h86, 9'h38, 9'hd1, 9'h1f9, 9'h1a2, 9'haf, 9'h1ee, 9'h199, 9'h5a, 9'h1a2, 9'h28, 9'h17d, 9'h100, 9'h1c6, 9'h189, 9'hb0, 9'h6, 9'h179, 9'hd4, 9'h3c, 9'ha9, 9'h1de, 9'h1fe, 9'hab, 9'hcf, 9'h13, 9'he5, 9'h1c8, 9'hbf, 9'h182, 9'h62, 9'haa, 9'h91, 9'h15b, 9'h17e, 9'h48, 9'h2d, 9'h19a, 9'h65, 9'h7a, 9'h5, 9'h181, 9'h1c3, 9'h18a, 9'hde, 9'h144, 9'h125, 9'h10e, 9'h88, 9'h68, 9'h15b, 9'haf, 9'h58, 9'hd0, 9'hb9, 9'h121, 9'h178, 9'h75, 9'h17, 9'h66},
-    '{9'hff, 9'h14d, 9'hb1, 9'h1fa, 9'h55, 9'h99, 9'h1e7, 9'h2a, 9'h117, 9'hf8, 9'h16d, 9'h142, 9'h11c, 9'h158, 9'h1d5, 9'h11a, 9'h32, 9'hd2, 9'h13c, 9'hba, 9'h10c, 9'h16a, 9'hf2, 9'h178, 9'h15b, 9'h47, 9'h72, 9'h166, 9'h1c3, 9'h1c2, 9'h1de, 9'h1e4, 9'h190, 9'h36, 9'h16d, 9'h113, 9'h76, 9'hbe, 9'h1a5, 9'h118, 9'hde, 9'hc7, 9'h11f, 9'h1c, 9'h19c, 9'h1a1, 9'h17, 9'h186, 9'h164, 9'h2b, 9'he2, 9'h143, 9'h6a, 9'h17d, 9'h1ba, 9'h16b, 9'h1ae, 9'h132, 9'h56, 9'h164, 9'h1, 9'h16c, 9'h21, 9'he1}
-  };
+  localparam logic [2879:0] ROW_MATRIX = 2880'h70886d801b215a65aeb5eeafa6aa1b885764c305f439c0e47d8ede8c6957c7689db46d90f277b85c3b31c88f5bbc3cad50c5d4f1a4328d756b11ca15b5f1171579d3255fd2c69aff3305ceb7890ae5a05857d6cd0888749688dec570f02053d197342d245fab6915518b04bfe439426cf55ffbbca91e352f206586278d00be8a3445accfb95fa2fcb4470869f2c8e51e68670f0caab37596bd8a39fe8fc3db53c1603399c496c5bdca1e9ff767f21b1eb01f6af4247135d801e606380447f078ca639d2699842d60c089cb883439b7b73e1249707c4a11566e09e2f1b93c1951006cefa5d1fb9686cc0ab0c934bb7f94626cb87054559ba3f775f363a4f3e32071992c11c90d3f6b880a26020006270ba9cf9823e7504fe0bec9acbbfdb34a3b69b14ce24c4b796e9327028a5456e8bfe9af1fd237e4812cff1f706bb77f618fe08e0e24017314cdfeb22031b66dad3ec4af1db6dd208ac457372eb9f5e1053ffb5e39dfd2dde75a;
 
   localparam int TABLE_HASH_BITS = 8;
   localparam int TABLE_HASH_COUNT = 6;
-  localparam logic [7:0] TABLE_MATRIX [6][64] = '{
-    '{8'he8, 8'h37, 8'hdd, 8'ha7, 8'hcb, 8'hd5, 8'hd0, 8'hb7, 8'hfa, 8'hc2, 8'h62, 8'h24, 8'h1b, 8'h84, 8'ha3, 8'haf, 8'h9e, 8'he2, 8'h9b, 8'h8f, 8'hc9, 8'h5b, 8'hea, 8'hfa, 8'hc2, 8'h2e, 8'h9, 8'h23, 8'h87, 8'hd7, 8'hcd, 8'h80, 8'hce, 8'hff, 8'hcf, 8'h6b, 8'h75, 8'h7d, 8'h7a, 8'h3, 8'h44, 8'h3a, 8'h53, 8'he4, 8'h19, 8'hd4, 8'hea, 8'hc7, 8'he1, 8'h75, 8'h18, 8'h6d, 8'h61, 8'h7c, 8'hcc, 8'h46, 8'h10, 8'h22, 8'h21, 8'hd4, 8'ha1, 8'hc, 8'h6c, 8'hb5},
-    '{8'hb4, 8'h1b, 8'h7f, 8'he9, 8'he6, 8'h94, 8'h79, 8'hb9, 8'h94, 8'hf4, 8'h8b, 8'h56, 8'h36, 8'h7a, 8'hb6, 8'hf8, 8'h76, 8'h13, 8'haf, 8'h41, 8'h8d, 8'h96, 8'h31, 8'h20, 8'h82, 8'h59, 8'h29, 8'hf7, 8'hf3, 8'h97, 8'h80, 8'hc2, 8'h9, 8'hdd, 8'hbc, 8'had, 8'h1b, 8'h55, 8'h6a, 8'h9f, 8'h27, 8'h75, 8'h28, 8'h61, 8'h5f, 8'hc0, 8'hde, 8'hef, 8'he5, 8'h30, 8'h3b, 8'h2c, 8'ha1, 8'h8, 8'ha3, 8'h78, 8'h4a, 8'h75, 8'h89, 8'hd8, 8'hd8, 8'he2, 8'h94, 8'haa},
-    '{8'hdc, 8'hc6, 8'h56, 8'h51, 8'h4b, 8'hc4, 8'ha, 8'h67, 8'hff, 8'hf0, 8'h87, 8'hf2, 8'h1d, 8'hbb, 8'h62, 8'h8c, 8'h45, 8'h4b, 8'hc8, 8'h71, 8'h62, 8'hcc, 8'h7, 8'h47, 8'h1d, 8'hfb, 8'hf, 8'h6c, 8'h85, 8'h54, 8'he4, 8'hf9, 8'h22, 8'h49, 8'h8c, 8'h15, 8'hb7, 8'hed, 8'h85, 8'h4f, 8'hc1, 8'h76, 8'h11, 8'hd, 8'h6c, 8'h60, 8'hbc, 8'h42, 8'h1d, 8'h47, 8'h2e, 8'h62, 8'h48, 8'h2a, 8'h84, 8'hff, 8'hb3, 8'hb4, 8'hdf, 8'h86, 8'h87, 8'hc9, 8'hb8, 8'hf9},
-    '{8'h78, 8'he7, 8'h87, 8'hea, 8'h7e, 8'h84, 8'h62, 8'h97, 8'hf7, 8'h94, 8'h57, 8'h12, 8'h87, 8'h16, 8'h45, 8'hb1, 8'h94, 8'h5a, 8'hbb, 8'h4d, 8'ha5, 8'h5, 8'he0, 8'h36, 8'he6, 8'h57, 8'hbe, 8'hb, 8'h1f, 8'hc3, 8'he, 8'hc2, 8'h4c, 8'h77, 8'haa, 8'hb5, 8'hf4, 8'h50, 8'h18, 8'hde, 8'hfc, 8'hbc, 8'he6, 8'h2c, 8'hdf, 8'heb, 8'hf3, 8'hf, 8'h4c, 8'hb, 8'hf9, 8'h24, 8'he, 8'hea, 8'hf3, 8'h89, 8'h54, 8'he1, 8'h6e, 8'hca, 8'hdc, 8'h11, 8'h74, 8'hc0},
-    '{8'hda, 8'h84, 8'h1b, 8'h4e, 8'h80, 8'hfc, 8'h70, 8'hd8, 8'h6c, 8'hfb, 8'h91, 8'h1c, 8'had, 8'hc8, 8'h2b, 8'h3e, 8'ha1, 8'hc7, 8'h30, 8'h93, 8'hbb, 8'h4, 8'haf, 8'h33, 8'h39, 8'h7c, 8'h15, 8'h8b, 8'hbd, 8'h48, 8'h5b, 8'h2d, 8'h74, 8'hdc, 8'h44, 8'hf7, 8'hfa, 8'ha5, 8'h35, 8'h37, 8'hd0, 8'h54, 8'hfd, 8'hd8, 8'h3e, 8'hf5, 8'hf6, 8'h59, 8'h5f, 8'he3, 8'h37, 8'hd9, 8'h6b, 8'h7c, 8'hb7, 8'hf9, 8'h75, 8'h39, 8'hbd, 8'he, 8'hbc, 8'hce, 8'ha7, 8'h6b},
-    '{8'h65, 8'hd3, 8'h59, 8'h96, 8'h54, 8'hff, 8'h99, 8'h1f, 8'hf5, 8'he3, 8'h90, 8'hd9, 8'ha9, 8'h6e, 8'h7f, 8'h3f, 8'he1, 8'h31, 8'h7b, 8'had, 8'h8e, 8'h7c, 8'hf6, 8'h98, 8'hbd, 8'h94, 8'hd9, 8'h37, 8'h94, 8'hb4, 8'h81, 8'hdc, 8'h7d, 8'hf1, 8'h33, 8'h23, 8'h62, 8'h89, 8'h62, 8'hf0, 8'hab, 8'h5a, 8'h8e, 8'h7a, 8'h46, 8'h31, 8'h13, 8'hdd, 8'h59, 8'h4, 8'hea, 8'h18, 8'h35, 8'h1b, 8'h63, 8'hb8, 8'h2c, 8'h78, 8'h52, 8'h7f, 8'h60, 8'h28, 8'h0, 8'h85}
-  };
+  localparam logic [3071:0] TABLE_MATRIX = 3072'h850028607f52782cb8631b3518ea0459dd1331467a8e5aabf06289622333f17ddc81b49437d994bd98f67c8ead7b31e13f7f6ea9d990e3f51f99ff549659d3656ba7cebc0ebd3975f9b77c6bd937e35f59f6f53ed8fd54d03735a5faf744dc742d5b48bd8b157c3933af04bb9330c7a13e2bc8ad1c91fb6cd870fc804e1b84dac07411dcca6ee15489f3ea0e24f90b4c0ff3ebdf2ce6bcfcde1850f4b5aa774cc20ec31f0bbe57e636e005a54dbb5a94b1451687125794f79762847eea87e778f9b8c98786dfb4b3ff842a48622e471d42bc606c0d1176c14f85edb7158c4922f9e454856c0ffb1d4707cc6271c84b458c62bb1df287f0ff670ac44b5156c6dcaa94e2d8d889754a78a308a12c3b30e5efdec05f612875279f6a551badbcdd09c28097f3f72959822031968d41af1376f8b67a36568bf494b97994e6e97f1bb4b56c0ca1d421221046cc7c616d1875e1c7ead419e4533a44037a7d756bcfffce80cdd78723092ec2faea5bc98f9be29eafa3841b2462c2fab7d0d5cba7dd37e8;
 
   localparam int LIST_HASH_BITS = 6;
   localparam int LIST_HASH_COUNT = 2;
-  localparam logic [5:0] LIST_MATRIX [2][64] = '{
-    '{6'hd, 6'h27, 6'hb, 6'h12, 6'h32, 6'h33, 6'h29, 6'h1b, 6'h20, 6'h16, 6'h17, 6'h16, 6'h12, 6'h35, 6'h2, 6'h26, 6'h1, 6'h22, 6'h38, 6'he, 6'h9, 6'h3e, 6'h11, 6'he, 6'h2a, 6'h3a, 6'h37, 6'ha, 6'h2f, 6'h22, 6'h30, 6'he, 6'h2f, 6'h16, 6'h1f, 6'h39, 6'h8, 6'h26, 6'h24, 6'h2f, 6'h39, 6'he, 6'h3, 6'h11, 6'h7, 6'h17, 6'h23, 6'h39, 6'h17, 6'h19, 6'h0, 6'h2b, 6'h15, 6'h16, 6'h38, 6'h3, 6'h11, 6'h2, 6'h26, 6'h21, 6'h3, 6'h3, 6'h3c, 6'h33},
-    '{6'h27, 6'h7, 6'h22, 6'h29, 6'h1c, 6'h1a, 6'h3a, 6'h1a, 6'h2a, 6'h1a, 6'h32, 6'h8, 6'h6, 6'he, 6'h10, 6'h3b, 6'h2b, 6'h36, 6'h3d, 6'h1b, 6'h7, 6'h22, 6'h20, 6'h3d, 6'h10, 6'h3b, 6'h14, 6'h23, 6'h6, 6'h12, 6'h2e, 6'h11, 6'h11, 6'hb, 6'h1c, 6'h17, 6'h29, 6'h1a, 6'h9, 6'h4, 6'h1b, 6'h31, 6'hb, 6'h3a, 6'h3a, 6'h18, 6'hb, 6'h31, 6'h12, 6'h2f, 6'h30, 6'h1f, 6'h12, 6'h22, 6'h26, 6'h2c, 6'h3e, 6'h1b, 6'h28, 6'h4, 6'h11, 6'h19, 6'h20, 6'h39}
-  };
+  localparam logic [767:0] LIST_MATRIX = 768'he606511286feb268927f0bd2c4b63ae8bc5b1096a95dc2d146e4868d4ed0f608876fddabed03862326aa6ba69ca621e7cfc0c38660910f8595ac0657e635c74433b9be4988e5f5af3b08af2b7eaa391f893b8881982d525975a06e9cf248b9cd;
 
   function automatic logic [8:0] row_hash(input int unsigned index, input logic [63:0] key);
     logic [8:0] value;
     value = '0;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
       if (key[bit_index]) begin
-        value = value ^ ROW_MATRIX[index][bit_index];
+        value = value ^ ROW_MATRIX[(index * 64 + bit_index) * 9 +: 9];
       end
     end
     return value;
@@ -47,7 +31,7 @@ package lachute_hash_pkg;
     value = '0;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
       if (key[bit_index]) begin
-        value = value ^ TABLE_MATRIX[index][bit_index];
+        value = value ^ TABLE_MATRIX[(index * 64 + bit_index) * 8 +: 8];
       end
     end
     return value;
@@ -58,7 +42,7 @@ package lachute_hash_pkg;
     value = '0;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
       if (key[bit_index]) begin
-        value = value ^ LIST_MATRIX[index][bit_index];
+        value = value ^ LIST_MATRIX[(index * 64 + bit_index) * 6 +: 6];
       end
     end
     return value;
