@@ -3,48 +3,155 @@
 
 package lachute_hash_pkg;
 
-  localparam int ROW_HASH_BITS = 9;
-  localparam int ROW_HASH_COUNT = 5;
-  localparam logic [2879:0] ROW_MATRIX = 2880'h70886d801b215a65aeb5eeafa6aa1b885764c305f439c0e47d8ede8c6957c7689db46d90f277b85c3b31c88f5bbc3cad50c5d4f1a4328d756b11ca15b5f1171579d3255fd2c69aff3305ceb7890ae5a05857d6cd0888749688dec570f02053d197342d245fab6915518b04bfe439426cf55ffbbca91e352f206586278d00be8a3445accfb95fa2fcb4470869f2c8e51e68670f0caab37596bd8a39fe8fc3db53c1603399c496c5bdca1e9ff767f21b1eb01f6af4247135d801e606380447f078ca639d2699842d60c089cb883439b7b73e1249707c4a11566e09e2f1b93c1951006cefa5d1fb9686cc0ab0c934bb7f94626cb87054559ba3f775f363a4f3e32071992c11c90d3f6b880a26020006270ba9cf9823e7504fe0bec9acbbfdb34a3b69b14ce24c4b796e9327028a5456e8bfe9af1fd237e4812cff1f706bb77f618fe08e0e24017314cdfeb22031b66dad3ec4af1db6dd208ac457372eb9f5e1053ffb5e39dfd2dde75a;
-
-  localparam int TABLE_HASH_BITS = 8;
-  localparam int TABLE_HASH_COUNT = 6;
-  localparam logic [3071:0] TABLE_MATRIX = 3072'h850028607f52782cb8631b3518ea0459dd1331467a8e5aabf06289622333f17ddc81b49437d994bd98f67c8ead7b31e13f7f6ea9d990e3f51f99ff549659d3656ba7cebc0ebd3975f9b77c6bd937e35f59f6f53ed8fd54d03735a5faf744dc742d5b48bd8b157c3933af04bb9330c7a13e2bc8ad1c91fb6cd870fc804e1b84dac07411dcca6ee15489f3ea0e24f90b4c0ff3ebdf2ce6bcfcde1850f4b5aa774cc20ec31f0bbe57e636e005a54dbb5a94b1451687125794f79762847eea87e778f9b8c98786dfb4b3ff842a48622e471d42bc606c0d1176c14f85edb7158c4922f9e454856c0ffb1d4707cc6271c84b458c62bb1df287f0ff670ac44b5156c6dcaa94e2d8d889754a78a308a12c3b30e5efdec05f612875279f6a551badbcdd09c28097f3f72959822031968d41af1376f8b67a36568bf494b97994e6e97f1bb4b56c0ca1d421221046cc7c616d1875e1c7ead419e4533a44037a7d756bcfffce80cdd78723092ec2faea5bc98f9be29eafa3841b2462c2fab7d0d5cba7dd37e8;
-
-  localparam int LIST_HASH_BITS = 6;
-  localparam int LIST_HASH_COUNT = 2;
-  localparam logic [767:0] LIST_MATRIX = 768'he606511286feb268927f0bd2c4b63ae8bc5b1096a95dc2d146e4868d4ed0f608876fddabed03862326aa6ba69ca621e7cfc0c38660910f8595ac0657e635c74433b9be4988e5f5af3b08af2b7eaa391f893b8881982d525975a06e9cf248b9cd;
-
   function automatic logic [8:0] row_hash(input int unsigned index, input logic [63:0] key);
     logic [8:0] value;
-    value = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (key[bit_index]) begin
-        value = value ^ ROW_MATRIX[(index * 64 + bit_index) * 9 +: 9];
+    case (index)
+      0: begin
+        value[0] = ^(key & 64'heb1daee6108cedf6);
+        value[1] = ^(key & 64'ha7e5a6a6b9ba188f);
+        value[2] = ^(key & 64'h769faecb79668dd4);
+        value[3] = ^(key & 64'h0ccdf678569624d9);
+        value[4] = ^(key & 64'h872aa5f81be0febf);
+        value[5] = ^(key & 64'h3207ad2d216f36ee);
+        value[6] = ^(key & 64'he4ba51e858be1eeb);
+        value[7] = ^(key & 64'hcf0b22e87de82a7e);
+        value[8] = ^(key & 64'h0813672a492fd959);
       end
-    end
+      1: begin
+        value[0] = ^(key & 64'h7894b047fd4015fb);
+        value[1] = ^(key & 64'h7c7b1a195c81e159);
+        value[2] = ^(key & 64'hec72722c5069e92e);
+        value[3] = ^(key & 64'h92f1053ee7e0f77d);
+        value[4] = ^(key & 64'hb0d81f5e28e01449);
+        value[5] = ^(key & 64'h4a6efbbb0840564f);
+        value[6] = ^(key & 64'h808a88cfc568b5fc);
+        value[7] = ^(key & 64'h82c439b6415416d2);
+        value[8] = ^(key & 64'h3d7efe55e12e2a8e);
+      end
+      2: begin
+        value[0] = ^(key & 64'h0748cb5604cc4d18);
+        value[1] = ^(key & 64'h1a48cfcc20b8c1bd);
+        value[2] = ^(key & 64'h4df4fbcf6bb33799);
+        value[3] = ^(key & 64'h771813c0aa8696ca);
+        value[4] = ^(key & 64'hedbc0d7b0a089b75);
+        value[5] = ^(key & 64'h217bfc93281809c0);
+        value[6] = ^(key & 64'hbe7fd489c06e88c1);
+        value[7] = ^(key & 64'hd77609fb74f15170);
+        value[8] = ^(key & 64'h48a316fa76674987);
+      end
+      3: begin
+        value[0] = ^(key & 64'h6cc4753179248ac0);
+        value[1] = ^(key & 64'hc0c9ca6f3e12371f);
+        value[2] = ^(key & 64'he08f154156d28619);
+        value[3] = ^(key & 64'h15f98be99fa4dea9);
+        value[4] = ^(key & 64'h77410a7126e898ef);
+        value[5] = ^(key & 64'hbca40d4d4da8e7ae);
+        value[6] = ^(key & 64'hb3634ce4d66294c2);
+        value[7] = ^(key & 64'h0691e21bdf4e2fd4);
+        value[8] = ^(key & 64'h184ee2628627ad89);
+      end
+      default: begin
+        value[0] = ^(key & 64'hd0aa664c13004577);
+        value[1] = ^(key & 64'h07dec73a7f6b89c9);
+        value[2] = ^(key & 64'h2d21df76ca145553);
+        value[3] = ^(key & 64'h21f21da441bcb6ab);
+        value[4] = ^(key & 64'h06605dbb45cff33d);
+        value[5] = ^(key & 64'hebf720768ced06cd);
+        value[6] = ^(key & 64'hacbd0314ffe26e5b);
+        value[7] = ^(key & 64'h8144b361f04a426d);
+        value[8] = ^(key & 64'h2be9b4cdf9b4fd4a);
+      end
+    endcase
     return value;
   endfunction
 
   function automatic logic [7:0] table_hash(input int unsigned index, input logic [63:0] key);
     logic [7:0] value;
-    value = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (key[bit_index]) begin
-        value = value ^ TABLE_MATRIX[(index * 64 + bit_index) * 8 +: 8];
+    case (index)
+      0: begin
+        value[0] = ^(key & 64'h941b94be7c3cd0be);
+        value[1] = ^(key & 64'h0280c6cf3befd79a);
+        value[2] = ^(key & 64'he8eaa9377209a8ae);
+        value[3] = ^(key & 64'h606c526f46fd9115);
+        value[4] = ^(key & 64'h8926367220a511e6);
+        value[5] = ^(key & 64'hd63b4a7a0ac2cd8b);
+        value[6] = ^(key & 64'h48fbed7f61f20775);
+        value[7] = ^(key & 64'h9841e807f1dfe3fd);
       end
-    end
+      1: begin
+        value[0] = ^(key & 64'h06559bbb3e5e04ce);
+        value[1] = ^(key & 64'ha144d1d0b9277c16);
+        value[2] = ^(key & 64'h4209d3ae28355b35);
+        value[3] = ^(key & 64'h9dacd4df0614a4ce);
+        value[4] = ^(key & 64'h5a8652b63a63fbe7);
+        value[5] = ^(key & 64'ha2df8f4c1cc5f2dd);
+        value[6] = ^(key & 64'h3b81fa629a09aa5c);
+        value[7] = ^(key & 64'hfc51e08ef934c7b9);
+      end
+      2: begin
+        value[0] = ^(key & 64'hb5830dfa97cb3598);
+        value[1] = ^(key & 64'h1dae829106d26dd6);
+        value[2] = ^(key & 64'h1ec75afc7de195a7);
+        value[3] = ^(key & 64'he4b558a68f26b151);
+        value[4] = ^(key & 64'hc7814618a3083b0d);
+        value[5] = ^(key & 64'hc3ac7231ca186b80);
+        value[6] = ^(key & 64'ha49ab3a2eabf4bbf);
+        value[7] = ^(key & 64'hffc04174d224af23);
+      end
+      3: begin
+        value[0] = ^(key & 64'h22c6f00a3a3cd586);
+        value[1] = ^(key & 64'h0c72f486ff863dde);
+        value[2] = ^(key & 64'h55199f9b57b977b6);
+        value[3] = ^(key & 64'h1cb7bbc55c0e0019);
+        value[4] = ^(key & 64'h714453fa1687af91);
+        value[5] = ^(key & 64'h466c6f1e05d4815b);
+        value[6] = ^(key & 64'hdf6575b3a34a455b);
+        value[7] = ^(key & 64'h9ae4779ca55593ae);
+      end
+      4: begin
+        value[0] = ^(key & 64'hc7dfa4e8dddb5604);
+        value[1] = ^(key & 64'he857509848dac20d);
+        value[2] = ^(key & 64'h7d6576ef9662992a);
+        value[3] = ^(key & 64'hbeb99c12fb50fbad);
+        value[4] = ^(key & 64'h17edffdb579c8ee5);
+        value[5] = ^(key & 64'hd7f674f993d5d360);
+        value[6] = ^(key & 64'ha1bbef1f620223e9);
+        value[7] = ^(key & 64'h74ca6d3a185b36b3);
+      end
+      default: begin
+        value[0] = ^(key & 64'h8871e12f4d0fdbe7);
+        value[1] = ^(key & 64'h0c645f5c0854e2aa);
+        value[2] = ^(key & 64'h89129401bb78e1b9);
+        value[3] = ^(key & 64'h2bad8f2185bcf8e4);
+        value[4] = ^(key & 64'h0eb9ea87bfe6cdfe);
+        value[5] = ^(key & 64'h3bd429df296ff321);
+        value[6] = ^(key & 64'h1e459ad384656b37);
+        value[7] = ^(key & 64'h808485a2f7d91f6a);
+      end
+    endcase
     return value;
   endfunction
 
   function automatic logic [5:0] list_hash(input int unsigned index, input logic [63:0] key);
     logic [5:0] value;
-    value = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (key[bit_index]) begin
-        value = value ^ LIST_MATRIX[(index * 64 + bit_index) * 6 +: 6];
+    case (index)
+      0: begin
+        value[0] = ^(key & 64'hb99bfd8d145124e7);
+        value[1] = ^(key & 64'hb6a976a7bfaadebe);
+        value[2] = ^(key & 64'h443132e794a8ae03);
+        value[3] = ^(key & 64'h404a839d9bbc00c5);
+        value[4] = ^(key & 64'hc173a90e46643eb8);
+        value[5] = ^(key & 64'hcc48c1e97726a172);
       end
-    end
+      default: begin
+        value[0] = ^(key & 64'hb20ac75b8a9d800b);
+        value[1] = ^(key & 64'h037b5d2a7a3bb7e7);
+        value[2] = ^(key & 64'h09ca008c54963013);
+        value[3] = ^(key & 64'ha78a7d76428dabf8);
+        value[4] = ^(key & 64'hb31dbb2da78ec6f0);
+        value[5] = ^(key & 64'hc5e69a104ae7854d);
+      end
+    endcase
     return value;
   endfunction
 
