@@ -1,0 +1,113 @@
+{
+  "top": "lachute",
+  "files": [
+    "rtl/lachute_pkg.sv",
+    "rtl/lachute_hash_pkg.sv",
+    "rtl/lachute_keypath_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/lachute.sv",
+    "rtl/lachute_config_cdc.sv",
+    "rtl/lachute_epoch.sv",
+    "rtl/lachute_fanout.sv",
+    "rtl/lachute_insert_queue.sv",
+    "rtl/lachute_intake.sv",
+    "rtl/lachute_keypath.sv",
+    "rtl/lachute_list.sv",
+    "rtl/lachute_list_engine.sv",
+    "rtl/lachute_list_insert.sv",
+    "rtl/lachute_list_merge.sv",
+    "rtl/lachute_list_stash.sv",
+    "rtl/lachute_lookup.sv",
+    "rtl/lachute_regfile.sv",
+    "rtl/lachute_report_out.sv",
+    "rtl/lachute_report_stream.sv",
+    "rtl/lachute_request_filter.sv",
+    "rtl/lachute_reset.sv",
+    "rtl/lachute_ring_node.sv",
+    "rtl/lachute_slice.sv",
+    "rtl/lachute_slice_min.sv",
+    "rtl/lachute_slice_row.sv",
+    "rtl/lachute_slice_sweep.sv",
+    "rtl/lachute_split.sv",
+    "rtl/lachute_status.sv",
+    "rtl/list_ram_256x128.sv",
+    "rtl/sketch_bank.sv",
+    "rtl/sync_cell.sv",
+    "rtl/table_ram_256x32.sv",
+    "rtl/table_ram_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lachute_tb",
+    "files": [
+      "tb/lachute_tb_pkg.sv",
+      "tb/lachute_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=collisions",
+      "+test=splits",
+      "+test=pause",
+      "+test=capacity",
+      "+test=config",
+      "+test=saturation",
+      "+test=ring",
+      "+test=resets",
+      "+test=review",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lachute_model.py",
+  "macros": [
+    "lachute_slice",
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lachute/config.mk",
+    "sdc": [
+      "constraints/lachute.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "key_rate_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,205 @@
+// Heavy-candidate list
+
+module lachute_list
+  import lachute_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // report requests from the spine estimate registers
+  input  logic [LEVELS-1:0]           req_valid,
+  input  logic [LEVELS-1:0][63:0]     req_prefix,
+  input  logic [LEVELS-1:0][30:0]     req_estimate,
+
+  // merge queries through the key path
+  output logic                        query_valid,
+  output logic [1:0]                  query_level,
+  output logic [63:0]                 query_prefix,
+  input  logic                        query_result_valid,
+  input  logic [30:0]                 query_result_value,
+
+  // epoch sequencing
+  input  logic                        epoch_bit,
+  input  logic [31:0]                 epoch_number,
+  input  logic                        merge_start,
+  output logic [LEVELS-1:0]           pass_done,
+  output logic                        merge_done,
+  output logic                        merge_active,
+  input  logic                        list_clear_start,
+  output logic                        list_clear_done,
+  input  logic [30:0]                 active_report_threshold,
+
+  input  logic                        scan_en,
+
+  // report stream
+  output logic                        report_valid,
+  input  logic                        report_ready,
+  output logic [RECORD_BITS-1:0]      report_data,
+
+  // status events
+  output logic                        ev_report,
+  output logic                        ev_saturated,
+  output logic                        ev_list_loss,
+  output logic                        ev_request_dropped,
+  output logic                        ev_report_dropped
+);
+
+  localparam int QUEUE_DEPTH = 1;
+  localparam int RECENT_REQUESTS = 4;
+
+  logic [LEVELS-1:0]       push;
+  logic [LEVELS-1:0][63:0] push_prefix;
+  logic [LEVELS-1:0][30:0] push_estimate;
+  logic [LEVELS-1:0]       queue_space;
+  logic                    filter_idle;
+  logic                    queue_empty;
+  logic                    request_valid;
+  logic [1:0]              request_level;
+  logic [63:0]             request_prefix;
+  logic [30:0]             request_estimate;
+  logic                    request_pop;
+
+  logic                    drop_reports;
+  logic [LEVELS-1:0]       written_levels;
+  logic                    stream_request;
+  logic                    stream_write;
+  logic [1:0]              stream_level;
+  logic [6:0]              stream_item;
+  logic [1:0]              stream_mask;
+  logic                    stream_grant;
+  logic [1:0][LIST_WORD_BITS-1:0] read_word;
+
+  logic                    record_valid;
+  logic [RECORD_BITS-1:0]  record_data;
+  logic                    record_ready;
+
+  logic [1:0]                        ram_enable;
+  logic [1:0]                        ram_write;
+  logic [1:0][LIST_ADDRESS_BITS-1:0] ram_address;
+  logic [1:0][LIST_WORD_BITS-1:0]    ram_write_data;
+  logic [1:0][LIST_WORD_BITS-1:0]    ram_read_data;
+
+  // report requests
+  lachute_request_filter #(
+    .RECENT (RECENT_REQUESTS)
+  ) u_filter (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .req_valid          (req_valid),
+    .req_prefix         (req_prefix),
+    .req_estimate       (req_estimate),
+    .flush              (merge_start),
+    .queue_space        (queue_space),
+    .push               (push),
+    .push_prefix        (push_prefix),
+    .push_estimate      (push_estimate),
+    .idle               (filter_idle),
+    .ev_request_dropped (ev_request_dropped)
+  );
+
+  lachute_insert_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (push),
+    .push_prefix   (push_prefix),
+    .push_estimate (push_estimate),
+    .space         (queue_space),
+    .head_valid    (request_valid),
+    .head_level    (request_level),
+    .head_prefix   (request_prefix),
+    .head_estimate (request_estimate),
+    .pop           (request_pop),
+    .empty         (queue_empty)
+  );
+
+  // inserts, merge and stash
+  lachute_list_engine u_engine (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .epoch_bit          (epoch_bit),
+    .merge_start        (merge_start),
+    .drop_reports       (drop_reports),
+    .report_threshold   (active_report_threshold),
+    .pass_done          (pass_done),
+    .merge_done         (merge_done),
+    .merge_active       (merge_active),
+    .written_levels     (written_levels),
+    .list_clear_start   (list_clear_start),
+    .list_clear_done    (list_clear_done),
+    .request_valid      (request_valid),
+    .request_level      (request_level),
+    .request_prefix     (request_prefix),
+    .request_estimate   (request_estimate),
+    .request_pop        (request_pop),
+    .requests_waiting   (!queue_empty || !filter_idle),
+    .query_valid        (query_valid),
+    .query_level        (query_level),
+    .query_prefix       (query_prefix),
+    .query_result_valid (query_result_valid),
+    .query_result_value (query_result_value),
+    .stream_request     (stream_request),
+    .stream_write       (stream_write),
+    .stream_level       (stream_level),
+    .stream_item        (stream_item),
+    .stream_mask        (stream_mask),
+    .stream_grant       (stream_grant),
+    .read_word          (read_word),
+    .ram_enable         (ram_enable),
+    .ram_write          (ram_write),
+    .ram_address        (ram_address),
+    .ram_write_data     (ram_write_data),
+    .ram_read_data      (ram_read_data),
+    .ev_list_loss       (ev_list_loss),
+    .ev_report_dropped  (ev_report_dropped)
+  );
+
+  // list macros, one per way
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    list_ram_256x128 u_ram (
+      .clk        (clk),
+      .enable     (ram_enable[way]),
+      .write      (ram_write[way]),
+      .address    (ram_address[way]),
+      .write_data (ram_write_data[way]),
+      .read_data  (ram_read_data[way])
+    );
+  end
+
+  // report records
+  lachute_report_stream u_stream (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .merge_start    (merge_start),
+    .epoch_number   (epoch_number),
+    .epoch_bit      (epoch_bit),
+    .drop_reports   (drop_reports),
+    .written_levels (written_levels),
+    .access_request (stream_request),
+    .access_write   (stream_write),
+    .access_level   (stream_level),
+    .access_item    (stream_item),
+    .access_mask    (stream_mask),
+    .access_grant   (stream_grant),
+    .read_word      (read_word),
+    .record_valid   (record_valid),
+    .record_data    (record_data),
+    .record_ready   (record_ready),
+    .ev_report      (ev_report),
+    .ev_saturated   (ev_saturated)
+  );
+
+  lachute_report_out u_out (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (record_valid),
+    .in_data      (record_data),
+    .in_ready     (record_ready),
+    .report_valid (report_valid),
+    .report_ready (report_ready),
+    .report_data  (report_data)
+  );
+
+endmodule
