@@ -3,6 +3,13 @@
 
 package lachute_hash_pkg;
 
+  localparam int ROW_HASH_BITS = 9;
+  localparam int ROW_HASH_COUNT = 5;
+  localparam int TABLE_HASH_BITS = 8;
+  localparam int TABLE_HASH_COUNT = 6;
+  localparam int LIST_HASH_BITS = 6;
+  localparam int LIST_HASH_COUNT = 2;
+
   function automatic logic [8:0] row_hash(input int unsigned index, input logic [63:0] key);
     logic [8:0] value;
     case (index)
