@@ -5,6 +5,7 @@ Before design work the plan was worked through with concrete cases and its budge
 below comes with a failing case that was checked against the plan. A second pass over the revised plan gave the six
 cases at the end of the table. The fixes are part of *lachute specification* and *lachute ports and registers*. The
 last column names the testbench run (``+test=NAME``) or the implementation run that must show that a fix works.
+Findings 4 and 16, both about the insert queue, remain open.
 
 Findings
 --------
@@ -32,8 +33,9 @@ Findings
        /64 pass stretches the pause to 2,049 cycles.
      - serious
      - The merge never waits. It writes each set back with its conditioned counts and a report-pending bit,
-       and a separate streamer sends the pending words during the pause and into the next epoch.
-     - ``+test=pause``
+       and a separate streamer sends the pending words during the pause and into the next epoch. The worst case,
+       a full list of 132 candidates in every level, was measured at 1,983 cycles in a unit-level simulation.
+     - ``+test=pause`` (longest pause 1,283 cycles)
    * - 3
      - With one set index per level for both list ways, 64 sets lose at least one heavy prefix in 21% of
        epochs at 20 prefixes and in 84% at 40.
@@ -47,9 +49,10 @@ Findings
        report threshold at all four levels within 32 cycles. That is 128 insert requests against at most two
        list writes per cycle.
      - serious
-     - A dropped request is raised again by the prefix's next flagged update, because flags are level
-       triggered. The queue depth and the burst it absorbs are stated.
-     - ``+test=capacity``
+     - Incomplete, and open. A dropped request is counted and raised again by the prefix's next flagged
+       update, because flags are level triggered, and the specification states the queue depth. The queue
+       holds one request per level, and it does not absorb the burst.
+     - ``+test=capacity``, which fails in the sign-off run with one /64 burst prefix not reported
    * - 5
      - A core reset alone clears the core's copy of the configuration while the ring side, with req and ack
        both low, sees nothing and does not send again. The core then counts with reset thresholds while ring
@@ -130,25 +133,26 @@ Findings
        requests finds the insert queue full. No later frame raises the request again, so the prefix is not
        listed and its heavy traffic is missing from the reports.
      - serious
-     - Partly fixed. The recent-request filter keeps repeats out of the queue, and the queue is drained
-       before the /64 pass so that no queued request is lost at the epoch end. A request that finds the
-       queue full is still dropped, and a prefix whose flagged updates are all dropped is missed. Each drop
-       is counted (COUNTER[6]). This weakness stays open.
+     - Partly fixed, and open. The recent-request filter keeps repeats out of the queue, and the queue is
+       drained before the /64 pass so that no queued request is lost at the epoch end. A request that finds
+       its level's single queue entry full is still dropped, and a prefix whose flagged updates are all
+       dropped is missed. Each drop is counted (COUNTER[6]), not prevented.
      - ``+test=review`` (the miss and the count)
    * - 17
      - Reports carry no epoch. With report_ready held low across a pause, records of two epochs wait together
        and can leave interleaved, so a collector cannot tell which epoch a record belongs to.
      - serious
      - Every epoch ends with a marker record that carries its epoch number. All records of the oldest waiting
-       epoch leave before its marker and before any record of the next epoch. At most two epochs wait, and a
-       third epoch's records are dropped and counted (COUNTER[7]) while its marker is still sent.
+       epoch leave before its marker and before any record of the next epoch. At most two epochs wait. A merge
+       that starts while two epochs' markers have not yet left the streamer drops its records and counts them
+       (COUNTER[7]), and its marker is still sent.
      - ``+test=review``
    * - 18
      - A record held across one pause is sent in the next epoch. Its word then returns as a live candidate
        with its old descendant sum, and the next merge reports it again with wrong figures.
      - serious
-     - A word is written empty when its record leaves. Lookups and merges ignore pending words, and an
-       estimate field of zero marks an empty word.
+     - A word is written empty when its record enters the streamer's two-record buffer. Lookups and merges
+       ignore pending words, and an estimate field of zero marks an empty word.
      - ``+test=review``
    * - 19
      - Two splits into one table set fall within 13 cycles. The second key's lookup was too early to see the
@@ -161,7 +165,9 @@ Findings
      - A prefix at the 31-bit ceiling whose descendant sum also saturates gets a conditioned count of zero,
        so it falls below the threshold and disappears from the reports.
      - serious
-     - A candidate whose final estimate is saturated is always reported, with the saturated bit set.
+     - A candidate whose final estimate is saturated is always reported, with the saturated bit set. A
+       conditioned count of 0 is then reported as 1, so that no data record looks like an end-of-epoch marker
+       and the pending word does not read as empty.
      - ``+test=saturation``
    * - 21
      - While a ring node is in reset it cannot refuse a frame, so a write or read sent to it is lost without

@@ -150,7 +150,8 @@ rows after the update, so it is at least the prefix's true count in the epoch. E
 zero at the start of each epoch.
 
 The estimate of each update is compared with the split threshold and the report threshold in force. Both
-comparisons are "at or above" and are made on every update, not only on the one that crosses.
+comparisons are "at or above" and are made on every update, not only on the one that crosses. A split threshold
+of 0 is used as it is, so every update asks for a split, while a report threshold of 0 is taken as 1.
 
 Splits
 ~~~~~~
@@ -164,10 +165,12 @@ the split threshold. Split control acts on at most one level per key. It takes t
 for, whose prefix the key's own lookup did not find in the current epoch, and that no table write made since
 that lookup already covers. The other levels are asked again by the prefixes' next updates.
 
-The way is chosen from the key's lookup, corrected by every table write made since. A prefix found with an old
-epoch bit is refreshed in its own way. Otherwise the split takes an invalid way (way 0 before way 1), then a way
-whose entry has an old epoch bit. When both ways hold other prefixes written in the current epoch, the split is
-dropped (COUNTER[2]), no cycle is lost, and the prefix's next flagged update tries again.
+The way is chosen from the key's lookup, corrected by every table write made since. The split takes an invalid
+way (way 0 before way 1), then a way whose entry has an old epoch bit (way 0 before way 1), whichever prefix that
+entry holds. A prefix found only with an old epoch bit is therefore written again, and when the way chosen is not
+its own, the old copy stays until the pause invalidates it. Both copies enable the next level, so keys see no
+difference. When both ways hold other prefixes written in the current epoch, the split is dropped (COUNTER[2]),
+no cycle is lost, and the prefix's next flagged update tries again.
 
 A taken split (COUNTER[1]) holds key_ready low for one cycle. If the key that raised it was taken at edge 0,
 key_ready is low in cycle 12, and the first key that sees the new entry is the first one taken at edge 13 or
@@ -181,21 +184,27 @@ Candidate list
 ~~~~~~~~~~~~~~
 
 An update whose estimate is at or above the report threshold asks the candidate list to hold its prefix. A filter
-of recently queued requests drops repeats, and the rest enter an insert queue. A request that finds the queue full
-is dropped and counted (COUNTER[6]). The prefix's next flagged update asks again, but a prefix with no later
-flagged update in the epoch is then missing from the reports. At the epoch end the queue is emptied into the list
-before the merge starts.
+that remembers the last four prefixes queued for each level drops repeats without counting them, and it forgets
+them when the merge starts. The other requests enter an insert queue that holds one request per level. A request
+that finds its level's entry full is dropped and counted (COUNTER[6]). The prefix's next flagged update asks
+again, but a prefix whose flagged updates in the epoch all find the entry full is missing from the reports. The
+order in which waiting levels are served is free. At the epoch end the queue is emptied into the list before the
+merge starts.
 
 Each level has 64 sets of two ways and a stash of four entries. Way w of a level's prefix is at
-``list_hash(w, prefix)`` within the level's region. An insert of prefix P with estimate X does this:
+``list_hash(w, prefix)`` within the level's region. An insert of prefix P with estimate X looks for a copy of P
+in way 0, way 1 and the stash, in that order, and does this:
 
-1. If P is held in the current epoch, nothing changes.
-2. If P is held from an earlier epoch, the entry is refreshed with the current epoch, estimate X and a descendant
+1. If the first copy found is of the current epoch, nothing changes.
+2. If it is from an earlier epoch, it is refreshed in place with the current epoch, estimate X and a descendant
    sum of zero.
-3. Otherwise P is written to an empty way or one that holds an earlier epoch's entry, way 0 first.
-4. Otherwise up to four residents are moved to their other ways to make room.
-5. Otherwise P, or the last resident displaced, goes into the level's stash.
-6. Otherwise a prefix is lost and counted (COUNTER[3]).
+3. Otherwise P is written to an empty way or to one that holds an earlier epoch's entry and is not pending, way 0
+   first.
+4. Otherwise P displaces the resident of way 0, or of way 1 when way 0 is pending, and each displaced resident
+   moves to its other way, for at most four moves. A move that meets a pending word ends there.
+5. Otherwise the resident left over, or P when both ways are pending, goes into the first free stash entry of
+   the level. A stash entry is free when it is empty, or holds an earlier epoch's entry and is not pending.
+6. Otherwise that prefix is lost and counted (COUNTER[3]).
 
 Words whose record is still waiting to be sent (pending words) are not taken, moved or found by an insert. The
 list holds 64 prefixes per level with a simulated loss below 0.1% of epochs (see *lachute specification*, section
@@ -209,9 +218,10 @@ At the end of each epoch the merge works level by level from /64 up to /16, usin
 force during the epoch (0 is taken as 1). For each candidate of the level held in the ending epoch it queries the
 sketch for the final estimate E and computes the conditioned count ``C = max(E - D, 0)``, where D is the
 candidate's descendant sum. The candidate is reported when C is at or above the report threshold, or when E is
-saturated at 2^31 - 1. A saturated candidate is reported with bit 32 set and a count of at least 1. Then its
-nearest held ancestor of the same epoch, searched from level L - 1 down to /16, adds E to its descendant sum if the
-candidate was reported, or D if it was not. Descendant sums saturate at 2^31 - 1.
+saturated at 2^31 - 1. A saturated candidate is reported with bit 32 set, and a conditioned count of 0 is then
+sent as 1, so that no data record looks like a marker. Then its nearest held ancestor of the same epoch, searched
+from level L - 1 down to /16, adds E to its descendant sum if the candidate was reported, or D if it was not.
+Descendant sums saturate at 2^31 - 1.
 
 A candidate that is not reported keeps E as its estimate and becomes an earlier epoch's entry in the next epoch
 unless it is inserted again. Entries of earlier epochs that are not pending are emptied by the merge.
@@ -249,7 +259,7 @@ Report records
    * - [32]
      - Saturated: the final estimate is 2^31 - 1, so the count is only a lower bound.
    * - [31:0]
-     - Conditioned count C in 64-byte units. Bit 31 is 0.
+     - Conditioned count C in 64-byte units, at least 1. Bit 31 is 0.
 
 An end-of-epoch marker closes the records of each epoch. It has bit 32 set and bits [31:0] zero, level 0,
 bits [98:67] zero, and the epoch number in bits [66:35]. The epoch number counts from 0 after a core reset and
@@ -262,12 +272,13 @@ Every record is sent exactly once. All records of the oldest waiting epoch are s
 record of the next epoch. Within one epoch the order of the records is not specified. Markers leave in epoch
 order, one per epoch, even when the epoch reported nothing.
 
-At most two epochs wait to be sent. An epoch waits from the start of its merge, 13 cycles after key_ready falls
-for the pause, until its marker has left the streamer for the output registers. If a merge starts while two
-epochs are waiting, none of its records is sent, each of them is counted (COUNTER[7]), and only its marker is
-sent, in its turn. The merge's arithmetic does not change, so the ancestors of a dropped record still have its
-estimate subtracted. Seen from the port, the records of epoch n are always sent when you have taken the marker of
-epoch n - 2 before epoch n's merge starts. Otherwise they may be dropped, and COUNTER[7] tells which.
+At most two epochs wait to be sent. An epoch waits from the start of its merge, 13 cycles after key_ready falls for
+the pause, until its marker enters the two-record buffer that feeds the output registers. The buffer, the output
+register and the skid register hold at most three records ahead of the marker at that point. If a merge starts
+while two epochs are waiting, none of its records is sent, each of them is counted (COUNTER[7]), and only its
+marker is sent, in its turn. The merge's arithmetic does not change, so the ancestors of a dropped record still
+have its estimate subtracted. Seen from the port, the records of epoch n are always sent when you have taken the
+marker of epoch n - 2 before epoch n's merge starts. Otherwise they may be dropped, and COUNTER[7] tells which.
 
 Register ring
 -------------
@@ -300,11 +311,12 @@ the register at edge k + 1 and leaves as an all-zero idle frame. A taken read le
 ``{3, node, address, value}``. Every other frame, responses and idle frames included, leaves unchanged. A read
 returns the effect of every write taken before it.
 
-ring_ready falls at the first ring_clk edge at which the node's synchronised reset is asserted, and rises at the
-first edge after it ends, the third or fourth edge after ring_rst_n rises. While ring_ready is low, ring_out is
-zero and nothing is taken or passed on. From the assertion of ring_rst_n until you see ring_ready high, the
-controller must send only idle frames. Frames on the ring at the assertion may be lost. A frame sampled at the
-edge at which ring_ready rises, or later, is handled as above.
+ring_ready falls at the first ring_clk edge at which the node's synchronised reset is asserted, the third edge
+after ring_rst_n falls, and rises at the first edge after it ends, the third edge after ring_rst_n rises. Each of
+these is one edge later when the first edge meets the change of ring_rst_n inside its setup window. While
+ring_ready is low, ring_out is zero and nothing is taken or passed on. From the assertion of ring_rst_n until you
+see ring_ready high, the controller must send only idle frames. Frames on the ring at the assertion may be lost.
+A frame sampled at the edge at which ring_ready rises, or later, is handled as above.
 
 Registers
 ~~~~~~~~~
@@ -328,9 +340,10 @@ Addresses are word addresses. Reads of unmapped addresses return 0, and writes t
    * - 0x001
      - STATUS
      - RO
-     - 0
+     - see text
      - Bit 0: a configuration transfer is waiting or in progress. Bit 1: the snapshot is valid. Bit 2: key_ready
-       has risen since the last core reset. Other bits read 0.
+       has risen since the last core reset. Other bits read 0. After a ring reset bit 0 is 1 until the transfer
+       of the default image has closed, bit 1 is 0, and bit 2 follows the core.
    * - 0x004
      - EPOCH_LENGTH
      - RW
@@ -357,9 +370,11 @@ Addresses are word addresses. Reads of unmapped addresses return 0, and writes t
      - COUNTER[i]
      - RO
      - 0
-     - Counter i of the last snapshot, i from 0 to 8. Reads 0 while STATUS bit 1 is 0. 0x019 to 0x01F read 0.
+     - Counter i of the last snapshot, i from 0 to 8. Reads 0 while STATUS bit 1 is 0, which includes the time
+       from a SNAPSHOT write until the snapshot has arrived. 0x019 to 0x01F read 0.
 
-The counters are 32 bits wide, saturate at 2^32 - 1 and are cleared by a core reset.
+The counters are 32 bits wide, saturate at 2^32 - 1 and are cleared by a core reset. Each counts its event one
+cycle after it happens, except COUNTER[6], described below.
 
 .. list-table::
    :header-rows: 1
@@ -389,22 +404,25 @@ The counters are 32 bits wide, saturate at 2^32 - 1 and are cleared by a core re
      - The same, for data records with bit 32 set.
    * - 6
      - insert requests dropped
-     - Report requests that found the insert queue full.
+     - Report requests that found their level's insert queue entry full. Up to four can be dropped in one cycle,
+       and they are counted one per cycle from a backlog, so the counter can trail the drops. The backlog holds
+       65,535 drops, and drops beyond that are not counted.
    * - 7
      - reports dropped
      - Records not sent because two epochs were already waiting.
    * - 8
      - epochs
-     - Epochs ended.
+     - Epochs ended, counted when the pause ends and the next epoch opens.
 
 Configuration
 ~~~~~~~~~~~~~
 
 EPOCH_LENGTH, SPLIT_THRESHOLD and REPORT_THRESHOLD change in the ring domain at once, and a ring read shows the new
 value in the next frame. The core uses a copy that reaches it as one whole image and takes effect at the next epoch
-start, so the thresholds and the epoch length do not change within an epoch. A write made while a transfer is in
-progress causes one more transfer after it. STATUS bit 0 is high from the write until the last transfer has closed,
-and while the core is in reset.
+start, so the thresholds and the epoch length do not change within an epoch. Every write to one of these three
+registers starts a transfer of the whole image, even when it writes the value already there. A write made while
+a transfer is in progress causes one more transfer after it. STATUS bit 0 is high from the write until the last
+transfer has closed, and while the core is in reset.
 
 A transfer arrives in the core within 3 ring_clk cycles of the edge at which the write's frame is taken when no
 transfer is in progress, and within 8 when one is. A write is in force from the first epoch whose opening edge,
@@ -437,10 +455,13 @@ Requests that meet
        read the old contents, and later keys read the new entry. A second split into the same set within that
        window sees the first through the write history, so it does not overwrite it. It takes the other way, or is
        dropped and counted when none is free.
+   * - A report request and a full insert queue entry of its level
+     - The request is dropped and counted, as given under `Candidate list`_. A repeat of one of the last four
+       prefixes queued at its level is not counted, because its insert is still to come or done.
    * - An insert and a pending list word
      - The insert does not take, move or find the pending word. A prefix whose record is still pending can be
-       held again as a new candidate in another way. If only pending and current ways remain, the insert goes to
-       the stash or is lost and counted.
+       held again as a new candidate in another way or in the stash. When both of its ways are pending, the new
+       candidate goes to the stash or is lost and counted.
    * - A ring write and a core read of one register
      - The core does not read the ring registers directly. It reads its pending copy, which a transfer replaces
        whole, and loads it only at the opening edge of an epoch. A transfer that arrives at that edge takes
@@ -452,9 +473,13 @@ Requests that meet
      - They do not meet. A slice is swept only after its level's pass has received its last query result, and
        the slice gets no command while it is busy. Keys and sweeps do not meet either, because sweeps run only
        in the pause.
-   * - The report streamer and an insert on one list set
-     - Inserts go first, and the streamer uses the list cycles that inserts leave free. Either order gives the
-       same result, because lookups ignore pending words.
+   * - The report streamer and an insert or the merge on one list set
+     - Inserts and the merge go first, and the streamer uses the list cycles that they leave free. It reads a
+       level of the epoch being merged only after that level's pass. Either order gives the same result, because
+       inserts and the merge pass over pending words and the streamer writes only those.
+   * - A core reset and a snapshot transfer
+     - The snapshot holds the nine counters from one core edge, either from before the reset or from just after
+       it, and which one is free.
 
 Resets at the ports
 -------------------

@@ -134,10 +134,19 @@ every entry reads as zero in the next epoch.
 
 The minimum of the rows after the update is compared with the split and report thresholds. Both flags are level
 triggered. A slice flags every update whose estimate is at or above a threshold, because collisions in other rows
-can lift a prefix's minimum past the threshold without any of its own updates crossing it.
+can lift a prefix's minimum past the threshold without any of its own updates crossing it. The estimate and both
+flags leave the slice pins exactly 5 edges after the command is registered there, for updates and queries alike.
+
+A sweep or a clear starts a sequencer in the slice that walks the 128 words of both banks of every row. A sweep
+reads each word and rewrites every entry whose epoch bit differs from the command's, giving it that bit and a count
+of zero. A clear writes every entry in the same way without reading. slice_busy is high for 131 cycles from the
+edge after the command is registered. A command that reaches the slice while the sequencer runs is dropped, so the
+top sends nothing to a busy slice. rst_n is registered at the slice pins like every other input, and it clears the
+valid bits of the pipeline and the sequencer but not the banks.
 
 SKETCH_ROWS trades accuracy for area only. Each row adds two banks (562 um2) and its own read-modify-write logic,
-and the throughput and pipeline do not change.
+the minimum of the rows grows with the number of row pairs, and the throughput and pipeline do not change.
+Section Size gives the figures.
 
 Expansion tables and list
 -------------------------
@@ -148,23 +157,66 @@ table can hold 512 prefixes. The pause invalidates every entry that was not writ
 epoch, and the table sweep reads and rewrites each of the 256 words in 512 cycles, in parallel with the merge.
 
 The heavy-candidate list is two 256x128 macros, one per way, split into four regions of 64 sets, one per level, so
-way w of set s in level L is word 64 L + s of macro w. A list word holds the prefix (64 bits), the epoch bit, the
-report-pending bit, the estimate or conditioned count (31 bits) and the descendant sum (31 bits). The level is
-given by the region. Each level also has a stash of four words in clock-gated flops.
+way w of set s in level L is word 64 L + s of macro w. The level is given by the region. Each level also has a
+stash of four words in clock-gated flops, which keep only the prefix bits of their level. Every word of the ways
+and the stash has this format.
 
-Report requests go through a filter that remembers the last four prefixes queued for each level and is cleared at
-each pause, then into an insert queue of two entries per level. The insert engine serves the levels in turn. An
-insert takes 3 cycles (the read of both ways, the wait for the macro, the decision and write), and each move adds 2
-cycles, so an insert that makes all four moves takes 11 cycles. The list is not on the key path, so an insert does
-not stall a key.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
 
-The queue and the filter hold three requests per level besides the one in progress. In the burst of finding 4 of
-*lachute design review*, 32 equal-rate flows under different /16 prefixes reach the report threshold at all four
-levels within 32 cycles, 128 requests in all. The engine places about 11 of them in those cycles and 12 wait, and
-the other 105 are dropped and counted. Because the flags are level triggered, each flow asks again with its next
-flagged update, so at one insert per 3 cycles all 128 prefixes are listed within about 400 cycles while the flows
-keep sending. A prefix whose last flagged updates all find the queue full is missed, and this stays an open
-weakness.
+   * - Bits
+     - Live word
+     - Pending word
+   * - [127:64]
+     - prefix, zero below the level
+     - prefix, zero below the level
+   * - [63]
+     - epoch bit of the last insert or merge
+     - epoch bit of the merged epoch
+   * - [62]
+     - 0
+     - 1
+   * - [61:31]
+     - estimate
+     - conditioned count, at least 1
+   * - [30:0]
+     - descendant sum, saturating at 2^31 - 1
+     - final estimate, all ones when saturated
+
+A word whose estimate field is zero is empty. A live word is current when its epoch bit equals the epoch bit in
+force and stale otherwise. A pending word waits for the report streamer, and inserts, lookups and the merge all
+pass over it.
+
+Report requests, registered by split control at edge 11, first meet a filter that remembers, for each level, the
+last four prefixes it has queued. A request for one of them is dropped as a repeat, and the filter is cleared when
+the merge starts. Every other request enters an insert queue of one entry per level, or is dropped and counted when
+that entry is full. Up to four requests can be dropped in one cycle, so the drops wait in a backlog of up to 65,535
+and leave it as one ev_request_dropped pulse per cycle. When more than one level waits, a 16-bit LFSR picks the
+level to serve first. Strict turns would serve each level at a fixed period, and flows whose requests repeat at a
+multiple of that period would then take the entry every time and shut out the others.
+
+An insert of prefix P takes 3 cycles (the read of both ways, the wait for the macro, the decision and write).
+
+1. A live copy of P in way 0, then in way 1, then in the stash, is kept. When that copy is stale it is refreshed
+   in place with the current epoch bit, the new estimate and a descendant sum of zero.
+2. Otherwise P goes into a free way, way 0 first. A way is free when it is empty, or stale and not pending.
+3. Otherwise P displaces the resident of way 0, or of way 1 when way 0 is pending. The displaced resident moves to
+   its other way, where it can displace the next one, for at most four relocations of 2 cycles each. A chain also
+   ends at a pending word.
+4. The resident left over, or P itself when both ways are pending, goes into the first free stash entry of the
+   level, or is lost and counted.
+
+An insert that makes all four relocations takes 11 cycles. The list is not on the key path, so an insert never
+stalls a key.
+
+In the burst of finding 4 of *lachute design review*, 32 equal-rate flows under different /16 prefixes reach the
+report threshold at all four levels within 32 cycles, 128 requests in all. At one insert every 3 cycles the engine
+places about 11 of them in those cycles, four more wait in the queue, and the rest are dropped and counted.
+Because the flags are level triggered, each flow asks again with its next flagged update, so the 128 prefixes can
+all be listed within about 400 cycles while the flows keep sending. A prefix whose flagged updates all meet a full
+entry is still missed. The capacity run of the testbench found one such burst prefix in the sign-off run (see
+Verification), so the queue does not absorb the burst and this weakness stays open.
 
 Candidate list capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,18 +249,27 @@ the collector holds report_ready low.
 Epoch-end pause
 ---------------
 
-The epoch timer ends an epoch. key_ready drops, the key pipeline drains for 13 cycles, the table sweep starts, and
-the list first empties its insert queue and then merges level by level from /64 up to /16. Each candidate is
-queried in its slice for its final estimate, and the query result returns 9 cycles later. Its nearest held
-ancestor is found with one read of both ways per level above it and updated with one write. When both
-candidates of a set are resolved, the set is written back in one cycle with the conditioned counts and the
-report-pending bits. Each slice is swept as soon as its level's pass no longer needs it.
+The epoch timer ends an epoch. key_ready drops, and merge_start follows 13 cycles later, when the split write
+of the last key taken has landed. The table sweep starts in the same cycle and reads and rewrites the 256 words of
+every table in 512 cycles. The list first empties its insert queue and then merges level by level from /64 up to
+/16, using the report threshold latched at merge_start.
 
-The list port does one access per cycle, and it sets the length of each pass. For a level with n current
-candidates (stash included), a pass scans 64 sets and two stash pairs and writes back 64 sets. Each candidate
-below /16 also needs one read of both ways for every level above it and one write to its ancestor. At /16 the
-pass is paced by the queries instead. The insert queue holds at most two requests per level, four more wait in
-the filter and one may be in progress, and each can take 11 cycles against a full list.
+A pass reads the 64 sets and the two stash pairs of its level. Every word that is current, live and not pending
+is a candidate, and every stale live word is written empty. Each candidate is queried in its slice for its final
+estimate E, and the result returns 9 cycles after the query. The conditioned count is C = max(E - D, 0), where D
+is the descendant sum, and the candidate is reported when C reaches the threshold or E is saturated. Below /16 the
+ancestors are then looked up with one read of both ways and a compare of the stash for every level above, and the
+nearest current one found has its sum raised by E for a reported candidate or by D for one that is not, with one
+write. When both words of
+a set are resolved, the set is written back in one cycle. A reported candidate becomes a pending word, and one
+that is not keeps E as its estimate. A slice is swept as soon as its level's pass has received its last query
+result.
+
+The list port does one access per cycle, and it sets the length of each pass. A pass scans at most one set or
+stash pair every other cycle and writes back every set that holds a candidate or a stale word, about 130 port
+cycles, and each candidate at level L (0 for /16) adds L ancestor reads and one write. The /16 pass needs no
+ancestor search and is paced by the scan and the queries instead. At most one request per level waits in the
+insert queue and one insert may be in progress, and each can take 11 cycles against a full list.
 
 .. list-table::
    :header-rows: 1
@@ -220,58 +281,67 @@ the filter and one may be in progress, and each can take 11 cycles against a ful
    * - drain the key pipeline
      - 13
      - 13
-   * - empty the insert queue, 13 inserts of 11 cycles
-     - 143
-     - 143
-   * - /64 pass: 128 set accesses, 3 reads and a write per candidate
-     - 128 + 4n
-     - 656
-   * - /48 pass: 128 set accesses, 2 reads and a write per candidate
-     - 128 + 3n
-     - 524
-   * - /32 pass: 128 set accesses, 1 read and a write per candidate
-     - 128 + 2n
-     - 392
-   * - /16 pass: 64 set reads, one query per candidate
-     - 64 + n
-     - 196
-   * - turn-around between passes, 4 x 15
-     - 60
-     - 60
-   * - sweep of the /16 slice (128 words, all banks at once)
-     - 140
-     - 140
-   * - total
-     - 804 + 10n
-     - 2,124
+   * - empty the insert queue, 5 inserts of 11 cycles
+     - 55
+     - 55
+   * - /64 pass
+     - about 130 + 4n
+     - 658
+   * - /48 pass
+     - about 130 + 3n
+     - 526
+   * - /32 pass
+     - about 130 + 2n
+     - 394
+   * - /16 pass
+     - about 36 + n, at least 132
+     - 168
+   * - sweep of the /16 slice after its last query result
+     - about 135
+     - 135
+   * - sum of the steps
+     -
+     - 1,949
 
-The pause stays within 2,048 cycles while no level holds more than 124 current candidates. At the stated
-capacity of 64 per level it takes about 1,444 cycles. A full list, 128 ways and four stash entries in every level,
-with a full insert queue, needs 2,124 cycles and overruns by 76. That needs more than 124 prefixes per level at
-or above the report threshold in one epoch. At the default threshold (5% of the port's traffic in a 1 ms epoch)
-at most 20 prefixes per level can reach it, but a REPORT_THRESHOLD below about 0.8% of an epoch's traffic can
-reach the overrun. This stays an open point until the pause run measures the merge. The table sweep (512 cycles)
-and the sweeps of the /64, /48 and /32 slices run in parallel with the passes and add nothing.
+A level holds at most 132 candidates, 128 in its ways and 4 in its stash, so n = 132 is the worst case at any
+threshold. A unit-level simulation of the list with 132 candidates in every level, a full insert queue and
+report_ready low through the pause measured 1,983 cycles, 34 more than the sum of the steps, which leaves 65 of
+the 2,048 cycles. That simulation counts 14 cycles for the drain and 140 for the last sweep. At the stated
+capacity of 64 per level the steps add to about 1,300 cycles. The table sweep and the sweeps of the /64, /48 and
+/32 slices run in parallel with the passes and add nothing. The pause run of the testbench, with more chains than
+the list holds, measured a longest pause of 1,283 cycles.
 
 Report stream
 ~~~~~~~~~~~~~
 
-The merge never waits for report_ready. A streamer sends the pending words through the pause and into the next
-epoch, using only the list cycles that the merge and the inserts leave free, and writes each word empty when its
-record leaves. An insert does not take a pending word, and the next merge skips them. A collector that holds
+The merge never waits for report_ready. A streamer walks the list level by level from /64 and sends the pending
+words of the oldest waiting epoch through the pause and into the next epoch. It reads a newly merged level only
+once that level's pass is over, and it uses only the list cycles that the merge and the inserts leave free. Each
+record goes into a two-record buffer ahead of the output registers, and the word is written empty in the next free
+list cycle. An insert does not take a pending word, and the next merge skips them. A collector that holds
 report_ready low therefore delays reports and may cost candidates and whole epochs of records, which are counted,
-but it does not lengthen the pause. The order of records and markers is given in *lachute ports and registers*,
-section Report stream.
+but it does not lengthen the pause.
+
+An epoch waits from its merge_start until its end-of-epoch marker has entered the buffer. When a merge starts
+while two epochs are already waiting, the merge runs as usual but marks no word pending, counts each record it
+would have sent in COUNTER[7], and the streamer sends only its marker in turn. The order of records and markers
+is given in *lachute ports and registers*, section Report stream.
 
 Clock-domain crossings
 ----------------------
 
 Configuration moves from the ring domain to the core as one 94-bit image held in clock-gated flops, by a
-four-phase request and acknowledge through two-stage synchronisers. The core copies the image on the synchronised
-request and loads it into its active copy at the next epoch start. The core's synchronised reset also crosses
-into the ring domain, and while the ring side sees it asserted it keeps a transfer pending, so the image is sent
-again once the core runs. Counters move the other way as a snapshot, by the same handshake, into a bank that is
-stable while the ring reads it. STATUS bit 2 crosses through a synchroniser. Nothing else crosses.
+four-phase request and acknowledge through two-stage synchronisers. A write to any of the three configuration
+registers, even of the value already there, marks a transfer pending, and a transfer starts only when the
+previous request and acknowledge are both low again. The core copies the image on the synchronised request and
+loads it into its active copy at the next epoch start. The core's synchronised reset also crosses into the ring
+domain, and while the ring side sees it asserted it keeps a transfer pending, so the image is sent again once the
+core runs.
+
+Counters move the other way as a snapshot, by the same handshake, into a clock-gated bank of nine words that has no
+reset. The core writes the bank only on the request of a snapshot, before its acknowledge, and COUNTER reads
+return 0 until the ring side has seen that acknowledge, so the ring side reads the bank without a synchroniser.
+STATUS bit 2 crosses through a synchroniser. Nothing else crosses.
 
 Memories
 --------
@@ -319,6 +389,108 @@ every figure that rests on them is an estimate.
 Every macro has its signal pins on its west edge in M4 and blocks M1 to M4, so signal and power routes cross
 macros on M5 and above.
 
+Size
+----
+
+The requirements and the first plan put the block at about 104,000 cells, from estimates of 22,000 cells per slice
+and 16,000 for the top. The first synthesis of the RTL gives about a third of that in each slice and almost three
+times as much in the top, where the candidate list takes about 34,000 cells. The RTL implements the function
+specified here and no more, so no logic was added to reach the planned size and none was left out to stay near
+it. The planned size is therefore corrected to about 73,500 cells before mapping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 24 12
+
+   * - Level
+     - Generic cells
+     - Flops
+     - Mapped cells
+     - Macros
+   * - slice
+     - 7,417
+     - 616
+     - 6,831 (840 um2)
+     - 8
+   * - top without the slices
+     - 43,790
+     - 10,236
+     - **pending**
+     - 8
+   * - block, four slices and the top
+     - 73,458
+     - 12,700
+     - **pending**
+     - 40
+
+Generic cells are the internal gates of a Yosys ``synth`` run of the RTL with the macros and the slices as black
+boxes, before mapping, scan insertion, the clock tree and repair, so they measure size and are not the count as
+placed. The mapped slice figures come from ``make synth-slice``, which ran before the H3 hash package was
+regenerated in its present form. The hashes compute the same function, so the next run should move the count
+little. The mapped top count will come from ``make synth-top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Largest units of the top
+     - Generic cells
+     - Flops
+   * - merge engine
+     - 14,720
+     - 3,168
+   * - list port and read multiplexers
+     - 6,157
+     - 313
+   * - insert engine
+     - 5,969
+     - 263
+   * - split control and its write history
+     - 4,410
+     - 1,214
+   * - recent-request filter
+     - 3,169
+     - 961
+   * - stash, 16 words
+     - 1,664
+     - 1,664
+
+SKETCH_ROWS sets the number of rows in every slice, and with it the macro count, because each row has two banks in
+each of the four slices. A row adds about 1,160 to 1,210 cells and 95 flops, and the minimum of the rows takes
+1,587, 2,442 and 3,475 cells for 3, 4 and 5 rows. The top does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 16 16 20
+
+   * - SKETCH_ROWS
+     - Slice cells
+     - Slice flops
+     - Banks per slice
+     - Macros
+     - Block cells
+   * - 3
+     - 5,351
+     - 521
+     - 6
+     - 32
+     - 4 x 5,351 + 43,790 = 65,194
+   * - 4
+     - 7,417
+     - 616
+     - 8
+     - 40
+     - 4 x 7,417 + 43,790 = 73,458
+   * - 5
+     - 9,619
+     - 711
+     - 10
+     - 48
+     - 4 x 9,619 + 43,790 = 82,266
+
+Only SKETCH_ROWS = 4 gives the 40 macros of the requirements, and no allowed value reaches 104,000 cells, so the
+block keeps 4 rows.
+
 Floorplan
 ---------
 
@@ -344,46 +516,46 @@ Outlines
 
 Utilisation is standard cells (taps included, fill and decap excluded) plus macros, over the core area, measured
 on the routed slice. It must lie between 52% and 54%. Cell area grows by 8% to 24% from the scan netlist to the
-routed design on this platform, so the slice outline is set from the first routed slice as (routed cell area with
-taps + macro area) / 0.53, and the top outline is derived from it. The figures below are first estimates and stay
-estimates until then.
+routed design on this platform, so the slice outline is set again from the first routed slice as (routed cell
+area with taps + macro area) / 0.53, and the top outline is derived from it. Until then the flow uses the first
+outline below, derived from the first synthesis.
 
 The slice's width is set by its four bank pairs along the edge away from the pins. Each pair is 16.72 um of
-macros with about 13 um of the row's read-modify-write logic between the two banks, which gives about 121 um. The
-height follows from the area. The spine's height is set by the 84 um list macros standing upright, plus 6 um on
-each side for their halo and power straps.
+macros with a channel of 12 um for the row's read-modify-write logic, which gives 114.9 um. The height follows
+from the area. The spine's height is set by the area of the top's cells, which is now larger than the 84 um list
+macros standing upright would need.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - Item
-     - First estimate
-   * - slice cells
-     - 22,000, about 2,900 um2 (0.13 um2 per cell)
-   * - slice cells, measured at the first synthesis
-     - **to be filled in from the first synthesis**
+     - First outline
+   * - slice cells, first synthesis
+     - 6,831 cells, 840 um2
+   * - slice cells after the swap of 616 flops to SDFH
+     - 840 + 616 x 0.073 = 885 um2
    * - slice macros
      - 8 x 8.36 x 33.6 um = 2,247 um2
-   * - slice core at 53%, from synthesis
-     - (2,900 + 2,247) / 0.53 = 9,710 um2
-   * - slice core at 53%, routed (cells +16%, taps 70 um2)
-     - (3,364 + 70 + 2,247) / 0.53 = 10,720 um2, range 10,280 to 11,160
-   * - slice outline
-     - 121 x 89 um
-   * - top cells
-     - 16,000, about 2,100 um2
-   * - top cells, measured at the first synthesis
-     - **to be filled in from the first synthesis**
+   * - slice core
+     - 115.1 x 54.5 um (202 rows) = 6,279 um2
+   * - routed slice utilisation before taps, cells +16%
+     - (1,027 + 2,247) / 6,279 = 52.1%, range 51.0% to 53.3% for +8% to +24%
+   * - slice die
+     - 117.3 x 56.7 um
+   * - top cells after the scan swap, first synthesis in the flow
+     - about 8,300 um2, 9,650 um2 grown by 16%
+   * - top mapped cell count
+     - **pending** (``make synth-top``)
    * - spine macros
      - 2 x 351 + 4 x 702 + 2 x 1,404 = 6,320 um2
    * - spine
-     - 252 x 96 um
+     - 244.7 x 116.1 um (430 rows), of which 2 um on each side are the slice halo
    * - die
-     - (2 x 121 + 10) x (2 x 89 + 2 x 2 + 96) = 252 x 278 um, 70,060 um2
+     - (2 x 117.3 + 10.1 + 2 x 1.08) x (2 x 56.7 + 116.1 + 2 x 1.08) = 246.9 x 231.7 um
 
-The spine is sparsely filled. Its 24,190 um2 hold 6,320 um2 of macros and about 2,500 um2 of routed cells, so its
-size is set by the slices and the list macros, not by its logic.
+The spine is no longer sparse. Its macros and their halos leave about 17,600 um2, and the top's grown cell area
+fills about 55% of it, so the spine's height is set by its logic.
 
 Placement
 ~~~~~~~~~
@@ -416,7 +588,7 @@ Pins
      - Position
    * - key_valid, key_ready, key_data, key_len (80)
      - west
-     - within the spine's 96 um
+     - within the spine's 116 um
    * - report_valid, report_ready, report_data (101)
      - north
      - centred on the north channel, routed north on M7
@@ -433,9 +605,9 @@ Pins
      - south
      - beside the ring pins
 
-The report registers stand about 95 um from the north pins. In the ECO revision the route runs east along the
-spine and over the list macros on M5 to M7 to the east edge, about 126 um in x and up to 40 um in y. No repeater
-can be placed over the last 38 um, where the list macros stand.
+The report registers stand about 59 um from the north pins, the height of a north slice and its halo. In the ECO
+revision the route runs east along the spine and over the list macros on M5 to M7 to the east edge, about 123 um
+in x and up to 40 um in y. No repeater can be placed over the last 38 um, where the list macros stand.
 
 Clocks
 ------
@@ -613,10 +785,11 @@ epoch start. Keys and reports carry on.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A synchroniser can miss the first edge after an assertion and resolve the first edge after a release early, so
-the synchronised reset is asserted for at least the pin's length less two periods of its clock. It must then be
-sampled low at one edge at least, which every synchronous reset needs, and that also clears every pipeline
-because every valid bit has a reset.
+The first flop of a synchroniser samples a clean level at every edge of its clock that falls at least a setup time
+after the pin changes and a hold time before it changes back, and only the samples at the two ends can go either
+way. A reset held for L at the pin is therefore asserted at the synchroniser's output for at least
+floor((L - t_setup - t_hold) / T) whole periods of its clock T. Every flop has a synchronous reset or none and
+every valid bit has one, so one sampled edge of a synchronised reset clears its domain and every pipeline in it.
 
 .. list-table::
    :header-rows: 1
@@ -626,15 +799,16 @@ because every valid bit has a reset.
      - What sets the length
      - Minimum
    * - rst_n
-     - The ring side must sample the core's synchronised reset low at one ring_clk edge with margin, or it does not
-       send the image again and key_ready stays low. That needs 2 ring_clk periods of synchronised reset, and
-       the pin must add 2 clk periods for its own synchroniser, 21.9 ns in all. Every core flop needs only one
-       edge.
+     - Every core flop needs one edge of the synchronised reset, and the ring side must sample it low at one
+       ring_clk edge, or it does not send the image again and key_ready stays low. At 30.2 ns the core's
+       synchronised reset is asserted for at least 31 clk periods (29.2 ns), so the ring side's copy is asserted
+       for at least 2 ring_clk periods, one more than needed. The handshakes add nothing, because the core holds
+       its acknowledge low through the reset and the ring side starts a transfer only once it sees that
+       acknowledge low.
      - 32 clk periods (30.2 ns)
    * - ring_rst_n
-     - Every ring flop needs one edge of synchronised reset, which takes just over 2 ring_clk periods at the pin.
-       The handshakes add nothing, because a transfer starts only after the other side's acknowledge is seen
-       low.
+     - Every ring flop needs one edge of the synchronised reset, and at 30 ns it is asserted for at least 2
+       ring_clk periods, one more than needed. The handshakes add nothing, for the same reason.
      - 3 ring_clk periods (30 ns)
 
 The slices see the core reset two cycles later and for the same length. Both minimums assume that both clocks
@@ -643,13 +817,16 @@ run. A core reset while ring_clk is stopped leaves key_ready low until ring_clk 
 Release to key_ready
 ~~~~~~~~~~~~~~~~~~~~
 
-After rst_n rises, the core's flops see the release at the third or fourth edge. From there the block waits 3
-cycles for the slices and issues the clear in one cycle. The table clear then writes 256 words, and the list clear
-starts one cycle later, writes its 256 words and is registered once more, so key_ready rises 2 cycles after the
-table clear ends. This gives 4 + 3 + 1 + 256 + 2 = 266 cycles. The slices clear their 128 words per bank in the
-same time. In parallel, the ring side sees the release within 3 ring_clk edges, raises its request at the next
-edge, and the core copies the image within 4 clk cycles, about 47 ns or 50 cycles after rst_n rises. The clear
-therefore sets the time, and the limits below keep a margin of 14 cycles.
+Count the clk edges from the first one after rst_n rises. The core's synchronised reset is released after edge 2,
+and the core's flops see the release at edge 3. When edge 1 meets the release inside its setup window, every edge
+below moves by one. The epoch control counts 3 cycles while the slices' copy of the reset, two registers later, is
+released, and it issues the clear at edge 6. The table clear writes its 256 words at edges 7 to 262. The list clear
+starts one edge later, writes at edges 8 to 263 and signals done at edge 263, the epoch control takes that at edge
+264, and key_ready rises at edge 265. The slices clear their 128 words per bank from edge 8 for 131 cycles. In
+parallel, the ring side sees the release within 3 ring_clk edges, raises its request at the next edge, and the core
+copies the image within 4 clk cycles, about 47 ns or 50 cycles after rst_n rises. The clear therefore sets the
+time, 265 cycles or 266 with the late synchroniser edge, and the testbench measures 265. The limits below keep a
+margin of 14 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +845,10 @@ Ports in reset
 No port takes a transfer while the logic behind it is in reset. key_ready and report_valid are registers that are
 cleared at the first edge at which the core's synchronised reset is asserted, together with the intake and report
 registers. A key offered in the cycle before that edge meets the reset at the same edge and is discarded with the
-rest of the core's state. ring_ready falls at the first ring_clk edge of the node's synchronised reset, and the
-controller keeps the ring idle from the assertion of ring_rst_n until ring_ready is high again. The port rules in
-each case are given in *lachute ports and registers*, section Resets at the ports.
+rest of the core's state. ring_ready is a register that is cleared at the first ring_clk edge at which the node's
+synchronised reset is asserted, and the controller keeps the ring idle from the assertion of ring_rst_n until
+ring_ready is high again. The port rules in each case are given in *lachute ports and registers*, section Resets at
+the ports.
 
 Scan
 ----
@@ -689,8 +867,9 @@ the spine and resizes or adds buffers only where the new budgets need them. It k
 the flops and their places, and the RTL, so the frozen RTL and scripts still rebuild the base.
 
 About 140 um of report route needs a port buffer for each of the 101 pins and one or two repeaters per net, 200 to
-300 instances in all. The limit is 4% of the top's instances, about 640 of 16,000 cells before the tree and
-repair, and the measured count is pending. Every sink's clock arrival must stay within 5 ps of the base, and the
+300 instances in all. The limit is 4% of the top's instances. At the 43,790 generic cells of the first synthesis
+that is about 1,750, and it grows with the mapped, scanned and repaired count, which is pending, as is the
+measured count of touched instances. Every sink's clock arrival must stay within 5 ps of the base, and the
 ECO database is proved equivalent to the frozen RTL.
 
 Verification
@@ -698,38 +877,61 @@ Verification
 
 The reference model (Python) and this specification come before the RTL. The self-checking testbench runs under
 Verilator, and it is written from *lachute ports and registers* by someone other than the RTL's author. It has
-these runs.
+eleven runs, and every one has been run on the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 50 32
 
    * - Run
      - Checks
+     - Result
    * - ``+test=directed``
      - the directed cases of the reference model, record by record
+     - pass
    * - ``+test=collisions``
      - a prefix lifted over both thresholds by collisions alone is expanded and reported
+     - pass
    * - ``+test=splits``
      - the 13-cycle split window, and splits into one table set within the window
+     - pass
    * - ``+test=pause``
      - report_ready low through the whole pause and random afterwards, a pause of at most 2,048 cycles and
        exactly-once delivery
+     - pass, longest pause 1,283 cycles
    * - ``+test=capacity``
-     - 64 heavy prefixes in one level, the insert burst, and the loss counters beyond the capacity
+     - 64 heavy prefixes in one level, the 128-request burst of finding 4, and the loss counters beyond the
+       capacity
+     - **fail** in the sign-off run, one /64 prefix of the burst not reported (passed in an earlier run)
    * - ``+test=config``
      - thresholds and epoch length changed in mid-epoch take effect at the next epoch start
+     - pass
    * - ``+test=saturation``
      - counts near 2^31 through three levels, and saturated prefixes always reported
+     - pass, in about 120 s
    * - ``+test=ring``
      - frames for this node and others, reads after writes, ring_ready
+     - pass
    * - ``+test=resets``
      - each reset alone and both together in mid-traffic, at the minimum lengths, from a random state, in each
        cycle of a configuration transfer, and an access in the first cycle after each reset
+     - pass, key_ready 265 cycles after rst_n rises, ring_ready 3 ring_clk cycles after ring_rst_n rises
    * - ``+test=review``
      - the dropped insert request, the report order across two waiting epochs, and a record held across a pause
+     - pass
    * - ``+test=workload``
      - sustained traffic, printing ``FIGURE keys_per_cycle`` and ``FIGURE keys_per_free_cycle``
+     - pass, 1.0000 keys per free cycle
 
-The top's goals are a bench_keys_per_free_cycle of 1.0 and at least 595 Mpps at the signed-off period. None of
-these runs, and no synthesis, layout or sign-off run, has been made yet, so every measured figure is pending.
+The capacity run fails because the insert queue holds one request per level, so a request that meets a full
+entry is dropped and comes back only with a later flagged update of the same prefix. The miss stands in the
+sign-off pending list with its figure, and the weakness is described under Expansion tables and list.
+
+The saturation run needs 8.4 million keys of 256 units to bring a /64 prefix to the 31-bit ceiling, so it takes
+about 120 s on its own. The sign-off command allows 40 s for all runs together, and the bench exceeds that budget
+for as long as this run is part of it.
+
+The workload runs epochs of 4,096 cycles, so its pauses take a large share of the time and its keys_per_cycle is
+0.8346. Its keys_per_free_cycle of 1.0000 meets the goal of 1.0. The other goal, at least 595 Mpps at the
+signed-off period, waits for sign-off timing. The slice and the top have been synthesized, and the layout and
+sign-off figures are pending.
