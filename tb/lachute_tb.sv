@@ -1401,7 +1401,7 @@ module lachute_tb;
     stalls.push_back(key_cycle(sibling, 1) + SPLIT_STALL_CYCLE);
     stalls.push_back(key_cycle(child, 1) + SPLIT_STALL_CYCLE);
     wait_pause(0);
-    foreach (books[0].stalls_seen[index]) seen.push_back(books[0].stalls_seen[index]);
+    seen = books[0].stalls_seen;
     if (seen != stalls) fail($sformatf("collisions: epoch 0 stalls at %p, expected %p", seen, stalls));
     wait_marker(0);
     expected.push_back(make_record(lifted, 0, 0, 104));
@@ -1434,7 +1434,7 @@ module lachute_tb;
     stalls.push_back(key_cycle(sibling_deep, 1) + SPLIT_STALL_CYCLE);
     stalls.push_back(key_cycle(child, 1) + SPLIT_STALL_CYCLE);
     wait_pause(1);
-    foreach (books[1].stalls_seen[index]) seen.push_back(books[1].stalls_seen[index]);
+    seen = books[1].stalls_seen;
     if (seen != stalls) fail($sformatf("collisions: epoch 1 stalls at %p, expected %p", seen, stalls));
     wait_marker(1);
     expected.delete();
@@ -1682,6 +1682,12 @@ module lachute_tb;
     // epoch 3: more heavy /16s than the list holds, every loss counted
     take_snapshot(earlier);
     wait_epoch(3);
+
+    // Release every earlier prefix except the burst /16s, whose table entries
+    // are still valid in epoch 3. With all 96 earlier /16s held, 150 more
+    // seldom fit into the free sketch entries and table sets.
+    forget_prefixes();
+    for (int group = 0; group < 32; group++) registry.claim(0, groups[group][0]);
     repeat (150) overflow.push_back(pick_prefix(0, '0));
     for (int round = 0; round < 4; round++) begin
       foreach (overflow[index]) begin
@@ -1785,7 +1791,10 @@ module lachute_tb;
              book_count(current, 2, chain[2]), book_count(current, 3, chain[3]));
     if (book_count(current, 2, chain[2]) < COUNT_MAX || book_count(current, 3, chain[3]) >= COUNT_MAX) fail("bench: saturation traffic missed its target");
     wait_marker(0);
-    foreach (books[0].records[index]) $display("saturation: record %s", record_text(books[0].records[index]));
+    begin
+      epoch_book book = books[0];
+      foreach (book.records[index]) $display("saturation: record %s", record_text(book.records[index]));
+    end
     for (int level = 0; level < LEVELS; level++) begin
       if (!has_record(books[0], chain[level], level)) fail($sformatf("saturation: /%0d not reported", 16 * (level + 1)));
     end
