@@ -1,0 +1,184 @@
+# lachute implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+SLICE := build/lachute_slice
+TOP := build/lachute
+SLICE_RESULTS := $(SLICE)/results/asap7/lachute_slice/base
+TOP_RESULTS := $(TOP)/results/asap7/lachute/base
+SLICE_REPORTS := $(SLICE)/reports/asap7/lachute_slice/base
+TOP_REPORTS := $(TOP)/reports/asap7/lachute/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# add DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# orfs LEVEL TARGETS...
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(2)
+
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+SLICE_RTL := designs/lachute_slice.json $(call design_files,designs/lachute_slice.json)
+TOP_RTL := design.json $(call design_files,design.json)
+SLICE_SDC := $(wildcard constraints/lachute_slice.*.sdc)
+TOP_SDC := $(wildcard constraints/lachute.*.sdc)
+
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice abstract-slice \
+	synth-top floorplan-top place-top early early-slice early-top early-ci \
+	ci-flow check-floorplan check-floorplan-damaged images clean-slice clean-top FORCE
+
+all: place-slice place-top
+
+# stage input stamps
+# Each stamp holds a digest of its stage's inputs and of the stamp before it,
+# so a stage reruns when content upstream changes.
+$(SLICE)/stamps/synth.hash: FORCE
+	@scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) flow/lachute_slice/config.mk flow/lachute_slice/setup.tcl
+
+$(SLICE)/stamps/floorplan.hash: $(SLICE)/stamps/synth.hash FORCE
+	@scripts/stamp.sh $@ $< $(FLOW_LIBRARY) $(wildcard flow/lachute_slice/*)
+
+$(SLICE)/stamps/place.hash: $(SLICE)/stamps/floorplan.hash FORCE
+	@scripts/stamp.sh $@ $<
+
+$(SLICE)/stamps/abstract.hash: $(SLICE)/stamps/place.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lib/abstract.tcl
+
+$(SLICE)/stamps/cts.hash: $(SLICE)/stamps/place.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl
+
+$(TOP)/stamps/synth.hash: FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) flow/lachute/config.mk flow/lachute/setup.tcl flow/lachute/synth.tcl
+
+$(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/abstract.done FORCE
+	@scripts/stamp.sh $@ $< $(SLICE)/abstract/lachute_slice.lef $(SLICE)/abstract/lachute_slice_slow.lib \
+		$(SLICE)/abstract/lachute_slice_fast.lib $(FLOW_LIBRARY) $(wildcard flow/lachute/*)
+
+$(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
+	@scripts/stamp.sh $@ $<
+
+# slice
+synth-slice: $(SLICE)/synth.done
+floorplan-slice: $(SLICE)/floorplan.done
+place-slice: $(SLICE)/place.done
+abstract-slice: $(SLICE)/abstract.done
+
+$(SLICE)/synth.done: $(SLICE)/stamps/synth.hash
+	$(call orfs,lachute_slice,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE)/1_synth.v
+	$(PYTHON) scripts/cell_count.py $(SLICE_REPORTS)/synth_stat.txt | tee $(SLICE)/synth_cells.txt
+	touch $@
+
+$(SLICE)/floorplan.done: $(SLICE)/stamps/floorplan.hash $(SLICE)/synth.done
+	$(call orfs,lachute_slice,do-floorplan)
+	touch $@
+
+$(SLICE)/place.done: $(SLICE)/stamps/place.hash $(SLICE)/floorplan.done
+	$(call orfs,lachute_slice,do-place)
+	$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
+		REPORT_STAGE=3_place RUN_LOG_NAME_STEM=timing_3_place)
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE)/placed.odb
+	touch $@
+
+cts-slice: $(SLICE)/cts.done
+
+$(SLICE)/cts.done: $(SLICE)/stamps/cts.hash $(SLICE)/place.done
+	$(call orfs,lachute_slice,do-cts)
+	$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
+		REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=timing_4_cts)
+	touch $@
+
+# Views are written in one session a corner, because a session with both
+# corners gives the fast view the slow clock-to-output.
+$(SLICE)/abstract.done: $(SLICE)/stamps/abstract.hash $(SLICE)/place.done
+	for corner in slow typical fast; do \
+		$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=$$corner \
+			ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(CURDIR)/$(SLICE)/abstract \
+			RUN_LOG_NAME_STEM=abstract_$$corner) || exit 1; \
+	done
+	touch $@
+
+# top
+synth-top: $(TOP)/synth.done
+floorplan-top: $(TOP)/floorplan.done
+place-top: $(TOP)/place.done
+
+$(TOP)/synth.done: $(TOP)/stamps/synth.hash
+	$(call orfs,lachute,do-yosys-canonicalize do-yosys)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v
+	$(PYTHON) scripts/cell_count.py $(TOP_REPORTS)/synth_stat.txt | tee $(TOP)/synth_cells.txt
+	touch $@
+
+# The top's database needs the slice views, so it is linked here.
+$(TOP)/floorplan.done: $(TOP)/stamps/floorplan.hash $(TOP)/synth.done
+	$(call orfs,lachute,do-1_synth do-floorplan)
+	touch $@
+
+$(TOP)/place.done: $(TOP)/stamps/place.hash $(TOP)/floorplan.done
+	$(call orfs,lachute,do-place)
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
+		REPORT_STAGE=3_place RUN_LOG_NAME_STEM=timing_3_place)
+	cp $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
+	touch $@
+
+# checks
+# ci-flow fails on an unconstrained endpoint, an SDC name that matches
+# nothing, an illegal macro or an open supply in either mode, then holds the
+# placed slice to the floorplan and scan targets. It reads the legalised
+# database, because global placement leaves cells over the banks.
+ci-flow: $(SLICE)/place.done
+	for mode in func shift; do \
+		$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl \
+			CHECK_STAGE=3_place CHECK_MODE=$$mode RUN_LOG_NAME_STEM=check_flow_$$mode) || exit 1; \
+	done
+	openroad -no_init -exit -python scripts/check_floorplan.py --level lachute_slice --odb $(SLICE)/placed.odb
+
+check-floorplan: $(SLICE)/place.done
+	openroad -no_init -exit -python scripts/check_floorplan.py --level lachute_slice --odb $(SLICE)/placed.odb
+	if [ -f $(TOP)/placed.odb ]; then \
+		openroad -no_init -exit -python scripts/check_floorplan.py --level lachute --odb $(TOP)/placed.odb; fi
+
+# The check must fail on a damaged copy of the placed slice.
+check-floorplan-damaged: $(SLICE)/place.done
+	if openroad -no_init -exit -python scripts/check_floorplan.py --level lachute_slice \
+		--odb $(SLICE)/placed.odb --damage; then \
+		echo "check_floorplan passed a damaged slice"; exit 1; fi
+	@echo "check_floorplan failed on the damaged slice, as it must"
+
+early: early-slice early-top
+
+# The top is not placed in CI, so its early run reads the synthesised netlist.
+early-ci: $(SLICE)/place.done $(SLICE)/abstract.done $(TOP)/synth.done
+	$(SIGNOFF) run signoff/lachute_slice.toml --early $(SLICE)/placed.odb
+	$(SIGNOFF) run signoff/lachute.toml --early $(TOP)/1_synth.v
+
+early-slice: $(SLICE)/place.done
+	$(SIGNOFF) run signoff/lachute_slice.toml --early $(SLICE)/placed.odb
+
+early-top: $(TOP)/synth.done
+	if [ -f $(TOP)/placed.odb ]; then \
+		$(SIGNOFF) run signoff/lachute.toml --early $(TOP)/placed.odb; \
+	else \
+		$(SIGNOFF) run signoff/lachute.toml --early $(TOP)/1_synth.v; fi
+
+images:
+	scripts/layout_image.sh lachute_slice $(SLICE)/placed.odb doc/images/lachute_slice_placed.png
+	scripts/layout_image.sh lachute $(TOP)/placed.odb doc/images/lachute_placed.png
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:
+
+include $(wildcard mk/*.mk)
+
+include mk/test.mk

@@ -1,0 +1,66 @@
+# lachute scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+set period 10000
+
+# shift clocks
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name ring_clk -period $period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# scan enable
+# Every flop takes its scan input in this mode. OpenSTA passes no clock edge
+# through an ICG whose SE is held high, so it leaves the gated registers untimed.
+set_case_analysis 1 [get_ports scan_en]
+
+# port drivers and loads
+if {![info exists ::block_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# key, report and scan ports
+# Chain 31 holds the ring-clock flops, so its ports are timed against ring_clk.
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {key_valid key_data[*] key_len[*] report_ready scan_en scan_in[*]}]
+set core_inputs [lsearch -all -inline -not $core_inputs [get_ports {scan_in[31]}]]
+set core_outputs [get_ports {key_ready report_valid report_data[*] scan_out[*]}]
+set core_outputs [lsearch -all -inline -not $core_outputs [get_ports {scan_out[31]}]]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# register ring
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in[*] ring_node_id[*] scan_in[31]}]
+set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out[*] ring_ready scan_out[31]}]
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# asynchronous resets
+# rst_n and ring_rst_n enter two-flop synchronisers in their own domains. The
+# zero input delay only gives the timer a start point, and the bound keeps the
+# route short. Hold has no meaning for an asynchronous edge.
+set_input_delay 0 -clock [get_clocks clk] [get_ports rst_n]
+set_input_delay 0 -clock [get_clocks ring_clk] [get_ports ring_rst_n]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ring and core crossings
+# The two shift clocks stay asynchronous, and no chain crosses between them.
+# The bound is the functional one, so the crossings are held to one core period.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# on-chip variation
+# The path counts from the project root, where the flow and sign-off run.
+source constraints/lachute.derate.sdc

@@ -1,0 +1,90 @@
+# lachute flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BLOCK_FLOW = $(PROJECT_ROOT)/flow/lachute
+export FLOW_LIBRARY = $(PROJECT_ROOT)/flow/lib
+
+export PLATFORM = asap7
+export DESIGN_NAME = lachute
+export DESIGN_NICKNAME = lachute
+
+# design sources
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lachute.func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# slice abstract and memories
+# The slice views come from the placed slice, so synthesis only needs the
+# slice as a black box.
+export SLICE_VIEWS = $(PROJECT_ROOT)/build/lachute_slice/abstract
+export SYNTH_BLACKBOXES = lachute_slice
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(wildcard $(SLICE_VIEWS)/lachute_slice.lef)
+export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The slice RTL is read only as a black box, but its banks must still be
+# known cells for the reader to accept it.
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(wildcard $(SLICE_VIEWS)/lachute_slice_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(wildcard $(SLICE_VIEWS)/lachute_slice_fast.lib)
+
+# synthesis
+# The stock adder map and the generic ABC pass give slow adders on this kit.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_FLOW)/synth.tcl
+
+# floorplan
+# Two slices of 117.288 um, a channel of about 10 um and 0.048 um on each
+# side, within which place_macro moves a slice onto the M5 tracks, set the
+# width (4,532 sites). Two slices of 56.70 um and a spine of 116.10 um (430
+# rows), of which 2.16 um on each side are the slice halo, set the height. The
+# spine holds the 84 um list macros, the two rows of 42 um tables, and 8,323
+# um2 of cells (synthesis and scan), 9,655 um2 when grown by 16%, at about 55%
+# of the 17,600 um2 that the macros leave free.
+export DIE_AREA = 0 0 246.888 231.66
+export CORE_AREA = 1.08 1.08 245.808 230.58
+# The halo above and below a slice is 8 rows (2.16 um), so that the rows cut
+# for it end on a row boundary.
+export SLICE_HALO = 2.16
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/floorplan.tcl
+export POST_TAPCELL_TCL = $(FLOW_LIBRARY)/halo_rows.tcl
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export TOP_STRAP_PITCH = 10.0
+export TOP_STRAP_OFFSET = 2.0
+export TOP_STRAP_WIDTH = 0.544
+export TOP_STRAP_SPACING = 0.32
+export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/setup.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan.tcl
+export POST_RESIZE_TCL = $(FLOW_LIBRARY)/connect_supply.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# Timing repair waits until the SDC has been read again with the tree built.
+export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
+export POST_CTS_TCL = $(FLOW_LIBRARY)/post_clock.tcl
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/lachute.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10

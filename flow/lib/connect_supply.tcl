@@ -1,0 +1,4 @@
+# Supply connections
+
+# connect cells added since the grid
+global_connect

@@ -1,0 +1,81 @@
+Both levels from a clean build
+==============================
+
+This run rebuilt both levels with ``make place-top`` from the RTL of the current tree (slice synthesis,
+floorplan, placement and views, then the top), with the constraints as committed. It is the reference for the
+figures that the placed databases give now.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - SLVT at synthesis
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cell area placed (um2)
+     - Time to placement
+     - Peak memory
+   * - lachute_slice
+     - 6,765
+     - 616
+     - 30.5%
+     - +131.5
+     - 0
+     - -8.7
+     - 906.9
+     - 326 s
+     - 871 MB
+   * - lachute
+     - 60,240
+     - 10,237
+     - 23.2%
+     - -20.2
+     - -3,914.9
+     - -6.2
+     - 8,205.2
+     - 1,028 s
+     - 1,691 MB
+
+Times are the sum of the flow's steps on 4 threads. The whole ``make place-top`` took 26.8 minutes, because
+the slice was rebuilt first. Global placement of the top is half of it (546 s).
+
+The slice meets its clock with 131.5 ps to spare. Its worst path is the row hash ahead of the bank read address::
+
+   Startpoint: command_prefix[19]$_DFF_P_
+   Endpoint: rows[0].u_row/banks[0].u_bank/u_regfile
+    ...  rows[0].u_row/_1730_/Y (AO21x2_ASAP7_75t_R)    643.96
+    ...  place1062/Y (BUFx2_ASAP7_75t_L)                731.40
+                                131.52   slack (MET)
+
+The top misses by 20.2 ps, within the goal of -47 ps. Every one of its 40 worst endpoints is a status bit of
+the list stash, reached from the list read word through the insert decision and a select that fans out to 33
+loads::
+
+   Startpoint: u_list/u_engine/read_word[211]$_DFFE_PP_
+   Endpoint: u_list/u_engine/u_stash/g_level[0].g_entry[3].status[54]$_DFF_P_
+     4 ... u_list/u_engine/_06827_/Y (OA211x2_ASAP7_75t_SL)    670.31
+    33 ... u_list/u_engine/place5888/Y (BUFx6f_ASAP7_75t_L)   767.38
+    16 ... u_list/u_engine/_06918_/Y (AO22x2_ASAP7_75t_SL)    890.77
+                                -20.20   slack (VIOLATED)
+
+No endpoint is unconstrained in either mode now that the resets have an input delay. The floorplan check passes
+at both levels, and the CI target (``make ci-flow``) passes in 4.4 minutes on a slice that is already
+synthesised. Hold is negative at placement at both levels because hold is repaired only with the tree.
+
+The slice's clock tree (``make cts-slice``) then gave +131.8 ps of setup slack and +6.8 ps of hold slack after
+916 hold buffers, with 999.3 um2 of cells. The clock reached the flops from 83 ps and the bank clock pins at
+198 ps, a spread of 115 ps against the skew limit of 100 ps, so the bank clock buffers still need to move up the
+tree.
+
+Not checked
+-----------
+
+Neither level is routed, so overflow, DRC and the routed utilisation are open. The top's slack rests on slice
+views from the placed slice with estimated wires, and on typical-only memory views with a 10% derate, so it is
+an estimate. The top's clock tree has not been built.

@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+1,lachute_slice,placed,129.7,0.0,-8.6,not routed,not routed,936.0,001_slice_first_placement.rst
+2,lachute_slice,placed,196.4,0.0,-8.7,not routed,not routed,902.3,001_slice_first_placement.rst
+3,lachute_slice,placed,163.0,0.0,-8.3,not routed,not routed,902.5,001_slice_first_placement.rst
+4,lachute_slice,clock tree,161.4,0.0,6.1,not routed,not routed,992.8,001_slice_first_placement.rst
+5,lachute,floorplan (failed PDN-0179),,,,not routed,not routed,,002_top_first_placement.rst
+6,lachute,placed,-10.4,-11.6,-6.6,not routed,not routed,8143.4,002_top_first_placement.rst
+7,lachute,placed,-8.3,-335.9,-6.7,not routed,not routed,8159.8,002_top_first_placement.rst
+8,lachute_slice,placed,131.5,0.0,-8.7,not routed,not routed,906.9,003_clean_rebuild.rst
+9,lachute,placed,-20.2,-3914.9,-6.2,not routed,not routed,8205.2,003_clean_rebuild.rst
+10,lachute_slice,clock tree,131.8,0.0,6.8,not routed,not routed,999.3,003_clean_rebuild.rst
