@@ -180,5 +180,3 @@ clean-top:
 FORCE:
 
 include $(wildcard mk/*.mk)
-
-include mk/test.mk
