@@ -20,7 +20,7 @@ sdc = ["constraints/lachute.shift.sdc"]
 name = "lachute_slice"
 lef = "build/lachute_slice/abstract/lachute_slice.lef"
 gds = "build/lachute_slice/6_final.gds"
-lib = { slow = "build/lachute_slice/abstract/lachute_slice_slow.lib", fast = "build/lachute_slice/abstract/lachute_slice_fast.lib" }
+lib = { slow = "build/lachute_slice/abstract/lachute_slice_slow.lib", typical = "build/lachute_slice/abstract/lachute_slice_typical.lib", fast = "build/lachute_slice/abstract/lachute_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
