@@ -19,6 +19,11 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # Scan is idle in this mode. The flow reads this file with SCAN_ENABLE_FREE
   # set, so that its hold repair also sees the shift paths.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the flow only, scan_en into the ring-clock flops is left untimed. Once
+  # its input delay has a reference pin, OpenSTA starts that crossing about
+  # 11 ns late and repair chases thousands of false misses.
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # port drivers and loads

@@ -73,6 +73,18 @@ The slice's clock tree (``make cts-slice``) then gave +131.8 ps of setup slack a
 198 ps, a spread of 115 ps against the skew limit of 100 ps, so the bank clock buffers still need to move up the
 tree.
 
+A first clock tree of the top was stopped after 19 minutes of repair. Repair saw 12,374 failing endpoints,
+all of them SE pins of ring-clock flops, reached from scan_en::
+
+   [INFO RSZ-0094] Found 12374 endpoints with setup violations.
+         0* | ... | -1941.480 | ... | u_ring_node/frame\[6\]$_SDFF_PN0_/SE
+
+The flow leaves scan_en free in the functional SDC. Once the tree is built, its input delay takes a reference
+pin on a clk register, and OpenSTA then starts the crossing into ring_clk about 11 ns late (arrival 11,507 ps
+against a bound of 943 ps, where the same path without the reference pin has +102 ps). Sign-off holds scan_en
+low in this mode, so only the flow saw it. The flow's reading of the SDC now leaves scan_en into the ring-clock
+flops untimed, and the top's tree has not been built again since.
+
 Not checked
 -----------
 
