@@ -27,7 +27,8 @@ it needs beyond those.
 This runs the reference model's checks, `signoff run --only lock,design,bench` for both levels, the slice flow
 through placement with its constraint, macro and supply checks, the floorplan and scan check (and its failure
 on a damaged copy), and `signoff run --early` on the placed slice and on the top. `make place-slice place-top`
-builds both placed levels; `make images` redraws the pictures.
+builds both placed levels; `make images` redraws the pictures. From a fresh clone with an empty HOME,
+`.ci/run` took 11.4 minutes on this machine's 15 cores.
 
 ## Status
 
