@@ -41,6 +41,16 @@ Results
      - 8,205.2
      - 1,028 s
      - 1,691 MB
+   * - lachute, scan_en into ring flops untimed in the flow
+     - 60,240
+     - 10,237
+     - 23.2%
+     - +1.9
+     - 0
+     - -6.3
+     - 8,192.7
+     - 1,059 s
+     - 1,691 MB
 
 Times are the sum of the flow's steps on 4 threads. The whole ``make place-top`` took 26.8 minutes, because
 the slice was rebuilt first. Global placement of the top is half of it (546 s).
@@ -53,7 +63,9 @@ The slice meets its clock with 131.5 ps to spare. Its worst path is the row hash
     ...  place1062/Y (BUFx2_ASAP7_75t_L)                731.40
                                 131.52   slack (MET)
 
-The top misses by 20.2 ps, within the goal of -47 ps. Every one of its 40 worst endpoints is a status bit of
+The top missed by 20.2 ps in the first of these runs, within the goal of -47 ps, and met with 1.9 ps to spare
+in the last, after the change to scan_en described below. That change only moves the timing-driven placement,
+so the top is within a few picoseconds of its clock either way. Every one of its 40 worst endpoints is a status bit of
 the list stash, reached from the list read word through the insert decision and a select that fans out to 33
 loads::
 
@@ -83,7 +95,8 @@ The flow leaves scan_en free in the functional SDC. Once the tree is built, its 
 pin on a clk register, and OpenSTA then starts the crossing into ring_clk about 11 ns late (arrival 11,507 ps
 against a bound of 943 ps, where the same path without the reference pin has +102 ps). Sign-off holds scan_en
 low in this mode, so only the flow saw it. The flow's reading of the SDC now leaves scan_en into the ring-clock
-flops untimed, and the top's tree has not been built again since.
+flops untimed, and the top was placed again with that (the last row of the table). Its tree has not been built
+again since.
 
 Not checked
 -----------

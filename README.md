@@ -38,7 +38,7 @@ tree at the commit that last changed this file (see `git log -1 README.md`), and
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice WNS +131.5 ps, top WNS -20.2 ps (TNS -3,915 ps) at placement, ideal clocks | runs/003_clean_rebuild.rst |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice WNS +131.5 ps, top WNS +1.9 ps (TNS 0) at placement, ideal clocks (the top was at -20.2 ps before the scan_en change in that record) | runs/003_clean_rebuild.rst |
 | Placed slack goal before routing | no worse than -47 ps | met at both levels | runs/003_clean_rebuild.rst |
 | Cells at synthesis (ASAP7, mapped) | about 22,000 a slice, 16,000 top (estimates) | 6,765 a slice, 60,240 top, 87,300 in all | runs/003_clean_rebuild.rst |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | runs/003_clean_rebuild.rst |
