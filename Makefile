@@ -30,7 +30,7 @@ SLICE_SDC := $(wildcard constraints/lachute_slice.*.sdc)
 TOP_SDC := $(wildcard constraints/lachute.*.sdc)
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice abstract-slice \
-	synth-top floorplan-top place-top early early-slice early-top early-ci \
+	synth-top floorplan-top place-top cts-top early early-slice early-top early-ci \
 	ci-flow check-floorplan check-floorplan-damaged images clean-slice clean-top FORCE
 
 all: place-slice place-top
@@ -62,6 +62,9 @@ $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/abstract.done FO
 
 $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<
+
+$(TOP)/stamps/cts.hash: $(TOP)/stamps/place.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl
 
 # slice
 synth-slice: $(SLICE)/synth.done
@@ -125,6 +128,14 @@ $(TOP)/place.done: $(TOP)/stamps/place.hash $(TOP)/floorplan.done
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
 		REPORT_STAGE=3_place RUN_LOG_NAME_STEM=timing_3_place)
 	cp $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
+	touch $@
+
+cts-top: $(TOP)/cts.done
+
+$(TOP)/cts.done: $(TOP)/stamps/cts.hash $(TOP)/place.done
+	$(call orfs,lachute,do-cts)
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
+		REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=timing_4_cts)
 	touch $@
 
 # checks

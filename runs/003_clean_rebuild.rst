@@ -95,12 +95,28 @@ The flow leaves scan_en free in the functional SDC. Once the tree is built, its 
 pin on a clk register, and OpenSTA then starts the crossing into ring_clk about 11 ns late (arrival 11,507 ps
 against a bound of 943 ps, where the same path without the reference pin has +102 ps). Sign-off holds scan_en
 low in this mode, so only the flow saw it. The flow's reading of the SDC now leaves scan_en into the ring-clock
-flops untimed, and the top was placed again with that (the last row of the table). Its tree has not been built
-again since.
+flops untimed, and the top was placed again with that (the last row of the table).
+
+A second tree on that placement still left 12,055 failing endpoints, the worst at a slice pin::
+
+   0* | ... | -1001.326 | ... | u_slice16/scan_en
+
+The tree builder puts the four slices on a tree of their own, apart from the top's flops, and the slice views
+come from a placed slice without a tree, so the slice clock pins and the reference register of the port delays
+are far apart in time. That run was stopped as well.
+
+The third tree took the slices' clock pins off the net too and hung each slice, like each memory, on a buffer
+of its own fed one level above the leaf of its nearest flop. Repair then took 28 minutes and added 8,354 hold
+buffers. With scan_en held low, setup slack is -1.2 ps (TNS -2.7 ps) and hold slack -26.8 ps, with 9,246 um2 of
+cells. The clock reaches the top's flops from 188 ps and the slice clock pins at up to 659 ps, so insertion delay
+(limit 595 ps) and skew (limit 100 ps) are both far off. The slice views come from the slice before its tree,
+so their clock pin carries the load of the whole unbuffered slice clock net, which the buffer in front of each
+slice drives slowly. Views from the slice's tree stage are the next step. Hold was met before the last legalisation moved the hold buffers. The slice clock pins need their own
+place in the top's tree, balanced with the slices' internal latency, before these figures mean much.
 
 Not checked
 -----------
 
 Neither level is routed, so overflow, DRC and the routed utilisation are open. The top's slack rests on slice
 views from the placed slice with estimated wires, and on typical-only memory views with a 10% derate, so it is
-an estimate. The top's clock tree has not been built.
+an estimate. The top's tree is a first attempt, as described above.

@@ -11,3 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 10,lachute_slice,clock tree,131.8,0.0,6.8,not routed,not routed,999.3,003_clean_rebuild.rst
 11,lachute,clock tree (stopped in repair),-1941.5,,,not routed,not routed,,003_clean_rebuild.rst
 12,lachute,placed,1.9,0.0,-6.3,not routed,not routed,8192.7,003_clean_rebuild.rst
+13,lachute,clock tree (stopped in repair),-1001.3,,,not routed,not routed,,003_clean_rebuild.rst
+14,lachute,clock tree,-1.2,-2.7,-26.8,not routed,not routed,9246.3,003_clean_rebuild.rst

@@ -2,7 +2,8 @@
 
 source $::env(FLOW_LIBRARY)/clock.tcl
 
-# detach memory clocks
-# The table and list memories rejoin the register tree once it is built, next
-# to their flops. The slices keep their own clock pins on the tree.
-clock_detach_macro_pins {fakeram7_256x32 fakeram_256x64 fakeram_256x128} clk
+# detach memory and slice clocks
+# The tree builder would put the memories and slices on a tree of their own,
+# apart from the top's flops. They rejoin the register tree once it is built,
+# each through a buffer of its own next to its nearest flops.
+clock_detach_macro_pins {fakeram7_256x32 fakeram_256x64 fakeram_256x128 lachute_slice} clk
