@@ -103,12 +103,12 @@ except report_ready, which drives the hold enable of the report output registers
      - Scan shift enable. Hold it low in functional mode.
    * - scan_in
      - in
-     - 32
+     - 96
      - clk, ring_clk
      - Chain inputs, see `Scan ports`_.
    * - scan_out
      - out
-     - 32
+     - 96
      - clk, ring_clk
      - Chain outputs. Tied low in the RTL and connected by the scan insertion.
 
@@ -509,9 +509,9 @@ Scan ports
      - Chain
    * - 4 * s + c
      - Chain c (0 to 3) of slice s: 0 u_slice16, 1 u_slice32, 2 u_slice48, 3 u_slice64.
-   * - 16 to 30
-     - The top's own clk chains.
-   * - 31
-     - The ring_clk chain.
+   * - 16 to 93
+     - The top's own clk chains, 78 of them, so that none is longer than a slice chain.
+   * - 94 and 95
+     - The ring_clk chains.
 
 In shift mode clk and ring_clk both run at 10 ns and scan_en is high.

@@ -601,7 +601,7 @@ Pins
    * - ring_clk, ring_rst_n, ring_in, ring_out, ring_ready, ring_node_id (103)
      - south
      - beside clk
-   * - rst_n, scan_en, scan_in, scan_out (66)
+   * - rst_n, scan_en, scan_in, scan_out (194)
      - south
      - beside the ring pins
 

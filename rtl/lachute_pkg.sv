@@ -68,9 +68,9 @@ package lachute_pkg;
   localparam logic [30:0] SPLIT_THRESHOLD_RESET = 31'd9_765;
   localparam logic [30:0] REPORT_THRESHOLD_RESET = 31'd39_062;
 
-  // scan ports: 4 chains per slice, then top chains, then the ring chain
+  // scan ports: 4 chains per slice, then top chains, then the ring chains
   localparam int SLICE_SCAN_CHAINS = 4;
-  localparam int SCAN_CHAINS = 32;
-  localparam int RING_SCAN_CHAIN = SCAN_CHAINS - 1;
+  localparam int SCAN_CHAINS = 96;
+  localparam int RING_SCAN_CHAINS = 2;
 
 endpackage

@@ -20,7 +20,8 @@ TARGETS = {
         "halo": 2.0,
         "top_layer": "M7",
         "supply_layer": "M7",
-        "chains": [(f"scan_in[{c}]", f"scan_out[{c}]") for c in range(16, 32)],
+        "chains": [(f"scan_in[{c}]", f"scan_out[{c}]") for c in range(16, 96)],
+        "longest_chain": 154,
         "channel": (8.0, 12.0),
         "slices": {"u_slice16": ("R0", "NW"), "u_slice32": ("MY", "NE"),
                    "u_slice48": ("MX", "SW"), "u_slice64": ("R180", "SE")},
@@ -259,6 +260,10 @@ class Checker:
             print(f"check_floorplan: chain {scan_in} -> {scan_out} holds {length} flops")
         missing = flops - chained
         self.check(not missing, f"{len(missing)} scan flops are on no chain")
+        if lengths and "longest_chain" in self.target:
+            self.check(max(lengths) <= self.target["longest_chain"],
+                       f"the longest chain holds {max(lengths)} flops, more than a slice chain's "
+                       f"{self.target['longest_chain']}")
         if lengths:
             self.check(max(lengths) - min(lengths) <= 1 or self.level == "lachute",
                        f"chain lengths range from {min(lengths)} to {max(lengths)}")

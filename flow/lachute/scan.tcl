@@ -3,8 +3,8 @@
 source $::env(FLOW_LIBRARY)/scan.tcl
 
 # split flops by clock
-# The ring-clock flops form chain 31, so that no chain changes clock and no
-# lockup latch is needed.
+# The ring-clock flops form chains 94 and 95 of their own, so that no chain
+# changes clock and no lockup latch is needed.
 set core_flops {}
 set ring_flops {}
 foreach flop [scan_flops] {
@@ -15,16 +15,18 @@ foreach flop [scan_flops] {
   }
 }
 
-# stitch the core chains 16 to 30
+# stitch the core chains 16 to 93
+# With 78 chains no top chain is longer than a slice chain.
 set ports {}
-for {set chain 16} {$chain < 31} {incr chain} {
+for {set chain 16} {$chain < 94} {incr chain} {
   lappend ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 set asynchronous {rst_n ring_rst_n}
 scan_stitch $core_flops $ports $asynchronous $::env(REPORTS_DIR)/scan_chains.rpt
 
-# stitch the ring chain 31
-scan_stitch $ring_flops {{scan_in[31] scan_out[31]}} $asynchronous $::env(REPORTS_DIR)/scan_ring_chain.rpt
+# stitch the ring chains 94 and 95
+scan_stitch $ring_flops {{scan_in[94] scan_out[94]} {scan_in[95] scan_out[95]}} $asynchronous \
+  $::env(REPORTS_DIR)/scan_ring_chain.rpt
 
 # connect the new buffers
 global_connect

@@ -14,6 +14,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# Take the clock latency into the arcs once the block has its own tree.
+if {$::env(ABSTRACT_STAGE) ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+
 # write the views
 set corner $::env(CORNERS)
 set directory $::env(ABSTRACT_DIR)
