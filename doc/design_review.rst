@@ -5,7 +5,7 @@ Before design work the plan was worked through with concrete cases and its budge
 below comes with a failing case that was checked against the plan. A second pass over the revised plan gave the six
 cases at the end of the table. The fixes are part of *lachute specification* and *lachute ports and registers*. The
 last column names the testbench run (``+test=NAME``) or the implementation run that must show that a fix works.
-Findings 4 and 16, both about the insert queue, remain open.
+Finding 16, about the insert queue, remains open.
 
 Findings
 --------
@@ -49,10 +49,11 @@ Findings
        report threshold at all four levels within 32 cycles. That is 128 insert requests against at most two
        list writes per cycle.
      - serious
-     - Incomplete, and open. A dropped request is counted and raised again by the prefix's next flagged
-       update, because flags are level triggered, and the specification states the queue depth. The queue
-       holds one request per level, and it does not absorb the burst.
-     - ``+test=capacity``, which fails in the sign-off run with one /64 burst prefix not reported
+     - A dropped request is counted and raised again by the prefix's next flagged update, because flags
+       are level triggered, and the specification states the queue depth. The insert engine reads the next
+       request of another level while the current one waits, so two inserts take 4 cycles instead of 6. A
+       /64 burst prefix is still missed in about 0.25% of epochs of this burst, and each miss is counted.
+     - ``+test=capacity``, 60 of seeds 1 to 60 and 399 of seeds 1 to 400 pass
    * - 5
      - A core reset alone clears the core's copy of the configuration while the ring side, with req and ack
        both low, sees nothing and does not send again. The core then counts with reset thresholds while ring
@@ -136,7 +137,8 @@ Findings
      - Partly fixed, and open. The recent-request filter keeps repeats out of the queue, and the queue is
        drained before the /64 pass so that no queued request is lost at the epoch end. A request that finds
        its level's single queue entry full is still dropped, and a prefix whose flagged updates are all
-       dropped is missed. Each drop is counted (COUNTER[6]), not prevented.
+       dropped is missed. Each drop is counted (COUNTER[6]), not prevented. The faster insert engine of
+       finding 4 makes such a miss rarer but does not remove it.
      - ``+test=review`` (the miss and the count)
    * - 17
      - Reports carry no epoch. With report_ready held low across a pause, records of two epochs wait together

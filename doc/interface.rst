@@ -185,11 +185,12 @@ Candidate list
 
 An update whose estimate is at or above the report threshold asks the candidate list to hold its prefix. A filter
 that remembers the last four prefixes queued for each level drops repeats without counting them, and it forgets
-them when the merge starts. The other requests enter an insert queue that holds one request per level. A request
-that finds its level's entry full is dropped and counted (COUNTER[6]). The prefix's next flagged update asks
-again, but a prefix whose flagged updates in the epoch all find the entry full is missing from the reports. The
-order in which waiting levels are served is free. At the epoch end the queue is emptied into the list before the
-merge starts.
+them when the merge starts. The other requests enter an insert queue that holds one request per level. The
+insert engine takes one request from the queue ahead of the insert in progress. A request that finds its level's
+entry full is dropped and counted (COUNTER[6]). The prefix's next flagged update asks again, but a prefix whose
+flagged updates in the epoch all find the entry full is missing from the reports. The order in which waiting
+levels are served is free. At the epoch end the queue and the engine are emptied into the list before the merge
+starts.
 
 Each level has 64 sets of two ways and a stash of four entries. Way w of a level's prefix is at
 ``list_hash(w, prefix)`` within the level's region. An insert of prefix P with estimate X looks for a copy of P

@@ -196,7 +196,14 @@ and leave it as one ev_request_dropped pulse per cycle. When more than one level
 level to serve first. Strict turns would serve each level at a fixed period, and flows whose requests repeat at a
 multiple of that period would then take the entry every time and shut out the others.
 
-An insert of prefix P takes 3 cycles (the read of both ways, the wait for the macro, the decision and write).
+The insert engine takes the request at the head of the queue into a front register as soon as that register is
+free, and from there one request at a time moves on to the decision. An insert of prefix P takes 3 cycles (the read
+of both ways, the wait for the macro, the decision and write). The engine reads both ways for the front request in
+the wait cycle of the request ahead of it when the two are in different levels and the report streamer does not ask
+for that cycle. The two requests then touch different list regions and different stash entries, so the early read
+cannot miss a write of the first one. When the first request decides without a relocation, the second decides in the
+next cycle, so two requests take 4 cycles. When the first one starts a relocation, the early read is discarded and
+repeated after the relocation chain ends. A request behind one of its own level waits for that insert to finish.
 
 1. A live copy of P in way 0, then in way 1, then in the stash, is kept. When that copy is stale it is refreshed
    in place with the current epoch bit, the new estimate and a descendant sum of zero.
@@ -211,12 +218,14 @@ An insert that makes all four relocations takes 11 cycles. The list is not on th
 stalls a key.
 
 In the burst of finding 4 of *lachute design review*, 32 equal-rate flows under different /16 prefixes reach the
-report threshold at all four levels within 32 cycles, 128 requests in all. At one insert every 3 cycles the engine
-places about 11 of them in those cycles, four more wait in the queue, and the rest are dropped and counted.
-Because the flags are level triggered, each flow asks again with its next flagged update, so the 128 prefixes can
-all be listed within about 400 cycles while the flows keep sending. A prefix whose flagged updates all meet a full
-entry is still missed. The capacity run of the testbench found one such burst prefix in the sign-off run (see
-Verification), so the queue does not absorb the burst and this weakness stays open.
+report threshold at all four levels within 32 cycles, 128 requests in all. Because the flags are level triggered,
+each flow asks again with its next flagged update, and a listed prefix keeps asking too. The engine spends a full
+insert on each of those repeats, and the filter remembers only four prefixes per level, so the queue entry goes to
+whichever request arrives first after it is freed. Whether a prefix is listed in time then depends on how many
+inserts the engine can make while the flows keep sending, not on the order of the requests. With one insert every
+3 cycles, one /64 burst prefix was missed on 70 of 400 testbench seeds. With two inserts every 4 cycles, it was
+missed on 1 of the same 400 seeds (seed 355), so the residual rate in this burst is about 0.25% of epochs. Every
+miss is still counted in COUNTER[6], because all flagged updates of the missed prefix were dropped.
 
 Candidate list capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +278,8 @@ The list port does one access per cycle, and it sets the length of each pass. A 
 stash pair every other cycle and writes back every set that holds a candidate or a stale word, about 130 port
 cycles, and each candidate at level L (0 for /16) adds L ancestor reads and one write. The /16 pass needs no
 ancestor search and is paced by the scan and the queries instead. At most one request per level waits in the
-insert queue and one insert may be in progress, and each can take 11 cycles against a full list.
+insert queue, one waits in the front register and one insert may be in progress, and each can take 11 cycles
+against a full list.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +291,9 @@ insert queue and one insert may be in progress, and each can take 11 cycles agai
    * - drain the key pipeline
      - 13
      - 13
-   * - empty the insert queue, 5 inserts of 11 cycles
-     - 55
-     - 55
+   * - empty the insert queue, 6 inserts of 11 cycles
+     - 66
+     - 66
    * - /64 pass
      - about 130 + 4n
      - 658
@@ -301,12 +311,14 @@ insert queue and one insert may be in progress, and each can take 11 cycles agai
      - 135
    * - sum of the steps
      -
-     - 1,949
+     - 1,960
 
 A level holds at most 132 candidates, 128 in its ways and 4 in its stash, so n = 132 is the worst case at any
 threshold. A unit-level simulation of the list with 132 candidates in every level, a full insert queue and
-report_ready low through the pause measured 1,983 cycles, 34 more than the sum of the steps, which leaves 65 of
-the 2,048 cycles. That simulation counts 14 cycles for the drain and 140 for the last sweep. At the stated
+report_ready low through the pause measured 1,980 cycles, 20 more than the sum of the steps, which leaves 68 of
+the 2,048 cycles. That simulation counts 14 cycles for the drain and 140 for the last sweep. Its insert drain took
+56 cycles, so it did not reach six inserts with four relocations each, and the worst case is about 1,991 cycles.
+You can repeat the measurement with ``make list-test``, which fails when the pause exceeds 2,048 cycles. At the stated
 capacity of 64 per level the steps add to about 1,300 cycles. The table sweep and the sweeps of the /64, /48 and
 /32 slices run in parallel with the passes and add nothing. The pause run of the testbench, with more chains than
 the list holds, measured a longest pause of 1,283 cycles.
@@ -902,7 +914,7 @@ eleven runs, and every one has been run on the RTL.
    * - ``+test=capacity``
      - 64 heavy prefixes in one level, the 128-request burst of finding 4, and the loss counters beyond the
        capacity
-     - **fail** in the sign-off run, one /64 prefix of the burst not reported (passed in an earlier run)
+     - pass on seeds 1 to 60, and on 399 of seeds 1 to 400 (seed 355 misses one /64 burst prefix)
    * - ``+test=config``
      - thresholds and epoch length changed in mid-epoch take effect at the next epoch start
      - pass
@@ -923,9 +935,9 @@ eleven runs, and every one has been run on the RTL.
      - sustained traffic, printing ``FIGURE keys_per_cycle`` and ``FIGURE keys_per_free_cycle``
      - pass, 1.0000 keys per free cycle
 
-The capacity run fails because the insert queue holds one request per level, so a request that meets a full
-entry is dropped and comes back only with a later flagged update of the same prefix. The miss stands in the
-sign-off pending list with its figure, and the weakness is described under Expansion tables and list.
+The capacity run can still miss a /64 burst prefix on a few seeds, because a request that meets a full queue
+entry is dropped and comes back only with a later flagged update of the same prefix. The residual rate is given
+under Expansion tables and list.
 
 The saturation run needs 8.4 million keys of 256 units to bring a /64 prefix to the 31-bit ceiling, so it takes
 about 120 s on its own. The sign-off command allows 40 s for all runs together, and the bench exceeds that budget

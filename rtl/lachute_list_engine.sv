@@ -173,6 +173,7 @@ module lachute_list_engine
     .clk              (clk),
     .rst_n            (rst_n),
     .enable           (mode == MODE_RUN || mode == MODE_DRAIN),
+    .stream_request   (stream_request),
     .epoch_bit        (epoch_bit),
     .request_valid    (request_valid),
     .request_level    (request_level),

@@ -9,6 +9,8 @@ module lachute_list_insert
   input  logic                                                     enable,
   input  logic                                                     epoch_bit,
 
+  input  logic                                                     stream_request,
+
   input  logic                                                     request_valid,
   input  logic [1:0]                                               request_level,
   input  logic [63:0]                                              request_prefix,
@@ -42,12 +44,21 @@ module lachute_list_insert
 
   typedef enum logic [2:0] {
     STATE_IDLE,
-    STATE_LOOKUP,
     STATE_WAIT,
     STATE_DECIDE,
     STATE_MOVE_WAIT,
     STATE_MOVE
   } state_t;
+
+  logic                      front_valid;
+  logic                      front_pending;
+  logic [1:0]                front_level;
+  logic [63:0]               front_prefix;
+  logic [30:0]               front_estimate;
+  logic [1:0][LIST_SET_BITS-1:0] front_set;
+  logic                      front_read;
+  logic                      paired_read;
+  logic                      transfer;
 
   state_t                    state;
   logic [1:0]                level;
@@ -134,11 +145,14 @@ module lachute_list_insert
     stash_write = '0;
     stash_write_word = new_word;
 
-    unique case (state)
-      STATE_LOOKUP: begin
-        ram_enable = 2'b11;
-      end
+    // read both ways for the request waiting in front
+    if (front_read || paired_read) begin
+      ram_enable = 2'b11;
+      ram_address[0] = {front_level, front_set[0]};
+      ram_address[1] = {front_level, front_set[1]};
+    end
 
+    unique case (state)
       STATE_DECIDE: begin
         finish = 1'b1;
         if (holds[0]) begin
@@ -208,26 +222,40 @@ module lachute_list_insert
     end
   end
 
-  assign load = enable && request_valid && (state == STATE_IDLE || finish);
+  // Read the front request while the current one waits for its own data,
+  // when the two are in different levels. Their sets then never overlap, so
+  // the early read cannot miss a write of the current request. The streamer
+  // keeps this cycle when it asks for it.
+  assign front_read = enable && front_valid && !front_pending && state == STATE_IDLE;
+  assign paired_read = enable && front_valid && !front_pending && state == STATE_WAIT
+                       && front_level != level && !stream_request;
+  assign transfer = front_read || (front_pending && finish);
+
+  assign load = enable && request_valid && (!front_valid || transfer);
   assign request_pop = load;
-  assign idle = state == STATE_IDLE;
-  assign access = state == STATE_LOOKUP || state == STATE_DECIDE || state == STATE_MOVE;
+  assign idle = state == STATE_IDLE && !front_valid;
+  assign access = front_read || paired_read || state == STATE_DECIDE || state == STATE_MOVE;
 
   // sequence the steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      front_valid <= 1'b0;
+      front_pending <= 1'b0;
       ev_list_loss <= 1'b0;
     end else begin
       ev_list_loss <= to_stash && !stash_has_free;
+      front_pending <= paired_read;
+      if (load) begin
+        front_valid <= 1'b1;
+      end else if (transfer) begin
+        front_valid <= 1'b0;
+      end
       unique case (state)
         STATE_IDLE: begin
-          if (load) begin
-            state <= STATE_LOOKUP;
+          if (transfer) begin
+            state <= STATE_WAIT;
           end
-        end
-        STATE_LOOKUP: begin
-          state <= STATE_WAIT;
         end
         STATE_WAIT: begin
           state <= STATE_DECIDE;
@@ -238,8 +266,8 @@ module lachute_list_insert
         default: begin
           if (!finish) begin
             state <= STATE_MOVE_WAIT;
-          end else if (load) begin
-            state <= STATE_LOOKUP;
+          end else if (transfer) begin
+            state <= STATE_DECIDE;
           end else begin
             state <= STATE_IDLE;
           end
@@ -248,18 +276,28 @@ module lachute_list_insert
     end
   end
 
-  // take the next request
+  // take the next request into the front
   always_ff @(posedge clk) begin
     if (load) begin
-      level <= request_level;
-      prefix <= request_prefix;
-      estimate <= request_estimate;
-      home_set[0] <= list_hash(0, request_prefix);
-      home_set[1] <= list_hash(1, request_prefix);
+      front_level <= request_level;
+      front_prefix <= request_prefix;
+      front_estimate <= request_estimate;
+      front_set[0] <= list_hash(0, request_prefix);
+      front_set[1] <= list_hash(1, request_prefix);
     end
   end
 
-  // classify the stash of the level during the lookup, each level at the
+  // move the front request on once its read is under way
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      level <= front_level;
+      prefix <= front_prefix;
+      estimate <= front_estimate;
+      home_set <= front_set;
+    end
+  end
+
+  // classify the stash of the front request's level, each level at the
   // width of its own prefixes
   for (genvar stash_level = 0; stash_level < LEVELS; stash_level++) begin : g_stash_level
     localparam int WIDTH = 16 * (stash_level + 1);
@@ -270,18 +308,18 @@ module lachute_list_insert
       /* verilator lint_on UNUSEDSIGNAL */
       assign entry = stash_word[stash_level][index];
       assign level_holds[stash_level][index] = entry.estimate != '0 && !entry.pending
-                                               && entry.prefix[63 -: WIDTH] == prefix[63 -: WIDTH];
+                                               && entry.prefix[63 -: WIDTH] == front_prefix[63 -: WIDTH];
       assign level_open[stash_level][index] = !entry.pending && (entry.estimate == '0 || entry.epoch != epoch_bit);
       assign level_current[stash_level][index] = entry.epoch == epoch_bit;
     end
   end
 
-  assign stash_holds = level_holds[level];
-  assign stash_open = level_open[level];
-  assign stash_current = level_current[level];
+  assign stash_holds = level_holds[front_level];
+  assign stash_open = level_open[front_level];
+  assign stash_current = level_current[front_level];
 
   always_ff @(posedge clk) begin
-    if (state == STATE_LOOKUP) begin
+    if (transfer) begin
       stash_hit <= stash_holds;
       stash_free <= stash_open;
       stash_hit_current <= |(stash_holds & stash_current);

@@ -1,0 +1,20 @@
+# candidate list testbench
+
+.PHONY: list-test
+
+LIST_TEST_DIR := build/list_test
+LIST_TEST_FILES := rtl/lachute_pkg.sv rtl/lachute_hash_pkg.sv rtl/clock_gate.sv rtl/list_ram_256x128.sv \
+	models/fakeram_256x128.sv tests/list/ICGx1_ASAP7_75t_R.sv \
+	rtl/lachute_list.sv rtl/lachute_list_engine.sv rtl/lachute_list_insert.sv rtl/lachute_list_merge.sv \
+	rtl/lachute_list_stash.sv rtl/lachute_request_filter.sv rtl/lachute_insert_queue.sv \
+	rtl/lachute_report_stream.sv rtl/lachute_report_out.sv tests/list/lachute_list_tb.sv
+
+# Build and run the bench; a missing tool or a run without the pass line fails.
+list-test:
+	@command -v verilator > /dev/null || { echo "list-test: verilator not found"; exit 1; }
+	mkdir -p $(LIST_TEST_DIR)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+		--top-module lachute_list_tb -Mdir $(LIST_TEST_DIR)/obj -Irtl $(LIST_TEST_FILES) > $(LIST_TEST_DIR)/build.log 2>&1 \
+		|| { tail -40 $(LIST_TEST_DIR)/build.log; exit 1; }
+	$(LIST_TEST_DIR)/obj/Vlachute_list_tb | tee $(LIST_TEST_DIR)/run.log
+	grep -q "^BENCH PASS" $(LIST_TEST_DIR)/run.log
