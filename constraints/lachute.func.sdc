@@ -58,17 +58,28 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan ports
 # Chains 94 and 95 hold the ring-clock flops, so their ports are timed against ring_clk.
-set core_scan_inputs [get_ports {scan_en scan_in[*]}]
-set core_scan_inputs [lsearch -all -inline -not $core_scan_inputs [get_ports {scan_in[94] scan_in[95]}]]
-set core_scan_outputs [lsearch -all -inline -not [get_ports {scan_out[*]}] [get_ports {scan_out[94] scan_out[95]}]]
+set ring_scan_inputs [get_ports {scan_in[94] scan_in[95]}]
+set ring_scan_outputs [get_ports {scan_out[94] scan_out[95]}]
+set core_scan_inputs {}
+foreach port [get_ports {scan_en scan_in[*]}] {
+  if {$port ni $ring_scan_inputs} {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {$port ni $ring_scan_outputs} {
+    lappend core_scan_outputs $port
+  }
+}
 set_input_delay {*}$core -max 377 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 424 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max 377 [get_ports {scan_in[94] scan_in[95]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[94] scan_in[95]}]
-set_output_delay {*}$ring -max 424 [get_ports {scan_out[94] scan_out[95]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[94] scan_out[95]}]
+set_input_delay {*}$ring -max 377 $ring_scan_inputs
+set_input_delay {*}$ring -min 0 $ring_scan_inputs
+set_output_delay {*}$ring -max 424 $ring_scan_outputs
+set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # scan out
 # The chains do not shift in this mode, so the last flop of each chain has no

@@ -26,10 +26,20 @@ set_load 10 [all_outputs]
 # key, report and scan ports
 # Chains 94 and 95 hold the ring-clock flops, so their ports are timed against ring_clk.
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {key_valid key_data[*] key_len[*] report_ready scan_en scan_in[*]}]
-set core_inputs [lsearch -all -inline -not $core_inputs [get_ports {scan_in[94] scan_in[95]}]]
-set core_outputs [get_ports {key_ready report_valid report_data[*] scan_out[*]}]
-set core_outputs [lsearch -all -inline -not $core_outputs [get_ports {scan_out[94] scan_out[95]}]]
+set ring_scan_inputs [get_ports {scan_in[94] scan_in[95]}]
+set ring_scan_outputs [get_ports {scan_out[94] scan_out[95]}]
+set core_inputs {}
+foreach port [get_ports {key_valid key_data[*] key_len[*] report_ready scan_en scan_in[*]}] {
+  if {$port ni $ring_scan_inputs} {
+    lappend core_inputs $port
+  }
+}
+set core_outputs {}
+foreach port [get_ports {key_ready report_valid report_data[*] scan_out[*]}] {
+  if {$port ni $ring_scan_outputs} {
+    lappend core_outputs $port
+  }
+}
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
@@ -37,10 +47,10 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # register ring
 set ring [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in[*] ring_node_id[*] scan_in[94] scan_in[95]}]
+set ring_inputs [concat [get_ports {ring_in[*] ring_node_id[*]}] $ring_scan_inputs]
 set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set ring_outputs [get_ports {ring_out[*] ring_ready scan_out[94] scan_out[95]}]
+set ring_outputs [concat [get_ports {ring_out[*] ring_ready}] $ring_scan_outputs]
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
