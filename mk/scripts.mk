@@ -1,0 +1,120 @@
+# project scripts
+
+.PHONY: vt-share vt-share-damaged slice-utilisation slice-utilisation-damaged \
+	flat-timing flat-timing-damaged scan-flush scan-flush-damaged reset-xcheck reset-xcheck-damaged \
+	cts-netlists scripts-cts
+
+SCRIPTS_BUILD := build/scripts
+OPENROAD_PYTHON := openroad -no_init -exit -python
+
+# routed inputs
+SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
+TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+SLICE_SCAN_REPORT ?= $(SLICE_REPORTS)/scan_chains.rpt
+TOP_SCAN_REPORTS ?= $(TOP_REPORTS)/scan_chains.rpt $(TOP_REPORTS)/scan_ring_chain.rpt
+FLAT_SDC ?= constraints/lachute.func.sdc
+FLAT_SLICE_DERATE ?= constraints/lachute_slice.derate.sdc
+MACRO_MODELS := $(wildcard models/*.sv)
+
+# expect_failure LOG COMMAND
+# A damaged run passes only when the command fails after its damage line, so
+# that a missing input cannot stand in for the damage.
+expect_failure = mkdir -p $(SCRIPTS_BUILD); \
+	if $(2) > $(SCRIPTS_BUILD)/$(1) 2>&1; then \
+		cat $(SCRIPTS_BUILD)/$(1); echo "$(1): the damaged run passed"; exit 1; fi; \
+	cat $(SCRIPTS_BUILD)/$(1); \
+	if ! grep -q ": damage:" $(SCRIPTS_BUILD)/$(1); then echo "$(1): the damage was never applied"; exit 1; fi; \
+	echo "$(1): failed on the damaged input, as it must"
+
+# threshold flavours
+vt-share:
+	$(OPENROAD_PYTHON) scripts/vt_share.py --level lachute_slice --odb $(SLICE_ODB)
+	$(OPENROAD_PYTHON) scripts/vt_share.py --level lachute --odb $(TOP_ODB) --slice-odb $(SLICE_ODB)
+
+vt-share-damaged:
+	@$(call expect_failure,vt_share_damaged.log,$(OPENROAD_PYTHON) scripts/vt_share.py \
+		--level lachute_slice --odb $(SLICE_ODB) --damage)
+
+# slice utilisation
+slice-utilisation:
+	$(OPENROAD_PYTHON) scripts/slice_utilisation.py --odb $(SLICE_ODB)
+
+slice-utilisation-damaged:
+	@$(call expect_failure,slice_utilisation_damaged.log,$(OPENROAD_PYTHON) scripts/slice_utilisation.py \
+		--odb $(SLICE_ODB) --damage)
+
+# flat timing
+flat_timing = FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_SLICE_SPEF=$(SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	FLAT_SLICE_DERATE=$(FLAT_SLICE_DERATE) $(2) sta -no_init -exit scripts/flat_timing.tcl
+
+# Both corners run before the target fails.
+flat-timing:
+	status=0; \
+	for corner in slow fast; do \
+		$(call flat_timing,$$corner) || status=1; \
+	done; \
+	exit $$status
+
+flat-timing-damaged:
+	@$(call expect_failure,flat_timing_damaged.log,$(call flat_timing,slow,FLAT_DAMAGE=1))
+
+# scan flush
+$(SCRIPTS_BUILD)/cells.v: scripts/liberty_models.py
+	mkdir -p $(SCRIPTS_BUILD)
+	$(PYTHON) scripts/liberty_models.py --output $@ \
+		$(foreach vt,L R SL,$(foreach family,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+			OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
+			$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)))
+
+scan-flush: $(SCRIPTS_BUILD)/cells.v
+	$(PYTHON) scripts/scan_flush.py --level lachute_slice --netlist $(SLICE_NETLIST) \
+		--report $(SLICE_SCAN_REPORT) --cells $< --models $(MACRO_MODELS) \
+		--work $(SCRIPTS_BUILD)/scan_flush/lachute_slice
+	$(PYTHON) scripts/scan_flush.py --level lachute --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+		$(addprefix --report ,$(TOP_SCAN_REPORTS)) --slice-report $(SLICE_SCAN_REPORT) \
+		--cells $< --models $(MACRO_MODELS) --work $(SCRIPTS_BUILD)/scan_flush/lachute
+
+scan-flush-damaged: $(SCRIPTS_BUILD)/cells.v
+	@$(call expect_failure,scan_flush_damaged.log,$(PYTHON) scripts/scan_flush.py --level lachute_slice \
+		--netlist $(SLICE_NETLIST) --report $(SLICE_SCAN_REPORT) --cells $< --models $(MACRO_MODELS) \
+		--work $(SCRIPTS_BUILD)/scan_flush/lachute_slice_damaged --damage)
+
+# four-state reset
+reset-xcheck: $(SCRIPTS_BUILD)/cells.v
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+		--cells $< --models $(MACRO_MODELS) --work $(SCRIPTS_BUILD)/reset_xcheck/lachute
+
+reset-xcheck-damaged: $(SCRIPTS_BUILD)/cells.v
+	@$(call expect_failure,reset_xcheck_damaged.log,$(PYTHON) scripts/reset_xcheck.py --netlist $(TOP_NETLIST) \
+		--slice-netlist $(SLICE_NETLIST) --cells $< --models $(MACRO_MODELS) \
+		--work $(SCRIPTS_BUILD)/reset_xcheck/lachute_damaged --damage)
+
+# clock-tree stand-ins
+# Until both levels are routed, the scripts run on the clock-tree databases
+# and on netlists written from them, timed without parasitics, and the reset
+# check reads the synthesised netlists.
+cts-netlists:
+	for level in lachute_slice lachute; do \
+		NETLIST_ODB=build/$$level/results/asap7/$$level/base/4_cts.odb \
+		NETLIST_OUT=$(SCRIPTS_BUILD)/$$level/4_cts.v openroad -no_init -exit scripts/write_netlist.tcl || exit 1; \
+	done
+
+CTS_INPUTS = SLICE_ODB=$(SLICE_RESULTS)/4_cts.odb TOP_ODB=$(TOP_RESULTS)/4_cts.odb \
+	SLICE_NETLIST=$(SCRIPTS_BUILD)/lachute_slice/4_cts.v TOP_NETLIST=$(SCRIPTS_BUILD)/lachute/4_cts.v \
+	SLICE_SPEF=none TOP_SPEF=none
+
+scripts-cts: cts-netlists
+	status=0; \
+	for target in vt-share slice-utilisation flat-timing scan-flush \
+		vt-share-damaged slice-utilisation-damaged flat-timing-damaged scan-flush-damaged; do \
+		$(MAKE) --no-print-directory $$target $(CTS_INPUTS) || status=1; \
+	done; \
+	for target in reset-xcheck reset-xcheck-damaged; do \
+		$(MAKE) --no-print-directory $$target TOP_NETLIST=$(TOP)/1_synth.v SLICE_NETLIST=$(SLICE)/1_synth.v || status=1; \
+	done; \
+	exit $$status
