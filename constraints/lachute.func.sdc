@@ -24,6 +24,12 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # its input delay has a reference pin, OpenSTA starts that crossing about
   # 11 ns late and repair chases thousands of false misses.
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+  # scan_en reaches all 10,000 core flops and changes only between shift and
+  # capture, which the shift mode times at 10 ns. The flow gives its setup ten
+  # core cycles so that repair does not chase a 943 ps budget that sign-off
+  # never applies, and keeps its hold check on the launch edge.
+  set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 9 -hold -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 # port drivers and loads

@@ -29,6 +29,8 @@ export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # known cells for the reader to accept it.
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The slice's layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/lachute_slice/6_final.gds
 
 # libraries and corners
 # LVT comes first, so flops and clock buffers are LVT.
@@ -83,7 +85,9 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 # Timing repair waits until the SDC has been read again with the tree built.
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
-export POST_CTS_TCL = $(FLOW_LIBRARY)/post_clock.tcl
+export POST_CTS_TCL = $(BLOCK_FLOW)/post_clock.tcl
+# Levels are balanced across the clock gates' branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/lachute.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L

@@ -28,5 +28,12 @@ scan_stitch $core_flops $ports $asynchronous $::env(REPORTS_DIR)/scan_chains.rpt
 scan_stitch $ring_flops {{scan_in[94] scan_out[94]} {scan_in[95] scan_out[95]}} $asynchronous \
   $::env(REPORTS_DIR)/scan_ring_chain.rpt
 
+# buffer the scan outputs
+set outputs {}
+for {set chain 16} {$chain < 96} {incr chain} {
+  lappend outputs "scan_out\[$chain\]"
+}
+scan_buffer_outputs $outputs
+
 # connect the new buffers
 global_connect

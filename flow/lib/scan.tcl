@@ -237,3 +237,40 @@ proc scan_stitch {flops ports asynchronous_ports report} {
   }
   close $channel
 }
+
+# Give each scan output a buffer of its own. Timing-driven placement removes
+# the port buffers while scan_out is still tied low, so the stitch leaves a
+# port on its last flop's output, which also feeds logic. A port that already
+# has a buffer of its own is left alone.
+proc scan_buffer_outputs {ports} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set added 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "scan: no port $port"
+    }
+    set net [$bterm getNet]
+    lassign [scan_net_driver $net] kind driver
+    if {$kind eq "inst" && [scan_is_buffer $driver] && [llength [$net getITerms]] == 1} continue
+
+    set name [string map {\[ _ \] _} $port]
+    set buffer [odb::dbInst_create $block $port_buffer "${name}buffer"]
+    set port_net [odb::dbNet_create $block "${name}net"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+
+    # place it at the nearest point of the core
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 904 "scan: $added scan outputs buffered"
+}

@@ -1,0 +1,44 @@
+# lachute timing repair after the clock tree
+
+source $::env(FLOW_LIBRARY)/clock_balance.tcl
+
+# reread constraints
+# Port budgets count from the mean clock arrival, which exists only now that
+# the tree is built, so the project SDC is read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# buffer the scan outputs
+# The placement stage gives each top scan output a buffer of its own. This
+# catches a database placed before that step existed, and changes nothing
+# on one placed with it.
+set outputs {}
+for {set chain 16} {$chain < 96} {incr chain} {
+  lappend outputs "scan_out\[$chain\]"
+}
+scan_buffer_outputs $outputs
+global_connect
+
+# attach memory and slice clocks
+# A slice's flops sit behind its own tree, so its clock pin is fed that much
+# earlier than the top's flops.
+set slice_latency [clock_internal_latency $::env(SLICE_VIEWS)/lachute_slice_slow.lib]
+utl::info FLW 943 [format "clock: slice tree latency %.1f ps" $slice_latency]
+clock_balance_macro_pins [dict create lachute_slice $slice_latency]
+
+# show the worst endpoints before repair
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
+
+# repair and legalise
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

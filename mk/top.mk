@@ -1,0 +1,35 @@
+# top routing and hand-off
+
+.PHONY: grt-top route-top final-top
+
+TOP_FINAL := $(TOP)/6_final.odb
+
+$(TOP)/stamps/grt.hash: $(TOP)/stamps/cts.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lachute/post_clock.tcl flow/lib/clock_balance.tcl
+
+$(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
+	@scripts/stamp.sh $@ $<
+
+$(TOP)/stamps/final.hash: $(TOP)/stamps/route.hash FORCE
+	@scripts/stamp.sh $@ $<
+
+grt-top: $(TOP)/grt.done
+route-top: $(TOP)/route.done
+final-top: $(TOP)/final.done
+
+# Global routing repairs with the routed estimates and must end without
+# overflow before the detailed router starts.
+$(TOP)/grt.done: $(TOP)/stamps/grt.hash $(TOP)/cts.done
+	$(call orfs,lachute,do-5_1_grt)
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
+		REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=timing_5_1_grt)
+	touch $@
+
+$(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
+	$(call orfs,lachute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+$(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/route.done
+	$(call orfs,lachute,do-finish do-gds)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP)/
+	touch $@
