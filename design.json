@@ -79,10 +79,11 @@
       "+test=pause",
       "+test=capacity",
       "+test=config",
-      "+test=saturation",
       "+test=ring",
       "+test=resets",
       "+test=review",
+      "+test=tables",
+      "+test=overflow",
       "+test=workload"
     ]
   },

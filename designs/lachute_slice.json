@@ -70,10 +70,11 @@
       "+test=pause",
       "+test=capacity",
       "+test=config",
-      "+test=saturation",
       "+test=ring",
       "+test=resets",
       "+test=review",
+      "+test=tables",
+      "+test=overflow",
       "+test=workload"
     ],
     "instance": "dut.u_slice16"

@@ -43,7 +43,7 @@ Findings
      - Each way has its own hash, an insert may make up to four moves, and each level has a four-entry
        stash. The simulated loss at 64 prefixes per level sets the stated capacity, and every loss is
        counted.
-     - ``+test=capacity``, list capacity script
+     - ``+test=capacity``, ``+test=overflow`` (the same overflow at /32, /48 and /64), list capacity script
    * - 4
      - In a second epoch with persistent tables, 32 equal-rate flows under different /16 prefixes reach the
        report threshold at all four levels within 32 cycles. That is 128 insert requests against at most two
@@ -82,7 +82,8 @@ Findings
      - serious
      - The level leaves the list word, because the list region gives it, and the descendant sum becomes 31
        bits, saturating at the largest estimate.
-     - ``+test=saturation``
+     - ``+test=saturation``, the one run of the second testbench (``make bench-saturation``), because it
+       needs 8.4 million cycles
    * - 9
      - The plan's synthesis figures give 53.4% utilisation, taps add 0.7 points and routing grows cell area
        by 8% to 24% on this platform, so a routed slice lands at 56% to 66% against a window of 52% to 54%.
@@ -170,7 +171,7 @@ Findings
      - A candidate whose final estimate is saturated is always reported, with the saturated bit set. A
        conditioned count of 0 is then reported as 1, so that no data record looks like an end-of-epoch marker
        and the pending word does not read as empty.
-     - ``+test=saturation``
+     - ``+test=saturation`` in the second testbench, as for finding 8
    * - 21
      - While a ring node is in reset it cannot refuse a frame, so a write or read sent to it is lost without
        notice.

@@ -889,7 +889,9 @@ Verification
 
 The reference model (Python) and this specification come before the RTL. The self-checking testbench runs under
 Verilator, and it is written from *lachute ports and registers* by someone other than the RTL's author. It has
-eleven runs, and every one has been run on the RTL.
+thirteen runs, and every one has been run on the RTL. Twelve of them form the sign-off bench. The saturation run
+is built from the same testbench but is listed as a second bench of the top, because it alone takes longer than
+the 40 s that the sign-off command allows for all runs of a bench together.
 
 .. list-table::
    :header-rows: 1
@@ -910,7 +912,7 @@ eleven runs, and every one has been run on the RTL.
    * - ``+test=pause``
      - report_ready low through the whole pause and random afterwards, a pause of at most 2,048 cycles and
        exactly-once delivery
-     - pass, longest pause 1,283 cycles
+     - pass, longest pause 1,411 cycles
    * - ``+test=capacity``
      - 64 heavy prefixes in one level, the 128-request burst of finding 4, and the loss counters beyond the
        capacity
@@ -918,9 +920,9 @@ eleven runs, and every one has been run on the RTL.
    * - ``+test=config``
      - thresholds and epoch length changed in mid-epoch take effect at the next epoch start
      - pass
-   * - ``+test=saturation``
+   * - ``+test=saturation`` (second bench)
      - counts near 2^31 through three levels, and saturated prefixes always reported
-     - pass, in about 120 s
+     - pass, 8,394,911 cycles
    * - ``+test=ring``
      - frames for this node and others, reads after writes, ring_ready
      - pass
@@ -931,6 +933,14 @@ eleven runs, and every one has been run on the RTL.
    * - ``+test=review``
      - the dropped insert request, the report order across two waiting epochs, and a record held across a pause
      - pass
+   * - ``+test=tables``
+     - for every address bit of both ways of the three expansion tables, two prefixes whose addresses differ in
+       that bit are expanded, and a child of each is counted in the next epoch
+     - pass, 96 of 96 children counted
+   * - ``+test=overflow``
+     - 150 heavy prefixes at /32, /48 and /64 in turn against a list of 132, with spaced threshold crossings, so
+       that every missing prefix must be a counted loss
+     - pass, 114, 116 and 116 reported, each remaining one a counted loss
    * - ``+test=workload``
      - sustained traffic, printing ``FIGURE keys_per_cycle`` and ``FIGURE keys_per_free_cycle``
      - pass, 1.0000 keys per free cycle
@@ -939,11 +949,63 @@ The capacity run can still miss a /64 burst prefix on a few seeds, because a req
 entry is dropped and comes back only with a later flagged update of the same prefix. The residual rate is given
 under Expansion tables and list.
 
-The saturation run needs 8.4 million keys of 256 units to bring a /64 prefix to the 31-bit ceiling, so it takes
-about 120 s on its own. The sign-off command allows 40 s for all runs together, and the bench exceeds that budget
-for as long as this run is part of it.
+The saturation run needs 8.4 million keys of 256 units to bring a /16, /32 and /48 prefix to the 31-bit ceiling
+(2^31 / 256 keys at the largest frame), and no shorter sequence at the ports reaches it. The simulator runs the top
+at about 120,000 cycles per second with a bare key stream and at about 90,000 with the checking testbench, so
+the run takes about 93 s on its own. It is therefore declared as an extra bench in the sign-off
+configurations of the top and of the slice, where mutants and coverage still include it, and CI runs it through
+``make bench-saturation``, which fails unless its last line is ``BENCH PASS``. Findings 8 and 20 of *lachute
+design review* rest on this run alone.
+
+The twelve runs of the sign-off bench take about 10 s together, of which the resets run takes 5 s. Epoch-end
+checks run in a process of their own, because a function inlined into the clocked monitor would build and free
+its local queues on every clock edge.
+
+Mutants were drawn with the sign-off command's default seed on the RTL before the list changes of the capacity
+fix, with ten runs and the saturation bench. The benches caught 21 of 30 mutants over all modules and 15 of 20 in
+control logic, against bars of 26 and 14. The tables and overflow runs, and the capacity run once it passed, were
+added for the survivors and catch five of them (2, 27 and 29 over all modules, 94 and 104 in control logic)
+when each run is repeated on the mutated build. That gives 24 of 30 and 17 of 20, so the bar over all modules is
+still missed. The table lists the survivors. A new draw on the present RTL and bench is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 4
+     - the report request registers load on any estimate, valid or not
+     - the prefix and estimate are read only with ``req_valid``, which is unchanged
+   * - 5
+     - one term of the increment's carry chain stuck at 0, in one sketch row of the /16 slice
+     - not analysed
+   * - 11
+     - the /48 slice's busy output rises one cycle late after a sweep command
+     - the epoch controller waits to see busy high before it takes busy low as done
+   * - 12
+     - bit 30 of the stored estimate set in a word moved by a cuckoo step
+     - the moved word stays live, and the merge writes the slice's final estimate back over the field. Not
+       analysed further
+   * - 20
+     - the /64 update command of the fan-out raised without a key in the lookup stage
+     - not explained. The driver now leaves the last key on the pins in half of the idle cycles, and no run
+       fails
+   * - 28
+     - one /48 sketch bank written on the falling clock edge
+     - the written word is forwarded to every read of the next cycle, so the early write is not seen
+   * - 91, 92, 109
+     - merge slot clear, insert stash release and ancestor probe conditions
+     - not analysed
+
+Coverage of the present RTL reaches 99.3% of lines and 98.2% of branches at the top from the sign-off bench
+alone, against 90% for each. Eight points are left, among them the wrap of the insert queue pointers, a stash hit
+on insert and the backlog limit of the request filter. The run takes 18 minutes on two cores, five of them in the
+saturation run and most of the rest in building the two benches, so ``make coverage-top`` and
+``make coverage-slice`` stay outside ``make test``. The slice's coverage has not been run.
 
 The workload runs epochs of 4,096 cycles, so its pauses take a large share of the time and its keys_per_cycle is
-0.8346. Its keys_per_free_cycle of 1.0000 meets the goal of 1.0. The other goal, at least 595 Mpps at the
+0.8304. Its keys_per_free_cycle of 1.0000 meets the goal of 1.0. The other goal, at least 595 Mpps at the
 signed-off period, waits for sign-off timing. The slice and the top have been synthesized, and the layout and
 sign-off figures are pending.

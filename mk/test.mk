@@ -4,14 +4,14 @@
 
 # Run the independent groups side by side; each signoff run builds its own bench.
 test:
-	$(MAKE) --no-print-directory -j4 model-test function-top function-slice ci-flow synth-top
+	$(MAKE) --no-print-directory -j4 model-test list-test function-top function-slice bench-saturation ci-flow synth-top
 	$(MAKE) --no-print-directory check-floorplan-damaged early-ci
 
 model-test:
 	$(PYTHON) model/test_model.py
 
 function-top:
-	$(SIGNOFF) run signoff/lachute.toml --only lock,design,bench --out build/signoff/function-top
+	$(SIGNOFF) run signoff/lachute.toml --only lock,design,bench,mutants --out build/signoff/function-top
 
 function-slice:
-	$(SIGNOFF) run signoff/lachute_slice.toml --only lock,design,bench --out build/signoff/function-slice
+	$(SIGNOFF) run signoff/lachute_slice.toml --only lock,design,bench,mutants --out build/signoff/function-slice

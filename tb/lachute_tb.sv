@@ -109,6 +109,8 @@ module lachute_tb;
 
   epoch_book books [int];
   epoch_book current;
+  epoch_book paused_books [$];
+  event check_due;
   int report_epoch = 0;
   bit exact_mode = 0;
 
@@ -150,6 +152,7 @@ module lachute_tb;
   bit key_holding = 0;
   stream_mode_t stream_mode = STREAM_OFF;
   longint stream_count = 0;
+  event stream_done;
   logic [63:0] stream_key;
   logic [13:0] stream_length;
   bit tail_quiet = 0;
@@ -168,6 +171,7 @@ module lachute_tb;
 
   // report port
   bit show_records = 0;
+  logic [98:0] arrived [$];
   ready_mode_t ready_mode = READY_RANDOM;
   int ready_percent = 70;
   bit held_valid = 0;
@@ -574,7 +578,10 @@ module lachute_tb;
     current.paused = 1;
     current.pause_cycle = cycle;
     epochs_paused++;
-    if (current.exact && !current.settings_uncertain) compare_stalls(current, current.end_cycle);
+    if (current.exact && !current.settings_uncertain) begin
+      paused_books.push_back(current);
+      ->check_due;
+    end
     stalls_total += current.stalls_seen.size();
     tail_total += current.tail_keys;
     for (int level = 0; level < LEVELS - 1; level++) carried[level] = current.decided[level];
@@ -673,13 +680,31 @@ module lachute_tb;
     end
     if (report_valid && report_ready) begin
       if (core_state == CORE_CLEAR) fail($sformatf("record %s before the first epoch", record_text(report_data)));
-      else take_record(report_data);
+      else begin
+        arrived.push_back(report_data);
+        ->check_due;
+      end
     end
     held_valid = report_valid;
     held_ready = report_ready;
     held_data = report_data;
     held_skip = 0;
   endfunction
+
+  // Run the epoch checks in a process of their own, woken from the clocked
+  // block in the same time step. Inlined into that block, their local queues
+  // would be built and freed on every clock edge.
+  initial begin : epoch_checks
+    epoch_book book;
+    forever begin
+      @(check_due);
+      while (paused_books.size() > 0) begin
+        book = paused_books.pop_front();
+        compare_stalls(book, book.end_cycle);
+      end
+      while (arrived.size() > 0) take_record(arrived.pop_front());
+    end
+  end
 
   // The keys of the workload: flows under a few heavy prefixes, and random keys
   logic [63:0] flow_leaf [64];
@@ -719,6 +744,7 @@ module lachute_tb;
       entry.data = stream_key;
       entry.length = stream_length;
       stream_count--;
+      if (stream_count == 0) ->stream_done;
     end else if (key_queue.size() > 0) begin
       entry = key_queue.pop_front();
     end else if (stream_mode == STREAM_WORKLOAD) begin
@@ -730,8 +756,13 @@ module lachute_tb;
     end
     if (entry.idle) begin
       key_valid <= 1'b0;
-      key_data <= {$urandom, $urandom};
-      key_len <= 14'($urandom);
+
+      // Leave the last key on the pins half the time, so that a key taken
+      // without key_valid would be counted twice.
+      if ($urandom_range(0, 1) == 0) begin
+        key_data <= {$urandom, $urandom};
+        key_len <= 14'($urandom);
+      end
     end else begin
       key_valid <= 1'b1;
       key_data <= entry.data;
@@ -1786,6 +1817,10 @@ module lachute_tb;
     stream_key = leaf;
     stream_length = 14'd16383;
     stream_count = remaining;
+
+    // Wait on the end of the stream instead of polling every cycle, because
+    // this run is millions of cycles long.
+    @(stream_done);
     drain_keys();
     $display("saturation: /16 %0d, /32 %0d, /48 %0d, /64 %0d units", book_count(current, 0, chain[0]), book_count(current, 1, chain[1]),
              book_count(current, 2, chain[2]), book_count(current, 3, chain[3]));
@@ -2276,6 +2311,188 @@ module lachute_tb;
     end
   endtask
 
+  // tables: expansion table addresses one bit apart
+
+  logic [63:0] alias_chain [LEVELS];
+  bit alias_claimed [LEVELS-1][2][int];
+
+  function automatic bit alias_free(int level, int way, logic [7:0] address);
+    return !alias_claimed[level][way].exists(int'(address));
+  endfunction
+
+  function automatic void alias_claim(int level, int way, logic [7:0] address);
+    alias_claimed[level][way][int'(address)] = 1;
+  endfunction
+
+  task automatic run_tables();
+    logic [63:0] blockers [$];
+    logic [63:0] members [$];
+    int member_level [$];
+    int member_way [$];
+    string member_text [$];
+    logic [63:0] children [$];
+    logic [63:0] parent;
+    logic [63:0] value;
+    logic [7:0] address;
+    logic [7:0] target;
+    logic [7:0] home;
+    longint values [COUNTERS];
+    int counted;
+
+    // Place a pair for every address bit of both ways of the three tables.
+    // A pair for way 1 gets a blocker in way 0 of each of its sets.
+    forget_prefixes();
+    foreach (alias_claimed[level, way]) alias_claimed[level][way].delete();
+    void'(pick_chain(alias_chain));
+    for (int level = 0; level < LEVELS - 1; level++) alias_claim(level, 0, table_hash(2 * level, alias_chain[level]));
+    for (int way = 0; way < 2; way++) begin
+      for (int level = 0; level < LEVELS - 1; level++) begin
+        parent = level > 0 ? alias_chain[level - 1] : '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          do address = 8'($urandom);
+          while (!alias_free(level, way, address) || !alias_free(level, way, address ^ 8'(1 << bit_index)));
+          for (int member = 0; member < 2; member++) begin
+            target = member == 0 ? address : address ^ 8'(1 << bit_index);
+            value = checked_prefix(registry.pick_table_address(level, parent, way, target));
+            alias_claim(level, way, target);
+            if (way == 1) begin
+              home = table_hash(2 * level, value);
+              if (alias_free(level, 0, home)) begin
+                blockers.push_back(checked_prefix(registry.pick_table_address(level, parent, 0, home)));
+                alias_claim(level, 0, home);
+              end
+            end
+            members.push_back(value);
+            member_level.push_back(level);
+            member_way.push_back(way);
+            member_text.push_back($sformatf("way %0d, address %02h", way, target));
+          end
+        end
+      end
+    end
+    $display("tables: %0d prefixes in address pairs, %0d blockers", members.size(), blockers.size());
+    bring_up(make_settings(4096, 500, 1000000));
+
+    // epoch 0: expand the chain, then way 0 and the blockers, then way 1
+    for (int level = 0; level < LEVELS - 1; level++) begin
+      push_keys(alias_chain[LEVELS - 1], 256, 2);
+      push_idle(20);
+    end
+    foreach (members[index]) if (member_way[index] == 0) push_keys(members[index], 256, 2);
+    foreach (blockers[index]) push_keys(blockers[index], 256, 2);
+    push_idle(20);
+    foreach (members[index]) if (member_way[index] == 1) push_keys(members[index], 256, 2);
+    drain_keys();
+    write_settings(make_settings(4096, 1000000, 700), 1);
+    if (current.number != 0) fail("bench: tables traffic of epoch 0 ran into the epoch end");
+
+    // epoch 1: one child under every pair member, level by level, with the
+    // crossing key of each spaced so that no insert request is dropped
+    foreach (members[index]) children.push_back(pick_prefix(member_level[index] + 1, members[index]));
+    wait_epoch(1);
+    for (int level = 0; level < LEVELS - 1; level++) begin
+      for (int round = 0; round < 3; round++) begin
+        foreach (children[index]) begin
+          if (member_level[index] != level) continue;
+          push_key(children[index], 256);
+          if (round == 2) push_idle(11);
+        end
+      end
+    end
+    drain_keys();
+    wait_marker(1);
+
+    // a child is counted only if its parent kept its own table entry
+    counted = 0;
+    foreach (children[index]) begin
+      if (record_count(books[1], children[index], member_level[index] + 1) == 768) begin
+        counted++;
+      end else begin
+        fail($sformatf("tables: /%0d %016h below /%0d %016h (%s) reported with %0d units, expected 768",
+                       16 * (member_level[index] + 2), children[index], 16 * (member_level[index] + 1), members[index],
+                       member_text[index], record_count(books[1], children[index], member_level[index] + 1)));
+      end
+    end
+    $display("tables: %0d of %0d children counted below their expanded parents", counted, children.size());
+    check_counters(values);
+  endtask
+
+  // overflow: more heavy prefixes than the list holds at /32, /48 and /64
+
+  task automatic run_overflow();
+    logic [63:0] chains [4][LEVELS];
+    logic [63:0] chain [LEVELS];
+    logic [63:0] heavy [$];
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint lost;
+    longint dropped;
+    int expand_epoch;
+    int missing;
+    int wrong;
+
+    forget_prefixes();
+    foreach (chains[index]) begin
+      void'(pick_chain(chain));
+      chains[index] = chain;
+    end
+    bring_up(make_settings(4096, 600, 1000000));
+
+    for (int level = 1; level < LEVELS; level++) begin
+      // expand four chains down to the level above, one level per round
+      expand_epoch = current.number;
+      for (int round = 0; round < level; round++) begin
+        foreach (chains[index]) push_keys(chains[index][LEVELS - 1], 256, 3);
+        push_idle(20);
+      end
+      drain_keys();
+      write_settings(make_settings(8192, 1000000, 800), 1);
+      heavy.delete();
+      for (int index = 0; index < 150; index++) heavy.push_back(pick_prefix(level, chains[index % 4][level - 1]));
+      take_snapshot(earlier);
+      if (current.number != expand_epoch) fail($sformatf("bench: overflow setup for /%0d ran into the epoch end", 16 * (level + 1)));
+
+      // list the chains, then bring 150 new prefixes over the threshold on
+      // spaced keys, so that losses are the only way to miss one
+      wait_epoch(expand_epoch + 1);
+      for (int round = 0; round < 4; round++) begin
+        foreach (chains[index]) begin
+          push_key(chains[index][LEVELS - 1], 256);
+          if (round == 3) push_idle(11);
+        end
+      end
+      for (int round = 0; round < 4; round++) begin
+        foreach (heavy[index]) begin
+          push_key(random_below(heavy[index], level), 256);
+          if (round == 3) push_idle(11);
+        end
+      end
+      drain_keys();
+      write_settings(make_settings(4096, 600, 1000000), 1);
+      wait_marker(expand_epoch + 1);
+      take_snapshot(later);
+
+      // every heavy prefix is reported exactly, or lost and counted
+      missing = 0;
+      wrong = 0;
+      foreach (heavy[index]) begin
+        if (!has_record(books[expand_epoch + 1], heavy[index], level)) missing++;
+        else if (record_count(books[expand_epoch + 1], heavy[index], level) != 1024) wrong++;
+      end
+      lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
+      dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
+      $display("overflow: 150 heavy /%0d prefixes, %0d reported, %0d list losses and %0d dropped requests counted",
+               16 * (level + 1), 150 - missing, lost, dropped);
+      if (wrong > 0) fail($sformatf("overflow: %0d heavy /%0d prefixes reported with a count other than 1024", wrong, 16 * (level + 1)));
+      if (missing > lost + dropped) fail($sformatf("overflow: %0d heavy /%0d prefixes missing, more than the losses counted", missing, 16 * (level + 1)));
+      if (missing == 0) fail($sformatf("overflow: all 150 heavy /%0d prefixes reported, the list holds at most 132", 16 * (level + 1)));
+    end
+    begin
+      longint values [COUNTERS];
+      check_counters(values);
+    end
+  endtask
+
   // workload: sustained traffic at one key offered per cycle
 
   task automatic run_workload();
@@ -2336,6 +2553,8 @@ module lachute_tb;
       "ring": run_ring();
       "resets": run_resets();
       "review": run_review();
+      "tables": run_tables();
+      "overflow": run_overflow();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", name));
     endcase

@@ -264,6 +264,24 @@ package lachute_tb_pkg;
       return '0;
     endfunction
 
+    // A prefix under a parent with a given address in one table way, sharing
+    // no sketch entry with the prefixes already placed
+    function logic [63:0] pick_table_address(int level, logic [63:0] parent, int way, logic [7:0] address);
+      logic [63:0] value;
+      bit good;
+      for (int tries = 0; tries < 4000000; tries++) begin
+        value = candidate(level, parent);
+        if (value[63:48] == 0 || table_hash(2 * level + way, value) != address) continue;
+        good = 1;
+        for (int row = 0; row < ROWS; row++) if (row_users[level][row].exists(int'(row_hash(row, value)))) good = 0;
+        if (good) begin
+          for (int row = 0; row < ROWS; row++) row_users[level][row][int'(row_hash(row, value))] = 1;
+          return value;
+        end
+      end
+      return '0;
+    endfunction
+
     // Every prefix of a level in the map has a sketch row to itself
     function string shared_rows(longint counts [bit [63:0]]);
       int users [ROWS][int];
