@@ -24,8 +24,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
-SLICE_RTL := designs/lachute_slice.json $(call design_files,designs/lachute_slice.json)
-TOP_RTL := design.json $(call design_files,design.json)
+# Only the RTL files are stage inputs, so a change to a bench setting in the
+# JSON files does not rebuild a level.
+SLICE_RTL := $(call design_files,designs/lachute_slice.json)
+TOP_RTL := $(call design_files,design.json)
 SLICE_SDC := $(wildcard constraints/lachute_slice.*.sdc)
 TOP_SDC := $(wildcard constraints/lachute.*.sdc)
 
@@ -53,12 +55,21 @@ $(SLICE)/stamps/abstract.hash: $(SLICE)/stamps/place.hash FORCE
 $(SLICE)/stamps/cts.hash: $(SLICE)/stamps/place.hash FORCE
 	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl
 
+$(SLICE)/stamps/route.hash: $(SLICE)/stamps/cts.hash FORCE
+	@scripts/stamp.sh $@ $<
+
+$(SLICE)/stamps/final.hash: $(SLICE)/stamps/route.hash FORCE
+	@scripts/stamp.sh $@ $<
+
+$(SLICE)/stamps/views.hash: $(SLICE)/stamps/final.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lachute_slice/views.tcl
+
 $(TOP)/stamps/synth.hash: FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) flow/lachute/config.mk flow/lachute/setup.tcl flow/lachute/synth.tcl
 
-$(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/abstract.done FORCE
-	@scripts/stamp.sh $@ $< $(SLICE)/abstract/lachute_slice.lef $(SLICE)/abstract/lachute_slice_slow.lib \
-		$(SLICE)/abstract/lachute_slice_fast.lib $(FLOW_LIBRARY) $(wildcard flow/lachute/*)
+$(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
+	@scripts/stamp.sh $@ $< $(SLICE)/views/lachute_slice.lef $(SLICE)/views/lachute_slice_slow.lib \
+		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(wildcard flow/lachute/*)
 
 $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<
@@ -95,6 +106,46 @@ $(SLICE)/cts.done: $(SLICE)/stamps/cts.hash $(SLICE)/place.done
 	$(call orfs,lachute_slice,do-cts)
 	$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
 		REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=timing_4_cts)
+	touch $@
+
+.PHONY: route-slice final-slice views-slice
+route-slice: $(SLICE)/route.done
+final-slice: $(SLICE)/final.done
+views-slice: $(SLICE)/views.done
+
+# Detailed routing starts only when global routing has no overflow, which
+# stops the flow's global route step, and setup at the slow corner is no
+# worse than this floor.
+ROUTE_SETUP_FLOOR_PS := -30
+
+$(SLICE)/route.done: $(SLICE)/stamps/route.hash $(SLICE)/cts.done
+	$(call orfs,lachute_slice,do-5_1_grt)
+	$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl \
+		REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=timing_5_1_grt)
+	awk -v floor=$(ROUTE_SETUP_FLOOR_PS) '$$1 == "setup_wns_ps" && $$2 < floor { \
+		print "route: setup WNS " $$2 " ps after global route is below " floor " ps"; exit 1 }' \
+		$(SLICE_REPORTS)/timing_5_1_grt.summary
+	$(call orfs,lachute_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+$(SLICE)/final.done: $(SLICE)/stamps/final.hash $(SLICE)/route.done
+	$(call orfs,lachute_slice,do-finish)
+	$(call orfs,lachute_slice,do-gds)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE)/6_final.odb
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/6_final.gds
+	touch $@
+
+# Routed views go to their own folder, so the top can keep reading the
+# placed views in abstract/ until it moves over.
+$(SLICE)/views.done: $(SLICE)/stamps/views.hash $(SLICE)/final.done
+	for corner in slow typical fast; do \
+		$(call orfs,lachute_slice,run RUN_SCRIPT=$(CURDIR)/flow/lachute_slice/views.tcl CORNERS=$$corner \
+			VIEWS_DIR=$(CURDIR)/$(SLICE)/views RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/views/lachute_slice.v
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE)/views/lachute_slice.sdc
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE)/views/lachute_slice.spef
+	cp $(SLICE)/6_final.gds $(SLICE)/views/lachute_slice.gds
 	touch $@
 
 # Views are written in one session a corner, because a session with both
@@ -167,7 +218,7 @@ early: early-slice early-top
 # The top is not placed in CI, so its early run reads the synthesised netlist.
 early-ci: $(SLICE)/place.done $(SLICE)/abstract.done $(TOP)/synth.done
 	$(SIGNOFF) run signoff/lachute_slice.toml --early $(SLICE)/placed.odb
-	$(SIGNOFF) run signoff/lachute.toml --early $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/lachute.toml --early $(TOP)/1_synth.v -D slice_views=abstract
 
 early-slice: $(SLICE)/place.done
 	$(SIGNOFF) run signoff/lachute_slice.toml --early $(SLICE)/placed.odb
@@ -180,6 +231,8 @@ early-top: $(TOP)/synth.done
 
 images:
 	scripts/layout_image.sh lachute_slice $(SLICE)/placed.odb doc/images/lachute_slice_placed.png
+	if [ -f $(SLICE)/6_final.odb ]; then \
+		scripts/layout_image.sh lachute_slice $(SLICE)/6_final.odb doc/images/lachute_slice_routed.png; fi
 	scripts/layout_image.sh lachute $(TOP)/placed.odb doc/images/lachute_placed.png
 
 clean-slice:

@@ -569,6 +569,28 @@ macros standing upright would need.
 The spine is no longer sparse. Its macros and their halos leave about 17,600 um2, and the top's grown cell area
 fills about 55% of it, so the spine's height is set by its logic.
 
+The first routed slice (runs record *Slice: routed to GDS and signed off whole*) gives the outline its final
+derivation. Its routed cells take 1,030.3 um2 and its taps 39.1 um2, so with the banks' 2,247.2 um2 it fills
+52.82% of the 6,279.1 um2 core, inside the window of 52% to 54%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - Routed slice
+   * - core for 53%
+     - (1,030.3 + 39.1 + 2,247.2) / 0.53 = 6,257.6 um2
+   * - outline for 53% at the present aspect ratio
+     - 116.856 x 56.70 um die (2,164 sites, 210 rows), 53.0%
+   * - outline as built
+     - 117.288 x 56.70 um die, 52.82%
+   * - top die that follows from the derived slice
+     - 246.0 x 231.7 um, 0.86 um narrower than built
+
+The built outline lies inside the window, and the derived one differs by two sites on each side, so the built
+outline stands. It is frozen with the RTL.
+
 Placement
 ~~~~~~~~~
 

@@ -13,3 +13,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 12,lachute,placed,1.9,0.0,-6.3,not routed,not routed,8192.7,003_clean_rebuild.rst
 13,lachute,clock tree (stopped in repair),-1001.3,,,not routed,not routed,,003_clean_rebuild.rst
 14,lachute,clock tree,-1.2,-2.7,-26.8,not routed,not routed,9246.3,003_clean_rebuild.rst
+15,lachute_slice,placed,138.4,0.0,-9.4,not routed,not routed,904.0,004_slice_routed.rst
+16,lachute_slice,clock tree,102.1,0.0,-0.4,not routed,not routed,978.0,004_slice_routed.rst
+17,lachute_slice,routed (sign-off: electrical and ir failed),90.5,0.0,3.4,0,0,992.1,004_slice_routed.rst
+18,lachute_slice,placed,133.5,0.0,-9.3,not routed,not routed,904.0,004_slice_routed.rst
+19,lachute_slice,clock tree,90.1,0.0,11.3,not routed,not routed,1028.5,004_slice_routed.rst
+20,lachute_slice,routed (sign-off),86.3,0.0,14.3,0,0,1030.3,004_slice_routed.rst

@@ -13,10 +13,10 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import j
 export SDC_FILE = $(PROJECT_ROOT)/constraints/lachute.func.sdc
 export SCAN_ENABLE_FREE = 1
 
-# slice abstract and memories
-# The slice views come from the placed slice, so synthesis only needs the
-# slice as a black box.
-export SLICE_VIEWS = $(PROJECT_ROOT)/build/lachute_slice/abstract
+# slice views and memories
+# The slice views come from the routed slice, each corner written in a
+# session of its own. Synthesis only needs the slice as a black box.
+export SLICE_VIEWS = $(PROJECT_ROOT)/build/lachute_slice/views
 export SYNTH_BLACKBOXES = lachute_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -92,3 +92,10 @@ export FLOW_SDC = $(PROJECT_ROOT)/constraints/lachute.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+# Repair after the tree takes the top to within a few ps of its clock, and a
+# second repair with global-route parasitics costs another 20 to 30 minutes
+# on this design, so the remaining misses are left to an ECO on the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1

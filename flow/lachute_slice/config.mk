@@ -36,6 +36,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
+# Synthesis maps to LVT alone, which left 30.5% of the cells SLVT when ABC
+# could choose. Repair in the later stages may still take RVT and SLVT.
+ifneq ($(filter do-yosys,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_R *_ASAP7_75t_SL
+endif
+
 # floorplan
 # First outline, from the first synthesis: 871 um2 of cells, plus 45 um2 for
 # the swap of 616 flops to SDFH, grown by 16% to routing, and 2,247 um2 of
@@ -66,4 +72,7 @@ export POST_CTS_TCL = $(FLOW_LIBRARY)/post_clock.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/lachute_slice.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# The routed slice kept 3.4 ps of hold into the bank write data at the fast
+# corner with a margin of 10. Flat timing can read hold inside a block a few
+# picoseconds worse than the block alone, so repair aims 20 ps clear.
+export HOLD_SLACK_MARGIN = 20
