@@ -988,7 +988,9 @@ fix, with ten runs and the saturation bench. The benches caught 21 of 30 mutants
 control logic, against bars of 26 and 14. The tables and overflow runs, and the capacity run once it passed, were
 added for the survivors and catch five of them (2, 27 and 29 over all modules, 94 and 104 in control logic)
 when each run is repeated on the mutated build. That gives 24 of 30 and 17 of 20, so the bar over all modules is
-still missed. The table lists the survivors. A new draw on the present RTL and bench is still to be made.
+still missed. The draw on the present RTL and bench, made by CI at commit ae6a63f, also gives 24 of 30 over all
+modules (80%) and 17 of 20 in control logic (85%), and the slice's own draw 25 of 30 (83.3%). The table lists the
+survivors of the earlier draw.
 
 .. list-table::
    :header-rows: 1
