@@ -892,6 +892,16 @@ four chains, and the top passes each slice chain to a port of its own and adds i
 is longer than the longest slice chain. The ring-clock flops form one chain of their own, so no chain changes
 clock and no lockup latch is needed. A scan-shift simulation flushes every chain.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, the RTL that the top's first full pass was built from
+(see runs record *Top: clock tree, routing and the first whole sign-off*). From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit, and CI measures coverage with the
+mutants at both levels. Two faults are already known and wait for such a change: the assertion in the lookup
+that fires from a random start in the slice's gate-level runs, and the top's size (see the sign-off pending
+list).
+
 ECO revision
 ------------
 

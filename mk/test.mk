@@ -11,7 +11,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 function-top:
-	$(SIGNOFF) run signoff/lachute.toml --only lock,design,bench,mutants --out build/signoff/function-top
+	$(SIGNOFF) run signoff/lachute.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-top
 
 function-slice:
-	$(SIGNOFF) run signoff/lachute_slice.toml --only lock,design,bench,mutants --out build/signoff/function-slice
+	$(SIGNOFF) run signoff/lachute_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-slice
