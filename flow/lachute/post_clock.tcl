@@ -10,8 +10,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# buffer the scan outputs
-# The placement stage gives each top scan output a buffer of its own. This
+# buffer the scan ports
+# The placement stage gives each top scan port a buffer of its own. This
 # catches a database placed before that step existed, and changes nothing
 # on one placed with it.
 set outputs {}
@@ -19,6 +19,11 @@ for {set chain 16} {$chain < 96} {incr chain} {
   lappend outputs "scan_out\[$chain\]"
 }
 scan_buffer_outputs $outputs
+set inputs {}
+for {set chain 16} {$chain < 96} {incr chain} {
+  lappend inputs "scan_in\[$chain\]"
+}
+scan_buffer_inputs $inputs
 global_connect
 
 # attach memory and slice clocks
@@ -35,7 +40,11 @@ report_tns
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
 
 # repair and legalise
-repair_timing_helper
+# Setup is repaired first. Hold repair is bounded to 3% of the instances in
+# buffers, because after about 2,100 buffers it went on adding one a pass at
+# the key input registers without gaining.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 3
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

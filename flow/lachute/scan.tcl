@@ -35,5 +35,12 @@ for {set chain 16} {$chain < 96} {incr chain} {
 }
 scan_buffer_outputs $outputs
 
+# buffer the scan inputs
+set inputs {}
+for {set chain 16} {$chain < 96} {incr chain} {
+  lappend inputs "scan_in\[$chain\]"
+}
+scan_buffer_inputs $inputs
+
 # connect the new buffers
 global_connect
