@@ -888,9 +888,12 @@ Scan
 ----
 
 Full scan. Flops are swapped to SDFH cells and stitched by location by the project's own scripts. Each slice has
-four chains, and the top passes each slice chain to a port of its own and adds its own chains so that no top chain
-is longer than the longest slice chain. The ring-clock flops form one chain of their own, so no chain changes
-clock and no lockup latch is needed. A scan-shift simulation flushes every chain.
+four chains of 154 flops, and the top passes each slice chain to a port of its own (scan_in and scan_out 0 to
+15). The top's own 10,000 core flops form 78 chains of 128 or 129 (ports 16 to 93), so that no top chain is
+longer than a slice chain, and its 300 ring-clock flops form two chains of 150 (ports 94 and 95), so no chain
+changes clock and no lockup latch is needed. No chain ends on a synchroniser's first stage. Every top scan port
+has a buffer of its own after the stitch. A scan-shift simulation (``make scan-flush``) flushes every chain of
+both levels.
 
 RTL freeze
 ----------

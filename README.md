@@ -8,7 +8,7 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![placed slice](doc/images/lachute_slice_placed.png)
+![routed slice](doc/images/lachute_slice_routed.png)
 
 The specification is doc/plan.rst, the port and register description doc/interface.rst, and the design review
 table doc/design_review.rst. runs/ keeps the record of every run that decided something.
@@ -24,52 +24,68 @@ it needs beyond those.
 
     make test
 
-This runs the reference model's checks, `signoff run --only lock,design,bench` for both levels, the slice flow
+This runs the reference model's checks, the list unit bench (`make list-test`), `signoff run --only
+lock,design,bench,mutants` for both levels, the saturation bench (`make bench-saturation`), the slice flow
 through placement with its constraint, macro and supply checks, the floorplan and scan check (and its failure
-on a damaged copy), and `signoff run --early` on the placed slice and on the top. `make place-slice place-top`
-builds both placed levels; `make images` redraws the pictures. From a fresh clone with an empty HOME,
-`.ci/run` took 11.4 minutes on this machine's 15 cores.
+on a damaged copy), and `signoff run --early` on the placed slice and on the top's netlist. From a fresh clone
+with an empty HOME, `.ci/run` took 24.7 minutes on this machine's 15 cores at commit ae6a63f.
+
+Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top (after
+`place-top` and `cts-top`), `make images` redraws the pictures, and mk/scripts.mk holds the project's own
+checks (`vt-share`, `slice-utilisation`, `flat-timing`, `scan-flush`, `reset-xcheck`, each with a `-damaged`
+counterpart that must fail).
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed on the designed
-floorplan; neither is routed yet, so no whole `signoff run` has been made. The figures below come from the
-tree at the commit that last changed this file (see `git log -1 README.md`), and each names its run.
+The design is not signed off. The slice is routed to GDS and has had a whole `signoff run`: every layout,
+timing and logic check passes, and the verdict is FAIL on three listed items (mutants, gatesim, record). The
+top is placed with 96 scan chains and its clock tree is built and balanced, but its hold repair after the tree
+did not converge, so it is not routed yet and has had no whole sign-off run. The RTL is frozen. The figures
+below come from the tree at the commit that last changed this file (see `git log -1 README.md`), and each names
+its run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice WNS +131.5 ps, top WNS +1.9 ps (TNS 0) at placement, ideal clocks (the top was at -20.2 ps before the scan_en change in that record) | runs/003_clean_rebuild.rst |
-| Placed slack goal before routing | no worse than -47 ps | met at both levels | runs/003_clean_rebuild.rst |
-| Cells at synthesis (ASAP7, mapped) | about 22,000 a slice, 16,000 top (estimates) | 6,765 a slice, 60,240 top, 87,300 in all | runs/003_clean_rebuild.rst |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice routed and extracted: setup +86.3 ps, hold +14.3 ps (FF); top after the tree and setup repair: +0.15 ps (flow estimate), hold -61.3 ps not repaired | `signoff run signoff/lachute_slice.toml` (runs/004_slice_routed.rst); runs/005_top_first_pass.rst |
+| Placed slack goal before routing | no worse than -47 ps | slice +133.5 ps, top -13.4 ps | runs/004, runs/005 |
+| Cells at synthesis (ASAP7, mapped) | about 22,000 a slice, 16,000 top (estimates) | 6,788 a slice, 60,304 top, 87,456 in all | runs/004, runs/005 |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | runs/003_clean_rebuild.rst |
 | Keys per free cycle | 1.0 | 1.0000 | `signoff run --only bench`, workload run |
-| Key rate | at least 595 Mpps | 0.8304 keys per cycle over all cycles at 943 ps, 881 Mpps | same |
-| Epoch-end pause | at most 2,048 cycles | 1,283 in the testbench; 1,983 worst case with 132 candidates a level (list unit test, see doc/plan.rst) | `+test=pause` |
-| SLVT share | at most 25% of cells | 30.5% in the slice and 23.2% at the top after synthesis, before repair | runs/003_clean_rebuild.rst |
-| Insertion delay, skew | 595 ps, 100 ps | slice tree only: bank clock pins 115 ps apart from the flops | runs/003_clean_rebuild.rst |
-| Routing, IR drop, DRC, LVS, utilisation 52-54% | | not run | |
+| Key rate | at least 595 Mpps | 0.8304 keys per cycle at 943 ps, 881 Mpps | same |
+| Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; 1,980 measured and about 1,991 worst case with 132 candidates a level (`make list-test`) | doc/plan.rst |
+| SLVT share | at most 25% of cells | slice 0.12% routed; top 16.4% after its first tree (98,777 cells with four slices: 11.3%) | scripts/vt_share.py |
+| Slice utilisation | 52% to 54% | 52.82% routed; the 53% outline is derived in doc/plan.rst | slice sign-off, scripts/slice_utilisation.py |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone: 146.5 ps mean, 22.6 ps skew; top flops 357.7 to 407.1 ps after the tree (flow estimate); flat, with the slice's parasitics and none of the top's: 186.1 ps skew at SS | slice sign-off; runs/005; scripts/flat_timing.tcl |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS | slice sign-off |
+| DRC, LVS, routing | clean | slice: DRC 0 (beyond the stock markers), LVS pass, router 0 | slice sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20; slice 25 of 30 (83.3%) | CI at ae6a63f |
+| Coverage | 90% lines and branches | top 99.3% lines, slice 98.6% lines | CI at 22e400c |
+
+Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
+so they are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- Full-size RTL of both levels, the reference model with its checks, the specification, the interface
+- Full-size RTL of both levels, frozen; the reference model with its checks; the specification, the interface
   description and the design review table.
-- The testbench: 10 of its 11 runs pass in `signoff run --only bench` at both levels.
-- Synthesis of both levels with the cell counts above, and placement of both on the designed floorplan with
-  timing inside the placement goal.
-- CI: `make test` as described above.
+- The testbench: twelve runs in 10 s, all passing at both levels, and the saturation run in a second bench.
+  The insert engine's early read closed the capacity miss (one /64 burst prefix missed on 1 of 400 seeds, each
+  miss counted).
+- The slice from synthesis to GDS and its views per corner, with a whole sign-off run.
+- The project's own checks: SLVT share, slice utilisation, flat timing, scan flush and the four-state reset
+  check, each seen to fail on a damaged input.
+- CI: `make test` as described above, with mutants and coverage at both levels.
 
-Open:
-- `+test=capacity` fails on about one seed in five, including the one that `signoff` uses (tb/pending). A
-  /64 of the 128-request burst of the design review's finding 4 meets a full insert queue on every one of its
-  flagged updates, because listed prefixes keep requesting and the recent-request filter holds four prefixes
-  a level. The same weakness is the second review's case 1. Mutants cannot run in CI until every run passes.
-- The `+test=saturation` run needs 8.4 million cycles to reach the 31-bit ceiling, so the testbench takes
-  about 90 s against the 40 s that the sign-off command allows for all runs.
-- The top's mapped cell count is over 1.5 times the planned 32,000 of the sign-off limits, so the size check
-  is expected to fail; doc/plan.rst corrects the planned size.
-- The top's own scan chains are about 660 flops long against 154 in a slice, longer than the plan allows;
-  that needs more scan ports than SCAN_CHAINS gives.
-- The SLVT share of the slice is over 25% after synthesis.
-- Clock trees, routing, GDS, hand-off views, the flat timing, IR drop, scan-shift and four-state reset
-  scripts, the routed outline, and the ECO revision are not done.
+Open (signoff/pending lists each with its figure):
+- Mutants below the bar at both levels (top 80%, slice 83.3%, bar 85%).
+- Gate-level simulation of the slice: an assertion in the top's lookup fires at time 0 from a random start,
+  before the core reset has passed its synchroniser.
+- The top's size: 60,304 mapped cells against 1.5 times the planned 32,000.
+- The top: hold repair after the tree stalls at the key input registers (-61.3 ps), so it is not routed. The
+  next step is to clock the port registers nearer the mean arrival, which sign-off's port check needs too.
+  The top is being rebuilt against the routed slice's views with `make final-top`.
+- Flat timing, the scan flush and the reset check on routed netlists of both levels; the top's IR drop, DRC
+  and LVS; the ECO revision.
+- The top's power grid reaches the slices' M6 straps at every third strap, since it was first built against a
+  slice view with straps every 5.4 um; the rebuild uses the 1.8 um view.
