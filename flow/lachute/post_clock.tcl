@@ -1,6 +1,7 @@
 # lachute timing repair after the clock tree
 
 source $::env(FLOW_LIBRARY)/clock_balance.tcl
+source $::env(BLOCK_FLOW)/scan_ports.tcl
 
 # reread constraints
 # Port budgets count from the mean clock arrival, which exists only now that

@@ -1,6 +1,7 @@
 # lachute scan chains
 
 source $::env(FLOW_LIBRARY)/scan.tcl
+source $::env(BLOCK_FLOW)/scan_ports.tcl
 
 # split flops by clock
 # The ring-clock flops form chains 94 and 95 of their own, so that no chain
