@@ -5,7 +5,9 @@ These runs took the top, from the RTL with the faster insert engine and 96 scan 
 placement and five attempts at the clock tree stage, on 4 threads. None reached routing. They were placed and
 balanced against the views of the slice after its clock tree, from the slice build before it moved to LVT
 synthesis and the 1.8 um grid. The committed flow reads the routed slice's views, so the top is being built
-again from synthesis with ``make final-top`` on 8 threads, and no figure below comes from that build.
+again from synthesis with ``make final-top`` on 8 threads. That build placed with -25.6 ps of setup slack and
+-124.9 ps of TNS against the routed views (doc/images/lachute_placed.png), and every scan port got its buffer in
+the placement stage (80 inputs and 80 outputs). No other figure below comes from that build.
 
 Scan ports
 ----------

@@ -47,7 +47,7 @@ its run.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice routed and extracted: setup +86.3 ps, hold +14.3 ps (FF); top after the tree and setup repair: +0.15 ps (flow estimate), hold -61.3 ps not repaired | `signoff run signoff/lachute_slice.toml` (runs/004_slice_routed.rst); runs/005_top_first_pass.rst |
-| Placed slack goal before routing | no worse than -47 ps | slice +133.5 ps, top -13.4 ps | runs/004, runs/005 |
+| Placed slack goal before routing | no worse than -47 ps | slice +133.5 ps; top -13.4 ps against the slice's clock-tree views, -25.6 ps against its routed views | runs/004, runs/005 |
 | Cells at synthesis (ASAP7, mapped) | about 22,000 a slice, 16,000 top (estimates) | 6,788 a slice, 60,304 top, 87,456 in all | runs/004, runs/005 |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | runs/003_clean_rebuild.rst |
 | Keys per free cycle | 1.0 | 1.0000 | `signoff run --only bench`, workload run |
