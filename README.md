@@ -28,7 +28,8 @@ This runs the reference model's checks, the list unit bench (`make list-test`), 
 lock,design,bench,mutants` for both levels, the saturation bench (`make bench-saturation`), the slice flow
 through placement with its constraint, macro and supply checks, the floorplan and scan check (and its failure
 on a damaged copy), and `signoff run --early` on the placed slice and on the top's netlist. From a fresh clone
-with an empty HOME, `.ci/run` took 24.7 minutes on this machine's 15 cores at commit ae6a63f.
+with an empty HOME, `.ci/run` took 27.8 minutes on this machine's 15 cores at commit d1afed6, with a top build
+running beside it.
 
 Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top (after
 `place-top` and `cts-top`), `make images` redraws the pictures, and mk/scripts.mk holds the project's own
