@@ -33,3 +33,13 @@ $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/route.done
 	$(call orfs,lachute,do-finish do-gds)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP)/
 	touch $@
+
+# whole sign-off
+# Builds every level to GDS, runs the sign-off command on each in its
+# default folder (the top's levels check reads the slice's run there), then
+# the project's own checks on the routed databases.
+.PHONY: signoff
+signoff: views-slice final-top
+	$(SIGNOFF) run signoff/lachute_slice.toml
+	$(SIGNOFF) run signoff/lachute.toml
+	$(MAKE) --no-print-directory vt-share slice-utilisation flat-timing scan-flush reset-xcheck

@@ -31,8 +31,9 @@ on a damaged copy), and `signoff run --early` on the placed slice and on the top
 with an empty HOME, `.ci/run` took 27.8 minutes on this machine's 15 cores at commit d1afed6, with a top build
 running beside it.
 
-Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top (after
-`place-top` and `cts-top`), `make images` redraws the pictures, and mk/scripts.mk holds the project's own
+Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top, `make signoff`
+both levels and then the sign-off command and the project's own checks on each (not yet run to the end, so its
+wall time and peak memory are not known), `make images` redraws the pictures, and mk/scripts.mk holds the project's own
 checks (`vt-share`, `slice-utilisation`, `flat-timing`, `scan-flush`, `reset-xcheck`, each with a `-damaged`
 counterpart that must fail).
 
