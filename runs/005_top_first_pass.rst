@@ -73,6 +73,22 @@ the mean for sign-off's port-register check, so the fix to try next is in the tr
 feed the port registers' leaf nets from higher in the tree, as the macro pins are fed, and measure their
 arrivals against the mean.
 
+The rebuild against the routed slice views (``make final-top``, 8 threads) read a slice tree latency of
+127.4 ps from the routed slow view and fed the slice pins at 248.7 to 266.6 ps against a target of 251.4 ps, with
+the flops at 348.2 to 409.6 ps. Setup repair took the top from -214.2 ps (the stash clock-gate enables again) and
+-131,907 ps of TNS to +0.26 ps. Hold repair then found 2,951 endpoints, the worst now on the scan inputs (SI) of
+chain neighbours in the candidate list::
+
+   0 |       0 |       0 |            0 |    +0.0% | -73.158 | -23840.193 | u_list/u_engine/u_insert/target_way$_DFFE_PP_/SI
+   final |   0 |    1987 |            0 |    +0.3% | -54.380 | -11655.445 | u_list/u_engine/read_word[137]$_DFFE_PP_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The buffer bound ends the hold pass with an error, which stopped the stage before it saved its database, so
+this build too has no tree on disk. The flow now reports that error as a warning and goes on. A chain that
+passes between flops on branches of the tree far apart in arrival needs hold buffers in every such step, so
+stitching the chains within clock-gate branches is the other change to try, beside feeding the port registers
+from higher in the tree.
+
 Figures
 -------
 
@@ -104,6 +120,18 @@ Figures
      - 
      - 
      - -61.3 ps, -11,935 ps TNS
+   * - rebuild against the routed slice views: placed
+     - -25.6 ps
+     - -124.9 ps
+     - -0.1 ps
+   * - rebuild: after setup repair
+     - +0.26 ps
+     - 0
+     - -73.2 ps (2,951 endpoints)
+   * - rebuild: after 1,987 hold buffers (bound reached, stage stopped)
+     -
+     -
+     - -54.4 ps, -11,655 ps TNS
 
 Not run on this top: routing, GDS, the whole sign-off, flat timing with the top's parasitics, the scan flush and
 the reset check on a routed netlist.

@@ -22,3 +22,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 21,lachute,placed,-13.4,-1133.3,-6.2,not routed,not routed,8257.5,005_top_first_pass.rst
 22,lachute,clock tree (stopped in hold repair),0.2,0.0,-61.3,not routed,not routed,,005_top_first_pass.rst
 23,lachute,placed (routed slice views),-25.6,-124.9,-0.1,not routed,not routed,8263.9,005_top_first_pass.rst
+24,lachute,clock tree (stopped at the hold buffer bound),0.3,0.0,-54.4,not routed,not routed,,005_top_first_pass.rst

@@ -45,7 +45,11 @@ report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -forma
 # buffers, because after about 2,100 buffers it went on adding one a pass at
 # the key input registers without gaining.
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 3
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  # The bound ends the pass with RSZ-0060, which would stop the stage, so
+  # the remaining misses are reported and left to the later stages.
+  utl::warn FLW 944 "clock: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
