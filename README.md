@@ -41,14 +41,15 @@ counterpart that must fail).
 
 The design is not signed off. The slice is routed to GDS and has had a whole `signoff run`: every layout,
 timing and logic check passes, and the verdict is FAIL on three listed items (mutants, gatesim, record). The
-top is placed with 96 scan chains and its clock tree is built and balanced, but its hold repair after the tree
-did not converge, so it is not routed yet and has had no whole sign-off run. The RTL is frozen. The figures
+top is placed with 96 scan chains against the routed slice's views, and its clock tree was built and balanced
+and its setup repaired, but hold repair after the tree did not converge in either attempt and no tree database
+was saved, so the top is not routed yet and has had no whole sign-off run. The RTL is frozen. The figures
 below come from the tree at the commit that last changed this file (see `git log -1 README.md`), and each names
 its run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice routed and extracted: setup +86.3 ps, hold +14.3 ps (FF); top after the tree and setup repair: +0.15 ps (flow estimate), hold -61.3 ps not repaired | `signoff run signoff/lachute_slice.toml` (runs/004_slice_routed.rst); runs/005_top_first_pass.rst |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice routed and extracted: setup +86.3 ps, hold +14.3 ps (FF); top after the tree and setup repair: +0.26 ps (flow estimate), hold -54.4 ps when repair stopped | `signoff run signoff/lachute_slice.toml` (runs/004_slice_routed.rst); runs/005_top_first_pass.rst |
 | Placed slack goal before routing | no worse than -47 ps | slice +133.5 ps; top -13.4 ps against the slice's clock-tree views, -25.6 ps against its routed views | runs/004, runs/005 |
 | Cells at synthesis (ASAP7, mapped) | about 22,000 a slice, 16,000 top (estimates) | 6,788 a slice, 60,304 top, 87,456 in all | runs/004, runs/005 |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | runs/003_clean_rebuild.rst |
@@ -57,7 +58,7 @@ its run.
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; 1,980 measured and about 1,991 worst case with 132 candidates a level (`make list-test`) | doc/plan.rst |
 | SLVT share | at most 25% of cells | slice 0.12% routed; top 16.4% after its first tree (98,777 cells with four slices: 11.3%) | scripts/vt_share.py |
 | Slice utilisation | 52% to 54% | 52.82% routed; the 53% outline is derived in doc/plan.rst | slice sign-off, scripts/slice_utilisation.py |
-| Insertion delay, skew | 595 ps, 100 ps | slice alone: 146.5 ps mean, 22.6 ps skew; top flops 357.7 to 407.1 ps after the tree (flow estimate); flat, with the slice's parasitics and none of the top's: 186.1 ps skew at SS | slice sign-off; runs/005; scripts/flat_timing.tcl |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone: 146.5 ps mean, 22.6 ps skew; top flops 348.2 to 409.6 ps and slice pins 248.7 to 266.6 ps after the tree (flow estimate); flat, on an earlier top tree with the slice's parasitics and none of the top's: 186.1 ps skew at SS | slice sign-off; runs/005; scripts/flat_timing.tcl |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS | slice sign-off |
 | DRC, LVS, routing | clean | slice: DRC 0 (beyond the stock markers), LVS pass, router 0 | slice sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20; slice 25 of 30 (83.3%) | CI at ae6a63f |
@@ -84,10 +85,11 @@ Open (signoff/pending lists each with its figure):
 - Gate-level simulation of the slice: an assertion in the top's lookup fires at time 0 from a random start,
   before the core reset has passed its synchroniser.
 - The top's size: 60,304 mapped cells against 1.5 times the planned 32,000.
-- The top: hold repair after the tree stalls at the key input registers (-61.3 ps), so it is not routed. The
-  next step is to clock the port registers nearer the mean arrival, which sign-off's port check needs too.
-  The top is being rebuilt against the routed slice's views with `make final-top`.
+- The top: hold repair after the tree stalls (first at the key input registers, -61.3 ps; in the rebuild
+  against the routed slice views at scan inputs of chain neighbours, -54.4 ps after 1,987 buffers), so it is
+  not routed. The next steps are to clock the port registers nearer the mean arrival, which sign-off's port
+  check needs too, and to stitch the chains within clock-gate branches. The tree stage now goes on when hold
+  repair meets its bound.
 - Flat timing, the scan flush and the reset check on routed netlists of both levels; the top's IR drop, DRC
   and LVS; the ECO revision.
-- The top's power grid reaches the slices' M6 straps at every third strap, since it was first built against a
-  slice view with straps every 5.4 um; the rebuild uses the 1.8 um view.
+- `make signoff` exists but has not been run to the end.
