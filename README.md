@@ -77,7 +77,9 @@ Closed:
   miss counted).
 - The slice from synthesis to GDS and its views per corner, with a whole sign-off run.
 - The project's own checks: SLVT share, slice utilisation, flat timing, scan flush and the four-state reset
-  check, each seen to fail on a damaged input.
+  check, each seen to fail on a damaged input. The reset check passes on the top's synthesised netlist with the
+  routed slice netlist (key_ready 265 clk edges after release, no control output unknown), run with
+  `make reset-xcheck TOP_NETLIST=build/lachute/1_synth.v`.
 - CI: `make test` as described above, with mutants and coverage at both levels.
 
 Open (signoff/pending lists each with its figure):
@@ -90,6 +92,6 @@ Open (signoff/pending lists each with its figure):
   not routed. The next steps are to clock the port registers nearer the mean arrival, which sign-off's port
   check needs too, and to stitch the chains within clock-gate branches. The tree stage now goes on when hold
   repair meets its bound.
-- Flat timing, the scan flush and the reset check on routed netlists of both levels; the top's IR drop, DRC
-  and LVS; the ECO revision.
+- Flat timing with both levels' parasitics, the scan flush and the reset check on the routed top; the top's IR
+  drop, DRC and LVS; the ECO revision.
 - `make signoff` exists but has not been run to the end.
