@@ -103,8 +103,10 @@ proc scan_net_root {net} {
   return ""
 }
 
-# A flop whose D comes, through buffers only, from an asynchronous port or
-# from a flop of another clock is the first stage of a synchroniser.
+# A flop whose D comes, through buffers and inverters only, from an
+# asynchronous port or from a flop of another clock is the first stage of a
+# synchroniser. The SDFH flops have only QN, so a source flop reaches the
+# first stage through an inverter.
 proc scan_is_first_stage {flop asynchronous_ports} {
   set root [scan_clock_root $flop]
   set net [[$flop findITerm D] getNet]
@@ -119,7 +121,7 @@ proc scan_is_first_stage {flop asynchronous_ports} {
     if {[string match SDFH* [[$driver getMaster] getName]]} {
       return [expr {[scan_clock_root $driver] ne $root}]
     }
-    if {![scan_is_buffer $driver]} {
+    if {![scan_is_buffer $driver] && ![string match INV* [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
