@@ -24,6 +24,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+# The slice sources every library file but the clock balancing, which only
+# the top's post-tree script uses.
+SLICE_FLOW_LIBRARY := $(filter-out flow/lib/clock_balance.tcl,$(FLOW_LIBRARY))
 # Only the RTL files are stage inputs, so a change to a bench setting in the
 # JSON files does not rebuild a level.
 SLICE_RTL := $(call design_files,designs/lachute_slice.json)
@@ -44,7 +47,7 @@ $(SLICE)/stamps/synth.hash: FORCE
 	@scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) flow/lachute_slice/config.mk flow/lachute_slice/setup.tcl
 
 $(SLICE)/stamps/floorplan.hash: $(SLICE)/stamps/synth.hash FORCE
-	@scripts/stamp.sh $@ $< $(FLOW_LIBRARY) $(wildcard flow/lachute_slice/*)
+	@scripts/stamp.sh $@ $< $(SLICE_FLOW_LIBRARY) $(wildcard flow/lachute_slice/*)
 
 $(SLICE)/stamps/place.hash: $(SLICE)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<

@@ -91,6 +91,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/lachute.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+# A clock gate's feed buffer hangs on a net high in the register tree, so it
+# is small and stands next to that net's driver.
+export GATE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # global route

@@ -27,6 +27,13 @@ for {set chain 16} {$chain < 96} {incr chain} {
 scan_buffer_inputs $inputs
 global_connect
 
+# move the clock gates onto the register tree
+# The tree builder keeps the 20 clock gates on a tree of their own that
+# shares no buffer with the flops, and their flops came 40 ps ahead of the
+# ungated ones (slow, late arrival), which with 5% OCV on unshared paths left
+# scan shift hold misses of 73 ps between the two kinds of neighbours.
+clock_balance_gates
+
 # attach memory and slice clocks
 # A slice's flops sit behind its own tree, so its clock pin is fed that much
 # earlier than the top's flops.
@@ -41,11 +48,11 @@ report_tns
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
 
 # repair and legalise
-# Setup is repaired first. Hold repair is bounded to 3% of the instances in
-# buffers, because after about 2,100 buffers it went on adding one a pass at
-# the key input registers without gaining.
+# Setup is repaired first. Hold repair is bounded to 5% of the instances in
+# buffers (about 3,000), because with the gates on their own tree it once
+# went on adding one a pass at the key input registers without gaining.
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
   # The bound ends the pass with RSZ-0060, which would stop the stage, so
   # the remaining misses are reported and left to the later stages.
   utl::warn FLW 944 "clock: hold repair stopped: $message"

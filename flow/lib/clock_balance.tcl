@@ -1,12 +1,17 @@
-# Macro clock balancing
+# Clock balancing after the tree
 
 source $::env(FLOW_LIBRARY)/clock.tcl
 
 # The nets from a flop's clock pin up to the clock port, or an empty list
 # when a clock gate lies on the way, since a macro must not hang below one.
 proc clock_ungated_nets {flop} {
+  clock_ungated_path [[$flop findITerm CLK] getNet]
+}
+
+# The nets from a clock net up to the clock port, or an empty list when a
+# clock gate or other logic lies on the way.
+proc clock_ungated_path {net} {
   set nets {}
-  set net [[$flop findITerm CLK] getNet]
   while {$net ne "NULL"} {
     lappend nets $net
     lassign [scan_net_driver $net] kind driver
@@ -46,87 +51,83 @@ proc clock_internal_latency {liberty} {
   expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }
 
-# Hang each detached macro clock pin on the register tree through a buffer
-# of its own. Every ungated net from the nearest flop up to the port is
-# tried, and the one that brings the macro's sinks closest to the middle of
-# the flops' arrival window is kept. internal_latency maps a master to the
-# latency of its own tree.
-proc clock_balance_macro_pins {internal_latency} {
-  if {![info exists ::clock_detached]} {
-    error "clock: no macro clock pins were detached"
-  }
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-
-  # measure the flops' arrival window on each clock
+# The flops of each clock, as a dict from clock port to flop instances.
+proc clock_flops_by_root {} {
   set flops {}
-  set earliest {}
-  set latest {}
   foreach flop [scan_flops] {
-    set root [scan_clock_root $flop]
-    dict lappend flops $root $flop
-    set arrival [clock_arrival [$flop getName]/CLK]
-    if {![dict exists $earliest $root] || $arrival < [dict get $earliest $root]} {
-      dict set earliest $root $arrival
-    }
-    if {![dict exists $latest $root] || $arrival > [dict get $latest $root]} {
-      dict set latest $root $arrival
-    }
+    dict lappend flops [scan_clock_root $flop] $flop
   }
-  dict for {root value} $earliest {
-    utl::info FLW 940 [format "clock: %s flops from %.1f to %.1f ps" $root $value [dict get $latest $root]]
-  }
+  return $flops
+}
 
-  # group detached pins by instance
-  set pins {}
-  foreach item $::clock_detached {
-    lassign $item iterm root_name
-    dict lappend pins [[$iterm getInst] getName] $item
+# The middle of each clock's flop arrival window, as a dict from clock port
+# to ps, with the window reported.
+proc clock_window_middle {flops} {
+  set middle {}
+  dict for {root members} $flops {
+    set arrivals {}
+    foreach flop $members {
+      lappend arrivals [clock_arrival [$flop getName]/CLK]
+    }
+    set arrivals [lsort -real $arrivals]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    utl::info FLW 940 [format "clock: %s flops from %.1f to %.1f ps" $root $earliest $latest]
+    dict set middle $root [expr {($earliest + $latest) / 2.0}]
   }
+  return $middle
+}
 
+# The ungated nets above the flop of the given clock nearest to (x, y).
+proc clock_nearest_ungated_nets {members x y} {
+  set candidates {}
+  set best_distance 0
+  foreach flop $members {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$candidates ne "" && $distance >= $best_distance} continue
+    set nets [clock_ungated_nets $flop]
+    if {$nets eq ""} continue
+    set candidates $nets
+    set best_distance $distance
+  }
+  return $candidates
+}
+
+# Feed groups of detached clock pins, each group through a buffer of its own,
+# from the register tree. Each group is a dict with name (for the report),
+# iterms, root (the clock port) and target (the arrival wanted at the first
+# pin, in ps). Every ungated net above the nearest flop is a candidate; the
+# two whose drivers switch last before the target are tried, all groups at
+# once, and the closer is kept. The buffer stands at the group's first pin
+# (place = pin), or next to the driver of the feed (place = feed), so that a
+# long wire loads the new buffer and not the tree.
+proc clock_feed_groups {groups flops prefix buffer_master place} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  # add the buffers and rank their feeds
   set index 0
-  dict for {name items} $pins {
-    set inst [$block findInst $name]
-    set inst_master [[$inst getMaster] getName]
-    set latency 0.0
-    if {[dict exists $internal_latency $inst_master]} {
-      set latency [dict get $internal_latency $inst_master]
-    }
-    lassign [lindex $items 0] first root_name
-    set root [clock_port_of $root_name]
-    set target [expr {([dict get $earliest $root] + [dict get $latest $root]) / 2.0 - $latency}]
+  set prepared {}
+  foreach group $groups {
+    set first [lindex [dict get $group iterms] 0]
     set box [$first getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    # find the nearest flop with an ungated path to the port
-    set candidates {}
-    set best_distance 0
-    foreach flop [dict get $flops $root] {
-      lassign [$flop getLocation] fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$candidates ne "" && $distance >= $best_distance} continue
-      set nets [clock_ungated_nets $flop]
-      if {$nets eq ""} continue
-      set candidates $nets
-      set best_distance $distance
-    }
+    set candidates [clock_nearest_ungated_nets [dict get $flops [dict get $group root]] $x $y]
     if {$candidates eq ""} {
-      error "clock: no ungated flop shares the clock of $name"
+      error "clock: no ungated flop shares the clock of [dict get $group name]"
     }
-
-    # add the macro's own buffer
-    set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
-    set net [odb::dbNet_create $block "clock_macro_net_$index"]
+    set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
+    set net [odb::dbNet_create $block "${prefix}_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    foreach item $items {
-      [lindex $item 0] connect $net
+    foreach iterm [dict get $group iterms] {
+      $iterm connect $net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    # keep the two feeds whose drivers switch last before the target
     # The buffer and its wire only add delay, so a later feed cannot serve.
     set ranked {}
     foreach feed $candidates {
@@ -138,7 +139,7 @@ proc clock_balance_macro_pins {internal_latency} {
     set ranked [lsort -real -index 1 $ranked]
     set early {}
     foreach item $ranked {
-      if {[lindex $item 1] <= $target} {
+      if {[lindex $item 1] <= [dict get $group target]} {
         lappend early [lindex $item 0]
       }
     }
@@ -147,32 +148,202 @@ proc clock_balance_macro_pins {internal_latency} {
     } else {
       set trials [lrange $early end-1 end]
     }
+    dict set group buffer $buffer
+    dict set group trials $trials
+    dict set group pin "[[$first getInst] getName]/[[$first getMTerm] getName]"
+    lappend prepared $group
+    incr index
+  }
 
-    # try those feeds and keep the closer to the target
-    set best ""
-    set best_error 0
-    foreach feed $trials {
-      set input [$buffer findITerm A]
+  # try the feeds, one estimate a round for all groups
+  set results {}
+  foreach round {0 1} {
+    set tried {}
+    foreach group $prepared {
+      set trials [dict get $group trials]
+      set feed [lindex $trials [expr {min($round, [llength $trials] - 1)}]]
+      set input [[dict get $group buffer] findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
       $input connect $feed
-      estimate_parasitics -placement
-      set arrival [clock_arrival $name/[[$first getMTerm] getName]]
+      clock_place_feed_buffer [dict get $group buffer] $feed $place
+      lappend tried $feed
+    }
+    estimate_parasitics -placement
+    foreach group $prepared feed $tried {
+      set arrival [clock_arrival [dict get $group pin]]
+      dict lappend results [dict get $group name] [list $feed $arrival]
+    }
+  }
+
+  # keep the feed closer to the target
+  foreach group $prepared {
+    set name [dict get $group name]
+    set target [dict get $group target]
+    set best ""
+    foreach item [dict get $results $name] {
+      lassign $item feed arrival
       set miss [expr {abs($arrival - $target)}]
-      if {$best eq "" || $miss < $best_error} {
+      if {$best eq "" || $miss < $best_miss} {
         set best $feed
-        set best_error $miss
+        set best_miss $miss
         set best_arrival $arrival
       }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
+    set input [[dict get $group buffer] findITerm A]
+    $input disconnect
+    $input connect $best
+    clock_place_feed_buffer [dict get $group buffer] $best $place
     utl::info FLW 941 [format "clock: %s fed from %s at %.1f ps, target %.1f ps" \
       $name [$best getName] $best_arrival $target]
-    incr index
   }
   global_connect
   estimate_parasitics -placement
-  utl::info FLW 942 "clock: $index macros clocked through buffers of their own"
+  return [llength $prepared]
+}
+
+# Put a feed buffer next to the driver of its feed net when place is feed.
+proc clock_place_feed_buffer {buffer feed place} {
+  if {$place ne "feed"} return
+  set output [$feed getFirstOutput]
+  if {$output eq "NULL"} return
+  lassign [[$output getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Hang each detached macro clock pin on the register tree through a buffer
+# of its own, so that the macro's sinks come to the middle of the flops'
+# arrival window. internal_latency maps a master to the latency of its own
+# tree.
+proc clock_balance_macro_pins {internal_latency} {
+  if {![info exists ::clock_detached]} {
+    error "clock: no macro clock pins were detached"
+  }
+  set block [ord::get_db_block]
+  set flops [clock_flops_by_root]
+  set middle [clock_window_middle $flops]
+
+  # group detached pins by instance
+  set pins {}
+  foreach item $::clock_detached {
+    lassign $item iterm root_name
+    dict lappend pins [[$iterm getInst] getName] $item
+  }
+  set groups {}
+  dict for {name items} $pins {
+    set inst [$block findInst $name]
+    set inst_master [[$inst getMaster] getName]
+    set latency 0.0
+    if {[dict exists $internal_latency $inst_master]} {
+      set latency [dict get $internal_latency $inst_master]
+    }
+    set root [clock_port_of [lindex $items 0 1]]
+    set iterms {}
+    foreach item $items {
+      lappend iterms [lindex $item 0]
+    }
+    lappend groups [dict create name $name iterms $iterms root $root \
+      target [expr {[dict get $middle $root] - $latency}]]
+  }
+  set count [clock_feed_groups $groups $flops clock_macro $::env(MACRO_CLOCK_BUFFER) pin]
+  utl::info FLW 942 "clock: $count macros clocked through buffers of their own"
+}
+
+# The flops below a clock net, through buffers and inverters.
+proc clock_flops_below {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $inst
+    } elseif {[scan_is_buffer $inst] || [string match INV* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend flops {*}[clock_flops_below [$output getNet]]
+      }
+    }
+  }
+  return $flops
+}
+
+# Take buffers off a clock net that no longer drives anything, up the tree.
+proc clock_remove_idle_buffers {net_name} {
+  set removed 0
+  set net [[ord::get_db_block] findNet $net_name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0} break
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} break
+    set driver [$output getInst]
+    if {![scan_is_buffer $driver]} break
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  return $removed
+}
+
+# Move each clock gate that hangs on an ungated clock net onto the register
+# tree, through a buffer of its own (GATE_CLOCK_BUFFER, small, since it
+# loads a net high in the tree), so that the flops behind it come to the
+# middle of the ungated flops' arrival window. The tree builder balances a
+# gate's branch only coarsely against the register tree, and keeps the gates
+# on a tree of their own that shares no buffer with the flops.
+proc clock_balance_gates {} {
+  set flops [clock_flops_by_root]
+  set ungated {}
+  dict for {root members} $flops {
+    foreach flop $members {
+      if {[clock_ungated_nets $flop] ne ""} {
+        dict lappend ungated $root $flop
+      }
+    }
+  }
+  set middle [clock_window_middle $ungated]
+
+  # measure each gate's own latency before anything moves
+  set groups {}
+  set old_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [clock_ungated_path $net] eq ""} continue
+    set root [scan_net_root $net]
+    if {![dict exists $middle $root]} continue
+    set below [clock_flops_below [[$inst findITerm GCLK] getNet]]
+    if {$below eq ""} continue
+    set gate_arrival [clock_arrival [$inst getName]/CLK]
+    set sum 0.0
+    foreach flop $below {
+      set sum [expr {$sum + [clock_arrival [$flop getName]/CLK]}]
+    }
+    set latency [expr {$sum / [llength $below] - $gate_arrival}]
+    lappend groups [dict create name [$inst getName] iterms [list $clock_pin] root $root \
+      target [expr {[dict get $middle $root] - $latency}]]
+    lappend old_nets [$net getName]
+  }
+
+  # detach the gates and drop the buffers left without loads
+  foreach group $groups {
+    [lindex [dict get $group iterms] 0] disconnect
+  }
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    incr removed [clock_remove_idle_buffers $net]
+  }
+  set count [clock_feed_groups $groups $ungated clock_gate $::env(GATE_CLOCK_BUFFER) feed]
+  utl::info FLW 945 "clock: $count clock gates moved onto the register tree, $removed idle buffers removed"
 }
