@@ -141,13 +141,24 @@ module lachute_fanout
   end
 
   // Check that every query finds its estimate and that no key meets the merge
+  // The checks wait for the first reset, as in the expansion lookup.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if (query_stage_valid[QUERY_STAGES-1]) begin
         assert (est_valid[query_stage_level[QUERY_STAGES-1]]);
       end
       assert (!(merge_active && key2_valid));
     end
   end
+`endif
 
 endmodule

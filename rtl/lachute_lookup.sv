@@ -145,11 +145,24 @@ module lachute_lookup
   assign table_busy = table_state != TABLE_IDLE;
 
   // Check that no split write meets a clear or a sweep
+  // The check waits for the first reset, because from a random start the
+  // reset synchroniser can read as released before the reset port has acted.
+  // The flag starts at zero and exists only in simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(pending_valid && table_busy));
     end
   end
+`endif
 
   // Select the port of each table macro
   for (genvar level = 0; level < TABLE_LEVELS; level++) begin : g_level
