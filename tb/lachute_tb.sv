@@ -890,7 +890,10 @@ module lachute_tb;
     end
 
     // check what leaves the node
-    if (!ring_ready && ring_out != 0) fail($sformatf("ring_out %h not idle while ring_ready is low", ring_out));
+    // The node holds ring_out idle once the ring reset has passed its synchroniser.
+    if (!ring_ready && ring_out != 0 && !(ring_state == RING_RESET && ring_cycle - ring_assert_cycle <= RING_RESET_TAKE)) begin
+      fail($sformatf("ring_out %h not idle while ring_ready is low", ring_out));
+    end
     if (ring_expect.exists(ring_cycle)) begin
       expect_item = ring_expect[ring_cycle];
       ring_expect.delete(ring_cycle);
