@@ -72,7 +72,7 @@ $(TOP)/stamps/synth.hash: FORCE
 
 $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
 	@scripts/stamp.sh $@ $< $(SLICE)/views/lachute_slice.lef $(SLICE)/views/lachute_slice_slow.lib \
-		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(wildcard flow/lachute/*)
+		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(filter-out flow/lachute/hold_eco.tcl,$(wildcard flow/lachute/*))
 
 $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<
@@ -237,6 +237,8 @@ images:
 	if [ -f $(SLICE)/6_final.odb ]; then \
 		scripts/layout_image.sh lachute_slice $(SLICE)/6_final.odb doc/images/lachute_slice_routed.png; fi
 	scripts/layout_image.sh lachute $(TOP)/placed.odb doc/images/lachute_placed.png
+	if [ -f $(TOP)/6_final.odb ]; then \
+		scripts/layout_image.sh lachute $(TOP)/6_final.odb doc/images/lachute_routed.png; fi
 
 clean-slice:
 	rm -rf $(SLICE)

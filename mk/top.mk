@@ -1,6 +1,6 @@
 # top routing and hand-off
 
-.PHONY: grt-top route-top final-top
+.PHONY: grt-top route-top eco-top final-top
 
 TOP_FINAL := $(TOP)/6_final.odb
 
@@ -10,11 +10,15 @@ $(TOP)/stamps/grt.hash: $(TOP)/stamps/cts.hash FORCE
 $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<
 
+$(TOP)/stamps/eco.hash: $(TOP)/stamps/route.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lachute/hold_eco.tcl
+
 $(TOP)/stamps/final.hash: $(TOP)/stamps/route.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 grt-top: $(TOP)/grt.done
 route-top: $(TOP)/route.done
+eco-top: $(TOP)/eco.done
 final-top: $(TOP)/final.done
 
 # Global routing repairs with the routed estimates and must end without
@@ -27,6 +31,15 @@ $(TOP)/grt.done: $(TOP)/stamps/grt.hash $(TOP)/cts.done
 
 $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 	$(call orfs,lachute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/routed_base.odb
+	touch $@
+
+# The last hold misses are to be mended on the routed database, which the
+# ECO reads from a copy so that it can run again. Its detailed route does
+# not yet run through, so the final stage still reads the routed database.
+$(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route.done
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/hold_eco.tcl ECO_INPUT=routed_base \
+		ECO_HOLD_MARGIN=5 ECO_HOLD_ROUNDS=3 RUN_LOG_NAME_STEM=hold_eco)
 	touch $@
 
 $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/route.done
