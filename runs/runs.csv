@@ -23,3 +23,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 22,lachute,clock tree (stopped in hold repair),0.2,0.0,-61.3,not routed,not routed,,005_top_first_pass.rst
 23,lachute,placed (routed slice views),-25.6,-124.9,-0.1,not routed,not routed,8263.9,005_top_first_pass.rst
 24,lachute,clock tree (stopped at the hold buffer bound),0.3,0.0,-54.4,not routed,not routed,,005_top_first_pass.rst
+25,lachute,placed (clock gates moved after the tree),-23.9,-122.7,-0.2,not routed,not routed,8264.1,006_top_routed.rst
+26,lachute,clock tree (hold stopped at the 5% bound),-2.2,-6.9,-23.1,not routed,not routed,8959.3,006_top_routed.rst
+27,lachute,routed (sign-off),-208.7,,-60.5,0,0,8985.5,006_top_routed.rst

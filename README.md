@@ -8,7 +8,7 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed slice](doc/images/lachute_slice_routed.png)
+![routed top, cells and macros](doc/images/lachute_routed.png)
 
 The specification is doc/plan.rst, the port and register description doc/interface.rst, and the design review
 table doc/design_review.rst. runs/ keeps the record of every run that decided something.
@@ -31,7 +31,7 @@ on a damaged copy), and `signoff run --early` on the placed slice and on the top
 with an empty HOME, `.ci/run` took 27.8 minutes on this machine's 15 cores at commit d1afed6, with a top build
 running beside it.
 
-Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top, `make signoff`
+Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top (`make eco-top` is the hold ECO on its routed database, which does not run through yet), `make signoff`
 both levels and then the sign-off command and the project's own checks on each (not yet run to the end, so its
 wall time and peak memory are not known), `make images` redraws the pictures, and mk/scripts.mk holds the project's own
 checks (`vt-share`, `slice-utilisation`, `flat-timing`, `scan-flush`, `reset-xcheck`, each with a `-damaged`
@@ -39,28 +39,27 @@ counterpart that must fail).
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS and has had a whole `signoff run`: every layout,
-timing and logic check passes, and the verdict is FAIL on three listed items (mutants, gatesim, record). The
-top is placed with 96 scan chains against the routed slice's views, and its clock tree was built and balanced
-and its setup repaired, but hold repair after the tree did not converge in either attempt and no tree database
-was saved, so the top is not routed yet and has had no whole sign-off run. The RTL is frozen. The figures
-below come from the tree at the commit that last changed this file (see `git log -1 README.md`), and each names
-its run.
+The design is not signed off. Both levels are routed to GDS and have had a whole `signoff run`. The slice
+passes every layout, timing and logic check. The top (runs/006_top_routed.rst, layout from the flow scripts of
+commit eb589cd) fails slack, electrical, clocks, IR drop, gatesim, levels and record, with mutants and size open;
+each miss is listed in signoff/pending with its figure. The hold ECO stage on the routed top does not run through
+yet. The RTL is frozen; the two changes since the freeze are simulation-only checks, and the bench, each named in
+its commit. The figures below come from the runs named beside them.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice routed and extracted: setup +86.3 ps, hold +14.3 ps (FF); top after the tree and setup repair: +0.26 ps (flow estimate), hold -54.4 ps when repair stopped | `signoff run signoff/lachute_slice.toml` (runs/004_slice_routed.rst); runs/005_top_first_pass.rst |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice routed and extracted: setup +86.3 ps, hold +14.3 ps (FF); top routed and extracted: setup -208.7 ps (scan inputs; data paths near -100 ps), hold -60.5 ps (FF, scan shift) | `signoff run signoff/lachute_slice.toml` (runs/004_slice_routed.rst); `signoff run signoff/lachute.toml` (runs/006_top_routed.rst) |
 | Placed slack goal before routing | no worse than -47 ps | slice +133.5 ps; top -13.4 ps against the slice's clock-tree views, -25.6 ps against its routed views | runs/004, runs/005 |
 | Cells at synthesis (ASAP7, mapped) | about 22,000 a slice, 16,000 top (estimates) | 6,788 a slice, 60,304 top, 87,456 in all | runs/004, runs/005 |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | runs/003_clean_rebuild.rst |
 | Keys per free cycle | 1.0 | 1.0000 | `signoff run --only bench`, workload run |
 | Key rate | at least 595 Mpps | 0.8304 keys per cycle at 943 ps, 881 Mpps | same |
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; 1,980 measured and about 1,991 worst case with 132 candidates a level (`make list-test`) | doc/plan.rst |
-| SLVT share | at most 25% of cells | slice 0.12% routed; top 16.4% after its first tree (98,777 cells with four slices: 11.3%) | scripts/vt_share.py |
+| SLVT share | at most 25% of cells | slice 0.12% routed; top 16.58% routed (10.83% with four slices) | scripts/vt_share.py on the routed layouts (runs/006) |
 | Slice utilisation | 52% to 54% | 52.82% routed; the 53% outline is derived in doc/plan.rst | slice sign-off, scripts/slice_utilisation.py |
-| Insertion delay, skew | 595 ps, 100 ps | slice alone: 146.5 ps mean, 22.6 ps skew; top flops 348.2 to 409.6 ps and slice pins 248.7 to 266.6 ps after the tree (flow estimate); flat, on an earlier top tree with the slice's parasitics and none of the top's: 186.1 ps skew at SS | slice sign-off; runs/005; scripts/flat_timing.tcl |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS | slice sign-off |
-| DRC, LVS, routing | clean | slice: DRC 0 (beyond the stock markers), LVS pass, router 0 | slice sign-off |
+| Insertion delay, skew | 595 ps, 100 ps | flat, both levels routed with their parasitics: 330.9 to 429.6 ps and 98.8 ps skew at SS, 201.0 to 282.1 ps and 81.0 ps at FF (778 drivers unannotated, so the check fails) | scripts/flat_timing.tcl (runs/006) |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 4.60% VDD, 4.47% VSS | slice and top sign-off |
+| DRC, LVS, routing | clean | both levels: DRC pass (beyond the stock markers), LVS pass, router 0 | slice and top sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20; slice 25 of 30 (83.3%) | CI at ae6a63f |
 | Coverage | 90% lines and branches | top 99.3% lines, slice 98.6% lines | CI at 22e400c |
 
@@ -73,25 +72,23 @@ Closed:
 - Full-size RTL of both levels, frozen; the reference model with its checks; the specification, the interface
   description and the design review table.
 - The testbench: twelve runs in 10 s, all passing at both levels, and the saturation run in a second bench.
-  The insert engine's early read closed the capacity miss (one /64 burst prefix missed on 1 of 400 seeds, each
-  miss counted).
-- The slice from synthesis to GDS and its views per corner, with a whole sign-off run.
-- The project's own checks: SLVT share, slice utilisation, flat timing, scan flush and the four-state reset
-  check, each seen to fail on a damaged input. The reset check passes on the top's synthesised netlist with the
-  routed slice netlist (key_ready 265 clk edges after release, no control output unknown), run with
-  `make reset-xcheck TOP_NETLIST=build/lachute/1_synth.v`.
+- Both levels from synthesis to GDS, with a whole sign-off run each; the slice's views per corner.
+- The top's clock gates and macros balanced on the register tree after the tree, and its crossings listed.
+- The project's own checks on the routed layouts: SLVT share, scan flush (96 top chains and 4 slice chains) and
+  the four-state reset check pass; flat timing runs and fails (see below). Each was seen to fail on a damaged
+  input.
 - CI: `make test` as described above, with mutants and coverage at both levels.
 
 Open (signoff/pending lists each with its figure):
-- Mutants below the bar at both levels (top 80%, slice 83.3%, bar 85%).
-- Gate-level simulation of the slice: an assertion in the top's lookup fires at time 0 from a random start,
-  before the core reset has passed its synchroniser.
-- The top's size: 60,304 mapped cells against 1.5 times the planned 32,000.
-- The top: hold repair after the tree stalls (first at the key input registers, -61.3 ps; in the rebuild
-  against the routed slice views at scan inputs of chain neighbours, -54.4 ps after 1,987 buffers), so it is
-  not routed. The next steps are to clock the port registers nearer the mean arrival, which sign-off's port
-  check needs too, and to stitch the chains within clock-gate branches. The tree stage now goes on when hold
-  repair meets its bound.
-- Flat timing with both levels' parasitics, the scan flush and the reset check on the routed top; the top's IR
-  drop, DRC and LVS; the ECO revision.
-- `make signoff` exists but has not been run to the end.
+- Top timing after routing: scan-input wires run unbuffered from the ports, scan shift misses hold between
+  stash flops, and data paths lost about 100 ps from the flow's estimate. The hold ECO stage crashes in
+  detailed_route; no setup repair after routing exists yet.
+- Top IR drop (4.6% against 2.0%), clock slew on one stash gate branch, port slew on scan inputs.
+- Top gatesim (bench fixed for the ring reset, not yet rerun at the top; a marker count in the directed run is
+  not analysed). The slice's gatesim passed all 24 runs with the two changes after the freeze, in a run on the
+  committed slice layout; the slice's whole run with --record, and so the top's levels check, is pending.
+- Mutants below the bar at both levels (top 80%, slice 83.3%, bar 85%); the top's size (54,488 cells against
+  48,000 in sign-off's count).
+- Flat timing misses parasitics on 778 drivers; `make signoff` has not been run from a clean checkout, so its
+  wall time and peak memory are not measured (the top alone took 176 minutes to GDS on 8 threads, detailed
+  routing 24.6 GB); the ECO revision.
