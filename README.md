@@ -41,7 +41,8 @@ counterpart that must fail).
 
 The design is not signed off. Both levels are routed to GDS and have had a whole `signoff run`. The slice
 passes every layout, timing and logic check. The top (runs/006_top_routed.rst, layout from the flow scripts of
-commit eb589cd) fails slack, electrical, clocks, IR drop, gatesim, levels and record, with mutants and size open;
+commit eb589cd) fails slack, electrical, clocks, IR drop, gatesim (since passed alone), levels and record, with
+mutants and size open;
 each miss is listed in signoff/pending with its figure. The hold ECO stage on the routed top does not run through
 yet. The RTL is frozen; the two changes since the freeze are simulation-only checks, and the bench, each named in
 its commit. The figures below come from the runs named beside them.
@@ -60,7 +61,7 @@ its commit. The figures below come from the runs named beside them.
 | Insertion delay, skew | 595 ps, 100 ps | flat, both levels routed with their parasitics: 330.9 to 429.6 ps and 98.8 ps skew at SS, 201.0 to 282.1 ps and 81.0 ps at FF (778 drivers unannotated, so the check fails) | scripts/flat_timing.tcl (runs/006) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 4.60% VDD, 4.47% VSS | slice and top sign-off |
 | DRC, LVS, routing | clean | both levels: DRC pass (beyond the stock markers), LVS pass, router 0 | slice and top sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20; slice 25 of 30 (83.3%) | CI at ae6a63f |
+| Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20 (top whole run); slice passes (whole run with --record at 8eb69cc) | runs/006; runs/signoff.csv |
 | Coverage | 90% lines and branches | top 99.3% lines, slice 98.6% lines | CI at 22e400c |
 
 Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
@@ -84,11 +85,11 @@ Open (signoff/pending lists each with its figure):
   stash flops, and data paths lost about 100 ps from the flow's estimate. The hold ECO stage crashes in
   detailed_route; no setup repair after routing exists yet.
 - Top IR drop (4.6% against 2.0%), clock slew on one stash gate branch, port slew on scan inputs.
-- Top gatesim (bench fixed for the ring reset, not yet rerun at the top; a marker count in the directed run is
-  not analysed). The slice's gatesim passed all 24 runs with the two changes after the freeze, in a run on the
-  committed slice layout; the slice's whole run with --record, and so the top's levels check, is pending.
-- Mutants below the bar at both levels (top 80%, slice 83.3%, bar 85%); the top's size (54,488 cells against
-  48,000 in sign-off's count).
+- The slice's last whole run (with --record, after the two changes since the freeze) passed every check, gatesim
+  24 of 24 included, but failed on its mutants pending row, under which nothing failed any more; the row is
+  removed and a rerun, which the top's levels check needs, is pending. The top's gatesim passed 24 of 24 on its
+  routed layout with the bench fix.
+- Top mutants below the bar (80%, bar 85%); the top's size (54,488 cells against 48,000 in sign-off's count).
 - Flat timing misses parasitics on 778 drivers; `make signoff` has not been run from a clean checkout, so its
   wall time and peak memory are not measured (the top alone took 176 minutes to GDS on 8 threads, detailed
   routing 24.6 GB); the ECO revision.
