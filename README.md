@@ -61,7 +61,7 @@ its commit. The figures below come from the runs named beside them.
 | Insertion delay, skew | 595 ps, 100 ps | flat, both levels routed with their parasitics: 330.9 to 429.6 ps and 98.8 ps skew at SS, 201.0 to 282.1 ps and 81.0 ps at FF (778 drivers unannotated, so the check fails) | scripts/flat_timing.tcl (runs/006) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 4.60% VDD, 4.47% VSS | slice and top sign-off |
 | DRC, LVS, routing | clean | both levels: DRC pass (beyond the stock markers), LVS pass, router 0 | slice and top sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20 (top whole run); slice passes (whole run with --record at 8eb69cc) | runs/006; runs/signoff.csv |
+| Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20 (top whole run); slice 25 of 30 (83.3%) at 7db2340, passed once at 8eb69cc | runs/006; runs/signoff.csv |
 | Coverage | 90% lines and branches | top 99.3% lines, slice 98.6% lines | CI at 22e400c |
 
 Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
@@ -85,11 +85,10 @@ Open (signoff/pending lists each with its figure):
   stash flops, and data paths lost about 100 ps from the flow's estimate. The hold ECO stage crashes in
   detailed_route; no setup repair after routing exists yet.
 - Top IR drop (4.6% against 2.0%), clock slew on one stash gate branch, port slew on scan inputs.
-- The slice's last whole run (with --record, after the two changes since the freeze) passed every check, gatesim
-  24 of 24 included, but failed on its mutants pending row, under which nothing failed any more; the row is
-  removed and a rerun, which the top's levels check needs, is pending. The top's gatesim passed 24 of 24 on its
-  routed layout with the bench fix.
-- Top mutants below the bar (80%, bar 85%); the top's size (54,488 cells against 48,000 in sign-off's count).
+- The slice's whole runs after the two changes since the freeze pass every check, gatesim 24 of 24 and record
+  included, except mutants: 25 of 30 (83.3%, bar 85%) at 7db2340, while the run before passed that item, so the
+  outcome varies between runs. The top's gatesim passed 24 of 24 on its routed layout with the bench fix.
+- Mutants below the bar (top 80%, slice 83.3% in the last run, bar 85%); the top's size (54,488 cells against 48,000 in sign-off's count).
 - Flat timing misses parasitics on 778 drivers; `make signoff` has not been run from a clean checkout, so its
   wall time and peak memory are not measured (the top alone took 176 minutes to GDS on 8 threads, detailed
   routing 24.6 GB); the ECO revision.
