@@ -1,7 +1,9 @@
 # lachute top level
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size corrected at the first synthesis: about 55,000 cells (the
+# candidate list and its merge engine are most of it), and cells is twice that.
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.0
@@ -70,3 +72,8 @@ min = 1.0
 figure = "key_rate_mpps"
 value = "bench_keys_per_cycle * 1000.0 / period_ns"
 min = 595.0
+
+# outline, fixed at RTL freeze: 246.888 x 231.66 um (four slices around the spine)
+[[goal]]
+figure = "die_area_um2"
+max = 57195.0

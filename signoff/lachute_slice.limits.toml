@@ -1,7 +1,9 @@
 # lachute_slice partition
 kind = "block"
 kit = "asap7"
-cells = 44000
+# Planned size corrected at the first synthesis: about 7,000 cells, and
+# cells is twice that.
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline, fixed at RTL freeze: 117.288 x 56.70 um, 53% utilisation routed
+[[goal]]
+figure = "die_area_um2"
+max = 6651.0
