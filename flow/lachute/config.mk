@@ -68,9 +68,14 @@ export MACRO_ROWS_HALO_Y = 2.16
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/floorplan.tcl
 export POST_TAPCELL_TCL = $(FLOW_LIBRARY)/halo_rows.tcl
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
-export TOP_STRAP_PITCH = 10.0
+# The M7 straps are 0.64 um wide (the widest that the rules allow) and come
+# every 3.333 um, 3.5 times the conductance of 0.544 um at 10 um. With those,
+# the bank current of a south slice ran along its straps from the chip's M8
+# rows 40 um apart and dropped 4.6% at the slice (limit 2.0%). The south pins
+# then need about 190 um of the south edge between the straps.
+export TOP_STRAP_PITCH = 3.333
 export TOP_STRAP_OFFSET = 2.0
-export TOP_STRAP_WIDTH = 0.544
+export TOP_STRAP_WIDTH = 0.64
 export TOP_STRAP_SPACING = 0.32
 export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/setup.tcl
 export MIN_ROUTING_LAYER = M2
@@ -87,7 +92,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/post_clock.tcl
 # Levels are balanced across the clock gates' branches.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Clusters of at most 20 um keep the leaves below the stash gates, whose
+# flops are spread over the list engine, within the clock slew limit.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 \
+                  -repair_clock_nets -balance_levels
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/lachute.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
@@ -97,8 +105,14 @@ export GATE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # global route
-# Repair after the tree takes the top to within a few ps of its clock, and a
-# second repair with global-route parasitics costs another 20 to 30 minutes
-# on this design, so the remaining misses are left to an ECO on the routed
-# database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Extracted parasitics cost the long list-engine and list-macro nets up to
+# 120 ps against the placement estimate, so timing is repaired again on the
+# global routes with a margin, and the router keeps long nets on the upper
+# layers.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SETUP_SLACK_MARGIN = 50
+export ENABLE_RESISTANCE_AWARE = 1
+
+# detailed route
+# Every pass writes its violations, so that the first pass can be mapped.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1

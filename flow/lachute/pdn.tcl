@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # build spine and channel grid
-# M7 straps at 10 um run over the whole die and are the block's supply pins.
+# M7 straps run over the whole die and are the block's supply pins.
 # The chip grid feeds them from M8.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -51,7 +51,12 @@ report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -forma
 # Setup is repaired first. Hold repair is bounded to 5% of the instances in
 # buffers (about 3,000), because with the gates on their own tree it once
 # went on adding one a pass at the key input registers without gaining.
+# The placement estimate is closest for short nets, so this repair takes a
+# smaller margin than the one on the global routes.
+set route_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $route_margin
 if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
   # The bound ends the pass with RSZ-0060, which would stop the stage, so
   # the remaining misses are reported and left to the later stages.
