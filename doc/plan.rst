@@ -652,8 +652,7 @@ SRAM clock pins hang on the register tree. Clock gates are the ASAP7 ICG cell be
 the test enable on scan_en.
 
 The targets are an insertion delay of at most 595 ps from the block clock pin to every flop and macro pin, and a
-skew of at most 100 ps, both measured flat across the hierarchy at the slow corner. They are shared out as
-follows.
+skew of at most 100 ps, both measured flat across the hierarchy. They are shared out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -669,6 +668,11 @@ follows.
      - inside the slices' sink window, widened to 100 ps
    * - margin on insertion delay
      - 45 ps
+
+The ECO may move any sink's arrival by up to 5 ps in either direction, which can widen the skew by 10 ps. The
+base revision is therefore held to 90 ps of skew, so that the ECO revision still meets 100 ps. The flat timing
+check (``make flat-timing``) judges both targets at the slow, typical and fast corners, with the late arrival of
+the rising edge at every flop and macro clock pin as the insertion delay.
 
 The ring_clk tree serves only the ring node, the register file and the ring halves of the crossings at the south
 centre. It is held to the same insertion and skew targets, measured from the ring_clk pin.

@@ -48,20 +48,40 @@ slice-utilisation-damaged:
 		--odb $(SLICE_ODB) --damage)
 
 # flat timing
+# Each corner first times the slice alone, so that hold inside every copy can
+# be compared with it.
+FLAT_SKEW_LIMIT ?= 90
+FLAT_SLICE_SDC ?= constraints/lachute_slice.func.sdc
+FLAT_BUILD := $(SCRIPTS_BUILD)/flat_timing
+
+slice_hold = FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEF=$(SLICE_SPEF) \
+	FLAT_SLICE_SDC=$(FLAT_SLICE_SDC) FLAT_SLICE_HOLD=$(FLAT_BUILD)/slice_hold_$(1).txt \
+	sta -no_init -exit scripts/slice_hold.tcl
+
 flat_timing = FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
 	FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_SLICE_SPEF=$(SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) \
-	FLAT_SLICE_DERATE=$(FLAT_SLICE_DERATE) $(2) sta -no_init -exit scripts/flat_timing.tcl
+	FLAT_SLICE_DERATE=$(FLAT_SLICE_DERATE) FLAT_SLICE_HOLD=$(FLAT_BUILD)/slice_hold_$(1).txt \
+	FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) $(2) sta -no_init -exit scripts/flat_timing.tcl
 
-# Both corners run before the target fails.
+# Every corner runs before the target fails.
 flat-timing:
 	status=0; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
+		$(call slice_hold,$$corner) || { status=1; continue; }; \
 		$(call flat_timing,$$corner) || status=1; \
 	done; \
 	exit $$status
 
+# Each damage must fail the run with its own miss, because the undamaged
+# run may miss other checks.
 flat-timing-damaged:
-	@$(call expect_failure,flat_timing_damaged.log,$(call flat_timing,slow,FLAT_DAMAGE=1))
+	$(call slice_hold,slow)
+	@$(call expect_failure,flat_timing_damaged_clock.log,$(call flat_timing,slow,FLAT_DAMAGE=clock))
+	@grep -q "MISS insertion delay" $(SCRIPTS_BUILD)/flat_timing_damaged_clock.log || \
+		{ echo "flat_timing_damaged_clock.log: the late clock did not miss the insertion delay"; exit 1; }
+	@$(call expect_failure,flat_timing_damaged_parasitics.log,$(call flat_timing,slow,FLAT_DAMAGE=parasitics))
+	@grep -q "MISS .* drivers with a load but without parasitics" $(SCRIPTS_BUILD)/flat_timing_damaged_parasitics.log || \
+		{ echo "flat_timing_damaged_parasitics.log: the missing slice parasitics were not seen"; exit 1; }
 
 # scan flush
 $(SCRIPTS_BUILD)/cells.v: scripts/liberty_models.py

@@ -1,5 +1,8 @@
 # Flat timing across the hierarchy
 
+source [file dirname [info script]]/corner_libraries.tcl
+
+set started [clock milliseconds]
 set failures {}
 
 proc fail_now {message} {
@@ -39,13 +42,43 @@ proc names {objects} {
   return $found
 }
 
-set corner [setting FLAT_CORNER]
-if {$corner ni {slow fast}} {
-  fail_now "FLAT_CORNER is $corner, not slow or fast"
+proc show_paths {kind side count} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack] {
+    lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  if {[llength $paths] == 0} {
+    check 0 "no $kind path found"
+    return
+  }
+  puts "flat_timing: $count worst $kind paths over all clock groups (slack in ps)"
+  foreach path [lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]] {
+    puts [format "flat_timing:   %8.1f  %s -> %s" {*}$path]
+  }
 }
-set corner_lib [dict get {slow SS fast FF} $corner]
+
+set corner [setting FLAT_CORNER]
+if {$corner ni {slow typical fast}} {
+  fail_now "FLAT_CORNER is $corner, not slow, typical or fast"
+}
+set damage none
+if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) ne ""} {
+  set damage $::env(FLAT_DAMAGE)
+  if {$damage ni {clock parasitics}} {
+    fail_now "FLAT_DAMAGE is $damage, not clock or parasitics"
+  }
+}
+
+# Limits
+# The requirement allows 100 ps of skew. The base revision is held to a
+# tighter limit (90 ps), because the ECO may move any sink by 5 ps either way.
 set insertion_limit 595.0
-set skew_limit 100.0
+set skew_requirement 100.0
+set skew_limit [setting FLAT_SKEW_LIMIT]
+if {![string is double -strict $skew_limit] || $skew_limit <= 0 || $skew_limit > $skew_requirement} {
+  fail_now "FLAT_SKEW_LIMIT is $skew_limit, not a limit of at most $skew_requirement ps"
+}
 
 # Parasitics or an explicit development run
 # FLAT_TOP_SPEF=none or FLAT_SLICE_SPEF=none times that level without wire
@@ -63,33 +96,12 @@ set top_netlist [input_file FLAT_TOP_NETLIST]
 set slice_netlist [input_file FLAT_SLICE_NETLIST]
 set sdc [input_file FLAT_SDC]
 set slice_derate [input_file FLAT_SLICE_DERATE]
+set slice_hold_file [input_file FLAT_SLICE_HOLD]
 puts "flat_timing: corner $corner, top $top_netlist, slice $slice_netlist"
 
-# Read the standard cells of the corner
-# These are the flow's corner lists for ASAP7_USE_VT = LVT RVT SLVT. The kit
-# holds a second, newer SIMPLE library that the flow does not read.
-suppress_msg 1212
-set library_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner_lib}_nldm_${release}.lib*]
-    if {[llength $found] != 1} {
-      fail_now "expected one $family $vt $corner_lib library of $release in $library_dir, found [llength $found]"
-    }
-    lappend libraries [lindex $found 0]
-  }
-}
-
-# Read the macros, which have a typical view only
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
-  if {![file isfile $library_dir/$macro.lib]} {
-    fail_now "no Liberty for $macro"
-  }
-  lappend libraries $library_dir/$macro.lib
-}
-foreach library $libraries {
-  read_liberty $library
+# Read the corner's libraries
+if {[catch {read_corner_libraries $corner} libraries]} {
+  fail_now $libraries
 }
 puts "flat_timing: read [llength $libraries] libraries"
 
@@ -105,17 +117,11 @@ if {$slices ne {u_slice16 u_slice32 u_slice48 u_slice64}} {
   fail_now "the top places [llength $slices] slices, not u_slice16 to u_slice64"
 }
 
-# Read the parasitics of every copy and of the top
-if {$slice_spef ne "none"} {
-  foreach copy $slices {
-    puts "flat_timing: read_spef -path $copy $slice_spef"
-    if {![read_spef -path $copy $slice_spef]} {
-      fail_now "$slice_spef was not read for $copy"
-    }
-  }
-} else {
-  puts "flat_timing: no slice parasitics are read (development run)"
-}
+# Read the top's parasitics, then those of every copy
+# The order matters. With the top's SPEF read last, the slice half of every
+# net that crosses a slice pin had no parasitics (594 drivers partly
+# annotated). Read after the top, each copy's port nets join the top's
+# networks at the slice pins.
 if {$top_spef ne "none"} {
   puts "flat_timing: read_spef $top_spef"
   if {![read_spef $top_spef]} {
@@ -124,18 +130,75 @@ if {$top_spef ne "none"} {
 } else {
   puts "flat_timing: no top parasitics are read (development run)"
 }
-
-# Count the drivers without parasitics
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail_now "cannot read the parasitic annotation report: $annotation"
+if {$slice_spef ne "none"} {
+  foreach copy $slices {
+    if {$damage eq "parasitics" && $copy eq "u_slice64"} {
+      puts "flat_timing: damage: $slice_spef is not read for $copy"
+      continue
+    }
+    puts "flat_timing: read_spef -path $copy $slice_spef"
+    if {![read_spef -path $copy $slice_spef]} {
+      fail_now "$slice_spef was not read for $copy"
+    }
+  }
+} else {
+  puts "flat_timing: no slice parasitics are read (development run)"
 }
-puts "flat_timing: $unannotated drivers without parasitics, $partial partly without"
+
+# List the drivers without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] "\n"]
+set section ""
+set unannotated {}
+set partial {}
+foreach line $annotation {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    if {$section eq ""} {
+      fail_now "cannot read the parasitic annotation report: $line"
+    }
+    lappend $section $name
+  } elseif {![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
+    fail_now "cannot read the parasitic annotation report: $line"
+  }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]
+    || $unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+  fail_now "cannot read the parasitic annotation report"
+}
+
+# Set aside drivers without a load
+# An output left open (the tree's dummy loads) or alone on its net (unused
+# macro read bits) has no wire, so no extractor writes it. The test is that
+# no wire arc leaves the pin in the flat timing graph. Every other
+# unannotated driver is a miss.
+set loadless 0
+set missing {}
 if {$parasitics} {
-  check {$unannotated == 0 && $partial == 0} "$unannotated drivers without parasitics, $partial partly without"
+  foreach name $unannotated {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail_now "the annotation report names $name, which is not one pin"
+    }
+    if {[llength [get_timing_edges -from $pin]] == 0} {
+      incr loadless
+    } else {
+      lappend missing $name
+    }
+  }
+}
+puts "flat_timing: [llength $unannotated] drivers without parasitics, $loadless of them without a load"
+puts "flat_timing: [llength $partial] drivers partly without parasitics"
+if {$parasitics} {
+  foreach name [lrange [concat $missing $partial] 0 9] {
+    puts "flat_timing:   $name"
+  }
+  check {[llength $missing] == 0 && [llength $partial] == 0} \
+    "[llength $missing] drivers with a load but without parasitics, [llength $partial] partly without"
 }
 
 # Read the constraints with the tree built
@@ -146,10 +209,10 @@ source $sdc
 source $slice_derate
 set_propagated_clock [all_clocks]
 
-# Damage the copy
-# The self-test slows the clock buffer ahead of one flop of u_slice64 sixfold,
-# which must fail the skew check.
-if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE)} {
+# Damage the clock of one flop
+# The self-test slows the clock buffer ahead of one flop of u_slice64
+# twentyfold, which must fail the insertion and skew checks.
+if {$damage eq "clock"} {
   set flop [lindex [get_cells -filter "ref_name =~ SDFH*" u_slice64/*] 0]
   if {$flop eq ""} {
     set flop [lindex [get_cells -filter "ref_name =~ DFF*" u_slice64/*] 0]
@@ -157,23 +220,72 @@ if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE)} {
   set victim [get_pins -of_objects $flop -filter "direction == input && name == CLK"]
   set driver [get_pins -of_objects [get_nets -of_objects $victim] -filter "direction == output"]
   set buffer [get_cells -of_objects $driver]
-  set_timing_derate -early -cell_delay 6.0 $buffer
-  set_timing_derate -late -cell_delay 6.0 $buffer
-  puts "flat_timing: damage: [get_full_name $buffer] ahead of [get_full_name $victim] slowed sixfold"
+  set before [get_property $victim arrival_max_rise]
+  set_timing_derate -early -cell_delay 20.0 $buffer
+  set_timing_derate -late -cell_delay 20.0 $buffer
+  puts [format "flat_timing: damage: %s ahead of %s slowed twentyfold, arrival %.1f ps, before %.1f ps" \
+    [get_full_name $buffer] [get_full_name $victim] [get_property $victim arrival_max_rise] $before]
 }
 
 # Report setup and hold
-foreach {kind side} {setup max hold min} {
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    check 0 "no $kind path found"
+# These are for information, because sign-off judges slack.
+show_paths setup max 5
+show_paths hold min 5
+
+# Compare hold inside each copy with the slice alone
+set standalone [dict create]
+set channel [open $slice_hold_file r]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+    fail_now "cannot read $slice_hold_file: $line"
+  }
+  dict set standalone $name $slack
+}
+close $channel
+if {[dict size $standalone] == 0} {
+  fail_now "$slice_hold_file holds no slack"
+}
+set changes {}
+set unchecked {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {![regexp {^(u_slice\d+)/(.+)$} $name -> copy inner] || ![dict exists $standalone $inner]} {
     continue
   }
-  set slack [format %.1f [get_property $path slack]]
-  set startpoint [get_full_name [get_property $path startpoint]]
-  set endpoint [get_full_name [get_property $path endpoint]]
-  puts "flat_timing: worst $kind slack $slack ps from $startpoint to $endpoint"
-  check {$slack >= 0} "$kind slack $slack ps"
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || abs($slack) > 1e20} {
+    lappend unchecked $name
+    continue
+  }
+  lappend changes [list $name [expr {$slack - [dict get $standalone $inner]}] $slack [dict get $standalone $inner]]
+}
+set expected [expr {[llength $slices] * [dict size $standalone]}]
+puts "flat_timing: hold compared on [llength $changes] of $expected slice data pins,\
+  [llength $unchecked] with a hold check alone but none flat"
+foreach name [lrange $unchecked 0 4] {
+  puts "flat_timing:   no hold check flat at $name"
+}
+check {[llength $changes] > 0} "hold inside the slices could not be compared"
+set changes [lsort -real -index 1 $changes]
+foreach copy $slices {
+  set worse 0
+  set flat_worst 1e30
+  foreach item $changes {
+    if {[string match $copy/* [lindex $item 0]]} {
+      if {[lindex $item 1] <= -0.1} {
+        incr worse
+      }
+      set flat_worst [expr {min($flat_worst, [lindex $item 2])}]
+    }
+  }
+  puts [format "flat_timing: %s hold worst %.1f ps flat, %d data pins at least 0.1 ps worse than alone" \
+    $copy $flat_worst $worse]
+}
+puts [format "flat_timing: slice alone hold worst %.1f ps, change flat against alone %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $standalone]] [lindex $changes 0 1] [lindex $changes end 1]]
+puts "flat_timing: 10 largest hold losses flat against alone (change, flat, alone in ps)"
+foreach item [lrange $changes 0 9] {
+  puts [format "flat_timing:   %8.1f %8.1f %8.1f  %s" [lindex $item 1] [lindex $item 2] [lindex $item 3] [lindex $item 0]]
 }
 
 # Collect the clock sinks
@@ -240,17 +352,15 @@ foreach item [lrange $by_late 0 9] {
 }
 
 # Judge insertion delay and skew
-puts [format "flat_timing: insertion delay %.1f to %.1f ps (earliest early arrival %.1f ps) over %d sinks" \
-  $earliest $latest $early_min [llength $arrivals]]
-puts [format "flat_timing: skew %.1f ps" $skew]
-if {$corner eq "slow"} {
-  check {$latest <= $insertion_limit} [format "insertion delay %.1f ps over %.0f ps" $latest $insertion_limit]
-  check {$skew <= $skew_limit} [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
-} else {
-  puts "flat_timing: the insertion and skew targets hold at the slow corner, so they are reported only here"
-}
+puts [format "flat_timing: insertion delay %.1f to %.1f ps (earliest early arrival %.1f ps) over %d sinks, limit %.0f ps" \
+  $earliest $latest $early_min [llength $arrivals] $insertion_limit]
+puts [format "flat_timing: skew %.1f ps, base limit %.0f ps (requirement %.0f ps less %.0f ps kept for the ECO)" \
+  $skew $skew_limit $skew_requirement [expr {$skew_requirement - $skew_limit}]]
+check {$latest <= $insertion_limit} [format "insertion delay %.1f ps over %.0f ps" $latest $insertion_limit]
+check {$skew <= $skew_limit} [format "skew %.1f ps over the base limit of %.0f ps" $skew $skew_limit]
 
 # Give the verdict
+puts [format "flat_timing: run time %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {[llength $failures] > 0} {
   puts "flat_timing: FAIL $corner corner, [llength $failures] checks missed"
   exit 1

@@ -58,7 +58,7 @@ its commit. The figures below come from the runs named beside them.
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; 1,980 measured and about 1,991 worst case with 132 candidates a level (`make list-test`) | doc/plan.rst |
 | SLVT share | at most 25% of cells | slice 0.12% routed; top 16.58% routed (10.83% with four slices) | scripts/vt_share.py on the routed layouts (runs/006) |
 | Slice utilisation | 52% to 54% | 52.82% routed; the 53% outline is derived in doc/plan.rst | slice sign-off, scripts/slice_utilisation.py |
-| Insertion delay, skew | 595 ps, 100 ps | flat, both levels routed with their parasitics: 330.9 to 429.6 ps and 98.8 ps skew at SS, 201.0 to 282.1 ps and 81.0 ps at FF (778 drivers unannotated, so the check fails) | scripts/flat_timing.tcl (runs/006) |
+| Insertion delay, skew | 595 ps, 100 ps (90 ps in the base revision) | flat, both levels routed, every driver with a load annotated: 332.4 to 429.6 ps and 97.2 ps skew at SS, 247.1 to 334.5 ps and 87.5 ps at TT, 201.0 to 285.0 ps and 83.9 ps at FF, so the check fails at SS | scripts/flat_timing.tcl (runs/007) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 4.60% VDD, 4.47% VSS | slice and top sign-off |
 | DRC, LVS, routing | clean | both levels: DRC pass (beyond the stock markers), LVS pass, router 0 | slice and top sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (80%) and 17 of 20 (top whole run); slice 25 of 30 (83.3%) at 7db2340, passed once at 8eb69cc | runs/006; runs/signoff.csv |
@@ -76,8 +76,8 @@ Closed:
 - Both levels from synthesis to GDS, with a whole sign-off run each; the slice's views per corner.
 - The top's clock gates and macros balanced on the register tree after the tree, and its crossings listed.
 - The project's own checks on the routed layouts: SLVT share, scan flush (96 top chains and 4 slice chains) and
-  the four-state reset check pass; flat timing runs and fails (see below). Each was seen to fail on a damaged
-  input.
+  the four-state reset check pass; flat timing annotates every driver and fails on skew at SS (see below). Each
+  was seen to fail on a damaged input.
 - CI: `make test` as described above, with mutants and coverage at both levels.
 
 Open (signoff/pending lists each with its figure):
@@ -89,6 +89,7 @@ Open (signoff/pending lists each with its figure):
   included, except mutants: 25 of 30 (83.3%, bar 85%) at 7db2340, while the run before passed that item, so the
   outcome varies between runs. The top's gatesim passed 24 of 24 on its routed layout with the bench fix.
 - Mutants below the bar (top 80%, slice 83.3% in the last run, bar 85%); the top's size (54,488 cells against 48,000 in sign-off's count).
-- Flat timing misses parasitics on 778 drivers; `make signoff` has not been run from a clean checkout, so its
+- Flat skew at SS is 97.2 ps against the base revision's 90 ps, between two stash flops of the top;
+  `make signoff` has not been run from a clean checkout, so its
   wall time and peak memory are not measured (the top alone took 176 minutes to GDS on 8 threads, detailed
   routing 24.6 GB); the ECO revision.
