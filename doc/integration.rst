@@ -1,0 +1,378 @@
+lachute integration guide
+=========================
+
+lachute is a hard macro of 246.888 x 231.66 um in ASAP7. It has one core clock of 943 ps, a register ring on a
+100 MHz clock of its own, and its supply pins on M7. The chip places 16 copies, one per 400GbE port. Inside
+the outline, four copies of the level slice (``lachute_slice``, 117.288 x 56.70 um) stand in the corners around a
+horizontal spine that holds the key path, the six expansion-table macros and the two candidate-list macros.
+This guide gives what you need to place, connect, power, time and test the block. The port behaviour is given in
+*lachute ports and registers*, and the derivations of the figures below are in *lachute specification*.
+
+Two revisions ship. The base revision has its report pins on the north edge. The ECO revision moves them to the
+east edge and works to wider key and report budgets. It is built by an ECO on the routed base, so that everything
+else stays as in the base.
+
+Status
+------
+
+Neither revision is signed off. The base is routed to GDS and has had one whole sign-off run (runs record *Top:
+clock gates on the register tree, routing, GDS and the first whole sign-off run*). Among its misses are setup and
+hold, port slew, clock slew and IR drop, and the sign-off pending list gives each with its figure. The ECO revision
+is pending. Every figure marked pending below is filled in from the run that signs off that revision. Paths
+through a memory macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both revisions from their routed databases, into build/views/base and
+build/views/eco. ``make views-base`` and ``make views-eco`` write one revision. The views are built and never
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - lachute.gds
+     - Layout of the block, the slices' layout merged in
+   * - lachute.lef
+     - Abstract of the block: outline, pins, supply straps and the blocked layers
+   * - lachute_slow.lib, lachute_typical.lib, lachute_fast.lib
+     - Timing models of the block at SS (0.63 V, 100 C), TT and FF
+   * - lachute.v
+     - Routed netlist of the top, the slices as instances of lachute_slice, without physical-only cells
+   * - lachute_slow.spef, lachute_typical.spef, lachute_fast.spef
+     - Parasitics of the top's nets
+   * - lachute.func.sdc, lachute.shift.sdc
+     - Constraints of the functional and the scan shift mode, as signed off
+   * - lachute_slice.lef, lachute_slice.v, lachute_slice_CORNER.lib, lachute_slice_CORNER.spef
+     - The slice's abstract, netlist, timing models and parasitics, for timing the block flat or by level
+
+Each timing model is written in a session that loads only its own corner, because a session with several corners
+gave the fast model the slow clock-to-output. The models are written without port drivers, so no arc carries the
+driver of the clock port. scan_en is left free, so the model has the shift arcs as well. In functional use you
+hold scan_en low. The models give every arc against the clk or ring_clk pin, and they carry the clock insertion
+at that pin as min_clock_tree_path and max_clock_tree_path. Note that the fast model's late figure for a rising
+clk (150.3 ps) lies below its early one (169.4 ps). This has not been analysed, so take the insertion delay from
+the flat figures under `Clock insertion and skew`_.
+
+ASAP7 has one set of extraction rules, so the parasitics of the three corners are the same extraction under
+three names. The slice's files are the same in both revisions.
+
+The constraint files give each port delay a -reference_pin on the register nearest the mean clock arrival at
+every corner, so you read them with the top's netlist. Read in OpenSTA with the slow libraries, the slow
+parasitics and the slice's slow model, the base's functional constraints give -207.6 ps of setup slack and
+-45.5 ps of hold slack at SS, against -208.7 ps and -45.5 ps in sign-off. The shift constraints hold scan_en at 1
+by case analysis, and OpenSTA then passes no clock edge through a clock gate. It leaves the registers behind the
+gates without a clock, and reports 2,544 endpoints unconstrained in the base. Sign-off times those registers, and
+your timer must time them too.
+
+On the routed base of the first whole sign-off run, ``make views-base`` took 10 to 13 minutes on 2 threads,
+depending on the other load of the machine, with a peak of 2.6 GB.
+
+Outline and pins
+----------------
+
+The outline and the slice placement are the same in both revisions. The core is inset 1.08 um from the die edge
+on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position in the base
+   * - key_valid, key_ready, key_len, key_data (80)
+     - west
+     - M4, M6
+     - y from 100.66 to 131.04 um, at a 0.384 um step, on the spine's centre line
+   * - report_valid, report_ready, report_data (101)
+     - north
+     - M7
+     - x from 107.33 to 138.34 um, centred on the die's vertical centre line
+   * - clk
+     - south
+     - M7
+     - x = 123.73 um, at the middle of the south edge
+   * - ring_clk, ring_rst_n, ring_ready, ring_node_id, ring_in, ring_out (103)
+     - south
+     - M7
+     - beside clk, from x = 106.56 to 138.34 um
+   * - rst_n, scan_en, scan_in (96), scan_out (96)
+     - south
+     - M7
+     - scan_in, scan_en and rst_n west of the ring pins, scan_out east of them, from x = 76.10 to 168.29 um
+
+Pins on M7 sit between the supply straps, at a 0.256 um step. In the ECO revision the report pins are on the
+east edge, in the spine's north half, and the revision's LEF gives their layer and places (pending).
+
+Routing layers and keep-outs
+----------------------------
+
+The top routes its signals on M2 to M7, and the slices route on M1 to M6 inside their own outlines. The abstract
+blocks M1 to M7 over the whole outline, so you route over the block only on M8 and above. The top's own signals
+cross the slices only on M7, which runs vertically, so every east-west route of the top stays in the spine. Every
+memory macro blocks M1 to M4 and has its pins on its west edge in M4.
+
+Port budgets
+------------
+
+Every core output is driven from a register, and every core input goes to a register with no logic ahead of it,
+except report_ready, which drives the hold enables of the report output registers. Budgets count from the mean
+clock arrival at the block's registers (SS for setup, FF for hold), with a 5% derate on cells and nets, 10% on the
+memory macros that have only a typical view, and a clock uncertainty of 28 ps for setup and 8 ps for hold. Every
+input is driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 17 17 18
+
+   * - Ports, functional mode
+     - Clock
+     - Base
+     - ECO revision
+     - Minimum
+   * - key_valid, key_data, key_len (input)
+     - clk
+     - 377 ps
+     - 490 ps
+     - 0
+   * - report_ready (input)
+     - clk
+     - 377 ps
+     - 490 ps
+     - 0
+   * - report_valid, report_data (output)
+     - clk
+     - 424 ps
+     - 519 ps
+     - 0
+   * - key_ready (output)
+     - clk
+     - 424 ps
+     - 424 ps
+     - 0
+   * - ring_in, ring_node_id (input), ring_out, ring_ready (output)
+     - ring_clk
+     - 5 ns
+     - 5 ns
+     - 0
+   * - scan_en, scan_in 0 to 93 (input)
+     - clk
+     - 377 ps
+     - 377 ps
+     - 0
+   * - scan_in 94 and 95 (input)
+     - ring_clk
+     - 377 ps
+     - 377 ps
+     - 0
+
+The ECO column gives the budgets of *lachute specification*, section Timing budgets. scan_out has no timed path
+in this mode, because the chains do not shift. rst_n and ring_rst_n are asynchronous. Each goes to a two-stage
+synchroniser in its own domain, and its route is bounded to 943 ps from the pin, with no hold check. In shift mode
+every key, report and scan port has 5 ns against the 10 ns clocks.
+
+Clock insertion and skew
+------------------------
+
+Insertion delay is counted from the clk pin to every flop and macro clock pin, slices included, and measured flat
+across the hierarchy. The targets are at most 595 ps of insertion and 100 ps of skew at SS, so that the block
+balances with its neighbours and the parser. The ring_clk tree is held to the same targets from its own pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Revision, corner
+     - Insertion, clk pin to sinks
+     - Skew
+     - Run
+   * - base, SS
+     - 330.9 to 429.6 ps
+     - 98.8 ps
+     - *Top: clock gates on the register tree, routing, GDS and the first whole sign-off run*
+   * - base, FF
+     - 201.0 to 282.1 ps
+     - 81.0 ps
+     - same run
+   * - ECO revision, SS
+     - pending
+     - pending
+     -
+   * - ECO revision, FF
+     - pending
+     - pending
+     -
+
+The flat timing of that run found 778 drivers without parasitics, so its figures are not final. The ECO
+revision keeps the clock tree, and every sink's arrival must stay within 5 ps of the base.
+
+Supply
+------
+
+VDD and VSS are pins on the top's M7 straps. The straps are 0.544 um wide and run the full height of the core,
+from y = 1.07 to 230.59 um, at the pitch and offset of TOP_STRAP_PITCH and TOP_STRAP_OFFSET in the top's flow
+settings (10 um and 2 um in the routed base). Each M7 strap joins the slices' M6 straps where it crosses them.
+
+The IR figures assume that your chip grid feeds the block from M8 straps of each net at a 40 um pitch, the first
+20 um above the south edge of the die, with a via stack at every crossing with an M7 strap of the same net. You
+must provide this grid, or a denser one, over every copy of the block. The figures take the M8 feed points as
+ideal, so the drop of your own grid down to M8 comes on top of them.
+
+The static IR limit of 3% per rail is shared out between the levels, because their drops add: 2.0% in the top,
+up to the slice pins, and 1.0% inside a slice. At the 0.70 V of the typical corner that is 14 mV and 7 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 38
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - slice
+     - 1.0%
+     - 0.35% VDD, 0.60% VSS
+     - *Slice: routed to GDS and signed off whole*
+   * - base top
+     - 2.0%
+     - 4.60% VDD, 4.47% VSS
+     - *Top: clock gates on the register tree, routing, GDS and the first whole sign-off run*
+   * - ECO revision top
+     - 2.0%
+     - pending
+     -
+
+Macro power
+-----------
+
+The specification gives an estimate of power for each memory macro. Sign-off adds that figure to the power of the
+macro's Liberty view, which on this platform is mostly the clock-pin internal power, so it counts about six times
+the specified power for a sketch bank. The IR drop above is judged at the counted power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 18 44
+
+   * - Macro
+     - Count
+     - Specified, each
+     - Counted by sign-off, each
+   * - fakeregfile_128x64 (sketch bank)
+     - 32
+     - 1.2 mW
+     - 7.0 mW: 5.7 mW on its two clock pins and 0.13 mW leakage from its Liberty view, plus 1.2 mW
+   * - fakeram7_256x32 (/16 table)
+     - 2
+     - 0.9 mW
+     - 3.9 mW: 3.0 mW from its Liberty view, plus 0.9 mW
+   * - fakeram_256x64 (/32 and /48 tables)
+     - 4
+     - 1.4 mW
+     - 4.4 mW: 3.0 mW from its Liberty view, plus 1.4 mW
+   * - fakeram_256x128 (candidate list)
+     - 2
+     - 2.5 mW
+     - 5.5 mW: 3.0 mW from its Liberty view, plus 2.5 mW
+   * - all 40
+     -
+     - 50.8 mW
+     - 261.5 mW
+
+The counted figures come from the power reports of the runs named in the IR table, at the typical corner with
+the sustained workload's activity. In the top's run the whole block drew 303.3 mW, of which each slice, counted
+at its own run's figure, drew 60.1 mW.
+
+Scan and test mode
+------------------
+
+The block has full scan. In shift mode you hold scan_en high and run clk and ring_clk at 10 ns. In functional mode
+you hold scan_en low, and scan_out carries no timed path. Clock gates pass the clock while scan_en is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops in each chain
+   * - 0 to 15
+     - chain 4 s + c of slice s
+     - clk
+     - 154
+   * - 16 to 93
+     - the top's core chains
+     - clk
+     - 128 or 129
+   * - 94 and 95
+     - the top's ring chains
+     - ring_clk
+     - 150
+
+Slice s is 0 for u_slice16, 1 for u_slice32, 2 for u_slice48 and 3 for u_slice64, and c is the slice's chain 0
+to 3. No chain changes clock, so the chains have no lockup latches. The scan flops have only an inverting output,
+so the data is inverted at every flop along a chain. Every chain of the routed base flushes in the project's scan
+shift simulation (``make scan-flush``).
+
+Resets
+------
+
+rst_n resets the core and ring_rst_n the register ring. Both are active low and asynchronous at the pins, and
+each is synchronised inside by two stages in its own domain. Both minimum lengths assume that both clocks run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - rst_n
+     - 32 clk periods (30.2 ns)
+     - key_ready rises at most 280 clk cycles after rst_n rises, once the clear is done and the configuration
+       has been sent again
+   * - ring_rst_n
+     - 3 ring_clk periods (30 ns)
+     - keys and reports carry on, and the register defaults take effect in the core at the next epoch start
+
+When both resets are asserted and ring_rst_n is released last, key_ready rises at most 280 clk cycles after rst_n
+rises or 60 clk cycles after ring_rst_n rises, whichever is later. A core reset while ring_clk is stopped leaves
+key_ready low until ring_clk runs. The ports in reset are described in *lachute ports and registers*, section
+Resets at the ports.
+
+Differences between the revisions
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - ECO revision
+   * - report pins
+     - north edge, M7
+     - east edge, in the spine's north half
+   * - key input delay
+     - 377 ps
+     - 490 ps
+   * - report output delay
+     - 424 ps
+     - 519 ps
+   * - outline, slices, clock tree, flops, other pins
+     - as built
+     - unchanged, each sink's clock arrival within 5 ps of the base
+   * - top instances added, removed, resized or moved
+     -
+     - at most 4% of the base's (pending)
+   * - views
+     - build/views/base
+     - build/views/eco (pending)
+
+The ECO revision must be proved equivalent to the same frozen RTL as the base (pending), so both revisions behave
+alike at every port.
