@@ -31,9 +31,9 @@ $(addprefix $(SLICE)/views/lachute_slice,.lef .v .spef $(foreach corner,$(VIEWS_
 
 # views_session REVISION SCRIPT SETTINGS...
 views_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(CURDIR)/$(VIEWS)/$(1)/flow \
+	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(abspath $(VIEWS)/$(1)/flow) \
 	NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2) \
-	VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) VIEWS_INPUT=$(abspath $(VIEWS_INPUT_$(1))) \
+	VIEWS_DIR=$(abspath $(VIEWS)/$(1)) VIEWS_INPUT=$(abspath $(VIEWS_INPUT_$(1))) \
 	VIEWS_SLICE_DIR=$(abspath $(VIEWS_SLICE)) $(3)
 
 # write_views REVISION
