@@ -4,7 +4,7 @@
 
 VIEWS := build/views
 VIEWS_CORNERS := slow typical fast
-VIEWS_SCRIPTS := flow/lib/views_corner.tcl flow/lib/views_sdc.tcl mk/views.mk
+VIEWS_SCRIPTS := flow/views/corner.tcl flow/views/sdc.tcl mk/views.mk
 
 # inputs of each revision
 # Each revision reads 6_final.odb and 6_final.gds from its input folder. Set
@@ -32,7 +32,7 @@ $(addprefix $(SLICE)/views/lachute_slice,.lef .v .spef $(foreach corner,$(VIEWS_
 # views_session REVISION SCRIPT SETTINGS...
 views_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(abspath $(VIEWS)/$(1)/flow) \
-	NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2) \
+	NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views/$(2) \
 	VIEWS_DIR=$(abspath $(VIEWS)/$(1)) VIEWS_INPUT=$(abspath $(VIEWS_INPUT_$(1))) \
 	VIEWS_SLICE_DIR=$(abspath $(VIEWS_SLICE)) $(3)
 
@@ -43,12 +43,12 @@ define write_views
 	rm -rf $(VIEWS)/$(1)
 	mkdir -p $(VIEWS)/$(1)
 	for corner in $(VIEWS_CORNERS); do \
-		$(call views_session,$(1),views_corner.tcl,VIEWS_CORNER=$$corner \
+		$(call views_session,$(1),corner.tcl,VIEWS_CORNER=$$corner \
 			VIEWS_SDC=$(VIEWS_SDC_$(1)_func) RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
 	done
-	$(call views_session,$(1),views_sdc.tcl,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_SDC_$(1)_func) \
+	$(call views_session,$(1),sdc.tcl,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_SDC_$(1)_func) \
 		RUN_LOG_NAME_STEM=views_sdc_func)
-	$(call views_session,$(1),views_sdc.tcl,VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_SDC_$(1)_shift) \
+	$(call views_session,$(1),sdc.tcl,VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_SDC_$(1)_shift) \
 		RUN_LOG_NAME_STEM=views_sdc_shift)
 	cp $(VIEWS_INPUT_$(1))/6_final.gds $(VIEWS)/$(1)/lachute.gds
 	cp $(filter-out %.spef,$(VIEWS_SLICE_FILES)) $(VIEWS)/$(1)/
