@@ -70,9 +70,14 @@ $(SLICE)/stamps/views.hash: $(SLICE)/stamps/final.hash FORCE
 $(TOP)/stamps/synth.hash: FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) flow/lachute/config.mk flow/lachute/setup.tcl flow/lachute/synth.tcl
 
+# The top's place-and-route scripts, named one by one so that the ECO
+# scripts beside them do not restart the build.
+TOP_FLOW_FILES := $(addprefix flow/lachute/,clock.tcl config.mk floorplan.tcl pdn.tcl post_clock.tcl \
+	scan.tcl scan_chains.tcl scan_ports.tcl setup.tcl synth.tcl)
+
 $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
 	@scripts/stamp.sh $@ $< $(SLICE)/views/lachute_slice.lef $(SLICE)/views/lachute_slice_slow.lib \
-		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(filter-out flow/lachute/hold_eco.tcl,$(wildcard flow/lachute/*))
+		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(TOP_FLOW_FILES)
 
 $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<
