@@ -107,11 +107,11 @@ export HOLD_SLACK_MARGIN = 10
 # global route
 # Extracted parasitics cost the long list-engine and list-macro nets up to
 # 120 ps against the placement estimate, so timing is repaired again on the
-# global routes with a margin, and the router keeps long nets on the upper
-# layers.
+# global routes with a margin. Resistance-aware routing is left off, because
+# its incremental pass after repair stopped with GRT-0183 (heap underflow)
+# on a repair buffer's net.
 export SKIP_INCREMENTAL_REPAIR = 0
 export SETUP_SLACK_MARGIN = 50
-export ENABLE_RESISTANCE_AWARE = 1
 
 # detailed route
 # Every pass writes its violations, so that the first pass can be mapped.
