@@ -106,11 +106,14 @@ export HOLD_SLACK_MARGIN = 10
 
 # global route
 # Extracted parasitics cost the long list-engine and list-macro nets up to
-# 120 ps against the placement estimate, so timing is repaired again on the
-# global routes with a margin. Resistance-aware routing is left off, because
-# its incremental pass after repair stopped with GRT-0183 (heap underflow)
-# on a repair buffer's net.
-export SKIP_INCREMENTAL_REPAIR = 0
+# 120 ps against the placement estimate, and the global-route estimate came
+# within 18 ps of extraction. A repair on the global routes is still left
+# out: its incremental reroute after repair stopped with GRT-0232
+# (congestion) where the full route had needed 23 extra iterations to clear
+# overflow, and with resistance-aware routing with GRT-0183. The remaining
+# setup misses go to the ECO on the routed database. SETUP_SLACK_MARGIN is
+# also read by the hold repair after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 50
 
 # detailed route
