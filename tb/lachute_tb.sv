@@ -157,6 +157,7 @@ module lachute_tb;
   logic [13:0] stream_length;
   bit tail_quiet = 0;
   int background_percent = 50;
+  bit idle_hold = 0;
 
   // accepted keys, logged while a test needs their cycles
   bit log_keys = 0;
@@ -758,8 +759,9 @@ module lachute_tb;
       key_valid <= 1'b0;
 
       // Leave the last key on the pins half the time, so that a key taken
-      // without key_valid would be counted twice.
-      if ($urandom_range(0, 1) == 0) begin
+      // without key_valid would be counted twice. idle_hold keeps it there
+      // on every idle cycle.
+      if ($urandom_range(0, 1) == 0 && !idle_hold) begin
         key_data <= {$urandom, $urandom};
         key_len <= 14'($urandom);
       end
@@ -1482,6 +1484,136 @@ module lachute_tb;
       longint values [COUNTERS];
       check_counters(values);
     end
+    run_row_paths();
+    run_held_pins();
+  endtask
+
+  // row paths: each row alone sets the estimate of some /16s
+  // Three partners lift the other rows of each prefix by one unit, so any
+  // error of its own row shows in its record. Each row has one prefix per
+  // source of the old count: back to back (result stage), every other cycle
+  // (written stage) and every fourth cycle (bank read), so that every carry
+  // of a prefix passes through one adder. A prefix in the other bank of the
+  // same word must stay apart. The split threshold lies above 2^30.
+
+  localparam int PATHS = 3;
+  localparam int PATH_ROUNDS = 700;
+
+  function automatic int path_units();
+    return $urandom_range(129, 256);
+  endfunction
+
+  task automatic run_row_paths();
+    logic [63:0] own [ROWS][PATHS];
+    logic [63:0] partner [ROWS][PATHS][ROWS];
+    logic [63:0] other_bank [ROWS];
+    logic [98:0] expected [$];
+    longint values [COUNTERS];
+
+    forget_prefixes();
+    exact_mode = 1;
+    for (int row = 0; row < ROWS; row++) for (int path = 0; path < PATHS; path++) own[row][path] = pick_prefix(0, '0);
+    for (int row = 0; row < ROWS; row++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        for (int shared = 0; shared < ROWS; shared++) begin
+          if (shared != row) partner[row][path][shared] = checked_prefix(registry.pick_row_partner(0, '0, own[row][path], shared));
+        end
+      end
+      other_bank[row] = checked_prefix(registry.pick_bank_partner(0, '0, own[row][PATHS-1], row));
+    end
+    bring_up(make_settings(PATH_ROUNDS * 96 + 2048, 64'h4000_0200, 1000));
+
+    // lift the shared rows, then fill the other banks
+    $display("row paths: twelve /16s, each alone in one row");
+    for (int row = 0; row < ROWS; row++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        for (int shared = 0; shared < ROWS; shared++) if (shared != row) push_key(partner[row][path][shared], 1);
+      end
+    end
+    for (int row = 0; row < ROWS; row++) push_key(other_bank[row], 200);
+
+    // run each prefix through its own source of the old count
+    for (int round = 0; round < PATH_ROUNDS; round++) begin
+      for (int row = 0; row < ROWS; row++) repeat (8) push_key(own[row][0], path_units());
+      for (int pair = 0; pair < ROWS; pair += 2) begin
+        repeat (8) begin
+          push_key(own[pair][1], path_units());
+          push_key(own[pair + 1][1], path_units());
+        end
+      end
+      repeat (8) for (int row = 0; row < ROWS; row++) push_key(own[row][2], path_units());
+      while (key_queue.size() > 256) @(posedge clk);
+    end
+    drain_keys();
+    if (current.number != 0) fail("bench: row path traffic ran past epoch 0");
+    for (int row = 0; row < ROWS; row++) begin
+      for (int path = 0; path < PATHS; path++) expected.push_back(make_record(own[row][path], 0, 0, book_count(current, 0, own[row][path])));
+    end
+    $display("row paths: /16 counts from %0d to %0d", book_count(current, 0, own[0][0]), book_count(current, 0, own[ROWS-1][PATHS-1]));
+
+    wait_marker(0);
+    if (compare_records("row paths", expected, books[0].records)) begin
+      $display("row paths: every row's count reported as taken");
+    end
+    exact_mode = 0;
+    check_counters(values);
+  endtask
+
+  // held pins: a key left on the pins while key_valid is low
+  // A lookup that finds every level open while no key is taken must not
+  // update the /64 slice. The table sweep at the epoch end reads the tables
+  // with the held key still on the pins, and at its first address finds the
+  // chain of the held key, which takes way 0 at address 0 of every table.
+  // The merge has not queried yet, so such an update would land on the
+  // prefix of the last query of the epoch before: a /16 whose /64 key is the
+  // /16 itself, reported at /64 in the next epoch.
+
+  task automatic run_held_pins();
+    logic [63:0] chain [LEVELS];
+    logic [63:0] leaf;
+    logic [63:0] quiet;
+    longint count;
+    longint values [COUNTERS];
+
+    forget_prefixes();
+    exact_mode = 1;
+    chain[0] = checked_prefix(registry.pick_table_address(0, '0, 0, 8'd0));
+    for (int level = 1; level < LEVELS - 1; level++) chain[level] = checked_prefix(registry.pick_table_address(level, chain[level - 1], 0, 8'd0));
+    leaf = pick_prefix(LEVELS - 1, chain[LEVELS - 2]);
+    for (int tries = 0; tries < 100; tries++) begin
+      quiet = pick_prefix(0, '0);
+      if (registry.free(1, quiet) && registry.free(2, quiet) && registry.free(3, quiet)) break;
+    end
+    for (int level = 1; level < LEVELS; level++) registry.claim(level, quiet);
+    bring_up(make_settings(4096, 100, 1000));
+    idle_hold = 1;
+
+    // epoch 0: open the held chain below the report threshold, then make the
+    // quiet /16 the only /16 candidate
+    $display("held pins: chain %016h at table address 0, /16 %016h queried last", leaf, quiet);
+    push_keys(leaf, 10, 75);
+    push_idle(5);
+    push_keys(quiet, 250, 20);
+    drain_keys();
+    wait_epoch(1);
+
+    // epoch 1: count the quiet key at /64, then leave the chain's key on the pins
+    push_keys(quiet, 250, 20);
+    push_key(leaf, 10);
+    drain_keys();
+    count = book_count(current, 3, quiet);
+    if (count == 0) fail("bench: held pins traffic never reached /64");
+
+    wait_marker(1);
+    idle_hold = 0;
+    if (!has_record(books[0], quiet, 0)) fail("bench: held pins /16 not reported in epoch 0");
+    if (record_count(books[1], quiet, 3) != count) begin
+      fail($sformatf("held pins: /64 %016h reported with %0d units, %0d taken", quiet, record_count(books[1], quiet, 3), count));
+    end else begin
+      $display("held pins: /64 reported with the %0d units taken", count);
+    end
+    exact_mode = 0;
+    check_counters(values);
   endtask
 
   // splits: the split window and one stall per split

@@ -246,6 +246,22 @@ package lachute_tb_pkg;
     endfunction
 
     // A /16 whose first table way has the address of that of `target`
+    // A prefix in the same word and entry of the other bank of one row, with
+    // every other row and its table ways free
+    function logic [63:0] pick_bank_partner(int level, logic [63:0] parent, logic [63:0] target, int row);
+      logic [63:0] value;
+      logic [8:0] wanted;
+      bit good;
+      wanted = row_hash(row, target) ^ 9'h100;
+      for (int tries = 0; tries < 2000000; tries++) begin
+        value = candidate(level, parent);
+        if (value[63:48] == 0 || row_hash(row, value) != wanted || !free(level, value)) continue;
+        claim(level, value);
+        return value;
+      end
+      return '0;
+    endfunction
+
     function logic [63:0] pick_table_partner(logic [63:0] target);
       logic [63:0] value;
       bit good;
