@@ -6,6 +6,7 @@
 test:
 	$(MAKE) --no-print-directory -j4 model-test list-test function-top function-slice bench-saturation ci-flow synth-top
 	$(MAKE) --no-print-directory check-floorplan-damaged early-ci
+	$(MAKE) --no-print-directory bench-latency bench-latency-damaged mutant-proofs mutant-proofs-damaged
 
 model-test:
 	$(PYTHON) model/test_model.py

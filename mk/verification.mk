@@ -73,3 +73,13 @@ bench-latency-damaged: $(LATENCY)/obj/bench
 	@$(call expect_failure,latency_damaged.log,sh -c '$(LATENCY)/obj/bench +test=workload +latency_damage \
 		+verilator+seed+1 +verilator+quiet +period_ns=0.943 > $(LATENCY)/damaged.log 2>&1; \
 		cat $(LATENCY)/damaged.log; grep -qx "LATENCY PASS" $(LATENCY)/damaged.log')
+
+# mutants that no test can catch: equivalence of the mutated sketch row
+.PHONY: mutant-proofs mutant-proofs-damaged
+
+mutant-proofs:
+	$(PYTHON) tests/cases/mutant_equivalence.py --out build/verification/mutant_equivalence
+
+mutant-proofs-damaged:
+	@$(call expect_failure,mutant_proofs_damaged.log,$(PYTHON) tests/cases/mutant_equivalence.py --damage \
+		--out build/verification/mutant_equivalence_damaged slice_5)
