@@ -72,7 +72,7 @@ $(TOP)/stamps/synth.hash: FORCE
 
 $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
 	@scripts/stamp.sh $@ $< $(SLICE)/views/lachute_slice.lef $(SLICE)/views/lachute_slice_slow.lib \
-		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(filter-out flow/lachute/hold_eco.tcl,$(wildcard flow/lachute/*))
+		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(filter-out flow/lachute/route_eco.tcl,$(wildcard flow/lachute/*))
 
 $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<

@@ -11,9 +11,9 @@ $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 $(TOP)/stamps/eco.hash: $(TOP)/stamps/route.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lachute/hold_eco.tcl
+	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl
 
-$(TOP)/stamps/final.hash: $(TOP)/stamps/route.hash FORCE
+$(TOP)/stamps/final.hash: $(TOP)/stamps/eco.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 grt-top: $(TOP)/grt.done
@@ -34,15 +34,17 @@ $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/routed_base.odb
 	touch $@
 
-# The last hold misses are to be mended on the routed database, which the
-# ECO reads from a copy so that it can run again. Its detailed route does
-# not yet run through, so the final stage still reads the routed database.
+# The last setup and hold misses are mended on the routed database. The ECO
+# reads a copy of it, so that it can run again, and writes 5_route.odb, which
+# the final stage reads.
 $(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route.done
-	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/hold_eco.tcl ECO_INPUT=routed_base \
-		ECO_HOLD_MARGIN=5 ECO_HOLD_ROUNDS=3 RUN_LOG_NAME_STEM=hold_eco)
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
+		ECO_EXTRACT_ONLY=1 RUN_LOG_NAME_STEM=route_eco_extract)
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
+		RUN_LOG_NAME_STEM=route_eco)
 	touch $@
 
-$(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/route.done
+$(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done
 	$(call orfs,lachute,do-finish do-gds)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP)/
 	touch $@

@@ -31,7 +31,7 @@ on a damaged copy), and `signoff run --early` on the placed slice and on the top
 with an empty HOME, `.ci/run` took 27.8 minutes on this machine's 15 cores at commit d1afed6, with a top build
 running beside it.
 
-Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top (`make eco-top` is the hold ECO on its routed database, which does not run through yet), `make signoff`
+Other targets: `make views-slice` builds the slice to GDS and its views, `make final-top` the top (through `make eco-top`, the timing ECO on its routed database, whose result the final stage reads), `make signoff`
 both levels and then the sign-off command and the project's own checks on each (not yet run to the end, so its
 wall time and peak memory are not known), `make images` redraws the pictures, and mk/scripts.mk holds the project's own
 checks (`vt-share`, `slice-utilisation`, `flat-timing`, `scan-flush`, `reset-xcheck`, each with a `-damaged`
@@ -43,8 +43,8 @@ The design is not signed off. Both levels are routed to GDS and have had a whole
 passes every layout, timing and logic check. The top (runs/006_top_routed.rst, layout from the flow scripts of
 commit eb589cd) fails slack, electrical, clocks, IR drop, gatesim (since passed alone), levels and record, with
 mutants and size open;
-each miss is listed in signoff/pending with its figure. The hold ECO stage on the routed top does not run through
-yet. The RTL is frozen; the two changes since the freeze are simulation-only checks, and the bench, each named in
+each miss is listed in signoff/pending with its figure. The timing ECO on the routed top (runs/007_top_eco.rst)
+has made its edits, but its detailed route has not yet run on the top. The RTL is frozen; the two changes since the freeze are simulation-only checks, and the bench, each named in
 its commit. The figures below come from the runs named beside them.
 
 | Target | Goal | Measured | Run |
@@ -82,8 +82,9 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 - Top timing after routing: scan-input wires run unbuffered from the ports, scan shift misses hold between
-  stash flops, and data paths lost about 100 ps from the flow's estimate. The hold ECO stage crashes in
-  detailed_route; no setup repair after routing exists yet.
+  stash flops, and data paths lost about 100 ps from the flow's estimate. The ECO stage's edits take the data
+  paths to -27.5 ps and hold to +8.0 ps at FF before routing (runs/007); its detailed route on the top, and
+  the timing after it, are not measured yet.
 - Top IR drop (4.6% against 2.0%), clock slew on one stash gate branch, port slew on scan inputs.
 - The slice's whole runs after the two changes since the freeze pass every check, gatesim 24 of 24 and record
   included, except mutants: 25 of 30 (83.3%, bar 85%) at 7db2340, while the run before passed that item, so the
