@@ -94,11 +94,23 @@ at scan inputs (``scan_in[59]``), and the FF setup misses are the same scan-inpu
 
 The edits added 1,191 delay cells (1,162 endpoints in the first round, 29 in the second) and resized 68 cells,
 which leaves 2,437 nets to reroute. Extraction took 1 minute (1.0 GB), and the second session took about 18
-minutes and 3.3 GB up to the detailed route.
+minutes and 3.3 GB up to the detailed route, whose pin access took another 17 minutes.
+
+The detailed route of the top started on the changed nets alone. It read 16,836 guides, against 625,109 in
+the first hold ECO, and assigned tracks to 7,541 vertical and 5,585 horizontal wires::
+
+   [INFO DRT-0267] cpu time = 00:50:15, elapsed time = 00:16:48, memory = 4605.83 (MB), peak = 4628.80 (MB)
+   [INFO DRT-0157] Number of guides:     16836
+   [INFO DRT-0184] Done with 7541 vertical wires in 9 frboxes and 5585 horizontal wires in 9 frboxes.
+
+It was stopped in its first pass, at 8.9 GB, when the machine ran short of memory for other work. An earlier
+run of the stage failed with a Tcl parse error because the script was edited while it ran: OpenROAD reads the
+script one command at a time, so the file must not change during a run.
 
 Not done
 --------
 
-The detailed route of the top did not run in this work, so the routed result, its violations, the timing after
-routing, the final stage and sign-off on the ECO's database are not measured. The slice trial of the route was
-stopped in its second pass. The scan-input setup misses remain for placement to mend.
+The detailed route of the top has not run to its end, so the routed result, its violations, the timing after
+routing, the stage's full run time and peak memory, the final stage and sign-off on the ECO's database are not
+measured. The DRT-1231 retry has not been met, so it is untried. The slice trial of the route was stopped in
+its second pass. The scan-input setup misses remain for placement to mend.

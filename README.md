@@ -44,7 +44,7 @@ passes every layout, timing and logic check. The top (runs/006_top_routed.rst, l
 commit eb589cd) fails slack, electrical, clocks, IR drop, gatesim (since passed alone), levels and record, with
 mutants and size open;
 each miss is listed in signoff/pending with its figure. The timing ECO on the routed top (runs/007_top_eco.rst)
-has made its edits, but its detailed route has not yet run on the top. The RTL is frozen; the two changes since the freeze are simulation-only checks, and the bench, each named in
+has made its edits, but its detailed route has not yet run to its end on the top. The RTL is frozen; the two changes since the freeze are simulation-only checks, and the bench, each named in
 its commit. The figures below come from the runs named beside them.
 
 | Target | Goal | Measured | Run |
