@@ -1000,14 +1000,25 @@ The twelve runs of the sign-off bench take about 10 s together, of which the res
 checks run in a process of their own, because a function inlined into the clocked monitor would build and free
 its local queues on every clock edge.
 
-Mutants were drawn with the sign-off command's default seed on the RTL before the list changes of the capacity
-fix, with ten runs and the saturation bench. The benches caught 21 of 30 mutants over all modules and 15 of 20 in
-control logic, against bars of 26 and 14. The tables and overflow runs, and the capacity run once it passed, were
-added for the survivors and catch five of them (2, 27 and 29 over all modules, 94 and 104 in control logic)
-when each run is repeated on the mutated build. That gives 24 of 30 and 17 of 20, so the bar over all modules is
-still missed. The draw on the present RTL and bench, made by CI at commit ae6a63f, also gives 24 of 30 over all
-modules (80%) and 17 of 20 in control logic (85%), and the slice's own draw 25 of 30 (83.3%). The table lists the
-survivors of the earlier draw.
+Mutants are drawn with the sign-off command's default seed. The draw on the present RTL gives 26 of 30 over all
+modules (86.7%) and 17 of 20 in control logic at the top, and 27 of 30 (90%) and 18 of 20 in the slice, the
+slice's figure the same in two runs. Two new cases in the collisions run caught the rest: a held-pins case, in
+which the /64 key of the merge's last query of the epoch before stays on the pins through the epoch-end table
+sweep, so that a /64 update without a key (top mutant 20) adds units to a prefix that is later reported at /64;
+and a row-paths case, in which twelve /16s each keep one private sketch row and pass one update path each
+(back-to-back, every other and every fourth cycle) to about 2^20 units (top mutant 5, slice mutants 0, 14 and
+90).
+
+Earlier slice runs of the same configuration differed (25 of 30, once a pass) because the command limits each
+mutated run's CPU time to about five times the unmutated run's, and a survivor whose saturation run crossed the
+limit on a loaded machine was counted as caught. The count without any time-out is now above the bar at both
+levels, so a time-out can only raise it.
+
+Three slice survivors are equivalent at the ports, each proved by induction on the mutated row against the
+original under a renaming (``make mutant-proofs``, Yosys ``sat -tempinduct``; the damaged proof fails): 5 and 94
+invert hash bit 8 in rows 1 and 2, which exchanges the row's two banks, and 20 inverts ``request_word[6]`` in
+row 2, which renames every word w to w ^ 64. Both banks are identical macros that the clear after a core reset
+fills before any key. The other survivors are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1016,29 +1027,33 @@ survivors of the earlier draw.
    * - Mutant
      - Change
      - Why no run fails
-   * - 4
+   * - top 4
      - the report request registers load on any estimate, valid or not
-     - the prefix and estimate are read only with ``req_valid``, which is unchanged
-   * - 5
-     - one term of the increment's carry chain stuck at 0, in one sketch row of the /16 slice
-     - not analysed
-   * - 11
+     - the prefix and estimate are read only with ``req_valid``, which is unchanged; not proved
+   * - top 11
      - the /48 slice's busy output rises one cycle late after a sweep command
-     - the epoch controller waits to see busy high before it takes busy low as done
-   * - 12
+     - the epoch controller waits to see busy high before it takes busy low as done; not proved
+   * - top 12
      - bit 30 of the stored estimate set in a word moved by a cuckoo step
-     - the moved word stays live, and the merge writes the slice's final estimate back over the field. Not
-       analysed further
-   * - 20
-     - the /64 update command of the fan-out raised without a key in the lookup stage
-     - not explained. The driver now leaves the last key on the pins in half of the idle cycles, and no run
-       fails
-   * - 28
+     - the field is only tested for zero, and the merge writes the slice's final estimate back over it; not
+       proved
+   * - top 28
      - one /48 sketch bank written on the falling clock edge
-     - the written word is forwarded to every read of the next cycle, so the early write is not seen
-   * - 91, 92, 109
+     - the written word is forwarded to every read of the next cycle, so the early write is not seen; not proved
+   * - top 91, 92, 109 (control)
      - merge slot clear, insert stash release and ancestor probe conditions
      - not analysed
+   * - slice 7
+     - a term of the written path of row 0
+     - seen only after about 642,600 updates of 256 units two cycles apart, beyond a short run
+   * - slice 93 (control)
+     - extra idle reads of a bank
+     - believed to have no effect at the ports; not proved
+
+The key-to-write latency (at most 11 cycles, planned 7) is measured by ``make bench-latency``, which wraps the
+sign-off bench and pairs each accepted key with the next update strobe of the /16 slice's row 0, leaving sweep
+and clear writes out. It was 7 cycles for every one of 137,723 keys over the directed, collisions, splits,
+resets, review and workload runs. ``make bench-latency-damaged`` lowers the limit to 6 and fails on the first key.
 
 Coverage of the present RTL reaches 99.3% of lines and 98.2% of branches at the top from the sign-off bench
 alone, against 90% for each. Eight points are left, among them the wrap of the insert queue pointers, a stash hit
