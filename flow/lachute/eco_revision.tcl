@@ -1,0 +1,354 @@
+# lachute revised floorplan ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIBRARY)/floorplan.tcl
+
+# load the routed base
+# Port budgets count from the mean clock arrival, so the revised SDC is read
+# with the tree marked as built.
+set ::clock_tree_built 1
+load_design eco_base.odb eco_revision.sdc
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater [[ord::get_db] findMaster $::env(ECO_REPEATER)]
+if {$repeater eq "NULL"} {
+  error "eco: no cell $::env(ECO_REPEATER)"
+}
+set spacing $::env(ECO_REPEATER_SPACING)
+utl::info FLW 970 "eco: base has [llength [$block getInsts]] instances"
+
+proc point {x y} {
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc iterm_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  point $x $y
+}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+# Return the cell's input and output pins on signal nets.
+proc buffer_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  list $input $output
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# find the spine's east strip
+# The floorplan keeps the strip between the list macros and the east core
+# edge free of macros, and the band between the list macros and the north
+# slice halo carries the report nets east from the foot of the north channel.
+set lists [instances_of_master fakeram_256x128]
+if {[llength $lists] != 2} {
+  error "eco: expected 2 list macros, found [llength $lists]"
+}
+set list_east 0
+set list_north 0
+foreach inst $lists {
+  set box [$inst getBBox]
+  set list_east [expr {max($list_east, [microns [$box xMax]])}]
+  set list_north [expr {max($list_north, [microns [$box yMax]])}]
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set spine_top [expr {[microns [[[$block findInst u_slice32] getBBox] yMin]] - $::env(SLICE_HALO)}]
+set halo $::env(MACRO_ROWS_HALO_X)
+set strip_west [expr {$list_east + $halo + 0.5}]
+set strip_east [expr {[microns [$core xMax]] - 0.5}]
+set band_south [expr {$list_north + $::env(MACRO_ROWS_HALO_Y) + 0.5}]
+set band_north [expr {$spine_top - 0.5}]
+utl::info FLW 971 [format "eco: strip x %.2f to %.2f um, band y %.2f to %.2f um" \
+  $strip_west $strip_east $band_south $band_north]
+
+# remove the base's port buffers
+# Each report output keeps its register's inverter and loses the buffer next
+# to the north pin. report_ready loses its input and hold buffers up to the
+# net that fans out into the report streamer. Every wire they leave is
+# destroyed below.
+set report_pins [concat [ports_matching report_valid] [ports_matching report_ready] \
+  [ports_matching report_data*]]
+if {[llength $report_pins] != 101} {
+  error "eco: expected 101 report ports, found [llength $report_pins]"
+}
+remove_fillers
+global_route -start_incremental
+set removed 0
+set touched_nets {}
+foreach name $report_pins {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  lappend touched_nets $net
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set inner $net
+    set driver [net_driver $inner]
+    while {$driver ne "" && [is_buffer [$driver getInst]] && [net_loads $inner] eq ""} {
+      lassign [buffer_pins [$driver getInst]] input output
+      set upstream [$input getNet]
+      odb::dbInst_destroy [$driver getInst]
+      incr removed
+      if {$inner ne $net} {
+        odb::dbNet_destroy $inner
+      }
+      set inner $upstream
+      set driver [net_driver $inner]
+    }
+    if {$inner eq $net || $driver eq ""} {
+      error "eco: $name has no driver ahead of its port buffers"
+    }
+    set driver [net_driver $inner]
+    dict set chains $name [list OUTPUT $inner [iterm_point $driver]]
+  } else {
+    set loads [net_loads $net]
+    set inner $net
+    while {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      lassign [buffer_pins [[lindex $loads 0] getInst]] input output
+      set downstream [$output getNet]
+      odb::dbInst_destroy [$input getInst]
+      incr removed
+      if {$inner ne $net} {
+        odb::dbNet_destroy $inner
+      }
+      set inner $downstream
+      set loads [net_loads $inner]
+    }
+    if {$inner eq $net || [llength $loads] == 0} {
+      error "eco: $name reaches no logic through its input buffers"
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [iterm_point $load] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    dict set chains $name [list INPUT $inner [list $x $y]]
+  }
+  lappend touched_nets $inner
+}
+utl::info FLW 972 "eco: $removed port buffers removed"
+
+# move the report pins to the east edge
+# The pins run south from the level of the list macros' north edge on M4
+# and M6 in turn, as the key pins do on the west edge.
+set pin_step 0.384
+set pin_start [expr {$list_north - 1.0 - ([llength $report_pins] - 1) * $pin_step}]
+place_pin_row $report_pins right $pin_start $pin_step {M4 M6}
+foreach name $report_pins {
+  set bpins [[$block findBTerm $name] getBPins]
+  if {[llength $bpins] != 1} {
+    error "eco: $name has [llength $bpins] pin shapes"
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  if {[$box xMax] != [$die xMax]} {
+    error "eco: $name is not on the east edge"
+  }
+  dict set pin_points $name [point [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+utl::info FLW 973 [format "eco: report pins on the east edge from y %.3f to %.3f um" \
+  $pin_start [expr {$pin_start + ([llength $report_pins] - 1) * $pin_step}]]
+
+# Walk a path of corner points and return the point at distance s.
+proc path_point {corners s} {
+  set walked 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked + $length >= $s && $length > 0} {
+      set t [expr {($s - $walked) / $length}]
+      return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lindex $corners end]
+}
+
+proc path_length {corners} {
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# rebuffer the report nets
+# Each net runs from its logic down the north channel, east along the band
+# and south through the strip to its pin, each net on a lane of its own so
+# that the repeaters spread over the band and strip. Repeaters stand at most
+# the repeater spacing apart, the first next to the logic and the last next
+# to the pin.
+set lead 2.0
+set tail 4.0
+set added {}
+set index 0
+set count [llength $report_pins]
+foreach name $report_pins {
+  lassign [dict get $chains $name] direction inner inner_point
+  set pin_point [dict get $pin_points $name]
+  set lane [expr {($index + 0.5) / $count}]
+  set band_y [expr {$band_south + $lane * ($band_north - $band_south)}]
+  set strip_x [expr {$strip_west + $lane * ($strip_east - $strip_west)}]
+  set corners [list $inner_point [list [lindex $inner_point 0] $band_y] [list $strip_x $band_y] \
+    [list $strip_x [lindex $pin_point 1]] $pin_point]
+  set length [path_length $corners]
+  set stages [expr {int(ceil(($length - $lead - $tail) / $spacing)) + 1}]
+  set step [expr {($length - $lead - $tail) / max(1, $stages - 1)}]
+  set port_net [[$block findBTerm $name] getNet]
+
+  # chain from the logic towards the pin, or the other way for an input
+  set positions {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    lappend positions [path_point $corners [expr {$lead + $stage * $step}]]
+  }
+  if {$direction eq "INPUT"} {
+    set positions [lreverse $positions]
+    set from $port_net
+    set last $inner
+  } else {
+    set from $inner
+    set last $port_net
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer_name "eco_report_buffer_[llength $added]"
+    set inst [odb::dbInst_create $block $repeater $buffer_name]
+    lassign [lindex $positions $stage] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lassign [buffer_pins $inst] input output
+    if {$stage == $stages - 1} {
+      set to $last
+    } else {
+      set to [odb::dbNet_create $block "eco_report_net_[llength $added]"]
+    }
+    $input connect $from
+    $output connect $to
+    set from $to
+    lappend added $inst
+  }
+  incr index
+}
+global_connect
+utl::info FLW 974 "eco: [llength $added] repeaters added on [llength $report_pins] report nets"
+
+# legalise the new cells alone
+# Every other cell is locked, so no base cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# report placed timing of the report ports
+estimate_parasitics -placement
+report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -format end \
+  -group_path_count 5
+report_checks -path_delay max -from [get_ports report_ready] -format end -group_path_count 5
+report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -fields {cap slew}
+
+# reroute the touched nets
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# Detailed routing can stop on a pin that has no access point (DRT-1231),
+# also on nets the ECO did not touch. Their wires are destroyed as well and
+# the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_revision_drc.rpt -verbose 1
+  } message]
+  if {!$failed} break
+  if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+    error "eco: detailed_route failed: $message"
+  }
+  set cleared 0
+  foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/(\S+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::warn FLW 975 "eco: detailed_route stopped ($message), $cleared more nets cleared"
+  if {$cleared == 0} {
+    error "eco: detailed_route failed: $message"
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# time the result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach scene {slow fast} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
+}
+report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -format end \
+  -group_path_count 5
+report_checks -path_delay max -from [get_ports report_ready] -format end -group_path_count 5
+report_checks -path_delay min -through [get_ports {report_*}] -format end -group_path_count 5
+report_checks -path_delay max -from [get_ports {key_valid key_data[*] key_len[*]}] -format end \
+  -group_path_count 5
+
+# write the revised layout
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

@@ -1,0 +1,107 @@
+# revised floorplan by ECO
+
+.PHONY: eco-revision signoff-eco eco-touched eco-touched-damaged eco-clock-arrival \
+	eco-clock-arrival-damaged eco-slices eco-slices-damaged eco-flat-timing eco-checks
+
+ECO := build/lachute_eco
+ECO_RESULTS := $(ECO)/results/asap7/lachute/base
+ECO_REPORTS := $(ECO)/reports/asap7/lachute/base
+
+# base revision
+# The ECO reads the base's final routed database and the views that went
+# with it. Point these at another routed base to revise that one.
+ECO_BASE_ODB ?= $(TOP)/6_final.odb
+ECO_BASE_GDS ?= $(TOP)/6_final.gds
+ECO_BASE_SYNTH ?= $(TOP)/1_synth.v
+ECO_BASE_NETLIST ?= $(TOP_RESULTS)/6_final.v
+ECO_BASE_SPEF ?= $(TOP_RESULTS)/6_final.spef
+ECO_BASE_SLICE ?= $(SLICE)
+
+# repeaters on the report nets
+ECO_REPEATER := BUFx6f_ASAP7_75t_L
+ECO_REPEATER_SPACING := 110
+
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(CURDIR)/$(ECO) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(1)
+
+$(ECO)/stamps/eco.hash: FORCE
+	@scripts/stamp.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) flow/lachute/eco_revision.tcl \
+		constraints/lachute_eco.func.sdc constraints/lachute.func.sdc constraints/lachute.derate.sdc
+
+eco-revision: $(ECO)/eco.done
+
+# The stage works on copies, so the base database stays as it was built and
+# the frozen check reads it from the revision's own folder.
+$(ECO)/eco.done: $(ECO)/stamps/eco.hash
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE_ODB) $(ECO)/base.odb
+	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/eco_base.odb
+	cp $(ECO_BASE_SYNTH) $(ECO)/1_synth.v
+	cp constraints/lachute_eco.func.sdc $(ECO_RESULTS)/eco_revision.sdc
+	$(call orfs_eco,run RUN_SCRIPT=$(CURDIR)/flow/lachute/eco_revision.tcl RUN_LOG_NAME_STEM=eco_revision \
+		ECO_REPEATER=$(ECO_REPEATER) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING))
+	$(call orfs_eco,do-gds)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO)/
+	touch $@
+
+# sign-off of the revision
+signoff-eco: $(ECO)/eco.done
+	$(SIGNOFF) run signoff/lachute_eco.toml
+	$(MAKE) --no-print-directory eco-checks
+
+eco-checks:
+	status=0; \
+	for target in eco-touched eco-clock-arrival eco-slices eco-flat-timing; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# touched instances
+eco_touched = $(OPENROAD_PYTHON) scripts/eco_touched.py --base $(ECO)/base.odb --eco $(ECO)/6_final.odb
+
+eco-touched:
+	$(eco_touched)
+
+eco-touched-damaged:
+	@$(call expect_failure,eco_touched_damaged.log,$(eco_touched) --damage)
+
+# clock arrival at every sink
+# Each corner reads the base first, then the revision against it.
+ECO_ARRIVALS := $(ECO)/arrivals
+
+clock_arrival = FLOW_HOME=$(FLOW_HOME) ARRIVAL_CORNER=$(1) ARRIVAL_NETLIST=$(2) ARRIVAL_SPEF=$(3) \
+	ARRIVAL_SDC=$(4) ARRIVAL_SLICE_LIB=$(SLICE)/views/lachute_slice_$(1).lib \
+	ARRIVAL_OUT=$(ECO_ARRIVALS)/$(5)_$(1).tsv $(6) sta -no_init -exit scripts/eco_clock_arrival.tcl
+
+base_arrival = $(call clock_arrival,$(1),$(ECO_BASE_NETLIST),$(ECO_BASE_SPEF),constraints/lachute.func.sdc,base)
+eco_arrival = $(call clock_arrival,$(1),$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef, \
+	constraints/lachute_eco.func.sdc,eco,ARRIVAL_BASE=$(ECO_ARRIVALS)/base_$(1).tsv $(2))
+
+eco-clock-arrival:
+	mkdir -p $(ECO_ARRIVALS)
+	status=0; \
+	for corner in slow fast; do \
+		($(call base_arrival,$$corner) && $(call eco_arrival,$$corner)) || status=1; \
+	done; \
+	exit $$status
+
+eco-clock-arrival-damaged:
+	mkdir -p $(ECO_ARRIVALS)
+	$(call base_arrival,slow)
+	@$(call expect_failure,eco_clock_arrival_damaged.log,$(call eco_arrival,slow,ARRIVAL_DAMAGE=1))
+
+# slices of both revisions
+eco_slices = $(PYTHON_EXE) scripts/eco_slices.py --base-slice $(ECO_BASE_SLICE) --eco-slice $(SLICE) \
+	--base-top $(ECO_BASE_GDS) --eco-top $(ECO)/6_final.gds
+
+eco-slices:
+	$(eco_slices)
+
+eco-slices-damaged:
+	@$(call expect_failure,eco_slices_damaged.log,$(eco_slices) --damage)
+
+# flat insertion delay and skew, as for the base
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+		TOP_SPEF=$(ECO_RESULTS)/6_final.spef FLAT_SDC=constraints/lachute_eco.func.sdc
