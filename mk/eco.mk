@@ -69,14 +69,14 @@ eco-touched-damaged:
 # clock arrival at every sink
 # Each corner reads the base first, then the revision against it.
 ECO_ARRIVALS := $(ECO)/arrivals
+ECO_SDC := constraints/lachute_eco.func.sdc
 
 clock_arrival = FLOW_HOME=$(FLOW_HOME) ARRIVAL_CORNER=$(1) ARRIVAL_NETLIST=$(2) ARRIVAL_SPEF=$(3) \
 	ARRIVAL_SDC=$(4) ARRIVAL_SLICE_LIB=$(SLICE)/views/lachute_slice_$(1).lib \
 	ARRIVAL_OUT=$(ECO_ARRIVALS)/$(5)_$(1).tsv $(6) sta -no_init -exit scripts/eco_clock_arrival.tcl
 
 base_arrival = $(call clock_arrival,$(1),$(ECO_BASE_NETLIST),$(ECO_BASE_SPEF),constraints/lachute.func.sdc,base)
-eco_arrival = $(call clock_arrival,$(1),$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef, \
-	constraints/lachute_eco.func.sdc,eco,ARRIVAL_BASE=$(ECO_ARRIVALS)/base_$(1).tsv $(2))
+eco_arrival = $(call clock_arrival,$(1),$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef,$(ECO_SDC),eco,ARRIVAL_BASE=$(ECO_ARRIVALS)/base_$(1).tsv $(2))
 
 eco-clock-arrival:
 	mkdir -p $(ECO_ARRIVALS)

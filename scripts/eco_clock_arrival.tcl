@@ -85,7 +85,8 @@ foreach line [lrange [split $annotation \n] 1 end] {
     fail_now "cannot find the listed driver $name"
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
+  if {$net eq "" || $net eq "NULL"
+      || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
   incr unannotated
   if {$unannotated <= 5} {
     puts "eco_clock_arrival: $name drives loads without parasitics"

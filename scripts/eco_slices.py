@@ -89,8 +89,8 @@ def main():
             failures.append(view)
 
     # compare the slice layouts shape by shape
-    # The slice's own GDS and the copies of it inside both top layouts must
-    # all be the same.
+    # The slice cell inside a merged top GDS differs from the slice's own GDS
+    # in the base too, so each is compared with its counterpart of the base.
     base_slice = read_layout(os.path.join(args.base_slice, "6_final.gds"))
     eco_slice = read_layout(os.path.join(args.eco_slice, "6_final.gds"))
     base_top = read_layout(args.base_top)
@@ -102,8 +102,6 @@ def main():
         failures.append("slice GDS")
     if not same_layout(f"{SLICE} in the top GDS", base_top, eco_top):
         failures.append("top GDS")
-    if not same_layout(f"{SLICE} in the revision's top GDS against the slice GDS", base_slice, eco_top):
-        failures.append("slice in the top")
 
     # give the verdict
     if failures:
