@@ -26,3 +26,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 25,lachute,placed (clock gates moved after the tree),-23.9,-122.7,-0.2,not routed,not routed,8264.1,006_top_routed.rst
 26,lachute,clock tree (hold stopped at the 5% bound),-2.2,-6.9,-23.1,not routed,not routed,8959.3,006_top_routed.rst
 27,lachute,routed (sign-off),-208.7,,-60.5,0,0,8985.5,006_top_routed.rst
+28,lachute,ECO revision routed on the base of run 27 (sign-off: slack and layout failed),-208.5,,-60.5,,15080 Min_Area M2 at sign-off (patches lost),,007_eco_revision.rst

@@ -328,6 +328,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# write the revised layout
+# The layout is written ahead of extraction, which drops the router's patch
+# wires from the database.
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+
 # time the result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -344,11 +353,4 @@ report_checks -path_delay max -from [get_ports report_ready] -format end -group_
 report_checks -path_delay min -through [get_ports {report_*}] -format end -group_path_count 5
 report_checks -path_delay max -from [get_ports {key_valid key_data[*] key_len[*]}] -format end \
   -group_path_count 5
-
-# write the revised layout
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
