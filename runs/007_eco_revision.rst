@@ -122,7 +122,8 @@ It fails as follows:
   base's had 101,774. drc fails on the same cause (28,782 V1.M2.EN.2, 2,487 M3.S.6, 438 M2.S.6, 10 V1.S.3, and
   gds/wires). The stage now writes the layout ahead of extraction. That order was not rerun.
 
-rtl, mutants, levels, goals and record had not finished when this record was written.
+mutants fails as for the base (24 of 30, 80%). rtl, levels, goals and record had not finished when this record
+was written.
 
 Open
 ----
