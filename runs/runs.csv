@@ -27,3 +27,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 26,lachute,clock tree (hold stopped at the 5% bound),-2.2,-6.9,-23.1,not routed,not routed,8959.3,006_top_routed.rst
 27,lachute,routed (sign-off),-208.7,,-60.5,0,0,8985.5,006_top_routed.rst
 28,lachute,ECO edits before their detailed route (flow timing),-198.9,-3680.7,8.0,not routed,not routed,,008_top_eco.rst
+29,lachute_eco,ECO revision routed on the base of run 27 (sign-off: slack and layout failed),-208.5,,-60.5,,15080 Min_Area M2 at sign-off (patches lost),,010_eco_revision.rst
