@@ -1512,14 +1512,23 @@ module lachute_tb;
 
     forget_prefixes();
     exact_mode = 1;
-    for (int row = 0; row < ROWS; row++) for (int path = 0; path < PATHS; path++) own[row][path] = pick_prefix(0, '0);
+    for (int row = 0; row < ROWS; row++) for (int path = 0; path < PATHS - 1; path++) own[row][path] = pick_prefix(0, '0);
+
+    // draw the last path's prefix again while its other-bank entry is taken
+    for (int row = 0; row < ROWS; row++) begin
+      other_bank[row] = '0;
+      for (int tries = 0; tries < 64 && other_bank[row] == 0; tries++) begin
+        own[row][PATHS-1] = pick_prefix(0, '0);
+        other_bank[row] = registry.pick_bank_partner(0, '0, own[row][PATHS-1], row);
+      end
+      void'(checked_prefix(other_bank[row]));
+    end
     for (int row = 0; row < ROWS; row++) begin
       for (int path = 0; path < PATHS; path++) begin
         for (int shared = 0; shared < ROWS; shared++) begin
           if (shared != row) partner[row][path][shared] = checked_prefix(registry.pick_row_partner(0, '0, own[row][path], shared));
         end
       end
-      other_bank[row] = checked_prefix(registry.pick_bank_partner(0, '0, own[row][PATHS-1], row));
     end
     bring_up(make_settings(PATH_ROUNDS * 96 + 2048, 64'h4000_0200, 1000));
 
