@@ -179,3 +179,72 @@ Findings
      - The ring port has a ring_ready output, low from the node's reset until its synchronised reset has
        ended, and the controller keeps the ring idle until it is high.
      - ``+test=ring``, ``+test=resets``
+
+Implementation findings
+-----------------------
+
+The routed top of *Top: clock gates on the register tree, routing, GDS and the first whole sign-off run* was
+read class by class against its sign-off report, its congestion and voltage maps and its layout picture. Each
+finding names the run that covers its fix, or says that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 32 24
+
+   * - No.
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - Scan-input buffers were legalised into the south channel, so each port wire climbed over a slice, ran
+       along the spine and came back down (75 fF, 1.128 ns of slew, setup -208.7 ps in func mode).
+     - Each scan port buffer stands at the spine edge above its pin, and chain heads are chosen from there.
+     - run 009, electrical and slack
+   * - I2
+     - Scan chains crossed between clock-gate branches whose arrivals differ, so shift missed hold by 60.5 ps
+       after 3,303 hold buffers.
+     - Chains stay behind one gate or on the free tree, shared out by branch size; no lockup latch is needed.
+     - run 009, slack (shift hold)
+   * - I3
+     - The placement estimate was up to 120 ps kinder than extraction on the long list-engine and list-macro
+       nets; the global-route estimate came within 18 ps.
+     - Setup and hold are mended on the routed database by the ECO stage, since a repair on the global routes
+       overflowed its incremental reroute.
+     - runs 008 and 009; open until the ECO's detailed route has run on the top
+   * - I4
+     - Clock leaves below the stash gates spanned up to 52 x 45 um, and 89 clock pins missed 60 ps of slew at
+       TT.
+     - Sink clusters at most 20 um across.
+     - run 009, clocks
+   * - I5
+     - The top's IR drop (4.6%) built up along 0.544 um M7 straps at a 10 um pitch from the chip's M8 rows to
+       the south slices, whose banks lie below the first feed row.
+     - M7 straps of 0.64 um every 3.333 um; the chip grid's M8 rows at 40 um stand as a requirement on the
+       chip in *lachute integration guide*.
+     - run 009, ir
+   * - I6
+     - The hold ECO's detailed route rerouted every net and crashed, because every routed net kept its guides
+       and extraction in the same session spoiled the routed wires.
+     - Extraction runs in a session of its own, and guides are kept only for nets whose wires were removed.
+     - run 008; its detailed route on the top not yet run through
+   * - I7
+     - Flat timing read the slices' SPEF before the top's, so every net across a slice pin was only partly
+       annotated.
+     - The top's SPEF is read first; the script fails on any unannotated driver with a load.
+     - run 007
+   * - I8
+     - The slice's mutant outcome varied between runs of one configuration, since a survivor that crossed the
+       command's CPU limit on a loaded machine counted as caught.
+     - New bench cases (held pins, row paths) raise the count above the bar without time-outs; three slice
+       survivors are proved equivalent.
+     - *lachute specification*, Verification; slice whole run of run 009
+   * - I9
+     - Detailed routing of the top took 1 h 48 min from about 21,000 first-pass violations, mostly M2
+       end-of-line and spacing.
+     - Open: the violations of each pass are now written out and mapped.
+     - run 009
+   * - I10
+     - The revision's report_ready path misses its 490 ps budget by 95.4 ps, since the base's enable tree in
+       the report streamer takes 327 of the 358 ps left.
+     - Open: the tree must be rebuffered in the revision's ECO.
+     - run 010
