@@ -214,9 +214,10 @@ revision keeps the clock tree, and every sink's arrival must stay within 5 ps of
 Supply
 ------
 
-VDD and VSS are pins on the top's M7 straps. The straps are 0.544 um wide and run the full height of the core,
-from y = 1.07 to 230.59 um, at the pitch and offset of TOP_STRAP_PITCH and TOP_STRAP_OFFSET in the top's flow
-settings (10 um and 2 um in the routed base). Each M7 strap joins the slices' M6 straps where it crosses them.
+VDD and VSS are pins on the top's M7 straps. The straps run the full height of the core, from y = 1.07 to
+230.59 um, with the width, pitch and offset of TOP_STRAP_WIDTH, TOP_STRAP_PITCH and TOP_STRAP_OFFSET in the top's
+flow settings: 0.64 um every 3.333 um from 2 um in the present base, 73 straps of each net (0.544 um every 10 um
+in the layout of the first whole sign-off run). Each M7 strap joins the slices' M6 straps where it crosses them.
 
 The IR figures assume that your chip grid feeds the block from M8 straps of each net at a 40 um pitch, the first
 20 um above the south edge of the die, with a via stack at every crossing with an M7 strap of the same net. You
