@@ -2,7 +2,7 @@
 
 .PHONY: vt-share vt-share-damaged slice-utilisation slice-utilisation-damaged \
 	flat-timing flat-timing-damaged scan-flush scan-flush-damaged reset-xcheck reset-xcheck-damaged \
-	cts-netlists scripts-cts
+	drc-map drc-map-damaged cts-netlists scripts-cts
 
 SCRIPTS_BUILD := build/scripts
 OPENROAD_PYTHON := openroad -no_init -exit -python
@@ -113,6 +113,24 @@ reset-xcheck-damaged: $(SCRIPTS_BUILD)/cells.v
 	@$(call expect_failure,reset_xcheck_damaged.log,$(PYTHON) scripts/reset_xcheck.py --netlist $(TOP_NETLIST) \
 		--slice-netlist $(SLICE_NETLIST) --cells $< --models $(MACRO_MODELS) \
 		--work $(SCRIPTS_BUILD)/reset_xcheck/lachute_damaged --damage)
+
+# detailed-route violations
+# The router writes a report after every pass. The map places each report's
+# markers on the clock-tree placement, which the router does not move.
+DRC_ODB ?= $(TOP_RESULTS)/4_cts.odb
+DRC_LAYOUT := $(SCRIPTS_BUILD)/drc_layout.txt
+DRC_REPORTS ?= $(shell ls -v $(TOP_REPORTS)/5_route_drc.rpt-*.rpt 2>/dev/null)
+
+$(DRC_LAYOUT): $(DRC_ODB) scripts/drc_layout.py
+	mkdir -p $(SCRIPTS_BUILD)
+	$(OPENROAD_PYTHON) scripts/drc_layout.py --odb $(DRC_ODB) --out $@
+
+drc-map: $(DRC_LAYOUT)
+	$(PYTHON) scripts/drc_map.py --layout $(DRC_LAYOUT) $(DRC_REPORTS)
+
+drc-map-damaged: $(DRC_LAYOUT)
+	@$(call expect_failure,drc_map_damaged.log,$(PYTHON) scripts/drc_map.py --layout $(DRC_LAYOUT) \
+		--damage $(firstword $(DRC_REPORTS)))
 
 # clock-tree stand-ins
 # Until both levels are routed, the scripts run on the clock-tree databases
