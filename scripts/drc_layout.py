@@ -67,10 +67,15 @@ def main():
         for row in block.getRows():
             output.write(f"row {box_text(row.getBBox(), scale)}\n")
             counts["row"] += 1
+        # Each cell carries its top-level unit and its count of connected signal pins.
         for inst in block.getInsts():
             if inst.getMaster().getType() == "BLOCK":
                 continue
-            output.write(f"cell {box_text(inst.getBBox(), scale)}\n")
+            name = inst.getName().replace("\\", "")
+            unit = name.split("/")[0] if "/" in name else "top"
+            pins = sum(1 for iterm in inst.getITerms()
+                       if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"))
+            output.write(f"cell {unit} {pins} {box_text(inst.getBBox(), scale)}\n")
             counts["cell"] += 1
 
     summary = ", ".join(f"{count} {kind}" for kind, count in counts.items())

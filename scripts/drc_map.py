@@ -11,7 +11,7 @@ SOURCES = re.compile(r"^\tsrcs:(.*)$")
 COMMENT = re.compile(r"^\tcomment:")
 BOUNDS = re.compile(r"^\tbbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)\s*$")
 
-LAYOUT_FIELDS = {"die": 4, "core": 4, "macro": 7, "macropin": 7, "pin": 6, "row": 4, "cell": 4}
+LAYOUT_FIELDS = {"die": 4, "core": 4, "macro": 7, "macropin": 7, "pin": 6, "row": 4, "cell": 6}
 SUPPLY_NETS = {"VDD", "VSS"}
 METAL = re.compile(r"^M(\d+)$")
 
@@ -88,7 +88,9 @@ def read_layout(path):
             elif keyword == "row":
                 layout["rows"].append(box)
             else:
-                layout["cells"].append(box)
+                if not fields[2].isdigit():
+                    fail(f"{path}:{number}: bad pin count in {line.rstrip()}")
+                layout["cells"].append((fields[1], int(fields[2]), box))
     for required in ("die", "core"):
         if layout[required] is None:
             fail(f"{path}: no {required} line")
@@ -245,12 +247,12 @@ def owners(violation, macros):
         plain = name.replace("\\", "")
         if kind == "net" and plain in SUPPLY_NETS:
             found.add("supply straps and rails")
-        elif kind in ("iterm", "inst") and name.split("/")[0] in macros:
+        elif (kind == "inst" and name in macros) or (kind == "iterm" and name.rsplit("/", 1)[0] in macros):
             found.add(f"{kind} on a macro")
         elif "/" in plain:
             found.add(plain.split("/")[0])
         else:
-            found.add(f"top-level {kind}")
+            found.add("top")
     return found or {"no source"}
 
 
@@ -293,14 +295,19 @@ class Tiles:
         self.row_area = collections.Counter()
         self.cell_area = collections.Counter()
         self.cells = collections.Counter()
+        self.pins = collections.Counter()
+        self.units = collections.defaultdict(collections.Counter)
         self.macro_pins = collections.Counter()
         self.top_pins = collections.Counter()
         self.macro_area = collections.Counter()
         for box in layout["rows"]:
             for tile in self.covered(box):
                 self.row_area[tile] += area(overlap(box, self.box(tile)))
-        for box in layout["cells"]:
-            self.cells[self.of(*centre(box))] += 1
+        for unit, pins, box in layout["cells"]:
+            tile = self.of(*centre(box))
+            self.cells[tile] += 1
+            self.pins[tile] += pins
+            self.units[tile][unit] += 1
             for tile in self.covered(box):
                 self.cell_area[tile] += area(overlap(box, self.box(tile)))
         for box in layout["macropins"]:
@@ -330,12 +337,22 @@ class Tiles:
         rows = self.row_area[tile]
         return self.cell_area[tile] / rows if rows > 0 else None
 
+    def pin_density(self, tile):
+        rows = self.row_area[tile]
+        return self.pins[tile] / rows if rows > 0 else None
+
+    def main_unit(self, tile):
+        if not self.units[tile]:
+            return "-"
+        unit, count = self.units[tile].most_common(1)[0]
+        return f"{unit} {100 * count / self.cells[tile]:.0f}%"
+
 
 def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def report_one(path, violations, layout, regions, areas, tiles, worst):
+def report_one(path, violations, layout, regions, areas, tiles, worst, show_map):
     print(f"\n=== {path}: {len(violations)} violations")
     if not violations:
         return collections.Counter(), collections.Counter()
@@ -401,25 +418,49 @@ def report_one(path, violations, layout, regions, areas, tiles, worst):
         rows.append([f"{box[0]:.0f}-{box[2]:.0f}", f"{box[1]:.0f}-{box[3]:.0f}", len(members),
                      regions[classify(regions, *centre(box))][0][:32],
                      tiles.cells[tile], f"{100.0 * density:.0f}" if density is not None else "-",
-                     f"{100.0 * tiles.cells[tile] / tiles.row_area[tile]:.0f}" if tiles.row_area[tile] else "-",
+                     f"{tiles.pin_density(tile):.2f}" if density is not None else "-", tiles.main_unit(tile),
                      tiles.macro_pins[tile], tiles.top_pins[tile],
                      f"{100.0 * tiles.macro_area[tile] / area(box):.0f}",
                      top_kinds(collections.Counter(f"{v.kind}/{v.layer}" for v in members))])
-    print(f"\nworst {tiles.step:g} um tiles (cell % = cell area / row area, cells per 100 um2 of rows)")
-    print_table(["x um", "y um", "count", "tile centre in", "cells", "cell %", "cells/100 um2", "macro pins",
+    print(f"\nworst {tiles.step:g} um tiles (cell % = cell area / row area, pins = signal pins per um2 of rows)")
+    print_table(["x um", "y um", "count", "tile centre in", "cells", "cell %", "pins/um2", "main unit", "macro pins",
                  "top pins", "macro %", "main kinds"], rows)
 
+    # tile maps
+    if show_map:
+        print(f"\nviolations per {tiles.step:g} um tile and cell % of row area, north at the top")
+        for row in reversed(range(tiles.rows)):
+            counts = " ".join(f"{len(per_tile.get((column, row), [])):5d}" for column in range(tiles.columns))
+            print(f"{tiles.origin[1] + row * tiles.step:6.0f} {counts}")
+        for row in reversed(range(tiles.rows)):
+            cells = []
+            for column in range(tiles.columns):
+                density = tiles.density((column, row)) if tiles.row_area[(column, row)] > 5 else None
+                cells.append(f"{100 * density:5.0f}" if density is not None else "    .")
+            print(f"{tiles.origin[1] + row * tiles.step:6.0f} {' '.join(cells)}")
+        print("       " + " ".join(f"{tiles.origin[0] + column * tiles.step:5.0f}" for column in range(tiles.columns)))
+
     # tiles by placement density
-    bins = [(0.0, 0.4), (0.4, 0.5), (0.5, 0.6), (0.6, 0.7), (0.7, 0.8), (0.8, 2.0)]
+    def bin_rows(measure, bins, scale, unit):
+        rows = []
+        for low, high in bins:
+            chosen = [tile for tile in tiles.row_area
+                      if tiles.row_area[tile] >= 0.5 * tiles.step ** 2 and low <= measure(tile) < high
+                      and tiles.macro_pins[tile] == 0 and tiles.top_pins[tile] == 0]
+            count = sum(len(per_tile.get(tile, [])) for tile in chosen)
+            m2 = sum(1 for tile in chosen for v in per_tile.get(tile, []) if v.layer == "M2")
+            rows.append([f"{scale * low:g}-{scale * high:g}{unit}", len(chosen), count,
+                         f"{count / len(chosen):.1f}" if chosen else "-", f"{m2 / len(chosen):.1f}" if chosen else "-"])
+        return rows
+
+    header = ["tiles", "number", "violations", "per tile", "M2 per tile"]
+    print("\nviolations against placement (tiles at least half covered by rows and free of pins)")
+    print_table(["cell area / row area"] + header[1:],
+                bin_rows(tiles.density, [(0.0, 0.4), (0.4, 0.5), (0.5, 0.55), (0.55, 0.6), (0.6, 0.65), (0.65, 0.7),
+                                         (0.7, 2.0)], 100, "%"))
+    print_table(["signal pins per um2 of rows"] + header[1:],
+                bin_rows(tiles.pin_density, [(0, 6), (6, 10), (10, 12), (12, 14), (14, 16), (16, 18), (18, 50)], 1, ""))
     rows = []
-    for low, high in bins:
-        chosen = [tile for tile in tiles.row_area
-                  if tiles.row_area[tile] >= 0.5 * tiles.step ** 2 and low <= tiles.density(tile) < high
-                  and tiles.macro_pins[tile] == 0 and tiles.top_pins[tile] == 0]
-        count = sum(len(per_tile.get(tile, [])) for tile in chosen)
-        m2 = sum(1 for tile in chosen for v in per_tile.get(tile, []) if v.layer == "M2")
-        rows.append([f"{100 * low:.0f}-{min(100, 100 * high):.0f}%", len(chosen), count,
-                     f"{count / len(chosen):.1f}" if chosen else "-", f"{m2 / len(chosen):.1f}" if chosen else "-"])
     for label, test in (("with macro pins", lambda tile: tiles.macro_pins[tile] > 0),
                         ("with top pins", lambda tile: tiles.top_pins[tile] > 0)):
         chosen = [tile for tile in set(tiles.macro_pins) | set(tiles.top_pins) if test(tile)]
@@ -427,9 +468,28 @@ def report_one(path, violations, layout, regions, areas, tiles, worst):
         m2 = sum(1 for tile in chosen for v in per_tile.get(tile, []) if v.layer == "M2")
         rows.append([label, len(chosen), count, f"{count / len(chosen):.1f}" if chosen else "-",
                      f"{m2 / len(chosen):.1f}" if chosen else "-"])
-    print("\nviolations against placement (tiles at least half covered by rows and free of pins, "
-          "by cell area / row area; then every tile with pins)")
-    print_table(["tiles", "number", "violations", "per tile", "M2 per tile"], rows)
+    print_table(header, rows)
+
+    # units against their cells
+    cells = collections.Counter(unit for unit, _, _ in layout["cells"])
+    rows = [[unit, count, f"{100.0 * count / len(layout['cells']):.1f}",
+             by_owner[unit], f"{100.0 * by_owner[unit] / total:.1f}"] for unit, count in cells.most_common(8)]
+    print("\nunits: share of cells against share of violations")
+    print_table(["unit", "cells", "% cells", "violations", "% violations"], rows)
+
+    # tiles by their main unit
+    groups = collections.defaultdict(list)
+    for tile in tiles.row_area:
+        if tiles.row_area[tile] >= 0.5 * tiles.step ** 2 and tiles.units[tile]:
+            groups[tiles.units[tile].most_common(1)[0][0]].append(tile)
+    rows = []
+    for unit, chosen in sorted(groups.items(), key=lambda item: -len(item[1])):
+        count = sum(len(per_tile.get(tile, [])) for tile in chosen)
+        rows.append([unit, len(chosen), count, f"{count / len(chosen):.1f}",
+                     f"{100 * sum(tiles.density(tile) for tile in chosen) / len(chosen):.0f}",
+                     f"{sum(tiles.pin_density(tile) for tile in chosen) / len(chosen):.1f}"])
+    print("\ntiles at least half covered by rows, by the unit with most cells in them")
+    print_table(["main unit", "tiles", "violations", "per tile", "mean cell %", "mean pins/um2"], rows)
     return per_region, kinds
 
 
@@ -440,6 +500,7 @@ def main():
     parser.add_argument("--margin", type=float, default=3.0, help="width of pin edges and pin rows in um")
     parser.add_argument("--channel", type=float, default=15.0, help="widest gap between macros taken as a channel")
     parser.add_argument("--worst", type=int, default=15, help="tiles listed")
+    parser.add_argument("--map", action="store_true", help="print every tile's count and cell density")
     parser.add_argument("--damage", action="store_true", help="garble a bbox line of an in-memory copy first")
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
@@ -455,7 +516,7 @@ def main():
     regions = build_regions(layout, args.margin, args.channel)
     areas = region_areas(regions, layout["die"])
     tiles = Tiles(layout, args.grid)
-    results = [report_one(path, violations, layout, regions, areas, tiles, args.worst)
+    results = [report_one(path, violations, layout, regions, areas, tiles, args.worst, args.map)
                for path, violations in parsed]
 
     # compare passes
