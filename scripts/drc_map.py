@@ -407,6 +407,11 @@ def report_one(path, violations, layout, regions, areas, tiles, worst, show_map)
     print_table(["unit", "count", "%"], [[owner, count, f"{100.0 * count / total:.1f}"]
                                          for owner, count in by_owner.most_common(12)])
 
+    supply = collections.Counter(f"{v.kind}/{v.layer}" for v in violations
+                                 if any(kind == "net" and name in SUPPLY_NETS for kind, name in v.sources))
+    print("\nviolations with VDD or VSS among their sources")
+    print_table(["type/layer", "count"], [[kind, count] for kind, count in supply.most_common(8)])
+
     # worst tiles
     per_tile = collections.defaultdict(list)
     for v in violations:
