@@ -28,3 +28,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 27,lachute,routed (sign-off),-208.7,,-60.5,0,0,8985.5,006_top_routed.rst
 28,lachute,ECO edits before their detailed route (flow timing),-198.9,-3680.7,8.0,not routed,not routed,,008_top_eco.rst
 29,lachute_eco,ECO revision routed on the base of run 27 (sign-off: slack and layout failed),-208.5,,-60.5,,15080 Min_Area M2 at sign-off (patches lost),,010_eco_revision.rst
+30,lachute,placed (chains by clock branch; M7 straps every 3.333 um),-55.3,-21436.4,-0.2,not routed,not routed,8256.4,009_top_rebuild.rst
+31,lachute,clock tree (20 um clusters; hold repair 1727 buffers),19.4,0.0,7.3,not routed,not routed,8703.5,009_top_rebuild.rst
+32,lachute,global route with repair (resistance-aware),,,,GRT-0183 in the incremental reroute,not routed,,009_top_rebuild.rst
+33,lachute,global route with repair,,,,GRT-0232 congestion in the incremental reroute,not routed,,009_top_rebuild.rst
+34,lachute,routed (sign-off slack and electrical),-191.0,,-28.7,0,1,,009_top_rebuild.rst
