@@ -127,6 +127,46 @@ machine). It ended with one violation after 60 passes, a metal spacing on M3 bet
 The final stage then wrote the GDS, and a copy of the layout (build/lachute/pre_eco) was read by sign-off. The
 ECO stage of run 008 was not run on this layout in this session.
 
+Sign-off on the routed layout
+-----------------------------
+
+``signoff run signoff/lachute.toml --only slack,clocks,electrical,ir,placement,routing`` read the routed database
+(``5_route.odb``, copied to build/lachute/routed), and ``--only ir,clocks,electrical,routing`` the final layout
+(build/lachute/pre_eco). The project's scripts read the final netlist and SPEF with the routed slices.
+
+====================================  ==========================  ==========================
+Item                                  run 006                     run 009
+====================================  ==========================  ==========================
+setup, SS                             -208.7 ps, 1,797 endpoints  -191.0 ps, 1,016 endpoints
+setup, TT and FF                      -113.9 and -60.7 ps         met
+hold, FF (scan shift)                 -60.5 ps, 587 endpoints     -28.7 ps, 72 endpoints
+pins over the slew limit, SS          209, worst 1.128 ns         186, worst 0.470 ns
+clock-pin slew, TT                    123 ps on 89 pins           193.6 ps on 175 pins
+flat skew SS / TT / FF                97.2 / 87.5 / 83.9 ps       116.8 / 110.6 / 107.5 ps
+flat insertion, SS                    332.4 to 429.6 ps           311.0 to 427.8 ps
+router violations                     0                           1
+IR drop VDD / VSS                     4.60% / 4.47%               IR_ROW
+SLVT share (top, with slices)         16.58%, 10.83%              16.43%, 10.61%
+scan flush                            96 chains pass              96 chains pass
+====================================  ==========================  ==========================
+
+The scan fixes worked as intended: the scan inputs are no longer the worst setup paths, the worst scan-input
+pin slew fell from 1.128 ns to 0.450 ns (``scan_in_57_buffer/A``, still over 0.32 ns), and scan-shift hold
+fell to 72 endpoints, all inside the stash branch g_level[2].g_entry[1], with half the hold buffers.
+
+The worst setup path now runs from a stash status flop into the merge engine's search estimate. A placement
+buffer with 33 loads drives one of them through 296 ps of wire::
+
+      33   43.6816    0.0598    0.0467    0.9999 v u_list/u_engine/u_merge/place6213/Y (BUFx5_ASAP7_75t_L)
+       1    0.5977    0.0349    0.2964    1.2963 v u_list/u_engine/u_merge/_32344_/Y (OA211x2_ASAP7_75t_R)
+                                         -0.1910   slack (VIOLATED)
+
+Clock-pin slew and the flat skew got worse. Both extremes of the flat skew are stash gate branches (the status
+flops of g_level[2].g_entry[0] at 311.0 ps, the prefix flops of g_level[2].g_entry[1] at 427.8 ps), and the
+worst clock pin is in g_level[2].g_entry[2]. The gates are fed where the tree model of the flow puts them on
+their targets (within 9 ps for these three), so the spread arises below the gates after routing; the 20 um
+clusters did not cure the slew. The cause was not analysed in this run.
+
 Where the router's early violations sit
 ---------------------------------------
 

@@ -39,10 +39,10 @@ the bench, each named in its commit.
 | Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 137,723 keys of six runs | same RTL | `make bench-latency` |
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; about 1,991 worst case with 132 candidates a level | same RTL | doc/plan.rst |
 | Slice utilisation | 52% to 54% | 52.82% routed | same slices | scripts/slice_utilisation.py (runs/006) |
-| SLVT share | at most 25% of cells | slice 0.12%; top 16.58% (run 006), not measured on run 009 | not measured | scripts/vt_share.py |
-| Insertion delay, skew (flat, SS) | 595 ps, 100 ps (90 ps in the base) | run 006: 332.4 to 429.6 ps, skew 97.2 ps (misses 90 ps); TT 87.5 ps, FF 83.9 ps; not measured on run 009 | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (runs/007, runs/010) |
+| SLVT share | at most 25% of cells | slice 0.12%; top 16.43%, 10.61% with the slices | not measured | scripts/vt_share.py (runs/009) |
+| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 311.0 to 427.8 ps at SS; skew 116.8 ps SS, 110.6 ps TT, 107.5 ps FF, between two stash gate branches (97.2 ps at SS in run 006) | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (runs/009, runs/010) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top IR_FIGURE | not comparable (no slice run under the revision's folder) | slice whole run; top runs/009 |
-| Clock-pin slew at TT | 60 ps | CLOCK_FIGURE | 123 ps (base of run 006) | runs/009, runs/010 |
+| Clock-pin slew at TT | 60 ps | 193.6 ps on 175 pins of the stash gate branches (123 ps on 89 pins in run 006) | 123 ps (base of run 006) | runs/009, runs/010 |
 | DRC, LVS, routing | clean | slice: pass; top: router left 1 M3 spacing violation at a scan port; DRC and LVS not rerun on run 009 (passed on run 006) | routing, DRC and LVS failed: the stage's first run lost its patch wires | runs/009, runs/010 |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20; slice 27 of 30 (90%), 18 of 20, twice | same RTL | slice whole run; runs of the bench cases in doc/plan.rst |
 | Coverage | 90% lines and branches | slice 98.6% lines, 97.9% branches; top 99.3% lines (CI) | same RTL | slice whole run; CI |
@@ -77,7 +77,8 @@ Open (signoff/pending lists each miss with its figure):
   limit, one router violation at the scan_in[69] port, and the figures marked in the table.
 - The revised floorplan on the new base: its stage must be rerun (it now writes the layout before extraction),
   and report_ready misses its 490 ps budget by 95.4 ps on the base's enable tree.
-- Flat skew at SS 97.2 ps against 90 ps on run 006, not yet measured on run 009; the SLVT share of run 009.
+- Flat skew 116.8 ps at SS (run 006: 97.2 ps) and clock-pin slew 193.6 ps at TT, both at the stash gate
+  branches, worse than in run 006 and not yet analysed.
 - `make signoff` has not been run from a clean checkout. From this session's stage times, the top takes about
   4 hours to GDS on 8 threads beside other work (detailed routing 2 h 18 min and 23.7 GB), the slice's whole
   sign-off 42 minutes and the top's about an hour, so a clean run does not yet fit well inside one session.
