@@ -145,10 +145,15 @@ clock-pin slew, TT                    123 ps on 89 pins           193.6 ps on 17
 flat skew SS / TT / FF                97.2 / 87.5 / 83.9 ps       116.8 / 110.6 / 107.5 ps
 flat insertion, SS                    332.4 to 429.6 ps           311.0 to 427.8 ps
 router violations                     0                           1
-IR drop VDD / VSS                     4.60% / 4.47%               IR_ROW
+IR drop VDD / VSS                     4.60% / 4.47%               2.20% / 2.10%
 SLVT share (top, with slices)         16.58%, 10.83%              16.43%, 10.61%
 scan flush                            96 chains pass              96 chains pass
 ====================================  ==========================  ==========================
+
+The denser M7 grid halved the drop but did not reach 2.0%: 15.4 mV (2.20%) at u_slice48 on VDD and 14.7 mV
+(2.10%) at u_slice64 on VSS, both still at the south slices. 3.5 times the M7 conductance gave 2.1 times less
+drop, so about a third of the remaining drop lies outside the M7 straps (the V6 cuts into the slice pins and
+the pins themselves); that split was not measured.
 
 The scan fixes worked as intended: the scan inputs are no longer the worst setup paths, the worst scan-input
 pin slew fell from 1.128 ns to 0.450 ns (``scan_in_57_buffer/A``, still over 0.32 ns), and scan-shift hold

@@ -32,4 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 31,lachute,clock tree (20 um clusters; hold repair 1727 buffers),19.4,0.0,7.3,not routed,not routed,8703.5,009_top_rebuild.rst
 32,lachute,global route with repair (resistance-aware),,,,GRT-0183 in the incremental reroute,not routed,,009_top_rebuild.rst
 33,lachute,global route with repair,,,,GRT-0232 congestion in the incremental reroute,not routed,,009_top_rebuild.rst
-34,lachute,routed (sign-off slack and electrical),-191.0,,-28.7,0,1,,009_top_rebuild.rst
+34,lachute,routed (sign-off slack; IR 2.20%),-191.0,,-28.7,0,1,,009_top_rebuild.rst

@@ -41,7 +41,7 @@ the bench, each named in its commit.
 | Slice utilisation | 52% to 54% | 52.82% routed | same slices | scripts/slice_utilisation.py (runs/006) |
 | SLVT share | at most 25% of cells | slice 0.12%; top 16.43%, 10.61% with the slices | not measured | scripts/vt_share.py (runs/009) |
 | Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 311.0 to 427.8 ps at SS; skew 116.8 ps SS, 110.6 ps TT, 107.5 ps FF, between two stash gate branches (97.2 ps at SS in run 006) | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (runs/009, runs/010) |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top IR_FIGURE | not comparable (no slice run under the revision's folder) | slice whole run; top runs/009 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 2.20% VDD, 2.10% VSS, at the south slices (4.60% and 4.47% in run 006) | not comparable (no slice run under the revision's folder) | slice whole run; top runs/009 |
 | Clock-pin slew at TT | 60 ps | 193.6 ps on 175 pins of the stash gate branches (123 ps on 89 pins in run 006) | 123 ps (base of run 006) | runs/009, runs/010 |
 | DRC, LVS, routing | clean | slice: pass; top: router left 1 M3 spacing violation at a scan port; DRC and LVS not rerun on run 009 (passed on run 006) | routing, DRC and LVS failed: the stage's first run lost its patch wires | runs/009, runs/010 |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20; slice 27 of 30 (90%), 18 of 20, twice | same RTL | slice whole run; runs of the bench cases in doc/plan.rst |
