@@ -73,6 +73,7 @@ Open (signoff/pending lists each miss with its figure):
   of them. The repair on the global routes failed twice (GRT-0183 with resistance-aware routing, GRT-0232
   congestion without), and the timing ECO (run 008), whose setup repair only sizes, has not run on this
   layout.
+- Top IR drop 2.20% VDD and 2.10% VSS against 2.0% at the south slices, after the denser M7 grid halved it.
 - Top hold (-28.7 ps at FF, scan shift inside the stash branch g_level[2].g_entry[1]), 186 pins over the slew
   limit, one router violation at the scan_in[69] port, and the figures marked in the table.
 - The revised floorplan on the new base: its stage must be rerun (it now writes the layout before extraction),
