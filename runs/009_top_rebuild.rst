@@ -259,3 +259,13 @@ The fix is proposed for placement and the power grid. No other floorplan change 
 What was not done: the markers of pass 0 were not mapped because no report was written for that pass, and only
 its totals by type and layer are known. Pass 1 contains the markers that one repair pass could not clear, so
 where pass 0's markers lie is inferred from pass 1, not measured. None of the proposed changes has been run.
+
+The slice's whole run
+---------------------
+
+With the new bench cases the slice's whole ``signoff run signoff/lachute_slice.toml --record`` first failed
+gatesim: the row-paths case found no free prefix from seed 3 (``ERROR [10507000] bench: no free prefix found``),
+since the other-bank entry it needed was already taken. The RTL bench reproduced it at seed 3. The case now
+draws its last prefix again while that entry is taken (commit 43d82c0), seeds 1 to 8 pass, and the whole run at
+43d82c0 ended in ``SIGNOFF PASS lachute_slice: 28 passed`` (mutants 27 of 30 and 18 of 20, gatesim 24 of 24,
+coverage 98.6% of lines and 97.9% of branches, IR 0.35% and 0.60%). Its recorded figures did not change.
