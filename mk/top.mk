@@ -5,7 +5,8 @@
 TOP_FINAL := $(TOP)/6_final.odb
 
 $(TOP)/stamps/grt.hash: $(TOP)/stamps/cts.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lachute/post_clock.tcl flow/lib/clock_balance.tcl
+	@scripts/stamp.sh $@ $< flow/lachute/post_clock.tcl flow/lib/clock_balance.tcl \
+		flow/lachute/grt_layers.tcl flow/lachute/grt_repair.tcl
 
 $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<

@@ -107,14 +107,18 @@ export HOLD_SLACK_MARGIN = 10
 # global route
 # Extracted parasitics cost the long list-engine and list-macro nets up to
 # 120 ps against the placement estimate, and the global-route estimate came
-# within 18 ps of extraction. A repair on the global routes is still left
-# out: its incremental reroute after repair stopped with GRT-0232
+# within 18 ps of extraction. The flow's own repair on the global routes is
+# left out: its incremental reroute after repair stopped with GRT-0232
 # (congestion) where the full route had needed 23 extra iterations to clear
-# overflow, and with resistance-aware routing with GRT-0183. The remaining
-# setup misses go to the ECO on the routed database. SETUP_SLACK_MARGIN is
-# also read by the hold repair after the tree.
+# overflow, and with resistance-aware routing with GRT-0183. A script of the
+# project's own repairs slew, setup and hold on the global routes instead;
+# its incremental reroute may end with overflow, which a full route then
+# clears. SETUP_SLACK_MARGIN is its setup margin and is also read by the
+# hold repair after the tree. M2 is partly held back from the global router.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 50
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/grt_repair.tcl
 
 # detailed route
 # Every pass writes its violations, so that the first pass can be mapped.
