@@ -2,6 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# Each level is built on a fixed number of threads, since the placer and the
+# routers give other results on another count: the slice on 4 (its signed-off
+# build), the top on 12.
+SLICE_CORES := 4
+TOP_CORES := 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
@@ -19,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # orfs LEVEL TARGETS...
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(2)
+	NUM_CORES=$(if $(filter lachute_slice,$(1)),$(SLICE_CORES),$(TOP_CORES)) 'DONT_USE_CELLS=$(DONT_USE)' $(2)
 
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -70,9 +75,10 @@ $(SLICE)/stamps/views.hash: $(SLICE)/stamps/final.hash FORCE
 $(TOP)/stamps/synth.hash: FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) flow/lachute/config.mk flow/lachute/setup.tcl flow/lachute/synth.tcl
 
-# The top's place-and-route scripts, named one by one so that the ECO
-# scripts beside them do not restart the build.
-TOP_FLOW_FILES := $(addprefix flow/lachute/,clock.tcl config.mk floorplan.tcl pdn.tcl post_clock.tcl \
+# The top's floorplan and placement scripts, named one by one so that the
+# ECO scripts beside them do not restart the build. The post-tree scripts are
+# inputs of the tree stage and the global-route scripts of that stage.
+TOP_FLOW_FILES := $(addprefix flow/lachute/,clock.tcl config.mk floorplan.tcl pdn.tcl \
 	scan.tcl scan_chains.tcl scan_ports.tcl setup.tcl synth.tcl)
 
 $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
@@ -83,7 +89,7 @@ $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 $(TOP)/stamps/cts.hash: $(TOP)/stamps/place.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl
+	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl flow/lachute/post_clock.tcl flow/lachute/clock_leaves.tcl
 
 # slice
 synth-slice: $(SLICE)/synth.done

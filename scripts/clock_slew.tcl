@@ -50,6 +50,7 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $net]
   if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
     dict set nets $name $slew
+    set db_nets($name) [sta::sta_to_db_net $net]
   }
 }
 puts [format "clock_slew: corner %s wires %s: %d clock pins over %.1f ps, worst %.1f ps, %d leaf nets" \
@@ -60,7 +61,7 @@ dict for {name slew} $nets {
 }
 foreach row [lsort -real -decreasing -index 1 $rows] {
   lassign $row name slew
-  set db_net [[ord::get_db_block] findNet $name]
+  set db_net $db_nets($name)
   set driver "-"
   set master "-"
   set fanout 0

@@ -4,7 +4,19 @@
 # keeps the platform's flat adjustment. Of the 21,814 violations after the
 # detailed router's first pass in runs/009, about two thirds were on M2, and
 # the passes after it left most of their markers among the list engine's
-# cells, where pin density is highest. Half of each M2 edge is kept back from
-# the global router, so that long segments go to M3 and above and M2 stays
-# for pin access.
-set_global_routing_layer_adjustment M2 0.5
+# cells in the spine, where pin density is highest. Half of each M2 edge in
+# the spine is kept back from the global router, so that long segments there
+# go to M3 and above and M2 stays for pin access. The strips along the die
+# edges and the slices keep the flat adjustment: with M2 halved over the
+# whole die, the global router could not clear the overflow in the 1.08 um
+# strip under the south slices, where the south pins' nets run.
+
+set block [ord::get_db_block]
+set south [[[$block findInst u_slice48] getBBox] yMax]
+set north [[[$block findInst u_slice16] getBBox] yMin]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set region [list [expr {[$core xMin] / double($dbu)}] [expr {$south / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$north / double($dbu)}]]
+utl::info FLW 962 "grt layers: M2 adjustment 0.5 in the spine, $region um"
+set_global_routing_region_adjustment $region -layer M2 -adjustment 0.5

@@ -1,6 +1,7 @@
 # lachute timing repair after the clock tree
 
 source $::env(FLOW_LIBRARY)/clock_balance.tcl
+source $::env(BLOCK_FLOW)/clock_leaves.tcl
 source $::env(BLOCK_FLOW)/scan_ports.tcl
 
 # reread constraints
@@ -26,6 +27,13 @@ for {set chain 16} {$chain < 96} {incr chain} {
 }
 scan_buffer_inputs $inputs
 global_connect
+
+# clone wide clock leaves
+# Leaves over 20 um (the tree's cluster diameter) get one buffer for each
+# cluster of at most 14 um, and leaf buffers far from their sinks move to
+# them, before the gates' latencies are measured.
+clock_clone_leaves 20 14
+estimate_parasitics -placement
 
 # move the clock gates onto the register tree
 # The tree builder keeps the 20 clock gates on a tree of their own that

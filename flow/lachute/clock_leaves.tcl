@@ -1,0 +1,159 @@
+# lachute clock leaf cloning
+#
+# The tree builder splits the sinks of a clock net into leaves by count (at
+# most 15 a leaf), and clusters by distance only on the register tree. Below
+# the stash clock gates, whose flops lie spread over the list engine, leaves
+# of 13 to 16 flops then spanned up to 60 x 34 um, and their clock pins saw
+# up to 105.8 ps of slew at typical on the tree's own placement estimate
+# (193.6 ps once routed, in runs/009), against the 60 ps limit.
+#
+# clock_clone_leaves replaces the buffer of each such leaf by one copy for
+# each cluster of its sinks, each copy fed from the net that fed the buffer,
+# and moves a leaf buffer that the tree builder left far from its sinks (on
+# the tree's branch point) to them.
+# The level count stays the same, so the insertion delay changes only by
+# the wires. It runs before the clock gates are balanced, which measure each
+# gate's latency afresh.
+
+# The centre of an instance, in database units.
+proc clock_leaf_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split a list of {iterm x y} into clusters whose bounding box is at most
+# span on each side, halving along the longer side at the median.
+proc clock_leaf_clusters {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width <= $span && $height <= $span) || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [clock_leaf_clusters [lrange $sorted $half end] $span]
+}
+
+# Clone the buffer of every clock leaf whose sinks span more than limit um
+# into one copy a cluster of at most span um, each at the middle of its
+# cluster, and move a leaf buffer that stands more than span um (x plus y)
+# from the middle of its sinks there. Returns the number of leaves changed.
+proc clock_clone_leaves {limit span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit_dbu [expr {round($limit * $dbu)}]
+  set span_dbu [expr {round($span * $dbu)}]
+
+  # find the leaves: clock nets driven by a buffer with at least one
+  # register clock pin among their loads. Buffers among the loads (the next
+  # level of a mixed net, or the tree builder's dummy loads) move with their
+  # cluster like a sink. Nets that feed a clock gate are left to the gate
+  # balancing.
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    if {![scan_is_buffer $driver]} continue
+    set sinks {}
+    set registers 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {[string match ICG* $name]} {
+        set leaf 0
+        break
+      }
+      if {![scan_is_buffer $load] && ![string match INV* $name]} {
+        incr registers
+      }
+      lassign [clock_leaf_centre $load] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$registers == 0} continue
+    if {!$leaf || [llength $sinks] < 2} continue
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    # The driver's distance from the middle of its sinks.
+    lassign [clock_leaf_centre $driver] dx dy
+    set away [expr {abs($dx - ([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)
+                    + abs($dy - ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
+    if {$width <= $limit_dbu && $height <= $limit_dbu && $away <= $span_dbu} continue
+    lappend leaves [list $net $driver $sinks $width $height $away]
+  }
+
+  # clone their buffers
+  set index 0
+  set added 0
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks width height away
+    set feed [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+    set clusters [clock_leaf_clusters $sinks $span_dbu]
+    set name [$net getName]
+    if {[llength $clusters] < 2} {
+      # one cluster: the buffer moves to the middle of its sinks
+      set sx 0
+      set sy 0
+      foreach sink $sinks {
+        incr sx [lindex $sink 1]
+        incr sy [lindex $sink 2]
+      }
+      set count [llength $sinks]
+      $driver setLocation [expr {$sx / $count - [$master getWidth] / 2}] \
+        [expr {$sy / $count - [$master getHeight] / 2}]
+      utl::info FLW 952 [format "clock: leaf buffer of %s moved %.1f um to its %d sinks" \
+        $name [expr {$away / double($dbu)}] $count]
+      incr moved
+      continue
+    }
+    foreach cluster $clusters {
+      set buffer [odb::dbInst_create $block $master "clock_leaf_buffer_$added"]
+      set leaf_net [odb::dbNet_create $block "clock_leaf_net_$added"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $leaf_net
+      set sx 0
+      set sy 0
+      foreach sink $cluster {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $cluster]
+      $buffer setLocation [expr {$sx / $count - [$master getWidth] / 2}] \
+        [expr {$sy / $count - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    utl::info FLW 950 [format "clock: leaf %s (%d sinks over %.1f x %.1f um) cloned into %d" \
+      $name [llength $sinks] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
+      [llength $clusters]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr index
+  }
+  global_connect
+  utl::info FLW 951 "clock: $index clock leaves cloned into $added buffers, $moved leaf buffers moved"
+  return [expr {$index + $moved}]
+}
