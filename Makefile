@@ -30,7 +30,8 @@ design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(o
 
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 # The slice sources every library file but the clock balancing, which only
-# the top's post-tree script uses.
+# the top's post-tree script uses, so the clock balancing is an input of the
+# top's tree stage and not of its floorplan.
 SLICE_FLOW_LIBRARY := $(filter-out flow/lib/clock_balance.tcl,$(FLOW_LIBRARY))
 # Only the RTL files are stage inputs, so a change to a bench setting in the
 # JSON files does not rebuild a level.
@@ -83,13 +84,14 @@ TOP_FLOW_FILES := $(addprefix flow/lachute/,clock.tcl config.mk floorplan.tcl pd
 
 $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
 	@scripts/stamp.sh $@ $< $(SLICE)/views/lachute_slice.lef $(SLICE)/views/lachute_slice_slow.lib \
-		$(SLICE)/views/lachute_slice_fast.lib $(FLOW_LIBRARY) $(TOP_FLOW_FILES)
+		$(SLICE)/views/lachute_slice_fast.lib $(SLICE_FLOW_LIBRARY) $(TOP_FLOW_FILES)
 
 $(TOP)/stamps/place.hash: $(TOP)/stamps/floorplan.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 $(TOP)/stamps/cts.hash: $(TOP)/stamps/place.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl flow/lachute/post_clock.tcl flow/lachute/clock_leaves.tcl
+	@scripts/stamp.sh $@ $< flow/lib/post_clock.tcl flow/lib/clock_balance.tcl flow/lachute/post_clock.tcl \
+		flow/lachute/clock_leaves.tcl
 
 # slice
 synth-slice: $(SLICE)/synth.done

@@ -42,74 +42,111 @@ proc clock_leaf_clusters {sinks span} {
     [clock_leaf_clusters [lrange $sorted $half end] $span]
 }
 
+# The loads of a clock leaf as a list of {iterm x y}, or an empty list when
+# the net is no leaf: a leaf is driven by a buffer and has at least one
+# register clock pin among its loads. Buffers among the loads (the next
+# level of a mixed net, or the tree builder's dummy loads) count like a sink.
+# Nets that feed a clock gate are left to the gate balancing.
+proc clock_leaf_sinks {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![scan_is_buffer [$output getInst]]} {
+    return {}
+  }
+  set sinks {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    set name [[$load getMaster] getName]
+    if {[string match ICG* $name]} {
+      return {}
+    }
+    if {![scan_is_buffer $load] && ![string match INV* $name]} {
+      incr registers
+    }
+    lassign [clock_leaf_centre $load] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$registers == 0 || [llength $sinks] < 2} {
+    return {}
+  }
+  return $sinks
+}
+
+# The width and height of the sinks' bounding box and the driver's distance
+# (x plus y) from its middle, in database units.
+proc clock_leaf_extent {driver sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  lassign [clock_leaf_centre $driver] dx dy
+  list [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+    [expr {abs($dx - ($x0 + $x1) / 2) + abs($dy - ($y0 + $y1) / 2)}]
+}
+
+# The number of buffers and inverters above a net up to the first other
+# driver, so that leaves can be taken from the root down.
+proc clock_leaf_depth {net} {
+  set depth 0
+  while {$net ne "NULL"} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} break
+    set driver [$output getInst]
+    if {![scan_is_buffer $driver] && ![string match INV* [[$driver getMaster] getName]]} break
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+  return $depth
+}
+
 # Clone the buffer of every clock leaf whose sinks span more than limit um
 # into one copy a cluster of at most span um, each at the middle of its
 # cluster, and move a leaf buffer that stands more than span um (x plus y)
-# from the middle of its sinks there. Returns the number of leaves changed.
+# from the middle of its sinks there. Leaves are taken from the root down
+# and their sinks read again when their turn comes, since cloning a mixed
+# net moves the buffers of the level below. Returns the number of leaves
+# changed.
 proc clock_clone_leaves {limit span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit_dbu [expr {round($limit * $dbu)}]
   set span_dbu [expr {round($span * $dbu)}]
 
-  # find the leaves: clock nets driven by a buffer with at least one
-  # register clock pin among their loads. Buffers among the loads (the next
-  # level of a mixed net, or the tree builder's dummy loads) move with their
-  # cluster like a sink. Nets that feed a clock gate are left to the gate
-  # balancing.
+  # find the leaves
   set leaves {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} continue
-    set driver [$output getInst]
-    if {![scan_is_buffer $driver]} continue
-    set sinks {}
-    set registers 0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set load [$iterm getInst]
-      set name [[$load getMaster] getName]
-      if {[string match ICG* $name]} {
-        set leaf 0
-        break
-      }
-      if {![scan_is_buffer $load] && ![string match INV* $name]} {
-        incr registers
-      }
-      lassign [clock_leaf_centre $load] x y
-      lappend sinks [list $iterm $x $y]
-    }
-    if {$registers == 0} continue
-    if {!$leaf || [llength $sinks] < 2} continue
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-      lappend xs [lindex $sink 1]
-      lappend ys [lindex $sink 2]
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    # The driver's distance from the middle of its sinks.
-    lassign [clock_leaf_centre $driver] dx dy
-    set away [expr {abs($dx - ([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)
-                    + abs($dy - ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
+    set sinks [clock_leaf_sinks $net]
+    if {$sinks eq ""} continue
+    lassign [clock_leaf_extent [[$net getFirstOutput] getInst] $sinks] width height away
     if {$width <= $limit_dbu && $height <= $limit_dbu && $away <= $span_dbu} continue
-    lappend leaves [list $net $driver $sinks $width $height $away]
+    lappend leaves [list [clock_leaf_depth $net] [$net getName] $net]
   }
 
-  # clone their buffers
+  # clone or move their buffers, from the root down
   set index 0
   set added 0
   set moved 0
-  foreach leaf $leaves {
-    lassign $leaf net driver sinks width height away
+  foreach leaf [lsort -integer -index 0 $leaves] {
+    lassign $leaf depth name net
+    set sinks [clock_leaf_sinks $net]
+    if {$sinks eq ""} continue
+    set driver [[$net getFirstOutput] getInst]
+    lassign [clock_leaf_extent $driver $sinks] width height away
     set feed [[$driver findITerm A] getNet]
     set master [$driver getMaster]
     set clusters [clock_leaf_clusters $sinks $span_dbu]
-    set name [$net getName]
     if {[llength $clusters] < 2} {
+      if {$away <= $span_dbu} continue
       # one cluster: the buffer moves to the middle of its sinks
       set sx 0
       set sy 0
@@ -152,6 +189,15 @@ proc clock_clone_leaves {limit span} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     incr index
+  }
+
+  # Every flop must still trace back to a clock port. The root cache is
+  # keyed by net and nets were destroyed, so it starts afresh.
+  set ::scan_clock_roots {}
+  foreach flop [scan_flops] {
+    if {[scan_clock_root $flop] eq ""} {
+      error "clock: [$flop getName] reaches no clock port after the leaves were cloned"
+    }
   }
   global_connect
   utl::info FLW 951 "clock: $index clock leaves cloned into $added buffers, $moved leaf buffers moved"

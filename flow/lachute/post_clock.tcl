@@ -40,14 +40,19 @@ estimate_parasitics -placement
 # shares no buffer with the flops, and their flops came 40 ps ahead of the
 # ungated ones (slow, late arrival), which with 5% OCV on unshared paths left
 # scan shift hold misses of 73 ps between the two kinds of neighbours.
-clock_balance_gates
+# The feed of a gate is one of the three taps of the register tree that
+# switch last before its target, through GATE_CLOCK_BUFFER or a weaker
+# buffer, whichever brings the gate closest to its target. With two taps and
+# one buffer the stash gates came 7 to 26 ps late (runs/011).
+clock_balance_gates [list $::env(GATE_CLOCK_BUFFER) BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L]
 
 # attach memory and slice clocks
 # A slice's flops sit behind its own tree, so its clock pin is fed that much
 # earlier than the top's flops.
 set slice_latency [clock_internal_latency $::env(SLICE_VIEWS)/lachute_slice_slow.lib]
 utl::info FLW 943 [format "clock: slice tree latency %.1f ps" $slice_latency]
-clock_balance_macro_pins [dict create lachute_slice $slice_latency]
+clock_balance_macro_pins [dict create lachute_slice $slice_latency] \
+  [list $::env(MACRO_CLOCK_BUFFER) BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
 
 # show the worst endpoints before repair
 estimate_parasitics -placement

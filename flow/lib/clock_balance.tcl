@@ -98,13 +98,23 @@ proc clock_nearest_ungated_nets {members x y} {
 # from the register tree. Each group is a dict with name (for the report),
 # iterms, root (the clock port) and target (the arrival wanted at the first
 # pin, in ps). Every ungated net above the nearest flop is a candidate; the
-# two whose drivers switch last before the target are tried, all groups at
-# once, and the closer is kept. The buffer stands at the group's first pin
-# (place = pin), or next to the driver of the feed (place = feed), so that a
-# long wire loads the new buffer and not the tree.
-proc clock_feed_groups {groups flops prefix buffer_master place} {
+# three whose drivers switch last before the target are tried, each with every
+# buffer master in buffer_masters (strongest first, so that a weaker one can
+# add the delay that lies between two taps of the tree), all groups at once,
+# and the trial closest to the target is kept. The buffer stands at the
+# group's first pin (place = pin), or next to the driver of the feed
+# (place = feed), so that a long wire loads the new buffer and not the tree.
+proc clock_feed_groups {groups flops prefix buffer_masters place} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
+  set masters {}
+  foreach name $buffer_masters {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} {
+      error "clock: no buffer master $name"
+    }
+    lappend masters $found
+  }
+  set master [lindex $masters 0]
 
   # add the buffers and rank their feeds
   set index 0
@@ -144,9 +154,15 @@ proc clock_feed_groups {groups flops prefix buffer_master place} {
       }
     }
     if {$early eq ""} {
-      set trials [list [lindex $ranked 0 0]]
+      set feeds [list [lindex $ranked 0 0]]
     } else {
-      set trials [lrange $early end-1 end]
+      set feeds [lrange $early end-2 end]
+    }
+    set trials {}
+    foreach feed $feeds {
+      foreach trial_master $masters {
+        lappend trials [list $feed $trial_master]
+      }
     }
     dict set group buffer $buffer
     dict set group trials $trials
@@ -155,48 +171,65 @@ proc clock_feed_groups {groups flops prefix buffer_master place} {
     incr index
   }
 
-  # try the feeds, one estimate a round for all groups
+  # try the feeds and masters, one estimate a round for all groups
+  set rounds 0
+  foreach group $prepared {
+    set rounds [expr {max($rounds, [llength [dict get $group trials]])}]
+  }
   set results {}
-  foreach round {0 1} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set tried {}
     foreach group $prepared {
       set trials [dict get $group trials]
-      set feed [lindex $trials [expr {min($round, [llength $trials] - 1)}]]
-      set input [[dict get $group buffer] findITerm A]
+      set trial [lindex $trials [expr {min($round, [llength $trials] - 1)}]]
+      lassign $trial feed trial_master
+      set buffer [dict get $group buffer]
+      $buffer swapMaster $trial_master
+      set input [$buffer findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
       $input connect $feed
-      clock_place_feed_buffer [dict get $group buffer] $feed $place
-      lappend tried $feed
+      clock_place_feed_buffer $buffer $feed $place
+      lappend tried $trial
     }
     estimate_parasitics -placement
-    foreach group $prepared feed $tried {
+    foreach group $prepared trial $tried {
       set arrival [clock_arrival [dict get $group pin]]
-      dict lappend results [dict get $group name] [list $feed $arrival]
+      dict lappend results [dict get $group name] [concat $trial $arrival]
     }
   }
 
-  # keep the feed closer to the target
+  # keep the trial closest to the target
   foreach group $prepared {
     set name [dict get $group name]
     set target [dict get $group target]
     set best ""
     foreach item [dict get $results $name] {
-      lassign $item feed arrival
+      lassign $item feed trial_master arrival
       set miss [expr {abs($arrival - $target)}]
       if {$best eq "" || $miss < $best_miss} {
         set best $feed
+        set best_master $trial_master
         set best_miss $miss
         set best_arrival $arrival
       }
     }
-    set input [[dict get $group buffer] findITerm A]
+    set tried {}
+    foreach item [dict get $results $name] {
+      lassign $item feed trial_master arrival
+      lappend tried [format "%s/%s %.1f" [$feed getName] [string map {_ASAP7_75t_L ""} \
+        [$trial_master getName]] $arrival]
+    }
+    utl::info FLW 946 "clock: $name trials: [join $tried {, }]"
+    set buffer [dict get $group buffer]
+    $buffer swapMaster $best_master
+    set input [$buffer findITerm A]
     $input disconnect
     $input connect $best
-    clock_place_feed_buffer [dict get $group buffer] $best $place
-    utl::info FLW 941 [format "clock: %s fed from %s at %.1f ps, target %.1f ps" \
-      $name [$best getName] $best_arrival $target]
+    clock_place_feed_buffer $buffer $best $place
+    utl::info FLW 941 [format "clock: %s fed from %s through %s at %.1f ps, target %.1f ps" \
+      $name [$best getName] [$best_master getName] $best_arrival $target]
   }
   global_connect
   estimate_parasitics -placement
@@ -216,8 +249,8 @@ proc clock_place_feed_buffer {buffer feed place} {
 # Hang each detached macro clock pin on the register tree through a buffer
 # of its own, so that the macro's sinks come to the middle of the flops'
 # arrival window. internal_latency maps a master to the latency of its own
-# tree.
-proc clock_balance_macro_pins {internal_latency} {
+# tree; buffer_masters are the buffers to try, strongest first.
+proc clock_balance_macro_pins {internal_latency buffer_masters} {
   if {![info exists ::clock_detached]} {
     error "clock: no macro clock pins were detached"
   }
@@ -247,7 +280,7 @@ proc clock_balance_macro_pins {internal_latency} {
     lappend groups [dict create name $name iterms $iterms root $root \
       target [expr {[dict get $middle $root] - $latency}]]
   }
-  set count [clock_feed_groups $groups $flops clock_macro $::env(MACRO_CLOCK_BUFFER) pin]
+  set count [clock_feed_groups $groups $flops clock_macro $buffer_masters pin]
   utl::info FLW 942 "clock: $count macros clocked through buffers of their own"
 }
 
@@ -296,12 +329,12 @@ proc clock_remove_idle_buffers {net_name} {
 }
 
 # Move each clock gate that hangs on an ungated clock net onto the register
-# tree, through a buffer of its own (GATE_CLOCK_BUFFER, small, since it
+# tree, through a buffer of its own (one of buffer_masters, small, since it
 # loads a net high in the tree), so that the flops behind it come to the
 # middle of the ungated flops' arrival window. The tree builder balances a
 # gate's branch only coarsely against the register tree, and keeps the gates
 # on a tree of their own that shares no buffer with the flops.
-proc clock_balance_gates {} {
+proc clock_balance_gates {buffer_masters} {
   set flops [clock_flops_by_root]
   set ungated {}
   dict for {root members} $flops {
@@ -344,6 +377,6 @@ proc clock_balance_gates {} {
   foreach net [lsort -unique $old_nets] {
     incr removed [clock_remove_idle_buffers $net]
   }
-  set count [clock_feed_groups $groups $ungated clock_gate $::env(GATE_CLOCK_BUFFER) feed]
+  set count [clock_feed_groups $groups $ungated clock_gate $buffer_masters feed]
   utl::info FLW 945 "clock: $count clock gates moved onto the register tree, $removed idle buffers removed"
 }
