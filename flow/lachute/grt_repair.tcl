@@ -40,7 +40,10 @@ estimate_parasitics -global_routing
 grt_repair_report "before repair (global-route parasitics)"
 
 file delete -force $::env(REPORTS_DIR)/congestion_grt_repair.rpt
-global_route -start_incremental
+# The flag is set for the whole incremental session: the resizer reroutes
+# the nets it changes as it goes, and without it the first repair stopped
+# the stage with GRT-0232 (runs/011).
+global_route -start_incremental -allow_congestion
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 2
