@@ -46,7 +46,15 @@ file delete -force $::env(REPORTS_DIR)/congestion_grt_repair.rpt
 global_route -start_incremental -allow_congestion
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 2
+# Hold repair is bounded to 1% of the instances in buffers: in runs/011 it
+# took the hold TNS from -2,198 to -582 ps with its first 543 buffers and then
+# added one buffer an iteration at read_word registers of the list engine
+# without gaining. The bound ends the pass with RSZ-0060, which would stop the
+# stage, so what is left is reported and goes to the ECO on the routed
+# database.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+  utl::warn FLW 963 "grt repair: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
