@@ -208,14 +208,18 @@ finding names the run that covers its fix, or says that it is open.
    * - I3
      - The placement estimate was up to 120 ps kinder than extraction on the long list-engine and list-macro
        nets; the global-route estimate came within 18 ps.
-     - Setup and hold are mended on the routed database by the ECO stage, since a repair on the global routes
-       overflowed its incremental reroute.
-     - runs 008 and 009; open until the ECO's detailed route has run on the top
+     - Slew, setup and hold are repaired on the global routes by a script of the project's own, which allows
+       congestion through the incremental session and clears what is left with a full route; the last misses
+       go to the ECO stage on the routed database.
+     - run 011 (global route: setup -139.3 to -39.5 ps on its estimate); the ECO's detailed route not yet run
+       on the top
    * - I4
-     - Clock leaves below the stash gates spanned up to 52 x 45 um, and 89 clock pins missed 60 ps of slew at
-       TT.
-     - Sink clusters at most 20 um across.
-     - run 009, clocks
+     - Clock leaves below the stash gates spanned up to 60 x 34 um, and up to 175 clock pins missed 60 ps of
+       slew at TT. The tree builder splits a gate's sinks by count; its cluster diameter holds only on the
+       register tree, so 20 um clusters (run 009) changed nothing below the gates.
+     - Leaves over 20 um are cloned into one buffer for each 14 um cluster, and far leaf buffers move to their
+       sinks (worst pin 105.8 to 31.8 ps on the tree's estimate).
+     - run 011, clocks
    * - I5
      - The top's IR drop (4.6%) built up along 0.544 um M7 straps at a 10 um pitch from the chip's M8 rows to
        the south slices, whose banks lie below the first feed row.
@@ -241,10 +245,21 @@ finding names the run that covers its fix, or says that it is open.
    * - I9
      - Detailed routing of the top took 1 h 48 min from about 21,000 first-pass violations, mostly M2
        end-of-line and spacing.
-     - Open: the violations of each pass are now written out and mapped.
-     - run 009
+     - Half of M2 is held back from the global router in the spine, where the markers lie; over the whole die
+       the route could not clear the south pin strip.
+     - runs 009 and 011
    * - I10
      - The revision's report_ready path misses its 490 ps budget by 95.4 ps, since the base's enable tree in
        the report streamer takes 327 of the 358 ps left.
      - Open: the tree must be rebuffered in the revision's ECO.
      - run 010
+   * - I11
+     - The stash gates came 7 to 36 ps after their targets on the register tree, since only two taps and one
+       buffer were tried, and their branches set both ends of the flat skew (116.8 ps in run 009).
+     - Each gate's feed tries the last three taps before its target through three buffer strengths.
+     - run 011, flat timing
+   * - I12
+     - Hold repair on the key input registers and the list engine's read_word registers adds buffers without
+       gaining (after the tree: key[33] at -47 ps; on the global routes: read_word[24] at -36.7 ps).
+     - Open: repair is bounded (5% after the tree, 1% on the global routes) and caught at its bound.
+     - run 011

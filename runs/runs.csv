@@ -33,3 +33,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 32,lachute,global route with repair (resistance-aware),,,,GRT-0183 in the incremental reroute,not routed,,009_top_rebuild.rst
 33,lachute,global route with repair,,,,GRT-0232 congestion in the incremental reroute,not routed,,009_top_rebuild.rst
 34,lachute,routed (sign-off slack; IR 2.20%),-191.0,,-28.7,0,1,,009_top_rebuild.rst
+35,lachute,clock tree (leaves cloned by cluster; gate feeds on target),15.9,0.0,-3.5,not routed,not routed,8864.0,011_top_clock_leaves.rst
+36,lachute,global route (M2 halved over the whole die),,,,GRT-0116: 476 edges after 30 extra iterations,not routed,,011_top_clock_leaves.rst
+37,lachute,global route with the project's repair (congestion allowed at the end only),,,,GRT-0232 in the resizer's reroute,not routed,,011_top_clock_leaves.rst
+38,lachute,global route with the project's repair (placement estimate after repair),-74.5,-178.0,1.3,0,not routed,8967.6,011_top_clock_leaves.rst

@@ -284,14 +284,49 @@ if {$unguided > 0} {
 # the route is run again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt -verbose 1]
 set attempt 0
+set rerouted {}
 while {[llength $touched] > 0 && [catch {detailed_route {*}$route_args} message]} {
   incr attempt
-  set names [lsort -unique [regexp -all -inline -- {net \S+} $message]]
-  if {![string match *DRT-1231* $message] || $names eq "" || $attempt == 3} {
+  # The message names each net ("net NAME"). This OpenROAD gives only the
+  # code in the message and names the pin in the log ("Pin INST/TERM does not
+  # have access point", runs/011), so the stage's log is read too and the
+  # pin's net looked up. Names are kept as list elements, since they hold
+  # backslashes, and a net is rerouted once.
+  set text $message
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {[file exists $log]} {
+    set channel [open $log]
+    append text "\n" [read $channel]
+    close $channel
+  }
+  set names {}
+  foreach {match name} [regexp -all -inline -- {net (\S+)} $message] {
+    lappend names [string trimright $name .]
+  }
+  foreach {match pin_name} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  set fresh {}
+  foreach name [lsort -unique $names] {
+    if {$name ni $rerouted} {
+      lappend fresh $name
+    }
+  }
+  if {![string match *DRT-1231* $message] || $fresh eq "" || $attempt == 3} {
     utl::error FLW 964 "eco: detailed route failed: $message"
   }
-  foreach {word name} [join $names] {
-    set name [string trimright $name .]
+  foreach name $fresh {
+    lappend rerouted $name
     set net [$block findNet $name]
     if {$net eq "NULL" || ![dict exists $guides $name]} {
       utl::error FLW 965 "eco: DRT-1231 on net $name, which cannot be rerouted"

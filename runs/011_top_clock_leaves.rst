@@ -1,0 +1,132 @@
+Top rebuild: clock leaves by cluster, gate feeds on target, repair on the global routes
+=====================================================================================
+
+This run took the top from the committed RTL and the routed slice through the clock tree, global and detailed
+routing with ``make route-top`` on a new machine (empty build folder). The slice was rebuilt first
+(``make views-slice``, 4 threads, 17 minutes) and its whole sign-off run gave SIGNOFF PASS again (29 checks,
+11 minutes wall time, ``signoff run signoff/lachute_slice.toml``; the record check found every recorded
+figure unchanged). The top now runs on 12 threads (``TOP_CORES`` in the Makefile); its synthesis, placement
+and first clock tree gave exactly the figures of run 009 (placed -55.3 ps, TNS -21,436.4 ps, 64,633 instances;
+tree +19.4 ps, 67,307 instances), so the stages repeat.
+
+Clock-pin slew below the stash gates
+------------------------------------
+
+``scripts/clock_slew.tcl`` reports the register clock pins over a limit by leaf net, at one corner, on the
+placement estimate or on a SPEF. On the tree stage of this build before the change (the same database as run
+009's) it found 120 pins over 60 ps at typical, worst 105.8 ps, on 11 leaf nets, all below stash clock gates::
+
+   clock_slew: corner typical wires placement: 120 clock pins over 60.0 ps, worst 105.8 ps, 11 leaf nets
+   clknet_3_5__leaf_.../g_level[2].g_entry[2].gated_clk  105.8 ps  driver ... (BUFx24_ASAP7_75t_L)  fanout 13  box 57.4 x 34.0 um
+   clknet_3_4__leaf_.../g_level[2].g_entry[2].gated_clk  105.4 ps  driver ... (BUFx24_ASAP7_75t_L)  fanout 16  box 59.6 x 14.9 um
+
+So the slew is in the tree's structure, not only in routing. Below a gate the tree builder splits the sinks by
+count (an H-tree down to 15 sinks a leaf, ``Stop criterion found. Max number of sinks is 15``); the 20 um
+cluster diameter applies only to the register tree. A stash entry's 80 to 128 flops lie spread over the list
+engine (up to 72 x 60 um), so a leaf of 13 to 16 flops spans up to 60 x 34 um, and the tree builder reports
+``Average sink wire length 78 um`` for these nets. A few leaves were compact but had their buffer left at
+the H-tree's branch point up to 44 um away.
+
+``flow/lachute/clock_leaves.tcl`` now clones, after the tree and before the gates are balanced, each leaf whose
+sinks span more than 20 um into one copy of its buffer for each cluster of at most 14 um, fed from the net
+that fed the buffer, so the level count stays the same; a leaf buffer more than 14 um from the middle of its
+sinks moves there. 116 leaves were cloned into 430 buffers and 4 buffers moved. On the tree stage's estimate
+the worst clock-pin slew at typical fell from 105.8 ps to 31.8 ps, with no pin over 60 ps.
+
+The first version took the leaves in database order with their sinks listed up front. Where a mixed net (flops
+and a buffer of the level below) was cloned after that buffer's own leaf, the copies of that buffer were left
+on a destroyed net: the tree stage showed flops with no clock root and setup at -4,566.6 ps before repair,
+and the run was stopped. Leaves are now taken from the root down with their sinks read again, and the step
+fails if any flop no longer reaches a clock port.
+
+Clock gate feeds
+----------------
+
+The gates are moved onto the register tree after the leaves, each fed through a buffer of its own so that its
+flops come to the middle of the ungated flops' window. With the two tree taps that switch last before the
+target and one buffer master (BUFx6f), the stash gates came 7 to 26 ps after their targets (every one on
+``clknet_0_clk_regs``), and the clk flops spread from 359.4 to 451.9 ps. The feed now tries the last three taps,
+each through BUFx6f, BUFx4f or BUFx2, and keeps the trial closest to the target (``FLW-0946`` lists every trial);
+the stash gates came within 10 ps of their targets, all on ``clk_regs``::
+
+   clock: .../g_level[2].g_entry[1].u_gate/u_icg trials: clk_regs/BUFx6f 203.4, clk_regs/BUFx4f 211.7,
+     clk_regs/BUFx2 238.1, clknet_0_clk_regs/BUFx6f 236.2, ...
+   clock: .../g_level[2].g_entry[1].u_gate/u_icg fed from clk_regs through BUFx4f_ASAP7_75t_L at 211.7 ps, target 210.1 ps
+   clock: clk flops from 357.1 to 430.4 ps
+
+The macro feeds try BUFx24, BUFx16f and BUFx12f the same way. Gating moves the gate's own clock earlier, which
+costs its enable path: the worst setup endpoint after the repair on the global routes is a stash gate's ENA.
+
+Tree stage
+----------
+
+=======================  =========  ===========  =========  ============  ===========
+Stage                    setup ps   TNS ps       hold ps    instances     area um2
+=======================  =========  ===========  =========  ============  ===========
+placed (as run 009)      -55.3      -21,436.4    -0.2       64,633        8,256.4
+tree, run 009            +19.4      0.0          +7.3       67,307        8,703.5
+tree, this run           +15.9      0.0          -3.5       67,958        8,864.0
+=======================  =========  ===========  =========  ============  ===========
+
+The flow's estimates (``timing_4_cts``; setup at SS, hold at FF). Setup repair after the tree took 6.5 minutes
+and hold repair 6.5 minutes, ending its own way with 2,086 hold buffers (1,727 in run 009); hold started at
+-81.9 ps on 1,353 endpoints, worst at the key input registers ``u_keypath/u_intake/key[33]``.
+
+Global route
+------------
+
+Holding back half of M2 from the global router over the whole die (``set_global_routing_layer_adjustment M2
+0.5``) failed: after 30 extra iterations 476 edges still overflowed (386, 359, 219, 516 and 458 at every fifth
+iteration), all below y = 20 um, in the 1.08 um strip under the south slices where the south pins' nets run::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With the adjustment confined to the spine (``flow/lachute/grt_layers.tcl``, 1.08 to 245.8 um by 57.8 to
+173.9 um), the route cleared its overflow in 13 extra iterations, at 24.8% of the resources (M2 38.2%, M3
+35.6%, M7 2.2%).
+
+The repair on the global routes (``flow/lachute/grt_repair.tcl``) starts from setup -139.3 ps (TNS
+-100,611 ps) and hold -65.9 ps on the global-route estimate. Its first run stopped after the slew repair with
+``[ERROR GRT-0232] Routing congestion too high``, raised by the resizer's own reroute of the nets that it had
+changed, since ``-allow_congestion`` was given only at the end of the incremental session; it is now given at
+its start. The second run repaired 59 slew misses with 76 buffers and setup in 36 minutes (260 buffers, 601
+resized, 37 clones) to -39.5 ps, worst at the enable of the gate of stash entry g_level[3].g_entry[3]::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Its hold repair (bounded at 2%) took TNS from -2,198 ps to -582 ps with 543 buffers and then added a buffer an
+iteration at ``u_list/u_engine/read_word[24]`` (-36.7 ps) without gaining. It was stopped before the bound,
+which ends the pass with RSZ-0060 and would have stopped the stage; the bound is now 1%, caught.
+
+With the 1% bound the hold repair added 684 buffers and stopped at it (``[ERROR RSZ-0060] Max buffer count
+reached``, caught). The incremental reroute left no overflow. The stage's own figures after the repair, on the
+global-route estimate with scan_en free, are setup -123.5 ps (TNS -3,890 ps) and hold -37.9 ps; the stage
+report on the placement estimate with scan_en held low (``timing_5_1_grt``) gives -74.5 ps (TNS -178 ps),
+where every miss is a scan path (``u_slice32/scan_in[3]`` -74.5 ps, ``u_keypath/u_split/...[84]/SI``
+-34.2 ps) and the worst functional endpoint has +27.5 ps (``u_merge/search_sum[8]``). The repair stage took
+49 minutes, 36 of them in setup repair.
+
+=============================  ==========  ============  ==========  ==========  =========
+Global route                   setup ps    TNS ps        hold ps     instances   area um2
+=============================  ==========  ============  ==========  ==========  =========
+before repair (route est.)     -139.3      -100,611      -65.9       67,958      8,864.0
+after repair (route est.)      -123.5      -3,890        -37.9       69,015      8,967.6
+after repair (placement est.)  -74.5       -178.0        +1.3        69,015      8,967.6
+=============================  ==========  ============  ==========  ==========  =========
+
+Detailed route
+--------------
+
+The detailed route took 32 min 47 s on 12 threads with a peak of 25.7 GB (run 009: 2 h 18 min on 8 threads
+beside other work, 23.7 GB). Its first pass left 18,154 violations (21,814 in run 009), of which 11,568 on M2
+(14,689 in run 009), and it ended with one, again a metal spacing on M3 between a scan-input port wire and
+u_slice48 at y = 1.86 um, now at another port::
+
+   violation type: Metal Spacing
+   	srcs: net:scan_in[82] inst:u_slice48
+   	bbox = (77.9400, 1.8590) - (77.9580, 1.8760) on Layer M3
+
+Both runs leave this marker at the same height inside the south-west slice's outline, on the wire from an M7
+pin down to M3, so it is a systematic pin-access fault at the south edge over that slice, not chance.
+
+RUN_REST
