@@ -129,4 +129,57 @@ u_slice48 at y = 1.86 um, now at another port::
 Both runs leave this marker at the same height inside the south-west slice's outline, on the wire from an M7
 pin down to M3, so it is a systematic pin-access fault at the south edge over that slice, not chance.
 
+Sign-off on the routed layout
+-----------------------------
+
+The final stage ran on a copy of the routed database (``5_route.odb`` before the ECO, do-finish and do-gds in a
+folder of its own, 4 minutes), and ``signoff run signoff/lachute.toml --only
+slack,clocks,electrical,ir,routing,placement -D top_final=<that folder>`` read it (12 minutes). The project's
+scripts read its netlist and SPEF with the routed slice.
+
+====================================  ==========================  ==========================
+Item                                  run 009                     run 011, before the ECO
+====================================  ==========================  ==========================
+setup, SS                             -191.0 ps, 1,016 endpoints  -147.3 ps, 34 endpoints
+setup, TT                             met                         -27.8 ps, 1 endpoint
+hold, FF                              -28.7 ps, 72 endpoints      -24.4 ps, 26 endpoints
+hold, TT                              -17.1 ps, 14 endpoints      -9.9 ps, 3 endpoints
+pins over the slew limit, SS          186, worst 0.470 ns         108, worst 0.687 ns
+clock-pin slew, TT (sign-off)         193.6 ps on 175 pins        every item passes
+clock-pin slew, TT (clock_slew.tcl)   not measured                worst 44.1 ps on the SPEF
+flat skew SS / TT / FF                116.8 / 110.6 / 107.5 ps    121.2 / 116.4 / 113.5 ps
+flat insertion, SS                    311.0 to 427.8 ps           318.6 to 439.8 ps
+router violations                     1                           1
+IR drop VDD / VSS                     2.20% / 2.10%               2.20% / 2.10%
+====================================  ==========================  ==========================
+
+Setup. The three worst misses are scan inputs in func mode, which keep the locked port budget: from
+``scan_in[19]`` (input delay 377 ps) a 60 fF port wire reaches a pair of BUFx16f wire buffers from the flow's
+repair, and three hold buffers follow before the chain head (``hold10641``, ``hold8949``, ``hold8950``, 160 ps
+between them); the capture flop is clocked at 1,267 ps, and the path misses by 147.3 ps. Hold repair in the
+flow sees these ports with shift-mode hold and func-mode setup at once, since scan_en is free there. The
+worst data paths, stash status flops into the merge engine's ``search_sum``, miss by 39.3 ps and 22.3 ps; the
+1,016 data-path misses of run 009 are gone.
+
+Clock slew. Every clock item passes, so the pending row goes. The flat skew did not improve: both ends moved.
+The latest sinks are now the list engine's ``read_word`` registers (439.8 ps at SS, on the register tree next
+to the list macros), and the earliest the status flops of stash entry g_level[3].g_entry[0] (318.6 ps). The
+same ``read_word`` registers are where hold repair on the global routes stalled (-36.7 ps): their clock comes
+about 60 ps after the list macros' clock pins (fed at 378 to 386 ps on the tree's estimate), so the macros'
+read data meets a late capture clock. The cause of their late leaf is not yet traced.
+
+Electrical. 108 pins at SS are over 0.32 ns, worst ``wire10892/A`` (0.687 ns) and ``wire10900/A``: wire buffers of
+the flow's repair on long nets; why their input nets route slower than the global-route estimate was not
+read.
+
+IR drop. The figure is the one of run 009 to the digit, since the grid and the slice's power are unchanged.
+The sign-off command reports one terminal for each slice, at its centre (u_slice48 at (59.796, 29.703) um),
+and ``VDD.current.csv`` shows the slice's current concentrated near it: the M6-to-M7 crossings over u_slice48
+carry 88.8 mA in all, the largest 3.15 mA at (60.53, 19.80) um against a median of 6.3 uA. Summing current
+times resistance over the M7 segments (0.401 ohm a square, 0.64 um wide) of the strap at x = 60.70 um gives
+14.5 mV between the feed row at y = 20 um and the slice's south edge, and 12.1 mV between y = 20 and 40 um;
+the five straps nearest the centre carry most of the current (14.5 to 8.6 mV). So the drop builds up on the
+few M7 straps over the slice's centre, and more straps elsewhere would not move it. The share of the V6 cuts
+was not computed, since the current file does not give the cuts of each crossing.
+
 RUN_REST
