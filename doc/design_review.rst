@@ -230,7 +230,8 @@ finding names the run that covers its fix, or says that it is open.
      - The hold ECO's detailed route rerouted every net and crashed, because every routed net kept its guides
        and extraction in the same session spoiled the routed wires.
      - Extraction runs in a session of its own, and guides are kept only for nets whose wires were removed.
-     - run 008; its detailed route on the top not yet run through
+       On DRT-1231 the stage reads the pin from its log and reroutes that pin's net.
+     - runs 008 and 011
    * - I7
      - Flat timing read the slices' SPEF before the top's, so every net across a slice pin was only partly
        annotated.

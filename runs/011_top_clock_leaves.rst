@@ -182,4 +182,27 @@ the five straps nearest the centre carry most of the current (14.5 to 8.6 mV). S
 few M7 straps over the slice's centre, and more straps elsewhere would not move it. The share of the V6 cuts
 was not computed, since the current file does not give the cuts of each crossing.
 
+``signoff run signoff/lachute.toml --only lvs`` on the same final layout passed (7 of 7 items, 3 minutes);
+DRC was not run.
+
+The timing ECO on the routed database
+-------------------------------------
+
+``make final-top`` runs the ECO stage of run 008 on the routed database and then the final stage. On this
+layout, in its own timing (SPEF of the routed database, scan_en free), the routed top had setup -133.6 ps at
+SS on 33 endpoints and hold -24.4 ps at FF on 26. Setup repair (sizing) stopped with RSZ-0074 at 5 endpoints
+left; two hold rounds added 117 delay cells and cleared hold at both corners (FF +8.0 ps), while setup at SS
+went to -133.6 ps on 11 endpoints, since the hold cells sit on the same scan-input paths. 247 nets were
+rerouted.
+
+Its detailed route stopped once with DRT-1231 on a pin whose net was not touched::
+
+   [ERROR DRT-1231] Pin u_list/u_engine/u_stash/g_level\[0\].g_entry\[0\].status\[28\]$_DFF_P_/D does not have access point
+   [ERROR FLW-0964] eco: detailed route failed: DRT-1231
+
+This OpenROAD names the pin, not the net, and only the code reached the stage's caught message, so the retry
+of run 008 found no net to reroute. The stage now reads the pin from its own log, looks up its net, removes
+that net's wires, puts its guides back and routes again (once a net). On the second run the retry rerouted
+``net11032`` and the route went on (1,244 violations after its first pass).
+
 RUN_REST
