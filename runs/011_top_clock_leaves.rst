@@ -203,6 +203,30 @@ Its detailed route stopped once with DRT-1231 on a pin whose net was not touched
 This OpenROAD names the pin, not the net, and only the code reached the stage's caught message, so the retry
 of run 008 found no net to reroute. The stage now reads the pin from its own log, looks up its net, removes
 that net's wires, puts its guides back and routes again (once a net). On the second run the retry rerouted
-``net11032`` and the route went on (1,244 violations after its first pass).
+``net11032`` and the route went on: 1,244 violations after its first pass, then 546, 541 and 531, and 531
+again in each of the next five passes, when it was stopped (35 minutes after the stage started, 28.3 GB
+peak). The last pass left, by layer::
 
-RUN_REST
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+   CutSpcTbl            0      0      0      0      4      0      6      0      1      0      0
+   EOL                  0      2      0      5      0      3      0      0      0      0      0
+   Metal Spacing       76    128      0     13      0      1      0      1      0      0      1
+   Short                0     21      6     47      0     66      3     11      0     52      0
+   eolKeepOut           0     21      0     36      0     27      0      0      0      0      0
+
+The router writes its marker file only at its end, so where these lie is not known. 76 M1 spacing markers
+cannot come from wires on the 247 rerouted nets alone (no signal routes on M1), which points at the placement
+of the 117 new cells or at pins next to them; that is the next thing to read. The ECO's database was not
+written, so the final layout read by sign-off above is the one before the ECO.
+
+Not done
+--------
+
+- The ECO's routed result, and sign-off on it.
+- The scan-input setup misses in func mode and the hold buffers on those ports; the remaining data paths
+  (-39.3 ps); the 108 slew misses at wire buffers.
+- The flat skew (read_word registers late, by about 60 ps on the list macros' clock).
+- The IR grid change that the current file calls for (spreading a slice's current over more straps), and the
+  V6 share.
+- The router marker at the south scan ports over u_slice48.
+- DRC on the new layout; the top's whole sign-off run; the revised floorplan on the new base.

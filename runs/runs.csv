@@ -37,3 +37,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 36,lachute,global route (M2 halved over the whole die),,,,GRT-0116: 476 edges after 30 extra iterations,not routed,,011_top_clock_leaves.rst
 37,lachute,global route with the project's repair (congestion allowed at the end only),,,,GRT-0232 in the resizer's reroute,not routed,,011_top_clock_leaves.rst
 38,lachute,global route with the project's repair (placement estimate after repair),-74.5,-178.0,1.3,0,not routed,8967.6,011_top_clock_leaves.rst
+39,lachute,routed and finished before the ECO (sign-off slack; IR 2.20%),-147.3,,-24.4,0,1,8993.8,011_top_clock_leaves.rst
+40,lachute,timing ECO on the routed database (stopped: 531 violations unchanged over five passes),,,,,531 (router's count),,011_top_clock_leaves.rst

@@ -76,8 +76,9 @@ Open (signoff/pending lists each miss with its figure):
 - Top setup at SS: three scan inputs in func mode (worst -147.3 ps), whose port wires carry the flow's wire
   and hold buffers, and stash-to-merge data paths (-39.3 ps); 34 endpoints in all (run 011, before its ECO).
 - Top hold (-24.4 ps at FF on 26 endpoints) and 108 pins over the slew limit (worst 0.687 ns at wire buffers).
-  The timing ECO on the routed database met DRT-1231 in its detailed route on the run-011 layout; its retry now
-  reads the pin from the log (runs/011).
+  The timing ECO on the routed database clears hold in its own timing (117 delay cells), but its detailed route
+  met DRT-1231 on the run-011 layout; the retry now reads the pin from the log and reroutes its net, and the
+  route then stalled at 531 violations (76 of them M1 spacing) for five passes and was stopped (runs/011).
 - Top IR drop 2.20% VDD and 2.10% VSS against 2.0%: the sign-off command gives each slice one terminal at its
   centre, and the current climbs to the few M7 straps over it, so denser straps elsewhere do not move it.
 - Flat skew 121.2 ps at SS against the base's 90 ps, between the list engine's read_word registers (late)
