@@ -182,6 +182,9 @@ the five straps nearest the centre carry most of the current (14.5 to 8.6 mV). S
 few M7 straps over the slice's centre, and more straps elsewhere would not move it. The share of the V6 cuts
 was not computed, since the current file does not give the cuts of each crossing.
 
+On the same layout ``make vt-share`` gave SLVT 16.56% of the top's cells and 10.80% with the four slices
+(limit 25%, PASS) and ``make scan-flush`` traced all 96 chains (12,810 flops, PASS).
+
 ``signoff run signoff/lachute.toml --only lvs`` on the same final layout passed (7 of 7 items, 3 minutes);
 DRC was not run.
 

@@ -40,7 +40,7 @@ since the freeze are simulation-only checks and the bench, each named in its com
 | Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 137,723 keys of six runs | same RTL | `make bench-latency` |
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; about 1,991 worst case with 132 candidates a level | same RTL | doc/plan.rst |
 | Slice utilisation | 52% to 54% | 52.82% routed | same slices | scripts/slice_utilisation.py (runs/006) |
-| SLVT share | at most 25% of cells | slice 0.12%; top 16.43%, 10.61% with the slices (run 009) | not measured | scripts/vt_share.py (runs/009) |
+| SLVT share | at most 25% of cells | slice 0.12%; top 16.56%, 10.80% with the slices | not measured | scripts/vt_share.py (run 011, before its ECO) |
 | Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 318.6 to 439.8 ps at SS; skew 121.2 ps SS, 116.4 ps TT, 113.5 ps FF, between the list engine's read_word registers and a stash gate branch | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (run 011; runs/010) |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 2.20% VDD, 2.10% VSS, at the south slices | not comparable (no slice run under the revision's folder) | slice whole run; top run 011 |
 | Clock-pin slew at TT | 60 ps | top: every clock item of the sign-off command passes; worst 44.1 ps on the routed SPEF (193.6 ps in run 009) | 123 ps (base of run 006) | run 011 (`scripts/clock_slew.tcl`), runs/010 |
