@@ -215,8 +215,8 @@ finding names the run that covers its fix, or says that it is open.
        on the top
    * - I4
      - Clock leaves below the stash gates spanned up to 60 x 34 um, and up to 175 clock pins missed 60 ps of
-       slew at TT. The tree builder splits a gate's sinks by count; its cluster diameter holds only on the
-       register tree, so 20 um clusters (run 009) changed nothing below the gates.
+       slew at TT. The tree builder splits a gate's sinks by count, and the 20 um clusters of run 009 did not
+       bound the leaves below the gates.
      - Leaves over 20 um are cloned into one buffer for each 14 um cluster, and far leaf buffers move to their
        sinks (worst pin 105.8 to 31.8 ps on the tree's estimate).
      - run 011, clocks

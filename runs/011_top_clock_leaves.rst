@@ -21,8 +21,9 @@ placement estimate or on a SPEF. On the tree stage of this build before the chan
    clknet_3_4__leaf_.../g_level[2].g_entry[2].gated_clk  105.4 ps  driver ... (BUFx24_ASAP7_75t_L)  fanout 16  box 59.6 x 14.9 um
 
 So the slew is in the tree's structure, not only in routing. Below a gate the tree builder splits the sinks by
-count (an H-tree down to 15 sinks a leaf, ``Stop criterion found. Max number of sinks is 15``); the 20 um
-cluster diameter applies only to the register tree. A stash entry's 80 to 128 flops lie spread over the list
+count (an H-tree down to 15 sinks a leaf, ``Stop criterion found. Max number of sinks is 15``). Its log
+announces 20 um clusters for these nets as for the register tree, but gives a clustered sink count only for
+the register tree (7,938 sinks to 279), and the leaves below the gates show no 20 um bound. A stash entry's 80 to 128 flops lie spread over the list
 engine (up to 72 x 60 um), so a leaf of 13 to 16 flops spans up to 60 x 34 um, and the tree builder reports
 ``Average sink wire length 78 um`` for these nets. A few leaves were compact but had their buffer left at
 the H-tree's branch point up to 44 um away.
