@@ -1,9 +1,9 @@
 # lachute clock leaf cloning
 #
 # The tree builder splits the sinks of a clock net into leaves by count (at
-# most 15 a leaf), and clusters by distance only on the register tree. Below
-# the stash clock gates, whose flops lie spread over the list engine, leaves
-# of 13 to 16 flops then spanned up to 60 x 34 um, and their clock pins saw
+# most 15 a leaf), and its 20 um clusters did not bound the leaves below the
+# clock gates. Below the stash gates, whose flops lie spread over the list
+# engine, leaves of 13 to 16 flops then spanned up to 60 x 34 um, and their clock pins saw
 # up to 105.8 ps of slew at typical on the tree's own placement estimate
 # (193.6 ps once routed, in runs/009), against the 60 ps limit.
 #
