@@ -70,7 +70,7 @@ Closed:
   21,814 to 18,154; the detailed route took 33 minutes on 12 threads (25.7 GB).
 - Flat timing, the DRC marker map, `make views` for both revisions, and the ECO stages (runs 007 to 010), each
   with its damaged counterpart.
-- CI: `.ci/run` passed on a fresh clone of 7e47624 with an empty HOME in about 17 minutes.
+- CI: `.ci/run` passed on fresh clones of 7e47624 and 781d77e with an empty HOME in about 16 to 17 minutes.
 
 Open (signoff/pending lists each miss with its figure):
 - Top setup at SS: three scan inputs in func mode (worst -147.3 ps), whose port wires carry the flow's wire
@@ -108,8 +108,8 @@ This runs the reference model's checks, the list unit bench (`make list-test`), 
 lock,design,bench,mutants,coverage` for both levels, the saturation bench (`make bench-saturation`), the slice
 flow through placement with its constraint, macro and supply checks, the floorplan and scan check (and its
 failure on a damaged copy), `signoff run --early` on the placed slice and on the top's netlist, the key-to-write
-latency bench and the slice mutants' equivalence proofs, each with its damaged counterpart. From a fresh clone with an empty HOME, `.ci/run` took about 17 minutes at commit 7e47624
-on this machine, beside the top's global-route repair.
+latency bench and the slice mutants' equivalence proofs, each with its damaged counterpart. From a fresh clone with an empty HOME, `.ci/run` took about 16 minutes at commit 781d77e (and 17 minutes at 7e47624)
+on this machine.
 
 ## Other targets
 
