@@ -71,9 +71,12 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 # The M7 straps are 0.64 um wide (the widest that the rules allow) and come
 # every 3.333 um, 3.5 times the conductance of 0.544 um at 10 um. With those,
 # the bank current of a south slice ran along its straps from the chip's M8
-# rows 40 um apart and dropped 4.6% at the slice (limit 2.0%). The south pins
-# then need about 190 um of the south edge between the straps.
-export TOP_STRAP_PITCH = 3.333
+# rows 40 um apart and dropped 4.6% at the slice (limit 2.0%). At 3.333 um
+# the drop was 2.20% (runs/011): the sign-off command feeds each slice at its
+# centre, and the few straps over it carried that current, 14.5 of the
+# 15.4 mV on M7. Straps every 2.667 um put a quarter more of them there. The
+# south pins then need about 200 um of the south edge between the straps.
+export TOP_STRAP_PITCH = 2.667
 export TOP_STRAP_OFFSET = 2.0
 export TOP_STRAP_WIDTH = 0.64
 export TOP_STRAP_SPACING = 0.32

@@ -267,7 +267,12 @@ global_connect
 utl::info FLW 974 "eco: [llength $added] repeaters added on [llength $report_pins] report nets"
 
 # legalise the new cells alone
-# Every other cell is locked, so no base cell moves.
+# Every other cell is locked, so no base cell moves. The base keeps the
+# strip east of the list macros free by a placement blockage, which is
+# removed here so that the report buffers can stand in it.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {

@@ -94,13 +94,34 @@ foreach inst $lists {
   set x [expr {$x + $list_width + $list_channel}]
 }
 
+# keep the strip east of the list macros free
+# Left open, the placer filled it with list-engine and stash registers, and
+# the clock tree reached them with 50 um wires past the list macros: they
+# were the latest sinks of the top (read_word registers 436 to 440 ps at SS
+# against 318 ps for the earliest, runs/011). A soft blockage keeps the
+# global placer out of the strip and leaves it to the legaliser and to the
+# report buffers of the revised floorplan, whose stage removes it. A hard one
+# failed the detailed placer's check on the end caps and taps in the strip
+# (DPL-0004, 742 cells not in rows).
+set scale [$block getDbUnitsPerMicron]
+set strip_west [expr {round(($x - $list_channel) * $scale)}]
+set blockage [odb::dbBlockage_create $block $strip_west [expr {round($spine_bottom * $scale)}] \
+  [$core xMax] [expr {round($spine_top * $scale)}]]
+$blockage setSoft
+utl::info FLW 923 [format "floorplan: strip east of the list macros blocked from x %.2f um" \
+  [expr {$strip_west / double($scale)}]]
+
 # place pins
 # Top pins over a slice can only be on M7, the layer that crosses the slices.
 # Pins skip the M7 supply straps, which run over the whole die.
 set strap_pitch $::env(TOP_STRAP_PITCH)
 set strap_offset $::env(TOP_STRAP_OFFSET)
 set strap_span [expr {2 * $::env(TOP_STRAP_WIDTH) + $::env(TOP_STRAP_SPACING)}]
-set pin_step 0.256
+# Pins stand three M7 tracks apart. At four (0.256 um) the 298 south pins
+# took 187 um between straps every 3.333 um; with straps every 2.667 um they
+# would have run off the die (-31 to 273 um), and at three tracks they take
+# about 227 um.
+set pin_step 0.192
 set die_middle [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2}]
 
 # place key pins on the west edge
@@ -128,6 +149,13 @@ place_pin_span $south_pins bottom $die_middle $pin_step M7 $strap_pitch $strap_o
 set placed [expr {[llength $key_pins] + [llength $report_pins] + [llength $south_pins]}]
 if {$placed != [llength [$block getBTerms]]} {
   error "floorplan: placed $placed of [llength [$block getBTerms]] ports"
+}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]
+      || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+    error "floorplan: port [$bterm getName] lies outside the die"
+  }
 }
 
 # swap in scan flops

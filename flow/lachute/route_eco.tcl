@@ -137,15 +137,6 @@ proc eco_changes {block before} {
   return $changes
 }
 
-# restore a net's global route guides
-proc eco_restore_guides {net saved} {
-  foreach record $saved {
-    lassign $record layer via_layer box congested on_term
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsConnectedToTerm $on_term
-  }
-}
-
 # time the routed database
 eco_parasitics $spef
 eco_slack "routed"
@@ -211,7 +202,14 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set cell [lindex $delay_cells [expr {min(3, int($need / 10))}]]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    # The cell goes to the pin itself. At its instance's origin, a macro pin's
+    # delay cell stood up to 55 um from the pin, and the weak cell then drove
+    # that wire (wd_in[53] of a list macro: 15.9 fF, 194 ps, setup -141.9 ps
+    # after the route, runs/012).
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    }
     insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
@@ -243,7 +241,14 @@ set touched [dict get $changes nets]
 utl::info FLW 962 [format "eco: %d cells added, %d resized, %d removed, %d nets to reroute" \
   [dict get $changes added] [dict get $changes resized] [dict get $changes removed] [llength $touched]]
 
-# unroute the nets whose pins changed or moved
+# unroute every signal net
+# With only the touched nets unrouted and the others' guides set aside, the
+# router could not move the untouched wires next to the new cells, and the
+# run on the layout of runs/011 stalled at 531 violations (76 of them M1
+# spacing) for five passes. Every signal wire is now removed and every net
+# keeps its guides, so the router works as in the stage that routed the
+# base, from the first global route plus the incremental one for the
+# touched nets.
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -253,91 +258,32 @@ foreach name $touched {
 
 global_route -end_incremental
 
-# keep the router off the untouched nets
-# Every routed net still carries its guides from the first global route, and
-# the detailed router reroutes each net that has guides over its old wires.
-# The routed nets' guides are set aside, so only the unrouted nets are routed.
-set guides [dict create]
 set unguided 0
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
-    set saved {}
-    foreach guide [$net getGuides] {
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                       [$guide isCongested] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $saved
-    $net clearGuides
-  } elseif {[llength [$net getGuides]] == 0
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  if {[llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unguided
   }
 }
 if {$unguided > 0} {
-  utl::error FLW 963 "eco: $unguided unrouted nets have no global route"
+  utl::error FLW 963 "eco: $unguided nets have no global route"
 }
+utl::info FLW 971 "eco: wires of $unrouted more nets removed, every net keeps its guides"
 
-# route the changes
-# The router can stop with DRT-1231 on a pin next to the changes whose net
-# was not touched. That net's wires are removed, its guides put back, and
-# the route is run again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt -verbose 1]
-set attempt 0
-set rerouted {}
-while {[llength $touched] > 0 && [catch {detailed_route {*}$route_args} message]} {
-  incr attempt
-  # The message names each net ("net NAME"). This OpenROAD gives only the
-  # code in the message and names the pin in the log ("Pin INST/TERM does not
-  # have access point", runs/011), so the stage's log is read too and the
-  # pin's net looked up. Names are kept as list elements, since they hold
-  # backslashes, and a net is rerouted once.
-  set text $message
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {[file exists $log]} {
-    set channel [open $log]
-    append text "\n" [read $channel]
-    close $channel
-  }
-  set names {}
-  foreach {match name} [regexp -all -inline -- {net (\S+)} $message] {
-    lappend names [string trimright $name .]
-  }
-  foreach {match pin_name} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend names [[$iterm getNet] getName]
-    }
-  }
-  set fresh {}
-  foreach name [lsort -unique $names] {
-    if {$name ni $rerouted} {
-      lappend fresh $name
-    }
-  }
-  if {![string match *DRT-1231* $message] || $fresh eq "" || $attempt == 3} {
-    utl::error FLW 964 "eco: detailed route failed: $message"
-  }
-  foreach name $fresh {
-    lappend rerouted $name
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![dict exists $guides $name]} {
-      utl::error FLW 965 "eco: DRT-1231 on net $name, which cannot be rerouted"
-    }
-    utl::warn FLW 966 "eco: DRT-1231 on net $name, rerouting it"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    eco_restore_guides $net [dict get $guides $name]
-    dict unset guides $name
-  }
+# route every net
+# The earlier form of this stage kept the untouched wires and met DRT-1231
+# on an untouched pin (runs/011); with every net rerouted the router finds
+# pin access for every pin afresh, so a failure here is a fault of its own.
+set route_args [list -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt \
+  {*}$::env(DETAILED_ROUTE_ARGS)]
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::error FLW 964 "eco: detailed route failed: $message"
 }
 if {![design_is_routed]} {
   utl::error FLW 967 "eco: nets are left unrouted"
@@ -348,7 +294,7 @@ if {[file exists $::env(REPORTS_DIR)/route_eco_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
-utl::info FLW 968 "eco: $violations routing violations, $attempt reroutes after DRT-1231"
+utl::info FLW 968 "eco: $violations routing violations"
 
 # fill and connect supplies
 check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
@@ -356,10 +302,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# put the guides back
-dict for {name saved} $guides {
-  eco_restore_guides [$block findNet $name] $saved
-}
 utl::info FLW 969 "eco: [expr {[clock seconds] - $start}] s to the routed result"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 

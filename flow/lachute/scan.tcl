@@ -49,6 +49,7 @@ for {set chain 16} {$chain < 96} {incr chain} {
 }
 scan_buffer_outputs $outputs
 scan_move_port_buffers $outputs
+scan_keep_port_nets $inputs $outputs
 
 # connect the new buffers
 global_connect
