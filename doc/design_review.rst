@@ -199,7 +199,11 @@ finding names the run that covers its fix, or says that it is open.
      - Scan-input buffers were legalised into the south channel, so each port wire climbed over a slice, ran
        along the spine and came back down (75 fF, 1.128 ns of slew, setup -208.7 ps in func mode).
      - Each scan port buffer stands at the spine edge above its pin, and chain heads are chosen from there.
-     - run 009, electrical and slack
+       In run 011 the buffers of pins under an expansion table still climbed over the table (106 um of port
+       wire), and the flow's wire and hold buffers on the port nets were legalised into the channel: a
+       buffer now passes a table sideways, every port net over a slice (the flow's port buffers too) is
+       kept to its buffer alone, and scan output buffers are BUFx4f.
+     - runs 009 and 012, electrical and slack
    * - I2
      - Scan chains crossed between clock-gate branches whose arrivals differ, so shift missed hold by 60.5 ps
        after 3,303 hold buffers.
@@ -229,9 +233,10 @@ finding names the run that covers its fix, or says that it is open.
    * - I6
      - The hold ECO's detailed route rerouted every net and crashed, because every routed net kept its guides
        and extraction in the same session spoiled the routed wires.
-     - Extraction runs in a session of its own, and guides are kept only for nets whose wires were removed.
-       On DRT-1231 the stage reads the pin from its log and reroutes that pin's net.
-     - runs 008 and 011
+     - Extraction runs in a session of its own. With guides kept only for the touched nets, the route met
+       DRT-1231 on an untouched pin and, once past it, stalled at 531 violations (run 011); every signal
+       wire is now removed and every net keeps its guides, and the router works as in the routing stage.
+     - runs 008, 011 and 012
    * - I7
      - Flat timing read the slices' SPEF before the top's, so every net across a slice pin was only partly
        annotated.
@@ -264,3 +269,21 @@ finding names the run that covers its fix, or says that it is open.
        gaining (after the tree: key[33] at -47 ps; on the global routes: read_word[24] at -36.7 ps).
      - Open: repair is bounded (5% after the tree, 1% on the global routes) and caught at its bound.
      - run 011
+   * - I13
+     - The latest clk sinks of the top (323.5 to 439.8 ps on the register tree alone, run 011) were
+       registers placed in the strip east of the list macros, which the floorplan keeps for the revision's
+       report buffers; their leaves were fed from 50 um away past the macros, 120 to 130 ps across one stage.
+     - A soft placement blockage keeps the global placer out of the strip; the revision removes it.
+     - run 012, flat timing
+   * - I14
+     - The ECO put each hold delay cell at its endpoint's instance origin, so a list macro's input pin got a
+       weak delay cell at the macro's corner, 55 um from the pin, which then drove that wire (setup -141.9 ps
+       after the route).
+     - The cell stands at the pin.
+     - run 012
+   * - I15
+     - Closer M7 straps (every 2.667 um) for the IR drop need the south pins three tracks apart, and the
+       global router then had no M7 capacity over the slices in many columns (overflow not clearing).
+     - Open: the pitch stays at 3.333 um and the IR drop at 2.20%; the slice's current reaches the few straps
+       over its centre.
+     - run 012, ir

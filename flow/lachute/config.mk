@@ -74,9 +74,12 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 # rows 40 um apart and dropped 4.6% at the slice (limit 2.0%). At 3.333 um
 # the drop was 2.20% (runs/011): the sign-off command feeds each slice at its
 # centre, and the few straps over it carried that current, 14.5 of the
-# 15.4 mV on M7. Straps every 2.667 um put a quarter more of them there. The
-# south pins then need about 200 um of the south edge between the straps.
-export TOP_STRAP_PITCH = 2.667
+# 15.4 mV on M7. Straps every 2.667 um, with the south pins three tracks
+# apart to fit between them, left the global router no M7 capacity in many
+# columns over the slices (1,345 edges of capacity 0, overflow not clearing,
+# runs/012), so the pitch stays at 3.333 um. The south pins need about
+# 190 um of the south edge between the straps.
+export TOP_STRAP_PITCH = 3.333
 export TOP_STRAP_OFFSET = 2.0
 export TOP_STRAP_WIDTH = 0.64
 export TOP_STRAP_SPACING = 0.32

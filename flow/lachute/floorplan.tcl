@@ -117,11 +117,10 @@ utl::info FLW 923 [format "floorplan: strip east of the list macros blocked from
 set strap_pitch $::env(TOP_STRAP_PITCH)
 set strap_offset $::env(TOP_STRAP_OFFSET)
 set strap_span [expr {2 * $::env(TOP_STRAP_WIDTH) + $::env(TOP_STRAP_SPACING)}]
-# Pins stand three M7 tracks apart. At four (0.256 um) the 298 south pins
-# took 187 um between straps every 3.333 um; with straps every 2.667 um they
-# would have run off the die (-31 to 273 um), and at three tracks they take
-# about 227 um.
-set pin_step 0.192
+# Pins stand four M7 tracks apart. At three, with straps every 2.667 um, the
+# global router found no M7 capacity over the slices in many columns
+# (runs/012).
+set pin_step 0.256
 set die_middle [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2}]
 
 # place key pins on the west edge

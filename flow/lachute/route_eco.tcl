@@ -158,6 +158,19 @@ remove_fillers
 global_route -start_incremental
 set before [eco_snapshot $block]
 
+# repair slew and capacitance on the extracted wires
+# The routed layout of runs/011 had pins over the slew limit at SS that the
+# estimates before routing had passed, such as the 30 or so loads of one
+# list-filter net at 0.353 ns. The repair works on the extracted wires of
+# this session and may stop with RSZ-0074 on a net it has changed, like the
+# setup repair below; it then keeps what it has done.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  utl::warn FLW 978 "eco: design repair stopped: $message"
+}
+
 # repair setup on the data paths
 # The scan inputs run unbuffered from the edge to their first flops, which
 # placement has to mend. Their paths are left out here so that the repair

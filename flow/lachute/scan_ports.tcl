@@ -125,7 +125,7 @@ proc scan_move_port_buffers {ports} {
     $buffer setPlacementStatus PLACED
     incr moved
   }
-  utl::info FLW 907 "scan: $moved scan port buffers moved clear of the blocks"
+  utl::info FLW 907 "scan: $moved port buffers moved clear of the blocks"
 }
 
 # Keep each scan port's wire to its port buffer alone
@@ -158,5 +158,5 @@ proc scan_keep_port_nets {inputs outputs} {
     $net setDoNotTouch 1
     incr kept
   }
-  utl::info FLW 908 "scan: $kept scan port nets kept to their port buffers"
+  utl::info FLW 908 "scan: $kept port nets kept to their port buffers"
 }
