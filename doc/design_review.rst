@@ -199,11 +199,12 @@ finding names the run that covers its fix, or says that it is open.
      - Scan-input buffers were legalised into the south channel, so each port wire climbed over a slice, ran
        along the spine and came back down (75 fF, 1.128 ns of slew, setup -208.7 ps in func mode).
      - Each scan port buffer stands at the spine edge above its pin, and chain heads are chosen from there.
-       In run 011 the buffers of pins under an expansion table still climbed over the table (106 um of port
-       wire), and the flow's wire and hold buffers on the port nets were legalised into the channel: a
-       buffer now passes a table sideways, every port net over a slice (the flow's port buffers too) is
-       kept to its buffer alone, and scan output buffers are BUFx4f.
-     - runs 009 and 012, electrical and slack
+       Open in part: in run 011 the buffers of pins under an expansion table still climbed over the table,
+       and the flow's wire and hold buffers on the port nets were legalised into the channel. Keeping the
+       port nets to buffers at the spine edge (run 012) left the global router without a path, since it
+       counts about a quarter of the free M7 over the slices; the port handling of run 011 stands, and 14
+       scan-input pins still miss the slew limit (worst 0.417 ns), while setup now passes.
+     - runs 009 and 012, electrical
    * - I2
      - Scan chains crossed between clock-gate branches whose arrivals differ, so shift missed hold by 60.5 ps
        after 3,303 hold buffers.
@@ -273,8 +274,9 @@ finding names the run that covers its fix, or says that it is open.
      - The latest clk sinks of the top (323.5 to 439.8 ps on the register tree alone, run 011) were
        registers placed in the strip east of the list macros, which the floorplan keeps for the revision's
        report buffers; their leaves were fed from 50 um away past the macros, 120 to 130 ps across one stage.
-     - A soft placement blockage keeps the global placer out of the strip; the revision removes it.
-     - run 012, flat timing
+     - A soft placement blockage keeps the global placer out of the strip; the revision removes it. Flat
+       skew 75.9 ps at SS, 70.1 ps TT, 72.0 ps FF.
+     - run 012, flat timing (before its ECO)
    * - I14
      - The ECO put each hold delay cell at its endpoint's instance origin, so a list macro's input pin got a
        weak delay cell at the macro's corner, 55 um from the pin, which then drove that wire (setup -141.9 ps
@@ -283,7 +285,8 @@ finding names the run that covers its fix, or says that it is open.
      - run 012
    * - I15
      - Closer M7 straps (every 2.667 um) for the IR drop need the south pins three tracks apart, and the
-       global router then had no M7 capacity over the slices in many columns (overflow not clearing).
+       global router, which counts about a quarter of the free M7 over the slices, did not clear its
+       overflow.
      - Open: the pitch stays at 3.333 um and the IR drop at 2.20%; the slice's current reaches the few straps
        over its centre.
      - run 012, ir

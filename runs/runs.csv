@@ -39,3 +39,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 38,lachute,global route with the project's repair (placement estimate after repair),-74.5,-178.0,1.3,0,not routed,8967.6,011_top_clock_leaves.rst
 39,lachute,routed and finished before the ECO (sign-off slack; IR 2.20%),-147.3,,-24.4,0,1,8993.8,011_top_clock_leaves.rst
 40,lachute,timing ECO on the routed database (stopped: 531 violations unchanged over five passes),,,,,531 (router's count),,011_top_clock_leaves.rst
+41,lachute,global route (straps every 2.667 um; pins three tracks apart),,,,GRT-0116: 5 edges at the south channel's mouth,not routed,,012_top_port_buffers.rst
+42,lachute,global route (all north and south port buffers at the spine edge),,,,overflow not clearing (4426 edges after 20 iterations),not routed,,012_top_port_buffers.rst
+43,lachute,clock tree (strip east of the list macros blocked),18.2,0.0,8.6,not routed,not routed,8756.9,012_top_port_buffers.rst
+44,lachute,global route with the project's repair (route estimate after repair),-26.0,-26.0,9.9,0,not routed,8813.9,012_top_port_buffers.rst
+45,lachute,routed and finished before the ECO (sign-off slack passes; figures not read; flat skew 75.9 ps),,,,0,0,,012_top_port_buffers.rst
+46,lachute,timing ECO on the routed database and final (ECO own timing; sign-off slack and routing pass),32.8,0.0,6.0,0,0,,012_top_port_buffers.rst

@@ -20,17 +20,3 @@ set region [list [expr {[$core xMin] / double($dbu)}] [expr {$south / double($db
   [expr {[$core xMax] / double($dbu)}] [expr {$north / double($dbu)}]]
 utl::info FLW 962 "grt layers: M2 adjustment 0.5 in the spine, $region um"
 set_global_routing_region_adjustment $region -layer M2 -adjustment 0.5
-
-# open the strip under the south slices
-# With the south pins three M7 tracks apart (runs/012), the nets of the ring
-# and scan pins west of the south channel ran along that strip to the channel,
-# and the global route ended with five edges one track over capacity at the
-# channel's mouth (x 115.7 to 116.9 um, y 0 to 1.7 um; GRT-0116). The strip
-# below the slices keeps its whole capacity on every layer.
-set die [$block getDieArea]
-set strip [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-  [expr {[$die xMax] / double($dbu)}] [expr {[[[$block findInst u_slice48] getBBox] yMin] / double($dbu)}]]
-utl::info FLW 977 "grt layers: no adjustment in the strip under the south slices, $strip um"
-foreach layer {M2 M3 M4 M5 M6} {
-  set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.0
-}

@@ -49,35 +49,6 @@ for {set chain 16} {$chain < 96} {incr chain} {
 }
 scan_buffer_outputs $outputs
 scan_move_port_buffers $outputs
-scan_keep_port_nets $inputs $outputs
-
-# move the flow's port buffers on the north and south edges
-# The flow buffers every other port before placement, and the legaliser put
-# the buffers of pins over a slice at the foot of the nearest channel. The
-# nets of the slices' scan inputs (scan_in[0] to scan_in[15], pins from 15 um)
-# and the ring pins then ran up to 100 um along the 1.08 um strip under the
-# south slices, which the global route could not clear (GRT-0116, five edges
-# at the south channel's mouth, runs/012). These buffers now stand at the
-# spine edge above their pins too, with their port nets kept the same way.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set port_inputs {}
-set port_outputs {}
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  if {[$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch]} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![scan_is_buffer [[lindex $iterms 0] getInst]]} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend port_inputs [$bterm getName]
-  } else {
-    lappend port_outputs [$bterm getName]
-  }
-}
-scan_move_port_buffers [concat $port_inputs $port_outputs]
-scan_keep_port_nets $port_inputs $port_outputs
 
 # connect the new buffers
 global_connect

@@ -8,7 +8,7 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 011: slices and macros in orange, cells in blue, pins in red](doc/images/lachute_routed.png)
+![routed top of run 011 before its ECO: slices and macros in orange, cells in blue, pins in red](doc/images/lachute_routed.png)
 
 Two revisions are handed to chip integration. The base revision has the report bus on the north edge. The
 revised floorplan moves it to the east edge and raises the key input delay to 490 ps and the report output
@@ -22,17 +22,17 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 
 Neither revision is signed off. The slice signs off: its whole `signoff run` gave SIGNOFF PASS at commit
 43d82c0 (runs/009_top_rebuild.rst) and again on its rebuild from an empty build folder (run 011). The top was
-rebuilt to its routed layout with the flow scripts of commit 252d971 (run 011,
-runs/011_top_clock_leaves.rst) and read by the sign-off command's timing, electrical, clock, routing, placement
-and IR checks on its final layout before the timing ECO: every clock item now passes, and it still misses
-setup on 34 endpoints (worst three scan inputs in func mode), hold on 26 endpoints at FF, the slew limit on
-108 pins, the IR limit, one router marker, and the flat skew. The revised floorplan (run 010) was made on the
-earlier base of run 006. Each miss stands in signoff/pending with its figure. The RTL is frozen; the changes
-since the freeze are simulation-only checks and the bench, each named in its commit.
+rebuilt with `make final-top` (run 012, runs/012_top_port_buffers.rst; flow scripts of the commit that lands
+that record) through its routed layout, the timing ECO and the final stage. On the final layout the sign-off
+command's slack and routing checks pass (setup and hold at every corner in both modes, no router marker), and
+on the layout before the ECO its clock and placement checks pass too; the flat skew meets the base's 90 ps.
+The top still misses the slew limit on 14 scan-input pins and the IR limit (2.20%), and its whole sign-off run
+(DRC, LVS, levels and function checks on this layout) was not made. The revised floorplan (run 010) was made
+on the earlier base of run 006. Each miss stands in signoff/pending with its figure. The RTL is frozen.
 
 | Target | Goal | Base revision | Revised floorplan | Run, commit |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +86.3 ps, hold +14.3 ps (FF); top: setup -147.3 ps at SS on 34 endpoints (scan inputs in func mode; data paths -39.3 ps), -27.8 ps at TT on 1; hold -24.4 ps at FF on 26 endpoints | the base of run 006, not yet rebuilt: scan inputs -208.5 ps, report_ready -95.4 ps against its 490 ps budget | slice whole run (run 011); top run 011 at 252d971, before its ECO; revision runs/010 |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +86.3 ps, hold +14.3 ps (FF); top: every slack item of the sign-off command passes on the final layout (setup and hold, three corners, func and shift); the ECO's own timing gives +32.8 ps setup at SS and +6.0 ps hold at FF | the base of run 006, not yet rebuilt: scan inputs -208.5 ps, report_ready -95.4 ps against its 490 ps budget | slice whole run (run 011); top run 012 (`--only slack`); revision runs/010 |
 | Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,522 top and 6,788 a slice at synthesis | same netlist | `signoff --only size`, slice whole run |
 | Outline | at most 57,195 um2 top, 6,651 um2 slice | 246.888 x 231.66 um (57,194 um2), slice 117.288 x 56.70 um (6,650 um2) | same | slice whole run; doc/plan.rst |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | same | runs/003_clean_rebuild.rst |
@@ -40,11 +40,11 @@ since the freeze are simulation-only checks and the bench, each named in its com
 | Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 137,723 keys of six runs | same RTL | `make bench-latency` |
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; about 1,991 worst case with 132 candidates a level | same RTL | doc/plan.rst |
 | Slice utilisation | 52% to 54% | 52.82% routed | same slices | scripts/slice_utilisation.py (runs/006) |
-| SLVT share | at most 25% of cells | slice 0.12%; top 16.56%, 10.80% with the slices | not measured | scripts/vt_share.py (run 011, before its ECO) |
-| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 318.6 to 439.8 ps at SS; skew 121.2 ps SS, 116.4 ps TT, 113.5 ps FF, between the list engine's read_word registers and a stash gate branch | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (run 011; runs/010) |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 2.20% VDD, 2.10% VSS, at the south slices | not comparable (no slice run under the revision's folder) | slice whole run; top run 011 |
-| Clock-pin slew at TT | 60 ps | top: every clock item of the sign-off command passes; worst 44.1 ps on the routed SPEF (193.6 ps in run 009) | 123 ps (base of run 006) | run 011 (`scripts/clock_slew.tcl`), runs/010 |
-| DRC, LVS, routing | clean | slice: pass; top: the router left 1 M3 spacing marker at a scan port over u_slice48, as in run 009; DRC and LVS not rerun since run 006 | routing, DRC and LVS failed: the stage's first run lost its patch wires | run 011, runs/010 |
+| SLVT share | at most 25% of cells | slice 0.12%; top 16.67%, 10.79% with the slices | not measured | scripts/vt_share.py (run 012, before its ECO) |
+| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 330.5 to 406.4 ps at SS; skew 75.9 ps SS, 70.1 ps TT, 72.0 ps FF (PASS) | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (run 012 before its ECO; runs/010) |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 2.20% VDD, 2.10% VSS, at the south slices | not comparable (no slice run under the revision's folder) | slice whole run; top run 012 before its ECO |
+| Clock-pin slew at TT | 60 ps | top: every clock item of the sign-off command passes (run 012 before its ECO, and run 011); worst 44.1 ps on the routed SPEF of run 011 | 123 ps (base of run 006) | runs 011 and 012, runs/010 |
+| DRC, LVS, routing | clean | slice: pass; top: routing passes on the final layout (0 router violations in the route and in the ECO); LVS passed on run 011's layout; DRC not rerun since run 006 | routing, DRC and LVS failed: the stage's first run lost its patch wires | run 012, runs/010 |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20; slice 27 of 30 (90%), 18 of 20 | same RTL | slice whole run (run 011); CI |
 | Coverage | 90% lines and branches | slice 98.6% lines, 97.9% branches; top 99.3% lines (CI) | same RTL | slice whole run; CI |
 | Touched instances, clock arrivals (ECO) | at most 4%, within 5 ps | | 405 of 69,353 (0.58%); 4.28 ps SS, 3.06 ps FF | runs/010 |
@@ -62,10 +62,13 @@ Closed:
 - The slice: SIGNOFF PASS in a whole run at 43d82c0, and again on its rebuild from an empty build folder in
   run 011 (17 minutes to its views on 4 threads, 11 minutes for the whole sign-off run).
 - Top clock-pin slew: leaves below the stash gates are cloned by 14 um cluster and every clock item of the
-  sign-off command passes (run 011; 193.6 ps on 175 pins in run 009).
-- Top data paths after extraction: the repair on the global routes now runs through (the project's own script,
-  congestion allowed through its incremental session); the 1,016 setup misses of run 009 fell to 34, of
-  which the data paths miss by at most 39.3 ps (run 011).
+  sign-off command passes (runs 011 and 012).
+- Top timing: every slack item of the sign-off command passes on the final layout of run 012 (setup and hold at
+  SS, TT and FF in func and shift mode), after the repair on the global routes and the timing ECO, which now
+  reroutes every net from its guides (0 router violations).
+- Flat skew: 75.9 ps at SS (70.1 TT, 72.0 FF) against the base's 90 ps, since the strip east of the list
+  macros is kept from the placer (run 012; 121.2 ps in run 011).
+- Routing: no router violation in the route or in the ECO of run 012.
 - Top route time: half of M2 held back from the global router in the spine cut the first-pass violations from
   21,814 to 18,154; the detailed route took 33 minutes on 12 threads (25.7 GB).
 - Flat timing, the DRC marker map, `make views` for both revisions, and the ECO stages (runs 007 to 010), each
@@ -73,25 +76,20 @@ Closed:
 - CI: `.ci/run` passed on fresh clones of 7e47624 and 781d77e with an empty HOME in about 16 to 17 minutes.
 
 Open (signoff/pending lists each miss with its figure):
-- Top setup at SS: three scan inputs in func mode (worst -147.3 ps), whose port wires carry the flow's wire
-  and hold buffers, and stash-to-merge data paths (-39.3 ps); 34 endpoints in all (run 011, before its ECO).
-- Top hold (-24.4 ps at FF on 26 endpoints) and 108 pins over the slew limit (worst 0.687 ns at wire buffers).
-  The timing ECO on the routed database clears hold in its own timing (117 delay cells), but its detailed route
-  met DRT-1231 on the run-011 layout; the retry now reads the pin from the log and reroutes its net, and the
-  route then stalled at 531 violations (76 of them M1 spacing) for five passes and was stopped (runs/011).
+- Top slew: 14 pins over the limit at SS (worst `scan_in_30_buffer/A` 0.417 ns), all scan-input port wires.
+  Keeping those nets to buffers at the spine edge left the global router without a path, since it counts about
+  a quarter of the free M7 over the slices (runs/012); the cause of that is not yet found.
 - Top IR drop 2.20% VDD and 2.10% VSS against 2.0%: the sign-off command gives each slice one terminal at its
-  centre, and the current climbs to the few M7 straps over it, so denser straps elsewhere do not move it.
-- Flat skew 121.2 ps at SS against the base's 90 ps, between the list engine's read_word registers (late)
-  and a stash gate branch (early).
-- One router marker at a scan port over u_slice48, at the same height in two builds (a pin-access fault at the
-  south edge).
+  centre, and the current climbs to the few M7 straps over it. Closer straps (2.667 um) need the south pins
+  closer, which the global router could not route.
+- The top's whole sign-off run on the layout of run 012 (DRC, LVS, levels, function checks, record) was not
+  made, the clock, IR and placement checks and the project's scripts were run on its layout before the ECO
+  only, and the layout picture is still that of run 011.
 - The revised floorplan on the new base (its stage must be rerun, and report_ready misses its 490 ps budget by
   95.4 ps on the base's enable tree); `make views` on the new layout.
-- `make signoff` has not been run from a clean checkout. From run 011 on a quiet machine: the slice to its
-  views 17 minutes and its whole sign-off 11 minutes; the top about 2 hours from synthesis to the routed
-  layout on 12 threads, summed from its stage logs (tree 17 minutes, global route with repair 52 minutes,
-  detailed route 33 minutes), and its final stage 4 minutes; the top's whole sign-off has not been timed
-  since run 006 (about an hour).
+- `make signoff` has not been run from a clean checkout. Run 012 on this machine: the top's tree 17 minutes,
+  global route with repair 79 minutes, detailed route 35.5 minutes (25.3 GB), the ECO stage about 40 minutes,
+  final about 5 minutes (12 threads).
 
 ## Required tools
 
