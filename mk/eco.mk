@@ -20,13 +20,18 @@ ECO_BASE_SLICE ?= $(SLICE)
 # repeaters on the report nets
 ECO_REPEATER := BUFx6f_ASAP7_75t_L
 ECO_REPEATER_SPACING := 110
+# setup margin of the repair from report_ready, in ps
+ECO_SETUP_MARGIN := 25
+# The revision runs on the base's fixed thread count, since the routers give
+# other results on another count.
+ECO_CORES := $(TOP_CORES)
 
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(CURDIR)/$(ECO) \
-	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(1)
+	NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(1)
 
 $(ECO)/stamps/eco.hash: FORCE
-	@scripts/stamp.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) flow/lachute/eco_revision.tcl \
+	@scripts/stamp.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) flow/lachute/eco_revision.tcl flow/lachute/eco_lib.tcl \
 		constraints/lachute_eco.func.sdc constraints/lachute.func.sdc constraints/lachute.derate.sdc
 
 eco-revision: $(ECO)/eco.done
@@ -40,7 +45,8 @@ $(ECO)/eco.done: $(ECO)/stamps/eco.hash
 	cp $(ECO_BASE_SYNTH) $(ECO)/1_synth.v
 	cp constraints/lachute_eco.func.sdc $(ECO_RESULTS)/eco_revision.sdc
 	$(call orfs_eco,run RUN_SCRIPT=$(CURDIR)/flow/lachute/eco_revision.tcl RUN_LOG_NAME_STEM=eco_revision \
-		ECO_REPEATER=$(ECO_REPEATER) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING))
+		ECO_REPEATER=$(ECO_REPEATER) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 	$(call orfs_eco,do-gds)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO)/
 	touch $@

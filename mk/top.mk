@@ -12,7 +12,7 @@ $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 $(TOP)/stamps/eco.hash: $(TOP)/stamps/route.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl
+	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/eco_lib.tcl
 
 $(TOP)/stamps/final.hash: $(TOP)/stamps/eco.hash FORCE
 	@scripts/stamp.sh $@ $<

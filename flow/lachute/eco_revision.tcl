@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIBRARY)/floorplan.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 # load the routed base
 # Port budgets count from the mean clock arrival, so the revised SDC is read
@@ -293,42 +294,77 @@ report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -for
 report_checks -path_delay max -from [get_ports report_ready] -format end -group_path_count 5
 report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -fields {cap slew}
 
-# reroute the touched nets
-foreach net [lsort -unique $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+# repair setup from report_ready
+# On the routed base of runs/012 at the revised 490 ps budget, report_ready
+# already misses by 35.5 ps at SS with its base pin on the north edge: the
+# report streamer's enable fans out through a NOR2x2 (28 loads), a NAND2x2
+# (22) and a BUFx3 (40) to about 100 skid registers. The repeaters to the
+# east pin add to that (in runs/010, 123 ps from the pin). The repair sees
+# the paths from the input ports other than the scan inputs: those from
+# registers and scan inputs are set false for it and restored after it,
+# since the placement estimate of the routed base is not what sign-off
+# times, and the scan inputs' estimate is far off (runs/012). Its margin
+# covers the placement estimate, which was 3 ps kinder than the extraction
+# on this path in runs/010.
+set_dont_use $::env(DONT_USE_CELLS)
+set before [eco_snapshot $block]
+set sdc_before $::env(RESULTS_DIR)/eco_revision_before_repair.sdc
+set sdc_after $::env(RESULTS_DIR)/eco_revision_after_repair.sdc
+write_sdc -no_timestamp $sdc_before
+set scan_inputs [get_ports {scan_in[*]}]
+set_false_path -setup -from [all_registers]
+set_false_path -setup -from $scan_inputs
+report_checks -path_delay max -format end -group_path_count 5
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_path_exceptions -setup -from [all_registers]
+unset_path_exceptions -setup -from $scan_inputs
+# Removing an exception removes every exception that shares a start point
+# with it, so the constraints must come out as they went in.
+write_sdc -no_timestamp $sdc_after
+set files {}
+foreach name [list $sdc_before $sdc_after] {
+  set channel [open $name]
+  lappend files [read $channel]
+  close $channel
 }
-global_route -end_incremental
+if {[lindex $files 0] ne [lindex $files 1]} {
+  utl::error FLW 978 "eco: the constraints differ after the repair ($sdc_before, $sdc_after)"
+}
 
-# Detailed routing can stop on a pin that has no access point (DRT-1231),
-# also on nets the ECO did not touch. Their wires are destroyed as well and
-# the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_revision_drc.rpt -verbose 1
-  } message]
-  if {!$failed} break
-  if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-    error "eco: detailed_route failed: $message"
-  }
-  set cleared 0
-  foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/(\S+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  utl::warn FLW 975 "eco: detailed_route stopped ($message), $cleared more nets cleared"
-  if {$cleared == 0} {
-    error "eco: detailed_route failed: $message"
+# legalise the repair's new and resized cells, every other cell locked
+set changes [eco_changes $block $before]
+array unset moving
+foreach name [dict get $changes instances] {
+  set moving($name) 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists moving([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set changes [eco_changes $block $before]
+utl::info FLW 977 [format "eco: setup repair added %d cells, resized %d, removed %d" \
+  [dict get $changes added] [dict get $changes resized] [dict get $changes removed]]
+estimate_parasitics -placement
+report_checks -path_delay max -from [get_ports report_ready] -fields {cap slew fanout} -digits 1
+report_checks -path_delay max -from [get_ports report_ready] -format end -group_path_count 5
+report_checks -path_delay max -format end -group_path_count 5
+
+# reroute
+# The report nets and the nets of the repair get new global routes, then
+# every signal net is routed afresh from its guides (eco_lib.tcl says why).
+set touched_names [dict get $changes nets]
+foreach net $touched_nets {
+  lappend touched_names [$net getName]
+}
+eco_route_all $block [lsort -unique $touched_names] $::env(REPORTS_DIR)/eco_revision_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

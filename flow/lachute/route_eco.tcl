@@ -1,6 +1,7 @@
 # lachute timing ECO on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -43,100 +44,6 @@ proc eco_parasitics {spef} {
   read_spef -corner fast $spef
 }
 
-# record master, place and connections of every instance
-proc eco_snapshot {block} {
-  set snapshot [dict create]
-  foreach inst [$block getInsts] {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-    dict set snapshot [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
-  }
-  return $snapshot
-}
-
-# compare the pin shapes of two masters
-proc eco_same_pins {block first second} {
-  set key "$first $second"
-  if {[info exists ::eco_pin_cache($key)]} {
-    return $::eco_pin_cache($key)
-  }
-  set db [$block getDb]
-  set shapes {}
-  foreach name [list $first $second] {
-    set master [$db findMaster $name]
-    set pins [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
-                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    lappend shapes [lsort $pins]
-  }
-  set ::eco_pin_cache($key) [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
-  return $::eco_pin_cache($key)
-}
-
-# find new and changed instances and the nets whose pins changed or moved
-# A Vt swap keeps every pin shape in place, so it leaves the wires alone.
-proc eco_changes {block before} {
-  set changes [dict create added 0 resized 0 removed 0 instances {} nets {}]
-  set nets {}
-  set present {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-    if {![dict exists $before $name]} {
-      dict incr changes added
-      dict lappend changes instances $name
-      lappend nets {*}[dict values $pins]
-      continue
-    }
-    lassign [dict get $before $name] master location orient old_pins
-    set new_master [[$inst getMaster] getName]
-    if {$new_master ne $master} {
-      dict incr changes resized
-      dict lappend changes instances $name
-    }
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient
-        || ![eco_same_pins $block $master $new_master]} {
-      lappend nets {*}[dict values $pins] {*}[dict values $old_pins]
-    } elseif {$pins ne $old_pins} {
-      foreach {pin net} $pins {
-        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
-          lappend nets $net
-        }
-      }
-      foreach {pin net} $old_pins {
-        if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
-          lappend nets $net
-        }
-      }
-    }
-  }
-  dict for {name record} $before {
-    if {![dict exists $present $name]} {
-      dict incr changes removed
-      lappend nets {*}[dict values [lindex $record 3]]
-    }
-  }
-  dict set changes nets [lsort -unique $nets]
-  return $changes
-}
-
 # time the routed database
 eco_parasitics $spef
 eco_slack "routed"
@@ -170,6 +77,107 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   }
   utl::warn FLW 978 "eco: design repair stopped: $message"
 }
+
+# repair the port wires
+# The design repair leaves the wire between a port and its port buffer
+# alone. On the layout of runs/012 it left 14 pins over the slew limit at SS,
+# all on scan port nets whose pins lie under a south slice: input buffers
+# 107 um up into the spine (scan_in_30_buffer/A 0.417 ns) and output buffers
+# at the spine edge 60 um from their pins (scan_out_61_buffer/Y 0.331 ns).
+# An input port gets a buffer where its wire leaves the slice below it, in
+# front of each load pin over the margin; an output port buffer over the
+# margin is sized up. The margin is the design repair's.
+set slew_limit [sta::max_slew_check_limit]
+set slew_target [expr {0.9 * $slew_limit}]
+set port_buffer BUFx4f_ASAP7_75t_R
+set port_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lachute_slice"} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set slice_halo [expr {round($::env(SLICE_HALO) * $dbu)}]
+set clearance [expr {round(0.5 * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+
+# Return the point where a wire from an edge pin leaves the slices in front
+# of it, a little inside the die if no slice stands there.
+proc eco_port_exit {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] <= [$::die yMin]} {
+    set edge south
+    set y [expr {[$::die yMin] + $::clearance}]
+  } elseif {[$box yMax] >= [$::die yMax]} {
+    set edge north
+    set y [expr {[$::die yMax] - $::clearance - $::row_height}]
+  } elseif {[$box xMin] <= [$::die xMin]} {
+    set edge west
+    set x [expr {[$::die xMin] + $::clearance}]
+  } else {
+    set edge east
+    set x [expr {[$::die xMax] - $::clearance}]
+  }
+  foreach slice $::slice_boxes {
+    set h $::slice_halo
+    if {$x < [$slice xMin] - $h || $x > [$slice xMax] + $h
+        || $y < [$slice yMin] - $h || $y > [$slice yMax] + $h} continue
+    switch $edge {
+      south {set y [expr {[$slice yMax] + $h + $::clearance}]}
+      north {set y [expr {[$slice yMin] - $h - $::clearance - $::row_height}]}
+      west {set x [expr {[$slice xMax] + $h + $::clearance}]}
+      east {set x [expr {[$slice xMin] - $h - $::clearance}]}
+    }
+  }
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+set port_inserted 0
+set port_resized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slew_max] > $slew_target} {
+        lappend slow [get_full_name $pin]
+      }
+    }
+    if {$slow eq ""} continue
+    insert_buffer -buffer_cell $port_buffer -load_pins $slow -location [eco_port_exit $box] \
+      -buffer_name eco_port_$port_inserted -net_name eco_port_net_$port_inserted
+    utl::info FLW 979 "eco: [$bterm getName] buffered at its exit for [join $slow]"
+    incr port_inserted
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [get_pins [$driver getName]]
+    if {[get_property $pin slew_max] <= $slew_target} continue
+    set inst [$driver getInst]
+    set from [[$inst getMaster] getName]
+    foreach size $port_sizes {
+      replace_cell [get_cells [$inst getName]] $size
+      if {[get_property $pin slew_max] <= $slew_target} break
+    }
+    utl::info FLW 979 [format "eco: %s driver %s %s -> %s, %.1f ps" [$bterm getName] \
+      [$inst getName] $from [[$inst getMaster] getName] [get_property $pin slew_max]]
+    incr port_resized
+  }
+}
+utl::info FLW 980 "eco: $port_inserted input port wires buffered, $port_resized output port buffers sized up"
 
 # repair setup on the data paths
 # The scan inputs run unbuffered from the edge to their first flops, which
@@ -254,60 +262,10 @@ set touched [dict get $changes nets]
 utl::info FLW 962 [format "eco: %d cells added, %d resized, %d removed, %d nets to reroute" \
   [dict get $changes added] [dict get $changes resized] [dict get $changes removed] [llength $touched]]
 
-# unroute every signal net
-# With only the touched nets unrouted and the others' guides set aside, the
-# router could not move the untouched wires next to the new cells, and the
-# run on the layout of runs/011 stalled at 531 violations (76 of them M1
-# spacing) for five passes. Every signal wire is now removed and every net
-# keeps its guides, so the router works as in the stage that routed the
-# base, from the first global route plus the incremental one for the
-# touched nets.
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-global_route -end_incremental
-
-set unguided 0
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-  if {[llength [$net getGuides]] == 0
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  utl::error FLW 963 "eco: $unguided nets have no global route"
-}
-utl::info FLW 971 "eco: wires of $unrouted more nets removed, every net keeps its guides"
-
-# route every net
-# The earlier form of this stage kept the untouched wires and met DRT-1231
-# on an untouched pin (runs/011); with every net rerouted the router finds
-# pin access for every pin afresh, so a failure here is a fault of its own.
-set route_args [list -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt \
-  {*}$::env(DETAILED_ROUTE_ARGS)]
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::error FLW 964 "eco: detailed route failed: $message"
-}
-if {![design_is_routed]} {
-  utl::error FLW 967 "eco: nets are left unrouted"
-}
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/route_eco_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/route_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
-utl::info FLW 968 "eco: $violations routing violations"
+# reroute every net
+# The touched nets get new global routes, then every signal net is routed
+# afresh (eco_lib.tcl says why).
+eco_route_all $block $touched $::env(REPORTS_DIR)/route_eco_drc.rpt
 
 # fill and connect supplies
 check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
