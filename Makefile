@@ -252,6 +252,8 @@ images:
 	scripts/layout_image.sh lachute $(TOP)/placed.odb doc/images/lachute_placed.png
 	if [ -f $(TOP)/6_final.odb ]; then \
 		scripts/layout_image.sh lachute $(TOP)/6_final.odb doc/images/lachute_routed.png; fi
+	if [ -f build/lachute_eco/6_final.odb ]; then \
+		scripts/layout_image.sh lachute build/lachute_eco/6_final.odb doc/images/lachute_eco_routed.png; fi
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -290,3 +290,31 @@ finding names the run that covers its fix, or says that it is open.
      - Open: the pitch stays at 3.333 um and the IR drop at 2.20%; the slice's current reaches the few straps
        over its centre.
      - run 012, ir
+   * - I16
+     - The design repair leaves the wire between a port and its port buffer alone. Scan pins under a south
+       slice drove 107 um of wire to their input buffers (0.417 ns at SS), and BUFx2 output buffers drove
+       60 um to theirs.
+     - The timing ECO buffers an input port wire where it leaves the slice and sizes up an output port
+       buffer, for every pin over 90% of the slew limit. No pin is over the limit.
+     - run 013, electrical
+   * - I17
+     - The report streamer's enable (report_ready through a NOR2, a NAND2 and a buffer to about 100 skid
+       registers) takes most of the 490 ps budget of the revised floorplan: -35.5 ps at SS on the base's
+       north pin, -94.0 ps on the placement estimate with the east pin.
+     - The revision repairs setup from the input ports after rebuffering (+43.6 ps at SS after routing).
+       Temporary exceptions must leave the constraints unchanged, which the stage checks.
+     - run 014, slack
+   * - I18
+     - The rtl check loses its register pairs on the placed and routed top: synthesis widens small unpacked
+       arrays into one memory word, folds read-address registers into memories, recodes state machines and
+       merges twin registers.
+     - Open: a synthesis hook that maps arrays word by word, keeps the encoding and keeps every flop passes
+       rtl and equiv on a placed probe build. It needs a rebuild of the top.
+     - run 013, rtl
+   * - I19
+     - The revision reroutes every net, so untouched clock and signal wires move. One ring-clock register's
+       arrival moved 5.6 ps (5 ps allowed), a config buffer's wire grew to 0.3209 ns slew, and one port wire
+       kept a spacing marker at a slice edge.
+     - Open: keep the clock nets' wires in the revision's reroute, and repair slew on the extracted base
+       before the edits, as the timing ECO does.
+     - run 014, eco-clock-arrival, electrical, routing

@@ -15,11 +15,12 @@ else stays as in the base.
 Status
 ------
 
-Neither revision is signed off. The base is routed to GDS and has had one whole sign-off run (runs record *Top:
-clock gates on the register tree, routing, GDS and the first whole sign-off run*). Among its misses are setup and
-hold, port slew, clock slew and IR drop, and the sign-off pending list gives each with its figure. The ECO revision
-is pending. Every figure marked pending below is filled in from the run that signs off that revision. Paths
-through a memory macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
+Neither revision is signed off. Both are routed to GDS and have had whole sign-off runs (runs records *Top: port wires repaired in the timing ECO, whole sign-off runs*
+and *Revised floorplan on the base of run 013*). Setup, hold, slew, clock slew, DRC and LVS pass on the base. Both revisions miss the IR limit
+(2.20%) and the check of the netlist against the RTL, whose register names synthesis does not keep. The ECO
+revision also keeps one router marker, one pin 0.9 ps over the slew limit and one ring-clock register whose
+arrival moved 5.6 ps from the base. The sign-off pending list gives each with its figure. Paths through a memory
+macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
 
 Hand-off views
 --------------
@@ -107,7 +108,7 @@ on every side.
      - scan_in, scan_en and rst_n west of the ring pins, scan_out east of them, from x = 76.10 to 168.29 um
 
 Pins on M7 sit between the supply straps, at a 0.256 um step. In the ECO revision the report pins are on the
-east edge, in the spine's north half, and the revision's LEF gives their layer and places (pending).
+east edge, in the spine's north half, on M4 and M6 in turn at a 0.384 um step from y = 118.472 to 156.872 um.
 
 Routing layers and keep-outs
 ----------------------------
@@ -192,32 +193,32 @@ balances with its neighbours and the parser. The ring_clk tree is held to the sa
      - Skew
      - Run
    * - base, SS
-     - 330.9 to 429.6 ps
-     - 98.8 ps
-     - *Top: clock gates on the register tree, routing, GDS and the first whole sign-off run*
+     - 331.0 to 406.3 ps
+     - 75.2 ps
+     - *Top: port wires repaired in the timing ECO, whole sign-off runs*
    * - base, FF
-     - 201.0 to 282.1 ps
-     - 81.0 ps
+     - 198.1 to 270.1 ps
+     - 71.9 ps
      - same run
    * - ECO revision, SS
-     - pending
-     - pending
-     -
+     - 330.8 to 406.0 ps
+     - 75.2 ps
+     - *Revised floorplan on the base of run 013*
    * - ECO revision, FF
-     - pending
-     - pending
-     -
+     - 198.4 to 269.6 ps
+     - 71.3 ps
+     - same run
 
-The flat timing of that run found 778 drivers without parasitics, so its figures are not final. The ECO
-revision keeps the clock tree, and every sink's arrival must stay within 5 ps of the base.
+The ECO revision keeps the clock tree, and every sink's arrival must stay within 5 ps of the base. In the
+revision of run 014 one ring-clock register moved 5.6 ps at SS and 5.8 ps at FF, since its leaf wire was
+rerouted.
 
 Supply
 ------
 
 VDD and VSS are pins on the top's M7 straps. The straps run the full height of the core, from y = 1.07 to
 230.59 um, with the width, pitch and offset of TOP_STRAP_WIDTH, TOP_STRAP_PITCH and TOP_STRAP_OFFSET in the top's
-flow settings: 0.64 um every 3.333 um from 2 um in the present base, 73 straps of each net (0.544 um every 10 um
-in the layout of the first whole sign-off run). Each M7 strap joins the slices' M6 straps where it crosses them.
+flow settings: 0.64 um every 3.333 um from 2 um, 73 straps of each net. Each M7 strap joins the slices' M6 straps where it crosses them.
 
 The IR figures assume that your chip grid feeds the block from M8 straps of each net at a 40 um pitch, the first
 20 um above the south edge of the die, with a via stack at every crossing with an M7 strap of the same net. You
@@ -241,12 +242,12 @@ up to the slice pins, and 1.0% inside a slice. At the 0.70 V of the typical corn
      - *Slice: routed to GDS and signed off whole*
    * - base top
      - 2.0%
-     - 4.60% VDD, 4.47% VSS
-     - *Top: clock gates on the register tree, routing, GDS and the first whole sign-off run*
+     - 2.20% VDD, 2.10% VSS
+     - *Top: port wires repaired in the timing ECO, whole sign-off runs*
    * - ECO revision top
      - 2.0%
-     - pending
-     -
+     - 2.20% VDD, 2.10% VSS
+     - *Revised floorplan on the base of run 013*
 
 Macro power
 -----------
@@ -370,10 +371,10 @@ Differences between the revisions
      - unchanged, each sink's clock arrival within 5 ps of the base
    * - top instances added, removed, resized or moved
      -
-     - at most 4% of the base's (pending)
+     - at most 4% of the base's: 418 of 67,741 (0.62%) in run 014
    * - views
      - build/views/base
-     - build/views/eco (pending)
+     - build/views/eco
 
-The ECO revision must be proved equivalent to the same frozen RTL as the base (pending), so both revisions behave
-alike at every port.
+The ECO revision is proved equivalent to the base's synthesised netlist (the sign-off equivalence check passes
+in run 014), so both revisions behave alike at every port.

@@ -45,3 +45,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 44,lachute,global route with the project's repair (route estimate after repair),-26.0,-26.0,9.9,0,not routed,8813.9,012_top_port_buffers.rst
 45,lachute,routed and finished before the ECO (sign-off slack passes; figures not read; flat skew 75.9 ps),,,,0,0,,012_top_port_buffers.rst
 46,lachute,timing ECO on the routed database and final (ECO own timing; sign-off slack and routing pass),32.8,0.0,6.0,0,0,,012_top_port_buffers.rst
+47,lachute,timing ECO with port-wire repair and final (ECO own timing; whole sign-off run: slack and electrical pass),30.3,0.0,5.9,0,0,8845.7,013_port_wires.rst
+48,lachute_eco,revised floorplan on the base of run 013 (stage's own timing; one router marker),23.9,0.0,5.6,0,1,8883.7,014_revision.rst

@@ -59,10 +59,24 @@ def damage(layout, cell):
     fail("the slice cell has no shape to damage")
 
 
+def slice_tree(cell):
+    """The cell and every cell under it, alone in a layout with only the layers they use."""
+    layout = kdb.Layout()
+    layout.dbu = cell.layout().dbu
+    layout.create_cell(SLICE).copy_tree(cell)
+    for layer in list(layout.layer_indexes()):
+        if all(layout.cell(index).shapes(layer).is_empty() for index in range(layout.cells())):
+            layout.delete_layer(layer)
+    return layout, layout.cell(SLICE)
+
+
 def same_layout(title, first, second):
     """Compare the slice cell and every cell under it, shape by shape."""
-    _, cell_a = first
-    _, cell_b = second
+    # Each tree is copied out first, so that a layer that only one whole
+    # layout holds does not count (the base's top GDS has one shape on 31/0
+    # in its top cell, which the revision's lacks).
+    layout_a, cell_a = slice_tree(first[1])
+    layout_b, cell_b = slice_tree(second[1])
     equal = kdb.LayoutDiff().compare(cell_a, cell_b, kdb.LayoutDiff.SmartCellMapping)
     print(f"eco_slices: {title}: {'equal' if equal else 'differs'}")
     return equal

@@ -8,7 +8,9 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 011 before its ECO: slices and macros in orange, cells in blue, pins in red](doc/images/lachute_routed.png)
+![routed top of run 013: slices and macros in orange, cells in blue, pins in red](doc/images/lachute_routed.png)
+
+The revised floorplan of run 014, with the report pins on the east edge, is doc/images/lachute_eco_routed.png.
 
 Two revisions are handed to chip integration. The base revision has the report bus on the north edge. The
 revised floorplan moves it to the east edge and raises the key input delay to 490 ps and the report output
@@ -21,33 +23,37 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 ## Status
 
 Neither revision is signed off. The slice signs off: its whole `signoff run` gave SIGNOFF PASS at commit
-43d82c0 (runs/009_top_rebuild.rst) and again on its rebuild from an empty build folder (run 011). The top was
-rebuilt with `make final-top` (run 012, runs/012_top_port_buffers.rst; flow scripts of the commit that lands
-that record) through its routed layout, the timing ECO and the final stage. On the final layout the sign-off
-command's slack and routing checks pass (setup and hold at every corner in both modes, no router marker), and
-on the layout before the ECO its clock and placement checks pass too; the flat skew meets the base's 90 ps.
-The top still misses the slew limit on 14 scan-input pins and the IR limit (2.20%), and its whole sign-off run
-(DRC, LVS, levels and function checks on this layout) was not made. The revised floorplan (run 010) was made
-on the earlier base of run 006. Each miss stands in signoff/pending with its figure. The RTL is frozen.
+43d82c0 (runs/009_top_rebuild.rst) and again on its rebuild from an empty build folder (run 011). The top's
+final layout is that of run 013 (runs/013_port_wires.rst): placement, tree and routes of run 012, with the
+timing ECO of commit 419d5ff, which also repairs the port wires. Its whole `signoff run` passes 26 checks,
+among them slack, electrical, clocks, DRC, LVS, routing, equiv, gatesim, mutants and levels. It misses the IR
+limit (2.20% against 2.0%) and the rtl check, whose register pairing synthesis breaks; a synthesis change that
+fixes rtl was found on a probe build and needs a rebuild of the top. The revised floorplan (run 014,
+runs/014_revision.rst) was made again on that layout: report_ready now meets its 490 ps budget, and its whole
+run passes slack, frozen, DRC, LVS and equiv, but it keeps one router marker, one pin 0.9 ps over the slew limit
+and one clock arrival 0.75 ps past the ECO's 5 ps. Each miss stands in signoff/pending with its figure. The
+RTL is frozen. Figures below come from the builds of commit 419d5ff (base flow and revision stage), recorded at
+the commit that lands runs/013 and runs/014.
 
 | Target | Goal | Base revision | Revised floorplan | Run, commit |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +86.3 ps, hold +14.3 ps (FF); top: every slack item of the sign-off command passes on the final layout (setup and hold, three corners, func and shift); the ECO's own timing gives +32.8 ps setup at SS and +6.0 ps hold at FF | the base of run 006, not yet rebuilt: scan inputs -208.5 ps, report_ready -95.4 ps against its 490 ps budget | slice whole run (run 011); top run 012 (`--only slack`); revision runs/010 |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +86.3 ps, hold +14.3 ps (FF); top: every slack item of the sign-off command passes (setup and hold, three corners, func and shift), +24.2 ps setup and +5.9 ps hold in its figures | every slack item passes with the revised budgets; report_ready +43.6 ps against 490 ps, report outputs +53.5 ps against 519 ps, key inputs +134.1 ps (stage's own timing) | slice whole run (run 011); top whole run (run 013); revision whole run (run 014) |
 | Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,522 top and 6,788 a slice at synthesis | same netlist | `signoff --only size`, slice whole run |
 | Outline | at most 57,195 um2 top, 6,651 um2 slice | 246.888 x 231.66 um (57,194 um2), slice 117.288 x 56.70 um (6,650 um2) | same | slice whole run; doc/plan.rst |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | same | runs/003_clean_rebuild.rst |
 | Keys per free cycle, key rate | 1.0, at least 595 Mpps | 1.0000; 0.8304 keys per cycle at 943 ps, 881 Mpps | same RTL | slice whole run (run 011) |
 | Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 137,723 keys of six runs | same RTL | `make bench-latency` |
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; about 1,991 worst case with 132 candidates a level | same RTL | doc/plan.rst |
-| Slice utilisation | 52% to 54% | 52.82% routed | same slices | scripts/slice_utilisation.py (runs/006) |
-| SLVT share | at most 25% of cells | slice 0.12%; top 16.67%, 10.79% with the slices | not measured | scripts/vt_share.py (run 012, before its ECO) |
-| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 330.5 to 406.4 ps at SS; skew 75.9 ps SS, 70.1 ps TT, 72.0 ps FF (PASS) | 331.1 to 430.2 ps, skew 99.1 ps on the base of run 006 | scripts/flat_timing.tcl (run 012 before its ECO; runs/010) |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 2.20% VDD, 2.10% VSS, at the south slices | not comparable (no slice run under the revision's folder) | slice whole run; top run 012 before its ECO |
-| Clock-pin slew at TT | 60 ps | top: every clock item of the sign-off command passes (run 012 before its ECO, and run 011); worst 44.1 ps on the routed SPEF of run 011 | 123 ps (base of run 006) | runs 011 and 012, runs/010 |
-| DRC, LVS, routing | clean | slice: pass; top: routing passes on the final layout (0 router violations in the route and in the ECO); LVS passed on run 011's layout; DRC not rerun since run 006 | routing, DRC and LVS failed: the stage's first run lost its patch wires | run 012, runs/010 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20; slice 27 of 30 (90%), 18 of 20 | same RTL | slice whole run (run 011); CI |
-| Coverage | 90% lines and branches | slice 98.6% lines, 97.9% branches; top 99.3% lines (CI) | same RTL | slice whole run; CI |
-| Touched instances, clock arrivals (ECO) | at most 4%, within 5 ps | | 405 of 69,353 (0.58%); 4.28 ps SS, 3.06 ps FF | runs/010 |
+| Slice utilisation | 52% to 54% | 52.82% routed | same slices | `make slice-utilisation` (run 013) |
+| SLVT share | at most 25% of cells | slice 0.12%; top 16.67%, 10.79% with the slices | top 16.63%, 10.78% with the slices | `make vt-share` (runs 013 and 014) |
+| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 331.0 to 406.3 ps at SS; skew 75.2 ps SS, 70.0 ps TT, 71.9 ps FF (PASS) | 330.8 to 406.0 ps at SS; skew 75.2 ps SS, 69.3 ps TT, 71.3 ps FF (PASS) | `make flat-timing`, `make eco-flat-timing` (runs 013 and 014) |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 2.20% VDD, 2.10% VSS, at the south slices (open) | 2.20% VDD, 2.10% VSS (open) | slice whole run; top and revision whole runs (runs 013 and 014) |
+| Clock-pin slew at TT | 60 ps | every clock item passes; worst 41.8 ps | every clock item passes | whole runs (runs 013 and 014) |
+| Slew and capacitance | 0.32 ns, Liberty capacitance | every item passes; worst scan_out_38_buffer/Y 0.311 ns at SS | one pin over at SS, place6799/Y 0.3209 ns (open) | whole runs (runs 013 and 014) |
+| DRC, LVS, routing | clean | slice: pass; top: DRC, LVS and routing pass (0 router violations in the route and in the ECO) | DRC and LVS pass; routing fails on one M3 spacing marker at the port wire of ring_in[0] (open) | whole runs (runs 013 and 014) |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20 (85%); slice 27 of 30 (90%), 18 of 20 | 26 of 30, 17 of 20 (same RTL) | slice whole run (run 011); top and revision whole runs (runs 013 and 014) |
+| Coverage | 90% lines and branches | slice 98.6% lines, 97.9% branches; top 99.4% lines, 98.6% branches | same RTL | slice whole run; top whole run (run 013) |
+| Touched instances, clock arrivals (ECO) | at most 4%, within 5 ps | | 418 of 67,741 (0.62%); largest arrival change 5.57 ps SS, 5.75 ps FF at one ring-clock register (open) | `make eco-checks` (run 014) |
 
 Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
 so they are estimates.
@@ -62,34 +68,40 @@ Closed:
 - The slice: SIGNOFF PASS in a whole run at 43d82c0, and again on its rebuild from an empty build folder in
   run 011 (17 minutes to its views on 4 threads, 11 minutes for the whole sign-off run).
 - Top clock-pin slew: leaves below the stash gates are cloned by 14 um cluster and every clock item of the
-  sign-off command passes (runs 011 and 012).
-- Top timing: every slack item of the sign-off command passes on the final layout of run 012 (setup and hold at
-  SS, TT and FF in func and shift mode), after the repair on the global routes and the timing ECO, which now
-  reroutes every net from its guides (0 router violations).
-- Flat skew: 75.9 ps at SS (70.1 TT, 72.0 FF) against the base's 90 ps, since the strip east of the list
-  macros is kept from the placer (run 012; 121.2 ps in run 011).
-- Routing: no router violation in the route or in the ECO of run 012.
-- Top route time: half of M2 held back from the global router in the spine cut the first-pass violations from
-  21,814 to 18,154; the detailed route took 33 minutes on 12 threads (25.7 GB).
-- Flat timing, the DRC marker map, `make views` for both revisions, and the ECO stages (runs 007 to 010), each
-  with its damaged counterpart.
-- CI: `.ci/run` passed on fresh clones of 7e47624 and 781d77e with an empty HOME in about 16 to 17 minutes.
+  sign-off command passes (runs 011 to 014).
+- Top timing and electrical: on the final layout of run 013 every slack item (setup and hold at SS, TT and FF in
+  func and shift mode) and every slew and capacitance item passes. The timing ECO reroutes every net from its
+  guides and buffers the port wires that cross a slice (run 013).
+- Top layout: DRC, LVS and routing pass on the final layout, with no router violation in the route or the ECO
+  (run 013).
+- The top's whole sign-off run: 26 checks pass, among them equiv, gatesim, mutants (26 of 30, 17 of 20),
+  coverage and levels (run 013).
+- Flat skew: 75.2 ps at SS (70.0 TT, 71.9 FF) against the base's 90 ps; the project's scripts (SLVT share,
+  slice utilisation, flat timing, scan flush, four-state reset) pass on the final layout (run 013).
+- The revised floorplan on the base of run 013: report_ready meets its 490 ps budget after the stage's setup
+  repair, and frozen, slack, DRC, LVS, equiv and the touched-cell count (0.62%) pass (run 014).
+- `make views` for both revisions on the layouts of runs 013 and 014 (8 minutes for the base on 4 threads).
+- Top route time: the detailed route takes about 35 minutes on 12 threads (25 GB), the ECO's reroute 38 to 51.
+- CI: `.ci/run` passed on fresh clones of 7e47624 and 781d77e with an empty HOME in about 16 to 17 minutes, and
+  on the landing of 31330ef (1,184 s).
 
 Open (signoff/pending lists each miss with its figure):
-- Top slew: 14 pins over the limit at SS (worst `scan_in_30_buffer/A` 0.417 ns), all scan-input port wires.
-  Keeping those nets to buffers at the spine edge left the global router without a path, since it counts about
-  a quarter of the free M7 over the slices (runs/012); the cause of that is not yet found.
-- Top IR drop 2.20% VDD and 2.10% VSS against 2.0%: the sign-off command gives each slice one terminal at its
-  centre, and the current climbs to the few M7 straps over it. Closer straps (2.667 um) need the south pins
-  closer, which the global router could not route.
-- The top's whole sign-off run on the layout of run 012 (DRC, LVS, levels, function checks, record) was not
-  made, the clock, IR and placement checks and the project's scripts were run on its layout before the ECO
-  only, and the layout picture is still that of run 011.
-- The revised floorplan on the new base (its stage must be rerun, and report_ready misses its 490 ps budget by
-  95.4 ps on the base's enable tree); `make views` on the new layout.
-- `make signoff` has not been run from a clean checkout. Run 012 on this machine: the top's tree 17 minutes,
-  global route with repair 79 minutes, detailed route 35.5 minutes (25.3 GB), the ECO stage about 40 minutes,
-  final about 5 minutes (12 threads).
+- rtl, at both revisions: synthesis breaks the register pairs that the check relies on (small arrays widened
+  into one memory word, read-address registers folded into memories, state machines recoded, twin registers
+  merged). A change to the synthesis hook that passes rtl and equiv on a placed probe build is given in
+  runs/013; it changes the netlist, so the top must be rebuilt.
+- Top IR drop 2.20% VDD and 2.10% VSS against 2.0%, at both revisions: the sign-off command gives each slice one
+  terminal at its centre, and the current climbs to the few M7 straps over it. Closer straps (2.667 um) need
+  the south pins closer, which the global router could not route (runs/012).
+- The revision's reroute of every net moves untouched wires: one ring-clock register's arrival moved 5.57 ps at
+  SS and 5.75 ps at FF (5 ps allowed), a config buffer's slew came to 0.3209 ns (0.32 ns), and one M3 spacing
+  marker stayed at the port wire of `ring_in[0]` beside `u_slice48`. Keeping the clock wires and repairing slew
+  on the extracted base before the edits are the next changes (runs/014).
+- No `--record` row for either revision, since neither signs off; no release tag.
+- `make signoff` has not been run from a clean checkout. From the builds on this machine: the top's tree 17
+  minutes, global route with repair 79 minutes, detailed route 35.5 minutes (25.3 GB), the ECO stage 40 to 51
+  minutes, final about 5 minutes (12 threads), the top's whole sign-off run 51 minutes on 8 threads, the
+  revision stage 49 minutes.
 
 ## Required tools
 
