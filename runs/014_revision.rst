@@ -53,8 +53,10 @@ The router left one marker for 59 passes, an M3 spacing between the port wire of
 ``u_slice48`` at (91.62, 1.86) um, where the wire climbs from the strip under the slice. The base's route of the
 same net was clean. A stage that rerouted only that net, with every other wire loaded from the database, was
 tried and stopped: its first pass found 169 spacing markers between clock nets and the supply rails on M1 and
-M2 over the whole die, and the second pass 168, so it was not converging. It was taken back
-out.
+M2 over the whole die, and the second pass 168, so it was not converging. A second try, with the passes
+bounded at 12 and the result kept only if it left fewer markers, ran at 169 and 168 markers after its first two
+passes and still at 168 near the end of the third, about 35 minutes in beside CI, and was stopped. Neither form
+is part of the flow.
 
 Results
 -------

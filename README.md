@@ -82,8 +82,8 @@ Closed:
   repair, and frozen, slack, DRC, LVS, equiv and the touched-cell count (0.62%) pass (run 014).
 - `make views` for both revisions on the layouts of runs 013 and 014 (8 minutes for the base on 4 threads).
 - Top route time: the detailed route takes about 35 minutes on 12 threads (25 GB), the ECO's reroute 38 to 51.
-- CI: `.ci/run` passed on fresh clones of 7e47624 and 781d77e with an empty HOME in about 16 to 17 minutes, and
-  on the landing of 31330ef (1,184 s).
+- CI: `.ci/run` passed on fresh clones of 7e47624, 781d77e and ee48ea2 with an empty HOME in 16 to 21 minutes on
+  this machine, and on the landing of 31330ef (1,184 s).
 
 Open (signoff/pending lists each miss with its figure):
 - rtl, at both revisions: synthesis breaks the register pairs that the check relies on (small arrays widened
