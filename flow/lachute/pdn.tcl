@@ -20,13 +20,15 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # pdngen packs the M6 to M7 cuts 34 nm apart, and the deck needs 45 nm.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+# An 80 nm pitch both ways keeps 48 nm and puts 24 cuts into a crossing
+# instead of 6, since the slices' current enters through few crossings.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # join slices
 # Each M7 strap joins the slice's M6 straps where it crosses them.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells lachute_slice \
   -halo {0.0 0.0 0.0 0.0}
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # reach table and list memories
 # Their supply pins run on M4, under the M5 straps of the spine grid.
