@@ -22,6 +22,8 @@ ECO_REPEATER := BUFx6f_ASAP7_75t_L
 ECO_REPEATER_SPACING := 110
 # setup margin of the repair from report_ready, in ps
 ECO_SETUP_MARGIN := 25
+# distance around each edit within which other wires are routed again, in um
+ECO_REROUTE_MARGIN := 1.0
 # The revision runs on the base's fixed thread count, since the routers give
 # other results on another count.
 ECO_CORES := $(TOP_CORES)
@@ -31,7 +33,7 @@ orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(1)
 
 $(ECO)/stamps/eco.hash: FORCE
-	@scripts/stamp.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) flow/lachute/eco_revision.tcl flow/lachute/eco_lib.tcl \
+	@scripts/stamp.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) flow/lachute/eco_revision.tcl flow/lachute/eco_lib.tcl mk/eco.mk \
 		constraints/lachute_eco.func.sdc constraints/lachute.func.sdc constraints/lachute.derate.sdc
 
 eco-revision: $(ECO)/eco.done
@@ -46,7 +48,7 @@ $(ECO)/eco.done: $(ECO)/stamps/eco.hash
 	cp constraints/lachute_eco.func.sdc $(ECO_RESULTS)/eco_revision.sdc
 	$(call orfs_eco,run RUN_SCRIPT=$(CURDIR)/flow/lachute/eco_revision.tcl RUN_LOG_NAME_STEM=eco_revision \
 		ECO_REPEATER=$(ECO_REPEATER) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN))
 	$(call orfs_eco,do-gds)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO)/
 	touch $@

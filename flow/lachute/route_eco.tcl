@@ -179,6 +179,96 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 980 "eco: $port_inserted input port wires buffered, $port_resized output port buffers sized up"
 
+# straighten the scan input chains
+# A scan input that feeds a slice chain crosses the die through buffers that
+# the placement repair set wherever there was room. In run 015 the chain from
+# scan_in[5] to u_slice32 zigzagged through four buffers over about 600 um,
+# for a route of 280 um, and missed setup in func mode by 43 ps at SS. The
+# buffers of a chain into a slice that runs over 1.25 times its route are set
+# evenly along the route: from the pin to its exit, across to the load's
+# column, then to the load. With the chains into the spine's own flops moved
+# as well (35 chains), their new legs crowded the row above the south slices
+# and the incremental global route stopped with GRT-0232.
+proc eco_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+proc eco_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set straightened {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set net [$bterm getNet]
+  set chain {}
+  set sink ""
+  while {$sink eq ""} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      set sink [lindex $loads 0]
+      break
+    }
+    lappend chain $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$sink eq "" || $chain eq "" || [[[$sink getInst] getMaster] getName] ne "lachute_slice"} continue
+  set length 0
+  set previous $pin
+  foreach inst $chain {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set point [eco_point $iterm]
+      }
+    }
+    set length [expr {$length + [eco_distance $previous $point]}]
+    set previous $point
+  }
+  set end [eco_point $sink]
+  set length [expr {$length + [eco_distance $previous $end]}]
+  set exit [eco_port_exit $box]
+  set corner [list [lindex $end 0] [lindex $exit 1]]
+  set leg [expr {[eco_distance $exit $corner] + [eco_distance $corner $end]}]
+  set route [expr {[eco_distance $pin $exit] + $leg}]
+  if {$length <= 1.25 * $route} continue
+  set count [llength $chain]
+  set index 0
+  foreach inst $chain {
+    set s [expr {$leg * $index / $count}]
+    set first [eco_distance $exit $corner]
+    if {$s <= $first} {
+      set fraction [expr {$first > 0 ? $s / $first : 0}]
+      set x [expr {[lindex $exit 0] + $fraction * ([lindex $corner 0] - [lindex $exit 0])}]
+      set y [lindex $exit 1]
+    } else {
+      set fraction [expr {($s - $first) / max(1e-6, [eco_distance $corner $end])}]
+      set x [lindex $corner 0]
+      set y [expr {[lindex $corner 1] + $fraction * ([lindex $end 1] - [lindex $corner 1])}]
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend straightened [$inst getName]
+    incr index
+  }
+  utl::info FLW 987 [format "eco: %s chain of %d buffers to %s set along its route, %.0f um to %.0f um" \
+    [$bterm getName] $count [$sink getName] $length $route]
+}
+
 # repair setup on the data paths
 # The scan inputs run unbuffered from the edge to their first flops, which
 # placement has to mend. Their paths are left out here so that the repair
@@ -243,7 +333,7 @@ eco_slack "hold repaired"
 
 # legalise the new and resized cells alone
 set changes [eco_changes $block $before]
-foreach name [dict get $changes instances] {
+foreach name [concat [dict get $changes instances] $straightened] {
   set moving($name) 1
 }
 set locked {}
