@@ -287,9 +287,9 @@ finding names the run that covers its fix, or says that it is open.
      - Closer M7 straps (every 2.667 um) for the IR drop need the south pins three tracks apart, and the
        global router, which counts about a quarter of the free M7 over the slices, did not clear its
        overflow.
-     - Open: the pitch stays at 3.333 um and the IR drop at 2.20%; the slice's current reaches the few straps
-       over its centre.
-     - run 012, ir
+     - The pitch stays at 3.333 um. The M6-to-M7 crossings get 24 cuts instead of 6, since the slice's current
+       enters through the crossings next to its centre column: 1.92% VDD and 1.88% VSS.
+     - runs 012 and 015, ir
    * - I16
      - The design repair leaves the wire between a port and its port buffer alone. Scan pins under a south
        slice drove 107 um of wire to their input buffers (0.417 ns at SS), and BUFx2 output buffers drove
@@ -308,13 +308,31 @@ finding names the run that covers its fix, or says that it is open.
      - The rtl check loses its register pairs on the placed and routed top: synthesis widens small unpacked
        arrays into one memory word, folds read-address registers into memories, recodes state machines and
        merges twin registers.
-     - Open: a synthesis hook that maps arrays word by word, keeps the encoding and keeps every flop passes
-       rtl and equiv on a placed probe build. It needs a rebuild of the top.
-     - run 013, rtl
+     - The synthesis hook maps arrays word by word, keeps the encoding and keeps every flop (60,977 cells
+       against 60,522). The top was rebuilt with it.
+     - runs 013 and 015, rtl
    * - I19
      - The revision reroutes every net, so untouched clock and signal wires move. One ring-clock register's
        arrival moved 5.6 ps (5 ps allowed), a config buffer's wire grew to 0.3209 ns slew, and one port wire
        kept a spacing marker at a slice edge.
-     - Open: keep the clock nets' wires in the revision's reroute, and repair slew on the extracted base
-       before the edits, as the timing ECO does.
-     - run 014, eco-clock-arrival, electrical, routing
+     - The revision reroutes the touched nets and the signal nets within 1 um of an edit, and keeps the clock
+       wires and all others (0 router violations).
+     - runs 014 and 016, eco-clock-arrival, electrical, routing
+   * - I20
+     - The placement and route repairs buffered the scan input of a slice chain wherever there was room, so
+       the chain from a south pin to a north slice ran 596 um for a 283 um route and missed setup in func
+       mode by 43 ps.
+     - The timing ECO sets the buffers of such a chain evenly along its route. Moving the chains into the
+       spine's flops too crowded the row above the south slices (GRT-0232), so only chains into a slice move.
+     - run 015, slack
+   * - I21
+     - The timing ECO repairs slew on the extraction made before it reroutes every net, so a wire that the
+       reroute lengthens is not repaired (u_keypath/u_epoch/_0699_/Y 0.3308 ns at SS).
+     - Open: repair slew again after the reroute, on its own extraction.
+     - run 015, electrical
+   * - I22
+     - The revision's setup repair from report_ready works on the placement estimate with a 25 ps margin.
+       On the base of run 015 the estimate of the skid-register paths (an OR2x6 driving 99 loads) was about
+       30 ps kinder than the extraction, and the paths miss by 15.2 ps at SS.
+     - Open: repair on the extraction of the routed revision, or take the margin from this comparison.
+     - run 016, slack

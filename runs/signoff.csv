@@ -1,4 +1,20 @@
 name,figure,value
+lachute,bench_keys_per_cycle,0.8304
+lachute,bench_keys_per_free_cycle,1
+lachute,cell_area_um2,9003.59
+lachute,core_area_um2,56165.1
+lachute,die_area_um2,57194.1
+lachute,excepted_endpoints,632
+lachute,exceptions,15
+lachute,hold_slack_ns,0.005453
+lachute,key_rate_mpps,880.594
+lachute,max_delays_ns,0.943
+lachute,period_ns,0.943
+lachute,power_mw,299.94
+lachute,setup_slack_ns,0.006342
+lachute,synth_cells,60977
+lachute,timed_endpoints,43792
+lachute,wire_length_um,474686
 lachute_slice,bench_keys_per_cycle,0.8304
 lachute_slice,bench_keys_per_free_cycle,1
 lachute_slice,cell_area_um2,1030.27
