@@ -15,12 +15,12 @@ else stays as in the base.
 Status
 ------
 
-Neither revision is signed off. Both are routed to GDS and have had whole sign-off runs (runs records *Top: port wires repaired in the timing ECO, whole sign-off runs*
-and *Revised floorplan on the base of run 013*). Setup, hold, slew, clock slew, DRC and LVS pass on the base. Both revisions miss the IR limit
-(2.20%) and the check of the netlist against the RTL, whose register names synthesis does not keep. The ECO
-revision also keeps one router marker, one pin 0.9 ps over the slew limit and one ring-clock register whose
-arrival moved 5.6 ps from the base. The sign-off pending list gives each with its figure. Paths through a memory
-macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
+Neither revision is signed off. Both are routed to GDS and have had whole sign-off runs (run records *Top rebuild
+for the rtl check and the IR drop* and *Revised floorplan on the base of run 015*). On the base, setup, hold,
+clock slew, IR drop, DRC, LVS and the check of the netlist against the RTL pass, and one pin is 10.8 ps over the
+slew limit. The ECO revision keeps that pin and misses the report_ready budget by 15.2 ps at SS. The sign-off
+pending list gives each miss with its figure. Paths through a memory macro rest on its typical-only Liberty view
+with a 10% derate, so they are estimates.
 
 Hand-off views
 --------------
@@ -193,32 +193,32 @@ balances with its neighbours and the parser. The ring_clk tree is held to the sa
      - Skew
      - Run
    * - base, SS
-     - 331.0 to 406.3 ps
-     - 75.2 ps
-     - *Top: port wires repaired in the timing ECO, whole sign-off runs*
+     - 320.1 to 396.5 ps
+     - 76.4 ps
+     - *Top rebuild for the rtl check and the IR drop*
    * - base, FF
-     - 198.1 to 270.1 ps
-     - 71.9 ps
+     - 191.6 to 260.7 ps
+     - 69.1 ps
      - same run
    * - ECO revision, SS
-     - 330.8 to 406.0 ps
-     - 75.2 ps
-     - *Revised floorplan on the base of run 013*
+     - 320.4 to 397.3 ps
+     - 76.9 ps
+     - *Revised floorplan on the base of run 015*
    * - ECO revision, FF
-     - 198.4 to 269.6 ps
-     - 71.3 ps
+     - 189.8 to 261.4 ps
+     - 71.6 ps
      - same run
 
-The ECO revision keeps the clock tree, and every sink's arrival must stay within 5 ps of the base. In the
-revision of run 014 one ring-clock register moved 5.6 ps at SS and 5.8 ps at FF, since its leaf wire was
-rerouted.
+The ECO revision keeps the clock tree and the clock wires, and every sink's arrival must stay within 5 ps of the
+base. In the revision of run 016 the largest change was 3.04 ps at SS and 2.49 ps at FF.
 
 Supply
 ------
 
 VDD and VSS are pins on the top's M7 straps. The straps run the full height of the core, from y = 1.07 to
 230.59 um, with the width, pitch and offset of TOP_STRAP_WIDTH, TOP_STRAP_PITCH and TOP_STRAP_OFFSET in the top's
-flow settings: 0.64 um every 3.333 um from 2 um, 73 straps of each net. Each M7 strap joins the slices' M6 straps where it crosses them.
+flow settings: 0.64 um every 3.333 um from 2 um, 73 straps of each net. Each M7 strap joins the slices' M6 straps where it crosses them,
+with 24 cuts in each crossing.
 
 The IR figures assume that your chip grid feeds the block from M8 straps of each net at a 40 um pitch, the first
 20 um above the south edge of the die, with a via stack at every crossing with an M7 strap of the same net. You
@@ -242,12 +242,12 @@ up to the slice pins, and 1.0% inside a slice. At the 0.70 V of the typical corn
      - *Slice: routed to GDS and signed off whole*
    * - base top
      - 2.0%
-     - 2.20% VDD, 2.10% VSS
-     - *Top: port wires repaired in the timing ECO, whole sign-off runs*
+     - 1.92% VDD, 1.88% VSS
+     - *Top rebuild for the rtl check and the IR drop*
    * - ECO revision top
      - 2.0%
-     - 2.20% VDD, 2.10% VSS
-     - *Revised floorplan on the base of run 013*
+     - 1.92% VDD, 1.88% VSS
+     - *Revised floorplan on the base of run 015*
 
 Macro power
 -----------
@@ -371,10 +371,10 @@ Differences between the revisions
      - unchanged, each sink's clock arrival within 5 ps of the base
    * - top instances added, removed, resized or moved
      -
-     - at most 4% of the base's: 418 of 67,741 (0.62%) in run 014
+     - at most 4% of the base's: 418 of 69,004 (0.61%) in run 016
    * - views
      - build/views/base
      - build/views/eco
 
 The ECO revision is proved equivalent to the base's synthesised netlist (the sign-off equivalence check passes
-in run 014), so both revisions behave alike at every port.
+in run 016), so both revisions behave alike at every port.

@@ -47,3 +47,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 46,lachute,timing ECO on the routed database and final (ECO own timing; sign-off slack and routing pass),32.8,0.0,6.0,0,0,,012_top_port_buffers.rst
 47,lachute,timing ECO with port-wire repair and final (ECO own timing; whole sign-off run: slack and electrical pass),30.3,0.0,5.9,0,0,8845.7,013_port_wires.rst
 48,lachute_eco,revised floorplan on the base of run 013 (stage's own timing; one router marker),23.9,0.0,5.6,0,1,8883.7,014_revision.rst
+49,lachute,global route with the project's repair (route estimate after repair; synthesis keeps arrays and flops),-52.5,-52.5,10.0,0,not routed,8971.0,015_top_rebuild.rst
+50,lachute,timing ECO with scan chain straightening and final (whole sign-off run: 28 checks pass; electrical one pin),6.3,0.0,5.5,0,0,9003.6,015_top_rebuild.rst
+51,lachute_eco,revised floorplan on the base of run 015 with the reroute near the edits (stage's own timing; sign-off setup -15.2 ps),-8.8,,5.2,0,0,,016_revision.rst
