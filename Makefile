@@ -22,7 +22,9 @@ TOP_REPORTS := $(TOP)/reports/asap7/lachute/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # orfs LEVEL TARGETS...
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each flow session runs on one job, so that a parallel make of the levels
+# never runs two steps of one level at once.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(if $(filter lachute_slice,$(1)),$(SLICE_CORES),$(TOP_CORES)) 'DONT_USE_CELLS=$(DONT_USE)' $(2)
 

@@ -28,7 +28,7 @@ ECO_REROUTE_MARGIN := 1.0
 # other results on another count.
 ECO_CORES := $(TOP_CORES)
 
-orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_eco = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(CURDIR)/$(ECO) \
 	NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(1)
 

@@ -30,7 +30,7 @@ $(addprefix $(SLICE)/views/lachute_slice,.lef .v .spef $(foreach corner,$(VIEWS_
 	$(SLICE)/views.done
 
 # views_session REVISION SCRIPT SETTINGS...
-views_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+views_session = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(abspath $(VIEWS)/$(1)/flow) \
 	NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views/$(2) \
 	VIEWS_DIR=$(abspath $(VIEWS)/$(1)) VIEWS_INPUT=$(abspath $(VIEWS_INPUT_$(1))) \
