@@ -16,12 +16,17 @@ ECO_BASE_SYNTH ?= $(TOP)/1_synth.v
 ECO_BASE_NETLIST ?= $(TOP_RESULTS)/6_final.v
 ECO_BASE_SPEF ?= $(TOP_RESULTS)/6_final.spef
 ECO_BASE_SLICE ?= $(SLICE)
+# the target that builds the base, made before the revision reads it
+ECO_BASE_DONE ?= $(TOP)/final.done
 
 # repeaters on the report nets
 ECO_REPEATER := BUFx6f_ASAP7_75t_L
 ECO_REPEATER_SPACING := 110
-# setup margin of the repair from report_ready, in ps
-ECO_SETUP_MARGIN := 25
+# setup margin of the repair from report_ready, in ps (eco_revision.tcl says
+# why)
+ECO_SETUP_MARGIN := 55
+# largest fanout of a gate on report_ready's inner net before it is split
+ECO_SPLIT_FANOUT := 32
 # distance around each edit within which other wires are routed again, in um
 ECO_REROUTE_MARGIN := 1.0
 # The revision runs on the base's fixed thread count, since the routers give
@@ -32,7 +37,7 @@ orfs_eco = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lachute/config.mk WORK_HOME=$(CURDIR)/$(ECO) \
 	NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(1)
 
-$(ECO)/stamps/eco.hash: FORCE
+$(ECO)/stamps/eco.hash: $(ECO_BASE_DONE) FORCE
 	@scripts/stamp.sh $@ $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) flow/lachute/eco_revision.tcl flow/lachute/eco_lib.tcl mk/eco.mk \
 		constraints/lachute_eco.func.sdc constraints/lachute.func.sdc constraints/lachute.derate.sdc
 
@@ -48,7 +53,8 @@ $(ECO)/eco.done: $(ECO)/stamps/eco.hash
 	cp constraints/lachute_eco.func.sdc $(ECO_RESULTS)/eco_revision.sdc
 	$(call orfs_eco,run RUN_SCRIPT=$(CURDIR)/flow/lachute/eco_revision.tcl RUN_LOG_NAME_STEM=eco_revision \
 		ECO_REPEATER=$(ECO_REPEATER) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN))
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) \
+		ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT))
 	$(call orfs_eco,do-gds)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO)/
 	touch $@

@@ -12,7 +12,7 @@ $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 $(TOP)/stamps/eco.hash: $(TOP)/stamps/route.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/eco_lib.tcl
+	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/route_slew.tcl flow/lachute/eco_lib.tcl
 
 $(TOP)/stamps/final.hash: $(TOP)/stamps/eco.hash FORCE
 	@scripts/stamp.sh $@ $<
@@ -37,12 +37,14 @@ $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 
 # The last setup and hold misses are mended on the routed database. The ECO
 # reads a copy of it, so that it can run again, and writes 5_route.odb, which
-# the final stage reads.
+# the final stage reads. A last session sizes up the drivers of nets that the
+# ECO's own route left near the slew limit, on its extraction.
 $(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route.done
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		ECO_EXTRACT_ONLY=1 RUN_LOG_NAME_STEM=route_eco_extract)
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		RUN_LOG_NAME_STEM=route_eco)
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_slew.tcl RUN_LOG_NAME_STEM=route_slew)
 	touch $@
 
 $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done
@@ -51,11 +53,37 @@ $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done
 	touch $@
 
 # whole sign-off
-# Builds every level to GDS, runs the sign-off command on each in its
-# default folder (the top's levels check reads the slice's run there), then
-# the project's own checks on the routed databases.
-.PHONY: signoff
-signoff: views-slice final-top
-	$(SIGNOFF) run signoff/lachute_slice.toml
-	$(SIGNOFF) run signoff/lachute.toml
-	$(MAKE) --no-print-directory vt-share slice-utilisation flat-timing scan-flush reset-xcheck
+# Builds both levels to GDS and the revised floorplan on the base, runs the
+# sign-off command on each configuration in its default folder (the top's
+# levels check reads the slice's run there) and the project's own checks.
+# With `make -j3 signoff` the slice's run goes beside the top's build, and
+# the revision's build and run beside the top's run. Each run's exit status
+# is kept in build/signoff-status, so that one miss does not stop the
+# others, and the target fails at the end if any failed.
+SIGNOFF_STATUS := build/signoff-status
+.PHONY: signoff signoff-slice-run signoff-top-run signoff-eco-run signoff-checks
+
+signoff-slice-run: views-slice
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/lachute_slice.toml -j 4; echo $$? > $(SIGNOFF_STATUS)/lachute_slice
+
+signoff-top-run: final-top signoff-slice-run
+	$(SIGNOFF) run signoff/lachute.toml -j 6; echo $$? > $(SIGNOFF_STATUS)/lachute
+
+signoff-checks: final-top views-slice
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory vt-share slice-utilisation flat-timing scan-flush reset-xcheck; \
+		echo $$? > $(SIGNOFF_STATUS)/checks
+
+signoff-eco-run: $(ECO)/eco.done signoff-slice-run
+	$(SIGNOFF) run signoff/lachute_eco.toml -j 6; echo $$? > $(SIGNOFF_STATUS)/lachute_eco
+	$(MAKE) --no-print-directory eco-checks; echo $$? > $(SIGNOFF_STATUS)/eco-checks
+
+signoff: signoff-slice-run signoff-top-run signoff-checks signoff-eco-run
+	@status=0; \
+	for run in lachute_slice lachute checks lachute_eco eco-checks; do \
+		result=$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null || echo missing); \
+		echo "signoff: $$run exit status $$result"; \
+		[ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status

@@ -151,3 +151,151 @@ proc eco_route_all {block touched drc_report} {
   }
   utl::info FLW 968 "eco: $violations routing violations"
 }
+
+# eco_reroute_near BLOCK TOUCHED REGIONS MARGIN DRC_REPORT LOG
+# Route the touched nets (names) again, with the signal nets whose global
+# route on M1 to M3 passes within MARGIN um of one of the regions (boxes of
+# new or resized cells and moved pins), so that the router can move them
+# aside. The clock nets and every other wire stay as they were routed. A
+# reroute of every net (runs/014) moved a ring-clock arrival by 5.6 ps,
+# lengthened an untouched net past the slew limit and left a marker at a
+# port wire. The caller has opened the incremental global route, which this
+# closes.
+proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
+  set dbu [$block getDbUnitsPerMicron]
+  array set touched {}
+  foreach name $touched_names {
+    set touched($name) 1
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # mark the bins around the regions
+  # A bin spans two cells of the global route's grid (0.57 um).
+  set bin [expr {round(1.14 * $dbu)}]
+  set margin [expr {round($margin_um * $dbu)}]
+  array set near {}
+  foreach box $regions {
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+        set near($x,$y) 1
+      }
+    }
+  }
+  utl::info FLW 984 "eco: [llength $regions] edited cells and pins mark [array size near] bins"
+
+  # remove the wires that pass the edits
+  set removed 0
+  set clocks_kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [info exists touched([$net getName])]} continue
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 3} continue
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $bin}]} {!$hit && $x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+          if {[info exists near($x,$y)]} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {!$hit} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks_kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  utl::info FLW 985 "eco: wires of [llength $touched_names] touched and $removed nearby nets removed, $clocks_kept clock nets near the edits kept"
+
+  # route the removed nets
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    utl::error FLW 963 "eco: $unguided nets have no global route"
+  }
+  # A pin next to the edits can be left without access by a kept wire of its
+  # own net (DRT-1231, seen on a trial of the revision on the base of run
+  # 013). This OpenROAD names the pin in the log only, so the stage reads its
+  # log, removes the wire of that pin's net and routes again, up to three
+  # times.
+  set rerouted {}
+  for {set attempt 1} {[catch {detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)} message]} {incr attempt} {
+    set text ""
+    if {[file exists $log]} {
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+    }
+    set fresh {}
+    foreach {match pin_name} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[lsearch -exact $rerouted [$net getName]] < 0} {
+        lappend rerouted [$net getName]
+        lappend fresh $net
+      }
+    }
+    if {![string match *DRT-1231* $message] || $fresh eq "" || $attempt > 3} {
+      utl::error FLW 964 "eco: detailed route failed: $message"
+    }
+    foreach net $fresh {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 986 "eco: DRT-1231 on a pin of [$net getName], its wire removed, routing again"
+    }
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 967 "eco: nets are left unrouted"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  utl::info FLW 968 "eco: $violations routing violations"
+}
+
+# eco_legalise BLOCK NAMES
+# Legalise the named instances alone, every other placed cell locked.
+proc eco_legalise {block names} {
+  array set moving {}
+  foreach name $names {
+    set moving($name) 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists moving([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

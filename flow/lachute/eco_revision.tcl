@@ -267,6 +267,89 @@ foreach name $report_pins {
 global_connect
 utl::info FLW 974 "eco: [llength $added] repeaters added on [llength $report_pins] report nets"
 
+# split the report streamer's enable
+# In run 016 report_ready missed its budget by 15.2 ps at SS through the
+# streamer's enable, an OR2x6 driving 99 skid-register muxes (OA211x2) over
+# 10 by 32 um: 57 ps with a 96 ps slew, after which each mux took 106 ps.
+# The setup repair's clone move left that gate whole. Each gate on
+# report_ready's inner net that drives more than ECO_SPLIT_FANOUT loads
+# keeps the band of its loads nearest to it, ordered by height, and a copy
+# of it beside each other band drives that band. The copies read the same
+# nets, so the logic stays as it was.
+set split_fanout $::env(ECO_SPLIT_FANOUT)
+set ready_inner [lindex [dict get $chains report_ready] 1]
+set split_index 0
+foreach load [net_loads $ready_inner] {
+  set gate [$load getInst]
+  set output ""
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  if {$output eq ""} continue
+  set out_net [$output getNet]
+  set fanout [net_loads $out_net]
+  if {[llength $fanout] <= $split_fanout || [llength [$out_net getBTerms]] > 0} continue
+  set bands [expr {int(ceil(double([llength $fanout]) / $split_fanout))}]
+  set ordered {}
+  foreach member $fanout {
+    lappend ordered [list $member {*}[iterm_point $member]]
+  }
+  set ordered [lsort -real -index 2 $ordered]
+  set gate_y [lindex [iterm_point $output] 1]
+  set groups {}
+  set keep 0
+  set best 1e9
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {int(round($band * double([llength $ordered]) / $bands))}]
+    set last [expr {int(round(($band + 1) * double([llength $ordered]) / $bands)) - 1}]
+    set members [lrange $ordered $first $last]
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1] / [llength $members]}]
+      set y [expr {$y + [lindex $member 2] / [llength $members]}]
+    }
+    lappend groups [list $x $y $members]
+    if {abs($y - $gate_y) < $best} {
+      set best [expr {abs($y - $gate_y)}]
+      set keep $band
+    }
+  }
+  for {set band 0} {$band < $bands} {incr band} {
+    if {$band == $keep} continue
+    lassign [lindex $groups $band] x y members
+    set copy [odb::dbInst_create $block [$gate getMaster] "eco_split_$split_index"]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach {pin net} $inputs {
+      [$copy findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block "eco_split_net_$split_index"]
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend added $copy
+    lappend touched_nets $net
+    incr split_index
+  }
+  lappend touched_nets $out_net
+  foreach {pin net} $inputs {
+    lappend touched_nets $net
+  }
+  utl::info FLW 988 [format "eco: %s (%s) drove %d loads, now %d bands of about %d" [$gate getName] \
+    [[$gate getMaster] getName] [llength $fanout] $bands [expr {[llength $fanout] / $bands}]]
+}
+global_connect
+
 # legalise the new cells alone
 # Every other cell is locked, so no base cell moves. The base keeps the
 # strip east of the list macros free by a placement blockage, which is
@@ -304,8 +387,10 @@ report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -fie
 # registers and scan inputs are set false for it and restored after it,
 # since the placement estimate of the routed base is not what sign-off
 # times, and the scan inputs' estimate is far off (runs/012). Its margin
-# covers the placement estimate, which was 3 ps kinder than the extraction
-# on this path in runs/010.
+# covers the placement estimate: in run 016 the data arrival at the skid
+# registers was the same in the estimate and the extraction (1212.8 and
+# 1212.7 ps), but the required time came out 30 ps earlier in the
+# extraction (1203.9 against 1234.1 ps), so the margin is 55 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 set before [eco_snapshot $block]
 set sdc_before $::env(RESULTS_DIR)/eco_revision_before_repair.sdc
@@ -358,32 +443,14 @@ report_checks -path_delay max -from [get_ports report_ready] -format end -group_
 report_checks -path_delay max -format end -group_path_count 5
 
 # reroute near the edits
-# The report nets and the nets of the repair get new global routes. Their
-# wires are removed, and so are those of every other signal net with a
-# global route on M1 to M3 within ECO_REROUTE_MARGIN of a new or resized
-# cell or a moved pin, so that the router can move them aside. The clock
-# nets and all other wires stay as the base routed them. A reroute of every
-# net (runs/014) moved a ring-clock arrival by 5.6 ps, lengthened an
-# untouched net past the slew limit and left a marker at a port wire.
+# The report nets and the nets of the repair get new global routes, with the
+# signal nets that pass within ECO_REROUTE_MARGIN of a new or resized cell or
+# a moved pin (eco_lib.tcl).
 set touched_names [dict get $changes nets]
 foreach net $touched_nets {
   lappend touched_names [$net getName]
 }
 set touched_names [lsort -unique $touched_names]
-array unset touched
-foreach name $touched_names {
-  set touched($name) 1
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-
-# mark the bins around new and resized cells and moved pins
-# A bin spans two cells of the global route's grid (0.57 um).
-set bin [expr {round(1.14 * $dbu)}]
-set margin [expr {round($::env(ECO_REROUTE_MARGIN) * $dbu)}]
 set regions {}
 foreach inst $added {
   lappend regions [$inst getBBox]
@@ -403,108 +470,8 @@ foreach name $touched_names {
     }
   }
 }
-array unset near
-foreach box $regions {
-  for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
-      set near($x,$y) 1
-    }
-  }
-}
-utl::info FLW 984 "eco: [llength $regions] edited cells and pins mark [array size near] bins"
-
-# remove the wires that pass the edits
-set removed 0
-set clocks_kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [info exists touched([$net getName])]} continue
-  set hit 0
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > 3} continue
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bin}]} {!$hit && $x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        if {[info exists near($x,$y)]} {
-          set hit 1
-          break
-        }
-      }
-    }
-    if {$hit} break
-  }
-  if {!$hit} continue
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clocks_kept
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr removed
-}
-utl::info FLW 985 "eco: wires of [llength $touched_names] touched and $removed nearby nets removed, $clocks_kept clock nets near the edits kept"
-
-# route the removed nets
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[llength [$net getGuides]] == 0
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  utl::error FLW 963 "eco: $unguided nets have no global route"
-}
-# A pin next to the edits can be left without access by a kept wire of its
-# own net (DRT-1231, seen on a trial of this stage on the base of run 013).
-# This OpenROAD names the pin in the log only, so the stage reads its log,
-# removes the wire of that pin's net and routes again, up to three times.
-set drc_report $::env(REPORTS_DIR)/eco_revision_drc.rpt
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set rerouted {}
-for {set attempt 1} {[catch {detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)} message]} {incr attempt} {
-  set text ""
-  if {[file exists $log]} {
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-  }
-  set fresh {}
-  foreach {match pin_name} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[lsearch -exact $rerouted [$net getName]] < 0} {
-      lappend rerouted [$net getName]
-      lappend fresh $net
-    }
-  }
-  if {![string match *DRT-1231* $message] || $fresh eq "" || $attempt > 3} {
-    utl::error FLW 964 "eco: detailed route failed: $message"
-  }
-  foreach net $fresh {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 986 "eco: DRT-1231 on a pin of [$net getName], its wire removed, routing again"
-  }
-}
-if {![design_is_routed]} {
-  utl::error FLW 967 "eco: nets are left unrouted"
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
-utl::info FLW 968 "eco: $violations routing violations"
+eco_reroute_near $block $touched_names $regions $::env(ECO_REROUTE_MARGIN) \
+  $::env(REPORTS_DIR)/eco_revision_drc.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

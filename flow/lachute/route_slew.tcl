@@ -1,0 +1,153 @@
+# lachute slew repair on the extraction of the timing ECO's result
+# The timing ECO repairs slew on the extraction of the routed database and
+# then routes every net again, so a net can come out of that route slower
+# than the repair saw it. In run 015 slice_split_threshold[29], an INVx2
+# driving the four slices' configuration pins over about 36 fF of wire,
+# went from 0.317 ns to 0.331 ns at SS (limit 0.32 ns); the design repair
+# before the route had not sized it, though it was inside the repair's 10%
+# margin. This session reads the ECO's database with its own extraction,
+# sizes up the driver of every net with a pin over 90% of the slew limit at
+# either corner until the net's worst pin is below that, legalises the
+# resized cells alone and routes their nets and the nets that pass near
+# them again (eco_lib.tcl). A net's wire and its extraction stay the same
+# while its driver is sized, so each step is timed on the real wire.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set start [clock seconds]
+set spef $::env(RESULTS_DIR)/route_eco.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# distance around each resized cell within which other wires are routed
+# again, in um, as in the revision (mk/eco.mk)
+set reroute_margin 1.0
+set limit [sta::max_slew_check_limit]
+set target [expr {0.9 * $limit}]
+set dont_use_patterns $::env(DONT_USE_CELLS)
+
+# worst slew over a net's pins at both corners, in the library's time unit (ps)
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# larger cells of a standard cell's family: the same name with a larger
+# integer drive and the same threshold voltage, by area
+proc larger_cells {master} {
+  if {![regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive fast vt]} {
+    return {}
+  }
+  set current [get_property [lindex [get_lib_cells */$master] 0] area]
+  set cells {}
+  foreach cell [get_lib_cells */${family}x*_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x\[0-9\]+f?_$vt\$" $name]} continue
+    set excluded 0
+    foreach pattern $::dont_use_patterns {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    set area [get_property $cell area]
+    if {!$excluded && $area > $current} {
+      lappend cells [list $name $area]
+    }
+  }
+  return [lmap cell [lsort -real -index 1 $cells] {lindex $cell 0}]
+}
+
+# list the nets over the target
+set over {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set slew [net_slew $net]
+  if {$slew > $target} {
+    lappend over [list $net $slew]
+  }
+}
+utl::info FLW 990 [format "eco: %d nets with a pin over %.1f ps" [llength $over] $target]
+
+remove_fillers
+global_route -start_incremental
+set before [eco_snapshot $block]
+set unmet {}
+foreach entry $over {
+  lassign $entry net slew
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set from ""
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set from [[$inst getMaster] getName]
+    foreach size [larger_cells $from] {
+      replace_cell [get_cells [$inst getName]] $size
+      if {[net_slew $net] <= $target} break
+    }
+  }
+  set after [net_slew $net]
+  if {$driver eq ""} {
+    utl::warn FLW 991 [format "eco: %s has no cell driver, %.1f ps left" [$net getName] $after]
+  } else {
+    utl::info FLW 992 [format "eco: %s driver %s %s -> %s, %.1f ps -> %.1f ps" [$net getName] \
+      [$inst getName] $from [[$inst getMaster] getName] $slew $after]
+  }
+  if {$after > $limit} {
+    lappend unmet [$net getName]
+  }
+}
+if {$unmet ne ""} {
+  utl::warn FLW 993 "eco: [llength $unmet] nets stay over the slew limit: [join $unmet]"
+}
+
+set changes [eco_changes $block $before]
+if {[dict get $changes resized] == 0} {
+  global_route -end_incremental
+  utl::info FLW 994 "eco: no cell resized, the ECO's database stands"
+} else {
+  eco_legalise $block [dict get $changes instances]
+  set changes [eco_changes $block $before]
+  utl::info FLW 962 [format "eco: %d cells added, %d resized, %d removed, %d nets to reroute" \
+    [dict get $changes added] [dict get $changes resized] [dict get $changes removed] \
+    [llength [dict get $changes nets]]]
+  set regions {}
+  foreach name [dict get $changes instances] {
+    lappend regions [[$block findInst $name] getBBox]
+  }
+  eco_reroute_near $block [dict get $changes nets] $regions $reroute_margin \
+    $::env(REPORTS_DIR)/route_slew_drc.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+utl::info FLW 969 "eco: [expr {[clock seconds] - $start}] s to the routed result"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# time the result
+set spef $::env(RESULTS_DIR)/route_slew.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+foreach scene {slow fast} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
+}
+report_check_types -max_slew -max_capacitance -violators -digits 4
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
