@@ -15,6 +15,23 @@ lachute,setup_slack_ns,0.006342
 lachute,synth_cells,60977
 lachute,timed_endpoints,43792
 lachute,wire_length_um,474686
+lachute_eco,bench_keys_per_cycle,0.8304
+lachute_eco,bench_keys_per_free_cycle,1
+lachute_eco,cell_area_um2,9042.52
+lachute_eco,core_area_um2,56165.1
+lachute_eco,die_area_um2,57194.1
+lachute_eco,eco_cells_touched,429
+lachute_eco,excepted_endpoints,632
+lachute_eco,exceptions,15
+lachute_eco,hold_slack_ns,0.005204
+lachute_eco,key_rate_mpps,880.594
+lachute_eco,max_delays_ns,0.943
+lachute_eco,period_ns,0.943
+lachute_eco,power_mw,299.956
+lachute_eco,setup_slack_ns,0.006027
+lachute_eco,synth_cells,60977
+lachute_eco,timed_endpoints,43792
+lachute_eco,wire_length_um,488317
 lachute_slice,bench_keys_per_cycle,0.8304
 lachute_slice,bench_keys_per_free_cycle,1
 lachute_slice,cell_area_um2,1030.27
