@@ -328,11 +328,23 @@ finding names the run that covers its fix, or says that it is open.
    * - I21
      - The timing ECO repairs slew on the extraction made before it reroutes every net, so a wire that the
        reroute lengthens is not repaired (u_keypath/u_epoch/_0699_/Y 0.3308 ns at SS).
-     - Open: repair slew again after the reroute, on its own extraction.
-     - run 015, electrical
+     - A last session of the ECO stage sizes up the driver of every net with a pin over 90% of the limit on
+       the extraction of the ECO's own route, and reroutes those nets and the nets near them (12 drivers
+       sized in the trial on run 015's ECO result; electrical passes there).
+     - runs 015, 017 and 018, electrical
    * - I22
      - The revision's setup repair from report_ready works on the placement estimate with a 25 ps margin.
        On the base of run 015 the estimate of the skid-register paths (an OR2x6 driving 99 loads) was about
        30 ps kinder than the extraction, and the paths miss by 15.2 ps at SS.
-     - Open: repair on the extraction of the routed revision, or take the margin from this comparison.
-     - run 016, slack
+     - The data arrival was the same in the estimate and the extraction; the required time at the skid
+       registers was 30 ps earlier in the extraction. The revision splits the 99-load enable into four bands,
+       each driven by a copy of the gate beside it, and the repair's margin is 55 ps: +46.3 ps on these paths
+       in the trial's extraction.
+     - runs 016, 017 and 018, slack
+   * - I23
+     - The copies of the streamer's enable read its second input, the report_valid register's QN, so that
+       SDFHx1 now drives 14.8 fF and takes 140.5 ps from its clock. The report_valid output's slack in the
+       revision fell from +69.6 to +18.3 ps in the stage's own timing on run 015's base (run 017); in the
+       release build it is +38.1 ps in the stage's own timing and +45.7 ps in the sign-off run.
+     - Open: it meets its budget. A buffer in front of the copies' second inputs was not tried.
+     - runs 017 and 018, slack

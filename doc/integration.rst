@@ -15,12 +15,11 @@ else stays as in the base.
 Status
 ------
 
-Neither revision is signed off. Both are routed to GDS and have had whole sign-off runs (run records *Top rebuild
-for the rtl check and the IR drop* and *Revised floorplan on the base of run 015*). On the base, setup, hold,
-clock slew, IR drop, DRC, LVS and the check of the netlist against the RTL pass, and one pin is 10.8 ps over the
-slew limit. The ECO revision keeps that pin and misses the report_ready budget by 15.2 ps at SS. The sign-off
-pending list gives each miss with its figure. Paths through a memory macro rest on its typical-only Liberty view
-with a 10% derate, so they are estimates.
+Both revisions are signed off. One build from a clean checkout (run record *Release build from a clean
+checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, and the project's own checks passed on
+both revisions. Setup margins are thin: +5.9 ps at SS on the base and +5.8 ps on the ECO revision, on a path
+inside the spine; hold is +5.2 ps (base) and +3.9 ps (ECO revision, shift mode) at FF. Paths through a memory
+macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
 
 Hand-off views
 --------------
@@ -193,24 +192,24 @@ balances with its neighbours and the parser. The ring_clk tree is held to the sa
      - Skew
      - Run
    * - base, SS
-     - 320.1 to 396.5 ps
-     - 76.4 ps
-     - *Top rebuild for the rtl check and the IR drop*
+     - 320.5 to 397.2 ps
+     - 76.7 ps
+     - *Release build from a clean checkout*
    * - base, FF
-     - 191.6 to 260.7 ps
-     - 69.1 ps
+     - 189.9 to 261.4 ps
+     - 71.5 ps
      - same run
    * - ECO revision, SS
-     - 320.4 to 397.3 ps
-     - 76.9 ps
-     - *Revised floorplan on the base of run 015*
+     - 320.8 to 397.8 ps
+     - 77.0 ps
+     - same run
    * - ECO revision, FF
-     - 189.8 to 261.4 ps
-     - 71.6 ps
+     - 192.2 to 261.6 ps
+     - 69.4 ps
      - same run
 
 The ECO revision keeps the clock tree and the clock wires, and every sink's arrival must stay within 5 ps of the
-base. In the revision of run 016 the largest change was 3.04 ps at SS and 2.49 ps at FF.
+base. In the release build the largest change was 2.79 ps at SS and 2.84 ps at FF.
 
 Supply
 ------
@@ -243,11 +242,11 @@ up to the slice pins, and 1.0% inside a slice. At the 0.70 V of the typical corn
    * - base top
      - 2.0%
      - 1.92% VDD, 1.88% VSS
-     - *Top rebuild for the rtl check and the IR drop*
+     - *Release build from a clean checkout*
    * - ECO revision top
      - 2.0%
      - 1.92% VDD, 1.88% VSS
-     - *Revised floorplan on the base of run 015*
+     - same run
 
 Macro power
 -----------
@@ -369,12 +368,16 @@ Differences between the revisions
    * - outline, slices, clock tree, flops, other pins
      - as built
      - unchanged, each sink's clock arrival within 5 ps of the base
+   * - report buffering
+     - the placement's port buffers next to the north pins
+     - 303 repeaters from the logic to the east pins; the report streamer's enable, which report_ready feeds,
+       split into four copies of its gate, one beside each band of its 99 loads
    * - top instances added, removed, resized or moved
      -
-     - at most 4% of the base's: 418 of 69,004 (0.61%) in run 016
+     - at most 4% of the base's: 423 of 69,004 (0.61%) in the release build
    * - views
      - build/views/base
      - build/views/eco
 
 The ECO revision is proved equivalent to the base's synthesised netlist (the sign-off equivalence check passes
-in run 016), so both revisions behave alike at every port.
+in the release build), so both revisions behave alike at every port.

@@ -50,3 +50,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 49,lachute,global route with the project's repair (route estimate after repair; synthesis keeps arrays and flops),-52.5,-52.5,10.0,0,not routed,8971.0,015_top_rebuild.rst
 50,lachute,timing ECO with scan chain straightening and final (whole sign-off run: 28 checks pass; electrical one pin),6.3,0.0,5.5,0,0,9003.6,015_top_rebuild.rst
 51,lachute_eco,revised floorplan on the base of run 015 with the reroute near the edits (stage's own timing; sign-off setup -15.2 ps),-8.8,,5.2,0,0,,016_revision.rst
+52,lachute,slew pass after the timing ECO on run 015's ECO result (trial; sign-off electrical and slack only),5.9,0.0,5.2,0,0,,017_slew_pass_and_split.rst
+53,lachute_eco,revised floorplan with the enable split on run 015's final layout (trial; sign-off slack and the record rows),6.0,0.0,5.2,0,0,9042.5,017_slew_pass_and_split.rst
+54,lachute,release build from a clean checkout (whole sign-off run: SIGNOFF PASS),5.9,0.0,5.2,0,0,9003.8,018_release_build.rst
+55,lachute_eco,revised floorplan of the release build (whole sign-off run: SIGNOFF PASS),5.8,0.0,3.9,0,0,9042.7,018_release_build.rst
