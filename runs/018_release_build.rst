@@ -161,3 +161,27 @@ In its own timing report_valid came out at +38.1 ps and report_ready's worst pat
 
 The layout pictures in doc/images were drawn from this build's final layouts with ``make images``; the slice
 pictures and the top's placed picture came out byte for byte equal to the committed ones.
+
+Hand-off views
+--------------
+
+``make views`` in the same clone after the build (4 threads, 06:47 to 07:01 UTC, 13 min 25 s, largest process
+3.2 GB) wrote the views of both revisions into build/views/base and build/views/eco: the top's GDS, LEF,
+netlist, Liberty and SPEF at the slow, typical and fast corners and the SDC of each mode, with the slice's LEF,
+netlist, Liberty and SPEF beside them. The top's GDS is 111.5 MB (base) and 111.9 MB (revision), its LEF 79,755
+and 80,003 bytes. The views are built, not committed.
+
+Release run
+-----------
+
+On the same build, in the clone at 2b21933 with a clean tree, ``signoff run signoff/NAME.toml --release -j 4
+--out build/signoff/release_NAME`` for the three configurations side by side (06:48 to 07:39 UTC)::
+
+   SIGNOFF PASS lachute_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (1,216 s)
+   SIGNOFF PASS lachute: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (2,915 s)
+   SIGNOFF PASS lachute_eco: 31 passed; not applicable: antenna, rebuilt, faults                    (3,043 s)
+
+Each report.json gives the verdict PASS with the release flag set. Its figures equal those of ``make signoff``
+above (top setup +5.9 ps, hold +5.2 ps; revision setup +5.8 ps, hold +3.9 ps; the record check passes at all
+three levels). The release is tagged v1.0 on the commit that lands this record; the commits after 2b21933 change
+only the run records, the README, the integration guide, the design review table and the layout pictures.

@@ -27,7 +27,8 @@ gave SIGNOFF PASS for the slice (29 checks), the base top (30 checks) and the re
 every project check passed on both revisions. The build ran as `make -j2 views-slice route-top` at commit 88afe68
 and then `make -j3 signoff` at commit 2b21933 in the same clone (2b21933 changed only the ECO stages' scripts and
 what follows them), 4 h 33 min in all, with a sampled peak of 43.2 GB. The release run with `signoff run
---release` on that build and the v1.0 tag are described under "Release" below. The RTL is frozen.
+--release` on the same build gave SIGNOFF PASS at all three levels, and the commit that records it is tagged
+v1.0 (see "Release" below). The RTL is frozen.
 
 The figures below come from that build (run 018) unless another run is named.
 
@@ -55,6 +56,14 @@ The figures below come from that build (run 018) unless another run is named.
 Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
 so they are estimates.
 
+## Release
+
+v1.0 rests on run 018 (runs/018_release_build.rst): the build from a fresh clone described above, and on it
+`signoff run signoff/lachute_slice.toml --release`, `signoff/lachute.toml --release` and
+`signoff/lachute_eco.toml --release`, each SIGNOFF PASS (29, 30 and 31 checks). The scripts that built it are
+those of commit 2b21933; the tagged commit adds only records, documents and the layout pictures. Items still
+open at the release are listed under "Open and known weaknesses" below; none of them is a miss of a target.
+
 ## What is closed and what is open
 
 Closed:
@@ -72,6 +81,7 @@ Closed:
   timing, every slack item passes in run 018).
 - `make signoff`: builds both levels and the revision and signs off all three; its wall time and peak memory are
   in runs/018_release_build.rst.
+- `make views`: the hand-off views of both revisions from the release build (13 minutes, run 018).
 - CI: `.ci/run` passed on a fresh clone of 2b21933 with an empty HOME in 19 min 44 s on this machine.
 
 Open and known weaknesses:
