@@ -82,7 +82,7 @@ $(TOP)/stamps/synth.hash: FORCE
 # ECO scripts beside them do not restart the build. The post-tree scripts are
 # inputs of the tree stage and the global-route scripts of that stage.
 TOP_FLOW_FILES := $(addprefix flow/lachute/,clock.tcl config.mk floorplan.tcl pdn.tcl \
-	scan.tcl scan_chains.tcl scan_ports.tcl setup.tcl synth.tcl)
+	scan.tcl scan_chains.tcl scan_ports.tcl setup.tcl spares.tcl synth.tcl)
 
 $(TOP)/stamps/floorplan.hash: $(TOP)/stamps/synth.hash $(SLICE)/views.done FORCE
 	@scripts/stamp.sh $@ $< $(SLICE)/views/lachute_slice.lef $(SLICE)/views/lachute_slice_slow.lib \

@@ -899,6 +899,97 @@ changes clock and no lockup latch is needed. No chain ends on a synchroniser's f
 has a buffer of its own after the stitch. A scan-shift simulation (``make scan-flush``) flushes every chain of
 both levels.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic or timing fix found after the base layers are frozen can be made
+in metal only. The spares are placed in clusters, each a small set of gates and scan flops with a tie cell of its
+own, and the clusters are spread by the logic that they would patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Kind
+     - Each top cluster
+     - Each slice cluster
+   * - INVx2, BUFx2
+     - 3, 2
+     - 2, 1
+   * - BUFx4f
+     - 1
+     - 0
+   * - NAND2x1, NOR2x1, NAND3x1
+     - 2, 2, 1
+     - 2, 1, 0
+   * - AND2x2, OR2x2
+     - 2, 1
+     - 1, 0
+   * - XOR2x1, XNOR2x1
+     - 2, 1
+     - 2, 0
+   * - AO22x1 (a multiplexer with an inverter), AOI22x1, OAI22x1
+     - 2, 1, 1
+     - 1, 1, 0
+   * - AOI21x1, OAI21x1
+     - 1, 1
+     - 0, 0
+   * - SDFHx1 (scan flop)
+     - 2
+     - 1
+   * - TIELOx1 (ties the inputs)
+     - 1
+     - 1
+   * - cells
+     - 26
+     - 13
+
+The mix follows the fixes that this RTL is most likely to need: an enable or a select (AND, OR, AO22), a compare
+bit of a hash or an address (XOR), a wrong polarity or a missing term (inverter, NAND, NOR, AOI, OAI), a register
+stage, and a buffer for a long wire or a hold miss. All spares are LVT, as the flops are.
+
+Clusters are found after global placement. The registers of each group below are covered by the fewest clusters
+that bring every one of them within the cover radius of a cluster centre (Manhattan distance, clusters found by
+k-medians), and the cells of a cluster are placed and fixed on the free sites nearest to its centre. Every
+register of the level must then lie within the reach of the nearest cluster centre in the routed layout, which
+allows for the legalisation and repair that follow global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 13 13 14
+
+   * - Level
+     - Groups, in order
+     - Cover radius
+     - Reach
+     - Spare share
+   * - top
+     - the expansion lookup and split control; the rest of the key path (intake, fan-out, epoch); the list
+       with its engines, filter, queue, streamer and output; the control registers (register file, status,
+       configuration, resets); the ring node
+     - 45 um
+     - 50 um
+     - about 1.3% of the synthesised cells
+   * - slice
+     - each of the four rows (its hash, read-modify-write and forwarding logic); the command, minimum and
+       sweep logic
+     - 24 um
+     - 28 um
+     - about 2% of the synthesised cells
+
+The spare share is about 1% of a level's cells, raised in the slice because its clusters are small and one fix to
+a row would otherwise use them up. The top's reach is about a fifth of the spine's width, and the slice's about a
+quarter of its own width.
+
+Every input of an unused spare is tied low through its cluster's tie cell, every output is left open, and the
+gates and tie cells are dont_touch, so that timing repair neither sizes nor removes them. The spare flops stay
+free for the tree builder, which gives them a clock like any other sink. Each takes the clock that most registers
+of its group have (clk, ring_clk for the ring node), so a spare flop can replace or add a register without a
+new clock branch. The spare flops are in no scan chain: a fix that uses one stitches it in by metal. The spares
+are created in the same step as the scan stitch, after it, and both revisions carry the same spares at the same
+places. The table of every spare is doc/spares/lachute.csv and doc/spares/lachute_slice.csv, and ``make spares``
+checks each routed layout against it.
+
 RTL freeze
 ----------
 

@@ -1,7 +1,7 @@
 # revised floorplan by ECO
 
 .PHONY: eco-revision signoff-eco eco-touched eco-touched-damaged eco-clock-arrival \
-	eco-clock-arrival-damaged eco-slices eco-slices-damaged eco-flat-timing eco-checks
+	eco-clock-arrival-damaged eco-slices eco-slices-damaged eco-flat-timing eco-checks spares-eco
 
 ECO := build/lachute_eco
 ECO_RESULTS := $(ECO)/results/asap7/lachute/base
@@ -66,10 +66,16 @@ signoff-eco: $(ECO)/eco.done
 
 eco-checks:
 	status=0; \
-	for target in eco-touched eco-clock-arrival eco-slices eco-flat-timing; do \
+	for target in eco-touched eco-clock-arrival eco-slices eco-flat-timing spares-eco; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# spare cells
+# The revision keeps the base's spares, so its layout is checked against the
+# base's table.
+spares-eco:
+	$(call spare_check,lachute,$(ECO)/6_final.odb)
 
 # touched instances
 eco_touched = $(OPENROAD_PYTHON) scripts/eco_touched.py --base $(ECO)/base.odb --eco $(ECO)/6_final.odb

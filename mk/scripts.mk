@@ -2,7 +2,7 @@
 
 .PHONY: vt-share vt-share-damaged slice-utilisation slice-utilisation-damaged \
 	flat-timing flat-timing-damaged scan-flush scan-flush-damaged reset-xcheck reset-xcheck-damaged \
-	drc-map drc-map-damaged cts-netlists scripts-cts
+	drc-map drc-map-damaged cts-netlists scripts-cts spare-tables spares spares-damaged
 
 SCRIPTS_BUILD := build/scripts
 OPENROAD_PYTHON := openroad -no_init -exit -python
@@ -46,6 +46,34 @@ slice-utilisation:
 slice-utilisation-damaged:
 	@$(call expect_failure,slice_utilisation_damaged.log,$(OPENROAD_PYTHON) scripts/slice_utilisation.py \
 		--odb $(SLICE_ODB) --damage)
+
+# spare cells
+# The tables are written from the routed layouts of a release build and
+# committed. The check compares a routed layout with its table and measures
+# the distance from every register to the nearest cluster centre.
+SPARE_TABLE_lachute_slice := doc/spares/lachute_slice.csv
+SPARE_TABLE_lachute := doc/spares/lachute.csv
+SPARE_REACH_lachute_slice := 28
+SPARE_REACH_lachute := 50
+SPARE_DAMAGES := move float load remove clusters
+
+spare_check = $(OPENROAD_PYTHON) scripts/spares.py --odb $(2) --table $(SPARE_TABLE_$(1)) \
+	--reach $(SPARE_REACH_$(1))
+
+spare-tables:
+	mkdir -p doc/spares
+	$(OPENROAD_PYTHON) scripts/spares.py --write --odb $(SLICE_ODB) --table $(SPARE_TABLE_lachute_slice)
+	$(OPENROAD_PYTHON) scripts/spares.py --write --odb $(TOP_ODB) --table $(SPARE_TABLE_lachute)
+
+spares:
+	$(call spare_check,lachute_slice,$(SLICE_ODB))
+	$(call spare_check,lachute,$(TOP_ODB))
+
+spares-damaged:
+	@for damage in $(SPARE_DAMAGES); do \
+		$(call expect_failure,spares_damaged_$$damage.log,$(call spare_check,lachute_slice,$(SLICE_ODB)) \
+			--damage $$damage) || exit 1; \
+	done
 
 # flat timing
 # Each corner first times the slice alone, so that hold inside every copy can

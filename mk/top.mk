@@ -57,9 +57,11 @@ $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done
 # sign-off command on each configuration in its default folder (the top's
 # levels check reads the slice's run there) and the project's own checks.
 # With `make -j3 signoff` the slice's run goes beside the top's build, and
-# the revision's build and run beside the top's run. Each run's exit status
+# the project's checks beside the top's run. Each run's exit status
 # is kept in build/signoff-status, so that one miss does not stop the
 # others, and the target fails at the end if any failed.
+# The revision's detailed route and the top's sign-off run each take about
+# 26 GB, so under `make signoff` the revision waits for the top's run.
 SIGNOFF_STATUS := build/signoff-status
 .PHONY: signoff signoff-slice-run signoff-top-run signoff-eco-run signoff-checks
 
@@ -72,12 +74,16 @@ signoff-top-run: final-top signoff-slice-run
 
 signoff-checks: final-top views-slice
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory vt-share slice-utilisation flat-timing scan-flush reset-xcheck; \
+	$(MAKE) --no-print-directory vt-share slice-utilisation flat-timing scan-flush reset-xcheck spares; \
 		echo $$? > $(SIGNOFF_STATUS)/checks
 
 signoff-eco-run: $(ECO)/eco.done signoff-slice-run
 	$(SIGNOFF) run signoff/lachute_eco.toml -j 6; echo $$? > $(SIGNOFF_STATUS)/lachute_eco
 	$(MAKE) --no-print-directory eco-checks; echo $$? > $(SIGNOFF_STATUS)/eco-checks
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(ECO)/eco.done: | signoff-top-run
+endif
 
 signoff: signoff-slice-run signoff-top-run signoff-checks signoff-eco-run
 	@status=0; \

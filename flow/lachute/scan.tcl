@@ -50,5 +50,8 @@ for {set chain 16} {$chain < 96} {incr chain} {
 scan_buffer_outputs $outputs
 scan_move_port_buffers $outputs
 
+# add spare cells
+source $::env(BLOCK_FLOW)/spares.tcl
+
 # connect the new buffers
 global_connect

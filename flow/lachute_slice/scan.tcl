@@ -37,5 +37,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
   utl::info FLW 903 "scan: $port buffered by [$buffer getName]"
 }
 
+# add spare cells
+source $::env(BLOCK_FLOW)/spares.tcl
+
 # connect the new buffers
 global_connect
