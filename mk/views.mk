@@ -66,3 +66,36 @@ $(VIEWS)/base/views.done: $(VIEWS_INPUT_base)/6_final.odb $(VIEWS_INPUT_base)/6_
 $(VIEWS)/eco/views.done: $(VIEWS_INPUT_eco)/6_final.odb $(VIEWS_INPUT_eco)/6_final.gds \
 	$(VIEWS_SDC_eco_func) $(VIEWS_SDC_eco_shift) $(VIEWS_SLICE_FILES) $(VIEWS_SCRIPTS)
 	$(call write_views,eco)
+
+# scan descriptions
+# Each revision folder gets the chain description of its top and of the slice.
+# They are written after the other views, because write_views empties the
+# folder first.
+VIEWS_SLICE_ODB ?= $(SLICE)/6_final.odb
+
+.PHONY: scan-description scan-description-base scan-description-eco
+
+# scan_description TOP_ODB SLICE_ODB FOLDER
+scan_description = mkdir -p $(3) && \
+	$(OPENROAD_PYTHON) scripts/scan_description.py --level lachute_slice --odb $(2) \
+		--output $(3)/lachute_slice.scan && \
+	$(OPENROAD_PYTHON) scripts/scan_description.py --level lachute --odb $(1) --slice-odb $(2) \
+		--output $(3)/lachute.scan
+
+views-base: $(VIEWS)/base/scan.done
+views-eco: $(VIEWS)/eco/scan.done
+scan-description: scan-description-base scan-description-eco
+scan-description-base: $(VIEWS)/base/scan.done
+scan-description-eco: $(VIEWS)/eco/scan.done
+
+$(SLICE)/6_final.odb: $(SLICE)/final.done
+
+$(VIEWS)/base/scan.done: $(VIEWS)/base/views.done $(VIEWS_INPUT_base)/6_final.odb $(VIEWS_SLICE_ODB) \
+	scripts/scan_description.py
+	$(call scan_description,$(VIEWS_INPUT_base)/6_final.odb,$(VIEWS_SLICE_ODB),$(VIEWS)/base)
+	touch $@
+
+$(VIEWS)/eco/scan.done: $(VIEWS)/eco/views.done $(VIEWS_INPUT_eco)/6_final.odb $(VIEWS_SLICE_ODB) \
+	scripts/scan_description.py
+	$(call scan_description,$(VIEWS_INPUT_eco)/6_final.odb,$(VIEWS_SLICE_ODB),$(VIEWS)/eco)
+	touch $@
