@@ -1,7 +1,8 @@
 # project scripts
 
 .PHONY: vt-share vt-share-damaged slice-utilisation slice-utilisation-damaged \
-	flat-timing flat-timing-damaged scan-flush scan-flush-damaged reset-xcheck reset-xcheck-damaged \
+	flat-timing flat-timing-damaged scan-flush scan-flush-eco scan-flush-damaged scan-flush-description-damaged \
+	reset-xcheck reset-xcheck-damaged \
 	drc-map drc-map-damaged cts-netlists scripts-cts
 
 SCRIPTS_BUILD := build/scripts
@@ -91,18 +92,47 @@ $(SCRIPTS_BUILD)/cells.v: scripts/liberty_models.py
 			OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
 			$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)))
 
+# Each run first writes the scan descriptions from the routed databases, as
+# the hand-off views get them, and then checks every described flop after
+# every shift.
+SCAN_FLUSH := $(SCRIPTS_BUILD)/scan_flush
+SCAN_ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+SCAN_ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+
+# scan_flush_slice DESCRIPTIONS WORK [OPTION]
+scan_flush_slice = $(PYTHON) scripts/scan_flush.py --level lachute_slice --netlist $(SLICE_NETLIST) \
+	--report $(SLICE_SCAN_REPORT) --description $(1)/lachute_slice.scan --cells $(SCRIPTS_BUILD)/cells.v \
+	--models $(MACRO_MODELS) --work $(2) $(3)
+
+# scan_flush_top NETLIST DESCRIPTIONS WORK [OPTION]
+scan_flush_top = $(PYTHON) scripts/scan_flush.py --level lachute --netlist $(1) --slice-netlist $(SLICE_NETLIST) \
+	$(addprefix --report ,$(TOP_SCAN_REPORTS)) --slice-report $(SLICE_SCAN_REPORT) \
+	--description $(2)/lachute.scan --cells $(SCRIPTS_BUILD)/cells.v --models $(MACRO_MODELS) --work $(3) $(4)
+
 scan-flush: $(SCRIPTS_BUILD)/cells.v
-	$(PYTHON) scripts/scan_flush.py --level lachute_slice --netlist $(SLICE_NETLIST) \
-		--report $(SLICE_SCAN_REPORT) --cells $< --models $(MACRO_MODELS) \
-		--work $(SCRIPTS_BUILD)/scan_flush/lachute_slice
-	$(PYTHON) scripts/scan_flush.py --level lachute --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
-		$(addprefix --report ,$(TOP_SCAN_REPORTS)) --slice-report $(SLICE_SCAN_REPORT) \
-		--cells $< --models $(MACRO_MODELS) --work $(SCRIPTS_BUILD)/scan_flush/lachute
+	$(call scan_description,$(TOP_ODB),$(SLICE_ODB),$(SCAN_FLUSH)/base)
+	$(call scan_flush_slice,$(SCAN_FLUSH)/base,$(SCAN_FLUSH)/lachute_slice)
+	$(call scan_flush_top,$(TOP_NETLIST),$(SCAN_FLUSH)/base,$(SCAN_FLUSH)/lachute)
+
+# The revised floorplan keeps the slices and every flop, so its chains are
+# held to the base's flow reports.
+scan-flush-eco: $(SCRIPTS_BUILD)/cells.v
+	$(call scan_description,$(SCAN_ECO_ODB),$(SLICE_ODB),$(SCAN_FLUSH)/eco)
+	$(call scan_flush_top,$(SCAN_ECO_NETLIST),$(SCAN_FLUSH)/eco,$(SCAN_FLUSH)/lachute_eco)
 
 scan-flush-damaged: $(SCRIPTS_BUILD)/cells.v
-	@$(call expect_failure,scan_flush_damaged.log,$(PYTHON) scripts/scan_flush.py --level lachute_slice \
-		--netlist $(SLICE_NETLIST) --report $(SLICE_SCAN_REPORT) --cells $< --models $(MACRO_MODELS) \
-		--work $(SCRIPTS_BUILD)/scan_flush/lachute_slice_damaged --damage)
+	$(call scan_description,$(TOP_ODB),$(SLICE_ODB),$(SCAN_FLUSH)/base)
+	@$(call expect_failure,scan_flush_damaged.log,$(call scan_flush_slice,$(SCAN_FLUSH)/base,\
+		$(SCAN_FLUSH)/lachute_slice_damaged,--damage))
+
+# Two neighbouring flops of the first chain swap places in the description,
+# and the run must fail on them and not on the shift out.
+scan-flush-description-damaged: $(SCRIPTS_BUILD)/cells.v
+	$(call scan_description,$(TOP_ODB),$(SLICE_ODB),$(SCAN_FLUSH)/base)
+	@$(call expect_failure,scan_flush_description_damaged.log,$(call scan_flush_top,$(TOP_NETLIST),\
+		$(SCAN_FLUSH)/base,$(SCAN_FLUSH)/lachute_description_damaged,--damage-description))
+	@grep -q "MISS, bit .* differs from the description" $(SCRIPTS_BUILD)/scan_flush_description_damaged.log || \
+		{ echo "scan_flush_description_damaged.log: the swapped flops were not found"; exit 1; }
 
 # four-state reset
 reset-xcheck: $(SCRIPTS_BUILD)/cells.v
@@ -149,7 +179,8 @@ CTS_INPUTS = SLICE_ODB=$(SLICE_RESULTS)/4_cts.odb TOP_ODB=$(TOP_RESULTS)/4_cts.o
 scripts-cts: cts-netlists
 	status=0; \
 	for target in vt-share slice-utilisation flat-timing scan-flush \
-		vt-share-damaged slice-utilisation-damaged flat-timing-damaged scan-flush-damaged; do \
+		vt-share-damaged slice-utilisation-damaged flat-timing-damaged scan-flush-damaged \
+		scan-flush-description-damaged; do \
 		$(MAKE) --no-print-directory $$target $(CTS_INPUTS) || status=1; \
 	done; \
 	for target in reset-xcheck reset-xcheck-damaged; do \

@@ -16,6 +16,7 @@ import netlist  # noqa: E402
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 SLICES = ["u_slice16", "u_slice32", "u_slice48", "u_slice64"]
 MARGIN = 48
+OPPOSITE = {"rising": "falling", "falling": "rising"}
 
 
 def say(message):
@@ -97,11 +98,13 @@ class Level:
         return found
 
     def clock_root(self, net):
+        """Clock port of a clock net and the edge that reaches the flops, through buffers, inverters and gates."""
+        net = self.net(net)
         if net in self.clock_roots:
             return self.clock_roots[net]
-        net = self.net(net)
         root = f"no clock port within 200 cells of {net}"
         start = net
+        inverted = 0
         for _ in range(200):
             net = self.net(net)
             if net in self.input_bits:
@@ -115,12 +118,13 @@ class Level:
             if master.startswith("ICG"):
                 net = pins["CLK"][0]
             elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                inverted ^= 1 if re.match(r"(INV|CKINV)", master) else 0
                 net = pins["A"][0]
             else:
                 root = f"{master} {name}"
                 break
-        self.clock_roots[start] = root
-        return root
+        self.clock_roots[start] = (root, "falling" if inverted else "rising")
+        return self.clock_roots[start]
 
     def trace(self, start, modules):
         """Length, parity, end port and clock roots of the chain from one scan input."""
@@ -154,7 +158,9 @@ class Level:
                 chain = int(re.search(r"\[(\d+)\]", bit).group(1))
                 slice_length, slice_parity, slice_clocks = self.slice_chains[chain]
                 passed.append((name, chain))
-                clocks.add(self.clock_root(pins["clk"][0]))
+                root, edge = self.clock_root(pins["clk"][0])
+                for _, slice_edge in slice_clocks:
+                    clocks.add((root, edge if slice_edge == "rising" else OPPOSITE[edge]))
                 length += slice_length
                 parity ^= slice_parity
                 position = modules[master].bits("scan_out").index(f"scan_out[{chain}]")
@@ -209,7 +215,129 @@ def read_report(path):
     return lengths
 
 
-def testbench(module, cycles, damage_path):
+CHAIN_LINE = re.compile(r"chain (\d+) scan_in (\S+) scan_out (\S+) clock (\S+) edge (rising|falling) "
+                        r"length (\d+) inverted ([01])")
+SEGMENT_LINE = re.compile(r"segment (\S+) chain (\d+) bits (\d+) to (\d+)")
+FLOP_LINE = re.compile(r"(\d+) (\S+) (\S+) (SDFH\S+) SI QN ([01]) ([01])")
+
+
+def read_description(path, level):
+    """Chains of a scan description by index, each with its ports, clock and flops in shift order."""
+    chains = {}
+    header = {}
+    chain = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            if chain is None and fields[0] in ("design", "chains", "flops") and len(fields) == 2:
+                header[fields[0]] = fields[1]
+            elif chain is None and fields == ["scan_enable", "scan_en", "1"]:
+                header["scan_enable"] = True
+            elif chain is None and CHAIN_LINE.fullmatch(line):
+                index, scan_in, scan_out, clock, edge, length, inverted = CHAIN_LINE.fullmatch(line).groups()
+                chain = {"index": int(index), "scan_in": scan_in, "scan_out": scan_out, "clock": clock,
+                         "edge": edge, "length": int(length), "inverted": int(inverted), "segments": [],
+                         "flops": []}
+                if chain["index"] in chains:
+                    fail(f"{path} line {number}: chain {index} is described twice")
+            elif chain is not None and SEGMENT_LINE.fullmatch(line):
+                name, slice_chain, first, last = SEGMENT_LINE.fullmatch(line).groups()
+                chain["segments"].append((name, int(slice_chain), int(first), int(last)))
+            elif chain is not None and FLOP_LINE.fullmatch(line):
+                bit, block, name, cell, inverted_in, inverted_out = FLOP_LINE.fullmatch(line).groups()
+                if int(bit) != len(chain["flops"]) + 1:
+                    fail(f"{path} line {number}: bit {bit} of chain {chain['index']} follows bit "
+                         f"{len(chain['flops'])}")
+                if int(inverted_out) != int(inverted_in) ^ 1:
+                    fail(f"{path} line {number}: {cell} inverts, but its pins are given as {inverted_in} and "
+                         f"{inverted_out}")
+                chain["flops"].append((block, name, cell, int(inverted_out)))
+            elif chain is not None and fields == ["end", "chain", str(chain["index"])]:
+                chains[chain["index"]] = chain
+                chain = None
+            else:
+                fail(f"{path} line {number}: cannot read {line[:100]!r}")
+    if chain is not None:
+        fail(f"{path} ends inside chain {chain['index']}")
+
+    # Check the counts
+    if header.get("design") != level:
+        fail(f"{path} describes {header.get('design')}, not {level}")
+    if "scan_enable" not in header:
+        fail(f"{path} gives no scan enable")
+    if str(len(chains)) != header.get("chains"):
+        fail(f"{path} describes {len(chains)} chains and its header says {header.get('chains')}")
+    flops = sum(len(chain["flops"]) for chain in chains.values())
+    if str(flops) != header.get("flops"):
+        fail(f"{path} lists {flops} flops and its header says {header.get('flops')}")
+    for chain in chains.values():
+        if len(chain["flops"]) != chain["length"]:
+            fail(f"chain {chain['index']} of {path} lists {len(chain['flops'])} flops, length {chain['length']}")
+        blocks = ["-"] * chain["length"]
+        for name, _, first, last in chain["segments"]:
+            blocks[first - 1:last] = [name] * (last - first + 1)
+        if [block for block, _, _, _ in chain["flops"]] != blocks:
+            fail(f"chain {chain['index']} of {path} has flops outside its segments")
+    return chains
+
+
+def damage_description(chains):
+    """Swap two neighbouring flops in the middle of the first chain."""
+    chain = chains[min(chains)]
+    bit = chain["length"] // 2
+    if bit < 1:
+        fail(f"chain {chain['index']} is too short to damage")
+    first = chain["flops"][bit - 1]
+    second = chain["flops"][bit]
+    chain["flops"][bit - 1] = second[:3] + first[3:]
+    chain["flops"][bit] = first[:3] + second[3:]
+    say(f"damage: bits {bit} and {bit + 1} of chain {chain['index']} swapped in the description "
+        f"({first[1]} and {second[1]})")
+
+
+def check_description(description, chains, module, modules, path):
+    """Hold the description to the chains traced in the netlist."""
+    if sorted(description) != sorted(chains):
+        fail(f"{path} describes chains {sorted(set(description) ^ set(chains))[:4]} that the netlist has not, "
+             f"or misses them")
+    flops = {name for master, name, _ in module.instances if master.startswith("SDFH")}
+    slices = {name for master, name, _ in module.instances if master == "lachute_slice"}
+    slice_flops = set()
+    if slices:
+        slice_flops = {name for master, name, _ in modules["lachute_slice"].instances if master.startswith("SDFH")}
+    listed = set()
+    for index, (length, parity, clocks) in sorted(chains.items()):
+        chain = description[index]
+        clock, edge = next(iter(clocks))
+        if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            fail(f"{path} gives chain {index} the ports {chain['scan_in']} and {chain['scan_out']}")
+        if chain["length"] != length:
+            fail(f"{path} gives chain {index} {chain['length']} flops, the netlist {length}")
+        if (chain["clock"], chain["edge"]) != (clock, edge):
+            fail(f"{path} shifts chain {index} on the {chain['edge']} edge of {chain['clock']}, "
+                 f"the netlist on the {edge} edge of {clock}")
+        if chain["inverted"] != parity:
+            fail(f"{path} gives chain {index} an inversion of {chain['inverted']}, the netlist {parity}")
+        for block, name, _, _ in chain["flops"]:
+            known = flops if block == "-" else slice_flops if block in slices else set()
+            if name not in known:
+                fail(f"{path} lists {block}/{name} in chain {index}, which is no scan flop of the netlist")
+            if (block, name) in listed:
+                fail(f"{path} lists {block}/{name} twice")
+            listed.add((block, name))
+    say(f"{path} agrees with the netlist in ports, lengths, clocks and inversion")
+
+
+def flop_reference(block, name):
+    """Hierarchical reference to the scan output of a listed flop."""
+    inside = "" if block == "-" else f"{block}."
+    return f"dut.{inside}\\{name} .QN"
+
+
+def testbench(module, cycles, damage_path, description):
     lines = ["// Generated by scripts/scan_flush.py; do not edit.", "`timescale 1ps/1ps", "",
              "module scan_flush_tb;", f"  localparam integer CYCLES = {cycles};"]
     connections = []
@@ -228,7 +356,7 @@ def testbench(module, cycles, damage_path):
             lines.append(f"  reg {width}{port} = '0;")
         connections.append(f".{port}({port})")
     high = module.ports["scan_in"][1]
-    lines += [f"  reg [{high}:0] pattern [0:CYCLES-1];", "  integer cycle;", "  integer log;", "",
+    lines += [f"  reg [{high}:0] pattern [0:CYCLES-1];", "  integer cycle;", "  integer log;", "  integer state;", "",
               f"  {module.name} dut ({', '.join(connections)});", ""]
     lines.append("  // Start the shift clocks at 10 ns")
     lines.append("  // Each clock leaves X one step after time 0, so that every flop model sees it fall.")
@@ -237,18 +365,26 @@ def testbench(module, cycles, damage_path):
     lines.append("")
     if damage_path:
         lines += ["  // Hold one chain flop at 0", f"  initial force dut.{damage_path}.QN = 1'b0;", ""]
+    # Record every described flop after each shift, one field a chain
+    record = []
+    for index in sorted(description):
+        references = [flop_reference(block, name) for block, name, _, _ in description[index]["flops"]]
+        record.append(f'      $fwrite(state, "%b ", {{{", ".join(references)}}});')
     lines += ["  initial begin",
               '    $readmemb("pattern.mem", pattern);',
               '    log = $fopen("scan_out.txt", "w");',
+              '    state = $fopen("flop_state.txt", "w");',
               "    scan_in = pattern[0];",
               "    for (cycle = 1; cycle <= CYCLES; cycle = cycle + 1) begin",
               "      @(posedge clk);",
               "      #2500;",
-              '      $fdisplay(log, "%b", scan_out);',
+              '      $fdisplay(log, "%b", scan_out);'] + record + [
+              '      $fwrite(state, "\\n");',
               "      if (cycle < CYCLES) scan_in = pattern[cycle];",
               "      if (cycle % 200 == 0) $display(\"scan_flush: shifted %0d of %0d cycles\", cycle, CYCLES);",
               "    end",
               "    $fclose(log);",
+              "    $fclose(state);",
               "    $finish;",
               "  end", "", "endmodule", ""]
     return "\n".join(lines)
@@ -265,11 +401,14 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="macro models")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--description", required=True, help="the scan description of the level")
     parser.add_argument("--damage", action="store_true", help="hold one flop of the first chain stuck at 0")
+    parser.add_argument("--damage-description", action="store_true",
+                        help="swap two neighbouring flops of the first chain in the description")
     args = parser.parse_args()
 
     # Check the inputs
-    for path in [args.netlist, args.cells] + args.models + args.report + \
+    for path in [args.netlist, args.cells, args.description] + args.models + args.report + \
             [path for path in (args.slice_netlist, args.slice_report) if path]:
         if not os.path.isfile(path):
             fail(f"no file {path}")
@@ -304,7 +443,7 @@ def main():
     module = modules[args.level]
     chains = trace_level(module, modules, slice_chains)
     for index, (length, parity, clocks) in sorted(chains.items()):
-        say(f"chain {index}: {length} flops on {next(iter(clocks))}, "
+        say(f"chain {index}: {length} flops on {' '.join(next(iter(clocks)))}, "
             f"{'inverting' if parity else 'not inverting'}")
     traced = sum(length for length, _, _ in chains.values())
     say(f"{len(chains)} chains traced, {traced} flops in all")
@@ -324,6 +463,12 @@ def main():
             if chains[index][0] != length:
                 fail(f"chain {index} holds {chains[index][0]} flops, {report} says {length}")
         say(f"chain lengths agree with {report}")
+
+    # Read the scan description
+    description = read_description(args.description, args.level)
+    if args.damage_description:
+        damage_description(description)
+    check_description(description, chains, module, modules, args.description)
 
     # Write the pattern and the testbench
     width = len(module.bits("scan_in"))
@@ -346,7 +491,7 @@ def main():
         else:
             fail(f"no chain of {args.level} starts at a flop of its own, so none can be damaged")
     with open(os.path.join(args.work, "scan_flush_tb.v"), "w") as handle:
-        handle.write(testbench(module, cycles, damage_path))
+        handle.write(testbench(module, cycles, damage_path, description))
 
     # Compile and shift
     binary = os.path.join(args.work, "scan_flush.vvp")
@@ -359,25 +504,52 @@ def main():
     if subprocess.run(["stdbuf", "-oL", "vvp", "-n", "scan_flush.vvp"], cwd=args.work).returncode != 0:
         fail("vvp stopped")
 
-    # Compare every chain
+    # Compare every chain and every described flop
+    # After shift t the flop at bit k holds the pattern bit applied before
+    # shift t - k + 1, and no known value before shift k.
     with open(os.path.join(args.work, "scan_out.txt")) as handle:
         samples = [line.strip() for line in handle if line.strip()]
     if len(samples) != cycles or any(len(sample) != width for sample in samples):
         fail(f"expected {cycles} samples of {width} bits, read {len(samples)}")
+    with open(os.path.join(args.work, "flop_state.txt")) as handle:
+        states = [line.split() for line in handle if line.strip()]
+    order = sorted(description)
+    lengths = [len(description[index]["flops"]) for index in order]
+    if len(states) != cycles or any([len(field) for field in row] != lengths for row in states):
+        fail(f"expected {cycles} records of {sum(lengths)} flops, read {len(states)}")
     failures = 0
-    for index, (length, parity, clocks) in sorted(chains.items()):
+    for position, index in enumerate(order):
+        length, parity, clocks = chains[index]
         seen = [sample[width - 1 - index] for sample in samples]
         unknown = [cycle + 1 for cycle, value in enumerate(seen[:length - 1]) if value in "01"]
         wrong = [cycle + 1 for cycle in range(length - 1, cycles)
                  if seen[cycle] != str(pattern[cycle - length + 1][index] ^ parity)]
-        if unknown or wrong:
+        misplaced = []
+        checked = 0
+        for bit, (block, name, _, inverted) in enumerate(description[index]["flops"], 1):
+            values = [row[position][bit - 1] for row in states]
+            early = [cycle for cycle in range(1, bit) if values[cycle - 1] in "01"]
+            late = [cycle for cycle in range(bit, cycles + 1)
+                    if values[cycle - 1] != str(pattern[cycle - bit][index] ^ inverted)]
+            checked += cycles - bit + 1
+            if early or late:
+                misplaced.append((bit, name if block == "-" else f"{block}/{name}", len(early) + len(late),
+                                  (early + late)[0]))
+        if unknown or wrong or misplaced:
             failures += 1
+        if unknown or wrong:
             first = (unknown + wrong)[0]
             say(f"chain {index}: MISS, {len(unknown)} known values before cycle {length} and "
                 f"{len(wrong)} wrong values after it, first at cycle {first}")
-        else:
-            say(f"chain {index}: pattern out after exactly {length} cycles, "
-                f"{cycles - length + 1} bits checked")
+        if misplaced:
+            for bit, name, count, first in misplaced[:4]:
+                say(f"chain {index}: MISS, bit {bit} ({name}) differs from the description in {count} of "
+                    f"{cycles} shifts, first after shift {first}")
+            if len(misplaced) > 4:
+                say(f"chain {index}: {len(misplaced) - 4} more flops differ from the description")
+        if not unknown and not wrong and not misplaced:
+            say(f"chain {index}: pattern out after exactly {length} cycles, {cycles - length + 1} bits checked; "
+                f"every flop holds its described bit, {checked} bits checked")
     say(f"run time {time.time() - started:.0f} s")
     if failures:
         fail(f"{failures} of {len(chains)} chains of {args.level}")
