@@ -320,6 +320,67 @@ to 3. No chain changes clock, so the chains have no lockup latches. The scan flo
 so the data is inverted at every flop along a chain. Every chain of the routed base flushes in the project's scan
 shift simulation (``make scan-flush``).
 
+Scan description
+~~~~~~~~~~~~~~~~
+
+The order of every chain, as traced in the routed database, is written with the other views into each revision's
+folder: lachute.scan for the block and lachute_slice.scan for the slice on its own. ``make scan-description``
+writes them for both revisions, after the other views. They are plain text and not a DEF SCANCHAINS section,
+because SCANDEF has no field for the clock, the active edge or the inversion at each flop, and it serves scan
+reordering in place and route, which a hardened block no longer needs.
+
+Your ATPG tool reads the block's netlist flattened, with lachute_slice.v below each slice instance, so
+lachute.scan lists every chain flop by flop, the slice flops included under their slice instance, and marks the
+bits of each chain that pass through a slice. lachute_slice.scan gives the slice's own four chains, for test of
+the slice netlist alone. Blank lines and lines that begin with ``#`` carry no data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Line
+     - Meaning
+   * - ``design NAME``
+     - The module described, lachute or lachute_slice
+   * - ``scan_enable scan_en 1``
+     - The enable port and its value while the chains shift
+   * - ``chains N``, ``flops N``
+     - Number of chains and of flops on them
+   * - ``chain I scan_in P scan_out P clock C edge E length L inverted V``
+     - Start of chain I with its ports, the clock port (clk or ring_clk) and edge that shift it, its number of
+       flops, and V = 1 where scan_out carries the inverse of the bit shifted in at scan_in
+   * - ``segment U chain C bits A to B``
+     - Bits A to B of the chain are chain C of slice instance U
+   * - ``BIT BLOCK INSTANCE CELL SI QN IN OUT``
+     - One flop in shift order, bit 1 next to scan_in. BLOCK is the slice instance that holds the flop, or ``-``
+       for a flop of the level itself. IN and OUT are 1 where the SI or QN pin carries the inverse of the bit
+       shifted in at scan_in
+   * - ``end chain I``
+     - End of chain I
+
+Instance names are given as in the netlist, without the Verilog escape. The SDFH flops have only QN, so OUT is
+always the inverse of IN. After shift t, the flop at bit k holds the bit that was applied at scan_in before shift
+t - k + 1, inverted where IN is 1. For example, the first chain of the base starts as follows:
+
+.. code-block:: text
+
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk edge rising length 154 inverted 0
+   segment u_slice16 chain 0 bits 1 to 154
+   1 u_slice16 split_threshold[1]$_DFF_P_ SDFHx1_ASAP7_75t_L SI QN 0 1
+   2 u_slice16 report_threshold[0]$_DFF_P_ SDFHx1_ASAP7_75t_L SI QN 1 0
+
+In the release build both revisions have 96 chains and 12,793 flops, and the ECO revision lists the same flops in
+the same order as the base. The slice has 4 chains of 154 flops.
+
+The scan flush (``make scan-flush`` for the base, ``make scan-flush-eco`` for the ECO revision) writes the
+descriptions from the same routed databases and holds them to the netlist. It compares each chain's ports, length,
+clock, edge and inversion with the chains that it traces, then shifts a random pattern through every chain for the
+longest chain's length plus 48 cycles and checks after every shift that every listed flop holds the bit that the
+description predicts. A flop out of order, a missing or extra flop, a wrong length or a wrong inversion fails the
+run. ``make scan-flush-description-damaged`` swaps two neighbouring flops of the first chain in the description and
+must fail. On the release build the base's run, slice included, took 52 s and the ECO revision's 52 s, and writing
+the descriptions of one revision took 3 s.
+
 Resets
 ------
 
