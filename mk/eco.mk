@@ -66,7 +66,7 @@ signoff-eco: $(ECO)/eco.done
 
 eco-checks:
 	status=0; \
-	for target in eco-touched eco-clock-arrival eco-slices eco-flat-timing spares-eco; do \
+	for target in eco-touched eco-clock-arrival eco-slices eco-flat-timing spares-eco scan-flush-eco; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
