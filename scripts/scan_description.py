@@ -180,10 +180,10 @@ def trace_level(block, slice_chains):
 
 
 def check_flops(block, chains):
-    """Every scan flop of the level is on a chain, and the level has no other sequential cell."""
+    """Every scan flop but the spares is on a chain, and the level has no other sequential cell."""
     listed = {name for chain in chains for block_name, name, _, _ in chain["elements"] if block_name == "-"}
     flops = {verilog_name(inst.getName()) for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("SDFH")}
+             if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
     others = sorted(verilog_name(inst.getName()) for inst in block.getInsts()
                     if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
                     and not re.match(r"^(SDFH|ICG)", inst.getMaster().getName()))

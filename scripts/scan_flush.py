@@ -449,11 +449,19 @@ def main():
     say(f"{len(chains)} chains traced, {traced} flops in all")
 
     # Count the flops that no chain reaches
-    flops = sum(1 for master, _, _ in module.instances if re.match(r"(SDF|DFF|DHL|DLL)", master))
+    # Spare flops stay out of the chains until a fix stitches them in by metal.
+    def count_flops(instances):
+        flops = [name for master, name, _ in instances if re.match(r"(SDF|DFF|DHL|DLL)", master)]
+        spares = [name for name in flops if name.startswith("spare_")]
+        return len(flops) - len(spares), len(spares)
+
+    flops, spares = count_flops(module.instances)
     copies = sum(1 for master, _, _ in module.instances if master == "lachute_slice")
     if copies:
-        slice_module = modules["lachute_slice"]
-        flops += copies * sum(1 for master, _, _ in slice_module.instances if re.match(r"(SDF|DFF|DHL|DLL)", master))
+        slice_flops, slice_spares = count_flops(modules["lachute_slice"].instances)
+        flops += copies * slice_flops
+        spares += copies * slice_spares
+    say(f"{spares} spare flops left out of the chains")
     if flops != traced:
         fail(f"{args.level} holds {flops} flops and latches, its chains {traced}")
     for report in args.report:
