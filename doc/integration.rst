@@ -309,7 +309,7 @@ you hold scan_en low, and scan_out carries no timed path. Clock gates pass the c
    * - 16 to 93
      - the top's core chains
      - clk
-     - 128 or 129
+     - 62 to 144
    * - 94 and 95
      - the top's ring chains
      - ring_clk
@@ -380,6 +380,63 @@ description predicts. A flop out of order, a missing or extra flop, a wrong leng
 run. ``make scan-flush-description-damaged`` swaps two neighbouring flops of the first chain in the description and
 must fail. On the release build the base's run, slice included, took 52 s and the ECO revision's 52 s, and writing
 the descriptions of one revision took 3 s.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in metal only. They stand in clusters, each with a tie cell of its own,
+spread over the logic that they would patch. The table below gives the kinds in one cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Top cluster
+     - Slice cluster
+   * - INVx2, BUFx2, BUFx4f
+     - 3, 2, 1
+     - 2, 1, 0
+   * - NAND2x1, NOR2x1, NAND3x1
+     - 2, 2, 1
+     - 2, 1, 0
+   * - AND2x2, OR2x2, XOR2x1, XNOR2x1
+     - 2, 1, 2, 1
+     - 1, 0, 2, 0
+   * - AO22x1, AOI22x1, OAI22x1, AOI21x1, OAI21x1
+     - 2, 1, 1, 1, 1
+     - 1, 1, 0, 0, 0
+   * - SDFHx1 (scan flop)
+     - 2
+     - 1
+   * - TIELOx1
+     - 1
+     - 1
+
+The top has 29 clusters (754 cells): six over the expansion lookup and split control, six over the rest of the
+key path, thirteen over the list engines, filter, queue and report streamer, three over the control registers and
+one at the ring node. Each slice has 10 clusters (130 cells): one or two over each row's hash, read-modify-write
+and forwarding logic and four over the command and minimum logic, and the four slices are the same hardened cell.
+Every register of the top lies within 50 um (Manhattan) of a cluster centre, and every register of a slice within
+28 um. doc/spares/lachute.csv and doc/spares/lachute_slice.csv list every spare with its cell, location,
+orientation and cluster. Both revisions carry the same spares at the same places.
+
+An unused spare has every input tied low by its cluster's tie cell and its output open. The gates and tie cells are
+dont_touch and fixed. The spare flops take the clock of their group (ring_clk at the ring node, clk elsewhere) from
+the clock tree like any other register, so they count in the insertion and skew figures under `Clock insertion and
+skew`_. They are on no scan chain, and the scan description leaves them out.
+
+A metal-only fix on the routed database goes as follows:
+
+1. Choose spares from the table near the logic to patch, and clear dont_touch on them and on their tie net.
+2. Disconnect their inputs from the tie net and connect the inputs and outputs to the nets of the fix. A spare
+   flop that joins a chain is stitched in by metal, and the scan description is written again.
+3. Reroute the changed nets only: global_route -start_incremental, odb::dbWire_destroy on each changed net,
+   global_route -end_incremental, then detailed_route. No cell is added or moved, so the base layers stay as
+   they are.
+4. Rename each spare that the fix used ($inst rename), since a name that begins with spare\_ marks an unused
+   spare. Then write the spare table again (``make spare-tables``) and check the layout against it
+   (``make spares``).
 
 Resets
 ------
