@@ -13,10 +13,12 @@ VIEWS_SCRIPTS := flow/views/corner.tcl flow/views/sdc.tcl mk/views.mk
 VIEWS_INPUT_base ?= $(TOP)
 VIEWS_INPUT_eco ?= build/lachute_eco
 VIEWS_SLICE ?= $(SLICE)/views
+VIEWS_INPUT_slice ?= $(SLICE)
 VIEWS_SDC_base_func ?= constraints/lachute.func.sdc
 VIEWS_SDC_base_shift ?= constraints/lachute.shift.sdc
 VIEWS_SDC_eco_func ?= constraints/lachute_eco.func.sdc
 VIEWS_SDC_eco_shift ?= constraints/lachute.shift.sdc
+VIEWS_SDC_slice ?= constraints/lachute_slice.func.sdc
 
 VIEWS_SLICE_FILES := $(addprefix $(VIEWS_SLICE)/lachute_slice,.lef .v .spef \
 	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
@@ -26,6 +28,7 @@ views-base: $(VIEWS)/base/views.done
 views-eco: $(VIEWS)/eco/views.done
 
 $(TOP)/6_final.odb $(TOP)/6_final.gds: $(TOP)/final.done
+$(SLICE)/6_final.odb: $(SLICE)/final.done
 $(addprefix $(SLICE)/views/lachute_slice,.lef .v .spef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib)): \
 	$(SLICE)/views.done
 
@@ -36,13 +39,25 @@ views_session = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	VIEWS_DIR=$(abspath $(VIEWS)/$(1)) VIEWS_INPUT=$(abspath $(VIEWS_INPUT_$(1))) \
 	VIEWS_SLICE_DIR=$(abspath $(VIEWS_SLICE)) $(3)
 
+# views_slice_session REVISION CORNER
+views_slice_session = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/lachute_slice/config.mk WORK_HOME=$(abspath $(VIEWS)/$(1)/flow_slice) \
+	NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views/corner.tcl \
+	VIEWS_DIR=$(abspath $(VIEWS)/$(1)) VIEWS_INPUT=$(abspath $(VIEWS_INPUT_slice)) \
+	VIEWS_SLICE_DIR=$(abspath $(VIEWS_SLICE)) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_slice) \
+	RUN_LOG_NAME_STEM=views_slice_$(2)
+
 # write_views REVISION
-# Each corner is written in a session of its own. The constraints of each mode
-# are written afterwards from the extracted corners.
+# Each corner is written in a session of its own. The slice's models are
+# written again from its routed database, so that their clock insertion is
+# measured as the top's is, while the top's sessions read the models that
+# its flow was built with. The constraints of each mode are written
+# afterwards from the extracted corners.
 define write_views
 	rm -rf $(VIEWS)/$(1)
 	mkdir -p $(VIEWS)/$(1)
 	for corner in $(VIEWS_CORNERS); do \
+		$(call views_slice_session,$(1),$$corner) || exit 1; \
 		$(call views_session,$(1),corner.tcl,VIEWS_CORNER=$$corner \
 			VIEWS_SDC=$(VIEWS_SDC_$(1)_func) RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
 	done
@@ -51,7 +66,7 @@ define write_views
 	$(call views_session,$(1),sdc.tcl,VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_SDC_$(1)_shift) \
 		RUN_LOG_NAME_STEM=views_sdc_shift)
 	cp $(VIEWS_INPUT_$(1))/6_final.gds $(VIEWS)/$(1)/lachute.gds
-	cp $(filter-out %.spef,$(VIEWS_SLICE_FILES)) $(VIEWS)/$(1)/
+	cp $(filter-out %.spef %.lib,$(VIEWS_SLICE_FILES)) $(VIEWS)/$(1)/
 	for corner in $(VIEWS_CORNERS); do \
 		cp $(VIEWS_SLICE)/lachute_slice.spef $(VIEWS)/$(1)/lachute_slice_$$corner.spef || exit 1; \
 	done
@@ -60,9 +75,12 @@ define write_views
 endef
 
 $(VIEWS)/base/views.done: $(VIEWS_INPUT_base)/6_final.odb $(VIEWS_INPUT_base)/6_final.gds \
-	$(VIEWS_SDC_base_func) $(VIEWS_SDC_base_shift) $(VIEWS_SLICE_FILES) $(VIEWS_SCRIPTS)
+	$(VIEWS_SDC_base_func) $(VIEWS_SDC_base_shift) $(VIEWS_SLICE_FILES) $(VIEWS_SCRIPTS) \
+	$(VIEWS_INPUT_slice)/6_final.odb $(VIEWS_SDC_slice)
 	$(call write_views,base)
 
 $(VIEWS)/eco/views.done: $(VIEWS_INPUT_eco)/6_final.odb $(VIEWS_INPUT_eco)/6_final.gds \
-	$(VIEWS_SDC_eco_func) $(VIEWS_SDC_eco_shift) $(VIEWS_SLICE_FILES) $(VIEWS_SCRIPTS)
+	$(VIEWS_SDC_eco_func) $(VIEWS_SDC_eco_shift) $(VIEWS_SLICE_FILES) $(VIEWS_SCRIPTS) \
+	$(VIEWS_INPUT_slice)/6_final.odb $(VIEWS_SDC_slice)
 	$(call write_views,eco)
+
