@@ -84,3 +84,42 @@ $(VIEWS)/eco/views.done: $(VIEWS_INPUT_eco)/6_final.odb $(VIEWS_INPUT_eco)/6_fin
 	$(VIEWS_INPUT_slice)/6_final.odb $(VIEWS_SDC_slice)
 	$(call write_views,eco)
 
+# model insertion against flat timing
+# Each corner times the slice alone and both revisions flat, and compares
+# the clock tree paths of every model with the figures. The models are
+# measured on the same extraction, clock cells, port drivers and derates,
+# so 0.5 ps covers the rounding of the latency report.
+.PHONY: views-models views-models-damaged
+
+VIEWS_MODELS_TOLERANCE ?= 0.5
+VIEWS_MODELS_SLICE_RESULTS = $(VIEWS_INPUT_slice)/results/asap7/lachute_slice/base
+VIEWS_MODELS_SDC_base = constraints/lachute.func.sdc constraints/lachute_slice.derate.sdc
+VIEWS_MODELS_SDC_eco = $(VIEWS_SDC_eco_func) constraints/lachute_slice.derate.sdc
+
+# views_models LEVEL CORNER MODELS SETTINGS...
+views_models = FLOW_HOME=$(FLOW_HOME) MODELS_LEVEL=$(1) MODELS_CORNER=$(2) MODELS_LIBERTY="$(3)" \
+	MODELS_TOLERANCE=$(VIEWS_MODELS_TOLERANCE) MODELS_SLICE_NETLIST=$(VIEWS_MODELS_SLICE_RESULTS)/6_final.v \
+	MODELS_SLICE_SPEF=$(VIEWS_MODELS_SLICE_RESULTS)/6_final.spef $(4) \
+	timeout 1800 sta -no_init -exit scripts/views_models.tcl
+
+# views_models_top REVISION CORNER SETTINGS...
+views_models_top = $(call views_models,lachute,$(2),$(VIEWS)/$(1)/lachute_$(2).lib, \
+	MODELS_TOP_NETLIST=$(VIEWS_INPUT_$(1))/results/asap7/lachute/base/6_final.v \
+	MODELS_TOP_SPEF=$(VIEWS_INPUT_$(1))/results/asap7/lachute/base/6_final.spef \
+	MODELS_SDC="$(VIEWS_MODELS_SDC_$(1))" $(3))
+
+# Every session runs before the target fails.
+views-models:
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		$(call views_models,lachute_slice,$$corner,$(VIEWS)/base/lachute_slice_$$corner.lib \
+			$(VIEWS)/eco/lachute_slice_$$corner.lib,MODELS_SDC=$(VIEWS_SDC_slice)) || status=1; \
+		$(call views_models_top,base,$$corner) || status=1; \
+		$(call views_models_top,eco,$$corner) || status=1; \
+	done; \
+	exit $$status
+
+views-models-damaged:
+	@$(call expect_failure,views_models_damaged.log,$(call views_models_top,base,fast,MODELS_DAMAGE=swap))
+	@grep -q "MISS .* min .* above max" $(SCRIPTS_BUILD)/views_models_damaged.log || \
+		{ echo "views_models_damaged.log: the swapped figures were not caught"; exit 1; }
