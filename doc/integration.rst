@@ -53,9 +53,81 @@ Each timing model is written in a session that loads only its own corner, becaus
 gave the fast model the slow clock-to-output. The models are written without port drivers, so no arc carries the
 driver of the clock port. scan_en is left free, so the model has the shift arcs as well. In functional use you
 hold scan_en low. The models give every arc against the clk or ring_clk pin, and they carry the clock insertion
-at that pin as min_clock_tree_path and max_clock_tree_path. Note that the fast model's late figure for a rising
-clk (150.3 ps) lies below its early one (169.4 ps). This has not been analysed, so take the insertion delay from
-the flat figures under `Clock insertion and skew`_.
+at that pin as min_clock_tree_path and max_clock_tree_path. These two figures are measured as sign-off measures
+insertion, with the 5% derate and with the clock pin driven by a BUFx4_ASAP7_75t_R like every other input, and your
+timer adds no derate to them. The early figure is the early arrival at the earliest sink and the late figure the
+late arrival at the latest sink. The top's figures therefore equal its flat timing, whose range under `Clock
+insertion and skew`_ starts from the late arrival at the earliest sink. The slice's figures are those of the slice
+timed alone. Inside lachute the slice's clock pin gets a sharper edge from the top's tree than a BUFx4 gives, so
+its own insertion there is about 30 ps lower at SS. ``make views-models`` times every level flat at each corner and
+fails when a model's figure lies more than 0.5 ps from it, or when a model's early figure exceeds its late one.
+Written from the databases of the release build (run record *Release build from a clean checkout*), the models
+carry the figures below, early to late, in ps. The slice's models are the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 17 17 17 17
+
+   * - Model
+     - Corner
+     - clk, rising
+     - clk, falling
+     - ring_clk, rising
+     - ring_clk, falling
+   * - lachute, base
+     - SS
+     - 272.4 to 397.2
+     - 274.0 to 420.6
+     - 141.2 to 208.9
+     - 159.6 to 214.8
+   * - lachute, base
+     - TT
+     - 200.5 to 308.5
+     - 208.8 to 326.9
+     - 106.5 to 152.9
+     - 114.0 to 157.4
+   * - lachute, base
+     - FF
+     - 162.8 to 261.4
+     - 172.0 to 277.2
+     - 87.4 to 122.0
+     - 90.1 to 125.5
+   * - lachute, ECO revision
+     - SS
+     - 273.7 to 397.8
+     - 275.6 to 421.1
+     - 141.0 to 208.6
+     - 159.4 to 214.5
+   * - lachute, ECO revision
+     - TT
+     - 202.1 to 308.8
+     - 210.7 to 327.3
+     - 106.3 to 152.6
+     - 113.8 to 157.2
+   * - lachute, ECO revision
+     - FF
+     - 164.5 to 261.6
+     - 174.2 to 277.6
+     - 87.2 to 121.7
+     - 89.9 to 125.3
+   * - lachute_slice
+     - SS
+     - 127.3 to 188.1
+     - 135.0 to 196.4
+     -
+     -
+   * - lachute_slice
+     - TT
+     - 95.0 to 145.7
+     - 99.2 to 152.5
+     -
+     -
+   * - lachute_slice
+     - FF
+     - 77.0 to 122.5
+     - 79.7 to 128.6
+     -
+     -
 
 ASAP7 has one set of extraction rules, so the parasitics of the three corners are the same extraction under
 three names. The slice's files are the same in both revisions.
