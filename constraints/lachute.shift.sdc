@@ -13,13 +13,13 @@ set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # scan enable
-# Every flop takes its scan input in this mode. scan_en is held at 1 on the
-# scan flops' SE pins and not at the port, because an ICG whose SE is held at 1
-# passes no rising clock edge in OpenSTA, and a stock session would then leave
-# every register behind a clock gate without a clock. The synthesised netlist
-# has no scan flops yet, so there is nothing to hold.
+# The synthesised netlist has no scan flops yet, so it has no SE pin to hold.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
+  # Every flop takes its scan input in this mode. scan_en is held at 1 on the
+  # scan flops' SE pins and not at the port, because an ICG whose SE is held
+  # at 1 passes no rising clock edge in OpenSTA, and a stock session would
+  # then leave every register behind a clock gate without a clock.
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 }
 
@@ -27,8 +27,7 @@ if {[llength $scan_flops]} {
 # scan_en stays at 1 for the whole mode, so the SE setup and hold checks of
 # the gates are disabled. Left in, the path from scan_en into the ring_clk
 # gate would be timed as a crossing from clk against the 943 ps bound.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_disable_timing -from CLK -to SE $clock_gates
+set_disable_timing -from CLK -to SE [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # port drivers and loads
 if {![info exists ::block_view]} {
