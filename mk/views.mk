@@ -66,3 +66,34 @@ $(VIEWS)/base/views.done: $(VIEWS_INPUT_base)/6_final.odb $(VIEWS_INPUT_base)/6_
 $(VIEWS)/eco/views.done: $(VIEWS_INPUT_eco)/6_final.odb $(VIEWS_INPUT_eco)/6_final.gds \
 	$(VIEWS_SDC_eco_func) $(VIEWS_SDC_eco_shift) $(VIEWS_SLICE_FILES) $(VIEWS_SCRIPTS)
 	$(call write_views,eco)
+
+# stock timing of the views
+# Each revision's views are read in a plain OpenSTA session for every mode and
+# corner, as an integrator reads them. Every session runs before the target
+# fails.
+.PHONY: views-stock-timing views-stock-timing-damaged
+
+STOCK_REVISIONS ?= base eco
+STOCK_TIMEOUT ?= 1200
+STOCK_WORK = $(SCRIPTS_BUILD)/views_stock_timing
+
+stock_timing = FLOW_HOME=$(FLOW_HOME) STOCK_VIEWS=$(VIEWS)/$(1) STOCK_MODE=$(2) STOCK_CORNER=$(3) \
+	STOCK_WORK=$(STOCK_WORK) $(4) timeout $(STOCK_TIMEOUT) sta -no_init -exit scripts/views_stock_timing.tcl
+
+views-stock-timing:
+	status=0; \
+	for revision in $(STOCK_REVISIONS); do \
+		for mode in func shift; do \
+			for corner in slow typical fast; do \
+				$(call stock_timing,$$revision,$$mode,$$corner) || status=1; \
+			done; \
+		done; \
+	done; \
+	exit $$status
+
+# The damaged run puts back the port case analysis of the first shift
+# constraints, and must then find the registers behind the clock gates.
+views-stock-timing-damaged:
+	@$(call expect_failure,views_stock_timing_damaged.log,$(call stock_timing,base,shift,slow,STOCK_DAMAGE=1))
+	@grep -q "FAIL base shift slow: [1-9][0-9]* registers unclocked" $(SCRIPTS_BUILD)/views_stock_timing_damaged.log || \
+		{ echo "views_stock_timing_damaged.log: the registers behind the clock gates were not found"; exit 1; }
