@@ -85,7 +85,8 @@ views-stock-timing:
 	for revision in $(STOCK_REVISIONS); do \
 		for mode in func shift; do \
 			for corner in slow typical fast; do \
-				$(call stock_timing,$$revision,$$mode,$$corner) || status=1; \
+				$(call stock_timing,$$revision,$$mode,$$corner) || \
+					{ echo "views-stock-timing: $$revision $$mode $$corner did not pass"; status=1; }; \
 			done; \
 		done; \
 	done; \
