@@ -61,12 +61,48 @@ ASAP7 has one set of extraction rules, so the parasitics of the three corners ar
 three names. The slice's files are the same in both revisions.
 
 The constraint files give each port delay a -reference_pin on the register nearest the mean clock arrival at
-every corner, so you read them with the top's netlist. Read in OpenSTA with the slow libraries, the slow
-parasitics and the slice's slow model, the base's functional constraints give -207.6 ps of setup slack and
--45.5 ps of hold slack at SS, against -208.7 ps and -45.5 ps in sign-off. The shift constraints hold scan_en at 1
-by case analysis, and OpenSTA then passes no clock edge through a clock gate. It leaves the registers behind the
-gates without a clock, and reports 2,544 endpoints unconstrained in the base. Sign-off times those registers, and
-your timer must time them too.
+every corner, so you read them with the top's netlist. In shift mode scan_en is held at 1 on the SE pin of every
+scan flop rather than at the port, and the SE checks of the 20 clock gates are disabled. This is because an ICG
+whose SE is held at 1 passes no rising clock edge in OpenSTA. With the port held at 1, as in v1.0, a stock
+session left the registers behind the clock gates without a clock and reported 2,544 endpoints unconstrained in
+the base. Read in a plain OpenSTA session with the kit's Liberty of one corner, the slice's model of that corner,
+the parasitics and the constraints of the views, every register is now clocked and every endpoint constrained,
+in both modes and both revisions at every corner. ``make views-stock-timing`` runs these sessions and fails on
+any unclocked register or unconstrained endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Revision, mode
+     - Setup at SS, OpenSTA
+     - Setup at SS, sign-off
+     - Hold at FF, OpenSTA
+     - Hold at FF, sign-off
+   * - base, functional
+     - 5.91 ps
+     - 5.91 ps
+     - 3.46 ps
+     - 5.25 ps
+   * - base, shift
+     - 389.92 ps
+     - 389.92 ps
+     - 3.46 ps
+     - 5.25 ps
+   * - ECO revision, functional
+     - 5.84 ps
+     - 5.84 ps
+     - 3.87 ps
+     - 5.40 ps
+   * - ECO revision, shift
+     - 389.92 ps
+     - 389.92 ps
+     - 3.97 ps
+     - 3.91 ps
+
+The worst hold path at FF is the one from key_valid in every row. The two figures differ because the views give
+each port delay one reference pin, chosen over all three corners, while sign-off chooses it at each corner. In the
+base, the register that sign-off chooses at FF is clocked at 195.5 ps and the one in the views at 193.7 ps.
 
 On the routed base of the first whole sign-off run, ``make views-base`` took 10 to 13 minutes on 2 threads,
 depending on the other load of the machine, with a peak of 2.6 GB.
