@@ -348,3 +348,34 @@ finding names the run that covers its fix, or says that it is open.
        release build it is +38.1 ps in the stage's own timing and +45.7 ps in the sign-off run.
      - Open: it meets its budget. A buffer in front of the copies' second inputs was not tried.
      - runs 017 and 018, slack
+   * - I24
+     - Neither level carried a spare cell, so any fix after the base layers are frozen would need new base
+       layers.
+     - Clusters of gates, scan flops and a tie cell are placed after global placement in both levels, spread
+       by the logic they would patch (specification, Spare cells). A table of every spare is committed, and
+       ``make spares`` fails on a missing or moved spare, a floating input, a driven load or a register
+       beyond the reach. The slice's cell area grew 2.3% and its hold at FF fell from +14.3 to +1.4 ps.
+     - run 020, spares, slack
+   * - I25
+     - The shift constraints held scan_en at 1 at the port. The ASAP7 ICG's only arc that carries a rising
+       edge has no condition, and OpenSTA disables it once the SE condition is held true, so a stock session
+       on the views left 2,182 registers behind the 20 clock gates without a clock (2,544 endpoints).
+     - scan_en is held at 1 on the scan flops' SE pins instead, and the gates' SE checks are disabled in
+       shift mode. ``make views-stock-timing`` reads the views in a plain OpenSTA session and fails on any
+       unclocked register or unconstrained endpoint; it fails on the earlier file.
+     - run 020, views-stock-timing
+   * - I26
+     - write_timing_model divided the derate out of the clock insertion that it writes, and the views were
+       written with the clock pin undriven, so every model of both levels gave less insertion than flat
+       timing (fast top model 158.0 to 235.5 ps against 162.8 to 261.4 ps flat, SS 248.0 to 338.2 against
+       272.4 to 397.2). The figures quoted for the fast model in the guide before (150.3 and 169.4 ps) were
+       not those of the release build's model.
+     - Each corner session measures the latency again with the port driver and the derates and writes it
+       into the models. ``make views-models`` compares every model with flat timing at its corner and fails
+       on a difference over 0.5 ps or a minimum above the maximum.
+     - run 020, views-models
+   * - I27
+     - The views gave each chain's length but not its order, which the integrator's test tools need.
+     - A scan description of each revision (lachute.scan, lachute_slice.scan) is written from the routed
+       databases with the views, and the scan flush checks every listed flop after every shift.
+     - run 020, scan-flush
