@@ -15,7 +15,6 @@ ECO_BASE_GDS ?= $(TOP)/6_final.gds
 ECO_BASE_SYNTH ?= $(TOP)/1_synth.v
 ECO_BASE_NETLIST ?= $(TOP_RESULTS)/6_final.v
 ECO_BASE_SPEF ?= $(TOP_RESULTS)/6_final.spef
-ECO_BASE_SLICE ?= $(SLICE)
 # the target that builds the base, made before the revision reads it
 ECO_BASE_DONE ?= $(TOP)/final.done
 
@@ -106,14 +105,19 @@ eco-clock-arrival-damaged:
 	@$(call expect_failure,eco_clock_arrival_damaged.log,$(call eco_arrival,slow,ARRIVAL_DAMAGE=1))
 
 # slices of both revisions
-eco_slices = $(PYTHON_EXE) scripts/eco_slices.py --base-slice $(ECO_BASE_SLICE) --eco-slice $(SLICE) \
-	--base-top $(ECO_BASE_GDS) --eco-top $(ECO)/6_final.gds
+# The slice master of each top database and the slice cell of each top GDS
+# are compared, and the slice's abstract against the base's master.
+ECO_SLICE_LEF ?= $(SLICE)/views/lachute_slice.lef
+
+eco_slices = $(OPENROAD_PYTHON) scripts/eco_slices.py --lef $(ECO_SLICE_LEF) \
+	--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	--base-odb $(ECO_BASE_ODB) --eco-odb $(ECO)/6_final.odb --base-gds $(ECO_BASE_GDS) --eco-gds $(ECO)/6_final.gds
 
 eco-slices:
 	$(eco_slices)
 
 eco-slices-damaged:
-	@$(call expect_failure,eco_slices_damaged.log,$(eco_slices) --damage)
+	@$(call expect_failure,eco_slices_damaged.log,$(eco_slices) --damage $(SCRIPTS_BUILD)/eco_slices_damaged)
 
 # flat insertion delay and skew, as for the base
 eco-flat-timing:
