@@ -216,6 +216,26 @@ proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
   }
   utl::info FLW 985 "eco: wires of [llength $touched_names] touched and $removed nearby nets removed, $clocks_kept clock nets near the edits kept"
 
+  # remove the wires of the nets that an earlier run could not reach
+  set unreached_file [file rootname $drc_report]_unreached.txt
+  set unreached {}
+  if {[file exists $unreached_file]} {
+    set channel [open $unreached_file]
+    set unreached [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  set cleared 0
+  foreach name $unreached {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$unreached ne ""} {
+    utl::info FLW 989 "eco: wires of $cleared of [llength $unreached] nets listed in $unreached_file removed"
+  }
+
   # route the removed nets
   set unguided 0
   foreach net [$block getNets] {
@@ -230,11 +250,14 @@ proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
   }
   # A pin next to the edits can be left without access by a kept wire of its
   # own net (DRT-1231, seen on a trial of the revision on the base of run
-  # 013). This OpenROAD names the pin in the log only, so the stage reads its
-  # log, removes the wire of that pin's net and routes again, up to three
-  # times.
-  set rerouted {}
-  for {set attempt 1} {[catch {detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)} message]} {incr attempt} {
+  # 013). The router stops, and it keeps the design that it read for every
+  # later detailed_route of the session, so a wire removed from the database
+  # afterwards stays in the router and a second route in the same session
+  # ends with violations at it. The stage therefore lists those nets and
+  # stops, and its next run removes their wires before the router reads the
+  # design. This OpenROAD names the pin in the log only, so the stage reads
+  # its log.
+  if {[catch {detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
     set text ""
     if {[file exists $log]} {
       set channel [open $log]
@@ -252,21 +275,18 @@ proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
       if {$inst eq "NULL"} continue
       set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[lsearch -exact $rerouted [$net getName]] < 0} {
-        lappend rerouted [$net getName]
-        lappend fresh $net
+      set name [[$iterm getNet] getName]
+      if {[lsearch -exact $unreached $name] < 0 && [lsearch -exact $fresh $name] < 0} {
+        lappend fresh $name
       }
     }
-    if {![string match *DRT-1231* $message] || $fresh eq "" || $attempt > 3} {
+    if {![string match *DRT-1231* $message] || $fresh eq ""} {
       utl::error FLW 964 "eco: detailed route failed: $message"
     }
-    foreach net $fresh {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::warn FLW 986 "eco: DRT-1231 on a pin of [$net getName], its wire removed, routing again"
-    }
+    set channel [open $unreached_file a]
+    puts $channel [join $fresh "\n"]
+    close $channel
+    utl::error FLW 986 "eco: DRT-1231 on pins of [join $fresh {, }], listed in $unreached_file; run the stage again to route them from their global routes"
   }
   if {![design_is_routed]} {
     utl::error FLW 967 "eco: nets are left unrouted"
