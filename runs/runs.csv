@@ -54,3 +54,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 53,lachute_eco,revised floorplan with the enable split on run 015's final layout (trial; sign-off slack and the record rows),6.0,0.0,5.2,0,0,9042.5,017_slew_pass_and_split.rst
 54,lachute,release build from a clean checkout (whole sign-off run: SIGNOFF PASS),5.9,0.0,5.2,0,0,9003.8,018_release_build.rst
 55,lachute_eco,revised floorplan of the release build (whole sign-off run: SIGNOFF PASS),5.8,0.0,3.9,0,0,9042.7,018_release_build.rst
+56,lachute_eco,revised floorplan trial on the release 1.0 base with a forced DRT-1231 and the retry in the session (4 threads; not the release route),5.8,0.0,5.2,not reported,1130,,019_drt1231_retry.rst
