@@ -18,6 +18,8 @@ def main():
             name = master.getName()
             if master.getType() == "BLOCK":
                 kind = "macro"
+            elif inst.getName().startswith("spare_"):
+                kind = "spare"
             elif re.match(r"(SDF|DFF)", name):
                 kind = "flop"
             elif re.match(r"(TAPCELL|FILLER|DECAP)", name):

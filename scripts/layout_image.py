@@ -8,6 +8,7 @@ STYLES = [
     ("flop", 3, "#2b6cb0", 0, True),
     ("tap", 4, "#c0c0c0", 0, True),
     ("macro", 5, "#e8a33d", 0, True),
+    ("spare", 7, "#2ca02c", 0, True),
     ("pin", 6, "#d62728", 0, True),
 ]
 
@@ -24,7 +25,7 @@ def main():
         kind, *corners = line.split()
         x0, y0, x1, y1 = (int(value) for value in corners)
         counts[kind] = counts.get(kind, 0) + 1
-        if kind == "pin":
+        if kind in ("pin", "spare"):
             margin = 300
             cell.shapes(layers[kind]).insert(pya.Box(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
         elif kind in ("outline", "macro"):
