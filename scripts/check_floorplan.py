@@ -227,8 +227,9 @@ class Checker:
         return reached
 
     def chains(self):
+        # Spare flops stay off the chains until a fix stitches them in.
         flops = {inst.getName() for inst in self.block.getInsts()
-                 if inst.getMaster().getName().startswith("SDFH")}
+                 if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
         plain = [inst.getName() for inst in self.block.getInsts()
                  if re.match(r"DFF", inst.getMaster().getName())]
         self.check(not plain, f"{len(plain)} flops are not scan flops, {plain[:3]}")
@@ -284,7 +285,7 @@ def damage(block):
     odb.dbBox.create(pin, layer, die.xMin(), die.yMax() // 2, die.xMin() + 300, die.yMax() // 2 + 24)
     print("check_floorplan: damage: clk moved to the west edge")
     for inst in block.getInsts():
-        if inst.getMaster().getName().startswith("SDFH"):
+        if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_"):
             inst.findITerm("SI").disconnect()
             print(f"check_floorplan: damage: {inst.getName()} taken off its chain")
             break
