@@ -22,15 +22,25 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 
 ## Status
 
-Both revisions are signed off. One build from a fresh clone into an empty build folder (runs/018_release_build.rst)
-gave SIGNOFF PASS for the slice (29 checks), the base top (30 checks) and the revised floorplan (31 checks), and
-every project check passed on both revisions. The build ran as `make -j2 views-slice route-top` at commit 88afe68
-and then `make -j3 signoff` at commit 2b21933 in the same clone (2b21933 changed only the ECO stages' scripts and
-what follows them), 4 h 33 min in all, with a sampled peak of 43.2 GB. The release run with `signoff run
---release` on the same build gave SIGNOFF PASS at all three levels, and the commit that records it is tagged
-v1.0 (see "Release" below). The RTL is frozen.
+Release 1.0 is signed off at both levels and in both revisions (run 018, see "Releases"). Release 1.1 is being
+built on main: it adds spare cells to both levels and corrects the hand-off views (shift constraints that a stock
+timer clocks, clock insertion in the Liberty models, a scan description, a slice comparison of what each revision
+holds), and the revision's route now stops and runs again when the router meets a pin without access
+(DRT-1231). Release 1.1 has not yet been built from a clean checkout. A first build with the spares (run 020,
+runs/020_spare_cells_trial.rst, in a clone moved forward during the build) gave:
 
-The figures below come from that build (run 018) unless another run is named.
+- slice: SIGNOFF PASS, 28 checks, after the record was renewed for the spares' area (cell area 1,053.8 um2,
+  utilisation 53.19%, setup +89.9 ps at SS, hold +1.4 ps at FF);
+- top: every sign-off check that had reported when this was written passed, slack included (36 of 36 items);
+  the timing ECO ended at +21.1 ps setup at SS and +5.3 ps hold at FF in its own timing;
+- project checks on the top: SLVT 17.43% (11.33% with the slices), spares, scan flush with the scan description,
+  and the four-state reset check pass, but the flat skew is 97.2 ps at SS, 94.4 ps at TT and 96.4 ps at FF
+  against the base's limit of 90 ps (the requirement is 100 ps, of which 10 ps is kept for the revision). Both
+  extremes are stash status flops behind two clock gates of the list engine (see run 020). This is open.
+
+The RTL is frozen.
+
+The table below gives release 1.0's figures (run 018) unless another run is named.
 
 | Target | Goal | Base revision | Revised floorplan | Run, commit |
 |---|---|---|---|---|
@@ -56,13 +66,19 @@ The figures below come from that build (run 018) unless another run is named.
 Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
 so they are estimates.
 
-## Release
+## Releases
 
-v1.0 rests on run 018 (runs/018_release_build.rst): the build from a fresh clone described above, and on it
-`signoff run signoff/lachute_slice.toml --release`, `signoff/lachute.toml --release` and
-`signoff/lachute_eco.toml --release`, each SIGNOFF PASS (29, 30 and 31 checks). The scripts that built it are
-those of commit 2b21933; the tagged commit adds only records, documents and the layout pictures. Items still
-open at the release are listed under "Open and known weaknesses" below; none of them is a miss of a target.
+The repository holds branch main only. Each release is the build of the commit named below, and its figures come
+from the run record named beside it.
+
+| Version | Scripts of commit | Run record | What changed |
+|---|---|---|---|
+| 1.0 | 2b21933 (records and documents up to cb1b5a3) | runs/018_release_build.rst | first release: both levels and the revised floorplan, SIGNOFF PASS with `--release` (29, 30 and 31 checks) |
+| 1.1 | not yet built from a clean checkout | runs/020_spare_cells_trial.rst (trial) | spare cells in both levels; shift constraints that a stock timer clocks; clock insertion in the models; scan description; slice comparison of what each revision holds; DRT-1231 stop and rerun; `make signoff` runs the revision after the top's sign-off run |
+
+Release 1.0 was built in two make invocations in one clone (88afe68, then 2b21933, which changed only the ECO
+stages' scripts), and its release runs gave SIGNOFF PASS at all three levels. Items open at that release are
+listed under "Open and known weaknesses" below. Release 1.0 stays buildable from commit 2b21933.
 
 ## What is closed and what is open
 
@@ -71,30 +87,43 @@ Closed:
   description, the design review table with its implementation findings, and the integration guide.
 - The testbench: all runs pass at both levels, with the held-pins and row-paths cases that bring mutants above
   the bar at both levels, the key-to-write latency bench (7 cycles) and the slice mutants' equivalence proofs.
-- The slice, the base top and the revised floorplan: SIGNOFF PASS in whole runs on one build from a clean
-  checkout (run 018), with the project's checks (SLVT share, slice utilisation, flat timing, scan flush,
+- Release 1.0: the slice, the base top and the revised floorplan, SIGNOFF PASS in whole runs on one build from a
+  clean checkout (run 018), with the project's checks (SLVT share, slice utilisation, flat timing, scan flush,
   four-state reset; touched instances, clock arrivals, slice equality and flat timing of the revision).
 - The base's last slew pin (0.3308 ns in run 015): a slew pass on the extraction of the timing ECO's own route
   sizes up 12 drivers and reroutes their nets (runs 017 and 018).
 - The revision's report_ready budget (-15.2 ps in run 016): the streamer's 99-load enable is split into four
   bands and the setup repair's margin covers the placement estimate's 30 ps error (+47.8 ps in the stage's own
   timing, every slack item passes in run 018).
-- `make signoff`: builds both levels and the revision and signs off all three; its wall time and peak memory are
-  in runs/018_release_build.rst.
-- `make views`: the hand-off views of both revisions from the release build (13 minutes, run 018).
-- CI: `.ci/run` passed on a fresh clone of 2b21933 with an empty HOME in 19 min 44 s on this machine.
+- `make signoff` and `make views` of release 1.0 (runs/018_release_build.rst).
+- Release 1.1's changes on main, each with its check and that check's failure on a damaged input: spare cells
+  and `make spares` (five damages), `make views-stock-timing` (fails on the shift file of 1.0),
+  `make views-models` (fails on swapped figures), the scan description in `make scan-flush`
+  (`scan-flush-description-damaged`), `make eco-slices` (fails on a widened slice master and a moved GDS shape).
+  The view checks were run on views written from release 1.0's databases with the new scripts.
+- The revision's DRT-1231 handling was run on a forced case (run 019): the old retry in the session left 1,130
+  router violations at the top, so the stage now lists the nets, stops and runs once more; that second run
+  routed the slice clean.
+- CI: `.ci/run` passed on a fresh clone of 00eb935 with an empty HOME in 21 min 32 s on this machine.
 
 Open and known weaknesses:
-- Margins are thin: +5.9 ps setup at SS (a stash status path) and +3.9 ps to +5.4 ps hold at FF. A revised
-  constraint or floorplan that costs a few ps would need the timing ECO again.
+- Release 1.1 has not been built from a clean checkout, so its whole sign-off and `make views` on its build have
+  not run. Its first build (run 020) misses the flat skew limit of the base by 7.2 ps at SS (97.2 ps against
+  90 ps), with a stash status branch at each extreme.
+- With the spares the slice's hold at FF fell from +14.3 to +1.4 ps (a scan input path), and its own skew rose
+  from 22.6 to 41.9 ps (budget 60 ps). The share of the spare flops in that change was not separated.
+- The stop-and-rerun on DRT-1231 was tried on the slice only; at the top only the old retry ran (run 019). A
+  DRT-1231 on a port pin still ends the stage.
+- A revision route that ends with router violations still writes its layout; only the sign-off routing check
+  catches it (run 019).
+- Margins of release 1.0 are thin: +5.9 ps setup at SS (a stash status path) and +3.9 ps to +5.4 ps hold at FF.
 - The revision's copies of the streamer's enable load the report_valid register: its output's slack is +45.7 ps
   at SS against +69.6 ps before the split (run 016's own timing); a buffer in front of the copies' second
   inputs was not tried (doc/design_review.rst I23).
-- The revision's record rows in runs/signoff.csv were written from a trial of the revision on run 015's final
-  layout (run 017); run 018's figures lie within 2% of them.
-- The retry of the revision's route on DRT-1231 has not run: no route met that error since it was written.
-- `make -j3 signoff` peaks near 43 GB with the revision's route beside the top's sign-off run; on a machine with
-  less than about 48 GB run it with -j2 or serially.
+- The fast models read the platform's SIMPLE RVT FF library of 2025 (250407), while flat timing and sign-off
+  read that of 2021 (211120). The clock cells are LVT, so insertion is not affected; the arcs were not compared.
+- The model figures include the BUFx4 port driver that sign-off assumes, so a chip tree that drives clk counts
+  part of a buffer twice.
 
 ## Required tools
 
@@ -111,7 +140,8 @@ This runs the reference model's checks, the list unit bench (`make list-test`), 
 lock,design,bench,mutants,coverage` for both levels, the saturation bench (`make bench-saturation`), the slice
 flow through placement with its constraint, macro and supply checks, the floorplan and scan check (and its
 failure on a damaged copy), `signoff run --early` on the placed slice and on the top's netlist, the key-to-write
-latency bench and the slice mutants' equivalence proofs, each with its damaged counterpart. From a fresh clone with an empty HOME, `.ci/run` took 19 minutes 44 seconds at commit 2b21933 on this machine.
+latency bench and the slice mutants' equivalence proofs, each with its damaged counterpart. From a fresh clone
+with an empty HOME, `.ci/run` took 21 minutes 32 seconds at commit 00eb935 on this machine.
 
 ## Other targets
 
@@ -121,6 +151,8 @@ latency bench and the slice mutants' equivalence proofs, each with its damaged c
 | `make final-top` | the top to GDS: placement, clock tree, routing, the timing ECO on the routed database (`make eco-top`), final |
 | `make eco-revision` | the revised floorplan by ECO on the base's final database, into build/lachute_eco; `make signoff-eco` signs it off and runs its checks |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, into build/views |
-| `make signoff` | both levels and the revised floorplan, then the sign-off command on each and the project's own checks; `make -j3 signoff` runs the slice's sign-off beside the top's build and the revision beside the top's sign-off (about 4.5 hours from an empty build folder, peak about 43 GB, run 018); each run's exit status is kept in build/signoff-status |
+| `make signoff` | both levels and the revised floorplan, then the sign-off command on each and the project's own checks; `make -j3 signoff` runs the slice's sign-off beside the top's build and the project's checks beside the top's sign-off, and starts the revision only after the top's sign-off run, since each takes about 26 GB (run 018 ran them side by side: 4.5 hours, peak 43.2 GB; the new order has not yet run whole); each run's exit status is kept in build/signoff-status |
+| `make spares`, `make spare-tables` | checks each routed level against its spare table in doc/spares, or writes the tables |
+| `make views-stock-timing`, `make views-models`, `make scan-description` | reads the views in a stock OpenSTA session, compares the models' insertion with flat timing, writes the scan descriptions |
 | `make images` | the layout pictures |
-| mk/scripts.mk | the project's own checks (`vt-share`, `slice-utilisation`, `flat-timing`, `scan-flush`, `reset-xcheck`), each with a `-damaged` counterpart that must fail |
+| mk/scripts.mk | the project's own checks (`vt-share`, `slice-utilisation`, `flat-timing`, `scan-flush`, `reset-xcheck`, `spares`), each with a `-damaged` counterpart that must fail |
