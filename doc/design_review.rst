@@ -379,3 +379,31 @@ finding names the run that covers its fix, or says that it is open.
      - A scan description of each revision (lachute.scan, lachute_slice.scan) is written from the routed
        databases with the views, and the scan flush checks every listed flop after every shift.
      - run 020, scan-flush
+   * - I28
+     - The revision's slice check compared the slice's LEF and Liberty of one build folder with themselves, so
+       only its GDS comparison could fail.
+     - ``make eco-slices`` compares the slice master as read into each top database (size, pins with their
+       shapes, obstructions), the four instances' places, the abstract against the base's master, and the
+       slice cell in both top GDS files. It fails on a copy with the master one pitch wider and on a GDS with
+       one shape moved.
+     - run 019, eco-slices
+   * - I29
+     - The revision's retry on DRT-1231 had never run. Forced, it left 1,130 router violations at the top: the
+       second route of a session does not read the design again, so a wire removed from the database stays
+       in the router.
+     - On DRT-1231 the stage lists the nets and stops, and make runs it once more, removing those nets' wires
+       before the router reads the design. Tried on the slice (0 violations); not yet at the top.
+     - run 019
+   * - I30
+     - ``make -j3 signoff`` ran the revision's route beside the top's sign-off run (43.2 GB of 47 GB), and the
+       release was built in two invocations at two commits.
+     - Under ``make signoff`` the revision waits for the top's sign-off run. Release 1.1 is to be built by one
+       invocation from a clean checkout.
+     - Open: the release build of 1.1 has not run.
+   * - I31
+     - In the first build with spares the flat skew of the base is 97.2 ps at SS, over its limit of 90 ps (the
+       requirement is 100 ps, 10 ps of which is kept for the revision). Both extremes are stash status flops
+       behind two clock gates of the list engine (407.0 and 309.8 ps), whose gates the tree step had put 23 ps
+       apart.
+     - Open: the spread inside those gated branches after routing was not analysed.
+     - run 020, flat-timing
