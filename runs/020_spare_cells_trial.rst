@@ -111,3 +111,69 @@ cluster's two spare flops on ring_clk, and the slice's tree latency in its model
 
 The top's detailed route was held stopped (SIGSTOP) from 14:35 to 15:29 UTC, while the trial of run 019 used
 25 GB, so that the two routes did not overlap.
+
+The timing ECO added 99 cells and resized 31 (run 018: 70 and 31), rerouted every net to 0 violations, and the
+slew pass sized 17 drivers and rerouted 34 and 883 nets to 0 violations::
+
+   [INFO FLW-0960] eco: after ECO, slow setup WNS 22.6 ps, TNS 0.0 ps, 0 endpoints
+   [INFO FLW-0960] eco: after ECO, fast hold WNS 6.3 ps, TNS 0.0 ps, 0 endpoints
+   [INFO FLW-0976] eco: slow corner, setup 21.1 ps, hold 10.4 ps
+   [INFO FLW-0976] eco: fast corner, setup 224.8 ps, hold 5.3 ps
+
+The routed top held every spare where the table written after placement puts it (``make spares``: 754 cells,
+farthest register 41.5 um from a cluster centre against 50 um).
+
+Project checks on the top
+-------------------------
+
+``make signoff`` ran the project's checks beside the top's sign-off run. SLVT share 17.43% of the top's cells
+(11.33% with the slices), both spare checks, the scan flush of 96 chains with the scan description, and the
+four-state reset check passed. The flat timing passed everything but the skew, at every corner::
+
+   flat_timing: insertion delay 309.8 to 407.0 ps (earliest early arrival 263.4 ps) over 12661 sinks, limit 595 ps
+   flat_timing: MISS skew 97.2 ps over the base limit of 90 ps
+   flat_timing: MISS skew 94.4 ps over the base limit of 90 ps        (TT, 225.9 to 320.3 ps)
+   flat_timing: MISS skew 96.4 ps over the base limit of 90 ps        (FF, 181.2 to 277.7 ps)
+
+Run 018 had 76.7, 73.5 and 71.5 ps. At SS both extremes are stash status flops of the list engine, behind two
+of its clock gates. The arrivals of every sink at SS (flat timing with FLAT_ARRIVALS, an option added for this
+reading) give the spread inside each gated branch and slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks at SS
+     - Count
+     - Earliest, latest (ps)
+     - Spread (ps)
+   * - stash g_level[2].g_entry[1]
+     - 112
+     - 309.8, 352.2
+     - 42.4
+   * - stash g_level[2].g_entry[3]
+     - 112
+     - 331.9, 382.2
+     - 50.3
+   * - stash g_level[1].g_entry[1]
+     - 96
+     - 357.8, 407.0
+     - 49.2
+   * - stash g_level[3].g_entry[3]
+     - 128
+     - 373.0, 392.0
+     - 18.9
+   * - spare flops on clk
+     - 56
+     - 349.5, 383.4
+     - 33.9
+   * - u_slice16, u_slice32
+     - 642 each
+     - 323.1, 376.5 and 347.6, 400.9
+     - 53.4 each
+
+The spare flops lie inside the window, so they set neither extreme. The tree step had put the two extreme gates
+23 ps apart (feeds at 225.7 and 202.6 ps against targets of 218.7 and 210.0 ps), and the spread comes from inside
+the gated branches, whose leaves the tree step clones per 14 um cluster: 42 to 50 ps in three branches, where the
+others spread 13 to 34 ps. The slices' clock pins also arrive 24.5 ps apart (u_slice16 against u_slice32), against
+the plan's 10 ps. Why these branches spread more than in run 018 was not analysed; the placement that the spares
+changed is the only input that differs.

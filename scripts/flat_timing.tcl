@@ -342,6 +342,16 @@ set earliest [lindex $by_late 0 1]
 set skew [expr {$latest - $earliest}]
 set early_min [lindex [lsort -real -index 2 $arrivals] 0 2]
 
+# write every arrival when asked
+if {[info exists ::env(FLAT_ARRIVALS)] && $::env(FLAT_ARRIVALS) ne ""} {
+  set channel [open $::env(FLAT_ARRIVALS) w]
+  foreach item $by_late {
+    puts $channel [join $item " "]
+  }
+  close $channel
+  puts "flat_timing: arrivals written to $::env(FLAT_ARRIVALS)"
+}
+
 puts "flat_timing: 10 latest sinks (late, early arrival in ps)"
 foreach item [lrange [lreverse $by_late] 0 9] {
   puts [format "flat_timing:   %8.1f %8.1f  %s" [lindex $item 1] [lindex $item 2] [lindex $item 0]]
