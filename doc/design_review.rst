@@ -403,7 +403,10 @@ finding names the run that covers its fix, or says that it is open.
    * - I31
      - In the first build with spares the flat skew of the base is 97.2 ps at SS, over its limit of 90 ps (the
        requirement is 100 ps, 10 ps of which is kept for the revision). Both extremes are stash status flops
-       behind two clock gates of the list engine (407.0 and 309.8 ps), whose gates the tree step had put 23 ps
-       apart.
-     - Open: the spread inside those gated branches after routing was not analysed.
+       behind two clock gates of the list engine (407.0 and 309.8 ps). Against release 1.0 those two branches
+       moved 16 ps later and 18 ps earlier, and the sinks inside a slice spread 14 ps more (the slice's own
+       skew rose from 22.6 to 41.9 ps with the spares). The four slices' clock pins arrive about 25 ps apart,
+       against the specification's 10 ps, in this build and in release 1.0.
+     - Open: the gate feeds are balanced on the placement estimate only, and the slice's tree was not
+       examined with and without the spare flops.
      - run 020, flat-timing

@@ -135,45 +135,45 @@ four-state reset check passed. The flat timing passed everything but the skew, a
    flat_timing: MISS skew 94.4 ps over the base limit of 90 ps        (TT, 225.9 to 320.3 ps)
    flat_timing: MISS skew 96.4 ps over the base limit of 90 ps        (FF, 181.2 to 277.7 ps)
 
-Run 018 had 76.7, 73.5 and 71.5 ps. At SS both extremes are stash status flops of the list engine, behind two
-of its clock gates. The arrivals of every sink at SS (flat timing with FLAT_ARRIVALS, an option added for this
-reading) give the spread inside each gated branch and slice:
+Run 018 had 76.7, 73.5 and 71.5 ps. The arrival of every sink at SS was written for both builds (flat timing
+with FLAT_ARRIVALS, an option added for this reading) and grouped by gated branch and slice:
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks at SS
-     - Count
-     - Earliest, latest (ps)
-     - Spread (ps)
-   * - stash g_level[2].g_entry[1]
-     - 112
-     - 309.8, 352.2
-     - 42.4
-   * - stash g_level[2].g_entry[3]
-     - 112
-     - 331.9, 382.2
-     - 50.3
-   * - stash g_level[1].g_entry[1]
-     - 96
-     - 357.8, 407.0
-     - 49.2
-   * - stash g_level[3].g_entry[3]
-     - 128
-     - 373.0, 392.0
-     - 18.9
-   * - spare flops on clk
-     - 56
-     - 349.5, 383.4
-     - 33.9
-   * - u_slice16, u_slice32
-     - 642 each
-     - 323.1, 376.5 and 347.6, 400.9
-     - 53.4 each
+   * - Sinks at SS (late arrival, ps)
+     - Run 018
+     - Run 020
+   * - stash g_level[1].g_entry[1], 96 flops
+     - 357.2 to 391.1
+     - 357.8 to 407.0
+   * - stash g_level[2].g_entry[1], 112 flops
+     - 327.8 to 371.8
+     - 309.8 to 352.2
+   * - stash g_level[2].g_entry[3], 112 flops
+     - 320.5 to 368.2
+     - 331.9 to 382.2
+   * - other top flops and macros
+     - 320.9 to 397.2
+     - 332.4 to 387.0
+   * - spare flops on clk, 56
+     -
+     - 349.5 to 383.4
+   * - each slice, 642 sinks
+     - 39.5 ps of spread
+     - 53.4 ps of spread
+   * - the four slices' earliest sinks
+     - 323.8 to 351.9
+     - 323.1 to 347.6
 
-The spare flops lie inside the window, so they set neither extreme. The tree step had put the two extreme gates
-23 ps apart (feeds at 225.7 and 202.6 ps against targets of 218.7 and 210.0 ps), and the spread comes from inside
-the gated branches, whose leaves the tree step clones per 14 um cluster: 42 to 50 ps in three branches, where the
-others spread 13 to 34 ps. The slices' clock pins also arrive 24.5 ps apart (u_slice16 against u_slice32), against
-the plan's 10 ps. Why these branches spread more than in run 018 was not analysed; the placement that the spares
-changed is the only input that differs.
+Two changes add up to the miss. Inside the slice the sinks spread 14 ps more than in run 018, which is the
+slice's own skew going from 22.6 to 41.9 ps with the spares. At the top, the stash branches behind two clock
+gates moved about 16 ps later and 18 ps earlier as a whole, while their own spreads stayed near those of run 018
+(42 to 50 ps in the widest branches in both builds). The tree step had put those two gates 23 ps apart (feeds at
+225.7 and 202.6 ps against targets of 218.7 and 210.0 ps) on the placement estimate. The spare flops lie inside
+the window and set neither extreme.
+
+Read from each slice's earliest sink, the slices' clock pins arrive about 24.5 ps apart here and 28.1 ps apart in
+run 018, against the specification's 10 ps
+between the four slices (section Clocks). That budget was already missed in release 1.0 and no check reads it;
+the flat skew target, which it serves, passed there.
