@@ -15,9 +15,11 @@ else stays as in the base.
 Status
 ------
 
-Both revisions are signed off. One build from a clean checkout (run record *Release build from a clean
-checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, and the project's own checks passed on
-both revisions. Setup margins are thin: +5.9 ps at SS on the base and +5.8 ps on the ECO revision, on a path
+Release 1.0 of both revisions is signed off. One build from a clean checkout (run record *Release build from a
+clean checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, and the project's own checks
+passed on both revisions. Release 1.1 adds the spare cells and the corrected views that this guide describes. It
+has not yet been signed off, and the figures in this guide come from release 1.0's build unless a section says
+otherwise. Setup margins are thin: +5.9 ps at SS on the base and +5.8 ps on the ECO revision, on a path
 inside the spine; hold is +5.2 ps (base) and +3.9 ps (ECO revision, shift mode) at FF. Paths through a memory
 macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
 
@@ -521,7 +523,8 @@ spread over the logic that they would patch. The table below gives the kinds in 
      - 1
      - 1
 
-The top has 29 clusters (754 cells): six over the expansion lookup and split control, six over the rest of the
+In the first build with spares (run record *Spare cells: first build of both levels*) the top has 29 clusters
+(754 cells): six over the expansion lookup and split control, six over the rest of the
 key path, thirteen over the list engines, filter, queue and report streamer, three over the control registers and
 one at the ring node. Each slice has 10 clusters (130 cells): one or two over each row's hash, read-modify-write
 and forwarding logic and four over the command and minimum logic, and the four slices are the same hardened cell.
