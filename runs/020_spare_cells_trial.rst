@@ -177,3 +177,51 @@ Read from each slice's earliest sink, the slices' clock pins arrive about 24.5 p
 run 018, against the specification's 10 ps
 between the four slices (section Clocks). That budget was already missed in release 1.0 and no check reads it;
 the flat skew target, which it serves, passed there.
+
+Top sign-off
+------------
+
+``signoff run signoff/lachute.toml`` (from ``make signoff``, 17:17 to 18:00 UTC) passed 29 checks and failed the
+record check on one figure::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail exceptions: 16, recorded as 15 (within 0.02)
+   SIGNOFF FAIL lachute (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The sixteenth exception is the shift mode's disabled SE check of the clock gates, which the new shift
+constraints bring. Every other check passed, slack, electrical, clocks, drc, lvs, rtl and equiv among them, and
+the levels check read the slice's passing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off figures
+     - Run 018
+     - Run 020
+   * - setup, func, SS
+     - +5.9 ps
+     - +19.1 ps
+   * - hold, FF
+     - +5.2 ps
+     - +5.3 ps
+   * - setup, shift, SS
+     - +389.9 ps
+     - +381.0 ps
+   * - cell area, placed cells
+     - 9,003.8 um2
+     - 9,070.7 um2, 63,271
+   * - wire
+     - 474,687 um
+     - 474,324 um
+   * - power, IR drop
+     - 299.94 mW, 1.918%
+     - 300.24 mW, 1.920%
+   * - clock-pin slew at TT
+     - 43.1 ps
+     - 36.8 ps
+   * - timed endpoints, exceptions
+     - 43,792, 15
+     - 43,796, 16
+
+``signoff run signoff/lachute.toml --only exceptions --record`` then renewed that check's figures in
+runs/signoff.csv.
