@@ -55,3 +55,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 54,lachute,release build from a clean checkout (whole sign-off run: SIGNOFF PASS),5.9,0.0,5.2,0,0,9003.8,018_release_build.rst
 55,lachute_eco,revised floorplan of the release build (whole sign-off run: SIGNOFF PASS),5.8,0.0,3.9,0,0,9042.7,018_release_build.rst
 56,lachute_eco,revised floorplan trial on the release 1.0 base with a forced DRT-1231 and the retry in the session (4 threads; not the release route),5.8,0.0,5.2,not reported,1130,,019_drt1231_retry.rst
+57,lachute_slice,spare cells: routed slice (whole sign-off run: 28 checks pass; record renewed for the spares' area),89.9,0.0,1.4,0,0,1053.8,020_spare_cells_trial.rst
+58,lachute,spare cells: global route with the project's repair (route estimate after repair),-74.4,-91.3,9.6,0,not routed,9034.8,020_spare_cells_trial.rst
+59,lachute,spare cells: timing ECO and final (whole sign-off run: 29 checks pass; record misses the new exception; flat skew 97.2 ps over the base limit),19.1,0.0,5.3,0,0,9070.7,020_spare_cells_trial.rst

@@ -8,9 +8,10 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 018: slices and macros in orange, cells in blue, pins in red](doc/images/lachute_routed.png)
+![routed top of run 020, the first build with spare cells: slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
 
-The revised floorplan of run 018, with the report pins on the east edge, is doc/images/lachute_eco_routed.png.
+The revised floorplan of run 018 (release 1.0), with the report pins on the east edge, is
+doc/images/lachute_eco_routed.png. The slice pictures and the top's placed picture are of run 020.
 
 Two revisions are handed to chip integration. The base revision has the report bus on the north edge. The
 revised floorplan moves it to the east edge and raises the key input delay to 490 ps and the report output
