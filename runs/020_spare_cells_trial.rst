@@ -225,3 +225,30 @@ the levels check read the slice's passing run.
 
 ``signoff run signoff/lachute.toml --only exceptions --record`` then renewed that check's figures in
 runs/signoff.csv.
+
+Revision
+--------
+
+So that the revision could be seen in this session, it was started by hand beside the top's sign-off run (the
+pairing of run 018, which ``make signoff`` no longer makes): ``make eco-revision`` in the clone, with the top's
+stages held by ``make -o`` so that the clone's newer shift constraints could not rebuild the top. Its first
+route met DRT-1231 on a pin that the router was not asked to reach, and the new stop-and-rerun handled it::
+
+   [ERROR DRT-1231] Pin u_list/u_engine/u_merge/search_prefix\[19\]$_DFFE_PP_/SI does not have access point
+   [ERROR FLW-0986] eco: DRT-1231 on pins of u_list/u_engine/u_merge/_02188_, listed in .../eco_revision_drc_unreached.txt; run the stage again to route them from their global routes
+   eco: the route stopped on DRT-1231, running the stage again
+   [INFO FLW-0989] eco: wires of 1 of 1 nets listed in .../eco_revision_drc_unreached.txt removed
+   [INFO DRT-0199]   Number of violations = 3892.
+   [INFO FLW-0968] eco: 0 routing violations
+   [INFO FLW-0976] eco: slow corner, setup 23.5 ps, hold 10.5 ps
+   [INFO FLW-0976] eco: fast corner, setup 148.9 ps, hold 1.8 ps
+
+This is the first time that the error met a route of the top without being forced, and the second run routed
+clean (17:17 to 18:06 UTC for both runs, 28.7 GB at most). The enable split found 76 loads on the streamer's
+gate this time and made three bands. The stage's own hold at FF is +1.8 ps (run 018: +5.2 ps), thinner than any
+figure so far.
+
+The session's own make, held stopped (SIGSTOP) while the revision ran by hand, started the revision a second time
+when it was let go, because it had already found the stage's stamp newer than its marker. It was ended, and the
+marker of the finished revision put back by hand. Two make invocations on one build folder are not safe, and the
+release build must not be run that way.
