@@ -392,8 +392,9 @@ finding names the run that covers its fix, or says that it is open.
        second route of a session does not read the design again, so a wire removed from the database stays
        in the router.
      - On DRT-1231 the stage lists the nets and stops, and make runs it once more, removing those nets' wires
-       before the router reads the design. Tried on the slice (0 violations); not yet at the top.
-     - run 019
+       before the router reads the design. Tried on the slice (0 violations), and met unforced by the
+       revision of run 020 at the top, whose second run routed clean.
+     - runs 019 and 020
    * - I30
      - ``make -j3 signoff`` ran the revision's route beside the top's sign-off run (43.2 GB of 47 GB), and the
        release was built in two invocations at two commits.

@@ -103,8 +103,9 @@ Closed:
   (`scan-flush-description-damaged`), `make eco-slices` (fails on a widened slice master and a moved GDS shape).
   The view checks were run on views written from release 1.0's databases with the new scripts.
 - The revision's DRT-1231 handling was run on a forced case (run 019): the old retry in the session left 1,130
-  router violations at the top, so the stage now lists the nets, stops and runs once more; that second run
-  routed the slice clean.
+  router violations at the top, so the stage now lists the nets, stops and runs once more. That second run
+  routed the slice clean, and in run 020 the revision met the error unforced at the top and its second run
+  routed clean too.
 - CI: `.ci/run` passed on a fresh clone of 00eb935 with an empty HOME in 21 min 32 s on this machine.
 
 Open and known weaknesses:
@@ -113,8 +114,10 @@ Open and known weaknesses:
   90 ps), with a stash status branch at each extreme.
 - With the spares the slice's hold at FF fell from +14.3 to +1.4 ps (a scan input path), and its own skew rose
   from 22.6 to 41.9 ps (budget 60 ps). The share of the spare flops in that change was not separated.
-- The stop-and-rerun on DRT-1231 was tried on the slice only; at the top only the old retry ran (run 019). A
-  DRT-1231 on a port pin still ends the stage.
+- A DRT-1231 on a port pin still ends the revision's stage; the stop-and-rerun covers cell pins only (it ran
+  at the top once, unforced, in run 020, and routed clean).
+- The revision of run 020 has +1.8 ps of hold at FF in its own timing; its sign-off run has not been read in
+  full.
 - A revision route that ends with router violations still writes its layout; only the sign-off routing check
   catches it (run 019).
 - Margins of release 1.0 are thin: +5.9 ps setup at SS (a stash status path) and +3.9 ps to +5.4 ps hold at FF.
