@@ -134,6 +134,8 @@ eco-slices-damaged:
 	@$(call expect_failure,eco_slices_damaged.log,$(eco_slices) --damage $(SCRIPTS_BUILD)/eco_slices_damaged)
 
 # flat insertion delay and skew, as for the base
+# The base keeps 10 ps of the 100 ps skew requirement for the revision, and
+# the revision is held to the requirement itself (specification, Clocks).
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
-		TOP_SPEF=$(ECO_RESULTS)/6_final.spef FLAT_SDC=constraints/lachute_eco.func.sdc
+		TOP_SPEF=$(ECO_RESULTS)/6_final.spef FLAT_SDC=constraints/lachute_eco.func.sdc FLAT_SKEW_LIMIT=100

@@ -364,10 +364,10 @@ foreach item [lrange $by_late 0 9] {
 # Judge insertion delay and skew
 puts [format "flat_timing: insertion delay %.1f to %.1f ps (earliest early arrival %.1f ps) over %d sinks, limit %.0f ps" \
   $earliest $latest $early_min [llength $arrivals] $insertion_limit]
-puts [format "flat_timing: skew %.1f ps, base limit %.0f ps (requirement %.0f ps less %.0f ps kept for the ECO)" \
+puts [format "flat_timing: skew %.1f ps, limit %.0f ps (requirement %.0f ps less %.0f ps kept for the ECO)" \
   $skew $skew_limit $skew_requirement [expr {$skew_requirement - $skew_limit}]]
 check {$latest <= $insertion_limit} [format "insertion delay %.1f ps over %.0f ps" $latest $insertion_limit]
-check {$skew <= $skew_limit} [format "skew %.1f ps over the base limit of %.0f ps" $skew $skew_limit]
+check {$skew <= $skew_limit} [format "skew %.1f ps over the limit of %.0f ps" $skew $skew_limit]
 
 # Give the verdict
 puts [format "flat_timing: run time %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
