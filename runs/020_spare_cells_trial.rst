@@ -252,3 +252,25 @@ The session's own make, held stopped (SIGSTOP) while the revision ran by hand, s
 when it was let go, because it had already found the stage's stamp newer than its marker. It was ended, and the
 marker of the finished revision put back by hand. Two make invocations on one build folder are not safe, and the
 release build must not be run that way.
+
+The exceptions check alone with ``--record`` (18:02 to 18:23 UTC) passed and wrote the top's new exception count
+to runs/signoff.csv. The revision's rows were not renewed, because its whole sign-off did not run in this trial.
+
+On the revision, ``signoff run signoff/lachute_eco.toml --only slack,electrical,clocks,frozen`` passed all four
+(setup +19.0 ps at SS, hold +6.6 ps at FF, shift hold +6.6 ps), and ``make eco-checks`` gave: 429 of 69,392 top
+instances touched (0.62%), largest clock-arrival change 3.96 ps at SS and 3.99 ps at FF, slices equal (the new
+comparison of what each revision holds), spares in place, scan flush of 96 chains passed. Its flat skew was 95.3,
+91.3 and 93.2 ps. The check held the revision to the base's 90 ps, although the specification allows the
+revision the whole 100 ps requirement, and it now uses 100 ps for the revision.
+
+What the build read
+-------------------
+
+The slice and the top's stages through the final step ran from the flow files of b2fff93 (the clone's stamps
+were computed when the build started). The clone was moved forward during the build to take the checks and the
+shift constraints of the later commits, so the sign-off runs read the new shift constraints, and the project's
+checks and the revision ran from the later scripts (the DRT-1231 rerun among them). The shift constraints are an
+input of the top's synthesis stamp, so a release build from a clean checkout builds everything again.
+
+Not run: the revision's whole sign-off, ``make views`` and the view checks on this build, and any build from a
+clean checkout.

@@ -5,7 +5,7 @@ lachute,cell_area_um2,9003.59
 lachute,core_area_um2,56165.1
 lachute,die_area_um2,57194.1
 lachute,excepted_endpoints,632
-lachute,exceptions,15
+lachute,exceptions,16
 lachute,hold_slack_ns,0.005453
 lachute,key_rate_mpps,880.594
 lachute,max_delays_ns,0.943
