@@ -32,8 +32,10 @@ runs/020_spare_cells_trial.rst, in a clone moved forward during the build) gave:
 
 - slice: SIGNOFF PASS, 28 checks, after the record was renewed for the spares' area (cell area 1,053.8 um2,
   utilisation 53.19%, setup +89.9 ps at SS, hold +1.4 ps at FF);
-- top: every sign-off check that had reported when this was written passed, slack included (36 of 36 items);
-  the timing ECO ended at +21.1 ps setup at SS and +5.3 ps hold at FF in its own timing;
+- top: 29 checks pass (setup +19.1 ps at SS, hold +5.3 ps at FF, IR 1.920%); the record check missed only the
+  sixteenth exception that the new shift constraints bring, and that figure was renewed;
+- revision: slack, electrical, clocks and frozen pass (setup +19.0 ps, hold +6.6 ps); touched instances 0.62%,
+  clock-arrival change 3.99 ps, slice comparison, spares and scan flush pass; its whole sign-off did not run;
 - project checks on the top: SLVT 17.43% (11.33% with the slices), spares, scan flush with the scan description,
   and the four-state reset check pass, but the flat skew is 97.2 ps at SS, 94.4 ps at TT and 96.4 ps at FF
   against the base's limit of 90 ps (the requirement is 100 ps, of which 10 ps is kept for the revision). Both
@@ -116,8 +118,8 @@ Open and known weaknesses:
   from 22.6 to 41.9 ps (budget 60 ps). The share of the spare flops in that change was not separated.
 - A DRT-1231 on a port pin still ends the revision's stage; the stop-and-rerun covers cell pins only (it ran
   at the top once, unforced, in run 020, and routed clean).
-- The revision of run 020 has +1.8 ps of hold at FF in its own timing; its sign-off run has not been read in
-  full.
+- The revision of run 020 has +1.8 ps of hold at FF in its own timing (+6.6 ps in sign-off); its whole
+  sign-off run and its record rows are still to come.
 - A revision route that ends with router violations still writes its layout; only the sign-off routing check
   catches it (run 019).
 - Margins of release 1.0 are thin: +5.9 ps setup at SS (a stash status path) and +3.9 ps to +5.4 ps hold at FF.
