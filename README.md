@@ -41,6 +41,9 @@ runs/020_spare_cells_trial.rst, in a clone moved forward during the build) gave:
   against the base's limit of 90 ps (the requirement is 100 ps, of which 10 ps is kept for the revision). Both
   extremes are stash status flops behind two clock gates of the list engine (see run 020). This is open.
 
+Run 020's stages ran from the flow files of commit b2fff93, and its checks and revision from later commits up
+to 8828ca2 (its record says which).
+
 The RTL is frozen.
 
 The table below gives release 1.0's figures (run 018) unless another run is named.
