@@ -42,7 +42,7 @@ runs/020_spare_cells_trial.rst, in a clone moved forward during the build) gave:
   extremes are stash status flops behind two clock gates of the list engine (see run 020). This is open.
 
 Run 020's stages ran from the flow files of commit b2fff93, and its checks and revision from later commits up
-to 8828ca2 (its record says which).
+to d0930da (its record says which).
 
 The RTL is frozen.
 
