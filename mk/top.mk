@@ -12,7 +12,8 @@ $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 $(TOP)/stamps/eco.hash: $(TOP)/stamps/route.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/route_slew.tcl flow/lachute/eco_lib.tcl
+	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/route_slew.tcl flow/lachute/eco_lib.tcl \
+		flow/lachute/clock_trim.tcl flow/lib/clock_balance.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 
 $(TOP)/stamps/final.hash: $(TOP)/stamps/eco.hash FORCE
 	@scripts/stamp.sh $@ $<

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -64,6 +65,15 @@ proc eco_hold_misses {margin} {
 remove_fillers
 global_route -start_incremental
 set before [eco_snapshot $block]
+
+# trim the clock feeds on the routed wires
+# The feed buffers of the clock gates, memories and slices were sized on the
+# placement estimate; clock_trim.tcl says why and how they are sized again
+# here, ahead of the repairs, which then see the trimmed clock.
+foreach root {clk ring_clk} {
+  clock_trim $root $::env(SLICE_VIEWS)/lachute_slice_slow.lib $::env(DONT_USE_CELLS) 35.0 150.0
+}
+eco_slack "clock trimmed"
 
 # repair slew and capacitance on the extracted wires
 # The routed layout of runs/011 had pins over the slew limit at SS that the

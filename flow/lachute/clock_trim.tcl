@@ -1,0 +1,227 @@
+# lachute clock trim on the routed top
+#
+# The clock gates and the macros (memories and slices) hang on the register
+# tree through feed buffers of their own, whose feeds and sizes were chosen
+# on the placement estimate after the tree was built (clock_balance.tcl).
+# Routed, those estimates were off by up to 20 ps a branch. In run 020 the
+# stash gate g_level[1].g_entry[1] brought its flops in up to 407.0 ps (slow,
+# flat) and g_level[2].g_entry[1] from 309.8 ps, the slices' clock pins lay
+# 25 ps apart (203.3 to 228.5 ps), and the flat skew was 97.2 ps against the
+# base's 90 ps.
+#
+# clock_trim sizes feed buffers again on the extracted wires of the routed
+# database, before the timing ECO repairs setup and hold. A group is a feed
+# buffer with its sinks: the flops behind a clock gate, a memory's clock
+# pins, or a slice's clock pin widened by the earliest and latest insertion
+# delay of the slice's own tree (its slow model's clock tree path arcs). The
+# flops on the register tree itself stay as they are and give the middle of
+# the window. Each slice takes the buffer of the kit (L or R flavour) that
+# brings its window closest to the middle, so that the four slice clock
+# pins come within the plan's 10 ps of each other. A clock gate or a memory
+# whose sinks reach farther than 35 ps from the middle takes the buffer that
+# brings them within 35 ps with the least change of its arrival, or else the
+# one that comes closest. The 35 ps leave 10 ps of the base's 90 ps on each
+# side to the routes that follow, which moved single sinks by up to 10.6 ps
+# between the routed and the final database of run 020. A change is kept
+# only if it gains 3 ps. Sizing a buffer keeps its nets, so each trial is
+# timed on the routed wire (the SPEF stays annotated).
+
+source $::env(FLOW_LIBRARY)/clock_balance.tcl
+
+# The earliest and latest insertion delay inside a hardened block, from the
+# rise arcs min_clock_tree_path and max_clock_tree_path of its slow view.
+proc clock_trim_internal_window {liberty} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set window {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\""
+    if {![regexp $pattern $text -> value]} {
+      error "clock trim: no $kind arc in $liberty"
+    }
+    lappend window $value
+  }
+  if {[lindex $window 0] > [lindex $window 1]} {
+    error "clock trim: $liberty gives a min clock tree path above its max"
+  }
+  return $window
+}
+
+# The groups: a dict from feed buffer name to a list of sinks, each
+# {pin early late}, whose window is the pin's arrival plus early to late.
+proc clock_trim_groups {slice_window} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clock_gate_buffer_* $name] && ![string match clock_macro_buffer_* $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set kind memory
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin "[$load getName]/[[$iterm getMTerm] getName]"
+      if {[string match ICG* $master]} {
+        set kind gate
+        foreach flop [clock_flops_below [[$load findITerm GCLK] getNet]] {
+          lappend sinks [list [$flop getName]/CLK 0.0 0.0]
+        }
+      } elseif {$master eq "lachute_slice"} {
+        set kind slice
+        lappend sinks [list $pin {*}$slice_window]
+      } else {
+        lappend sinks [list $pin 0.0 0.0]
+      }
+    }
+    if {$sinks ne ""} {
+      dict set groups $name [list [scan_net_root $net] $kind $sinks]
+    }
+  }
+  return $groups
+}
+
+# The earliest and latest arrival over a list of sinks, in ps.
+proc clock_trim_range {sinks} {
+  set low 1e30
+  set high -1e30
+  foreach sink $sinks {
+    lassign $sink pin early late
+    set arrival [clock_arrival $pin]
+    set low [expr {min($low, $arrival + $early)}]
+    set high [expr {max($high, $arrival + $late)}]
+  }
+  list $low $high
+}
+
+# The worst slew at the loads of a buffer's output, in ps.
+proc clock_trim_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The buffers to try: every BUF of the kit in the L and R flavours that
+# the flow may use.
+proc clock_trim_masters {dont_use} {
+  set masters {}
+  foreach cell [get_lib_cells {*/BUFx*_ASAP7_75t_L */BUFx*_ASAP7_75t_R}] {
+    set name [get_name $cell]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_[LR]$} $name]} continue
+    set excluded 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded && $name ni $masters} {
+      lappend masters $name
+    }
+  }
+  return $masters
+}
+
+# Trim every group of the clock root. reach is the distance from the middle
+# (ps) within which a gate's or memory's sinks may stay; gate_slew is the
+# highest slew (ps) allowed at a clock gate's clock pin, and a macro's pin
+# keeps 60 ps or what it had. Returns the number of buffers sized.
+proc clock_trim {root slice_liberty dont_use reach gate_slew} {
+  set block [ord::get_db_block]
+  set slice_window [clock_trim_internal_window $slice_liberty]
+  utl::info FLW 950 [format "clock trim: slice tree from %.1f to %.1f ps" {*}$slice_window]
+  set groups [clock_trim_groups $slice_window]
+  set masters [clock_trim_masters $dont_use]
+
+  # the window of the register tree's own flops
+  set fixed {}
+  foreach flop [scan_flops] {
+    if {[scan_clock_root $flop] ne $root} continue
+    if {[clock_ungated_nets $flop] eq ""} continue
+    lappend fixed [list [$flop getName]/CLK 0.0 0.0]
+  }
+  if {$fixed eq ""} {
+    error "clock trim: no flop hangs on the register tree of $root"
+  }
+  lassign [clock_trim_range $fixed] fixed_low fixed_high
+  set middle [expr {($fixed_low + $fixed_high) / 2.0}]
+  utl::info FLW 951 [format "clock trim: %s, %d flops on the register tree from %.1f to %.1f ps, middle %.1f ps" \
+    $root [llength $fixed] $fixed_low $fixed_high $middle]
+
+  set sized 0
+  dict for {name group} $groups {
+    lassign $group group_root kind sinks
+    if {$group_root ne $root} continue
+    set inst [$block findInst $name]
+    set from [[$inst getMaster] getName]
+    lassign [clock_trim_range $sinks] low high
+    set distance [expr {max($high - $middle, $middle - $low)}]
+    set best $from
+    set best_range [list $low $high]
+    if {$kind eq "slice" || $distance > $reach} {
+      set slew_before [clock_trim_slew $inst]
+      set slew_limit [expr {$kind eq "gate" ? max($slew_before, $gate_slew) : max($slew_before, 60.0)}]
+      set trials {}
+      foreach master $masters {
+        if {$master ne $from} {
+          replace_cell [get_cells $name] $master
+        }
+        lassign [clock_trim_range $sinks] trial_low trial_high
+        if {$master eq $from || [clock_trim_slew $inst] <= $slew_limit} {
+          set trial [expr {max($trial_high - $middle, $middle - $trial_low)}]
+          set shift [expr {abs($trial_low + $trial_high - $low - $high) / 2.0}]
+          lappend trials [list $master $trial $shift $trial_low $trial_high]
+        }
+      }
+      # Of the trials that gain 3 ps: for a slice the closest; for a gate or
+      # a memory the least shift that comes within reach, or else the closest.
+      set eligible {}
+      foreach trial $trials {
+        if {[lindex $trial 1] <= $distance - 3.0} {
+          lappend eligible $trial
+        }
+      }
+      set within {}
+      foreach trial $eligible {
+        if {[lindex $trial 1] <= $reach} {
+          lappend within $trial
+        }
+      }
+      if {$kind ne "slice" && $within ne ""} {
+        set choice [lindex [lsort -real -index 2 $within] 0]
+      } else {
+        set choice [lindex [lsort -real -index 1 $eligible] 0]
+      }
+      if {$choice ne ""} {
+        lassign $choice best - - trial_low trial_high
+        set best_range [list $trial_low $trial_high]
+      }
+      replace_cell [get_cells $name] $best
+    }
+    if {$best ne $from} {
+      incr sized
+      utl::info FLW 952 [format "clock trim: %s %s -> %s, %.1f to %.1f ps -> %.1f to %.1f ps" \
+        $name $from $best $low $high {*}$best_range]
+    } else {
+      utl::info FLW 953 [format "clock trim: %s %s stays, %.1f to %.1f ps" $name $from $low $high]
+    }
+  }
+
+  # the whole window once every buffer has its size
+  lassign [clock_trim_range $fixed] low_all high_all
+  dict for {name group} $groups {
+    lassign $group group_root kind sinks
+    if {$group_root ne $root} continue
+    lassign [clock_trim_range $sinks] low high
+    set low_all [expr {min($low_all, $low)}]
+    set high_all [expr {max($high_all, $high)}]
+  }
+  utl::info FLW 954 [format "clock trim: %s, %d buffers sized, every sink from %.1f to %.1f ps (%.1f ps)" \
+    $root $sized $low_all $high_all [expr {$high_all - $low_all}]]
+  return $sized
+}
