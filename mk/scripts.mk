@@ -111,6 +111,12 @@ flat-timing-damaged:
 	@$(call expect_failure,flat_timing_damaged_parasitics.log,$(call flat_timing,slow,FLAT_DAMAGE=parasitics))
 	@grep -q "MISS .* drivers with a load but without parasitics" $(SCRIPTS_BUILD)/flat_timing_damaged_parasitics.log || \
 		{ echo "flat_timing_damaged_parasitics.log: the missing slice parasitics were not seen"; exit 1; }
+	@$(call expect_failure,flat_timing_damaged_slice_clock.log,$(call flat_timing,slow,FLAT_DAMAGE=slice_clock))
+	@grep -q "MISS slice clock pins .* apart" $(SCRIPTS_BUILD)/flat_timing_damaged_slice_clock.log || \
+		{ echo "flat_timing_damaged_slice_clock.log: the late slice clock pin was not seen"; exit 1; }
+	@$(call expect_failure,flat_timing_damaged_ring_clock.log,$(call flat_timing,slow,FLAT_DAMAGE=ring_clock))
+	@grep -q "MISS ring_clk skew" $(SCRIPTS_BUILD)/flat_timing_damaged_ring_clock.log || \
+		{ echo "flat_timing_damaged_ring_clock.log: the late ring clock was not seen"; exit 1; }
 
 # scan flush
 $(SCRIPTS_BUILD)/cells.v: scripts/liberty_models.py

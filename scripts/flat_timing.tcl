@@ -65,8 +65,8 @@ if {$corner ni {slow typical fast}} {
 set damage none
 if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) ne ""} {
   set damage $::env(FLAT_DAMAGE)
-  if {$damage ni {clock parasitics}} {
-    fail_now "FLAT_DAMAGE is $damage, not clock or parasitics"
+  if {$damage ni {clock parasitics slice_clock ring_clock}} {
+    fail_now "FLAT_DAMAGE is $damage, not clock, parasitics, slice_clock or ring_clock"
   }
 }
 
@@ -227,6 +227,69 @@ if {$damage eq "clock"} {
     [get_full_name $buffer] [get_full_name $victim] [get_property $victim arrival_max_rise] $before]
 }
 
+# Damage the clock pin of one slice
+# The self-test slows the cell that drives u_slice64's clock pin threefold,
+# which must fail the check of the slice clock pins.
+# The clock pin of a copy is a hierarchical pin, which has no arrival of its
+# own: its arrival is read at the leaf pins that the pin's net reaches inside
+# the copy.
+proc slice_clock_loads {copy} {
+  set net [get_nets -quiet $copy/clk]
+  if {[llength $net] != 1} {
+    return {}
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+if {$damage eq "slice_clock"} {
+  set victim [lindex [slice_clock_loads u_slice64] 0]
+  if {$victim eq ""} {
+    fail_now "u_slice64/clk reaches no leaf pin inside the copy"
+  }
+  set driver {}
+  foreach edge [get_timing_edges -to $victim] {
+    lappend driver [get_property $edge from_pin]
+  }
+  if {[llength $driver] != 1} {
+    fail_now "the clock of u_slice64 has [llength $driver] drivers"
+  }
+  set buffer [get_cells -of_objects $driver]
+  set before [get_property $victim arrival_max_rise]
+  set_timing_derate -early -cell_delay 3.0 $buffer
+  set_timing_derate -late -cell_delay 3.0 $buffer
+  puts [format "flat_timing: damage: %s ahead of %s slowed threefold, arrival %.1f ps, before %.1f ps" \
+    [get_full_name $buffer] [get_full_name $victim] [get_property $victim arrival_max_rise] $before]
+}
+
+# Damage the ring clock of one flop
+# The self-test slows the clock buffer ahead of one ring_clk flop twentyfold,
+# which must fail the ring clock's skew check.
+if {$damage eq "ring_clock"} {
+  set victim ""
+  foreach pin [all_registers -clock_pins -clock ring_clk] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set victim $pin
+      break
+    }
+  }
+  if {$victim eq ""} {
+    fail_now "ring_clk reaches no flop to damage"
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $victim] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  set before [get_property $victim arrival_max_rise]
+  set_timing_derate -early -cell_delay 20.0 $buffer
+  set_timing_derate -late -cell_delay 20.0 $buffer
+  puts [format "flat_timing: damage: %s ahead of %s slowed twentyfold, arrival %.1f ps, before %.1f ps" \
+    [get_full_name $buffer] [get_full_name $victim] [get_property $victim arrival_max_rise] $before]
+}
+
 # Report setup and hold
 # These are for information, because sign-off judges slack.
 show_paths setup max 5
@@ -368,6 +431,73 @@ puts [format "flat_timing: skew %.1f ps, limit %.0f ps (requirement %.0f ps less
   $skew $skew_limit $skew_requirement [expr {$skew_requirement - $skew_limit}]]
 check {$latest <= $insertion_limit} [format "insertion delay %.1f ps over %.0f ps" $latest $insertion_limit]
 check {$skew <= $skew_limit} [format "skew %.1f ps over the limit of %.0f ps" $skew $skew_limit]
+
+# Judge the slice clock pins
+# The plan gives the top at most 300 ps from its clock pin to each slice
+# clock pin, and the four within 10 ps of each other, so that the slices'
+# sinks share one window.
+set slice_pin_limit 300.0
+set slice_pin_spread_limit 10.0
+set pin_arrivals {}
+foreach copy $slices {
+  set loads [slice_clock_loads $copy]
+  set late ""
+  foreach load $loads {
+    set arrival [get_property $load arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e20 && ($late eq "" || $arrival > $late)} {
+      set late $arrival
+    }
+  }
+  if {$late eq ""} {
+    check 0 "no clock arrival behind $copy/clk ([llength $loads] leaf pins)"
+    continue
+  }
+  lappend pin_arrivals $late
+  puts [format "flat_timing: %s/clk at %.1f ps (latest of %d leaf pins behind it: %s)" $copy $late \
+    [llength $loads] [join [names $loads] {, }]]
+}
+if {[llength $pin_arrivals] == [llength $slices]} {
+  set pin_low [tcl::mathfunc::min {*}$pin_arrivals]
+  set pin_high [tcl::mathfunc::max {*}$pin_arrivals]
+  puts [format "flat_timing: slice clock pins from %.1f to %.1f ps (%.1f ps apart), limits %.0f ps and %.0f ps apart" \
+    $pin_low $pin_high [expr {$pin_high - $pin_low}] $slice_pin_limit $slice_pin_spread_limit]
+  check {$pin_high <= $slice_pin_limit} [format "slice clock pin at %.1f ps, over %.0f ps" $pin_high $slice_pin_limit]
+  check {$pin_high - $pin_low <= $slice_pin_spread_limit} \
+    [format "slice clock pins %.1f ps apart, over %.0f ps" [expr {$pin_high - $pin_low}] $slice_pin_spread_limit]
+}
+
+# Judge the ring clock
+# ring_clk clocks only flops of the top (the ring node, its register file
+# and the ring halves of the crossings), and is held to the same insertion
+# and skew limits, measured from the ring_clk pin.
+set ring_arrivals {}
+foreach pin [all_registers -clock_pins -clock ring_clk] {
+  set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell_name]} continue
+  if {[string match fake* $cell_name] || $cell_name eq "lachute_slice"} {
+    check 0 "ring_clk reaches the macro pin [get_full_name $pin], which this check does not measure"
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || abs($late) > 1e20} {
+    check 0 "no ring_clk arrival at [get_full_name $pin]"
+    continue
+  }
+  lappend ring_arrivals [list [get_full_name $pin] $late]
+}
+if {[llength $ring_arrivals] == 0} {
+  check 0 "ring_clk reaches no flop"
+} else {
+  set ring_sorted [lsort -real -index 1 $ring_arrivals]
+  set ring_earliest [lindex $ring_sorted 0 1]
+  set ring_latest [lindex $ring_sorted end 1]
+  set ring_skew [expr {$ring_latest - $ring_earliest}]
+  puts [format "flat_timing: ring_clk insertion delay %.1f to %.1f ps over %d flops (earliest %s, latest %s)" \
+    $ring_earliest $ring_latest [llength $ring_arrivals] [lindex $ring_sorted 0 0] [lindex $ring_sorted end 0]]
+  puts [format "flat_timing: ring_clk skew %.1f ps, limit %.0f ps" $ring_skew $skew_limit]
+  check {$ring_latest <= $insertion_limit} [format "ring_clk insertion delay %.1f ps over %.0f ps" $ring_latest $insertion_limit]
+  check {$ring_skew <= $skew_limit} [format "ring_clk skew %.1f ps over the limit of %.0f ps" $ring_skew $skew_limit]
+}
 
 # Give the verdict
 puts [format "flat_timing: run time %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
