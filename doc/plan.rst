@@ -677,6 +677,18 @@ the rising edge at every flop and macro clock pin as the insertion delay.
 The ring_clk tree serves only the ring node, the register file and the ring halves of the crossings at the south
 centre. It is held to the same insertion and skew targets, measured from the ring_clk pin.
 
+The flat timing check also judges the slice clock pins against their budget: the latest arrival at the leaf pins
+behind each copy's clock pin is at most 300 ps, and the four lie within 10 ps of each other.
+
+The clock gates, the memories and the slices hang on the register tree through feed buffers of their own, whose
+taps and sizes are chosen on the placement estimate once the tree is built. The routed wires move those branches
+by up to about 20 ps, so the timing ECO on the routed database sizes each feed buffer again on the extracted
+wires (the clock trim), before it repairs setup and hold. The flops on the register tree give the middle of the
+window. Each slice takes the buffer that brings its sinks (its pin plus the earliest and latest insertion of its
+own tree) closest to that middle. A gate's or a memory's branch whose sinks reach more than 35 ps from the middle
+takes the buffer that brings them within 35 ps with the least change, or else the closest one. A change is kept
+only if it gains 3 ps. The 35 ps leave 10 ps on each side of the base's 90 ps to the routes that follow.
+
 Timing budgets
 --------------
 

@@ -15,9 +15,15 @@
 # pins, or a slice's clock pin widened by the earliest and latest insertion
 # delay of the slice's own tree (its slow model's clock tree path arcs). The
 # flops on the register tree itself stay as they are and give the middle of
-# the window. Each slice takes the buffer of the kit (L or R flavour) that
-# brings its window closest to the middle, so that the four slice clock
-# pins come within the plan's 10 ps of each other. A clock gate or a memory
+# the window. Each slice's clock pin is brought as close as it can to the
+# arrival that centres the slice's window on the middle, so that the four
+# slice clock pins come within the plan's 10 ps of each other: its feed
+# buffer takes the L buffer of the kit that comes closest, and a slice that
+# stays more than 3 ps early gets a second L buffer in series at its pin,
+# both sized again. Slices take L buffers only, the tree's own flavour,
+# because R buffers scale otherwise between the corners: in the first trial
+# (run 021) the slice fed through a BUFx4 R came level with the others at
+# SS but 8 ps ahead of them at FF. A clock gate or a memory
 # whose sinks reach farther than 35 ps from the middle takes the buffer that
 # brings them within 35 ps with the least change of its arrival, or else the
 # one that comes closest. The 35 ps leave 10 ps of the base's 90 ps on each
@@ -127,13 +133,96 @@ proc clock_trim_masters {dont_use} {
   return $masters
 }
 
+# Bring each slice's clock pin (each group of kind slice, one pin) to the
+# target arrival (ps, SS late). masters are the L buffers to try. Returns
+# the number of buffers sized or added.
+proc clock_trim_slices {groups root target masters} {
+  set block [ord::get_db_block]
+  set changed 0
+  set index 0
+  dict for {name group} $groups {
+    lassign $group group_root kind sinks
+    if {$group_root ne $root || $kind ne "slice"} continue
+    set pin_name [lindex $sinks 0 0]
+    set pin [get_pins $pin_name]
+    set feed [$block findInst $name]
+    set from [[$feed getMaster] getName]
+    set before [get_property $pin arrival_max_rise]
+    set slew_limit [expr {max([clock_trim_slew $feed], 60.0)}]
+
+    # size the feed buffer
+    set best $from
+    set best_miss [expr {abs($before - $target)}]
+    foreach master $masters {
+      replace_cell [get_cells $name] $master
+      if {[clock_trim_slew $feed] > $slew_limit} continue
+      set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      if {$miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    replace_cell [get_cells $name] $best
+    set after [get_property $pin arrival_max_rise]
+    set added ""
+
+    # a slice still early gets a second buffer at its pin
+    if {$after < $target - 3.0} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell [lindex $masters 0] -load_pins [list $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_trim_buffer_$index -net_name clock_trim_net_$index
+      incr index
+      # insert_buffer may number the names it is given, so the new buffer is
+      # found as the driver of the pin
+      set series [[[$iterm getNet] getFirstOutput] getInst]
+      if {$series eq $feed || ![string match clock_trim_buffer_* [$series getName]]} {
+        error "clock trim: the buffer in front of $pin_name was not added"
+      }
+      set added [$series getName]
+      set best_pair [list $best [[$series getMaster] getName]]
+      set best_miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      foreach feed_master $masters {
+        replace_cell [get_cells $name] $feed_master
+        if {[clock_trim_slew $feed] > $slew_limit} continue
+        foreach series_master $masters {
+          replace_cell [get_cells $added] $series_master
+          if {[clock_trim_slew $series] > $slew_limit} continue
+          set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+          if {$miss < $best_miss} {
+            set best_pair [list $feed_master $series_master]
+            set best_miss $miss
+          }
+        }
+      }
+      lassign $best_pair best series_best
+      replace_cell [get_cells $name] $best
+      replace_cell [get_cells $added] $series_best
+      set after [get_property $pin arrival_max_rise]
+      incr changed
+      set added " and $added $series_best"
+    }
+    if {$best ne $from} {
+      incr changed
+    }
+    utl::info FLW 956 [format "clock trim: %s fed by %s %s -> %s%s, %.1f ps -> %.1f ps, target %.1f ps" \
+      $pin_name $name $from $best $added $before $after $target]
+  }
+  return $changed
+}
+
 # Trim every group of the clock root. reach is the distance from the middle
 # (ps) within which a gate's or memory's sinks may stay; gate_slew is the
 # highest slew (ps) allowed at a clock gate's clock pin, and a macro's pin
 # keeps 60 ps or what it had. Returns the number of buffers sized.
-proc clock_trim {root slice_liberty dont_use reach gate_slew} {
+proc clock_trim {root slice_views dont_use reach gate_slew} {
   set block [ord::get_db_block]
-  set slice_window [clock_trim_internal_window $slice_liberty]
+  set slice_window [clock_trim_internal_window $slice_views/lachute_slice_slow.lib]
   utl::info FLW 950 [format "clock trim: slice tree from %.1f to %.1f ps" {*}$slice_window]
   set groups [clock_trim_groups $slice_window]
   set masters [clock_trim_masters $dont_use]
@@ -153,17 +242,27 @@ proc clock_trim {root slice_liberty dont_use reach gate_slew} {
   utl::info FLW 951 [format "clock trim: %s, %d flops on the register tree from %.1f to %.1f ps, middle %.1f ps" \
     $root [llength $fixed] $fixed_low $fixed_high $middle]
 
-  set sized 0
+  # the slices first
+  set slice_masters {}
+  foreach master $masters {
+    if {[string match *_ASAP7_75t_L $master]} {
+      lappend slice_masters $master
+    }
+  }
+  set slice_target [expr {$middle - ([lindex $slice_window 0] + [lindex $slice_window 1]) / 2.0}]
+  set sized [clock_trim_slices $groups $root $slice_target $slice_masters]
+
+  # then the gates and memories
   dict for {name group} $groups {
     lassign $group group_root kind sinks
-    if {$group_root ne $root} continue
+    if {$group_root ne $root || $kind eq "slice"} continue
     set inst [$block findInst $name]
     set from [[$inst getMaster] getName]
     lassign [clock_trim_range $sinks] low high
     set distance [expr {max($high - $middle, $middle - $low)}]
     set best $from
     set best_range [list $low $high]
-    if {$kind eq "slice" || $distance > $reach} {
+    if {$distance > $reach} {
       set slew_before [clock_trim_slew $inst]
       set slew_limit [expr {$kind eq "gate" ? max($slew_before, $gate_slew) : max($slew_before, 60.0)}]
       set trials {}
@@ -178,8 +277,8 @@ proc clock_trim {root slice_liberty dont_use reach gate_slew} {
           lappend trials [list $master $trial $shift $trial_low $trial_high]
         }
       }
-      # Of the trials that gain 3 ps: for a slice the closest; for a gate or
-      # a memory the least shift that comes within reach, or else the closest.
+      # Of the trials that gain 3 ps: the least shift that comes within
+      # reach, or else the closest.
       set eligible {}
       foreach trial $trials {
         if {[lindex $trial 1] <= $distance - 3.0} {
@@ -192,7 +291,7 @@ proc clock_trim {root slice_liberty dont_use reach gate_slew} {
           lappend within $trial
         }
       }
-      if {$kind ne "slice" && $within ne ""} {
+      if {$within ne ""} {
         set choice [lindex [lsort -real -index 2 $within] 0]
       } else {
         set choice [lindex [lsort -real -index 1 $eligible] 0]

@@ -71,7 +71,7 @@ set before [eco_snapshot $block]
 # placement estimate; clock_trim.tcl says why and how they are sized again
 # here, ahead of the repairs, which then see the trimmed clock.
 foreach root {clk ring_clk} {
-  clock_trim $root $::env(SLICE_VIEWS)/lachute_slice_slow.lib $::env(DONT_USE_CELLS) 35.0 150.0
+  clock_trim $root $::env(SLICE_VIEWS) $::env(DONT_USE_CELLS) 35.0 150.0
 }
 eco_slack "clock trimmed"
 
@@ -102,49 +102,7 @@ set slew_target [expr {0.9 * $slew_limit}]
 set port_buffer BUFx4f_ASAP7_75t_R
 set port_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lachute_slice"} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set slice_halo [expr {round($::env(SLICE_HALO) * $dbu)}]
-set clearance [expr {round(0.5 * $dbu)}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-
-# Return the point where a wire from an edge pin leaves the slices in front
-# of it, a little inside the die if no slice stands there.
-proc eco_port_exit {box} {
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[$box yMin] <= [$::die yMin]} {
-    set edge south
-    set y [expr {[$::die yMin] + $::clearance}]
-  } elseif {[$box yMax] >= [$::die yMax]} {
-    set edge north
-    set y [expr {[$::die yMax] - $::clearance - $::row_height}]
-  } elseif {[$box xMin] <= [$::die xMin]} {
-    set edge west
-    set x [expr {[$::die xMin] + $::clearance}]
-  } else {
-    set edge east
-    set x [expr {[$::die xMax] - $::clearance}]
-  }
-  foreach slice $::slice_boxes {
-    set h $::slice_halo
-    if {$x < [$slice xMin] - $h || $x > [$slice xMax] + $h
-        || $y < [$slice yMin] - $h || $y > [$slice yMax] + $h} continue
-    switch $edge {
-      south {set y [expr {[$slice yMax] + $h + $::clearance}]}
-      north {set y [expr {[$slice yMin] - $h - $::clearance - $::row_height}]}
-      west {set x [expr {[$slice xMax] + $h + $::clearance}]}
-      east {set x [expr {[$slice xMin] - $h - $::clearance}]}
-    }
-  }
-  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
-}
+eco_port_geometry $block
 
 set port_inserted 0
 set port_resized 0

@@ -10,7 +10,8 @@
 # either corner until the net's worst pin is below that, legalises the
 # resized cells alone and routes their nets and the nets that pass near
 # them again (eco_lib.tcl). A net's wire and its extraction stay the same
-# while its driver is sized, so each step is timed on the real wire.
+# while its driver is sized, so each step is timed on the real wire. An
+# input port's wire, which has no driver to size, gets a buffer instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -80,6 +81,9 @@ utl::info FLW 990 [format "eco: %d nets with a pin over %.1f ps" [llength $over]
 remove_fillers
 global_route -start_incremental
 set before [eco_snapshot $block]
+eco_port_geometry $block
+set port_buffer BUFx4f_ASAP7_75t_R
+set port_index 0
 set unmet {}
 foreach entry $over {
   lassign $entry net slew
@@ -88,6 +92,33 @@ foreach entry $over {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
+  }
+
+  # An input port's wire has no cell to size. In run 021 the timing ECO's
+  # route left scan_in[32] at 342.3 ps and scan_in[30] at 312.4 ps (SS),
+  # after the ECO's port repair had found them below its margin on the
+  # routed database. Such a port gets a buffer where its wire leaves the
+  # slice in front of it, for each load over the target, as in the timing
+  # ECO; the new wires are timed by the extraction at the end.
+  set bterms [$net getBTerms]
+  if {$driver eq "" && [llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "INPUT"} {
+    set bterm [lindex $bterms 0]
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slew_max] > $target} {
+        lappend slow [get_full_name $pin]
+      }
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set location [eco_port_exit $box]
+    insert_buffer -buffer_cell $port_buffer -load_pins $slow -location $location \
+      -buffer_name eco_slew_port_$port_index -net_name eco_slew_port_net_$port_index
+    utl::info FLW 995 [format "eco: %s, %.1f ps, buffered at (%.1f, %.1f) for %s" [$bterm getName] $slew \
+      {*}$location [join $slow]]
+    incr port_index
+    continue
   }
   set from ""
   if {$driver ne ""} {
@@ -114,9 +145,9 @@ if {$unmet ne ""} {
 }
 
 set changes [eco_changes $block $before]
-if {[dict get $changes resized] == 0} {
+if {[dict get $changes resized] == 0 && [dict get $changes added] == 0} {
   global_route -end_incremental
-  utl::info FLW 994 "eco: no cell resized, the ECO's database stands"
+  utl::info FLW 994 "eco: no cell resized or added, the ECO's database stands"
 } else {
   eco_legalise $block [dict get $changes instances]
   set changes [eco_changes $block $before]
