@@ -684,8 +684,11 @@ The clock gates, the memories and the slices hang on the register tree through f
 taps and sizes are chosen on the placement estimate once the tree is built. The routed wires move those branches
 by up to about 20 ps, so the timing ECO on the routed database sizes each feed buffer again on the extracted
 wires (the clock trim), before it repairs setup and hold. The flops on the register tree give the middle of the
-window. Each slice takes the buffer that brings its sinks (its pin plus the earliest and latest insertion of its
-own tree) closest to that middle. A gate's or a memory's branch whose sinks reach more than 35 ps from the middle
+window. Each slice clock pin is brought to the arrival that centres the slice's sinks (its pin plus the earliest
+and latest insertion of its own tree, from the slice's slow model) on that middle: its feed buffer is sized among
+the L buffers, the tree's own flavour, and a slice that stays more than 3 ps early gets a second L buffer in series
+at its pin. R buffers are left out there because they scale otherwise than the tree between the corners. A gate's
+or a memory's branch whose sinks reach more than 35 ps from the middle
 takes the buffer that brings them within 35 ps with the least change, or else the closest one. A change is kept
 only if it gains 3 ps. The 35 ps leave 10 ps on each side of the base's 90 ps to the routes that follow.
 
