@@ -404,10 +404,29 @@ finding names the run that covers its fix, or says that it is open.
    * - I31
      - In the first build with spares the flat skew of the base is 97.2 ps at SS, over its limit of 90 ps (the
        requirement is 100 ps, 10 ps of which is kept for the revision). Both extremes are stash status flops
-       behind two clock gates of the list engine (407.0 and 309.8 ps). Against release 1.0 those two branches
-       moved 16 ps later and 18 ps earlier, and the sinks inside a slice spread 14 ps more (the slice's own
-       skew rose from 22.6 to 41.9 ps with the spares). The four slices' clock pins arrive about 25 ps apart,
-       against the specification's 10 ps, in this build and in release 1.0.
-     - Open: the gate feeds are balanced on the placement estimate only, and the slice's tree was not
-       examined with and without the spare flops.
-     - run 020, flat-timing
+       behind two clock gates of the list engine (407.0 and 309.8 ps). The gates and the slices hang on the
+       register tree through feed buffers chosen on the placement estimate after the tree, which the routed
+       wires missed by up to 36 ps (a slice clock pin) and 20 ps (a gate's branch). The four slices' clock
+       pins arrived 24 ps apart in flat timing, against the specification's 10 ps, in this build and in
+       release 1.0 (28 ps).
+     - The timing ECO sizes the feed buffers again on the routed wires before its repairs (the clock trim):
+       slices to one arrival with L buffers and a buffer in series where sizing falls short, gates and
+       memories whose sinks lie over 35 ps from the middle. Flat timing now also judges the slice clock
+       pins (300 ps, 10 ps apart) and ring_clk; both fail on run 020's layout or a damaged copy.
+     - run 021, flat-timing; the release build of 1.1
+   * - I32
+     - The slice models that the top's flow and sign-off read (build/lachute_slice/views) are short of flat
+       timing at SS: inside a slice the sinks lie 121.1 to 174.4 ps behind the first clock buffer, where the
+       slow model gives 104.0 to 160.3 ps. It is the fault that the hand-off models had (an undriven clock,
+       derates divided out).
+     - Open. The flow's views were not changed; flat timing, which judges skew and hold inside the slices,
+       reads the netlists and parasitics and is not affected. The worst flat setup and hold paths of run
+       021 were +20.9 ps (SS) and +5.3 ps (FF), neither across a slice boundary.
+     - run 021
+   * - I33
+     - The timing ECO's route of every net can leave an input port's wire longer than its port repair saw it:
+       scan_in[32] reached its port buffer with 342.3 ps of slew at SS (limit 320 ps) in the first trial of
+       run 021, and the slew pass had no cell to size on that wire.
+     - The slew pass gives such a port a buffer where its wire leaves the slice in front of the pin, as the
+       timing ECO does, and its own extraction times the result.
+     - run 021
