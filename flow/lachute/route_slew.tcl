@@ -11,7 +11,8 @@
 # resized cells alone and routes their nets and the nets that pass near
 # them again (eco_lib.tcl). A net's wire and its extraction stay the same
 # while its driver is sized, so each step is timed on the real wire. An
-# input port's wire, which has no driver to size, gets a buffer instead.
+# input port's wire, which has no driver to size, and a wire that the
+# largest driver cannot mend get a buffer instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -84,6 +85,17 @@ set before [eco_snapshot $block]
 eco_port_geometry $block
 set port_buffer BUFx4f_ASAP7_75t_R
 set port_index 0
+set split_buffer BUFx6f_ASAP7_75t_R
+set split_index 0
+
+# an instance pin's place in um
+proc eco_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
 set unmet {}
 foreach entry $over {
   lassign $entry net slew
@@ -135,6 +147,38 @@ foreach entry $over {
   } else {
     utl::info FLW 992 [format "eco: %s driver %s %s -> %s, %.1f ps -> %.1f ps" [$net getName] \
       [$inst getName] $from [[$inst getMaster] getName] $slew $after]
+  }
+
+  # A wire that the largest driver leaves within 5% of the limit is split:
+  # its loads over the target get a buffer halfway between the driver and
+  # their centre. In the second trial of run 021 the ECO's route left
+  # u_list/u_filter/net6181 at 323.0 ps (SS) behind a BUFx24. Sign-off's
+  # extraction gave the same figures as this session's in the first trial
+  # (scan_in_32_buffer/A 0.3423 ns in both).
+  if {$driver ne "" && $after > 0.95 * $limit} {
+    set slow {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slew_max] <= $target} continue
+      lappend slow [get_full_name $pin]
+      lassign [eco_point $iterm] px py
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+    }
+    if {$slow ne ""} {
+      lassign [eco_point $driver] dx dy
+      set location [list [expr {($dx + $sum_x / [llength $slow]) / 2.0}] \
+        [expr {($dy + $sum_y / [llength $slow]) / 2.0}]]
+      insert_buffer -buffer_cell $split_buffer -load_pins $slow -location $location \
+        -buffer_name eco_slew_split_$split_index -net_name eco_slew_split_net_$split_index
+      utl::info FLW 996 [format "eco: %s, %.1f ps, split by a buffer at (%.1f, %.1f) for %d loads" \
+        [$net getName] $after {*}$location [llength $slow]]
+      incr split_index
+      continue
+    }
   }
   if {$after > $limit} {
     lappend unmet [$net getName]
