@@ -26,23 +26,24 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 Release 1.0 is signed off at both levels and in both revisions (run 018, see "Releases"). Release 1.1 is being
 built on main: it adds spare cells to both levels and corrects the hand-off views (shift constraints that a stock
 timer clocks, clock insertion in the Liberty models, a scan description, a slice comparison of what each revision
-holds), and the revision's route now stops and runs again when the router meets a pin without access
-(DRT-1231). Release 1.1 has not yet been built from a clean checkout. A first build with the spares (run 020,
-runs/020_spare_cells_trial.rst, in a clone moved forward during the build) gave:
+holds), the revision's route stops and runs again when the router meets a pin without access (DRT-1231), and the
+timing ECO now sizes the clock feeds again on the routed wires (the clock trim). Release 1.1 has not yet been built
+from a clean checkout.
 
-- slice: SIGNOFF PASS, 28 checks, after the record was renewed for the spares' area (cell area 1,053.8 um2,
-  utilisation 53.19%, setup +89.9 ps at SS, hold +1.4 ps at FF);
-- top: 29 checks pass (setup +19.1 ps at SS, hold +5.3 ps at FF, IR 1.920%); the record check missed only the
-  sixteenth exception that the new shift constraints bring, and that figure was renewed;
-- revision: slack, electrical, clocks and frozen pass (setup +19.0 ps, hold +6.6 ps); touched instances 0.62%,
-  clock-arrival change 3.99 ps, slice comparison, spares and scan flush pass; its whole sign-off did not run;
-- project checks on the top: SLVT 17.43% (11.33% with the slices), spares, scan flush with the scan description,
-  and the four-state reset check pass, but the flat skew is 97.2 ps at SS, 94.4 ps at TT and 96.4 ps at FF
-  against the base's limit of 90 ps (the requirement is 100 ps, of which 10 ps is kept for the revision). Both
-  extremes are stash status flops behind two clock gates of the list engine (see run 020). This is open.
+The first build with the spares (run 020, runs/020_spare_cells_trial.rst) missed the base's flat skew limit
+(97.2 ps at SS against 90 ps). The clock trim (runs/021_clock_trim.rst) was tried twice on run 020's routed top,
+in the clone and build folder of run 020, so only the ECO and what follows ran again. The second trial, at commit
+aa3a6ec (its slew pass run once by hand with make's own command, see the record), gave:
 
-Run 020's stages ran from the flow files of commit b2fff93, and its checks and revision from later commits up
-to d0930da (its record says which).
+- flat skew 78.4 ps at SS, 82.6 ps at TT and 84.1 ps at FF (limit 90 ps), the four slice clock pins 7.4, 4.2 and
+  3.2 ps apart (specification: 10 ps) and ring_clk's skew 42.4 ps at SS; every project check of the top passed;
+- after the ECO and slew pass, in the stage's own timing, setup +13.8 ps at SS and hold +5.7 ps at FF, no pin
+  over the slew limit, 0 router violations;
+- the slice's sign-off run of that build: SIGNOFF PASS (29 checks); the top's sign-off run and the revision were
+  still running at this commit.
+
+Run 020's figures (slice SIGNOFF PASS with 28 checks, utilisation 53.19%, setup +89.9 ps, hold +1.4 ps at FF;
+top 29 checks; revision slack, electrical, clocks and frozen) are in its record.
 
 The RTL is frozen.
 
@@ -59,7 +60,7 @@ The table below gives release 1.0's figures (run 018) unless another run is name
 | Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench; about 1,991 worst case with 132 candidates a level | same RTL | doc/plan.rst |
 | Slice utilisation | 52% to 54% | 52.82% routed | same slices (compared equal) | `make slice-utilisation`, run 018 |
 | SLVT share | at most 25% of cells | slice 0.12%; top 17.19%, 11.21% with the slices | top 17.16%, 11.20% with the slices | `make vt-share` (on the revision with TOP_ODB=build/lachute_eco/6_final.odb), run 018 |
-| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 320.5 to 397.2 ps at SS; skew 76.7 ps SS, 73.5 ps TT, 71.5 ps FF | 320.8 to 397.8 ps at SS; skew 77.0 ps SS, 71.7 ps TT, 69.4 ps FF | `make flat-timing`, `make eco-flat-timing`, run 018 |
+| Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 320.5 to 397.2 ps at SS; skew 76.7 ps SS, 73.5 ps TT, 71.5 ps FF (with spares and the clock trim, run 021 second trial: 326.4 to 404.8 ps; 78.4, 82.6, 84.1 ps; slice clock pins 7.4, 4.2, 3.2 ps apart) | 320.8 to 397.8 ps at SS; skew 77.0 ps SS, 71.7 ps TT, 69.4 ps FF | `make flat-timing`, `make eco-flat-timing`, runs 018 and 021 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.35% VDD, 0.60% VSS; top 1.92% VDD, 1.88% VSS | 1.92% VDD, 1.88% VSS | slice whole run (run 011); run 018 |
 | Clock-pin slew at TT | 60 ps | worst 43.1 ps | worst 43.1 ps | run 018 |
 | Slew and capacitance | 0.32 ns, Liberty capacitance | 0 pins over; worst 0.3108 ns at SS | 0 pins over; worst 0.3108 ns | run 018 |
@@ -80,7 +81,7 @@ from the run record named beside it.
 | Version | Scripts of commit | Run record | What changed |
 |---|---|---|---|
 | 1.0 | 2b21933 (records and documents up to cb1b5a3) | runs/018_release_build.rst | first release: both levels and the revised floorplan, SIGNOFF PASS with `--release` (29, 30 and 31 checks) |
-| 1.1 | not yet built from a clean checkout | runs/020_spare_cells_trial.rst (trial) | spare cells in both levels; shift constraints that a stock timer clocks; clock insertion in the models; scan description; slice comparison of what each revision holds; DRT-1231 stop and rerun; `make signoff` runs the revision after the top's sign-off run |
+| 1.1 | not yet built from a clean checkout | runs/020_spare_cells_trial.rst, runs/021_clock_trim.rst (trials) | spare cells in both levels; shift constraints that a stock timer clocks; clock insertion in the models; scan description; slice comparison of what each revision holds; DRT-1231 stop and rerun; `make signoff` runs the revision after the top's sign-off run; the clock trim in the timing ECO; slice clock pins and ring_clk judged by flat timing; the slew pass mends port wires and splits wires |
 
 Release 1.0 was built in two make invocations in one clone (88afe68, then 2b21933, which changed only the ECO
 stages' scripts), and its release runs gave SIGNOFF PASS at all three levels. Items open at that release are
@@ -111,12 +112,28 @@ Closed:
   router violations at the top, so the stage now lists the nets, stops and runs once more. That second run
   routed the slice clean, and in run 020 the revision met the error unforced at the top and its second run
   routed clean too.
-- CI: `.ci/run` passed on a fresh clone of 00eb935 with an empty HOME in 21 min 32 s on this machine.
+- The base's flat skew with the spares: the timing ECO sizes the feed buffers of the clock gates, memories and
+  slices again on the routed wires (flow/lachute/clock_trim.tcl). On run 020's routed top the skew fell from
+  97.2 to 78.4 ps at SS and from 96.4 to 84.1 ps at FF (run 021).
+- Flat timing now judges the specification's slice clock pin budget (at most 300 ps, the four within 10 ps) and
+  ring_clk's insertion and skew. Both failed on run 020's layout (slice pins 23.9 ps apart) and on damaged
+  copies (`flat-timing-damaged`: `slice_clock`, `ring_clock`), and passed on run 021's second trial.
+- The slew pass buffers an input port's wire and splits a wire that its largest driver cannot mend (scan_in[32]
+  at 342.3 ps and u_list/u_filter/net6181 at 323.0 ps after the ECO's route in run 021's trials).
+- CI: `.ci/run` passed on a fresh clone of 001c5f9 with an empty HOME in 18 min 56 s on this machine.
 
 Open and known weaknesses:
 - Release 1.1 has not been built from a clean checkout, so its whole sign-off and `make views` on its build have
-  not run. Its first build (run 020) misses the flat skew limit of the base by 7.2 ps at SS (97.2 ps against
-  90 ps), with a stash status branch at each extreme.
+  not run. The clock trim and the slew pass's splitting of wires have run only in the two trials of run 021, on
+  run 020's routed top, and the second trial's slew pass was run by hand (with make's command) once the split was
+  added.
+- The FF flat skew of run 021's second trial (84.1 ps) leaves 5.9 ps to the base's limit. Its earliest sinks are
+  behind a stash gate that the trim feeds through an R buffer, which runs ahead of the tree's L buffers at FF;
+  the trim keeps R buffers for gates and memories (only the slices take L buffers alone).
+- The slice models that the top's flow and sign-off read (build/lachute_slice/views) are 14 to 17 ps short of
+  flat timing at SS inside the slice (the fault that the hand-off models had; doc/design_review.rst I32). The
+  trim reads them, so the slices' sinks come out the latest (404.8 ps against 397.3 ps for the spine in run
+  021's first trial). Flat timing, which judges skew and hold, reads the netlists and is not affected.
 - With the spares the slice's hold at FF fell from +14.3 to +1.4 ps (a scan input path), and its own skew rose
   from 22.6 to 41.9 ps (budget 60 ps). The share of the spare flops in that change was not separated.
 - A DRT-1231 on a port pin still ends the revision's stage; the stop-and-rerun covers cell pins only (it ran
