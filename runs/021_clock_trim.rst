@@ -179,5 +179,44 @@ branch g_level[2].g_entry[1] (326.4 ps). At FF that branch, fed through an R buf
 earliest by more (188.5 ps against 272.6 ps in u_slice32), so the FF skew (84.1 ps) is higher than in the first
 trial (78.5 ps); the gates still take R buffers, and this was not changed again.
 
-The slice's sign-off run of this build gave SIGNOFF PASS (29 checks). The top's sign-off run and the revision
-were still running when this part of the record was written.
+Sign-off of this build (``signoff run``, each level in its default folder under make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 020
+     - Run 021, second trial
+   * - top result
+     - 29 pass, record missed exceptions (16 against 15)
+     - SIGNOFF PASS, 30 checks (record passes)
+   * - setup at SS, hold at FF
+     - +19.1 ps, +5.3 ps
+     - +13.8 ps, +5.7 ps
+   * - clock skew in sign-off's top timing (slices by model)
+     - not noted
+     - 65.8 ps
+   * - flat skew SS, TT, FF (project check)
+     - 97.2, 94.4, 96.4 ps
+     - 78.4, 82.6, 84.1 ps
+   * - slice clock pins apart (flat, SS)
+     - 23.9 ps
+     - 7.4 ps
+   * - clock-pin slew
+     - 36.8 ps
+     - 37.0 ps
+   * - IR drop
+     - 1.920% VDD
+     - 1.92% VDD
+   * - cell area, router and DRC violations
+     - 9,070.7 um2, 0, 0
+     - 9,070.0 um2, 0, 0
+
+The slice's sign-off run of this build gave SIGNOFF PASS (29 checks) as well. The setup slack fell by 5.3 ps
+against run 020. The worst path (flat, SS) runs from the stash flop g_level[0].g_entry[3].prefix[4] to
+u_list/u_engine/u_merge/search_estimate[1] (+13.8 ps); in the first trial the same path had +22.8 ps, and in run
+020 the worst path into that flop came from g_level[2].g_entry[3] (+21.1 ps). The trims of the two trials
+differ only in the slices, so the 9 ps between them come from the slices' feeds or from the ECO's two routes; this
+was not traced.
+
+REVISION-PART

@@ -58,3 +58,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 57,lachute_slice,spare cells: routed slice (whole sign-off run: 28 checks pass; record renewed for the spares' area),89.9,0.0,1.4,0,0,1053.8,020_spare_cells_trial.rst
 58,lachute,spare cells: global route with the project's repair (route estimate after repair),-74.4,-91.3,9.6,0,not routed,9034.8,020_spare_cells_trial.rst
 59,lachute,spare cells: timing ECO and final (whole sign-off run: 29 checks pass; record misses the new exception; flat skew 97.2 ps over the base limit),19.1,0.0,5.3,0,0,9070.7,020_spare_cells_trial.rst
+60,lachute,clock trim first trial: timing ECO and slew pass on run 020's routed top (flat skew 77.7 ps SS and 78.5 ps FF; slice clock pins 10.1 ps apart at FF; sign-off stopped after electrical failed on one port wire),22.8,0.0,5.3,0,0,not kept,021_clock_trim.rst
+61,lachute,clock trim second trial: timing ECO and slew pass on run 020's routed top (whole sign-off run: SIGNOFF PASS with 30 checks; flat skew 78.4/82.6/84.1 ps),13.8,0.0,5.7,0,0,9070.0,021_clock_trim.rst

@@ -39,8 +39,10 @@ aa3a6ec (its slew pass run once by hand with make's own command, see the record)
   3.2 ps apart (specification: 10 ps) and ring_clk's skew 42.4 ps at SS; every project check of the top passed;
 - after the ECO and slew pass, in the stage's own timing, setup +13.8 ps at SS and hold +5.7 ps at FF, no pin
   over the slew limit, 0 router violations;
-- the slice's sign-off run of that build: SIGNOFF PASS (29 checks); the top's sign-off run and the revision were
-  still running at this commit.
+- sign-off of that build: SIGNOFF PASS for lachute_slice (29 checks) and lachute (30 checks; setup +13.8 ps at
+  SS, hold +5.7 ps at FF, IR drop 1.92% VDD, clock-pin slew 37.0 ps, 0 router and DRC violations, cell area
+  9,070 um2); the record check passed, so run 020's renewed figures stand;
+- REVISION-LINE
 
 Run 020's figures (slice SIGNOFF PASS with 28 checks, utilisation 53.19%, setup +89.9 ps, hold +1.4 ps at FF;
 top 29 checks; revision slack, electrical, clocks and frozen) are in its record.
