@@ -219,4 +219,42 @@ u_list/u_engine/u_merge/search_estimate[1] (+13.8 ps); in the first trial the sa
 differ only in the slices, so the 9 ps between them come from the slices' feeds or from the ECO's two routes; this
 was not traced.
 
-REVISION-PART
+The revision then ran on this base (``make`` under ``signoff``, 23:14 to 23:26 UTC)::
+
+   [INFO FLW-0974] eco: 303 repeaters added on 101 report nets
+   [INFO FLW-0968] eco: 0 routing violations
+   [INFO FLW-0976] eco: slow corner, setup 13.3 ps, hold 25.0 ps
+   [INFO FLW-0976] eco: fast corner, setup 147.1 ps, hold 2.0 ps
+
+Its sign-off run passed 30 checks and failed the record check on one figure::
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail exceptions: 16, recorded as 15 (within 0.02)
+   figures: ... cell_area_um2=9109.2 ... setup_slack_ns=0.013321 hold_slack_ns=0.005572 ... exceptions=16 ... eco_cells_touched=432
+
+The sixteenth exception is the shift constraints' new one (run 020 renewed the top's figure for the same reason).
+The revision's exceptions figure was renewed with ``signoff run signoff/lachute_eco.toml --only exceptions
+--record`` in the trial's clone, and its row copied into runs/signoff.csv. The revision's checks
+(``make eco-checks``) passed::
+
+   eco_touched: 428 of 69376 top instances touched (0.62%, at most 4%, 2775 instances)
+   eco_clock_arrival: slow corner, 10399 sinks, largest change 3.01 ps at u_list/u_engine/u_stash/g_level[2].g_entry[0].prefix[16]$_DFF_P_/CLK (at most 5 ps)
+   eco_clock_arrival: fast corner, 10399 sinks, largest change 2.20 ps at u_list/u_engine/u_stash/g_level[2].g_entry[1].status[32]$_DFF_P_/CLK (at most 5 ps)
+   eco_slices: PASS
+   flat_timing: skew 80.7 ps, limit 100 ps (requirement 100 ps less 0 ps kept for the ECO)        (SS)
+   flat_timing: slice clock pins from 228.9 to 234.7 ps (5.8 ps apart), limits 300 ps and 10 ps apart
+   flat_timing: skew 84.7 ps, limit 100 ps (requirement 100 ps less 0 ps kept for the ECO)        (TT)
+   flat_timing: skew 85.3 ps, limit 100 ps (requirement 100 ps less 0 ps kept for the ECO)        (FF)
+   spares: PASS
+   scan_flush: PASS 96 chains of lachute
+
+What stays open
+---------------
+
+- Both trials started from run 020's routed top and ran the ECO, not the whole flow; release 1.1 is to be built
+  by one ``make signoff`` from a clean checkout. The second trial's slew pass ran once by hand, with make's own
+  command, after the split of wires was added.
+- The FF flat skew (84.1 ps) leaves 5.9 ps to the base's limit; the trim keeps R buffers for gates and
+  memories, which run ahead of the tree at FF.
+- The slice models of the top's flow are short of flat timing (doc/design_review.rst I32).
+- The revision's own timing shows +2.0 ps of hold at FF (+5.6 ps in sign-off).

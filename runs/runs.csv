@@ -60,3 +60,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 59,lachute,spare cells: timing ECO and final (whole sign-off run: 29 checks pass; record misses the new exception; flat skew 97.2 ps over the base limit),19.1,0.0,5.3,0,0,9070.7,020_spare_cells_trial.rst
 60,lachute,clock trim first trial: timing ECO and slew pass on run 020's routed top (flat skew 77.7 ps SS and 78.5 ps FF; slice clock pins 10.1 ps apart at FF; sign-off stopped after electrical failed on one port wire),22.8,0.0,5.3,0,0,not kept,021_clock_trim.rst
 61,lachute,clock trim second trial: timing ECO and slew pass on run 020's routed top (whole sign-off run: SIGNOFF PASS with 30 checks; flat skew 78.4/82.6/84.1 ps),13.8,0.0,5.7,0,0,9070.0,021_clock_trim.rst
+62,lachute_eco,clock trim second trial: revised floorplan on the trimmed base (whole sign-off run: 30 checks pass; record missed the sixteenth exception and was renewed),13.3,0.0,5.6,0,0,9109.2,021_clock_trim.rst

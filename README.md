@@ -42,7 +42,11 @@ aa3a6ec (its slew pass run once by hand with make's own command, see the record)
 - sign-off of that build: SIGNOFF PASS for lachute_slice (29 checks) and lachute (30 checks; setup +13.8 ps at
   SS, hold +5.7 ps at FF, IR drop 1.92% VDD, clock-pin slew 37.0 ps, 0 router and DRC violations, cell area
   9,070 um2); the record check passed, so run 020's renewed figures stand;
-- REVISION-LINE
+- revision on that base: its own timing setup +13.3 ps at SS and hold +2.0 ps at FF, 0 router violations; sign-off
+  30 checks pass (setup +13.3 ps, hold +5.6 ps) and the record check failed only on the sixteenth exception that
+  the shift constraints bring (renewed with `signoff run --only exceptions --record`, see the record); touched
+  instances 428 (0.62%), largest clock-arrival change 3.01 ps, slice comparison, spares and scan flush pass, flat
+  skew 80.7, 84.7 and 85.3 ps (limit 100 ps).
 
 Run 020's figures (slice SIGNOFF PASS with 28 checks, utilisation 53.19%, setup +89.9 ps, hold +1.4 ps at FF;
 top 29 checks; revision slack, electrical, clocks and frozen) are in its record.
@@ -140,8 +144,8 @@ Open and known weaknesses:
   from 22.6 to 41.9 ps (budget 60 ps). The share of the spare flops in that change was not separated.
 - A DRT-1231 on a port pin still ends the revision's stage; the stop-and-rerun covers cell pins only (it ran
   at the top once, unforced, in run 020, and routed clean).
-- The revision of run 020 has +1.8 ps of hold at FF in its own timing (+6.6 ps in sign-off); its whole
-  sign-off run and its record rows are still to come.
+- The revision has +2.0 ps of hold at FF in its own timing in run 021 (+5.6 ps in sign-off); +1.8 ps and +6.6 ps
+  in run 020.
 - A revision route that ends with router violations still writes its layout; only the sign-off routing check
   catches it (run 019).
 - Margins of release 1.0 are thin: +5.9 ps setup at SS (a stash status path) and +3.9 ps to +5.4 ps hold at FF.
