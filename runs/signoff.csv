@@ -22,7 +22,7 @@ lachute_eco,core_area_um2,56165.1
 lachute_eco,die_area_um2,57194.1
 lachute_eco,eco_cells_touched,429
 lachute_eco,excepted_endpoints,632
-lachute_eco,exceptions,15
+lachute_eco,exceptions,16
 lachute_eco,hold_slack_ns,0.005204
 lachute_eco,key_rate_mpps,880.594
 lachute_eco,max_delays_ns,0.943

@@ -183,7 +183,7 @@ with an empty HOME, `.ci/run` took 21 minutes 32 seconds at commit 00eb935 on th
 | `make final-top` | the top to GDS: placement, clock tree, routing, the timing ECO on the routed database (`make eco-top`), final |
 | `make eco-revision` | the revised floorplan by ECO on the base's final database, into build/lachute_eco; `make signoff-eco` signs it off and runs its checks |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, into build/views |
-| `make signoff` | both levels and the revised floorplan, then the sign-off command on each and the project's own checks; `make -j3 signoff` runs the slice's sign-off beside the top's build and the project's checks beside the top's sign-off, and starts the revision only after the top's sign-off run, since each takes about 26 GB (run 018 ran them side by side: 4.5 hours, peak 43.2 GB; the new order has not yet run whole); each run's exit status is kept in build/signoff-status |
+| `make signoff` | both levels and the revised floorplan, then the sign-off command on each and the project's own checks; `make -j3 signoff` runs the slice's sign-off beside the top's build and the project's checks beside the top's sign-off, and starts the revision only after the top's sign-off run, since each takes about 26 GB (run 018 ran them side by side: 4.5 hours, peak 43.2 GB; the new order ran from the ECO on in run 021's second trial, not yet from a clean checkout); each run's exit status is kept in build/signoff-status |
 | `make spares`, `make spare-tables` | checks each routed level against its spare table in doc/spares, or writes the tables |
 | `make views-stock-timing`, `make views-models`, `make scan-description` | reads the views in a stock OpenSTA session, compares the models' insertion with flat timing, writes the scan descriptions |
 | `make images` | the layout pictures |
