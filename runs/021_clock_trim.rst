@@ -248,6 +248,10 @@ The revision's exceptions figure was renewed with ``signoff run signoff/lachute_
    spares: PASS
    scan_flush: PASS 96 chains of lachute
 
+The sampled peak memory of the make session was 31.5 GB in the first trial (the ECO's route) and 28.4 GB in the
+second (the slew pass run by hand is not in that figure); the revision's route and the top's sign-off run did not
+overlap.
+
 What stays open
 ---------------
 
