@@ -14,12 +14,20 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # scan enable
 # The synthesised netlist has no scan flops yet, so it has no SE pin to hold.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+# Every flop takes its scan input in this mode. scan_en is held at 1 on the
+# scan flops' SE pins and not at the port, because an ICG whose SE is held
+# at 1 passes no rising clock edge in OpenSTA, and a stock session would
+# then leave every register behind a clock gate without a clock. Unused
+# spare flops (names that begin with spare_) are left out: their SE is tied
+# low by their cluster's tie cell, and a case value of 1 there conflicts
+# with the tie (OpenSTA warning 1521).
+set scan_flops {}
+foreach flop [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] {
+  if {![string match spare_* [get_full_name $flop]]} {
+    lappend scan_flops $flop
+  }
+}
 if {[llength $scan_flops]} {
-  # Every flop takes its scan input in this mode. scan_en is held at 1 on the
-  # scan flops' SE pins and not at the port, because an ICG whose SE is held
-  # at 1 passes no rising clock edge in OpenSTA, and a stock session would
-  # then leave every register behind a clock gate without a clock.
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 }
 

@@ -136,7 +136,8 @@ three names. The slice's files are the same in both revisions.
 
 The constraint files give each port delay a -reference_pin on the register nearest the mean clock arrival at
 every corner, so you read them with the top's netlist. In shift mode scan_en is held at 1 on the SE pin of every
-scan flop rather than at the port, and the SE checks of the 20 clock gates are disabled. This is because an ICG
+scan flop rather than at the port, and the SE checks of the 20 clock gates are disabled. The unused spare flops
+are left out, since their SE is tied low and a case value there would conflict with the tie. This is because an ICG
 whose SE is held at 1 passes no rising clock edge in OpenSTA. With the port held at 1, as in v1.0, a stock
 session left the registers behind the clock gates without a clock and reported 2,544 endpoints unconstrained in
 the base. Read in a plain OpenSTA session with the kit's Liberty of one corner, the slice's model of that corner,
