@@ -55,10 +55,12 @@ Each timing model is written in a session that loads only its own corner, becaus
 gave the fast model the slow clock-to-output. The models are written without port drivers, so no arc carries the
 driver of the clock port. scan_en is left free, so the model has the shift arcs as well. In functional use you
 hold scan_en low. The models give every arc against the clk or ring_clk pin, and they carry the clock insertion
-at that pin as min_clock_tree_path and max_clock_tree_path. These two figures are measured as sign-off measures
-insertion, with the 5% derate and with the clock pin driven by a BUFx4_ASAP7_75t_R like every other input, and your
-timer adds no derate to them. The early figure is the early arrival at the earliest sink and the late figure the
-late arrival at the latest sink. The top's figures therefore equal its flat timing, whose range under `Clock
+at that pin as min_clock_tree_path and max_clock_tree_path. These two figures are written from flat timing of
+the level at the model's corner: the routed netlists and parasitics (at the top with each slice's netlist and
+parasitics below it), the signed-off constraints with the 5% derate, and the clock pin driven by a
+BUFx4_ASAP7_75t_R like every other input. Your timer adds no derate to them. Every flop and every memory clock pin
+counts as a sink. The early figure is the early arrival at the earliest sink and the late figure the late arrival
+at the latest sink, which in both levels is the write clock of a memory in a slice. The top's range under `Clock
 insertion and skew`_ starts from the late arrival at the earliest sink. The slice's figures are those of the slice
 timed alone. Inside lachute the slice's clock pin gets a sharper edge from the top's tree than a BUFx4 gives, so
 its own insertion there is about 30 ps lower at SS. ``make views-models`` times every level flat at each corner and

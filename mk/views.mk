@@ -4,7 +4,8 @@
 
 VIEWS := build/views
 VIEWS_CORNERS := slow typical fast
-VIEWS_SCRIPTS := flow/views/corner.tcl flow/views/sdc.tcl mk/views.mk
+VIEWS_SCRIPTS := flow/views/corner.tcl flow/views/sdc.tcl mk/views.mk scripts/views_insertion.tcl \
+	scripts/corner_libraries.tcl
 
 # inputs of each revision
 # Each revision reads 6_final.odb and 6_final.gds from its input folder. Set
@@ -47,19 +48,33 @@ views_slice_session = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile 
 	VIEWS_SLICE_DIR=$(abspath $(VIEWS_SLICE)) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_slice) \
 	RUN_LOG_NAME_STEM=views_slice_$(2)
 
+# views_insertion LEVEL CORNER MODEL SETTINGS...
+# Writes the flat clock insertion of LEVEL at CORNER into MODEL.
+views_insertion = FLOW_HOME=$(FLOW_HOME) MODELS_LEVEL=$(1) MODELS_CORNER=$(2) MODELS_LIBERTY="$(3)" \
+	MODELS_SLICE_NETLIST=$(VIEWS_MODELS_SLICE_RESULTS)/6_final.v \
+	MODELS_SLICE_SPEF=$(VIEWS_MODELS_SLICE_RESULTS)/6_final.spef $(4) \
+	timeout 1800 sta -no_init -exit scripts/views_insertion.tcl
+
 # write_views REVISION
 # Each corner is written in a session of its own. The slice's models are
-# written again from its routed database, so that their clock insertion is
-# measured as the top's is, while the top's sessions read the models that
-# its flow was built with. The constraints of each mode are written
+# written again from its routed database, while the top's sessions read the
+# models that its flow was built with. The clock insertion of every model is
+# then written from flat timing of its level at its corner (the top with the
+# slices' netlists and parasitics). The constraints of each mode are written
 # afterwards from the extracted corners.
 define write_views
 	rm -rf $(VIEWS)/$(1)
 	mkdir -p $(VIEWS)/$(1)
 	for corner in $(VIEWS_CORNERS); do \
 		$(call views_slice_session,$(1),$$corner) || exit 1; \
+		$(call views_insertion,lachute_slice,$$corner,$(VIEWS)/$(1)/lachute_slice_$$corner.lib, \
+			MODELS_SDC=$(VIEWS_SDC_slice)) || exit 1; \
 		$(call views_session,$(1),corner.tcl,VIEWS_CORNER=$$corner \
 			VIEWS_SDC=$(VIEWS_SDC_$(1)_func) RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
+		$(call views_insertion,lachute,$$corner,$(VIEWS)/$(1)/lachute_$$corner.lib, \
+			MODELS_TOP_NETLIST=$(VIEWS_INPUT_$(1))/results/asap7/lachute/base/6_final.v \
+			MODELS_TOP_SPEF=$(VIEWS_INPUT_$(1))/results/asap7/lachute/base/6_final.spef \
+			MODELS_SDC="$(VIEWS_MODELS_SDC_$(1))") || exit 1; \
 	done
 	$(call views_session,$(1),sdc.tcl,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_SDC_$(1)_func) \
 		RUN_LOG_NAME_STEM=views_sdc_func)
