@@ -430,3 +430,21 @@ finding names the run that covers its fix, or says that it is open.
      - The slew pass gives such a port a buffer where its wire leaves the slice in front of the pin, as the
        timing ECO does, and its own extraction times the result.
      - run 021
+   * - I34
+     - The first views written from a build with spares (run 021's second trial) failed
+       ``make views-stock-timing`` in shift mode at every corner of both revisions: the shift constraints held
+       SE at 1 on every SDFH flop, the spare flops included, whose SE is tied low, and OpenSTA warned of the
+       conflict (1521) in check_setup.
+     - The shift constraints hold SE at 1 on the scan flops whose names do not begin with spare\_. The check
+       then passed on the same build (base shift setup 380.90 ps at SS, hold 5.74 ps at FF).
+     - run 022, views-stock-timing
+   * - I35
+     - On the same views ``make views-models`` failed at every corner: the top's late clk insertion was 8.4 to
+       14.8 ps short of flat timing and the slice's about 1 ps. With the clock trim and the spares the latest
+       sink of both levels is a memory's write clock in a slice; the corner session's latency report leaves
+       the write clock pins out, and the top's session takes the slices' insertion from the flow's slice
+       models (I32).
+     - Each model's insertion is written from flat timing of its level at its corner
+       (scripts/views_insertion.tcl), every flop and memory clock pin a sink. ``make views-models`` passed on
+       the same build, and its damaged counterpart still fails.
+     - run 022, views-models
