@@ -398,9 +398,10 @@ finding names the run that covers its fix, or says that it is open.
    * - I30
      - ``make -j3 signoff`` ran the revision's route beside the top's sign-off run (43.2 GB of 47 GB), and the
        release was built in two invocations at two commits.
-     - Under ``make signoff`` the revision waits for the top's sign-off run. Release 1.1 is to be built by one
-       invocation from a clean checkout.
-     - Open: the release build of 1.1 has not run.
+     - Under ``make signoff`` the revision waits for the top's sign-off run. Release 1.1 was built by one
+       invocation from a clean checkout: 4 h 59 min 35 s, sampled peak 28.3 GB, the revision's route (28.2 GB) after
+       the top's sign-off run (17.2 GB at most with the project's checks).
+     - run 022
    * - I31
      - In the first build with spares the flat skew of the base is 97.2 ps at SS, over its limit of 90 ps (the
        requirement is 100 ps, 10 ps of which is kept for the revision). Both extremes are stash status flops
@@ -413,7 +414,8 @@ finding names the run that covers its fix, or says that it is open.
        slices to one arrival with L buffers and a buffer in series where sizing falls short, gates and
        memories whose sinks lie over 35 ps from the middle. Flat timing now also judges the slice clock
        pins (300 ps, 10 ps apart) and ring_clk; both fail on run 020's layout or a damaged copy.
-     - run 021, flat-timing; the release build of 1.1
+     - run 021, flat-timing; run 022 (the release build: 78.4 ps at SS, 84.1 ps at FF, slice clock pins
+       7.4 ps apart at SS)
    * - I32
      - The slice models that the top's flow and sign-off read (build/lachute_slice/views) are short of flat
        timing at SS: inside a slice the sinks lie 121.1 to 174.4 ps behind the first clock buffer, where the

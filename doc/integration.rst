@@ -15,13 +15,13 @@ else stays as in the base.
 Status
 ------
 
-Release 1.0 of both revisions is signed off. One build from a clean checkout (run record *Release build from a
-clean checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, and the project's own checks
-passed on both revisions. Release 1.1 adds the spare cells and the corrected views that this guide describes. It
-has not yet been signed off, and the figures in this guide come from release 1.0's build unless a section says
-otherwise. Setup margins are thin: +5.9 ps at SS on the base and +5.8 ps on the ECO revision, on a path
-inside the spine; hold is +5.2 ps (base) and +3.9 ps (ECO revision, shift mode) at FF. Paths through a memory
-macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
+Release 1.1 of both revisions is signed off. One build from a clean checkout (run record *Release 1.1 build from
+a clean checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, the project's own checks
+passed on both revisions, and the views of this guide were written from that build and passed their checks. The
+figures in this guide come from that build unless a section says otherwise. Release 1.1 carries spare cells in
+both levels (section `Spare cells`_). Setup margins are thin: +13.8 ps at SS on the base and +13.3 ps on the ECO
+revision, on paths inside the spine; hold is +5.7 ps (base) and +5.6 ps (ECO revision) at FF. Paths through a
+memory macro rest on its typical-only Liberty view with a 10% derate, so they are estimates.
 
 Hand-off views
 --------------
@@ -65,8 +65,8 @@ insertion and skew`_ starts from the late arrival at the earliest sink. The slic
 timed alone. Inside lachute the slice's clock pin gets a sharper edge from the top's tree than a BUFx4 gives, so
 its own insertion there is about 30 ps lower at SS. ``make views-models`` times every level flat at each corner and
 fails when a model's figure lies more than 0.5 ps from it, or when a model's early figure exceeds its late one.
-Written from the databases of the release build (run record *Release build from a clean checkout*), the models
-carry the figures below, early to late, in ps. The slice's models are the same in both revisions.
+Written from the databases of the release 1.1 build (run record *Release 1.1 build from a clean checkout*), the
+models carry the figures below, early to late, in ps. The slice's models are the same in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -80,56 +80,56 @@ carry the figures below, early to late, in ps. The slice's models are the same i
      - ring_clk, falling
    * - lachute, base
      - SS
-     - 272.4 to 397.2
-     - 274.0 to 420.6
-     - 141.2 to 208.9
-     - 159.6 to 214.8
+     - 277.4 to 404.8
+     - 278.8 to 430.4
+     - 141.2 to 205.3
+     - 159.6 to 216.3
    * - lachute, base
      - TT
-     - 200.5 to 308.5
-     - 208.8 to 326.9
-     - 106.5 to 152.9
-     - 114.0 to 157.4
+     - 201.6 to 318.5
+     - 209.3 to 339.0
+     - 106.6 to 154.1
+     - 114.0 to 160.5
    * - lachute, base
      - FF
-     - 162.8 to 261.4
-     - 172.0 to 277.2
-     - 87.4 to 122.0
-     - 90.1 to 125.5
+     - 161.8 to 272.6
+     - 170.3 to 291.7
+     - 87.6 to 125.5
+     - 90.2 to 129.7
    * - lachute, ECO revision
      - SS
-     - 273.7 to 397.8
-     - 275.6 to 421.1
-     - 141.0 to 208.6
-     - 159.4 to 214.5
+     - 276.0 to 405.1
+     - 277.4 to 430.7
+     - 141.1 to 205.1
+     - 159.5 to 216.2
    * - lachute, ECO revision
      - TT
-     - 202.1 to 308.8
-     - 210.7 to 327.3
-     - 106.3 to 152.6
-     - 113.8 to 157.2
+     - 200.1 to 318.7
+     - 207.7 to 339.4
+     - 106.5 to 154.0
+     - 113.9 to 160.4
    * - lachute, ECO revision
      - FF
-     - 164.5 to 261.6
-     - 174.2 to 277.6
-     - 87.2 to 121.7
-     - 89.9 to 125.3
+     - 160.2 to 271.7
+     - 168.6 to 291.9
+     - 87.5 to 125.4
+     - 90.2 to 129.5
    * - lachute_slice
      - SS
-     - 127.3 to 188.1
-     - 135.0 to 196.4
+     - 125.6 to 199.9
+     - 133.2 to 210.7
      -
      -
    * - lachute_slice
      - TT
-     - 95.0 to 145.7
-     - 99.2 to 152.5
+     - 93.6 to 158.1
+     - 97.6 to 167.4
      -
      -
    * - lachute_slice
      - FF
-     - 77.0 to 122.5
-     - 79.7 to 128.6
+     - 75.7 to 135.6
+     - 78.2 to 145.0
      -
      -
 
@@ -157,32 +157,38 @@ any unclocked register or unconstrained endpoint.
      - Hold at FF, OpenSTA
      - Hold at FF, sign-off
    * - base, functional
-     - 5.91 ps
-     - 5.91 ps
-     - 3.46 ps
-     - 5.25 ps
+     - 13.81 ps
+     - 13.81 ps
+     - 5.74 ps
+     - 5.74 ps
    * - base, shift
-     - 389.92 ps
-     - 389.92 ps
-     - 3.46 ps
-     - 5.25 ps
+     - 380.90 ps
+     - 380.90 ps
+     - 5.74 ps
+     - 5.74 ps
    * - ECO revision, functional
-     - 5.84 ps
-     - 5.84 ps
-     - 3.87 ps
-     - 5.40 ps
+     - 13.32 ps
+     - 13.32 ps
+     - 5.57 ps
+     - 5.57 ps
    * - ECO revision, shift
-     - 389.92 ps
-     - 389.92 ps
-     - 3.97 ps
-     - 3.91 ps
+     - 380.91 ps
+     - 380.91 ps
+     - 5.57 ps
+     - 5.57 ps
 
-The worst hold path at FF is the one from key_valid in every row. The two figures differ because the views give
-each port delay one reference pin, chosen over all three corners, while sign-off chooses it at each corner. In the
-base, the register that sign-off chooses at FF is clocked at 195.5 ps and the one in the views at 193.7 ps.
+The worst setup path at SS in functional mode runs from a stash prefix flop to the merge engine's search
+estimate, and in shift mode from a status bank flop to the ring node. The worst hold path at FF is a scan input
+between two registers in both modes: two split request registers of the key path in the base
+(u_keypath/u_split/req_estimate[107] to [104]) and two narrow_prefix registers of the merge engine in the ECO
+revision. Neither
+starts at a port, and the two timers give the same figures to the rounding. In release 1.0 the worst hold path started at
+key_valid, and the stock figure was lower because the views give each port delay one reference pin, chosen over
+all three corners, while sign-off chooses it at each corner; that still holds for the port paths.
 
-On the routed base of the first whole sign-off run, ``make views-base`` took 10 to 13 minutes on 2 threads,
-depending on the other load of the machine, with a peak of 2.6 GB.
+On run 022's build, ``make views-base`` took 12 min 9 s on 4 threads with a largest process of 2.7 GB, beside
+the revision's stages, and ``make views-stock-timing`` for one revision (six sessions) took 3 min 26 s for the base and 3 min 16 s for the ECO revision; ``make views-eco`` took 11 min
+31 s with a largest process of 3.2 GB.
 
 Outline and pins
 ----------------
@@ -305,24 +311,29 @@ balances with its neighbours and the parser. The ring_clk tree is held to the sa
      - Skew
      - Run
    * - base, SS
-     - 320.5 to 397.2 ps
-     - 76.7 ps
-     - *Release build from a clean checkout*
+     - 326.4 to 404.8 ps
+     - 78.4 ps
+     - *Release 1.1 build from a clean checkout*
    * - base, FF
-     - 189.9 to 261.4 ps
-     - 71.5 ps
+     - 188.5 to 272.6 ps
+     - 84.1 ps
      - same run
    * - ECO revision, SS
-     - 320.8 to 397.8 ps
-     - 77.0 ps
+     - 324.4 to 405.1 ps
+     - 80.7 ps
      - same run
    * - ECO revision, FF
-     - 192.2 to 261.6 ps
-     - 69.4 ps
+     - 186.5 to 271.7 ps
+     - 85.3 ps
      - same run
 
+The four slice clock pins arrive within 7.4 ps of each other at SS, 4.2 ps at TT and 3.2 ps at FF in the base
+(at most 300 ps and 10 ps apart, *lachute specification*). ring_clk reaches its 302 flops from 162.9 to 205.3 ps
+at SS (42.4 ps of skew). The spare flops take the clock like any other register and are counted in these
+figures.
+
 The ECO revision keeps the clock tree and the clock wires, and every sink's arrival must stay within 5 ps of the
-base. In the release build the largest change was 2.79 ps at SS and 2.84 ps at FF.
+base. In the release 1.1 build the largest change was 3.01 ps at SS and 2.20 ps at FF.
 
 Supply
 ------
@@ -350,12 +361,12 @@ up to the slice pins, and 1.0% inside a slice. At the 0.70 V of the typical corn
      - Run
    * - slice
      - 1.0%
-     - 0.35% VDD, 0.60% VSS
-     - *Slice: routed to GDS and signed off whole*
+     - 0.36% VDD, 0.52% VSS
+     - *Release 1.1 build from a clean checkout*
    * - base top
      - 2.0%
      - 1.92% VDD, 1.88% VSS
-     - *Release build from a clean checkout*
+     - *Release 1.1 build from a clean checkout*
    * - ECO revision top
      - 2.0%
      - 1.92% VDD, 1.88% VSS
@@ -398,8 +409,8 @@ the specified power for a sketch bank. The IR drop above is judged at the counte
      - 261.5 mW
 
 The counted figures come from the power reports of the runs named in the IR table, at the typical corner with
-the sustained workload's activity. In the top's run the whole block drew 303.3 mW, of which each slice, counted
-at its own run's figure, drew 60.1 mW.
+the sustained workload's activity. In the top's run the whole block drew 300.2 mW, of which each slice, counted
+at its own run's figure, drew 60.2 mW.
 
 Scan and test mode
 ------------------
@@ -482,7 +493,7 @@ t - k + 1, inverted where IN is 1. For example, the first chain of the base star
    1 u_slice16 split_threshold[1]$_DFF_P_ SDFHx1_ASAP7_75t_L SI QN 0 1
    2 u_slice16 report_threshold[0]$_DFF_P_ SDFHx1_ASAP7_75t_L SI QN 1 0
 
-In the release build both revisions have 96 chains and 12,793 flops, and the ECO revision lists the same flops in
+In the release 1.1 build both revisions have 96 chains and 12,793 flops, and the ECO revision lists the same flops in
 the same order as the base. The slice has 4 chains of 154 flops.
 
 The scan flush (``make scan-flush`` for the base, ``make scan-flush-eco`` for the ECO revision) writes the
@@ -491,8 +502,7 @@ clock, edge and inversion with the chains that it traces, then shifts a random p
 longest chain's length plus 48 cycles and checks after every shift that every listed flop holds the bit that the
 description predicts. A flop out of order, a missing or extra flop, a wrong length or a wrong inversion fails the
 run. ``make scan-flush-description-damaged`` swaps two neighbouring flops of the first chain in the description and
-must fail. On the release build the base's run, slice included, took 52 s and the ECO revision's 52 s, and writing
-the descriptions of one revision took 3 s.
+must fail. On the release 1.1 build the base's run took 54 s and the slice's own 2 s, and the ECO revision's 50 s.
 
 Spare cells
 -----------
@@ -526,13 +536,14 @@ spread over the logic that they would patch. The table below gives the kinds in 
      - 1
      - 1
 
-In the first build with spares (run record *Spare cells: first build of both levels*) the top has 29 clusters
+In the release 1.1 build (run record *Release 1.1 build from a clean checkout*) the top has 29 clusters
 (754 cells): six over the expansion lookup and split control, six over the rest of the
 key path, thirteen over the list engines, filter, queue and report streamer, three over the control registers and
 one at the ring node. Each slice has 10 clusters (130 cells): one or two over each row's hash, read-modify-write
 and forwarding logic and four over the command and minimum logic, and the four slices are the same hardened cell.
 Every register of the top lies within 50 um (Manhattan) of a cluster centre, and every register of a slice within
-28 um. doc/spares/lachute.csv and doc/spares/lachute_slice.csv list every spare with its cell, location,
+28 um; the farthest are 41.5 um (u_list/u_engine/read_word[27]) and 21.9 um (rows[0].u_row/read_entry) in
+that build. doc/spares/lachute.csv and doc/spares/lachute_slice.csv list every spare with its cell, location,
 orientation and cluster. Both revisions carry the same spares at the same places.
 
 An unused spare has every input tied low by its cluster's tie cell and its output open. The gates and tie cells are
@@ -603,13 +614,14 @@ Differences between the revisions
    * - report buffering
      - the placement's port buffers next to the north pins
      - 303 repeaters from the logic to the east pins; the report streamer's enable, which report_ready feeds,
-       split into four copies of its gate, one beside each band of its 99 loads
+       split into copies of its gate, one beside each band of about 25 loads (three copies for its 76 loads in
+       the release 1.1 build)
    * - top instances added, removed, resized or moved
      -
-     - at most 4% of the base's: 423 of 69,004 (0.61%) in the release build
+     - at most 4% of the base's: 428 of 69,376 (0.62%) in the release 1.1 build
    * - views
      - build/views/base
      - build/views/eco
 
 The ECO revision is proved equivalent to the base's synthesised netlist (the sign-off equivalence check passes
-in the release build), so both revisions behave alike at every port.
+in the release 1.1 build), so both revisions behave alike at every port.

@@ -61,3 +61,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 60,lachute,clock trim first trial: timing ECO and slew pass on run 020's routed top (flat skew 77.7 ps SS and 78.5 ps FF; slice clock pins 10.1 ps apart at FF; sign-off stopped after electrical failed on one port wire),22.8,0.0,5.3,0,0,not kept,021_clock_trim.rst
 61,lachute,clock trim second trial: timing ECO and slew pass on run 020's routed top (whole sign-off run: SIGNOFF PASS with 30 checks; flat skew 78.4/82.6/84.1 ps),13.8,0.0,5.7,0,0,9070.0,021_clock_trim.rst
 62,lachute_eco,clock trim second trial: revised floorplan on the trimmed base (whole sign-off run: 30 checks pass; record missed the sixteenth exception and was renewed),13.3,0.0,5.6,0,0,9109.2,021_clock_trim.rst
+63,lachute_slice,release 1.1 build from a clean checkout: routed slice (whole sign-off run with --release: SIGNOFF PASS 29 checks),89.9,0.0,1.4,0,0,1053.8,022_release_1_1.rst
+64,lachute,release 1.1 build from a clean checkout: timing ECO and final (whole sign-off run with --release: SIGNOFF PASS 30 checks; flat skew 78.4/82.6/84.1 ps),13.8,0.0,5.7,0,0,9070.0,022_release_1_1.rst
+65,lachute_eco,release 1.1 build from a clean checkout: revised floorplan (whole sign-off run with --release: SIGNOFF PASS 31 checks; flat skew 80.7/84.7/85.3 ps),13.3,0.0,5.6,0,0,9109.2,022_release_1_1.rst
