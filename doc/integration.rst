@@ -138,11 +138,11 @@ three names. The slice's files are the same in both revisions.
 
 The constraint files give each port delay a -reference_pin on the register nearest the mean clock arrival at
 every corner, so you read them with the top's netlist. In shift mode scan_en is held at 1 on the SE pin of every
-scan flop rather than at the port, and the SE checks of the 20 clock gates are disabled. The unused spare flops
-are left out, since their SE is tied low and a case value there would conflict with the tie. This is because an ICG
+scan flop rather than at the port, and the SE checks of the 20 clock gates are disabled. This is because an ICG
 whose SE is held at 1 passes no rising clock edge in OpenSTA. With the port held at 1, as in v1.0, a stock
 session left the registers behind the clock gates without a clock and reported 2,544 endpoints unconstrained in
-the base. Read in a plain OpenSTA session with the kit's Liberty of one corner, the slice's model of that corner,
+the base. The unused spare flops are left out of the case analysis, since their SE is tied low and a case value
+there would conflict with the tie. Read in a plain OpenSTA session with the kit's Liberty of one corner, the slice's model of that corner,
 the parasitics and the constraints of the views, every register is now clocked and every endpoint constrained,
 in both modes and both revisions at every corner. ``make views-stock-timing`` runs these sessions and fails on
 any unclocked register or unconstrained endpoint.
@@ -181,14 +181,14 @@ The worst setup path at SS in functional mode runs from a stash prefix flop to t
 estimate, and in shift mode from a status bank flop to the ring node. The worst hold path at FF is a scan input
 between two registers in both modes: two split request registers of the key path in the base
 (u_keypath/u_split/req_estimate[107] to [104]) and two narrow_prefix registers of the merge engine in the ECO
-revision. Neither
-starts at a port, and the two timers give the same figures to the rounding. In release 1.0 the worst hold path started at
-key_valid, and the stock figure was lower because the views give each port delay one reference pin, chosen over
-all three corners, while sign-off chooses it at each corner; that still holds for the port paths.
+revision. Neither starts at a port, and the two timers give the same figures to the rounding. In release 1.0 the
+worst hold path started at key_valid, and the stock figure was lower because the views give each port delay one
+reference pin, chosen over all three corners, while sign-off chooses it at each corner; that still holds for the
+port paths.
 
-On run 022's build, ``make views-base`` took 12 min 9 s on 4 threads with a largest process of 2.7 GB, beside
-the revision's stages, and ``make views-stock-timing`` for one revision (six sessions) took 3 min 26 s for the base and 3 min 16 s for the ECO revision; ``make views-eco`` took 11 min
-31 s with a largest process of 3.2 GB.
+On the release 1.1 build, ``make views-base`` took 12 min 9 s on 4 threads with a largest process of 2.7 GB, and
+``make views-eco`` 11 min 31 s with 3.2 GB, each beside other runs. ``make views-stock-timing`` took 3 min 26 s
+for the base's six sessions and 3 min 16 s for the ECO revision's.
 
 Outline and pins
 ----------------
