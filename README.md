@@ -100,8 +100,9 @@ Closed:
   the models' clock insertion written from flat timing (`make views-models`, within 0.5 ps at every corner; the
   damaged counterpart swaps the figures and fails), and the scan description of both revisions, held to the
   routed database by the scan flush (`scan-flush-description-damaged` fails).
-- The revision's slice comparison reads the slice master of each top database and the slice cell of each GDS, and
-  fails on a revision built against a changed slice (run 020).
+- The revision's slice comparison reads the slice master of each top database and the slice cell of each GDS
+  (`make eco-slices`, passing in run 022), and `make eco-slices-damaged` fails on damaged copies of the revision (a
+  slice master one M5 pitch wider, a slice GDS shape moved by 1 dbu), tried on release 1.0's build.
 - The revision's DRT-1231 handling was run on a forced case (run 019): the old retry in the session left 1,130
   router violations at the top, so the stage now lists the nets, stops and runs once more. That second run
   routed the slice clean, and in run 020 the revision met the error unforced at the top and its second run
