@@ -165,7 +165,9 @@ Each report.json of these runs gives the verdict PASS with the release flag set.
 build's own runs. The record check passed at all three levels (16, 18 and 19 items) against the rows of
 runs/signoff.csv then committed, which held release 1.0's figures with the revision's exceptions figure renewed in
 run 021: every figure of 1.1 lies within the check's bounds of 1.0's (setup +13.8 ps against +6.3 ps within
-18.9 ps, cell area 9,070.0 against 9,003.6 um2 within 180 um2).
+18.9 ps, cell area 9,070.0 against 9,003.6 um2 within 180 um2). The signoff command refuses ``--record`` together
+with ``--release``, so runs/signoff.csv was written again from this build by one more whole run of each level
+with ``--record`` alone (see `Record`_).
 
 Timing, worst path of each check (sign-off command, slack check):
 
@@ -437,3 +439,22 @@ the printed 0.01 ps (the slice's models are the same files in both revisions, co
 
 The typical models are in doc/integration.rst. ``make images`` drew the layout pictures from this build; the
 slice pictures and the top's placed picture came out byte for byte equal to the committed ones of run 020.
+
+Record
+------
+
+runs/signoff.csv was written again from this build by ``signoff run signoff/NAME.toml --record -j N --out
+build/signoff/record_NAME``, the three levels side by side after the build (09:32 to 10:23 UTC; the revision's
+from a second clone of c24afac with build linked to the same folder, so that no two runs wrote the file at
+once, and its rows then joined with the others)::
+
+   SIGNOFF PASS lachute_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (2,212 s, -j3)
+   SIGNOFF PASS lachute: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record                (3,043 s, -j5)
+   SIGNOFF PASS lachute_eco: 30 passed; not applicable: antenna, rebuilt, faults, record                    (3,052 s, -j5)
+
+A run that writes the record does not judge it, so each passed one check fewer than the ``--release`` runs. The
+rows changed from release 1.0's: the top's setup slack 0.006342 to 0.013807 ns, hold 0.005453 to 0.005735 ns,
+cell area 9,003.59 to 9,070.03 um2, power 299.94 to 300.225 mW, wire 474,686 to 474,382 um, timed endpoints
+43,792 to 43,796; the revision's setup 0.006027 to 0.013321 ns, hold 0.005204 to 0.005572 ns, cell area 9,042.52
+to 9,109.25 um2, touched cells 429 to 432, power 299.956 to 300.245 mW, wire 488,317 to 487,976 um. The slice's
+rows were already those of run 020 and did not change.

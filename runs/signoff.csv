@@ -1,37 +1,37 @@
 name,figure,value
 lachute,bench_keys_per_cycle,0.8304
 lachute,bench_keys_per_free_cycle,1
-lachute,cell_area_um2,9003.59
+lachute,cell_area_um2,9070.03
 lachute,core_area_um2,56165.1
 lachute,die_area_um2,57194.1
 lachute,excepted_endpoints,632
 lachute,exceptions,16
-lachute,hold_slack_ns,0.005453
+lachute,hold_slack_ns,0.005735
 lachute,key_rate_mpps,880.594
 lachute,max_delays_ns,0.943
 lachute,period_ns,0.943
-lachute,power_mw,299.94
-lachute,setup_slack_ns,0.006342
+lachute,power_mw,300.225
+lachute,setup_slack_ns,0.013807
 lachute,synth_cells,60977
-lachute,timed_endpoints,43792
-lachute,wire_length_um,474686
+lachute,timed_endpoints,43796
+lachute,wire_length_um,474382
 lachute_eco,bench_keys_per_cycle,0.8304
 lachute_eco,bench_keys_per_free_cycle,1
-lachute_eco,cell_area_um2,9042.52
+lachute_eco,cell_area_um2,9109.25
 lachute_eco,core_area_um2,56165.1
 lachute_eco,die_area_um2,57194.1
-lachute_eco,eco_cells_touched,429
+lachute_eco,eco_cells_touched,432
 lachute_eco,excepted_endpoints,632
 lachute_eco,exceptions,16
-lachute_eco,hold_slack_ns,0.005204
+lachute_eco,hold_slack_ns,0.005572
 lachute_eco,key_rate_mpps,880.594
 lachute_eco,max_delays_ns,0.943
 lachute_eco,period_ns,0.943
-lachute_eco,power_mw,299.956
-lachute_eco,setup_slack_ns,0.006027
+lachute_eco,power_mw,300.245
+lachute_eco,setup_slack_ns,0.013321
 lachute_eco,synth_cells,60977
-lachute_eco,timed_endpoints,43792
-lachute_eco,wire_length_um,488317
+lachute_eco,timed_endpoints,43796
+lachute_eco,wire_length_um,487976
 lachute_slice,bench_keys_per_cycle,0.8304
 lachute_slice,bench_keys_per_free_cycle,1
 lachute_slice,cell_area_um2,1053.81
