@@ -18,3 +18,18 @@ list-test:
 		|| { tail -40 $(LIST_TEST_DIR)/build.log; exit 1; }
 	$(LIST_TEST_DIR)/obj/Vlachute_list_tb | tee $(LIST_TEST_DIR)/run.log
 	grep -q "^BENCH PASS" $(LIST_TEST_DIR)/run.log
+
+# insert queue testbench, four-state
+
+.PHONY: queue-test
+
+QUEUE_TEST_DIR := build/queue_test
+QUEUE_TEST_FILES := rtl/lachute_pkg.sv rtl/lachute_insert_queue.sv tests/queue/lachute_queue_tb.sv
+
+# Run in Icarus, which keeps an out-of-range select unknown as the standard asks.
+queue-test:
+	@command -v iverilog > /dev/null || { echo "queue-test: iverilog not found"; exit 1; }
+	mkdir -p $(QUEUE_TEST_DIR)
+	iverilog -g2012 -s lachute_queue_tb -o $(QUEUE_TEST_DIR)/queue.vvp $(QUEUE_TEST_FILES)
+	vvp -n $(QUEUE_TEST_DIR)/queue.vvp | tee $(QUEUE_TEST_DIR)/run.log
+	grep -q "^BENCH PASS" $(QUEUE_TEST_DIR)/run.log

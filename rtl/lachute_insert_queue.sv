@@ -78,12 +78,14 @@ module lachute_insert_queue
   // multiple of it would then take the free entry every time and shut out
   // the prefixes in between.
   always_comb begin
+    logic [1:0] candidate;
     head_valid = 1'b0;
     head_level = '0;
     for (int offset = 0; offset < LEVELS; offset++) begin
-      if (!head_valid && filled[2'(int'(start_level) + offset)]) begin
+      candidate = start_level + 2'(offset);
+      if (!head_valid && filled[candidate]) begin
         head_valid = 1'b1;
-        head_level = 2'(int'(start_level) + offset);
+        head_level = candidate;
       end
     end
   end
