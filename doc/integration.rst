@@ -567,7 +567,7 @@ Resets
 ------
 
 rst_n resets the core and ring_rst_n the register ring. Both are active low and asynchronous at the pins, and
-each is synchronised inside by two stages in its own domain. Both minimum lengths assume that both clocks run.
+each is synchronised inside by two stages in its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -585,9 +585,13 @@ each is synchronised inside by two stages in its own domain. Both minimum length
      - keys and reports carry on, and the register defaults take effect in the core at the next epoch start
 
 When both resets are asserted and ring_rst_n is released last, key_ready rises at most 280 clk cycles after rst_n
-rises or 60 clk cycles after ring_rst_n rises, whichever is later. A core reset while ring_clk is stopped leaves
-key_ready low until ring_clk runs. The ports in reset are described in *lachute ports and registers*, section
-Resets at the ports.
+rises or 60 clk cycles after ring_rst_n rises, whichever is later. When ring_clk is stopped after rst_n rises,
+key_ready rises at most 280 clk cycles after rst_n rises, or 60 clk cycles after ring_clk runs again, whichever is
+later.
+
+Both minimums assume that both clocks run through the reset. After a core reset during which ring_clk is stopped,
+key_ready can stay low until a configuration register is written once ring_clk runs again. The ports in reset are
+described in *lachute ports and registers*, section Resets at the ports.
 
 Differences between the revisions
 ---------------------------------

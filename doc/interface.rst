@@ -146,8 +146,8 @@ Each level has a count-min sketch of SKETCH_ROWS rows (4 in this build). Row r o
 prefix at ``row_hash(r, prefix)``, the H3 hash of the package lachute_hash_pkg, whose bit 8 selects the bank, bits
 7 to 1 the word and bit 0 the entry. An update adds the key's units to the entry of every row and saturates at
 2^31 - 1. An entry written in an earlier epoch reads as zero. The estimate of an update is the minimum over the
-rows after the update, so it is at least the prefix's true count in the epoch. Every sketch entry reads as
-zero at the start of each epoch.
+rows after the update, so it is at least the units of the prefix's keys that have updated this level in the
+epoch. Every sketch entry reads as zero at the start of each epoch.
 
 The estimate of each update is compared with the split threshold and the report threshold in force. Both
 comparisons are "at or above" and are made on every update, not only on the one that crosses. A split threshold
@@ -175,7 +175,8 @@ no cycle is lost, and the prefix's next flagged update tries again.
 A taken split (COUNTER[1]) holds key_ready low for one cycle. If the key that raised it was taken at edge 0,
 key_ready is low in cycle 12, and the first key that sees the new entry is the first one taken at edge 13 or
 later. Keys taken at edges 0 to 11 do not update level L + 1 for that prefix. A prefix costs at most one split
-per epoch.
+per epoch. A split decided after key_ready has fallen for the pause is written and counted like any other, and
+adds no cycle to the pause.
 
 At the end of each epoch every table entry whose epoch bit differs from the ending epoch's is invalidated.
 An entry written or refreshed in an epoch therefore survives that epoch's pause and the whole next epoch.
@@ -202,7 +203,8 @@ in way 0, way 1 and the stash, in that order, and does this:
 3. Otherwise P is written to an empty way or to one that holds an earlier epoch's entry and is not pending, way 0
    first.
 4. Otherwise P displaces the resident of way 0, or of way 1 when way 0 is pending, and each displaced resident
-   moves to its other way, for at most four moves. A move that meets a pending word ends there.
+   moves to its other way, for at most four moves. A move that meets a pending word ends there. The resident
+   displaced by the fourth move is left over, even when its other way is free.
 5. Otherwise the resident left over, or P when both ways are pending, goes into the first free stash entry of
    the level. A stash entry is free when it is empty, or holds an earlier epoch's entry and is not pending.
 6. Otherwise that prefix is lost and counted (COUNTER[3]).
@@ -273,13 +275,14 @@ Every record is sent exactly once. All records of the oldest waiting epoch are s
 record of the next epoch. Within one epoch the order of the records is not specified. Markers leave in epoch
 order, one per epoch, even when the epoch reported nothing.
 
-At most two epochs wait to be sent. An epoch waits from the start of its merge, 13 cycles after key_ready falls for
-the pause, until its marker enters the two-record buffer that feeds the output registers. The buffer, the output
-register and the skid register hold at most three records ahead of the marker at that point. If a merge starts
-while two epochs are waiting, none of its records is sent, each of them is counted (COUNTER[7]), and only its
-marker is sent, in its turn. The merge's arithmetic does not change, so the ancestors of a dropped record still
-have its estimate subtracted. Seen from the port, the records of epoch n are always sent when you have taken the
-marker of epoch n - 2 before epoch n's merge starts. Otherwise they may be dropped, and COUNTER[7] tells which.
+At most two epochs wait to be sent. An epoch waits from the start of its merge, the 13th clk edge after the edge at
+which key_ready falls for the pause, until its marker enters the two-record buffer that feeds the output registers.
+The buffer, the output register and the skid register hold at most three records ahead of the marker at that point.
+If a merge starts while two epochs are waiting, none of its records is sent, each of them is counted (COUNTER[7]),
+and only its marker is sent, in its turn. The merge's arithmetic does not change, so the ancestors of a dropped
+record still have its estimate subtracted. Seen from the port, the records of epoch n are always sent when you have
+taken the marker of epoch n - 2 before epoch n's merge starts. Otherwise they may be dropped, and COUNTER[7] tells
+which.
 
 Register ring
 -------------
@@ -306,11 +309,11 @@ The nodes of the chip's ring are chained ring_out to ring_in, all on ring_clk. A
      - data
      - Write data, or the value in a read response.
 
-The node registers ring_in at every ring_clk edge and drives ring_out from a register, so a frame sampled at
-edge k leaves at edge k + 1. A write or read whose node field equals ring_node_id is taken. A taken write updates
-the register at edge k + 1 and leaves as an all-zero idle frame. A taken read leaves as the response
-``{3, node, address, value}``. Every other frame, responses and idle frames included, leaves unchanged. A read
-returns the effect of every write taken before it.
+The node registers ring_in at every ring_clk edge and drives ring_out from a register, so a frame sampled at edge k
+is on ring_out from edge k + 1, and the next node samples it at edge k + 2. A write or read whose node field equals
+ring_node_id is taken. A taken write updates the register at edge k + 1 and leaves as an all-zero idle frame. A
+taken read leaves as the response ``{3, node, address, value}``. Every other frame, responses and idle frames
+included, leaves unchanged. A read returns the effect of every write taken before it.
 
 ring_ready falls at the first ring_clk edge at which the node's synchronised reset is asserted, the third edge
 after ring_rst_n falls, and rises at the first edge after it ends, the third edge after ring_rst_n rises. Each of
@@ -342,15 +345,17 @@ Addresses are word addresses. Reads of unmapped addresses return 0, and writes t
      - STATUS
      - RO
      - see text
-     - Bit 0: a configuration transfer is waiting or in progress. Bit 1: the snapshot is valid. Bit 2: key_ready
-       has risen since the last core reset. Other bits read 0. After a ring reset bit 0 is 1 until the transfer
-       of the default image has closed, bit 1 is 0, and bit 2 follows the core.
+     - Bit 0: a configuration transfer is waiting or in progress (see `Configuration`_). Bit 1: the snapshot is
+       valid. Bit 2: key_ready has risen since the last core reset. Other bits read 0. After a ring reset bit 0
+       is 1 until the transfer of the default image has closed, and bit 1 is 0. A change of bit 2 shows within
+       3 ring_clk cycles, and a ring reset does not change it.
    * - 0x004
      - EPOCH_LENGTH
      - RW
      - 1,060,000
      - Epoch length in core cycles, 1 ms by default. The core uses 4,096 for any smaller value, and the
-       register reads back as written.
+       register reads back as written. At 943 ps an epoch of fewer than 6,120 cycles can take fewer than
+       595 Mpps.
    * - 0x005
      - SPLIT_THRESHOLD
      - RW
@@ -398,8 +403,8 @@ cycle after it happens, except COUNTER[6], described below.
      - Prefixes that found no way and no stash entry.
    * - 4
      - reports
-     - Data records passed to the report output registers, including one still held there by report_ready.
-       Markers are not counted.
+     - Data records passed to the report output registers (the output record and the skid record), including
+       the two that report_ready can hold there. Markers are not counted.
    * - 5
      - saturated reports
      - The same, for data records with bit 32 set.
@@ -423,21 +428,22 @@ value in the next frame. The core uses a copy that reaches it as one whole image
 start, so the thresholds and the epoch length do not change within an epoch. Every write to one of these three
 registers starts a transfer of the whole image, even when it writes the value already there. A write made while
 a transfer is in progress causes one more transfer after it. STATUS bit 0 is high from the write until the last
-transfer has closed, and while the core is in reset.
+transfer has closed, at most 12 ring_clk cycles after the last write, and while the core is in reset.
 
-A transfer arrives in the core within 3 ring_clk cycles of the edge at which the write's frame is taken when no
-transfer is in progress, and within 8 when one is. A write is in force from the first epoch whose opening edge,
-the edge at which key_ready rises, comes after its transfer has arrived. A transfer that arrives at the opening
-edge itself takes effect at the next epoch. A write taken 10 ring_clk cycles (100 ns) or more before the opening
-edge is therefore always in force in that epoch.
+A transfer arrives in the core within 3 ring_clk cycles of the edge at which the write's frame is taken when STATUS
+bit 0 is low at that edge, and within 8 when it is high and the core is out of reset. A write is in force from the
+first epoch whose opening edge, the edge at which key_ready rises, comes after its transfer has arrived. A transfer
+that arrives at the opening edge itself takes effect at the next epoch. A write taken 10 ring_clk cycles (100 ns) or
+more before the opening edge is therefore always in force in that epoch.
 
 Snapshot
 ~~~~~~~~
 
 To read the counters, write SNAPSHOT, wait until STATUS bit 1 is high, then read COUNTER[0] to COUNTER[8]. The
-snapshot holds all nine counters from one core cycle, and stays unchanged until the next SNAPSHOT write or ring
-reset. A SNAPSHOT write clears STATUS bit 1 at once. A SNAPSHOT write made while the core is in reset is served
-after the core reset ends.
+snapshot holds all nine counters from one core cycle after the last SNAPSHOT write, and stays unchanged until the
+next SNAPSHOT write or ring reset. A SNAPSHOT write clears STATUS bit 1 at once. STATUS bit 1 is high again at
+most 11 ring_clk cycles after the last SNAPSHOT write while the core is out of reset. A SNAPSHOT write made while
+the core is in reset is served after the core reset ends.
 
 Requests that meet
 ------------------

@@ -210,7 +210,8 @@ repeated after the relocation chain ends. A request behind one of its own level 
 2. Otherwise P goes into a free way, way 0 first. A way is free when it is empty, or stale and not pending.
 3. Otherwise P displaces the resident of way 0, or of way 1 when way 0 is pending. The displaced resident moves to
    its other way, where it can displace the next one, for at most four relocations of 2 cycles each. A chain also
-   ends at a pending word.
+   ends at a pending word. The resident displaced by the fourth move is left over, even when its other way is
+   free.
 4. The resident left over, or P itself when both ways are pending, goes into the first free stash entry of the
    level, or is lost and counted.
 
@@ -320,8 +321,8 @@ the 2,048 cycles. That simulation counts 14 cycles for the drain and 140 for the
 56 cycles, so it did not reach six inserts with four relocations each, and the worst case is about 1,991 cycles.
 You can repeat the measurement with ``make list-test``, which fails when the pause exceeds 2,048 cycles. At the stated
 capacity of 64 per level the steps add to about 1,300 cycles. The table sweep and the sweeps of the /64, /48 and
-/32 slices run in parallel with the passes and add nothing. The pause run of the testbench, with more chains than
-the list holds, measured a longest pause of 1,283 cycles.
+/32 slices run in parallel with the passes and add nothing. The longest pause of the testbench's pause run, with
+more chains than the list holds, is given under Verification.
 
 Report stream
 ~~~~~~~~~~~~~
@@ -422,24 +423,22 @@ it. The planned size is therefore corrected to about 73,500 cells before mapping
    * - slice
      - 7,417
      - 616
-     - 6,831 (840 um2)
+     - 6,788
      - 8
    * - top without the slices
      - 43,790
      - 10,236
-     - **pending**
+     - 60,977
      - 8
    * - block, four slices and the top
      - 73,458
      - 12,700
-     - **pending**
+     - 4 x 6,788 + 60,977 = 88,129
      - 40
 
 Generic cells are the internal gates of a Yosys ``synth`` run of the RTL with the macros and the slices as black
 boxes, before mapping, scan insertion, the clock tree and repair, so they measure size and are not the count as
-placed. The mapped slice figures come from ``make synth-slice``, which ran before the H3 hash package was
-regenerated in its present form. The hashes compute the same function, so the next run should move the count
-little. The mapped top count will come from ``make synth-top``.
+placed. The mapped cells are those of the release 1.1 synthesis, which maps to LVT alone.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +557,7 @@ macros standing upright would need.
    * - top cells after the scan swap, first synthesis in the flow
      - about 8,300 um2, 9,650 um2 grown by 16%
    * - top mapped cell count
-     - **pending** (``make synth-top``)
+     - 60,977 (release 1.1)
    * - spine macros
      - 2 x 351 + 4 x 702 + 2 x 1,404 = 6,320 um2
    * - spine
@@ -775,15 +774,17 @@ Power and IR drop
 -----------------
 
 Slices have M1 and M2 rails, M5 vertical and M6 horizontal straps, and their supply pins on M6. The top has rails
-and M5 and M6 straps in the spine, and M7 vertical straps over the whole die at about a 10 um pitch, which join
-the slices' M6 straps at every crossing. The block's supply pins are its M7 straps. The chip grid is assumed to
-feed them from M8 straps at a 40 um pitch, and the top's IR run lists those crossing points as its sources.
+and M5 and M6 straps in the spine, and M7 vertical straps over the whole die, one of each net every 3.333 um,
+which join the slices' M6 straps at every crossing. The block's supply pins are its M7 straps. The chip grid is
+assumed to feed them from M8 straps at a 40 um pitch, and the top's IR run lists those crossing points as its
+sources.
 
 The static IR limit of 3% per rail is shared out between the levels, because their drops add: 2.0% for the top,
 up to the slice pins, and 1.0% inside a slice. At the 0.70 V of the typical corner, where the IR check runs, that
-is 14 mV and 7 mV. The slice's own IR run is fed only where the top's M7 straps cross its M6 straps. The drop along
-M6 between feeds grows with the square of their spacing, so the 0.5% seen at a 40 um spacing falls to about 0.03%
-at 10 um.
+is 14 mV and 7 mV. The slice's own IR run is fed only on its M6 straps, at points 10 um apart along each strap,
+as if the top's M7 straps crossed them at a 10 um pitch. The drop along M6 between feeds grows with the square of
+their spacing, so the 0.5% seen at a 40 um spacing falls to about 0.03% at 10 um. The top's straps cross every
+3.333 um, so the slice's run assumes fewer feeds than the block gives it.
 
 .. list-table::
    :header-rows: 1
@@ -810,8 +811,9 @@ at 10 um.
      - 2
      - 5.0 mW
 
-A slice's macros draw 9.6 mW (13.7 mA at 0.70 V) and the spine's 12.4 mW. The logic power comes from the sustained
-workload's activity on the final netlist and is pending.
+A slice's macros draw 9.6 mW (13.7 mA at 0.70 V) and the spine's 12.4 mW. The power that sign-off counts with the
+sustained workload's activity, macros and logic together, is given in *lachute integration guide*, section Macro
+power.
 
 Resets
 ------
@@ -865,7 +867,8 @@ every valid bit has one, so one sampled edge of a synchronised reset clears its 
      - 3 ring_clk periods (30 ns)
 
 The slices see the core reset two cycles later and for the same length. Both minimums assume that both clocks
-run. A core reset while ring_clk is stopped leaves key_ready low until ring_clk runs.
+run through the reset. After a core reset during which ring_clk is stopped, key_ready can stay low until a
+configuration register is written once ring_clk runs again.
 
 Release to key_ready
 ~~~~~~~~~~~~~~~~~~~~
@@ -891,6 +894,8 @@ margin of 14 cycles.
      - 280 clk cycles (264 ns) after rst_n rises
    * - both, with ring_rst_n released last
      - 280 clk cycles after rst_n rises, or 60 clk cycles after ring_rst_n rises, whichever is later
+   * - ring_clk stopped after rst_n rises
+     - 280 clk cycles after rst_n rises, or 60 clk cycles after ring_clk runs again, whichever is later
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -908,7 +913,7 @@ Scan
 
 Full scan. Flops are swapped to SDFH cells and stitched by location by the project's own scripts. Each slice has
 four chains of 154 flops, and the top passes each slice chain to a port of its own (scan_in and scan_out 0 to
-15). The top's own 10,000 core flops form 78 chains of 128 or 129 (ports 16 to 93), so that no top chain is
+15). The top's own core flops, about 10,000, form 78 chains of 62 to 144 (ports 16 to 93), so that no top chain is
 longer than a slice chain, and its 300 ring-clock flops form two chains of 150 (ports 94 and 95), so no chain
 changes clock and no lockup latch is needed. No chain ends on a synchroniser's first stage. Every top scan port
 has a buffer of its own after the stitch. A scan-shift simulation (``make scan-flush``) flushes every chain of
@@ -1011,9 +1016,8 @@ RTL freeze
 The RTL is frozen at the commit that adds this section, the RTL that the top's first full pass was built from
 (see runs record *Top: clock tree, routing and the first whole sign-off*). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI measures coverage with the
-mutants at both levels. Two faults are already known and wait for such a change: the assertion in the lookup
-that fires from a random start in the slice's gate-level runs, and the top's size (see the sign-off pending
-list).
+mutants at both levels. The two faults known at the freeze, the assertion in the lookup that fired from a random
+start in the slice's gate-level runs and the top's size, are closed, and the sign-off pending list is empty.
 
 ECO revision
 ------------
@@ -1023,11 +1027,10 @@ delay to 519 ps. It is a script on the routed base database. It moves the pins, 
 the spine and resizes or adds buffers only where the new budgets need them. It keeps the clock tree, the slices,
 the flops and their places, and the RTL, so the frozen RTL and scripts still rebuild the base.
 
-About 140 um of report route needs a port buffer for each of the 101 pins and one or two repeaters per net, 200 to
-300 instances in all. The limit is 4% of the top's instances. At the 43,790 generic cells of the first synthesis
-that is about 1,750, and it grows with the mapped, scanned and repaired count, which is pending, as is the
-measured count of touched instances. Every sink's clock arrival must stay within 5 ps of the base, and the
-ECO database is proved equivalent to the frozen RTL.
+About 140 um of report route needs repeaters on each of the 101 report nets. The limit is 4% of the top's
+instances, 2,775 of the base's 69,376 in the release 1.1 build, where the ECO removed the 101 port buffers, added
+303 repeaters and touched 428 instances (0.62%). Every sink's clock arrival must stay within 5 ps of the base, and
+the ECO database is proved equivalent to the frozen RTL.
 
 Verification
 ------------
@@ -1165,9 +1168,10 @@ Coverage of the present RTL reaches 99.3% of lines and 98.2% of branches at the 
 alone, against 90% for each. Eight points are left, among them the wrap of the insert queue pointers, a stash hit
 on insert and the backlog limit of the request filter. The run takes 18 minutes on two cores, five of them in the
 saturation run and most of the rest in building the two benches, so ``make coverage-top`` and
-``make coverage-slice`` stay outside ``make test``. The slice's coverage has not been run.
+``make coverage-slice`` stay outside ``make test``. The slice reaches 98.6% of lines and 97.9% of branches in the
+release 1.1 sign-off run.
 
 The workload runs epochs of 4,096 cycles, so its pauses take a large share of the time and its keys_per_cycle is
-0.8304. Its keys_per_free_cycle of 1.0000 meets the goal of 1.0. The other goal, at least 595 Mpps at the
-signed-off period, waits for sign-off timing. The slice and the top have been synthesized, and the layout and
-sign-off figures are pending.
+0.8304. Its keys_per_free_cycle of 1.0000 meets the goal of 1.0. At the signed-off period of 943 ps its keys per
+cycle give 881 Mpps, against the goal of at least 595 Mpps. The layout and sign-off figures of release 1.1 are
+given in *lachute integration guide* and in runs record *Release 1.1 build from a clean checkout*.
