@@ -34,7 +34,6 @@
       "rtl/lachute_config_cdc.sv",
       "rtl/lachute_epoch.sv",
       "rtl/lachute_fanout.sv",
-      "rtl/lachute_insert_queue.sv",
       "rtl/lachute_intake.sv",
       "rtl/lachute_keypath.sv",
       "rtl/lachute_list.sv",
@@ -46,7 +45,7 @@
       "rtl/lachute_regfile.sv",
       "rtl/lachute_report_out.sv",
       "rtl/lachute_report_stream.sv",
-      "rtl/lachute_request_filter.sv",
+      "rtl/lachute_request_table.sv",
       "rtl/lachute_reset.sv",
       "rtl/lachute_ring_node.sv",
       "rtl/lachute_split.sv",

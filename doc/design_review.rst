@@ -5,7 +5,8 @@ Before design work the plan was worked through with concrete cases and its budge
 below comes with a failing case that was checked against the plan. A second pass over the revised plan gave the six
 cases at the end of the table. The fixes are part of *lachute specification* and *lachute ports and registers*. The
 last column names the testbench run (``+test=NAME``) or the implementation run that must show that a fix works.
-Finding 16, about the insert queue, remains open.
+The request tables that replaced the recent-request filter and the insert queue were reviewed in the same way,
+which gave findings 22 to 28. Finding 16 is closed in part.
 
 Findings
 --------
@@ -34,8 +35,9 @@ Findings
      - serious
      - The merge never waits. It writes each set back with its conditioned counts and a report-pending bit,
        and a separate streamer sends the pending words during the pause and into the next epoch. The worst case,
-       a full list of 132 candidates in every level, was measured at 1,983 cycles in a unit-level simulation.
-     - ``+test=pause`` (longest pause 1,283 cycles)
+       a full list of 132 candidates in every level with the request tables full at merge_start, was measured at
+       1,985 cycles in a unit-level simulation.
+     - ``+test=pause``, ``make list-test``
    * - 3
      - With one set index per level for both list ways, 64 sets lose at least one heavy prefix in 21% of
        epochs at 20 prefixes and in 84% at 40.
@@ -49,11 +51,12 @@ Findings
        report threshold at all four levels within 32 cycles. That is 128 insert requests against at most two
        list writes per cycle.
      - serious
-     - A dropped request is counted and raised again by the prefix's next flagged update, because flags
-       are level triggered, and the specification states the queue depth. The insert engine reads the next
-       request of another level while the current one waits, so two inserts take 4 cycles instead of 6. A
-       /64 burst prefix is still missed in about 0.25% of epochs of this burst, and each miss is counted.
-     - ``+test=capacity``, 60 of seeds 1 to 60 and 399 of seeds 1 to 400 pass
+     - Requests wait in a request table of 16 entries per level, which also keeps the last 16 prefixes taken
+       out as repeats. A request that finds 16 requests of its level waiting is dropped and counted, and the
+       prefix asks again with its next flagged update, because flags are level triggered. The insert engine
+       reads the next request of another level while the current one waits, so two inserts take 4 cycles
+       instead of 6.
+     - ``+test=capacity``, 400 of seeds 1 to 400 pass
    * - 5
      - A core reset alone clears the core's copy of the configuration while the ring side, with req and ack
        both low, sees nothing and does not send again. The core then counts with reset thresholds while ring
@@ -135,12 +138,16 @@ Findings
        requests finds the insert queue full. No later frame raises the request again, so the prefix is not
        listed and its heavy traffic is missing from the reports.
      - serious
-     - Partly fixed, and open. The recent-request filter keeps repeats out of the queue, and the queue is
-       drained before the /64 pass so that no queued request is lost at the epoch end. A request that finds
-       its level's single queue entry full is still dropped, and a prefix whose flagged updates are all
-       dropped is missed. Each drop is counted (COUNTER[6]), not prevented. The faster insert engine of
-       finding 4 makes such a miss rarer but does not remove it.
-     - ``+test=review`` (the miss and the count)
+     - Closed in part. Each level's request table holds 16 requests, so a request is dropped only when 16 of
+       its level wait, and the table keeps the last 16 prefixes taken as repeats, so that listed prefixes
+       that keep asking no longer hold the only entry. A prefix that asks once is listed unless its level
+       has 16 requests waiting, which happens when more than 16 listed prefixes of the level keep asking in
+       turn or more than 16 new ones arrive in a burst, or unless it still waits 44 cycles after
+       merge_start. Each such request is counted (COUNTER[6]). A table of 64 entries per level would keep
+       every prefix of the epoch and drop only beyond the list's capacity, but it does not fit the top
+       (finding 22).
+     - ``+test=review`` (forty single-key /16s, and eight listed /64 prefixes asking in turn while twelve ask
+       once, all twelve reported)
    * - 17
      - Reports carry no epoch. With report_ready held low across a pause, records of two epochs wait together
        and can leave interleaved, so a collector cannot tell which epoch a record belongs to.
@@ -179,6 +186,59 @@ Findings
      - The ring port has a ring_ready output, low from the node's reset until its synchronised reset has
        ended, and the controller keeps the ring idle until it is high.
      - ``+test=ring``, ``+test=resets``
+   * - 22
+     - A request table of 64 entries per level, holding every prefix of the epoch, takes 49,923 cells and
+       7,280 um2 in mapped synthesis. The top's cells then need about 102% of the spine's free area after
+       growth, and the floorplan's utilisation is 0.837 against the placement's target of 0.60.
+     - serious
+     - The tables hold 16 entries per level, used as a ring (24,038 mapped cells, 3,100 um2), and the rule
+       in *lachute ports and registers* states what they cover.
+     - run 023, floorplan and placement
+   * - 23
+     - With 16-entry tables and the levels served in strict turns, the engine serves each level at a fixed
+       period. In the burst of finding 4, 32 flows a level ask in turn, and the take order settles into a
+       cycle of 20 flows, so that 11 of the 128 burst prefixes are never listed.
+     - serious
+     - A 16-bit LFSR picks the level to serve first, as it did for the insert queue, so that no flow keeps
+       the same phase. The burst is then listed in 24 rounds of 32 cycles.
+     - ``make list-test`` (burst), ``+test=capacity``
+   * - 24
+     - The compare of a request with every entry, the store decision and the entries' clock gates in one
+       cycle leave no margin at the slow corner, and 64 clock gates per table give the scan chains more
+       clock branches (84) than chains (78).
+     - serious
+     - One clock gate per level is enabled by the registered request alone, and the compare selects the
+       entry that is written. The list sets of a prefix are hashed as it is stored, so that the head goes to
+       the insert engine through the read multiplexer without a hash behind it.
+     - run 023, placement timing
+   * - 25
+     - The drain at the epoch end is bounded only by what waits. With the list full (132 candidates a level),
+       16 requests waiting at every level push the pause past 2,048 cycles.
+     - serious
+     - The engine takes requests for at most 44 cycles after merge_start and finishes the two it holds. What
+       still waits is dropped and counted, so the drain adds at most 66 cycles, as the insert queue did.
+     - ``make list-test`` (full list, tables full at merge_start), ``+test=pause`` (drain limit reached)
+   * - 26
+     - An insert that writes the report threshold as the estimate writes an empty word when the threshold
+       is 0.
+     - minor
+     - None needed. The threshold in force is never 0, because the epoch control loads 1 when the register
+       holds 0, as the specification takes 0 as 1. The interface states the rule for a threshold of 0.
+     - ``+test=config``, ``make list-test`` (thresholds 1,000, 1 and 2,345)
+   * - 27
+     - A core reset in the middle of a drain or a merge could leave prefixes in a table, which would then be
+       taken as repeats in epoch 0.
+     - minor
+     - A core reset clears every table's pointers and entries in use, and the backlog of drops.
+     - ``+test=resets`` (resets in mid-traffic); no run resets the core in the middle of a drain
+   * - 28
+     - Drops can come from four levels in one cycle and from a flush, and leave the backlog one per cycle.
+       When more than 16 listed prefixes of a level keep asking for long, the backlog of 65,535 fills and
+       further drops are not counted.
+     - minor
+     - None. The limit is stated under COUNTER[6] in *lachute ports and registers*, and a drop that is not
+       counted comes after 65,535 that are, so COUNTER[6] still shows that prefixes can be missing.
+     - stated limit
 
 Implementation findings
 -----------------------

@@ -184,22 +184,25 @@ An entry written or refreshed in an epoch therefore survives that epoch's pause 
 Candidate list
 ~~~~~~~~~~~~~~
 
-An update whose estimate is at or above the report threshold asks the candidate list to hold its prefix. A filter
-that remembers the last four prefixes queued for each level drops repeats without counting them, and it forgets
-them when the merge starts. The other requests enter an insert queue that holds one request per level. The
-insert engine takes one request from the queue ahead of the insert in progress. A request that finds its level's
-entry full is dropped and counted (COUNTER[6]). The prefix's next flagged update asks again, but a prefix whose
-flagged updates in the epoch all find the entry full is missing from the reports. The order in which waiting
-levels are served is free. At the epoch end the queue and the engine are emptied into the list before the merge
-starts.
+An update whose estimate is at or above the report threshold asks the candidate list to hold its prefix. Each
+level has a request table that remembers the last 16 prefixes of the level that it has taken in the epoch, both
+those still waiting to be inserted and those already inserted. A request for one of them is a repeat and is dropped
+without counting. Any other request is taken and waits, or is dropped and counted (COUNTER[6]) when 16 requests of
+its level are waiting. The insert engine takes the waiting requests of a level in order of arrival, and the order in
+which waiting levels are served is free. The tables forget their prefixes when the merge begins.
+
+At the epoch end the engine inserts the requests that still wait, for at most 44 cycles after merge_start, and
+finishes the inserts that it has taken. Requests still waiting then are dropped and counted (COUNTER[6]), and the
+merge begins.
 
 Each level has 64 sets of two ways and a stash of four entries. Way w of a level's prefix is at
-``list_hash(w, prefix)`` within the level's region. An insert of prefix P with estimate X looks for a copy of P
-in way 0, way 1 and the stash, in that order, and does this:
+``list_hash(w, prefix)`` within the level's region. An insert of prefix P looks for a copy of P in way 0, way 1
+and the stash, in that order, and does this:
 
 1. If the first copy found is of the current epoch, nothing changes.
-2. If it is from an earlier epoch, it is refreshed in place with the current epoch, estimate X and a descendant
-   sum of zero.
+2. If it is from an earlier epoch, it is refreshed in place with the current epoch, the report threshold as its
+   estimate and a descendant sum of zero. A new word also gets the report threshold as its estimate. The merge
+   replaces it with the final estimate.
 3. Otherwise P is written to an empty way or to one that holds an earlier epoch's entry and is not pending, way 0
    first.
 4. Otherwise P displaces the resident of way 0, or of way 1 when way 0 is pending, and each displaced resident
@@ -211,8 +214,10 @@ in way 0, way 1 and the stash, in that order, and does this:
 
 Words whose record is still waiting to be sent (pending words) are not taken, moved or found by an insert. The
 list holds 64 prefixes per level with a simulated loss below 0.1% of epochs (see *lachute specification*, section
-Candidate list capacity). If neither COUNTER[3] nor COUNTER[6] changed in an epoch, the list holds every prefix
-that raised the report flag in that epoch.
+Candidate list capacity). Every prefix that raises the report flag in an epoch is inserted unless each of its
+requests finds 16 requests of its level waiting, or it still waits 44 cycles after merge_start, and each such
+request is counted in COUNTER[6]. If neither COUNTER[3] nor COUNTER[6] changed in an epoch, the list holds every
+prefix that raised the report flag in that epoch.
 
 Merge and reports
 ~~~~~~~~~~~~~~~~~
@@ -410,9 +415,9 @@ cycle after it happens, except COUNTER[6], described below.
      - The same, for data records with bit 32 set.
    * - 6
      - insert requests dropped
-     - Report requests that found their level's insert queue entry full. Up to four can be dropped in one cycle,
-       and they are counted one per cycle from a backlog, so the counter can trail the drops. The backlog holds
-       65,535 drops, and drops beyond that are not counted.
+     - Report requests that found 16 requests of their level waiting, and requests still waiting when the merge
+       begins. Several can be dropped in one cycle, and they are counted one per cycle from a backlog, so the
+       counter can trail the drops. The backlog holds 65,535 drops, and drops beyond that are not counted.
    * - 7
      - reports dropped
      - Records not sent because two epochs were already waiting.
@@ -462,9 +467,11 @@ Requests that meet
        read the old contents, and later keys read the new entry. A second split into the same set within that
        window sees the first through the write history, so it does not overwrite it. It takes the other way, or is
        dropped and counted when none is free.
-   * - A report request and a full insert queue entry of its level
-     - The request is dropped and counted, as given under `Candidate list`_. A repeat of one of the last four
-       prefixes queued at its level is not counted, because its insert is still to come or done.
+   * - Report requests of one prefix at one level
+     - The first is taken by the level's request table. A later one is a repeat and is dropped without counting
+       while the prefix is among the last 16 that the table has taken, because its insert is still to come or done.
+       Otherwise it is taken again, or dropped and counted when 16 requests of the level wait, as given under
+       `Candidate list`_.
    * - An insert and a pending list word
      - The insert does not take, move or find the pending word. A prefix whose record is still pending can be
        held again as a new candidate in another way or in the stash. When both of its ways are pending, the new

@@ -188,15 +188,28 @@ A word whose estimate field is zero is empty. A live word is current when its ep
 force and stale otherwise. A pending word waits for the report streamer, and inserts, lookups and the merge all
 pass over it.
 
-Report requests, registered by split control at edge 11, first meet a filter that remembers, for each level, the
-last four prefixes it has queued. A request for one of them is dropped as a repeat, and the filter is cleared when
-the merge starts. Every other request enters an insert queue of one entry per level, or is dropped and counted when
-that entry is full. Up to four requests can be dropped in one cycle, so the drops wait in a backlog of up to 65,535
-and leave it as one ev_request_dropped pulse per cycle. When more than one level waits, a 16-bit LFSR picks the
-level to serve first. Strict turns would serve each level at a fixed period, and flows whose requests repeat at a
-multiple of that period would then take the entry every time and shut out the others.
+Report requests, registered by split control at edge 11, enter a request table of 16 entries for each level,
+used as a ring. The table holds the last 16 prefixes of its level that it has taken in the epoch, both those that
+still wait for the insert engine and those already served, and a request is compared with all of them in the cycle
+after it is registered. A request for one of them is a repeat and is dropped without counting. Any other request is
+stored over the oldest entry, which has been served, or is dropped and counted when 16 requests of its level wait.
+The tables forget their prefixes when the merge begins. Drops from several levels in one cycle are registered and
+added to a backlog of up to 65,535, which they leave as one ev_request_dropped pulse per cycle.
 
-The insert engine takes the request at the head of the queue into a front register as soon as that register is
+Each table is therefore both the repeat filter and the queue. A listed prefix that keeps asking is kept out for as
+long as it is among the last 16 taken, and a prefix that asks only once waits in the table until the engine
+reaches it. A table fills only when the requests of its level arrive faster than the engine inserts them for a
+while: a burst of more than 16 new prefixes of the level, or more than 16 listed prefixes of the level that keep
+asking in turn, each of which is then taken and inserted again. When more than one level waits, a 16-bit LFSR
+picks the level to serve first. Strict turns would serve each level at a fixed period, and flows that ask at a
+multiple of it would then find the table full every time and shut out the prefixes in between.
+
+A table that holds every prefix of an epoch up to the list's capacity of 64 a level would keep out every repeat and
+drop only beyond that capacity. It was built and synthesised, and it does not fit the top's outline: the four
+tables took 49,923 cells and 7,280 um2 in mapped synthesis, the top's cells rose from about 8,300 to 14,100 um2, and
+the floorplan's utilisation was 0.837 against the 0.60 that the placement targets (run 023).
+
+The insert engine takes the request at the head of the table into a front register as soon as that register is
 free, and from there one request at a time moves on to the decision. An insert of prefix P takes 3 cycles (the read
 of both ways, the wait for the macro, the decision and write). The engine reads both ways for the front request in
 the wait cycle of the request ahead of it when the two are in different levels and the report streamer does not ask
@@ -206,7 +219,7 @@ next cycle, so two requests take 4 cycles. When the first one starts a relocatio
 repeated after the relocation chain ends. A request behind one of its own level waits for that insert to finish.
 
 1. A live copy of P in way 0, then in way 1, then in the stash, is kept. When that copy is stale it is refreshed
-   in place with the current epoch bit, the new estimate and a descendant sum of zero.
+   in place with the current epoch bit, the report threshold as its estimate and a descendant sum of zero.
 2. Otherwise P goes into a free way, way 0 first. A way is free when it is empty, or stale and not pending.
 3. Otherwise P displaces the resident of way 0, or of way 1 when way 0 is pending. The displaced resident moves to
    its other way, where it can displace the next one, for at most four relocations of 2 cycles each. A chain also
@@ -218,15 +231,26 @@ repeated after the relocation chain ends. A request behind one of its own level 
 An insert that makes all four relocations takes 11 cycles. The list is not on the key path, so an insert never
 stalls a key.
 
+A new word also gets the report threshold in force as its estimate, which marks it live. The merge writes the final
+estimate over it before anything reads the field, so the requests carry no estimate.
+
+At the epoch end the engine inserts the requests that still wait before the merge begins, for at most 44 cycles
+from merge_start. It then takes no more requests, finishes the insert in progress and the one in its front register,
+and the merge begins. Any request still in a table is dropped and counted, so that the pause stays within its limit
+whatever waits.
+
+Every prefix that raises the report flag at a level in an epoch is therefore inserted into the list unless its
+request finds 16 requests of its level waiting, or it still waits 44 cycles after merge_start. Both are counted in
+COUNTER[6]. The insert itself can still lose a prefix when both of its ways and the stash are taken, which is counted
+in COUNTER[3].
+
 In the burst of finding 4 of *lachute design review*, 32 equal-rate flows under different /16 prefixes reach the
-report threshold at all four levels within 32 cycles, 128 requests in all. Because the flags are level triggered,
-each flow asks again with its next flagged update, and a listed prefix keeps asking too. The engine spends a full
-insert on each of those repeats, and the filter remembers only four prefixes per level, so the queue entry goes to
-whichever request arrives first after it is freed. Whether a prefix is listed in time then depends on how many
-inserts the engine can make while the flows keep sending, not on the order of the requests. With one insert every
-3 cycles, one /64 burst prefix was missed on 70 of 400 testbench seeds. With two inserts every 4 cycles, it was
-missed on 1 of the same 400 seeds (seed 355), so the residual rate in this burst is about 0.25% of epochs. Every
-miss is still counted in COUNTER[6], because all flagged updates of the missed prefix were dropped.
+report threshold at all four levels within 32 cycles, 128 requests in all. A level's 32 flows are more than its
+table remembers, so each flow's prefix is taken again whenever it has dropped out of the last 16, and the engine
+inserts it again as a repeat. A table that is full drops a request, which is counted, and the flow asks again with
+its next flagged update. Whether the last burst prefixes are listed in time then depends on how many inserts the
+engine makes while the flows keep sending. The capacity run of the testbench repeats this burst, and its result
+over 400 seeds is given under Verification.
 
 Candidate list capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,8 +285,8 @@ Epoch-end pause
 
 The epoch timer ends an epoch. key_ready drops, and merge_start follows 13 cycles later, when the split write
 of the last key taken has landed. The table sweep starts in the same cycle and reads and rewrites the 256 words of
-every table in 512 cycles. The list first empties its insert queue and then merges level by level from /64 up to
-/16, using the report threshold latched at merge_start.
+every table in 512 cycles. The list first inserts what waits in its request tables and then merges level by level
+from /64 up to /16, using the report threshold latched at merge_start.
 
 A pass reads the 64 sets and the two stash pairs of its level. Every word that is current, live and not pending
 is a candidate, and every stale live word is written empty. Each candidate is queried in its slice for its final
@@ -278,8 +302,8 @@ result.
 The list port does one access per cycle, and it sets the length of each pass. A pass scans at most one set or
 stash pair every other cycle and writes back every set that holds a candidate or a stale word, about 130 port
 cycles, and each candidate at level L (0 for /16) adds L ancestor reads and one write. The /16 pass needs no
-ancestor search and is paced by the scan and the queries instead. At most one request per level waits in the
-insert queue, one waits in the front register and one insert may be in progress, and each can take 11 cycles
+ancestor search and is paced by the scan and the queries instead. The drain of the request tables takes at most
+44 cycles, and then the insert in the front register and the one in progress finish, each in at most 11 cycles
 against a full list.
 
 .. list-table::
@@ -292,8 +316,8 @@ against a full list.
    * - drain the key pipeline
      - 13
      - 13
-   * - empty the insert queue, 6 inserts of 11 cycles
-     - 66
+   * - drain the request tables, and two inserts of 11 cycles
+     - at most 44 + 22
      - 66
    * - /64 pass
      - about 130 + 4n
@@ -315,14 +339,15 @@ against a full list.
      - 1,960
 
 A level holds at most 132 candidates, 128 in its ways and 4 in its stash, so n = 132 is the worst case at any
-threshold. A unit-level simulation of the list with 132 candidates in every level, a full insert queue and
-report_ready low through the pause measured 1,980 cycles, 20 more than the sum of the steps, which leaves 68 of
-the 2,048 cycles. That simulation counts 14 cycles for the drain and 140 for the last sweep. Its insert drain took
-56 cycles, so it did not reach six inserts with four relocations each, and the worst case is about 1,991 cycles.
-You can repeat the measurement with ``make list-test``, which fails when the pause exceeds 2,048 cycles. At the stated
-capacity of 64 per level the steps add to about 1,300 cycles. The table sweep and the sweeps of the /64, /48 and
-/32 slices run in parallel with the passes and add nothing. The longest pause of the testbench's pause run, with
-more chains than the list holds, is given under Verification.
+threshold. A unit-level simulation of the list with 132 candidates in every level, 16 requests waiting at every
+level at merge_start and report_ready low through the pause measured 1,985 cycles, which leaves 63 of the 2,048
+cycles. Its drain took 60 of at most 67 cycles (the limit of 44, one cycle to stop and two inserts of 11), so the
+worst case is about 1,992 cycles. The simulation counts 14 cycles for the key drain and 140 for the
+last sweep. You can repeat the measurement with ``make list-test``, which fails when any of its pauses exceeds
+2,048 cycles.
+
+The table sweep and the sweeps of the /64, /48 and /32 slices run in parallel with the passes and add nothing. The
+longest pause of the testbench's pause run is given under Verification.
 
 Report stream
 ~~~~~~~~~~~~~
@@ -411,6 +436,10 @@ times as much in the top, where the candidate list takes about 34,000 cells. The
 specified here and no more, so no logic was added to reach the planned size and none was left out to stay near
 it. The planned size is therefore corrected to about 73,500 cells before mapping.
 
+The request tables, which replaced a four-entry filter and a one-entry queue per level after release 1.1, hold 16
+prefixes a level with their list sets, in 3,328 flops behind one clock gate a level, with a compare of every entry
+in every cycle and a read multiplexer for the head.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 18 12 24 12
@@ -426,19 +455,20 @@ it. The planned size is therefore corrected to about 73,500 cells before mapping
      - 6,788
      - 8
    * - top without the slices
-     - 43,790
-     - 10,236
-     - 60,977
+     - 57,737
+     - 12,603
+     - 78,023
      - 8
    * - block, four slices and the top
-     - 73,458
-     - 12,700
-     - 4 x 6,788 + 60,977 = 88,129
+     - 87,405
+     - 15,067
+     - 4 x 6,788 + 78,023 = 105,175
      - 40
 
 Generic cells are the internal gates of a Yosys ``synth`` run of the RTL with the macros and the slices as black
 boxes, before mapping, scan insertion, the clock tree and repair, so they measure size and are not the count as
-placed. The mapped cells are those of the release 1.1 synthesis, which maps to LVT alone.
+placed. The slice's mapped cells are those of the release 1.1 synthesis, and the top's those of the flow's synthesis
+with the request tables (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +477,9 @@ placed. The mapped cells are those of the release 1.1 synthesis, which maps to L
    * - Largest units of the top
      - Generic cells
      - Flops
+   * - request tables, 16 prefixes a level
+     - 18,042
+     - 3,978
    * - merge engine
      - 14,720
      - 3,168
@@ -459,9 +492,6 @@ placed. The mapped cells are those of the release 1.1 synthesis, which maps to L
    * - split control and its write history
      - 4,410
      - 1,214
-   * - recent-request filter
-     - 3,169
-     - 961
    * - stash, 16 words
      - 1,664
      - 1,664
@@ -485,19 +515,19 @@ each of the four slices. A row adds about 1,160 to 1,210 cells and 95 flops, and
      - 521
      - 6
      - 32
-     - 4 x 5,351 + 43,790 = 65,194
+     - 4 x 5,351 + 57,737 = 79,141
    * - 4
      - 7,417
      - 616
      - 8
      - 40
-     - 4 x 7,417 + 43,790 = 73,458
+     - 4 x 7,417 + 57,737 = 87,405
    * - 5
      - 9,619
      - 711
      - 10
      - 48
-     - 4 x 9,619 + 43,790 = 82,266
+     - 4 x 9,619 + 57,737 = 96,213
 
 Only SKETCH_ROWS = 4 gives the 40 macros of the requirements, and no allowed value reaches 104,000 cells, so the
 block keeps 4 rows.
@@ -827,11 +857,12 @@ resets its own half.
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
 
-A core reset alone clears the key path, the epoch control, the report stream and the counters, and invalidates the
-core's copy of the configuration. After its release the block waits 3 cycles for the slices to leave reset, then
-clears every sketch word, table word and list word and the stashes, and waits for one whole configuration image.
-key_ready rises when both are done, with the image in force from epoch 0. The ring node, the register file, the
-ring half of each crossing and the held snapshot keep their state, and the ring carries on.
+A core reset alone clears the key path, the epoch control, the request tables, the insert engine, the report
+stream and the counters, and invalidates the core's copy of the configuration. After its release the block waits
+3 cycles for the slices to leave reset, then clears every sketch word, table word and list word and the stashes,
+and waits for one whole configuration image. key_ready rises when both are done, with the image in force from
+epoch 0. The ring node, the register file, the ring half of each crossing and the held snapshot keep their state,
+and the ring carries on.
 
 A ring reset alone restores the register defaults, clears the ring node and the ring halves of the crossings and
 marks the snapshot invalid. The ring side then sends the default image, which takes effect in the core at the next
@@ -1059,12 +1090,13 @@ the 40 s that the sign-off command allows for all runs of a bench together.
      - pass
    * - ``+test=pause``
      - report_ready low through the whole pause and random afterwards, a pause of at most 2,048 cycles and
-       exactly-once delivery
-     - pass, longest pause 1,411 cycles
+       exactly-once delivery, and 64 requests in the last 16 cycles of an epoch, more than the drain inserts,
+       with every missed prefix counted
+     - pass, longest pause 1,435 cycles; at the drain limit 37 requests dropped and counted, 33 prefixes missed
    * - ``+test=capacity``
      - 64 heavy prefixes in one level, the 128-request burst of finding 4, and the loss counters beyond the
        capacity
-     - pass on seeds 1 to 60, and on 399 of seeds 1 to 400 (seed 355 misses one /64 burst prefix)
+     - pass on seeds 1 to 400
    * - ``+test=config``
      - thresholds and epoch length changed in mid-epoch take effect at the next epoch start
      - pass
@@ -1079,8 +1111,13 @@ the 40 s that the sign-off command allows for all runs of a bench together.
        cycle of a configuration transfer, and an access in the first cycle after each reset
      - pass, key_ready 265 cycles after rst_n rises, ring_ready 3 ring_clk cycles after ring_rst_n rises
    * - ``+test=review``
-     - the dropped insert request, the report order across two waiting epochs, and a record held across a pause
-     - pass
+     - 40 single-key /16s on adjacent cycles, more than a request table holds, with every miss a counted drop;
+       16 adjacent and 40 spaced ones, all listed; the report order across two waiting epochs; a record held
+       across a pause; and eight listed /64 prefixes asking in turn on every cycle while twelve /64 prefixes
+       under the same /48 reach the report threshold with one flagged key each, all reported with exact counts
+       and no counted drop
+     - pass, 10 of 40 missed and 10 drops counted; 0 of 56 missed; 12 of 12 late /64 prefixes reported with
+       200 units, COUNTER[3] and COUNTER[6] unchanged
    * - ``+test=tables``
      - for every address bit of both ways of the three expansion tables, two prefixes whose addresses differ in
        that bit are expanded, and a child of each is counted in the next epoch
@@ -1093,9 +1130,9 @@ the 40 s that the sign-off command allows for all runs of a bench together.
      - sustained traffic, printing ``FIGURE keys_per_cycle`` and ``FIGURE keys_per_free_cycle``
      - pass, 1.0000 keys per free cycle
 
-The capacity run can still miss a /64 burst prefix on a few seeds, because a request that meets a full queue
-entry is dropped and comes back only with a later flagged update of the same prefix. The residual rate is given
-under Expansion tables and list.
+In the capacity run a random key whose prefix meets a burst prefix in every sketch row can itself reach the
+threshold. It is listed and reported, and the merge subtracts its estimate from the burst prefix above it, which
+can then fall under the threshold. The run allows that case only when the record below accounts for the gap.
 
 The saturation run needs 8.4 million keys of 256 units to bring a /16, /32 and /48 prefix to the 31-bit ceiling
 (2^31 / 256 keys at the largest frame), and no shorter sequence at the ports reaches it. The simulator runs the top
@@ -1105,7 +1142,7 @@ configurations of the top and of the slice, where mutants and coverage still inc
 ``make bench-saturation``, which fails unless its last line is ``BENCH PASS``. Findings 8 and 20 of *lachute
 design review* rest on this run alone.
 
-The twelve runs of the sign-off bench take about 10 s together, of which the resets run takes 5 s. Epoch-end
+The twelve runs of the sign-off bench take about 8 s together, of which the resets run takes 5 s. Epoch-end
 checks run in a process of their own, because a function inlined into the clocked monitor would build and free
 its local queues on every clock edge.
 
@@ -1116,7 +1153,9 @@ which the /64 key of the merge's last query of the epoch before stays on the pin
 sweep, so that a /64 update without a key (top mutant 20) adds units to a prefix that is later reported at /64;
 and a row-paths case, in which twelve /16s each keep one private sketch row and pass one update path each
 (back-to-back, every other and every fourth cycle) to about 2^20 units (top mutant 5, slice mutants 0, 14 and
-90).
+90). The same case at /64 runs twelve /64s past 2^23 units, so that the carries reach the upper groups of each
+row's incrementer. It caught top mutant 31 of the draw on the request-table RTL, a term of that incrementer in row
+1 of the /64 slice, which first shows at about 7.8 million units.
 
 Earlier slice runs of the same configuration differed (25 of 30, once a pass) because the command limits each
 mutated run's CPU time to about five times the unmutated run's, and a survivor whose saturation run crossed the
@@ -1136,17 +1175,17 @@ fills before any key. The other survivors are listed below.
    * - Mutant
      - Change
      - Why no run fails
-   * - top 4
-     - the report request registers load on any estimate, valid or not
-     - the prefix and estimate are read only with ``req_valid``, which is unchanged; not proved
-   * - top 11
+   * - top 10
      - the /48 slice's busy output rises one cycle late after a sweep command
      - the epoch controller waits to see busy high before it takes busy low as done; not proved
-   * - top 12
+   * - top 11
      - bit 30 of the stored estimate set in a word moved by a cuckoo step
      - the field is only tested for zero, and the merge writes the slice's final estimate back over it; not
        proved
-   * - top 28
+   * - top 17
+     - a list macro read in every cycle
+     - every read result is registered in the cycle after its read, so extra reads are not seen; not proved
+   * - top 27
      - one /48 sketch bank written on the falling clock edge
      - the written word is forwarded to every read of the next cycle, so the early write is not seen; not proved
    * - top 91, 92, 109 (control)
@@ -1164,12 +1203,10 @@ sign-off bench and pairs each accepted key with the next update strobe of the /1
 and clear writes out. It was 7 cycles for every one of 137,723 keys over the directed, collisions, splits,
 resets, review and workload runs. ``make bench-latency-damaged`` lowers the limit to 6 and fails on the first key.
 
-Coverage of the present RTL reaches 99.3% of lines and 98.2% of branches at the top from the sign-off bench
-alone, against 90% for each. Eight points are left, among them the wrap of the insert queue pointers, a stash hit
-on insert and the backlog limit of the request filter. The run takes 18 minutes on two cores, five of them in the
-saturation run and most of the rest in building the two benches, so ``make coverage-top`` and
-``make coverage-slice`` stay outside ``make test``. The slice reaches 98.6% of lines and 97.9% of branches in the
-release 1.1 sign-off run.
+Coverage of the present RTL reaches 98.8% of lines and 98.5% of branches at the top from the sign-off bench
+alone, against 90% for each, and the slice 98.6% of lines and 97.9% of branches. ``make test`` measures both
+through the sign-off command, and ``make coverage-top`` and ``make coverage-slice`` run the coverage check
+alone. The points left were not listed for the present RTL.
 
 The workload runs epochs of 4,096 cycles, so its pauses take a large share of the time and its keys_per_cycle is
 0.8304. Its keys_per_free_cycle of 1.0000 meets the goal of 1.0. At the signed-off period of 943 ps its keys per

@@ -6,7 +6,7 @@ LIST_TEST_DIR := build/list_test
 LIST_TEST_FILES := rtl/lachute_pkg.sv rtl/lachute_hash_pkg.sv rtl/clock_gate.sv rtl/list_ram_256x128.sv \
 	models/fakeram_256x128.sv tests/list/ICGx1_ASAP7_75t_R.sv \
 	rtl/lachute_list.sv rtl/lachute_list_engine.sv rtl/lachute_list_insert.sv rtl/lachute_list_merge.sv \
-	rtl/lachute_list_stash.sv rtl/lachute_request_filter.sv rtl/lachute_insert_queue.sv \
+	rtl/lachute_list_stash.sv rtl/lachute_request_table.sv \
 	rtl/lachute_report_stream.sv rtl/lachute_report_out.sv tests/list/lachute_list_tb.sv
 
 # Build and run the bench; a missing tool or a run without the pass line fails.
@@ -19,17 +19,18 @@ list-test:
 	$(LIST_TEST_DIR)/obj/Vlachute_list_tb | tee $(LIST_TEST_DIR)/run.log
 	grep -q "^BENCH PASS" $(LIST_TEST_DIR)/run.log
 
-# insert queue testbench, four-state
+# request table testbench, four-state
 
-.PHONY: queue-test
+.PHONY: requests-test
 
-QUEUE_TEST_DIR := build/queue_test
-QUEUE_TEST_FILES := rtl/lachute_pkg.sv rtl/lachute_insert_queue.sv tests/queue/lachute_queue_tb.sv
+REQUESTS_TEST_DIR := build/requests_test
+REQUESTS_TEST_FILES := rtl/lachute_pkg.sv rtl/lachute_hash_pkg.sv rtl/clock_gate.sv tests/list/ICGx1_ASAP7_75t_R.sv rtl/lachute_request_table.sv \
+	tests/requests/lachute_request_table_tb.sv
 
 # Run in Icarus, which keeps an out-of-range select unknown as the standard asks.
-queue-test:
-	@command -v iverilog > /dev/null || { echo "queue-test: iverilog not found"; exit 1; }
-	mkdir -p $(QUEUE_TEST_DIR)
-	iverilog -g2012 -s lachute_queue_tb -o $(QUEUE_TEST_DIR)/queue.vvp $(QUEUE_TEST_FILES)
-	vvp -n $(QUEUE_TEST_DIR)/queue.vvp | tee $(QUEUE_TEST_DIR)/run.log
-	grep -q "^BENCH PASS" $(QUEUE_TEST_DIR)/run.log
+requests-test:
+	@command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "requests-test: iverilog or vvp not found"; exit 1; }
+	mkdir -p $(REQUESTS_TEST_DIR)
+	iverilog -g2012 -s lachute_request_table_tb -o $(REQUESTS_TEST_DIR)/requests.vvp $(REQUESTS_TEST_FILES)
+	vvp -n $(REQUESTS_TEST_DIR)/requests.vvp | tee $(REQUESTS_TEST_DIR)/run.log
+	grep -q "^BENCH PASS" $(REQUESTS_TEST_DIR)/run.log

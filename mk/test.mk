@@ -4,7 +4,7 @@
 
 # Run the independent groups side by side; each signoff run builds its own bench.
 test:
-	$(MAKE) --no-print-directory -j4 model-test list-test queue-test function-top function-slice bench-saturation ci-flow synth-top
+	$(MAKE) --no-print-directory -j4 model-test list-test requests-test function-top function-slice bench-saturation ci-flow synth-top
 	$(MAKE) --no-print-directory check-floorplan-damaged early-ci
 	$(MAKE) --no-print-directory bench-latency bench-latency-damaged mutant-proofs mutant-proofs-damaged
 

@@ -57,7 +57,6 @@ module lachute
   // key path and candidate list
   logic [LEVELS-1:0]                 req_valid;
   logic [LEVELS-1:0][KEY_BITS-1:0]   req_prefix;
-  logic [LEVELS-1:0][COUNT_BITS-1:0] req_estimate;
   logic                              query_valid;
   logic [1:0]                        query_level;
   logic [KEY_BITS-1:0]               query_prefix;
@@ -142,7 +141,6 @@ module lachute
     .slice_busy              (slice_busy),
     .req_valid               (req_valid),
     .req_prefix              (req_prefix),
-    .req_estimate            (req_estimate),
     .query_valid             (query_valid),
     .query_level             (query_level),
     .query_prefix            (query_prefix),
@@ -173,7 +171,6 @@ module lachute
     .rst_n                   (core_rst_n),
     .req_valid               (req_valid),
     .req_prefix              (req_prefix),
-    .req_estimate            (req_estimate),
     .query_valid             (query_valid),
     .query_level             (query_level),
     .query_prefix            (query_prefix),

@@ -39,7 +39,6 @@ module lachute_fanout
 
   // estimates, edge 10
   output logic [LEVELS-1:0]                 est_valid,
-  output logic [LEVELS-1:0][COUNT_BITS-1:0] est_value,
   output logic [LEVELS-1:0]                 est_split,
   output logic [LEVELS-1:0]                 est_report,
   output logic [LEVELS-1:0]                 busy
@@ -47,6 +46,7 @@ module lachute_fanout
 
   localparam int QUERY_STAGES = 8;
 
+  logic [LEVELS-1:0][COUNT_BITS-1:0] est_value;
   logic [KEY_BITS-1:0] source_prefix;
 
   assign source_prefix = merge_active ? query_prefix : key2;

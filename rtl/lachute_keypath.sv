@@ -31,7 +31,6 @@ module lachute_keypath
   // report requests to the candidate list
   output logic [LEVELS-1:0]                 req_valid,
   output logic [LEVELS-1:0][KEY_BITS-1:0]   req_prefix,
-  output logic [LEVELS-1:0][COUNT_BITS-1:0] req_estimate,
 
   // merge queries from the candidate list
   input  logic                              query_valid,
@@ -86,7 +85,6 @@ module lachute_keypath
   logic [TAG_BITS-1:0]                           write_tag;
 
   logic [LEVELS-1:0]                             est_valid;
-  logic [LEVELS-1:0][COUNT_BITS-1:0]             est_value;
   logic [LEVELS-1:0]                             est_split;
   logic [LEVELS-1:0]                             est_report;
   logic [LEVELS-1:0]                             busy;
@@ -161,7 +159,6 @@ module lachute_keypath
     .slice_est_report   (slice_est_report),
     .slice_busy         (slice_busy),
     .est_valid          (est_valid),
-    .est_value          (est_value),
     .est_split          (est_split),
     .est_report         (est_report),
     .busy               (busy)
@@ -176,7 +173,6 @@ module lachute_keypath
     .key2             (key2),
     .way_state2       (way_state2),
     .est_valid        (est_valid),
-    .est_value        (est_value),
     .est_split        (est_split),
     .est_report       (est_report),
     .split_take       (split_take),
@@ -187,7 +183,6 @@ module lachute_keypath
     .write_tag        (write_tag),
     .req_valid        (req_valid),
     .req_prefix       (req_prefix),
-    .req_estimate     (req_estimate),
     .ev_split         (ev_split),
     .ev_split_dropped (ev_split_dropped)
   );

@@ -9,7 +9,6 @@ module lachute_list
   // report requests from the spine estimate registers
   input  logic [LEVELS-1:0]           req_valid,
   input  logic [LEVELS-1:0][63:0]     req_prefix,
-  input  logic [LEVELS-1:0][30:0]     req_estimate,
 
   // merge queries through the key path
   output logic                        query_valid,
@@ -44,18 +43,14 @@ module lachute_list
   output logic                        ev_report_dropped
 );
 
-  localparam int QUEUE_DEPTH = 1;
-  localparam int RECENT_REQUESTS = 4;
+  localparam int REQUEST_ENTRIES = 16;
 
-  logic [LEVELS-1:0]       push;
-  logic [LEVELS-1:0][63:0] push_prefix;
-  logic [LEVELS-1:0][30:0] push_estimate;
-  logic [LEVELS-1:0]       queue_space;
-  logic                    filter_idle;
-  logic                    queue_empty;
+  logic                    requests_waiting;
+  logic                    merge_begin;
   logic                    request_valid;
   logic [1:0]              request_level;
   logic [63:0]             request_prefix;
+  logic [1:0][5:0]         request_set;
   logic [30:0]             request_estimate;
   logic                    request_pop;
 
@@ -80,39 +75,28 @@ module lachute_list
   logic [1:0][LIST_WORD_BITS-1:0]    ram_read_data;
 
   // report requests
-  lachute_request_filter #(
-    .RECENT (RECENT_REQUESTS)
-  ) u_filter (
+  lachute_request_table #(
+    .ENTRIES (REQUEST_ENTRIES)
+  ) u_requests (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .req_valid          (req_valid),
     .req_prefix         (req_prefix),
-    .req_estimate       (req_estimate),
-    .flush              (merge_start),
-    .queue_space        (queue_space),
-    .push               (push),
-    .push_prefix        (push_prefix),
-    .push_estimate      (push_estimate),
-    .idle               (filter_idle),
+    .flush              (merge_begin),
+    .head_valid         (request_valid),
+    .head_level         (request_level),
+    .head_prefix        (request_prefix),
+    .head_set           (request_set),
+    .pop                (request_pop),
+    .waiting            (requests_waiting),
     .ev_request_dropped (ev_request_dropped)
   );
 
-  lachute_insert_queue #(
-    .DEPTH (QUEUE_DEPTH)
-  ) u_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .push          (push),
-    .push_prefix   (push_prefix),
-    .push_estimate (push_estimate),
-    .space         (queue_space),
-    .head_valid    (request_valid),
-    .head_level    (request_level),
-    .head_prefix   (request_prefix),
-    .head_estimate (request_estimate),
-    .pop           (request_pop),
-    .empty         (queue_empty)
-  );
+  // An insert writes the report threshold, never 0 in force, as the
+  // estimate. The merge replaces it with the final estimate before anything
+  // reads it.
+  assign request_estimate = active_report_threshold;
 
   // inserts, merge and stash
   lachute_list_engine u_engine (
@@ -132,9 +116,11 @@ module lachute_list
     .request_valid      (request_valid),
     .request_level      (request_level),
     .request_prefix     (request_prefix),
+    .request_set        (request_set),
     .request_estimate   (request_estimate),
     .request_pop        (request_pop),
-    .requests_waiting   (!queue_empty || !filter_idle),
+    .requests_waiting   (requests_waiting),
+    .merge_begin        (merge_begin),
     .query_valid        (query_valid),
     .query_level        (query_level),
     .query_prefix       (query_prefix),

@@ -35,9 +35,11 @@ module lachute_list_engine
   input  logic                                  request_valid,
   input  logic [1:0]                            request_level,
   input  logic [63:0]                           request_prefix,
+  input  logic [1:0][5:0]                       request_set,
   input  logic [30:0]                           request_estimate,
   output logic                                  request_pop,
   input  logic                                  requests_waiting,
+  output logic                                  merge_begin,
 
   output logic                                  query_valid,
   output logic [1:0]                            query_level,
@@ -70,12 +72,17 @@ module lachute_list_engine
     MODE_MERGE
   } mode_t;
 
+  // Inserts stop this many cycles after merge_start, so that the pause stays
+  // within its limit whatever is still waiting.
+  localparam int DRAIN_LIMIT = 44;
+
   mode_t                          mode;
   logic [LIST_ADDRESS_BITS-1:0]   clear_address;
+  logic [5:0]                     drain_cycles;
+  logic                           drain_closed;
   logic                           merge_epoch_bit;
   logic                           merge_drop;
   logic [30:0]                    merge_threshold;
-  logic                           merge_begin;
 
   logic                           insert_idle;
   logic                           insert_access;
@@ -113,7 +120,8 @@ module lachute_list_engine
   // operating mode
 
   assign merge_active = mode == MODE_DRAIN || mode == MODE_MERGE;
-  assign merge_begin = mode == MODE_DRAIN && !requests_waiting && insert_idle;
+  assign drain_closed = drain_cycles == 6'(DRAIN_LIMIT);
+  assign merge_begin = mode == MODE_DRAIN && insert_idle && (!requests_waiting || drain_closed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,6 +166,15 @@ module lachute_list_engine
     end
   end
 
+  // time the drain of the request table
+  always_ff @(posedge clk) begin
+    if (mode == MODE_RUN) begin
+      drain_cycles <= '0;
+    end else if (mode == MODE_DRAIN && !drain_closed) begin
+      drain_cycles <= drain_cycles + 1'b1;
+    end
+  end
+
   // hold the merge settings for the whole pause
   always_ff @(posedge clk) begin
     if (mode == MODE_RUN && merge_start) begin
@@ -173,11 +190,13 @@ module lachute_list_engine
     .clk              (clk),
     .rst_n            (rst_n),
     .enable           (mode == MODE_RUN || mode == MODE_DRAIN),
+    .take             (!drain_closed),
     .stream_request   (stream_request),
     .epoch_bit        (epoch_bit),
     .request_valid    (request_valid),
     .request_level    (request_level),
     .request_prefix   (request_prefix),
+    .request_set      (request_set),
     .request_estimate (request_estimate),
     .request_pop      (request_pop),
     .idle             (insert_idle),

@@ -7,6 +7,7 @@ module lachute_list_insert
   input  logic                                                     clk,
   input  logic                                                     rst_n,
   input  logic                                                     enable,
+  input  logic                                                     take,
   input  logic                                                     epoch_bit,
 
   input  logic                                                     stream_request,
@@ -14,6 +15,7 @@ module lachute_list_insert
   input  logic                                                     request_valid,
   input  logic [1:0]                                               request_level,
   input  logic [63:0]                                              request_prefix,
+  input  logic [1:0][LIST_SET_BITS-1:0]                            request_set,
   input  logic [30:0]                                              request_estimate,
   output logic                                                     request_pop,
   output logic                                                     idle,
@@ -231,7 +233,7 @@ module lachute_list_insert
                        && front_level != level && !stream_request;
   assign transfer = front_read || (front_pending && finish);
 
-  assign load = enable && request_valid && (!front_valid || transfer);
+  assign load = enable && take && request_valid && (!front_valid || transfer);
   assign request_pop = load;
   assign idle = state == STATE_IDLE && !front_valid;
   assign access = front_read || paired_read || state == STATE_DECIDE || state == STATE_MOVE;
@@ -282,8 +284,7 @@ module lachute_list_insert
       front_level <= request_level;
       front_prefix <= request_prefix;
       front_estimate <= request_estimate;
-      front_set[0] <= list_hash(0, request_prefix);
-      front_set[1] <= list_hash(1, request_prefix);
+      front_set <= request_set;
     end
   end
 

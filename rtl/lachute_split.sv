@@ -17,7 +17,6 @@ module lachute_split
 
   // estimates, edge 10
   input  logic [LEVELS-1:0]                       est_valid,
-  input  logic [LEVELS-1:0][COUNT_BITS-1:0]       est_value,
   input  logic [LEVELS-1:0]                       est_split,
   input  logic [LEVELS-1:0]                       est_report,
 
@@ -32,7 +31,6 @@ module lachute_split
   // report requests, edge 11
   output logic [LEVELS-1:0]                       req_valid,
   output logic [LEVELS-1:0][KEY_BITS-1:0]         req_prefix,
-  output logic [LEVELS-1:0][COUNT_BITS-1:0]       req_estimate,
 
   output logic                                    ev_split,
   output logic                                    ev_split_dropped
@@ -288,7 +286,6 @@ module lachute_split
     for (int level = 0; level < LEVELS; level++) begin
       if (stage_valid[LAST] && est_valid[level] && est_report[level]) begin
         req_prefix[level] <= level_prefix(stage_key[LAST], level);
-        req_estimate[level] <= est_value[level];
       end
     end
   end

@@ -64,3 +64,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 63,lachute_slice,release 1.1 build from a clean checkout: routed slice (whole sign-off run with --release: SIGNOFF PASS 29 checks),89.9,0.0,1.4,0,0,1053.8,022_release_1_1.rst
 64,lachute,release 1.1 build from a clean checkout: timing ECO and final (whole sign-off run with --release: SIGNOFF PASS 30 checks; flat skew 78.4/82.6/84.1 ps),13.8,0.0,5.7,0,0,9070.0,022_release_1_1.rst
 65,lachute_eco,release 1.1 build from a clean checkout: revised floorplan (whole sign-off run with --release: SIGNOFF PASS 31 checks; flat skew 80.7/84.7/85.3 ps),13.3,0.0,5.6,0,0,9109.2,022_release_1_1.rst
+66,lachute,placed: release 1.1 RTL (filter and queue) at the flow of run 023 for comparison,-26.6,-14527.3,-0.3,not routed,not routed,8440.0,023_request_tables.rst
+67,lachute,floorplan: 64-entry request tables (utilisation 0.837; global placement stopped at 45% overflowed tiles),not placed,not placed,not placed,not routed,not routed,not placed,023_request_tables.rst
+68,lachute,global placement: 16-entry ring with a clock gate an entry (stopped at the scan stitch: 78 chains for 84 clock branches),not placed,not placed,not placed,not routed,not routed,not placed,023_request_tables.rst
+69,lachute,placed: 16-entry ring with a clock gate a level,-89.9,-55031.2,-0.3,not routed,not routed,10143.9,023_request_tables.rst
+70,lachute,placed: 16-entry ring with the list sets stored with each prefix,-82.3,-13540.1,-0.3,not routed,not routed,10719.8,023_request_tables.rst

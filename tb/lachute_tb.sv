@@ -1485,6 +1485,7 @@ module lachute_tb;
       check_counters(values);
     end
     run_row_paths();
+    run_leaf_row_paths();
     run_held_pins();
   endtask
 
@@ -1564,6 +1565,100 @@ module lachute_tb;
     if (compare_records("row paths", expected, books[0].records)) begin
       $display("row paths: every row's count reported as taken");
     end
+    exact_mode = 0;
+    check_counters(values);
+  endtask
+
+  // row paths at /64: the same traffic through the rows of the /64 slice
+  // The /16, /32 and /48 of one chain are expanded in epoch 0 with a split
+  // threshold of one unit, and the twelve /64s under its /48 run in epoch 1,
+  // whose split threshold lies above 2^30. Each /64 runs past 2^23 units, so
+  // that its carries reach the upper groups of its row's incrementer.
+
+  localparam int LEAF_PATH_ROUNDS = 5600;
+
+  task automatic run_leaf_row_paths();
+    logic [63:0] chain [LEVELS];
+    logic [63:0] own [ROWS][PATHS];
+    logic [63:0] partner [ROWS][PATHS][ROWS];
+    logic [63:0] other_bank [ROWS];
+    longint values [COUNTERS];
+    longint taken;
+    int wrong;
+
+    forget_prefixes();
+    exact_mode = 1;
+    void'(pick_chain(chain));
+    for (int row = 0; row < ROWS; row++) for (int path = 0; path < PATHS - 1; path++) own[row][path] = pick_prefix(3, chain[2]);
+
+    // draw the last path's prefix again while its other-bank entry is taken
+    for (int row = 0; row < ROWS; row++) begin
+      other_bank[row] = '0;
+      for (int tries = 0; tries < 64 && other_bank[row] == 0; tries++) begin
+        own[row][PATHS-1] = pick_prefix(3, chain[2]);
+        other_bank[row] = registry.pick_bank_partner(3, chain[2], own[row][PATHS-1], row);
+      end
+      void'(checked_prefix(other_bank[row]));
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        for (int shared = 0; shared < ROWS; shared++) begin
+          if (shared != row) partner[row][path][shared] = checked_prefix(registry.pick_row_partner(3, chain[2], own[row][path], shared));
+        end
+      end
+    end
+
+    // expand the chain down to /48, one level per key
+    bring_up(make_settings(4096, 1, 64'h4000_0200));
+    repeat (3) begin
+      push_key(chain[3], 1);
+      push_idle(69);
+    end
+    drain_keys();
+    write_settings(make_settings(LEAF_PATH_ROUNDS * 96 + 2048, 64'h4000_0200, 1000), 1);
+    wait_epoch(1);
+
+    // lift the shared rows, fill the other banks, and run each prefix
+    // through its own source of the old count
+    $display("row paths: twelve /64s under /48 %016h, each alone in one row", chain[2]);
+    for (int row = 0; row < ROWS; row++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        for (int shared = 0; shared < ROWS; shared++) if (shared != row) push_key(partner[row][path][shared], 1);
+      end
+    end
+    for (int row = 0; row < ROWS; row++) push_key(other_bank[row], 200);
+    for (int round = 0; round < LEAF_PATH_ROUNDS; round++) begin
+      for (int row = 0; row < ROWS; row++) repeat (8) push_key(own[row][0], path_units());
+      for (int pair = 0; pair < ROWS; pair += 2) begin
+        repeat (8) begin
+          push_key(own[pair][1], path_units());
+          push_key(own[pair + 1][1], path_units());
+        end
+      end
+      repeat (8) for (int row = 0; row < ROWS; row++) push_key(own[row][2], path_units());
+      while (key_queue.size() > 256) @(posedge clk);
+    end
+    drain_keys();
+    if (current.number != 1) fail("bench: /64 row path traffic ran past epoch 1");
+    wait_marker(1);
+
+    // every /64 reported with exactly the units it took
+    wrong = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int path = 0; path < PATHS; path++) begin
+        taken = book_count(books[1], 3, own[row][path]);
+        if (!has_record(books[1], own[row][path], 3)) begin
+          fail($sformatf("row paths: /64 %016h of row %0d not reported", own[row][path], row));
+          wrong++;
+        end else if (record_count(books[1], own[row][path], 3) != taken) begin
+          fail($sformatf("row paths: /64 %016h of row %0d reported with %0d units, took %0d", own[row][path], row,
+                         record_count(books[1], own[row][path], 3), taken));
+          wrong++;
+        end
+      end
+    end
+    $display("row paths: /64 counts from %0d to %0d, %0d of twelve wrong", book_count(books[1], 3, own[0][0]),
+             book_count(books[1], 3, own[ROWS-1][PATHS-1]), wrong);
     exact_mode = 0;
     check_counters(values);
   endtask
@@ -1653,8 +1748,7 @@ module lachute_tb;
     foreach (children[index]) children[index] = pick_prefix(1, parent);
     log_keys = 1;
 
-    // A report threshold of 6 units flags each /32 on its last key only, so
-    // that the insert queue never overflows.
+    // A report threshold of 6 units flags each /32 on its last key only.
     bring_up(make_settings(4096, 1000, 6));
 
     // epoch 0: cross the /16 split threshold, then one new /32 per cycle
@@ -1751,8 +1845,7 @@ module lachute_tb;
     bring_up(make_settings(4096, 64, 64));
     first_size = 44;
 
-    // epoch 0: 44 chains within the list capacity, one key in 16 cycles so
-    // that every report request finds room in the insert queue
+    // epoch 0: 44 chains within the list capacity, one key in 16 cycles
     stream_mode = STREAM_BACKGROUND;
     background_percent = 20;
     for (int round = 0; round < 5; round++) begin
@@ -1788,6 +1881,86 @@ module lachute_tb;
     wait_marker(1);
     $display("pause: longest pause %0d cycles of %0d allowed", longest_pause, PAUSE_LIMIT);
     check_counters(values);
+    run_drain_limit();
+  endtask
+
+  // drain limit: more requests wait at the epoch end than the drain can insert
+  // Each level gets as many new prefixes as its table holds, so that no
+  // request is dropped on arrival and every drop is one that the drain limit
+  // leaves. Both list ways of every prefix lie in the first eight sets of its
+  // level, so that most inserts make four moves.
+
+  localparam int CROWD_CHAINS = REQUEST_ENTRIES;
+  localparam int CROWDED_SETS = 8;
+
+  task automatic run_drain_limit();
+    logic [63:0] chains [CROWD_CHAINS][LEVELS];
+    logic [63:0] prefix;
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint lower;
+    longint lost;
+    longint dropped;
+    int drain_epoch;
+    int missing;
+
+    forget_prefixes();
+    foreach (chains[index]) begin
+      chains[index][0] = checked_prefix(registry.pick_list_crowd(0, '0, CROWDED_SETS));
+      for (int level = 1; level < LEVELS; level++) begin
+        chains[index][level] = checked_prefix(registry.pick_list_crowd(level, chains[index][level - 1], CROWDED_SETS));
+      end
+    end
+
+    // expand the chains down to /48 in an epoch without requests
+    write_settings(make_settings(4096, 1, 1000000), 1);
+    wait_epoch(current.number + 1);
+    $display("pause: epoch %0d expands %0d chains crowded into %0d list sets a way", current.number, CROWD_CHAINS, CROWDED_SETS);
+    for (int level = 0; level < LEVELS - 1; level++) begin
+      foreach (chains[index]) push_key(chains[index][LEVELS - 1], 1);
+      push_idle(20);
+    end
+    drain_keys();
+    write_settings(make_settings(4096, 1000000, 1), 1);
+
+    // one key a chain in the last cycles of the next epoch, four requests each
+    exact_mode = 1;
+    wait_epoch(current.number + 1);
+    drain_epoch = current.number;
+    exact_mode = 0;
+    take_snapshot(earlier);
+    log_cycle.delete();
+    log_data.delete();
+    log_keys = 1;
+    wait_cycles(current.end_cycle - cycle - CROWD_CHAINS - 1);
+    foreach (chains[index]) push_key(chains[index][LEVELS - 1], 1);
+    drain_keys();
+    log_keys = 0;
+    if (current.number != drain_epoch) fail("bench: drain limit keys ran past their epoch");
+    $display("pause: last chain key taken %0d cycles before the end of epoch %0d",
+             books[drain_epoch].end_cycle - key_cycle(chains[CROWD_CHAINS - 1][LEVELS - 1], 0), drain_epoch);
+    wait_epoch(drain_epoch + 1);
+    wait_marker(drain_epoch);
+    take_snapshot(later);
+
+    // a prefix left out by a loss or a drop shows in the counters
+    missing = 0;
+    foreach (chains[index]) begin
+      for (int level = 0; level < LEVELS; level++) begin
+        prefix = chains[index][level];
+        lower = book_count(books[drain_epoch], level, prefix);
+        if (lower - sum_below(books[drain_epoch].records, prefix, level) >= 1 && !has_record(books[drain_epoch], prefix, level)) missing++;
+      end
+    end
+    lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
+    dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
+    $display("pause: epoch %0d, %0d requests in its last %0d cycles, pause %0d cycles, %0d prefixes missed, %0d list losses and %0d dropped requests counted",
+             drain_epoch, LEVELS * CROWD_CHAINS, CROWD_CHAINS, books[drain_epoch + 1].start_cycle - books[drain_epoch].end_cycle,
+             missing, lost, dropped);
+    if (dropped == 0) fail("bench: every waiting request was inserted before the drain limit");
+    if (missing > lost + dropped) fail($sformatf("pause: %0d prefixes missed at the drain limit, more than the losses counted", missing));
+    check_counters(values);
   endtask
 
   // capacity: 64 heavy prefixes in a level, and a burst of 128 requests
@@ -1799,6 +1972,13 @@ module lachute_tb;
     logic [63:0] overflow [$];
     longint earlier [COUNTERS];
     longint later [COUNTERS];
+    logic [98:0] record;
+    logic [98:0] intruders [$];
+    logic [63:0] prefix;
+    bit burst_prefix [LEVELS][bit [63:0]];
+    bit covered;
+    longint lost;
+    longint dropped;
     int missing;
     int listed;
 
@@ -1844,14 +2024,37 @@ module lachute_tb;
     drain_keys();
     write_settings(make_settings(4096, 100000, 800), 1);
     wait_marker(2);
+
+    // A random key whose prefix meets a burst prefix in every sketch row is
+    // over the threshold too. It is listed and reported like any other, and
+    // the merge takes its estimate from its ancestors, which can leave a
+    // burst prefix above it under the threshold.
+    foreach (groups[group, level]) burst_prefix[level][groups[group][level]] = 1;
+    foreach (books[2].records[index]) begin
+      record = books[2].records[index];
+      if (!burst_prefix[int'(record[34:33])].exists(record[98:35])) begin
+        intruders.push_back(record);
+        note($sformatf("capacity: epoch 2 reports %s, a prefix with %0d units taken", record_text(record),
+                       book_count(books[2], int'(record[34:33]), record[98:35])));
+      end
+    end
     listed = 0;
     for (int group = 0; group < 32; group++) begin
       for (int level = 0; level < LEVELS; level++) begin
-        if (has_record(books[2], groups[group][level], level)) listed++;
-        else fail($sformatf("capacity: burst prefix /%0d %016h not reported", 16 * (level + 1), groups[group][level]));
+        prefix = groups[group][level];
+        covered = 0;
+        foreach (intruders[index]) if (is_below(intruders[index][98:35], int'(intruders[index][34:33]), prefix, level)) covered = 1;
+        if (has_record(books[2], prefix, level)) begin
+          listed++;
+        end else if (covered && book_count(books[2], level, prefix) - sum_below(books[2].records, prefix, level) < effective_report(books[2].settings)) begin
+          note($sformatf("capacity: burst prefix /%0d %016h not reported, because a prefix reported below it takes its units",
+                         16 * (level + 1), prefix));
+        end else begin
+          fail($sformatf("capacity: burst prefix /%0d %016h not reported", 16 * (level + 1), prefix));
+        end
       end
     end
-    $display("capacity: %0d of 128 burst prefixes reported", listed);
+    $display("capacity: %0d of 128 burst prefixes reported, %0d records of other prefixes", listed, intruders.size());
     resolve_deferred();
 
     // epoch 3: more heavy /16s than the list holds, every loss counted
@@ -1875,12 +2078,15 @@ module lachute_tb;
     take_snapshot(later);
     missing = 0;
     foreach (overflow[index]) if (!has_record(books[3], overflow[index], 0)) missing++;
-    $display("capacity: 150 heavy /16s, %0d reported, %0d list losses and %0d dropped requests counted", 150 - missing,
-             later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES], later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED]);
-    if (missing > later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES] + later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED]) begin
-      fail($sformatf("capacity: %0d heavy /16s missing, more than the losses counted", missing));
-    end
+    lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
+    dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
+    $display("capacity: 150 heavy /16s, %0d reported, %0d list losses and %0d dropped requests counted", 150 - missing, lost, dropped);
+    if (missing > lost + dropped) fail($sformatf("capacity: %0d heavy /16s missing, more than the losses counted", missing));
     if (missing == 0) fail("capacity: 150 heavy /16s all reported, the list holds at most 132");
+
+    // The crossings are 12 cycles apart and an insert takes at most 11, so
+    // no request finds the table full.
+    if (dropped != 0) fail($sformatf("capacity: COUNTER[6] rose by %0d for crossings 12 cycles apart", dropped));
     check_counters(later);
   endtask
 
@@ -2330,7 +2536,12 @@ module lachute_tb;
     logic [98:0] expected [$];
     longint earlier [COUNTERS];
     longint later [COUNTERS];
+    logic [63:0] crowd [$];
+    longint dropped;
+    longint lost;
+    int crowd_epoch;
     int missing;
+    int first_missing;
     int wrong;
 
     forget_prefixes();
@@ -2415,40 +2626,65 @@ module lachute_tb;
                      expected.size()));
     end
 
-    // epoch 6: forty /16s flagged once each on adjacent cycles; every
-    // request that finds the queue full is counted and its prefix missed
+    // epoch 6: forty /16s flagged once each on adjacent cycles, more than
+    // the table holds while the engine inserts one every 3 cycles
     repeat (40) burst.push_back(pick_prefix(0, '0));
     wait_epoch(6);
     foreach (burst[index]) push_key(burst[index], 256);
     drain_keys();
+    wait_marker(6);
+    earlier = later;
+    resolve_deferred();
+    later = counter_base;
+    missing = 0;
+    first_missing = 0;
+    wrong = 0;
+    foreach (burst[index]) begin
+      if (!has_record(books[6], burst[index], 0)) begin
+        missing++;
+        if (index < REQUEST_ENTRIES) first_missing++;
+      end else if (record_count(books[6], burst[index], 0) != 256) begin
+        wrong++;
+      end
+    end
+    dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
+    lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
+    $display("review: %0d of 40 single-key /16s missed, %0d report requests dropped, %0d list losses counted", missing, dropped, lost);
+    if (wrong > 0) fail($sformatf("review: %0d single-key /16s reported with a count other than 256", wrong));
+    if (missing != dropped + lost) fail("review: missed /16s do not match the dropped requests and losses counted");
+    if (first_missing > lost) fail($sformatf("review: %0d of the first %0d /16s missed, although the table had room", first_missing, REQUEST_ENTRIES));
+    if (dropped == 0) fail("review: no request found the table full, the burst does not reach the specified depth");
 
-    // epoch 7: the same /16s, flagged once each and spaced, are all listed
-    wait_epoch(7);
+    // next epoch: as many new /16s on adjacent cycles as the table holds,
+    // then the forty again, spaced, all listed
+    // The records of epoch 6 have all left, so none of them holds a list way.
+    repeat (REQUEST_ENTRIES) crowd.push_back(pick_prefix(0, '0));
+    wait_epoch(current.number + 1);
+    crowd_epoch = current.number;
+    foreach (crowd[index]) push_key(crowd[index], 256);
     foreach (burst[index]) begin
       push_key(burst[index], 256);
       push_idle(15);
     end
     drain_keys();
-    wait_marker(6);
+    wait_marker(crowd_epoch);
+    earlier = later;
     resolve_deferred();
-    earlier = counter_base;
+    later = counter_base;
     missing = 0;
     wrong = 0;
-    foreach (burst[index]) begin
-      if (!has_record(books[6], burst[index], 0)) missing++;
-      else if (record_count(books[6], burst[index], 0) != 256) wrong++;
+    foreach (burst[index]) crowd.push_back(burst[index]);
+    foreach (crowd[index]) begin
+      if (!has_record(books[crowd_epoch], crowd[index], 0)) missing++;
+      else if (record_count(books[crowd_epoch], crowd[index], 0) != 256) wrong++;
     end
-    $display("review: %0d of 40 single-key /16s missed, %0d insert requests dropped, %0d list losses counted", missing,
-             earlier[COUNT_REQUESTS_DROPPED] - later[COUNT_REQUESTS_DROPPED], earlier[COUNT_LIST_LOSSES] - later[COUNT_LIST_LOSSES]);
+    dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
+    lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
+    $display("review: epoch %0d, %0d adjacent and 40 spaced /16s, %0d missed, %0d report requests dropped, %0d list losses counted",
+             crowd_epoch, REQUEST_ENTRIES, missing, dropped, lost);
     if (wrong > 0) fail($sformatf("review: %0d single-key /16s reported with a count other than 256", wrong));
-    if (missing != earlier[COUNT_REQUESTS_DROPPED] - later[COUNT_REQUESTS_DROPPED] + earlier[COUNT_LIST_LOSSES] - later[COUNT_LIST_LOSSES]) begin
-      fail("review: missed /16s do not match the dropped requests and losses counted");
-    end
-    if (missing == 0) fail("review: no request found the insert queue full, the burst does not reach the specified depth");
-    wait_marker(7);
-    foreach (burst[index]) begin
-      if (!has_record(books[7], burst[index], 0)) fail($sformatf("review: spaced /16 %016h not reported", burst[index]));
-    end
+    if (dropped != 0) fail($sformatf("review: COUNTER[6] rose by %0d, although no request found the table full", dropped));
+    if (missing != lost) fail($sformatf("review: %0d /16s missed, %0d list losses counted", missing, lost));
     begin
       longint values [COUNTERS];
       check_counters(values);
@@ -2630,6 +2866,7 @@ module lachute_tb;
       if (wrong > 0) fail($sformatf("overflow: %0d heavy /%0d prefixes reported with a count other than 1024", wrong, 16 * (level + 1)));
       if (missing > lost + dropped) fail($sformatf("overflow: %0d heavy /%0d prefixes missing, more than the losses counted", missing, 16 * (level + 1)));
       if (missing == 0) fail($sformatf("overflow: all 150 heavy /%0d prefixes reported, the list holds at most 132", 16 * (level + 1)));
+      if (dropped != 0) fail($sformatf("overflow: COUNTER[6] rose by %0d for crossings 12 cycles apart", dropped));
     end
     begin
       longint values [COUNTERS];
@@ -2648,8 +2885,7 @@ module lachute_tb;
     longint values [COUNTERS];
     int epochs = 6;
 
-    // Four heavy chains, as many per level as the recent-request filter holds;
-    // flow_leaf repeats them with a 4:3:2:1 weighting
+    // Four heavy chains, which flow_leaf repeats with a 4:3:2:1 weighting
     forget_prefixes();
     for (int index = 0; index < 4; index++) begin
       void'(pick_chain(chain));
@@ -2679,11 +2915,123 @@ module lachute_tb;
     $display("FIGURE keys_per_free_cycle %0.4f", real'(keys) / real'(offered - offered_stalls));
   endtask
 
+  // late: twelve /64s that each ask for the list once, while eight listed
+  // /64s under the same /48 ask on every cycle
+  // A late /64 takes 199 units and, 30 cycles later, the one unit that
+  // brings it to the threshold, so that its second key is its only request.
+
+  localparam int STEADY_COUNT = 8;
+  localparam int LATE_COUNT = 12;
+  localparam int LATE_SPACING = 90;
+  localparam int LATE_OFFSET = 40;
+  localparam int LATE_GAP = 30;
+  localparam int LATE_THRESHOLD = 200;
+
+  task automatic run_late();
+    logic [63:0] chain [LEVELS];
+    logic [63:0] steady [STEADY_COUNT];
+    logic [63:0] late [LATE_COUNT];
+    logic [98:0] expected [$];
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+    longint lowest;
+    longint highest;
+    int turn;
+    int phase;
+    int missing;
+
+    forget_prefixes();
+    exact_mode = 1;
+    void'(pick_chain(chain));
+    foreach (steady[index]) steady[index] = pick_prefix(3, chain[2]);
+    foreach (late[index]) late[index] = pick_prefix(3, chain[2]);
+    log_keys = 1;
+    bring_up(make_settings(20000, 1, LATE_THRESHOLD));
+    take_snapshot(earlier);
+
+    // expand the /16, /32 and /48 of one key, one level per key
+    $display("late: /48 %016h expanded by three keys 70 cycles apart", chain[2]);
+    repeat (3) begin
+      push_key(chain[3], 1);
+      push_idle(69);
+    end
+
+    // list the steady /64s, then run them in turn, with a late /64 in place
+    // of a steady key twice in every 90 cycles
+    foreach (steady[index]) push_key(steady[index], 256);
+    turn = 0;
+    for (int slot = 0; slot < LATE_COUNT * LATE_SPACING; slot++) begin
+      phase = slot % LATE_SPACING;
+      if (phase == LATE_OFFSET) begin
+        push_key(late[slot / LATE_SPACING], LATE_THRESHOLD - 1);
+      end else if (phase == LATE_OFFSET + LATE_GAP) begin
+        push_key(late[slot / LATE_SPACING], 1);
+      end else begin
+        push_key(steady[slot % STEADY_COUNT], 1);
+        turn++;
+      end
+    end
+    drain_keys();
+    if (current.number != 0) fail("bench: late traffic ran past epoch 0");
+    $display("late: %0d steady keys and %0d late /64s done at cycle %0d of epoch 0", turn, LATE_COUNT,
+             cycle - current.start_cycle);
+    foreach (late[index]) begin
+      if (book_count(current, 3, late[index]) != LATE_THRESHOLD) fail("bench: a late /64 missed its count");
+    end
+
+    wait_marker(0);
+    take_snapshot(later);
+
+    // every late /64 at exactly the threshold, with no descendants
+    missing = 0;
+    foreach (late[index]) begin
+      count = record_count(books[0], late[index], 3);
+      if (count != LATE_THRESHOLD) begin
+        missing++;
+        fail($sformatf("late: /64 %016h, flagged only by its key at cycle %0d of epoch 0, %s", late[index],
+                       key_cycle(late[index], 1) - books[0].start_cycle,
+                       count < 0 ? "not reported" : $sformatf("reported with %0d units", count)));
+      end
+    end
+    $display("late: %0d of %0d late /64s reported with %0d units", LATE_COUNT - missing, LATE_COUNT, LATE_THRESHOLD);
+
+    // steady /64s with the units taken
+    lowest = COUNT_MAX;
+    highest = 0;
+    foreach (steady[index]) begin
+      count = book_count(books[0], 3, steady[index]);
+      if (count < lowest) lowest = count;
+      if (count > highest) highest = count;
+      if (record_count(books[0], steady[index], 3) != count) begin
+        fail($sformatf("late: steady /64 %016h reported with %0d units, %0d taken", steady[index],
+                       record_count(books[0], steady[index], 3), count));
+      end
+    end
+    $display("late: steady /64s reported with %0d to %0d units", lowest, highest);
+
+    // the whole epoch as the merge gives it, without help from the loss counters
+    expected_merge(books[0], expected);
+    if (compare_records("late epoch 0", expected, books[0].records)) begin
+      $display("late: epoch 0 delivered the %0d records of the merge", expected.size());
+    end
+    $display("late: COUNTER[3] rose by %0d and COUNTER[6] by %0d over epoch 0",
+             later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES],
+             later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED]);
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("late: a list loss was counted in epoch 0");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("late: a report request was dropped in epoch 0");
+    log_keys = 0;
+    exact_mode = 0;
+    check_counters(values);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "directed": start_watchdog(4.0e6);
       "saturation": start_watchdog(9.0e6);
       "resets": start_watchdog(4.0e6);
+      "collisions": start_watchdog(2.0e6);
       default: start_watchdog(6.0e5);
     endcase
     case (name)
@@ -2696,7 +3044,10 @@ module lachute_tb;
       "saturation": run_saturation();
       "ring": run_ring();
       "resets": run_resets();
-      "review": run_review();
+      "review": begin
+        run_review();
+        run_late();
+      end
       "tables": run_tables();
       "overflow": run_overflow();
       "workload": run_workload();

@@ -11,6 +11,7 @@ package lachute_tb_pkg;
   localparam int SPLIT_STALL_CYCLE = 12;
   localparam int SPLIT_WINDOW = 13;
   localparam int PAUSE_LIMIT = 2048;
+  localparam int REQUEST_ENTRIES = 16;
   localparam longint EPOCH_LENGTH_FLOOR = 4096;
   localparam int CORE_RESET_CLOCKS = 32;
   localparam int RING_RESET_CLOCKS = 3;
@@ -222,6 +223,20 @@ package lachute_tb_pkg;
           claim(level, value);
           return value;
         end
+      end
+      return '0;
+    endfunction
+
+    // A prefix under a parent whose list sets in both ways lie below `sets`,
+    // sharing no sketch entry and no table address
+    function logic [63:0] pick_list_crowd(int level, logic [63:0] parent, int sets);
+      logic [63:0] value;
+      for (int tries = 0; tries < 1000000; tries++) begin
+        value = candidate(level, parent);
+        if (value[63:48] == 0 || int'(list_hash(0, value)) >= sets || int'(list_hash(1, value)) >= sets) continue;
+        if (!free(level, value)) continue;
+        claim(level, value);
+        return value;
       end
       return '0;
     endfunction

@@ -151,10 +151,7 @@ foreach entry $over {
 
   # A wire that the largest driver leaves within 5% of the limit is split:
   # its loads over the target get a buffer halfway between the driver and
-  # their centre. In the second trial of run 021 the ECO's route left
-  # u_list/u_filter/net6181 at 323.0 ps (SS) behind a BUFx24. Sign-off's
-  # extraction gave the same figures as this session's in the first trial
-  # (scan_in_32_buffer/A 0.3423 ns in both).
+  # their centre.
   if {$driver ne "" && $after > 0.95 * $limit} {
     set slow {}
     set sum_x 0.0

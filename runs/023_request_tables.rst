@@ -1,0 +1,138 @@
+Request tables: synthesis and placement trials of the top
+=========================================================
+
+The recent-request filter (four prefixes a level) and the one-entry insert queue of each level were replaced by a
+request table per level, and the insert queue's level search was corrected to unsigned arithmetic. This record
+gives the trials that chose the table's size and structure. Each was built by ``make synth-top`` and
+``make place-top`` in the main checkout (top on 12 threads), on a slice built by ``make views-slice`` from the
+unchanged slice RTL. None of them was routed, and none is a release build.
+
+Signed level index
+------------------
+
+The queue searched for a waiting level with ``filled[2'(int'(start_level) + offset)]``. The size cast keeps the
+signedness of its operand, so the values 2 and 3 became -2 and -1, which select outside the vector. An Icarus run
+of the queue alone (``make queue-test`` at the commit of the fix) shows what a simulator that follows the
+standard does with it::
+
+   ERROR: request at level 2 never reached the head (head_valid 0, empty 1)
+   ERROR: round 0: level 2 reached the head 0 times
+   ERROR: round 0: level 3 reached the head 0 times
+   BENCH FAIL: insert queue, 13 errors
+
+With the index computed in two-bit unsigned arithmetic the same bench passes. Verilator and the Yosys netlist
+read the index as unsigned, so neither the sign-off bench nor equivalence had seen it. No other index in the RTL
+is computed in signed arithmetic and can leave its range. The request table keeps the corrected search, and
+``make requests-test`` runs it in Icarus.
+
+Trials
+------
+
+A table that holds every prefix of its level taken in the epoch, up to the list's capacity of 64, keeps every
+repeat out and drops a request only beyond that capacity. It was built first. Its mapped synthesis and the
+floorplan read::
+
+   lachute_request_table   49923 cells   7275.1 um2
+   standard cells 104650, flops 19430, clock gates 276
+   [INFO IFP-0103] Total instances area:             47030.290 um^2
+   [INFO IFP-0104] Effective utilization:                0.837
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   [INFO GPL-0042] Number of overflowed tiles: 79311 (45.11%)
+
+The spine's 17,600 um2 of free area would have to take about 15,000 um2 of cells before growth, so the table was
+cut to 16 entries used as a ring: the last 16 prefixes taken, those waiting and those served. The first ring had
+one clock gate for each entry, and its global placement stopped at the scan stitch, because the chains stay
+behind one clock gate each::
+
+   Error: global_place.tcl, 78 scan: 78 chains for 84 clock branches
+
+The entries now share one clock gate a level, enabled by the registered request, and the compare selects the
+entry that is written. That placement met its density, and its worst path ran from a table's read pointer
+through the 16-entry read multiplexer, the level multiplexer and the list hash into the insert engine's front
+register (-89.9 ps). The list sets are now hashed as the request is stored and kept with it, so the head reaches
+the front register without the hash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 12 12
+
+   * - Top, at placement (SS, placement parasitics)
+     - Mapped cells
+     - Instances placed
+     - Cell area (um2)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+   * - release 1.1 RTL (filter and queue)
+     - 60,994
+     - 65,838
+     - 8,440.0
+     - -26.6
+     - -14.5
+   * - 64-entry tables
+     - 104,650
+     - not placed
+     - 0.837 of the core at floorplan
+     -
+     -
+   * - 16-entry ring, a clock gate an entry
+     - 67,496
+     - stopped at scan
+     - 0.741 of the core at floorplan
+     -
+     -
+   * - 16-entry ring, a clock gate a level
+     - 73,684
+     - 78,832
+     - 10,143.9
+     - -89.9
+     - -55.0
+   * - the same, list sets stored with each prefix
+     - 78,023
+     - 82,784
+     - 10,719.8
+     - -82.3
+     - -13.5
+
+In the last trial the request table has no path among the worst. The worst path runs from the list port's read
+register through the merge engine's ancestor search to its target register (-82.3 ps), with the read register
+driving 18.6 fF at 180 ps of slew, a sizing that the later repair stages of the flow take up. The table takes
+24,038 mapped cells and 3,100 um2, and the top grows by 17,029 mapped cells and about 2,280 um2 of placed cells.
+
+Level order
+-----------
+
+The ring first served the waiting levels in strict turns. The list unit bench's burst (32 flows a level asking in
+turn) then listed only 117 of its 128 prefixes: each level was served at a fixed period, and the flows taken into
+the freed entries settled into a cycle of 20, so that 11 flows were never taken. The pseudo-random first level of
+the insert queue was put back, and the same burst is listed in 24 rounds of 32 cycles::
+
+   burst of 128 requests: 32 flows at four levels, one flow per cycle
+     all 128 listed after 24 rounds of 32 cycles (768 cycles), 749 requests dropped and counted
+
+Testbench
+---------
+
+The review run now ends with the case of a prefix whose only flagged key meets a busy queue: eight listed /64
+prefixes ask in turn on every cycle, and twelve more under the same /48 reach the threshold with one flagged key
+each. It is part of ``+test=review``, because the sign-off command allows twelve runs. On the RTL before the change
+the run fails, with all twelve late prefixes missing and the /16 cases of the review failing too::
+
+   review: 25 of 40 single-key /16s missed, 25 report requests dropped, 0 list losses counted
+   ERROR [33297000] review: 9 of the first 16 /16s missed, although the table had room
+   ERROR [63917000] late: /64 0dc56d99d4772bb8, flagged only by its key at cycle 797 of epoch 0, not reported
+
+and on the request tables it passes::
+
+   late: 12 of 12 late /64s reported with 200 units
+   late: COUNTER[3] rose by 0 and COUNTER[6] by 0 over epoch 0
+
+``+test=capacity`` passed on all of seeds 1 to 400, and every sign-off run passed on seeds 1 to 20. In a variant
+of the late case with 20 listed /64 prefixes asking in turn in place of eight, 6 of the 12 late prefixes were
+missed, each of them counted, because more listed prefixes keep asking than a table remembers. ``make list-test`` measured the longest
+pause with 132 candidates a level and the tables full at merge_start at 1,985 cycles.
+
+What was not run
+----------------
+
+No trial went past placement: the clock tree, routing, the timing ECO, the revised floorplan and sign-off of the
+new RTL are still to be built, so every layout and sign-off figure of the README is release 1.1's.

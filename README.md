@@ -24,6 +24,21 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 
 ## Status
 
+The RTL at the head of main is not yet laid out. Since release 1.1 it carries two corrections of the top, and the
+slices are unchanged:
+- The insert queue's level search was computed in signed arithmetic, so a simulator that follows the standard
+  never served /48 and /64 requests. It is now unsigned, and `make requests-test` runs the search in Icarus.
+- A heavy prefix whose flagged updates all met a full one-entry insert queue was never listed. Each level now has a
+  request table of 16 entries that is both the repeat filter and the queue (doc/plan.rst, Expansion tables and
+  list; findings 16 and 22 to 28 of doc/design_review.rst). A table that holds every prefix of an epoch up to the
+  list's capacity of 64 does not fit the top's outline (run 023), so a prefix can still be missed, and counted,
+  when 16 requests of its level wait.
+
+The new RTL passes the testbench (`make test`) and was synthesised and placed in trials (run 023, setup -82.3 ps
+at placement against -26.6 ps for release 1.1's RTL in the same flow). The clock tree, routing, the revised
+floorplan and sign-off of both revisions from a clean checkout are still to be done, so no build of the new RTL
+is signed off, and the layout and sign-off figures below are release 1.1's.
+
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
 lachute_slice (29 checks), lachute (30) and lachute_eco (31), exit status 0 for the project's checks
@@ -34,19 +49,18 @@ clock insertion in the Liberty models from flat timing, a scan description, a sl
 revision holds), stops and reruns the revision's route when the router meets a pin without access (DRT-1231),
 and sizes the clock feeds again on the routed wires in the timing ECO (the clock trim).
 
-The RTL is frozen.
-
-The table below gives release 1.1's figures (run 022, commit c24afac) unless another run is named.
+The table below gives release 1.1's figures (run 022, commit c24afac, the RTL before the request tables) unless
+another run is named.
 
 | Target | Goal | Base revision | Revised floorplan | Run, commit |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +89.9 ps, hold +1.4 ps (FF); top: every slack item passes (setup and hold, three corners, func and shift), +13.8 ps setup at SS, +5.7 ps hold at FF | every slack item passes with the revised budgets (key inputs 490 ps, report outputs 519 ps): +13.3 ps setup at SS, +5.6 ps hold at FF (func and shift), report_valid +47.1 ps | run 022 at c24afac |
-| Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,977 top and 6,788 a slice at synthesis | same netlist | run 022 |
+| Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,977 top and 6,788 a slice at synthesis; the new RTL's top 78,023 | same netlist | run 022; run 023 |
 | Outline | at most 57,195 um2 top, 6,651 um2 slice | 246.888 x 231.66 um (57,194 um2), slice 117.288 x 56.70 um (6,650 um2) | same | run 022; doc/plan.rst |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | same | run 022 |
 | Keys per free cycle, key rate | 1.0, at least 595 Mpps | 1.0000; 0.8304 keys per cycle at 943 ps, 881 Mpps | same RTL | run 022 |
 | Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 137,723 keys of six runs | same RTL | `make bench-latency` in CI at c24afac |
-| Epoch-end pause | at most 2,048 cycles | 1,411 in the testbench (+test=pause); 1,980 in the saturation bench's full-list case; about 1,991 worst case with 132 candidates a level | same RTL | CI at c24afac; doc/plan.rst |
+| Epoch-end pause | at most 2,048 cycles | new RTL: 1,435 in the testbench (+test=pause); 1,985 in `make list-test` with 132 candidates a level and the request tables full; about 1,992 worst case | same RTL | `make test` on the new RTL; doc/plan.rst |
 | Slice utilisation | 52% to 54% | 53.19% routed | same slices (compared equal) | `make slice-utilisation`, run 022 |
 | SLVT share | at most 25% of cells | slice 0.26%; top 17.43%, 11.33% with the slices | top 17.40%, 11.33% with the slices | `make vt-share` (on the revision with TOP_ODB=build/lachute_eco/6_final.odb), run 022 |
 | Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 326.4 to 404.8 ps at SS; skew 78.4 ps SS, 82.6 ps TT, 84.1 ps FF; slice clock pins 7.4, 4.2, 3.2 ps apart (10 ps); ring_clk skew 42.4, 31.4, 24.9 ps | 324.4 to 405.1 ps at SS; skew 80.7 ps SS, 84.7 ps TT, 85.3 ps FF; slice clock pins 5.8, 2.5, 1.5 ps apart; ring_clk skew 42.4, 31.4, 24.9 ps | `make flat-timing`, `make eco-flat-timing`, run 022 |
@@ -57,8 +71,8 @@ The table below gives release 1.1's figures (run 022, commit c24afac) unless ano
 | Netlist against RTL (rtl), equivalence | every register and macro input matched | rtl and equiv pass | rtl and equiv pass; frozen check passes | run 022 |
 | Spare cells | a cluster within the stated distance of every register, ties on every input, no load while unused | top 754 cells in 29 clusters, farthest register 41.5 um (50 um); slice 130 cells in 10 clusters, 21.9 um (28 um) | the base's spares at the same places | `make spares`, `make eco-checks`, run 022 |
 | Scan | every chain flushes | 96 chains, 12,793 flops; slice 4 chains of 154 | 96 chains, 12,793 flops, in the base's order | `make scan-flush`, `make scan-flush-eco`, run 022 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20 (85%); slice 27 of 30 (90%), 18 of 20 | same RTL | run 022 (`--release`) |
-| Coverage | 90% lines and branches | slice 98.6% lines, 97.9% branches; top 99.3% lines, 98.2% branches (release run; 99.4% and 98.6% in `make test` at c24afac) | same RTL | run 022 (`--release`) |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 17 of 20 (85%); slice 27 of 30 (90%), 18 of 20; the same counts on the new RTL's draw | same RTL | run 022 (`--release`); `make test` on the new RTL |
+| Coverage | 90% lines and branches | slice 98.6% lines, 97.9% branches; top 99.3% lines, 98.2% branches (release run); new RTL top 98.8% lines, 98.5% branches | same RTL | run 022 (`--release`); `make test` on the new RTL |
 | Touched instances, clock arrivals (ECO) | at most 4%, within 5 ps | | 428 of 69,376 (0.62%); largest arrival change 3.01 ps SS, 2.20 ps FF | `make eco-checks`, run 022 |
 
 Figures on paths through a bank or a table or list macro rest on their typical-only views with a 10% derate,
@@ -82,7 +96,7 @@ README, the integration guide, the design review table and the layout pictures.
 ## What is closed and what is open
 
 Closed:
-- Full-size RTL of both levels, frozen; the reference model with its checks; the specification, the interface
+- Full-size RTL of both levels (the top's request tables after release 1.1); the reference model with its checks; the specification, the interface
   description, the design review table with its implementation findings, and the integration guide.
 - The testbench: all runs pass at both levels, with the held-pins and row-paths cases that bring mutants above
   the bar at both levels, the key-to-write latency bench (7 cycles) and the slice mutants' equivalence proofs.
@@ -115,6 +129,18 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
+- The new RTL (request tables and the unsigned level search) is not laid out: the clock tree, routing, the timing
+  ECO, the revised floorplan, sign-off of both revisions from a clean checkout and the hand-off views are still
+  to be built. Its placement trial missed setup by 82.3 ps on a list-engine path (run 023).
+- A request table keeps the last 16 prefixes of its level, so when more than 16 listed prefixes of a level keep
+  asking in turn, or more than 16 new ones arrive in a burst, a prefix that asks only then can be missed; each such
+  request is counted in COUNTER[6]. With 20 listed /64 prefixes in place of the 8 of the late case in `+test=review`,
+  6 of the 12 late prefixes were missed (a variant of that case, not in the bench). The 64-entry table that would close
+  this does not fit the outline (run 023).
+- COUNTER[6] leaves its backlog one drop per cycle; with drops from several levels in many cycles the backlog of
+  65,535 can fill and later drops are not counted (doc/design_review.rst finding 28).
+- Requests still waiting 44 cycles after merge_start are dropped and counted, so that the pause stays within its
+  limit; `+test=pause` drops 37 at that limit.
 - The FF flat skew of the base (84.1 ps in run 022) leaves 5.9 ps to the base's limit. Its earliest sinks are
   behind a stash gate that the trim feeds through an R buffer, which runs ahead of the tree's L buffers at FF;
   the trim keeps R buffers for gates and memories (only the slices take L buffers alone).
@@ -154,7 +180,7 @@ it needs beyond those.
 
     make test
 
-This runs the reference model's checks, the list unit bench (`make list-test`), `signoff run --only
+This runs the reference model's checks, the list unit bench (`make list-test`), the request table bench in Icarus (`make requests-test`), `signoff run --only
 lock,design,bench,mutants,coverage` for both levels, the saturation bench (`make bench-saturation`), the slice
 flow through placement with its constraint, macro and supply checks, the floorplan and scan check (and its
 failure on a damaged copy), `signoff run --early` on the placed slice and on the top's netlist, the key-to-write
