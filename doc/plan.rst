@@ -1200,7 +1200,7 @@ fills before any key. The other survivors are listed below.
 
 The key-to-write latency (at most 11 cycles, planned 7) is measured by ``make bench-latency``, which wraps the
 sign-off bench and pairs each accepted key with the next update strobe of the /16 slice's row 0, leaving sweep
-and clear writes out. It was 7 cycles for every one of 137,723 keys over the directed, collisions, splits,
+and clear writes out. It was 7 cycles for every one of 676,473 keys over the directed, collisions, splits,
 resets, review and workload runs. ``make bench-latency-damaged`` lowers the limit to 6 and fails on the first key.
 
 Coverage of the present RTL reaches 98.8% of lines and 98.5% of branches at the top from the sign-off bench

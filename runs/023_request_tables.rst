@@ -131,8 +131,22 @@ of the late case with 20 listed /64 prefixes asking in turn in place of eight, 6
 missed, each of them counted, because more listed prefixes keep asking than a table remembers. ``make list-test`` measured the longest
 pause with 132 candidates a level and the tables full at merge_start at 1,985 cycles.
 
+Clock tree and global route
+---------------------------
+
+The last trial was carried on by ``make final-top`` in the same build folder (12 threads). The flow's own
+summaries, with its estimated parasitics, read::
+
+   timing: stage 4_cts, setup_wns_ps 19.6, setup_tns_ps 0.0, hold_wns_ps 4.5, instances 86076, cell_area_um2 11359.2
+   timing: stage 5_1_grt, setup_wns_ps 23.4, setup_tns_ps 0.0, hold_wns_ps 9.3, instances 86833, cell_area_um2 11432.5
+
+and global routing ended with no overflow (30.6% of the routing resource used, 755,484 um of wire). The
+repairs after placement took up the placement's -82.3 ps, as they did for release 1.1's RTL. The clock
+balancing put the list macros' feeds at 396.2 and 399.7 ps against a target of 389.4 ps at SS.
+
 What was not run
 ----------------
 
-No trial went past placement: the clock tree, routing, the timing ECO, the revised floorplan and sign-off of the
-new RTL are still to be built, so every layout and sign-off figure of the README is release 1.1's.
+Detailed routing of the trial had not ended when this record was written, and neither the timing ECO, the
+revised floorplan nor sign-off was run on the new RTL. Every layout and sign-off figure of the README is
+release 1.1's until the new RTL is built from a clean checkout.

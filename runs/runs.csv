@@ -69,3 +69,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 68,lachute,global placement: 16-entry ring with a clock gate an entry (stopped at the scan stitch: 78 chains for 84 clock branches),not placed,not placed,not placed,not routed,not routed,not placed,023_request_tables.rst
 69,lachute,placed: 16-entry ring with a clock gate a level,-89.9,-55031.2,-0.3,not routed,not routed,10143.9,023_request_tables.rst
 70,lachute,placed: 16-entry ring with the list sets stored with each prefix,-82.3,-13540.1,-0.3,not routed,not routed,10719.8,023_request_tables.rst
+71,lachute,clock tree: trial on run 070's placement (make final-top),19.6,0.0,4.5,not routed,not routed,11359.2,023_request_tables.rst
+72,lachute,global route with the project's repair: trial on run 070's placement,23.4,0.0,9.3,0,not routed,11432.5,023_request_tables.rst

@@ -34,10 +34,11 @@ slices are unchanged:
   list's capacity of 64 does not fit the top's outline (run 023), so a prefix can still be missed, and counted,
   when 16 requests of its level wait.
 
-The new RTL passes the testbench (`make test`) and was synthesised and placed in trials (run 023, setup -82.3 ps
-at placement against -26.6 ps for release 1.1's RTL in the same flow). The clock tree, routing, the revised
-floorplan and sign-off of both revisions from a clean checkout are still to be done, so no build of the new RTL
-is signed off, and the layout and sign-off figures below are release 1.1's.
+The new RTL passes the testbench (`make test`) and was synthesised, placed and globally routed in trials (run 023:
+setup -82.3 ps at placement against -26.6 ps for release 1.1's RTL in the same flow, then +19.6 ps after the clock
+tree and +23.4 ps at global route with no overflow, hold +9.3 ps, on the flow's estimates). Detailed routing, the
+timing ECO, the revised floorplan and sign-off of both revisions from a clean checkout are still to be done, so no
+build of the new RTL is signed off, and the layout and sign-off figures below are release 1.1's.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -59,7 +60,7 @@ another run is named.
 | Outline | at most 57,195 um2 top, 6,651 um2 slice | 246.888 x 231.66 um (57,194 um2), slice 117.288 x 56.70 um (6,650 um2) | same | run 022; doc/plan.rst |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine) | same | run 022 |
 | Keys per free cycle, key rate | 1.0, at least 595 Mpps | 1.0000; 0.8304 keys per cycle at 943 ps, 881 Mpps | same RTL | run 022 |
-| Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 137,723 keys of six runs | same RTL | `make bench-latency` in CI at c24afac |
+| Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 676,473 keys of six runs on the new RTL (137,723 at c24afac) | same RTL | `make bench-latency` |
 | Epoch-end pause | at most 2,048 cycles | new RTL: 1,435 in the testbench (+test=pause); 1,985 in `make list-test` with 132 candidates a level and the request tables full; about 1,992 worst case | same RTL | `make test` on the new RTL; doc/plan.rst |
 | Slice utilisation | 52% to 54% | 53.19% routed | same slices (compared equal) | `make slice-utilisation`, run 022 |
 | SLVT share | at most 25% of cells | slice 0.26%; top 17.43%, 11.33% with the slices | top 17.40%, 11.33% with the slices | `make vt-share` (on the revision with TOP_ODB=build/lachute_eco/6_final.odb), run 022 |
@@ -129,9 +130,9 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The new RTL (request tables and the unsigned level search) is not laid out: the clock tree, routing, the timing
-  ECO, the revised floorplan, sign-off of both revisions from a clean checkout and the hand-off views are still
-  to be built. Its placement trial missed setup by 82.3 ps on a list-engine path (run 023).
+- The new RTL (request tables and the unsigned level search) is not laid out past global route: detailed routing,
+  the timing ECO, the revised floorplan, sign-off of both revisions from a clean checkout and the hand-off views
+  are still to be built (run 023 has the trials).
 - A request table keeps the last 16 prefixes of its level, so when more than 16 listed prefixes of a level keep
   asking in turn, or more than 16 new ones arrive in a burst, a prefix that asks only then can be missed; each such
   request is counted in COUNTER[6]. With 20 listed /64 prefixes in place of the 8 of the late case in `+test=review`,
