@@ -144,9 +144,16 @@ and global routing ended with no overflow (30.6% of the routing resource used, 7
 repairs after placement took up the placement's -82.3 ps, as they did for release 1.1's RTL. The clock
 balancing put the list macros' feeds at 396.2 and 399.7 ps against a target of 389.4 ps at SS.
 
+Detailed routing ended clean in 1 h 8 min 37 s on 12 threads, from 13,667 violations after the first pass, with
+a peak of 28.4 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 10:01:44, elapsed time = 01:08:37, memory = 24139.96 (MB), peak = 28447.79 (MB)
+   Design area 44560 um^2 79% utilization.
+
 What was not run
 ----------------
 
-Detailed routing of the trial had not ended when this record was written, and neither the timing ECO, the
-revised floorplan nor sign-off was run on the new RTL. Every layout and sign-off figure of the README is
+The timing ECO on the routed database had started, but not ended, when this record was written, so the routed
+trial has no extracted timing. Neither the revised floorplan nor sign-off was run on the new RTL. Every layout and sign-off figure of the README is
 release 1.1's until the new RTL is built from a clean checkout.

@@ -71,3 +71,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 70,lachute,placed: 16-entry ring with the list sets stored with each prefix,-82.3,-13540.1,-0.3,not routed,not routed,10719.8,023_request_tables.rst
 71,lachute,clock tree: trial on run 070's placement (make final-top),19.6,0.0,4.5,not routed,not routed,11359.2,023_request_tables.rst
 72,lachute,global route with the project's repair: trial on run 070's placement,23.4,0.0,9.3,0,not routed,11432.5,023_request_tables.rst
+73,lachute,detailed route: trial on run 070's placement (timing ECO not ended; no extracted timing),not extracted,not extracted,not extracted,0,0,not extracted,023_request_tables.rst

@@ -36,9 +36,10 @@ slices are unchanged:
 
 The new RTL passes the testbench (`make test`) and was synthesised, placed and globally routed in trials (run 023:
 setup -82.3 ps at placement against -26.6 ps for release 1.1's RTL in the same flow, then +19.6 ps after the clock
-tree and +23.4 ps at global route with no overflow, hold +9.3 ps, on the flow's estimates). Detailed routing, the
-timing ECO, the revised floorplan and sign-off of both revisions from a clean checkout are still to be done, so no
-build of the new RTL is signed off, and the layout and sign-off figures below are release 1.1's.
+tree and +23.4 ps at global route with no overflow, hold +9.3 ps, on the flow's estimates; detailed routing then
+ended with 0 violations). The timing ECO, the revised floorplan and sign-off of both revisions from a clean
+checkout are still to be done, so no build of the new RTL is signed off, and the layout and sign-off figures below
+are release 1.1's.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -130,9 +131,9 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The new RTL (request tables and the unsigned level search) is not laid out past global route: detailed routing,
-  the timing ECO, the revised floorplan, sign-off of both revisions from a clean checkout and the hand-off views
-  are still to be built (run 023 has the trials).
+- The new RTL (request tables and the unsigned level search) is laid out only in a trial that ended at detailed
+  routing (0 violations, no extracted timing): the timing ECO, the revised floorplan, sign-off of both revisions
+  from a clean checkout and the hand-off views are still to be built (run 023).
 - A request table keeps the last 16 prefixes of its level, so when more than 16 listed prefixes of a level keep
   asking in turn, or more than 16 new ones arrive in a burst, a prefix that asks only then can be missed; each such
   request is counted in COUNTER[6]. With 20 listed /64 prefixes in place of the 8 of the late case in `+test=review`,
