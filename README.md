@@ -24,7 +24,7 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 
 ## Status
 
-The RTL at the head of main is not yet laid out. Since release 1.1 it carries two corrections of the top, and the
+The RTL at the head of main is not yet signed off. Since release 1.1 it carries two corrections of the top, and the
 slices are unchanged:
 - The insert queue's level search was computed in signed arithmetic, so a simulator that follows the standard
   never served /48 and /64 requests. It is now unsigned, and `make requests-test` runs the search in Icarus.
@@ -34,10 +34,10 @@ slices are unchanged:
   list's capacity of 64 does not fit the top's outline (run 023), so a prefix can still be missed, and counted,
   when 16 requests of its level wait.
 
-The new RTL passes the testbench (`make test`) and was synthesised, placed and globally routed in trials (run 023:
-setup -82.3 ps at placement against -26.6 ps for release 1.1's RTL in the same flow, then +19.6 ps after the clock
-tree and +23.4 ps at global route with no overflow, hold +9.3 ps, on the flow's estimates; detailed routing then
-ended with 0 violations). The timing ECO, the revised floorplan and sign-off of both revisions from a clean
+The new RTL (commit f8f87c5) passes the testbench (`make test`) and was synthesised, placed and routed in trials
+(run 023: setup -82.3 ps at placement against -26.6 ps for release 1.1's RTL in the same flow, then +19.6 ps
+after the clock tree and +23.4 ps at global route with no overflow, hold +9.3 ps, on the flow's estimates;
+detailed routing then ended with 0 violations). The timing ECO, the revised floorplan and sign-off of both revisions from a clean
 checkout are still to be done, so no build of the new RTL is signed off, and the layout and sign-off figures below
 are release 1.1's.
 
