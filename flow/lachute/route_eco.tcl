@@ -156,7 +156,13 @@ utl::info FLW 980 "eco: $port_inserted input port wires buffered, $port_resized 
 # evenly along the route: from the pin to its exit, across to the load's
 # column, then to the load. With the chains into the spine's own flops moved
 # as well (35 chains), their new legs crowded the row above the south slices
-# and the incremental global route stopped with GRT-0232.
+# and the incremental global route stopped with GRT-0232, so a chain into a
+# spine flop is set along its route only where its path misses the setup
+# margin at SS. The setup repair below leaves the scan inputs out, so nothing
+# else mends them: in run 024 the chain from scan_in[23] to a key path flop
+# ran through seven buffers over about 400 um, three of them hold buffers
+# that the repairs before routing had set far apart, and missed setup by
+# 29.4 ps.
 proc eco_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -167,6 +173,11 @@ proc eco_point {iterm} {
 proc eco_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
+proc eco_setup_slack {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+set setup_margin 10
 set straightened {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in\[*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
@@ -196,7 +207,9 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  if {$sink eq "" || $chain eq "" || [[[$sink getInst] getMaster] getName] ne "lachute_slice"} continue
+  if {$sink eq "" || $chain eq ""} continue
+  if {[[[$sink getInst] getMaster] getName] ne "lachute_slice" && \
+        [eco_setup_slack [get_pins [$sink getName]]] >= $setup_margin} continue
   set length 0
   set previous $pin
   foreach inst $chain {
@@ -248,7 +261,6 @@ foreach bterm [$block getBTerms] {
 # repair is held to the worst 5% of the misses and 100 moves.
 set scan_inputs [get_ports {scan_in[*]}]
 set_false_path -setup -from $scan_inputs
-set setup_margin 10
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 5 -max_iterations 100 \
               -sequence "unbuffer,vt_swap,sizeup,swap" -verbose} message]} {
   if {![string match *RSZ-0074* $message]} {
