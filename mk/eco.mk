@@ -43,8 +43,9 @@ $(ECO)/stamps/eco.hash: $(ECO_BASE_DONE) FORCE
 eco-revision: $(ECO)/eco.done
 
 # A route that stops on DRT-1231 lists the nets of the pins without access
-# in ECO_UNREACHED, and the stage then runs once more, removing their wires
-# before the router reads the design.
+# in ECO_UNREACHED, and the stage then runs again, removing their wires
+# before the router reads the design, while the list grows (route_retry in
+# the Makefile).
 ECO_UNREACHED := $(ECO)/reports/asap7/lachute/base/eco_revision_drc_unreached.txt
 eco_revision_run = $(call orfs_eco,run RUN_SCRIPT=$(CURDIR)/flow/lachute/eco_revision.tcl \
 	RUN_LOG_NAME_STEM=eco_revision ECO_REPEATER=$(ECO_REPEATER) ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) \
@@ -59,9 +60,7 @@ $(ECO)/eco.done: $(ECO)/stamps/eco.hash
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/eco_base.odb
 	cp $(ECO_BASE_SYNTH) $(ECO)/1_synth.v
 	cp constraints/lachute_eco.func.sdc $(ECO_RESULTS)/eco_revision.sdc
-	rm -f $(ECO_UNREACHED)
-	$(eco_revision_run) || { test -s $(ECO_UNREACHED) && \
-		echo "eco: the route stopped on DRT-1231, running the stage again" && $(eco_revision_run); }
+	$(call route_retry,$(eco_revision_run),$(ECO_UNREACHED),the revision's route)
 	$(call orfs_eco,do-gds)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO)/
 	touch $@

@@ -40,8 +40,8 @@ $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 # reads a copy of it, so that it can run again, and writes 5_route.odb, which
 # the final stage reads. A last session sizes up the drivers of nets that the
 # ECO's own route left near the slew limit, on its extraction.
-# A slew pass whose route stops on DRT-1231 runs once more, as the revision
-# does (mk/eco.mk).
+# A slew pass whose route stops on DRT-1231 runs again while its list of
+# unreached nets grows (route_retry in the Makefile), as the revision does.
 SLEW_UNREACHED := $(TOP_REPORTS)/route_slew_drc_unreached.txt
 slew_run = $(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_slew.tcl RUN_LOG_NAME_STEM=route_slew)
 
@@ -50,9 +50,7 @@ $(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route.done
 		ECO_EXTRACT_ONLY=1 RUN_LOG_NAME_STEM=route_eco_extract)
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		RUN_LOG_NAME_STEM=route_eco)
-	rm -f $(SLEW_UNREACHED)
-	$(slew_run) || { test -s $(SLEW_UNREACHED) && \
-		echo "eco: the slew pass's route stopped on DRT-1231, running it again" && $(slew_run); }
+	$(call route_retry,$(slew_run),$(SLEW_UNREACHED),the slew pass's route)
 	touch $@
 
 $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done
