@@ -348,6 +348,42 @@ foreach load [net_loads $ready_inner] {
   utl::info FLW 988 [format "eco: %s (%s) drove %d loads, now %d bands of about %d" [$gate getName] \
     [[$gate getMaster] getName] [llength $fanout] $bands [expr {[llength $fanout] / $bands}]]
 }
+
+# keep the report_valid register to its port path
+# The register (an SDFHx1, whose QN is weak) drives its port path's inverter
+# and the report streamer's enable gates, which report_ready feeds too. The
+# setup repair below sees only the paths from report_ready, and on the
+# request-table base of run 024 it cloned three of those gates onto the
+# register's net: 7 loads and 18.6 fF, 236 ps of slew and 159 ps from the
+# clock, and report_valid missed its budget by 55.2 ps at SS after the route.
+# Every load of the register but the port path's inverter now hangs on a
+# buffer beside the register, so the repair's clones load that buffer.
+set valid_inverter [[net_driver [lindex [dict get $chains report_valid] 1]] getInst]
+lassign [buffer_pins $valid_inverter] valid_input valid_output
+set valid_net [$valid_input getNet]
+set valid_loads {}
+set valid_others {}
+foreach load [net_loads $valid_net] {
+  if {[$load getInst] ne $valid_inverter} {
+    lappend valid_loads $load
+    lappend valid_others [get_full_name [get_pins [$load getName]]]
+  }
+}
+if {$valid_others ne ""} {
+  lassign [iterm_point [net_driver $valid_net]] valid_x valid_y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $valid_others -location [list $valid_x $valid_y] \
+    -buffer_name eco_valid_buffer -net_name eco_valid_net
+  # insert_buffer may number the names that it is given, so the buffer is
+  # found as the new driver of the loads that it took
+  set valid_buffer_net [[lindex $valid_loads 0] getNet]
+  set valid_buffer [[net_driver $valid_buffer_net] getInst]
+  if {$valid_buffer_net eq $valid_net || [[$valid_buffer getMaster] getName] ne "BUFx4f_ASAP7_75t_R"} {
+    error "eco: no buffer in front of report_valid's register loads"
+  }
+  lappend added $valid_buffer
+  lappend touched_nets $valid_net $valid_buffer_net
+  utl::info FLW 998 "eco: [$valid_inverter getName] keeps report_valid's register, [llength $valid_others] loads moved behind [$valid_buffer getName]"
+}
 global_connect
 
 # legalise the new cells alone
