@@ -406,8 +406,11 @@ finding names the run that covers its fix, or says that it is open.
        SDFHx1 now drives 14.8 fF and takes 140.5 ps from its clock. The report_valid output's slack in the
        revision fell from +69.6 to +18.3 ps in the stage's own timing on run 015's base (run 017); in the
        release build it is +38.1 ps in the stage's own timing and +45.7 ps in the sign-off run.
-     - Open: it meets its budget. A buffer in front of the copies' second inputs was not tried.
-     - runs 017 and 018, slack
+     - Open. On the request-table base (run 024) the setup repair's clones of the enable gates loaded the
+       register to 18.6 fF, 236 ps of slew and 159 ps from its clock, and report_valid missed by 55.2 ps after
+       the route. Every load but the port path's inverter now goes behind a BUFx4f beside the register, ahead of
+       the repair: +55.3 ps on the placement estimate after the repair; not yet routed or signed off.
+     - runs 017, 018 and 024, slack
    * - I24
      - Neither level carried a spare cell, so any fix after the base layers are frozen would need new base
        layers.

@@ -151,9 +151,60 @@ a peak of 28.4 GB::
    [INFO DRT-0267] cpu time = 10:01:44, elapsed time = 01:08:37, memory = 24139.96 (MB), peak = 28447.79 (MB)
    Design area 44560 um^2 79% utilization.
 
-What was not run
-----------------
+Timing ECO
+----------
 
-The timing ECO on the routed database had started, but not ended, when this record was written, so the routed
-trial has no extracted timing. Neither the revised floorplan nor sign-off was run on the new RTL. Every layout and sign-off figure of the README is
-release 1.1's until the new RTL is built from a clean checkout.
+``make eco-top final-top`` carried the same build on (12 threads). The first ECO, at commit ea41c97, read the
+routed database at -29.4 ps of setup at SS; the clock trim took it to -37.1 ps on two endpoints, and its setup
+repair reported no violation and changed nothing::
+
+   [INFO FLW-0960] eco: routed, slow setup WNS -29.4 ps, TNS -29.4 ps, 1 endpoints
+   [INFO FLW-0960] eco: clock trimmed, slow setup WNS -37.1 ps, TNS -42.3 ps, 2 endpoints
+   [INFO RSZ-0098] No setup violations found
+   [INFO FLW-0960] eco: setup repaired, slow setup WNS -37.1 ps, TNS -42.3 ps, 2 endpoints
+
+Both misses were scan input paths in functional mode, which the repair leaves out: scan_in[23] and scan_in[29] to
+the SI pins of two split stage flops of the key path. A timing session on the routed database showed the first
+running from the pin through two port buffers and five buffers that the hold repairs before routing had set far
+apart (one BUFx2 at (121.6, 26.7) um driving 24.5 fF to the next at (50.9, 60.5) um), about 400 um of wire for a
+route of 93 um, with 196 ps of hold slack at FF. The ECO was stopped during its route. The straightening of scan
+input chains, which served only chains into slices, now also takes a chain into a spine flop whose path misses
+the setup margin at SS (commit f3f9eac). The ECO run again::
+
+   [INFO FLW-0987] eco: scan_in[23] chain of 7 buffers to u_keypath/u_split/stage_key\[3\]\[29\]$_DFF_P_/SI set along its route, 405 um to 93 um
+   [INFO FLW-0987] eco: scan_in[29] chain of 7 buffers to u_keypath/u_split/address10\[10\]$_DFF_P_/SI set along its route, 422 um to 129 um
+   [INFO FLW-0962] eco: 74 cells added, 51 resized, 0 removed, 243 nets to reroute
+   [INFO FLW-0968] eco: 0 routing violations
+   [INFO FLW-0969] eco: 4759 s to the routed result
+   [INFO FLW-0960] eco: after ECO, slow setup WNS 3.4 ps, TNS 0.0 ps, 0 endpoints
+   [INFO FLW-0960] eco: after ECO, fast hold WNS 6.0 ps, TNS 0.0 ps, 0 endpoints
+
+The worst setup path after the ECO ends at the merge engine's search target (u_list/u_engine/u_merge/search_target[1],
++3.4 ps); the next endpoints have 28 ps and more. The ECO's route ran beside a clean-checkout build on 12 more
+threads, which is why it took 79 minutes.
+
+The slew pass then read the ECO's extraction and found 36 nets with a pin over 90% of the slew limit (288.0 ps),
+most of them a string of placement buffers (place9726 to place9792, up to 415.9 ps) and the scan ports::
+
+   [INFO FLW-0990] eco: 36 nets with a pin over 288.0 ps
+   [INFO FLW-0962] eco: 6 cells added, 32 resized, 0 removed, 74 nets to reroute
+
+Its route stopped on DRT-1231 at a request table flop's D pin (net u_list/u_requests/_05900_), and the one rerun
+that make allowed, with that net's wires removed, stopped on a stash flop's SI pin (net
+u_list/u_engine/u_stash/_1247_). The list of unreached nets already accumulates across runs, so a third run,
+started by hand with make's own command, removed the wires of both and routed clean::
+
+   [INFO FLW-0989] eco: wires of 2 of 2 nets listed in .../route_slew_drc_unreached.txt removed
+   [INFO FLW-0968] eco: 0 routing violations
+   [INFO FLW-0976] eco: slow corner, setup 2.7 ps, hold 24.7 ps
+   [INFO FLW-0976] eco: fast corner, setup 239.3 ps, hold 5.8 ps
+
+No pin was over the slew or capacitance limit in that session's report. The recipe now reruns the slew pass and
+the revision's route while the list grows, up to three more times (commit c8273eb). The worst setup endpoint is
+still the merge engine's search target (+2.7 ps).
+
+What was not run here
+---------------------
+
+Final, the revised floorplan and sign-off of this build are in runs record *Request tables: sign-off in the main
+build*. None of this record's builds is a release.

@@ -72,3 +72,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 71,lachute,clock tree: trial on run 070's placement (make final-top),19.6,0.0,4.5,not routed,not routed,11359.2,023_request_tables.rst
 72,lachute,global route with the project's repair: trial on run 070's placement,23.4,0.0,9.3,0,not routed,11432.5,023_request_tables.rst
 73,lachute,detailed route: trial on run 070's placement (timing ECO not ended; no extracted timing),not extracted,not extracted,not extracted,0,0,not extracted,023_request_tables.rst
+74,lachute,timing ECO at ea41c97 on run 073's route: after the clock trim (setup repair found nothing; stopped in its route),-37.1,-42.3,3.9,0,not routed,not measured,023_request_tables.rst
+75,lachute,timing ECO with the scan input chains into spine flops set along their routes (after its route),3.4,0.0,6.0,0,0,not measured,023_request_tables.rst
+76,lachute,slew pass of run 075 (third run after DRT-1231 on two pins),2.7,0.0,5.8,0,0,not measured,023_request_tables.rst
+77,lachute_eco,revised floorplan at c8273eb on run 076's base (report_valid missed; stage's own timing),-55.2,not recorded,6.0,0,0,not measured,024_request_tables_signoff.rst

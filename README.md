@@ -8,11 +8,11 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 022, the release 1.1 build: slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
+![routed top of run 024, the request-table base in the main build: slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
 
-The revised floorplan of run 022, with the report pins on the east edge, is doc/images/lachute_eco_routed.png.
-The slice pictures and the top's placed picture, drawn again from run 022's build by `make images`, came out
-byte for byte equal to those of run 020.
+The routed and placed top pictures are of run 024's base (the request-table RTL, main build). The revised
+floorplan's picture, doc/images/lachute_eco_routed.png, and the slice pictures are still those of run 022
+(release 1.1); the slice has not changed since.
 
 Two revisions are handed to chip integration. The base revision has the report bus on the north edge. The
 revised floorplan moves it to the east edge and raises the key input delay to 490 ps and the report output
@@ -24,8 +24,7 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 
 ## Status
 
-The RTL at the head of main is not yet signed off. Since release 1.1 it carries two corrections of the top, and the
-slices are unchanged:
+The RTL at the head of main is not signed off in either revision, and it is not a release. Since release 1.1 it carries two corrections of the top, and the slices are unchanged:
 - The insert queue's level search was computed in signed arithmetic, so a simulator that follows the standard
   never served /48 and /64 requests. It is now unsigned, and `make requests-test` runs the search in Icarus.
 - A heavy prefix whose flagged updates all met a full one-entry insert queue was never listed. Each level now has a
@@ -34,22 +33,31 @@ slices are unchanged:
   list's capacity of 64 does not fit the top's outline (run 023), so a prefix can still be missed, and counted,
   when 16 requests of its level wait.
 
-The new RTL (commit f8f87c5) passes the testbench (`make test`) and was synthesised, placed and routed in trials
-(run 023: setup -82.3 ps at placement against -26.6 ps for release 1.1's RTL in the same flow, then +19.6 ps
-after the clock tree and +23.4 ps at global route with no overflow, hold +9.3 ps, on the flow's estimates;
-detailed routing then ended with 0 violations). The timing ECO, the revised floorplan and sign-off of both revisions from a clean
-checkout are still to be done, so no build of the new RTL is signed off, and the layout and sign-off figures below
-are release 1.1's.
+Run 024 (runs/024_request_tables_signoff.rst) carried the new RTL (commit f8f87c5), with the timing ECO's
+straightened scan input chains (f3f9eac) and the DRT-1231 reruns (c8273eb), through the timing ECO and final,
+in the main checkout's build folder over several make invocations. The slice gave SIGNOFF PASS (29 checks, the
+same figures as the clean checkout's run below). The base top is not signed off: its whole run (`signoff run
+signoff/lachute.toml --record -j 8`) failed the clocks check, on five clock pins of one stash entry's gated branch
+(u_list/u_engine/u_stash/g_level[2].g_entry[0]) at 61.2 ps of slew at TT against 60 ps, in both modes. Its
+slack, electrical, equiv, lvs, drc, routing, ir, power, bench, coverage, gatesim, crossings and the other checks
+that had reported when this was written passed. The ECO's own timing gave +2.7 ps of setup at SS and +5.8 ps of
+hold at FF, and the project's checks passed on the base: flat skew 81.8, 81.6 and 81.4 ps at SS, TT and FF
+(limit 90 ps), insertion 338.9 to 420.7 ps at SS, slice clock pins 5.7 ps apart at SS, ring_clk skew 40.8 ps,
+SLVT 19.52% of the top's cells (13.72% with the slices), 96 scan chains of 15,050 flops flushed, the four-state
+reset check, and the spares (1,014 cells in 39 clusters, farthest register 31.4 um).
+The revised floorplan on that base routed clean but missed setup at SS by 55.2 ps on report_valid: the setup
+repair from report_ready cloned three of the report streamer's enable gates onto the report_valid register's
+net. The revision now puts those loads behind a buffer beside the register (commit 7c94fa9); that
+change was run up to the placed repair only (report_valid +55.3 ps on the placement estimate, against -54.3 ps
+without it); its routed run was stopped for memory, so it is not routed or signed off. A build from a clean checkout (`make -j3 signoff` from a fresh clone into an empty folder)
+was started at ea41c97, gave SIGNOFF PASS for the slice (29 checks) and was stopped at the top's global route,
+so no build of the new RTL is yet a release; the hand-off views, doc/integration.rst and the revision's figures
+below are release 1.1's.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
 lachute_slice (29 checks), lachute (30) and lachute_eco (31), exit status 0 for the project's checks
-and the revision's checks, in 4 h 59 min 35 s with a sampled peak of 28.3 GB. The `--release` runs on the same build gave
-SIGNOFF PASS at all three levels, and `make views` with the stock-timer and model checks passed on it. Release
-1.1 adds spare cells to both levels, corrects the hand-off views (shift constraints that a stock timer clocks,
-clock insertion in the Liberty models from flat timing, a scan description, a slice comparison of what each
-revision holds), stops and reruns the revision's route when the router meets a pin without access (DRT-1231),
-and sizes the clock feeds again on the routed wires in the timing ECO (the clock trim).
+and the revision's checks, in 4 h 59 min 35 s with a sampled peak of 28.3 GB.
 
 The table below gives release 1.1's figures (run 022, commit c24afac, the RTL before the request tables) unless
 another run is named.
@@ -107,8 +115,8 @@ Closed:
   slice utilisation, flat timing with the slice clock pins and ring_clk, scan flush with the scan description,
   four-state reset, spare cells; touched instances, clock arrivals, slice comparison and flat timing of the
   revision).
-- Spare cells in both levels: 754 at the top in 29 clusters and 130 in each slice in 10, placed after global
-  placement, inputs tied, gates dont_touch, flops on the clock tree and off the chains; `make spares` reads each
+- Spare cells in both levels: 1,014 at the top in 39 clusters on run 024's base (754 in 29 in release 1.1) and 130
+  in each slice in 10, placed after global placement, inputs tied, gates dont_touch, flops on the clock tree and off the chains; `make spares` reads each
   routed level against its committed table (doc/spares) and fails on five kinds of damage.
 - The hand-off views of release 1.1 (`make views` on run 022's build): shift constraints that a stock OpenSTA
   session clocks (`make views-stock-timing`: every register clocked and every endpoint constrained in both modes,
@@ -120,9 +128,14 @@ Closed:
   (`make eco-slices`, passing in run 022), and `make eco-slices-damaged` fails on damaged copies of the revision (a
   slice master one M5 pitch wider, a slice GDS shape moved by 1 dbu), tried on release 1.0's build.
 - The revision's DRT-1231 handling was run on a forced case (run 019): the old retry in the session left 1,130
-  router violations at the top, so the stage now lists the nets, stops and runs once more. That second run
+  router violations at the top, so the stage lists the nets, stops and runs again. That second run
   routed the slice clean, and in run 020 the revision met the error unforced at the top and its second run
-  routed clean too.
+  routed clean too. In run 024 the timing ECO's slew pass met it on two pins in turn; the slew pass and the
+  revision now run again while their list of nets grows, three times more at most, and the third run routed
+  clean.
+- The timing ECO sets a scan input chain into a spine flop along its route where its path misses the setup
+  margin at SS, as it did for chains into slices: on run 024's base two such chains of about 400 um missed by
+  up to 37.1 ps and routed at +31.5 ps and more after it.
 - The base's flat skew with the spares: the timing ECO sizes the feed buffers of the clock gates, memories and
   slices again on the routed wires (flow/lachute/clock_trim.tcl), from 97.2 to 78.4 ps at SS and from 96.4 to
   84.1 ps at FF (runs 020 to 022).
@@ -131,9 +144,18 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The new RTL (request tables and the unsigned level search) is laid out only in a trial that ended at detailed
-  routing (0 violations, no extracted timing): the timing ECO, the revised floorplan, sign-off of both revisions
-  from a clean checkout and the hand-off views are still to be built (run 023).
+- The new RTL (request tables and the unsigned level search) is not signed off in either revision. In run 024 the
+  base top failed only the clocks check among the checks that had reported: five clock pins behind the gate of
+  stash entry g_level[2].g_entry[0] at 61.2 ps of slew at TT (limit 60 ps). The branch was not traced yet; the
+  timing ECO's clock trim resizes the feeds of the clock gates and does not check the slew at the sinks. The revised floorplan on that base missed setup on report_valid by 55.2 ps; the change
+  that keeps report_valid's register to its port path (commit 7c94fa9) was run to the placed repair only
+  (+55.3 ps on the estimate); its routed run was stopped during detailed routing, when it and the top's sign-off run
+  had used all of the machine's memory. Still to do: the revision's sign-off, runs/signoff.csv's rows
+  of lachute_eco (still release 1.1's, so the revision's record check fails until a --record run on the new
+  base), the build of both revisions from a clean checkout into an empty folder, the hand-off views, the revised
+  floorplan's picture and doc/integration.rst, which all still describe release 1.1.
+- Setup at SS on run 024's base is +2.7 ps in the ECO's timing, on one path from a stash status flop to the
+  merge engine's search target (u_list/u_engine/u_merge/search_target[1]); the next endpoints have 28 ps.
 - A request table keeps the last 16 prefixes of its level, so when more than 16 listed prefixes of a level keep
   asking in turn, or more than 16 new ones arrive in a burst, a prefix that asks only then can be missed; each such
   request is counted in COUNTER[6]. With 20 listed /64 prefixes in place of the 8 of the late case in `+test=review`,
@@ -143,24 +165,22 @@ Open and known weaknesses:
   65,535 can fill and later drops are not counted (doc/design_review.rst finding 28).
 - Requests still waiting 44 cycles after merge_start are dropped and counted, so that the pause stays within its
   limit; `+test=pause` drops 37 at that limit.
-- The FF flat skew of the base (84.1 ps in run 022) leaves 5.9 ps to the base's limit. Its earliest sinks are
-  behind a stash gate that the trim feeds through an R buffer, which runs ahead of the tree's L buffers at FF;
-  the trim keeps R buffers for gates and memories (only the slices take L buffers alone).
+- The flat skew of run 024's base is 81.8, 81.6 and 81.4 ps at SS, TT and FF, 8.2 ps under the base's limit of
+  90 ps (84.1 ps at FF in release 1.1).
 - The slice models that the top's flow and sign-off read (build/lachute_slice/views) are 14 to 17 ps short of
   flat timing at SS inside the slice (the fault that the hand-off models had; doc/design_review.rst I32). The
-  trim reads them, so the slices' sinks come out the latest (404.8 ps at SS in run 022). Flat timing, which
+  trim reads them, so the slices' sinks come out the latest (404.8 ps at SS in run 022, 420.7 ps in run 024). Flat timing, which
   judges skew and hold, reads the netlists and is not affected.
 - With the spares the slice's hold at FF fell from +14.3 to +1.4 ps (a scan input path, scan_in[3]), and its own
   skew rose from 22.6 to 41.9 ps (budget 60 ps). The share of the spare flops in that change was not separated.
-- Setup at SS fell from +22.6 ps to +13.8 ps between the two trials of run 021 (the second trial's clock trim);
-  the path (a stash prefix flop to the merge engine's search estimate) was not traced further.
 - A DRT-1231 on a port pin still ends the revision's stage; the stop-and-rerun covers cell pins only (it ran
   at the top once, unforced, in run 020, and routed clean).
 - The revision's own timing shows +2.0 ps of hold at FF (+5.6 ps in sign-off).
 - A revision route that ends with router violations still writes its layout; only the sign-off routing check
   catches it (run 019).
-- The revision's copies of the streamer's enable load the report_valid register; a buffer in front of the
-  copies' second inputs was not tried (doc/design_review.rst I23).
+- The revision's copies of the streamer's enable loaded the report_valid register (doc/design_review.rst I23); on
+  run 024's base the setup repair's clones did the same and broke report_valid's budget. The buffer that now
+  takes those loads (commit 7c94fa9) has not been through a routed revision yet.
 - The fast models read the platform's SIMPLE RVT FF library of 2025 (250407), while flat timing and sign-off
   read that of 2021 (211120). The clock cells are LVT, so insertion is not affected; the arcs were not compared.
 - The model figures include the BUFx4 port driver that sign-off assumes, so a chip tree that drives clk counts
