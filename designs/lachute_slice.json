@@ -45,12 +45,14 @@
       "rtl/lachute_regfile.sv",
       "rtl/lachute_report_out.sv",
       "rtl/lachute_report_stream.sv",
-      "rtl/lachute_request_table.sv",
+      "rtl/lachute_request_filter.sv",
+      "rtl/lachute_request_queue.sv",
       "rtl/lachute_reset.sv",
       "rtl/lachute_ring_node.sv",
       "rtl/lachute_split.sv",
       "rtl/lachute_status.sv",
       "rtl/list_ram_256x128.sv",
+      "rtl/queue_ram_256x64.sv",
       "rtl/sync_cell.sv",
       "rtl/table_ram_256x32.sv",
       "rtl/table_ram_256x64.sv",

@@ -5,8 +5,8 @@ Before design work the plan was worked through with concrete cases and its budge
 below comes with a failing case that was checked against the plan. A second pass over the revised plan gave the six
 cases at the end of the table. The fixes are part of *lachute specification* and *lachute ports and registers*. The
 last column names the testbench run (``+test=NAME``) or the implementation run that must show that a fix works.
-The request tables that replaced the recent-request filter and the insert queue were reviewed in the same way,
-which gave findings 22 to 28. Finding 16 is closed in part.
+The request filter and queue that replaced the recent-request filter and the insert queue were reviewed in the
+same way, which gave findings 22 to 29.
 
 Findings
 --------
@@ -34,9 +34,9 @@ Findings
        /64 pass stretches the pause to 2,049 cycles.
      - serious
      - The merge never waits. It writes each set back with its conditioned counts and a report-pending bit,
-       and a separate streamer sends the pending words during the pause and into the next epoch. The worst case,
-       a full list of 132 candidates in every level with the request tables full at merge_start, was measured at
-       1,985 cycles in a unit-level simulation.
+       and a separate streamer sends the pending words during the pause and into the next epoch. With 64
+       prefixes a level and the largest backlog of requests at merge_start, the longest pause of a unit-level
+       simulation over ten seeds was 1,949 cycles.
      - ``+test=pause``, ``make list-test``
    * - 3
      - With one set index per level for both list ways, 64 sets lose at least one heavy prefix in 21% of
@@ -51,12 +51,10 @@ Findings
        report threshold at all four levels within 32 cycles. That is 128 insert requests against at most two
        list writes per cycle.
      - serious
-     - Requests wait in a request table of 16 entries per level, which also keeps the last 16 prefixes taken
-       out as repeats. A request that finds 16 requests of its level waiting is dropped and counted, and the
-       prefix asks again with its next flagged update, because flags are level triggered. The insert engine
-       reads the next request of another level while the current one waits, so two inserts take 4 cycles
-       instead of 6.
-     - ``+test=capacity``, 400 of seeds 1 to 400 pass
+     - The request filter takes each flow once at each level and keeps its later requests out as repeats, and
+       the request queue holds every request taken. The insert engine reads the next request while the current
+       one waits, so two inserts take 4 cycles instead of 6.
+     - ``+test=capacity``, ``make list-test``
    * - 5
      - A core reset alone clears the core's copy of the configuration while the ring side, with req and ack
        both low, sees nothing and does not send again. The core then counts with reset thresholds while ring
@@ -138,16 +136,12 @@ Findings
        requests finds the insert queue full. No later frame raises the request again, so the prefix is not
        listed and its heavy traffic is missing from the reports.
      - serious
-     - Closed in part. Each level's request table holds 16 requests, so a request is dropped only when 16 of
-       its level wait, and the table keeps the last 16 prefixes taken as repeats, so that listed prefixes
-       that keep asking no longer hold the only entry. A prefix that asks once is listed unless its level
-       has 16 requests waiting, which happens when more than 16 listed prefixes of the level keep asking in
-       turn or more than 16 new ones arrive in a burst, or unless it still waits 44 cycles after
-       merge_start. Each such request is counted (COUNTER[6]). A table of 64 entries per level would keep
-       every prefix of the epoch and drop only beyond the list's capacity, but it does not fit the top
-       (finding 22).
-     - ``+test=review`` (forty single-key /16s, and eight listed /64 prefixes asking in turn while twelve ask
-       once, all twelve reported)
+     - A request filter keeps a name for every prefix that each level has taken in the epoch, so that repeats
+       never reach the queue, and a queue of 256 rows holds every request taken. A prefix that raises the report
+       flag is listed unless 64 prefixes of its level were taken before it, or the insert finds no room,
+       both counted, or it still waits 580 cycles after merge_start.
+     - ``+test=review`` (forty listed paths asking in turn while twelve /64 prefixes ask once; forty
+       first requests on adjacent cycles in two epochs), ``make requests-test``, ``make list-test``
    * - 17
      - Reports carry no epoch. With report_ready held low across a pause, records of two epochs wait together
        and can leave interleaved, so a collector cannot tell which epoch a record belongs to.
@@ -187,54 +181,64 @@ Findings
        ended, and the controller keeps the ring idle until it is high.
      - ``+test=ring``, ``+test=resets``
    * - 22
-     - A request table of 64 entries per level, holding every prefix of the epoch, takes 49,923 cells and
-       7,280 um2 in mapped synthesis. The top's cells then need about 102% of the spine's free area after
-       growth, and the floorplan's utilisation is 0.837 against the placement's target of 0.60.
+     - A table of 64 full prefixes a level, as both the repeat filter and the queue, takes 49,923 mapped cells
+       and 7,280 um2. The top's cells then need about 102% of the spine's free area after growth, and the
+       floorplan's utilisation is 0.837 against the placement's target of 0.60.
      - serious
-     - The tables hold 16 entries per level, used as a ring (24,038 mapped cells, 3,100 um2), and the rule
-       in *lachute ports and registers* states what they cover.
-     - run 023, floorplan and placement
+     - A /16 is named by its 16 bits and a longer prefix by its parent's expansion-table word and its last 16
+       bits, so a level's 64 names take 1,024 or 1,600 flops. The names shift in behind one clock gate a level,
+       enabled by a register that holds the new name for a cycle and takes part in the compare, so that no
+       entry needs a write enable. The waiting keys go into a 256x64 macro.
+     - run 025, synthesis and placement
    * - 23
-     - With 16-entry tables and the levels served in strict turns, the engine serves each level at a fixed
-       period. In the burst of finding 4, 32 flows a level ask in turn, and the take order settles into a
-       cycle of 20 flows, so that 11 of the 128 burst prefixes are never listed.
+     - The drain limit of 700 cycles is reached with 64 prefixes a level: 256 rows of one level each, in level
+       order, take 3 cycles an insert (765 cycles), and the streamer can take the cycle that pairs two
+       inserts when the collector has held report_ready low.
      - serious
-     - A 16-bit LFSR picks the level to serve first, as it did for the insert queue, so that no flow keeps
-       the same phase. The burst is then listed in 24 rounds of 32 cycles.
-     - ``make list-test`` (burst), ``+test=capacity``
+     - Two inserts of one level are paired when their sets differ in both ways, and the early read is repeated
+       when the first writes the level's stash. In the drain the engine keeps the paired read from the
+       streamer. A new row goes past the queue's macro when the fetch register is free, so that a burst of new
+       prefixes does not leave the engine idle, and the drain limit is 580 cycles, the room that the passes
+       leave at 64 candidates a level.
+     - ``make list-test`` (64 prefixes a level waiting at merge_start, report_ready low)
    * - 24
-     - The compare of a request with every entry, the store decision and the entries' clock gates in one
-       cycle leave no margin at the slow corner, and 64 clock gates per table give the scan chains more
-       clock branches (84) than chains (78).
+     - A split gives a stale parent's table word to another prefix while the parent's children ask. Requests in
+       flight are taken without a name, and a parent split again into another word renames its children, so
+       one prefix can be taken many times and use up its level's 64 while the list has room.
      - serious
-     - One clock gate per level is enabled by the registered request alone, and the compare selects the
-       entry that is written. The list sets of a prefix are hashed as it is stored, so that the head goes to
-       the insert engine through the read multiplexer without a hash behind it.
-     - run 023, placement timing
+     - The insert engine reports a prefix that it finds already current in the list, and the filter takes it
+       off the level's count, so that each prefix counts once.
+     - ``make requests-test`` (replacing writes with children in flight)
    * - 25
-     - The drain at the epoch end is bounded only by what waits. With the list full (132 candidates a level),
-       16 requests waiting at every level push the pause past 2,048 cycles.
+     - The specification let a prefix found with an old epoch bit be written into an invalid way of its set,
+       leaving its old copy, so a parent could be named by two words.
      - serious
-     - The engine takes requests for at most 44 cycles after merge_start and finishes the two it holds. What
-       still waits is dropped and counted, so the drain adds at most 66 cycles, as the insert queue did.
-     - ``make list-test`` (full list, tables full at merge_start), ``+test=pause`` (drain limit reached)
+     - A prefix found only with an old epoch bit is written over that entry, so it never holds both ways and
+       keeps its word. A simulation check in split control fails if a key ever finds its prefix in both ways.
+     - ``+test=splits``, ``+test=tables``
    * - 26
+     - The request queue is a 41st macro, one more than the requirements' count of 40.
+     - serious
+     - None within the outline. The queue must hold 256 rows of 68 bits, which in flops would take about as
+       much area as the table of finding 22. The count is stated in *lachute specification*, section
+       Memories.
+     - run 025, floorplan
+   * - 27
      - An insert that writes the report threshold as the estimate writes an empty word when the threshold
        is 0.
      - minor
      - None needed. The threshold in force is never 0, because the epoch control loads 1 when the register
        holds 0, as the specification takes 0 as 1. The interface states the rule for a threshold of 0.
      - ``+test=config``, ``make list-test`` (thresholds 1,000, 1 and 2,345)
-   * - 27
-     - A core reset in the middle of a drain or a merge could leave prefixes in a table, which would then be
-       taken as repeats in epoch 0.
-     - minor
-     - A core reset clears every table's pointers and entries in use, and the backlog of drops.
-     - ``+test=resets`` (resets in mid-traffic); no run resets the core in the middle of a drain
    * - 28
-     - Drops can come from four levels in one cycle and from a flush, and leave the backlog one per cycle.
-       When more than 16 listed prefixes of a level keep asking for long, the backlog of 65,535 fills and
-       further drops are not counted.
+     - A core reset in the middle of a drain or a merge could leave names in the filter or rows in the queue,
+       which would then be taken as repeats or inserted in epoch 0.
+     - minor
+     - A core reset clears the filter's names and counts, the queue's pointers and the backlog of drops.
+     - ``+test=resets`` (resets in mid-traffic); no run resets the core in the middle of a drain
+   * - 29
+     - Refused requests can come from four levels in one cycle and abandoned ones from a flush, and they leave
+       the backlog one per cycle. A backlog of more than 65,535 drops is not counted in full.
      - minor
      - None. The limit is stated under COUNTER[6] in *lachute ports and registers*, and a drop that is not
        counted comes after 65,535 that are, so COUNTER[6] still shows that prefixes can be missing.
@@ -513,3 +517,12 @@ finding names the run that covers its fix, or says that it is open.
        (scripts/views_insertion.tcl), every flop and memory clock pin a sink. ``make views-models`` passed on
        the same build, and its damaged counterpart still fails.
      - run 022, views-models
+   * - I36
+     - The sign-off clocks check failed run 024's base on five clock pins of stash entry g_level[2].g_entry[0]
+       at 61.2 ps of slew at TT (63.2 ps at SS) against 60 ps. The leaf buffer in front of them is a BUFx24
+       driving 23 flops in a 13 x 19 um box with 20.1 ps of slew at its output, and the routed wire to the far
+       flops adds up to 15.6 ps of delay, so no size of the leaf buffer mends it.
+     - Open. The clock nets are routed with the signal nets on M2 to M7; routing them on higher layers, or a
+       finer split of the leaves below the stash gates, are the candidates, and the new layout is to show
+       whether the miss recurs.
+     - run 024, clocks

@@ -15,11 +15,11 @@ else stays as in the base.
 Status
 ------
 
-Release 1.1 of both revisions is signed off, and this guide describes it. The RTL has changed since: the report
-requests of each level now wait in a request table of 16 entries, which replaced the recent-request filter and the
-one-entry insert queue (*lachute specification*, section Expansion tables and list). That RTL has been laid out
-but is not yet signed off in either revision (runs record *Request tables: sign-off in the main build*), so no
-build of it is handed over. For release 1.1, one build from a clean checkout (run record *Release 1.1
+Release 1.1 of both revisions is signed off, and this guide describes it. The RTL has changed since: a request
+filter and a request queue, with a 41st macro, replaced the recent-request filter and the one-entry insert queue
+(*lachute specification*, section Report requests). That RTL has been synthesised and placed in trials only (runs
+record *Request filter and queue: synthesis and placement trials of the top*) and is not signed off in either
+revision, so no build of it is handed over. For release 1.1, one build from a clean checkout (run record *Release 1.1
 build from a clean checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, the project's own checks
 passed on both revisions, and the views of this guide were written from that build and passed their checks. The
 figures in this guide come from that build unless a section says otherwise. Release 1.1 carries spare cells in

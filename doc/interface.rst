@@ -165,11 +165,10 @@ the split threshold. Split control acts on at most one level per key. It takes t
 for, whose prefix the key's own lookup did not find in the current epoch, and that no table write made since
 that lookup already covers. The other levels are asked again by the prefixes' next updates.
 
-The way is chosen from the key's lookup, corrected by every table write made since. The split takes an invalid
-way (way 0 before way 1), then a way whose entry has an old epoch bit (way 0 before way 1), whichever prefix that
-entry holds. A prefix found only with an old epoch bit is therefore written again, and when the way chosen is not
-its own, the old copy stays until the pause invalidates it. Both copies enable the next level, so keys see no
-difference. When both ways hold other prefixes written in the current epoch, the split is dropped (COUNTER[2]),
+The way is chosen from the key's lookup, corrected by every table write made since. A prefix found only with an
+old epoch bit is written again over that entry. Any other split takes an invalid way (way 0 before way 1), then a
+way whose entry has an old epoch bit (way 0 before way 1), whichever prefix that entry holds. A prefix therefore
+never holds both ways of its set. When both ways hold other prefixes written in the current epoch, the split is dropped (COUNTER[2]),
 no cycle is lost, and the prefix's next flagged update tries again.
 
 A taken split (COUNTER[1]) holds key_ready low for one cycle. If the key that raised it was taken at edge 0,
@@ -185,13 +184,19 @@ Candidate list
 ~~~~~~~~~~~~~~
 
 An update whose estimate is at or above the report threshold asks the candidate list to hold its prefix. Each
-level has a request table that remembers the last 16 prefixes of the level that it has taken in the epoch, both
-those still waiting to be inserted and those already inserted. A request for one of them is a repeat and is dropped
-without counting. Any other request is taken and waits, or is dropped and counted (COUNTER[6]) when 16 requests of
-its level are waiting. The insert engine takes the waiting requests of a level in order of arrival, and the order in
-which waiting levels are served is free. The tables forget their prefixes when the merge begins.
+level takes at most 64 prefixes in an epoch: a prefix counts from its first take, whether it waits, is listed or
+is lost by the insert. A request for a prefix that its level has already
+taken in the epoch is a repeat and is dropped without counting. Any other request is taken, or is dropped and
+counted (COUNTER[6]) when 64 prefixes of its level already count. A prefix can be taken again after
+a split has given its parent's expansion-table entry to another prefix, or has moved its parent to another entry,
+and after more than 64 prefixes of its level have been taken in the epoch. The insert then finds it listed, and it
+no longer counts twice. Such a request is refused and counted like a new one when 64 prefixes of its level
+already count. The taken requests wait in a queue of 256 rows, one row per key, and the insert engine takes the levels of one
+key from /16 down. The order of the rows is free: a row that finds the engine's fetch register free goes straight
+to it, ahead of older rows that wait. The levels forget their prefixes when
+the merge begins.
 
-At the epoch end the engine inserts the requests that still wait, for at most 44 cycles after merge_start, and
+At the epoch end the engine inserts the requests that still wait, for at most 580 cycles after merge_start, and
 finishes the inserts that it has taken. Requests still waiting then are dropped and counted (COUNTER[6]), and the
 merge begins.
 
@@ -214,8 +219,8 @@ and the stash, in that order, and does this:
 
 Words whose record is still waiting to be sent (pending words) are not taken, moved or found by an insert. The
 list holds 64 prefixes per level with a simulated loss below 0.1% of epochs (see *lachute specification*, section
-Candidate list capacity). Every prefix that raises the report flag in an epoch is inserted unless each of its
-requests finds 16 requests of its level waiting, or it still waits 44 cycles after merge_start, and each such
+Candidate list capacity). Every prefix that raises the report flag in an epoch is inserted unless 64 prefixes of
+its level already count, or its request still waits 580 cycles after merge_start, and each such
 request is counted in COUNTER[6]. If neither COUNTER[3] nor COUNTER[6] changed in an epoch, the list holds every
 prefix that raised the report flag in that epoch.
 
@@ -415,8 +420,8 @@ cycle after it happens, except COUNTER[6], described below.
      - The same, for data records with bit 32 set.
    * - 6
      - insert requests dropped
-     - Report requests that found 16 requests of their level waiting, and requests still waiting when the merge
-       begins. Several can be dropped in one cycle, and they are counted one per cycle from a backlog, so the
+     - Report requests of new prefixes at a level with 64 prefixes taken in the epoch, and requests still
+       waiting when the merge begins. Several can be dropped in one cycle, and they are counted one per cycle from a backlog, so the
        counter can trail the drops. The backlog holds 65,535 drops, and drops beyond that are not counted.
    * - 7
      - reports dropped
@@ -468,10 +473,13 @@ Requests that meet
        window sees the first through the write history, so it does not overwrite it. It takes the other way, or is
        dropped and counted when none is free.
    * - Report requests of one prefix at one level
-     - The first is taken by the level's request table. A later one is a repeat and is dropped without counting
-       while the prefix is among the last 16 that the table has taken, because its insert is still to come or done.
-       Otherwise it is taken again, or dropped and counted when 16 requests of the level wait, as given under
+     - The first is taken, or dropped and counted when 64 prefixes of the level already count. Every
+       later one in the epoch is a repeat and is dropped without counting, because its insert is still to come
+       or done, except after a split has given the parent's table entry to another prefix, as given under
        `Candidate list`_.
+   * - Report requests of two keys waiting for the insert engine
+     - The order is free. A key's requests are inserted from /16 down, and a key that finds the engine's fetch
+       register free is served ahead of keys that wait in the queue.
    * - An insert and a pending list word
      - The insert does not take, move or find the pending word. A prefix whose record is still pending can be
        held again as a new candidate in another way or in the stash. When both of its ways are pending, the new

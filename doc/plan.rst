@@ -188,35 +188,62 @@ A word whose estimate field is zero is empty. A live word is current when its ep
 force and stale otherwise. A pending word waits for the report streamer, and inserts, lookups and the merge all
 pass over it.
 
-Report requests, registered by split control at edge 11, enter a request table of 16 entries for each level,
-used as a ring. The table holds the last 16 prefixes of its level that it has taken in the epoch, both those that
-still wait for the insert engine and those already served, and a request is compared with all of them in the cycle
-after it is registered. A request for one of them is a repeat and is dropped without counting. Any other request is
-stored over the oldest entry, which has been served, or is dropped and counted when 16 requests of its level wait.
-The tables forget their prefixes when the merge begins. Drops from several levels in one cycle are registered and
-added to a backlog of up to 65,535, which they leave as one ev_request_dropped pulse per cycle.
+Report requests
+~~~~~~~~~~~~~~~
 
-Each table is therefore both the repeat filter and the queue. A listed prefix that keeps asking is kept out for as
-long as it is among the last 16 taken, and a prefix that asks only once waits in the table until the engine
-reaches it. A table fills only when the requests of its level arrive faster than the engine inserts them for a
-while: a burst of more than 16 new prefixes of the level, or more than 16 listed prefixes of the level that keep
-asking in turn, each of which is then taken and inserted again. When more than one level waits, a 16-bit LFSR
-picks the level to serve first. Strict turns would serve each level at a fixed period, and flows that ask at a
-multiple of it would then find the table full every time and shut out the prefixes in between.
+Split control registers the report requests of a key at edge 11: a flag for each level whose estimate reached the
+report threshold, the key, and for /32, /48 and /64 the table word that held the prefix's parent at the key's
+lookup (way and address, 9 bits), with a bit that is set when a split has given that word to another prefix since
+the lookup. A request filter keeps a name for every prefix that each level has taken in the epoch, and it
+lets a level take at most 64 prefixes, which is the list's stated capacity. A /16 is named by its 16 bits. A longer prefix is named by its
+parent's table word and its own last 16 bits, 25 bits in all, and the name is exact for as long as the word holds
+that parent. In the cycle after a request is registered it is compared with every name of its level. A request
+whose name is found is a repeat and is dropped without counting. Any other request is taken and its name is
+recorded, or it is refused and counted in COUNTER[6] when 64 prefixes of its level already count. The names are forgotten when the merge begins.
 
-A table that holds every prefix of an epoch up to the list's capacity of 64 a level would keep out every repeat and
-drop only beyond that capacity. It was built and synthesised, and it does not fit the top's outline: the four
-tables took 49,923 cells and 7,280 um2 in mapped synthesis, the top's cells rose from about 8,300 to 14,100 um2, and
-the floorplan's utilisation was 0.837 against the 0.60 that the placement targets (run 023).
+A table word changes its prefix only when a split writes another prefix over a stale entry. A split of a prefix
+whose own entry is stale writes over that entry, so a parent keeps its word for the rest of the epoch once it is
+in the table. When a split gives a word to another prefix, the filter removes every name of the level below whose
+parent is that word, in the cycle after the decision. Keys whose lookups read the word before the write carry
+the old parent for up to 11 more cycles. Their requests are taken but not recorded, because their names could
+already belong to a child of the new prefix. The first key that reads the new prefix reaches the filter 13 cycles
+after the decision, when the old names are gone. A recorded name therefore always means the prefix that was taken
+under it, and a request is dropped as a repeat only when its prefix has already been taken at its level in the
+epoch.
 
-The insert engine takes the request at the head of the table into a front register as soon as that register is
+A prefix can be taken more than once: by the requests in flight across such a write, and when a parent that lost
+its word is split again into another word, which gives its children new names. The insert engine finds the second
+copy already current in the list and passes its level back to the filter, which takes it off the level's count, so
+that a prefix counts against the 64 once, whether it waits, is listed or was lost by the insert.
+
+The levels taken from one key leave the filter as one row, the key with a flag for each level, and the row is
+written into the request queue in the next cycle. The queue is a 256x64 macro for the keys, with the flags in
+flops beside it. At most 64 prefixes of a level count at any time and every row in the queue holds at least
+one waiting request, so the queue never holds more than 256 rows. A new row goes straight into a fetch register
+when that is free and into the macro otherwise, and the macro is read in order, in cycles without a new row. The
+fetch register passes its row to a front register, where the list sets of all four levels are hashed, and the row's
+requests go to the insert engine one at a time from /16 down. A burst of new prefixes writes the macro in every
+cycle, so without the path past the macro the engine would wait for the burst to end; with it the engine takes the
+newest rows while the older ones wait, and the order of rows is free.
+
+Every prefix that raises the report flag at a level in an epoch therefore reaches the insert engine unless 64
+prefixes of its level already count, which is counted in COUNTER[6]. The insert itself can still lose a prefix
+when both of its ways and the stash are taken, which is counted in COUNTER[3]. Both are losses beyond the list's
+stated capacity.
+
+Inserts
+~~~~~~~
+
+The insert engine takes the request at the head of the queue into a front register as soon as that register is
 free, and from there one request at a time moves on to the decision. An insert of prefix P takes 3 cycles (the read
 of both ways, the wait for the macro, the decision and write). The engine reads both ways for the front request in
 the wait cycle of the request ahead of it when the two are in different levels and the report streamer does not ask
 for that cycle. The two requests then touch different list regions and different stash entries, so the early read
 cannot miss a write of the first one. When the first request decides without a relocation, the second decides in the
 next cycle, so two requests take 4 cycles. When the first one starts a relocation, the early read is discarded and
-repeated after the relocation chain ends. A request behind one of its own level waits for that insert to finish.
+repeated after the relocation chain ends. Two requests of one level are paired in the same way when their sets
+differ in both ways, and the early read is repeated when the first one writes the level's stash. At the epoch end
+the engine takes that cycle even when the streamer asks for it.
 
 1. A live copy of P in way 0, then in way 1, then in the stash, is kept. When that copy is stale it is refreshed
    in place with the current epoch bit, the report threshold as its estimate and a descendant sum of zero.
@@ -234,23 +261,15 @@ stalls a key.
 A new word also gets the report threshold in force as its estimate, which marks it live. The merge writes the final
 estimate over it before anything reads the field, so the requests carry no estimate.
 
-At the epoch end the engine inserts the requests that still wait before the merge begins, for at most 44 cycles
-from merge_start. It then takes no more requests, finishes the insert in progress and the one in its front register,
-and the merge begins. Any request still in a table is dropped and counted, so that the pause stays within its limit
-whatever waits.
-
-Every prefix that raises the report flag at a level in an epoch is therefore inserted into the list unless its
-request finds 16 requests of its level waiting, or it still waits 44 cycles after merge_start. Both are counted in
-COUNTER[6]. The insert itself can still lose a prefix when both of its ways and the stash are taken, which is counted
-in COUNTER[3].
+At the epoch end the engine inserts the requests that still wait before the merge begins, for at most 580 cycles
+from merge_start. It then takes no more requests, finishes the insert in progress and the one in its front
+register, and the merge begins. A request still in the queue then is dropped and counted in COUNTER[6], so that
+the pause stays within its limit whatever waits (section Epoch-end pause).
 
 In the burst of finding 4 of *lachute design review*, 32 equal-rate flows under different /16 prefixes reach the
-report threshold at all four levels within 32 cycles, 128 requests in all. A level's 32 flows are more than its
-table remembers, so each flow's prefix is taken again whenever it has dropped out of the last 16, and the engine
-inserts it again as a repeat. A table that is full drops a request, which is counted, and the flow asks again with
-its next flagged update. Whether the last burst prefixes are listed in time then depends on how many inserts the
-engine makes while the flows keep sending. The capacity run of the testbench repeats this burst, and its result
-over 400 seeds is given under Verification.
+report threshold at all four levels within 32 cycles, 128 requests in all. Each flow is taken once at each level,
+in 32 rows, and its later requests are repeats. The engine inserts the 128 requests at two every four cycles, in
+about 260 cycles, and none is lost.
 
 Candidate list capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +304,7 @@ Epoch-end pause
 
 The epoch timer ends an epoch. key_ready drops, and merge_start follows 13 cycles later, when the split write
 of the last key taken has landed. The table sweep starts in the same cycle and reads and rewrites the 256 words of
-every table in 512 cycles. The list first inserts what waits in its request tables and then merges level by level
+every table in 512 cycles. The list first inserts what waits in its request queue and then merges level by level
 from /64 up to /16, using the report threshold latched at merge_start.
 
 A pass reads the 64 sets and the two stash pairs of its level. Every word that is current, live and not pending
@@ -302,9 +321,10 @@ result.
 The list port does one access per cycle, and it sets the length of each pass. A pass scans at most one set or
 stash pair every other cycle and writes back every set that holds a candidate or a stale word, about 130 port
 cycles, and each candidate at level L (0 for /16) adds L ancestor reads and one write. The /16 pass needs no
-ancestor search and is paced by the scan and the queries instead. The drain of the request tables takes at most
-44 cycles, and then the insert in the front register and the one in progress finish, each in at most 11 cycles
-against a full list.
+ancestor search and is paced by the scan and the queries instead. The drain of the request queue takes at most
+580 cycles, and then the insert in the front register and the one in progress finish, each in at most 11 cycles
+against a full list. At most 64 prefixes of a level are listed in an epoch, and only the words that they wrote or
+refreshed are candidates, so n is at most 64.
 
 .. list-table::
    :header-rows: 1
@@ -312,39 +332,40 @@ against a full list.
 
    * - Step
      - Cycles for n per level
-     - n = 132
+     - Longest measured at n = 64
    * - drain the key pipeline
      - 13
-     - 13
-   * - drain the request tables, and two inserts of 11 cycles
-     - at most 44 + 22
-     - 66
+     - 14
+   * - drain the request queue, and two inserts of 11 cycles
+     - at most 580 + 22
+     - 602
    * - /64 pass
      - about 130 + 4n
-     - 658
+     - 414
    * - /48 pass
      - about 130 + 3n
-     - 526
+     - 364
    * - /32 pass
      - about 130 + 2n
-     - 394
+     - 324
    * - /16 pass
      - about 36 + n, at least 132
-     - 168
+     - 185
    * - sweep of the /16 slice after its last query result
      - about 135
-     - 135
+     - 140
    * - sum of the steps
      -
-     - 1,960
+     - 2,043
 
-A level holds at most 132 candidates, 128 in its ways and 4 in its stash, so n = 132 is the worst case at any
-threshold. A unit-level simulation of the list with 132 candidates in every level, 16 requests waiting at every
-level at merge_start and report_ready low through the pause measured 1,985 cycles, which leaves 63 of the 2,048
-cycles. Its drain took 60 of at most 67 cycles (the limit of 44, one cycle to stop and two inserts of 11), so the
-worst case is about 1,992 cycles. The simulation counts 14 cycles for the key drain and 140 for the
-last sweep. You can repeat the measurement with ``make list-test``, which fails when any of its pauses exceeds
-2,048 cycles.
+The passes take longer than the count gives, because the queries and the ancestor reads do not fill every port
+cycle. The measured column gives the longest of each step in ``make list-test``, whose cases hold 64 prefixes a
+level with the largest backlog that the key stream can leave at merge_start, on crowded and on random sets, and
+report_ready low through the pause. The drain limit is the room that those passes leave. Over ten simulator
+seeds the longest pause was 1,949 cycles and the longest drain 591. With 225 requests waiting at merge_start the
+random sets drained in 476 to 538 cycles and dropped nothing, while sets crowded on purpose dropped 55 to 78
+requests at the limit, each counted. ``make list-test`` fails when any pause exceeds 2,048 cycles, a request is
+lost without being counted, or a case on random sets drops a request.
 
 The table sweep and the sweeps of the /64, /48 and /32 slices run in parallel with the passes and add nothing. The
 longest pause of the testbench's pause run is given under Verification.
@@ -384,7 +405,7 @@ STATUS bit 2 crosses through a synchroniser. Nothing else crosses.
 Memories
 --------
 
-All 40 macros come from the ASAP7 platform of the installed flow. Each sits behind a wrapper module and has a
+All 41 macros come from the ASAP7 platform of the installed flow. Each sits behind a wrapper module and has a
 behavioural model written for the project with the LEF's pin names, because the shipped models have other ports,
 none, or OR new data into the word. The Liberty files are typical only, so their timing is derated by 10% and
 every figure that rests on them is an estimate.
@@ -417,6 +438,12 @@ every figure that rests on them is an estimate.
      - 4
      - 16.72 x 42.0
      - spine, west
+   * - request queue
+     - fakeram_256x64
+     - 1RW
+     - 1
+     - 16.72 x 42.0
+     - spine, west of the list
    * - candidate list
      - fakeram_256x128
      - 1RW
@@ -436,9 +463,9 @@ times as much in the top, where the candidate list takes about 34,000 cells. The
 specified here and no more, so no logic was added to reach the planned size and none was left out to stay near
 it. The planned size is therefore corrected to about 73,500 cells before mapping.
 
-The request tables, which replaced a four-entry filter and a one-entry queue per level after release 1.1, hold 16
-prefixes a level with their list sets, in 3,328 flops behind one clock gate a level, with a compare of every entry
-in every cycle and a read multiplexer for the head.
+The request filter, which replaced a four-entry filter and a one-entry queue per level after release 1.1, holds
+64 names a level in 5,824 flops behind one clock gate a level, with a compare of every name in every cycle. The
+request queue adds a 256x64 macro and 1,024 flops of level flags.
 
 .. list-table::
    :header-rows: 1
@@ -455,20 +482,20 @@ in every cycle and a read multiplexer for the head.
      - 6,788
      - 8
    * - top without the slices
-     - 57,737
-     - 12,603
-     - 78,023
-     - 8
+     - 74,934
+     - 16,522
+     - 86,810
+     - 9
    * - block, four slices and the top
-     - 87,405
-     - 15,067
-     - 4 x 6,788 + 78,023 = 105,175
-     - 40
+     - 104,602
+     - 18,986
+     - 4 x 6,788 + 86,810 = 113,962
+     - 41
 
 Generic cells are the internal gates of a Yosys ``synth`` run of the RTL with the macros and the slices as black
 boxes, before mapping, scan insertion, the clock tree and repair, so they measure size and are not the count as
 placed. The slice's mapped cells are those of the release 1.1 synthesis, and the top's those of the flow's synthesis
-with the request tables (run 023).
+with the request filter and queue (run 025).
 
 .. list-table::
    :header-rows: 1
@@ -477,9 +504,12 @@ with the request tables (run 023).
    * - Largest units of the top
      - Generic cells
      - Flops
-   * - request tables, 16 prefixes a level
-     - 18,042
-     - 3,978
+   * - request filter, 64 names a level
+     - 32,366
+     - 6,276
+   * - request queue, without its macro
+     - 4,481
+     - 1,278
    * - merge engine
      - 14,720
      - 3,168
@@ -514,29 +544,29 @@ each of the four slices. A row adds about 1,160 to 1,210 cells and 95 flops, and
      - 5,351
      - 521
      - 6
-     - 32
-     - 4 x 5,351 + 57,737 = 79,141
+     - 33
+     - 4 x 5,351 + 74,934 = 96,338
    * - 4
      - 7,417
      - 616
      - 8
-     - 40
-     - 4 x 7,417 + 57,737 = 87,405
+     - 41
+     - 4 x 7,417 + 74,934 = 104,602
    * - 5
      - 9,619
      - 711
      - 10
-     - 48
-     - 4 x 9,619 + 57,737 = 96,213
+     - 49
+     - 4 x 9,619 + 74,934 = 113,410
 
-Only SKETCH_ROWS = 4 gives the 40 macros of the requirements, and no allowed value reaches 104,000 cells, so the
-block keeps 4 rows.
+The block keeps 4 rows, which give the requirements' 40 macros in the slices and the table and list macros, and
+the request queue's macro is one more.
 
 Floorplan
 ---------
 
 The top is a rectangle with the four slices in a 2x2 arrangement around a horizontal spine that runs from the
-west edge to the east edge. The spine holds the top logic and its eight macros. The north and south slice pairs
+west edge to the east edge. The spine holds the top logic and its nine macros. The north and south slice pairs
 each stand with a vertical channel of 10 um between them, and the slices abut the spine with a 2 um halo. Top
 signals cross the slices only on M7, which is vertical, so every east-west route stays in the spine.
 
@@ -589,14 +619,15 @@ macros standing upright would need.
    * - top mapped cell count
      - 60,977 (release 1.1)
    * - spine macros
-     - 2 x 351 + 4 x 702 + 2 x 1,404 = 6,320 um2
+     - 2 x 351 + 5 x 702 + 2 x 1,404 = 7,022 um2, the request queue's included
    * - spine
      - 244.7 x 116.1 um (430 rows), of which 2 um on each side are the slice halo
    * - die
      - (2 x 117.3 + 10.1 + 2 x 1.08) x (2 x 56.7 + 116.1 + 2 x 1.08) = 246.9 x 231.7 um
 
-The spine is no longer sparse. Its macros and their halos leave about 17,600 um2, and the top's grown cell area
-fills about 55% of it, so the spine's height is set by its logic.
+The spine is no longer sparse. Its macros and their halos leave about 16,900 um2, and the top's placed cells
+(12,727 um2 with the request filter and queue, run 025) fill about 75% of it, so the spine's height is set by its
+logic.
 
 The first routed slice (runs record *Slice: routed to GDS and signed off whole*) gives the outline its final
 derivation. Its routed cells take 1,030.3 um2 and its taps 39.1 um2, so with the banks' 2,247.2 um2 it fills
@@ -635,7 +666,8 @@ macros.
 
 In the spine the six table macros stand in two rows of three (41.8 x 84 um together) at the west end, mirrored
 (MY) so that their pins face the lookup logic. The two list macros stand at the east end in R0, with their pins
-towards the merge engine. The lookup, split control and the fan-out and estimate registers of the four slices
+towards the merge engine, and the request queue macro stands west of them in R0, centred in the spine, between the
+request filter and the insert engine. The lookup, split control and the fan-out and estimate registers of the four slices
 sit in the middle of the spine under the four pin clusters. The ring node and register file sit at the south
 centre, and the report registers in the north strip of the spine at the foot of the north channel.
 
@@ -834,14 +866,14 @@ their spacing, so the 0.5% seen at a 40 um spacing falls to about 0.03% at 10 um
      - 1.8 mW
    * - fakeram_256x64
      - 1.4 mW
-     - 4
-     - 5.6 mW
+     - 5
+     - 7.0 mW
    * - fakeram_256x128
      - 2.5 mW
      - 2
      - 5.0 mW
 
-A slice's macros draw 9.6 mW (13.7 mA at 0.70 V) and the spine's 12.4 mW. The power that sign-off counts with the
+A slice's macros draw 9.6 mW (13.7 mA at 0.70 V) and the spine's 13.8 mW. The power that sign-off counts with the
 sustained workload's activity, macros and logic together, is given in *lachute integration guide*, section Macro
 power.
 
@@ -857,7 +889,7 @@ resets its own half.
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
 
-A core reset alone clears the key path, the epoch control, the request tables, the insert engine, the report
+A core reset alone clears the key path, the epoch control, the request filter and queue, the insert engine, the report
 stream and the counters, and invalidates the core's copy of the configuration. After its release the block waits
 3 cycles for the slices to leave reset, then clears every sketch word, table word and list word and the stashes,
 and waits for one whole configuration image. key_ready rises when both are done, with the image in force from
@@ -1048,7 +1080,13 @@ The RTL is frozen at the commit that adds this section, the RTL that the top's f
 (see runs record *Top: clock tree, routing and the first whole sign-off*). From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI measures coverage with the
 mutants at both levels. The two faults known at the freeze, the assertion in the lookup that fired from a random
-start in the slice's gate-level runs and the top's size, are closed, and the sign-off pending list is empty.
+start in the slice's gate-level runs and the top's size, are closed.
+
+Since release 1.1 the top's RTL has changed twice on findings 16 and 22 to 29 of *lachute design review*, and the
+slices have not changed. The request filter and queue of section Report requests, with the changes to split
+control, the lookup and the insert engine that they need, are in the tree but have not been laid out. The base and
+the revised floorplan are therefore not signed off on this RTL, and each of their misses stands in the sign-off
+pending list with its figure until a build from a clean checkout signs off.
 
 ECO revision
 ------------
@@ -1090,13 +1128,14 @@ the 40 s that the sign-off command allows for all runs of a bench together.
      - pass
    * - ``+test=pause``
      - report_ready low through the whole pause and random afterwards, a pause of at most 2,048 cycles and
-       exactly-once delivery, and 64 requests in the last 16 cycles of an epoch, more than the drain inserts,
-       with every missed prefix counted
-     - pass, longest pause 1,435 cycles; at the drain limit 37 requests dropped and counted, 33 prefixes missed
+       exactly-once delivery, and 256 requests in the last 64 cycles of an epoch on prefixes whose ways all lie
+       in 8 sets a level, so that the drain reaches its limit, with every missed prefix counted
+     - pass on seeds 1 to 5, longest held pause 1,373 to 1,399 cycles; at the drain limit 146 to 149 requests
+       dropped and counted, 30 to 32 lost
    * - ``+test=capacity``
-     - 64 heavy prefixes in one level, the 128-request burst of finding 4, and the loss counters beyond the
-       capacity
-     - pass on seeds 1 to 400
+     - 64 heavy prefixes in one level, the 128-request burst of finding 4, and 150 heavy /16s, of which the
+       level takes 64 and refuses the rest, each counted
+     - pass on seeds 1 to 5; 64 reported, 86 refused and counted, 0 lost
    * - ``+test=config``
      - thresholds and epoch length changed in mid-epoch take effect at the next epoch start
      - pass
@@ -1111,21 +1150,21 @@ the 40 s that the sign-off command allows for all runs of a bench together.
        cycle of a configuration transfer, and an access in the first cycle after each reset
      - pass, key_ready 265 cycles after rst_n rises, ring_ready 3 ring_clk cycles after ring_rst_n rises
    * - ``+test=review``
-     - 40 single-key /16s on adjacent cycles, more than a request table holds, with every miss a counted drop;
-       16 adjacent and 40 spaced ones, all listed; the report order across two waiting epochs; a record held
-       across a pause; and eight listed /64 prefixes asking in turn on every cycle while twelve /64 prefixes
-       under the same /48 reach the report threshold with one flagged key each, all reported with exact counts
-       and no counted drop
-     - pass, 10 of 40 missed and 10 drops counted; 0 of 56 missed; 12 of 12 late /64 prefixes reported with
-       200 units, COUNTER[3] and COUNTER[6] unchanged
+     - 40 single-key /16s on adjacent cycles; 24 adjacent and 40 spaced ones, the level's 64; the report order
+       across two waiting epochs; a record held across a pause; 52 listed /64 prefixes asking in turn while twelve
+       more under the same /48 reach the report threshold with one flagged key each; forty listed paths asking in
+       turn on every cycle while twelve /64 prefixes under their /48s ask once (the second review's case 1); and
+       forty first requests on adjacent cycles in each of two epochs, the last 11 cycles before the pause; all
+       reported with exact counts, COUNTER[3] and COUNTER[6] unchanged
+     - pass on seeds 1 to 5, 0 missed
    * - ``+test=tables``
      - for every address bit of both ways of the three expansion tables, two prefixes whose addresses differ in
        that bit are expanded, and a child of each is counted in the next epoch
      - pass, 96 of 96 children counted
    * - ``+test=overflow``
-     - 150 heavy prefixes at /32, /48 and /64 in turn against a list of 132, with spaced threshold crossings, so
-       that every missing prefix must be a counted loss
-     - pass, 114, 116 and 116 reported, each remaining one a counted loss
+     - 150 heavy prefixes at /32, /48 and /64 in turn, with spaced threshold crossings, so that every missing
+       prefix must be counted
+     - pass on seeds 1 to 5, 60 reported and 90 refused and counted at each level, 0 lost
    * - ``+test=workload``
      - sustained traffic, printing ``FIGURE keys_per_cycle`` and ``FIGURE keys_per_free_cycle``
      - pass, 1.0000 keys per free cycle

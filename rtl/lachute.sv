@@ -56,7 +56,13 @@ module lachute
 
   // key path and candidate list
   logic [LEVELS-1:0]                 req_valid;
-  logic [LEVELS-1:0][KEY_BITS-1:0]   req_prefix;
+  logic [KEY_BITS-1:0]               req_key;
+  logic [LEVELS-2:0][8:0]            req_parent;
+  logic [LEVELS-2:0]                 req_parent_replaced;
+  logic                              table_write_valid;
+  logic [1:0]                        table_write_level;
+  logic [8:0]                        table_write_word;
+  logic                              table_write_replaces;
   logic                              query_valid;
   logic [1:0]                        query_level;
   logic [KEY_BITS-1:0]               query_prefix;
@@ -140,7 +146,13 @@ module lachute
     .slice_est_report        (slice_est_report),
     .slice_busy              (slice_busy),
     .req_valid               (req_valid),
-    .req_prefix              (req_prefix),
+    .req_key                 (req_key),
+    .req_parent              (req_parent),
+    .req_parent_replaced     (req_parent_replaced),
+    .table_write_valid       (table_write_valid),
+    .table_write_level       (table_write_level),
+    .table_write_word        (table_write_word),
+    .table_write_replaces    (table_write_replaces),
     .query_valid             (query_valid),
     .query_level             (query_level),
     .query_prefix            (query_prefix),
@@ -170,7 +182,13 @@ module lachute
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .req_valid               (req_valid),
-    .req_prefix              (req_prefix),
+    .req_key                 (req_key),
+    .req_parent              (req_parent),
+    .req_parent_replaced     (req_parent_replaced),
+    .table_write_valid       (table_write_valid),
+    .table_write_level       (table_write_level),
+    .table_write_word        (table_write_word),
+    .table_write_replaces    (table_write_replaces),
     .query_valid             (query_valid),
     .query_level             (query_level),
     .query_prefix            (query_prefix),

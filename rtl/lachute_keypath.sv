@@ -28,9 +28,15 @@ module lachute_keypath
   input  logic [LEVELS-1:0]                 slice_est_report,
   input  logic [LEVELS-1:0]                 slice_busy,
 
-  // report requests to the candidate list
+  // report requests and table writes to the candidate list's request filter
   output logic [LEVELS-1:0]                 req_valid,
-  output logic [LEVELS-1:0][KEY_BITS-1:0]   req_prefix,
+  output logic [KEY_BITS-1:0]               req_key,
+  output logic [LEVELS-2:0][8:0]            req_parent,
+  output logic [LEVELS-2:0]                 req_parent_replaced,
+  output logic                              table_write_valid,
+  output logic [1:0]                        table_write_level,
+  output logic [8:0]                        table_write_word,
+  output logic                              table_write_replaces,
 
   // merge queries from the candidate list
   input  logic                              query_valid,
@@ -76,6 +82,7 @@ module lachute_keypath
   logic [UNITS_BITS-1:0]                         units2;
   logic [LEVELS-1:0]                             enable2;
   logic [TABLE_MACROS-1:0][1:0]                  way_state2;
+  logic [TABLE_MACROS-1:0]                       way_match2;
 
   logic                                          split_take;
   logic                                          write_valid;
@@ -83,6 +90,7 @@ module lachute_keypath
   logic                                          write_way;
   logic [TABLE_ADDRESS_BITS-1:0]                 write_address;
   logic [TAG_BITS-1:0]                           write_tag;
+  logic                                          write_replaces;
 
   logic [LEVELS-1:0]                             est_valid;
   logic [LEVELS-1:0]                             est_split;
@@ -129,7 +137,8 @@ module lachute_keypath
     .key2          (key2),
     .units2        (units2),
     .enable2       (enable2),
-    .way_state2    (way_state2)
+    .way_state2    (way_state2),
+    .way_match2    (way_match2)
   );
 
   lachute_fanout u_fanout (
@@ -172,6 +181,7 @@ module lachute_keypath
     .key2_valid       (key2_valid),
     .key2             (key2),
     .way_state2       (way_state2),
+    .way_match2       (way_match2),
     .est_valid        (est_valid),
     .est_split        (est_split),
     .est_report       (est_report),
@@ -181,8 +191,11 @@ module lachute_keypath
     .write_way        (write_way),
     .write_address    (write_address),
     .write_tag        (write_tag),
+    .write_replaces   (write_replaces),
     .req_valid        (req_valid),
-    .req_prefix       (req_prefix),
+    .req_key          (req_key),
+    .req_parent       (req_parent),
+    .req_parent_replaced (req_parent_replaced),
     .ev_split         (ev_split),
     .ev_split_dropped (ev_split_dropped)
   );
@@ -214,6 +227,12 @@ module lachute_keypath
     .table_busy              (table_busy),
     .ev_epoch                (ev_epoch)
   );
+
+  // Pass each table write to the request filter
+  assign table_write_valid = write_valid;
+  assign table_write_level = write_level;
+  assign table_write_word = {write_way, write_address};
+  assign table_write_replaces = write_replaces;
 
   // Drive the thresholds of every slice from the active copy
   for (genvar level = 0; level < LEVELS; level++) begin : g_threshold

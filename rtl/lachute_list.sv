@@ -6,9 +6,15 @@ module lachute_list
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // report requests from the spine estimate registers
+  // report requests from split control, and its table writes
   input  logic [LEVELS-1:0]           req_valid,
-  input  logic [LEVELS-1:0][63:0]     req_prefix,
+  input  logic [KEY_BITS-1:0]         req_key,
+  input  logic [LEVELS-2:0][8:0]      req_parent,
+  input  logic [LEVELS-2:0]           req_parent_replaced,
+  input  logic                        table_write_valid,
+  input  logic [1:0]                  table_write_level,
+  input  logic [8:0]                  table_write_word,
+  input  logic                        table_write_replaces,
 
   // merge queries through the key path
   output logic                        query_valid,
@@ -43,7 +49,7 @@ module lachute_list
   output logic                        ev_report_dropped
 );
 
-  localparam int REQUEST_ENTRIES = 16;
+  localparam int REQUEST_LIMIT = 64;
 
   logic                    requests_waiting;
   logic                    merge_begin;
@@ -53,6 +59,13 @@ module lachute_list
   logic [1:0][5:0]         request_set;
   logic [30:0]             request_estimate;
   logic                    request_pop;
+  logic                    row_valid;
+  logic [KEY_BITS-1:0]     row_key;
+  logic [LEVELS-1:0]       row_levels;
+  logic [LEVELS-1:0]       refused;
+  logic                    queue_waiting;
+  logic                    found_current;
+  logic [1:0]              found_level;
 
   logic                    drop_reports;
   logic [LEVELS-1:0]       written_levels;
@@ -75,23 +88,48 @@ module lachute_list
   logic [1:0][LIST_WORD_BITS-1:0]    ram_read_data;
 
   // report requests
-  lachute_request_table #(
-    .ENTRIES (REQUEST_ENTRIES)
-  ) u_requests (
+  lachute_request_filter #(
+    .LIMIT (REQUEST_LIMIT)
+  ) u_filter (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .req_valid            (req_valid),
+    .req_key              (req_key),
+    .req_parent           (req_parent),
+    .req_parent_replaced  (req_parent_replaced),
+    .table_write_valid    (table_write_valid),
+    .table_write_level    (table_write_level),
+    .table_write_word     (table_write_word),
+    .table_write_replaces (table_write_replaces),
+    .flush                (merge_begin || list_clear_start),
+    .found_current        (found_current),
+    .found_level          (found_level),
+    .row_valid            (row_valid),
+    .row_key              (row_key),
+    .row_levels           (row_levels),
+    .refused              (refused)
+  );
+
+  lachute_request_queue u_queue (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .req_valid          (req_valid),
-    .req_prefix         (req_prefix),
-    .flush              (merge_begin),
+    .row_valid          (row_valid),
+    .row_key            (row_key),
+    .row_levels         (row_levels),
+    .refused            (refused),
+    .flush              (merge_begin || list_clear_start),
     .head_valid         (request_valid),
     .head_level         (request_level),
     .head_prefix        (request_prefix),
     .head_set           (request_set),
     .pop                (request_pop),
-    .waiting            (requests_waiting),
+    .waiting            (queue_waiting),
     .ev_request_dropped (ev_request_dropped)
   );
+
+  assign requests_waiting = queue_waiting || row_valid || req_valid != '0;
 
   // An insert writes the report threshold, never 0 in force, as the
   // estimate. The merge replaces it with the final estimate before anything
@@ -139,6 +177,8 @@ module lachute_list
     .ram_write_data     (ram_write_data),
     .ram_read_data      (ram_read_data),
     .ev_list_loss       (ev_list_loss),
+    .found_current      (found_current),
+    .found_level        (found_level),
     .ev_report_dropped  (ev_report_dropped)
   );
 

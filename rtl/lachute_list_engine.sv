@@ -62,6 +62,8 @@ module lachute_list_engine
   input  logic [1:0][LIST_WORD_BITS-1:0]        ram_read_data,
 
   output logic                                  ev_list_loss,
+  output logic                                  found_current,
+  output logic [1:0]                            found_level,
   output logic                                  ev_report_dropped
 );
 
@@ -74,11 +76,12 @@ module lachute_list_engine
 
   // Inserts stop this many cycles after merge_start, so that the pause stays
   // within its limit whatever is still waiting.
-  localparam int DRAIN_LIMIT = 44;
+  localparam int DRAIN_LIMIT = 580;
+  localparam int DRAIN_BITS = $clog2(DRAIN_LIMIT + 1);
 
   mode_t                          mode;
   logic [LIST_ADDRESS_BITS-1:0]   clear_address;
-  logic [5:0]                     drain_cycles;
+  logic [DRAIN_BITS-1:0]          drain_cycles;
   logic                           drain_closed;
   logic                           merge_epoch_bit;
   logic                           merge_drop;
@@ -120,7 +123,7 @@ module lachute_list_engine
   // operating mode
 
   assign merge_active = mode == MODE_DRAIN || mode == MODE_MERGE;
-  assign drain_closed = drain_cycles == 6'(DRAIN_LIMIT);
+  assign drain_closed = drain_cycles == DRAIN_BITS'(DRAIN_LIMIT);
   assign merge_begin = mode == MODE_DRAIN && insert_idle && (!requests_waiting || drain_closed);
 
   always_ff @(posedge clk) begin
@@ -192,6 +195,7 @@ module lachute_list_engine
     .enable           (mode == MODE_RUN || mode == MODE_DRAIN),
     .take             (!drain_closed),
     .stream_request   (stream_request),
+    .draining         (mode == MODE_DRAIN),
     .epoch_bit        (epoch_bit),
     .request_valid    (request_valid),
     .request_level    (request_level),
@@ -209,7 +213,9 @@ module lachute_list_engine
     .stash_word       (stash_word),
     .stash_write      (insert_stash_write),
     .stash_write_word (insert_stash_word),
-    .ev_list_loss     (ev_list_loss)
+    .ev_list_loss     (ev_list_loss),
+    .found_current    (found_current),
+    .found_level      (found_level)
   );
 
   // merge passes
@@ -263,22 +269,34 @@ module lachute_list_engine
         ram_enable[way] = 1'b1;
         ram_write[way] = 1'b1;
         ram_address[way] = clear_address;
-        ram_write_data[way] = '0;
       end else if (insert_ram_enable[way]) begin
         ram_enable[way] = 1'b1;
         ram_write[way] = insert_ram_write[way];
         ram_address[way] = insert_ram_address[way];
-        ram_write_data[way] = insert_ram_write_data[way];
       end else if (merge_ram_enable[way]) begin
         ram_enable[way] = 1'b1;
         ram_write[way] = merge_ram_write[way];
         ram_address[way] = merge_ram_address[way];
-        ram_write_data[way] = merge_ram_write_data[way];
       end else begin
         ram_enable[way] = stream_ram[way];
         ram_write[way] = stream_write;
         ram_address[way] = {stream_level, stream_item[5:0]};
+      end
+    end
+  end
+
+  // The write data is chosen by the mode, so that the insert's late decision
+  // drives only the enables and not the select of the 128-bit buses. Clears
+  // and the streamer write empty words, and the streamer is never granted a
+  // cycle in which the insert or the merge uses the port.
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      if (mode == MODE_CLEAR || (stream_grant && stream_write)) begin
         ram_write_data[way] = '0;
+      end else if (mode == MODE_MERGE) begin
+        ram_write_data[way] = merge_ram_write_data[way];
+      end else begin
+        ram_write_data[way] = insert_ram_write_data[way];
       end
     end
   end
@@ -326,13 +344,15 @@ module lachute_list_engine
     end
   end
 
+  // The insert's word is the default, so that its late decision drives only
+  // the write enables and not the select of the 128-bit bus.
   always_comb begin
     if (merge_stash_write != '0) begin
       stash_write_word = merge_stash_word;
-    end else if (insert_stash_write != '0) begin
-      stash_write_word = insert_stash_word;
-    end else begin
+    end else if (mode == MODE_CLEAR || (stream_grant && stream_stash && stream_write)) begin
       stash_write_word = '0;
+    end else begin
+      stash_write_word = insert_stash_word;
     end
   end
 

@@ -11,6 +11,7 @@ module lachute_list_insert
   input  logic                                                     epoch_bit,
 
   input  logic                                                     stream_request,
+  input  logic                                                     draining,
 
   input  logic                                                     request_valid,
   input  logic [1:0]                                               request_level,
@@ -31,7 +32,9 @@ module lachute_list_insert
   output logic [LEVELS-1:0][STASH_ENTRIES-1:0]                     stash_write,
   output logic [LIST_WORD_BITS-1:0]                                stash_write_word,
 
-  output logic                                                     ev_list_loss
+  output logic                                                     ev_list_loss,
+  output logic                                                     found_current,
+  output logic [1:0]                                               found_level
 );
 
   localparam int MOVES = 4;
@@ -60,6 +63,8 @@ module lachute_list_insert
   logic [1:0][LIST_SET_BITS-1:0] front_set;
   logic                      front_read;
   logic                      paired_read;
+  logic                      pair_allowed;
+  logic                      stash_written;
   logic                      transfer;
 
   state_t                    state;
@@ -225,13 +230,19 @@ module lachute_list_insert
   end
 
   // Read the front request while the current one waits for its own data,
-  // when the two are in different levels. Their sets then never overlap, so
-  // the early read cannot miss a write of the current request. The streamer
-  // keeps this cycle when it asks for it.
+  // when the two are in different levels or in the same level with other
+  // sets in both ways, so that the early read cannot miss a write of the
+  // current request to a way. Outside the drain the streamer keeps this cycle
+  // when it asks for it.
+  assign pair_allowed = front_level != level || (front_set[0] != home_set[0] && front_set[1] != home_set[1]);
   assign front_read = enable && front_valid && !front_pending && state == STATE_IDLE;
   assign paired_read = enable && front_valid && !front_pending && state == STATE_WAIT
-                       && front_level != level && !stream_request;
-  assign transfer = front_read || (front_pending && finish);
+                       && pair_allowed && (draining || !stream_request);
+
+  // An early read of the same level is repeated when the current request
+  // writes the level's stash, whose state the front request took with it.
+  assign stash_written = front_level == level && stash_write[level] != '0;
+  assign transfer = front_read || (front_pending && finish && !stash_written);
 
   assign load = enable && take && request_valid && (!front_valid || transfer);
   assign request_pop = load;
@@ -245,8 +256,11 @@ module lachute_list_insert
       front_valid <= 1'b0;
       front_pending <= 1'b0;
       ev_list_loss <= 1'b0;
+      found_current <= 1'b0;
     end else begin
       ev_list_loss <= to_stash && !stash_has_free;
+      found_current <= state == STATE_DECIDE && (((holds[0] || holds[1]) && word[holds[0] ? 0 : 1].epoch == epoch_bit)
+                                                 || (!holds[0] && !holds[1] && stash_hit_current));
       front_pending <= paired_read;
       if (load) begin
         front_valid <= 1'b1;
@@ -286,6 +300,10 @@ module lachute_list_insert
       front_estimate <= request_estimate;
       front_set <= request_set;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    found_level <= level;
   end
 
   // move the front request on once its read is under way

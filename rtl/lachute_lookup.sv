@@ -32,7 +32,8 @@ module lachute_lookup
   output logic [KEY_BITS-1:0]                     key2,
   output logic [UNITS_BITS-1:0]                   units2,
   output logic [LEVELS-1:0]                       enable2,
-  output logic [TABLE_MACROS-1:0][1:0]            way_state2
+  output logic [TABLE_MACROS-1:0][1:0]            way_state2,
+  output logic [TABLE_MACROS-1:0]                 way_match2
 );
 
   localparam logic [1:0] TABLE_IDLE = 2'd0;
@@ -248,6 +249,7 @@ module lachute_lookup
   logic [TABLE_LEVELS-1:0] level_hit;
   logic [LEVELS-1:0]       enable1;
   logic [TABLE_MACROS-1:0][1:0] way_state1;
+  logic [TABLE_MACROS-1:0]      way_match1;
 
   always_comb begin
     for (int level = 0; level < TABLE_LEVELS; level++) begin
@@ -262,7 +264,8 @@ module lachute_lookup
         end else begin
           way_state1[2 * level + way] = WAY_OWN;
         end
-        if (entry_valid[2 * level + way] && entry_match[2 * level + way]) begin
+        way_match1[2 * level + way] = entry_valid[2 * level + way] && entry_match[2 * level + way];
+        if (way_match1[2 * level + way]) begin
           level_hit[level] = 1'b1;
         end
       end
@@ -287,6 +290,7 @@ module lachute_lookup
     units2 <= units1;
     enable2 <= enable1;
     way_state2 <= way_state1;
+    way_match2 <= way_match1;
   end
 
 endmodule

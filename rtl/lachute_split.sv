@@ -14,6 +14,7 @@ module lachute_split
   input  logic                                    key2_valid,
   input  logic [KEY_BITS-1:0]                     key2,
   input  logic [TABLE_MACROS-1:0][1:0]            way_state2,
+  input  logic [TABLE_MACROS-1:0]                 way_match2,
 
   // estimates, edge 10
   input  logic [LEVELS-1:0]                       est_valid,
@@ -27,10 +28,13 @@ module lachute_split
   output logic                                    write_way,
   output logic [TABLE_ADDRESS_BITS-1:0]           write_address,
   output logic [TAG_BITS-1:0]                     write_tag,
+  output logic                                    write_replaces,
 
   // report requests, edge 11
   output logic [LEVELS-1:0]                       req_valid,
-  output logic [LEVELS-1:0][KEY_BITS-1:0]         req_prefix,
+  output logic [KEY_BITS-1:0]                     req_key,
+  output logic [TABLE_LEVELS-1:0][8:0]            req_parent,
+  output logic [TABLE_LEVELS-1:0]                 req_parent_replaced,
 
   output logic                                    ev_split,
   output logic                                    ev_split_dropped
@@ -42,11 +46,13 @@ module lachute_split
 
   typedef logic [TABLE_MACROS-1:0][TABLE_ADDRESS_BITS-1:0] way_address_t;
   typedef logic [TABLE_MACROS-1:0][1:0] way_state_t;
+  typedef logic [TABLE_MACROS-1:0] way_match_t;
 
   // Carry the key from edge 3 to edge 10
   logic                stage_valid [FIRST:LAST];
   logic [KEY_BITS-1:0] stage_key [FIRST:LAST];
   way_state_t          stage_way_state [FIRST:LAST];
+  way_match_t          stage_way_match [FIRST:LAST];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,9 +70,11 @@ module lachute_split
   always_ff @(posedge clk) begin
     stage_key[FIRST] <= key2;
     stage_way_state[FIRST] <= way_state2;
+    stage_way_match[FIRST] <= way_match2;
     for (int stage = FIRST + 1; stage <= LAST; stage++) begin
       stage_key[stage] <= stage_key[stage-1];
       stage_way_state[stage] <= stage_way_state[stage-1];
+      stage_way_match[stage] <= stage_way_match[stage-1];
     end
   end
 
@@ -116,6 +124,7 @@ module lachute_split
   logic [1:0]                    history_level [1:HISTORY];
   logic                          history_way [1:HISTORY];
   logic [TABLE_ADDRESS_BITS-1:0] history_address [1:HISTORY];
+  logic                          history_replaces [1:HISTORY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,34 +143,42 @@ module lachute_split
     history_level[1] <= write_level;
     history_way[1] <= write_way;
     history_address[1] <= write_address;
+    history_replaces[1] <= write_replaces;
     for (int entry = 2; entry <= HISTORY; entry++) begin
       history_level[entry] <= history_level[entry-1];
       history_way[entry] <= history_way[entry-1];
       history_address[entry] <= history_address[entry-1];
+      history_replaces[entry] <= history_replaces[entry-1];
     end
   end
 
-  // Mark the words that earlier splits wrote after this key read them
+  // Mark the words that earlier splits wrote after this key read them, and
+  // those of them that now hold another prefix
   logic [TABLE_MACROS-1:0] written9;
+  logic [TABLE_MACROS-1:0] replaced9;
 
   always_comb begin
     logic                          entry_valid;
     logic [1:0]                    entry_level;
     logic                          entry_way;
     logic [TABLE_ADDRESS_BITS-1:0] entry_address;
+    logic                          entry_replaces;
     logic [TABLE_ADDRESS_BITS-1:0] key_address;
     written9 = '0;
+    replaced9 = '0;
     for (int entry = 0; entry <= HISTORY; entry++) begin
       if (entry == 0) begin
         entry_valid = write_valid;
         entry_level = write_level;
         entry_way = write_way;
         entry_address = write_address;
+        entry_replaces = write_replaces;
       end else begin
         entry_valid = history_valid[entry];
         entry_level = history_level[entry];
         entry_way = history_way[entry];
         entry_address = history_address[entry];
+        entry_replaces = history_replaces[entry];
       end
       case (entry_level)
         2'd0: key_address = address9[{2'd0, entry_way}];
@@ -172,6 +189,9 @@ module lachute_split
         for (int way = 0; way < TABLE_WAYS; way++) begin
           if (entry_valid && entry_level == 2'(level) && entry_way == 1'(way) && entry_address == key_address) begin
             written9[2 * level + way] = 1'b1;
+            if (entry_replaces) begin
+              replaced9[2 * level + way] = 1'b1;
+            end
           end
         end
       end
@@ -194,48 +214,76 @@ module lachute_split
   end
 
   logic [TABLE_MACROS-1:0] written10;
+  logic [TABLE_MACROS-1:0] replaced10;
   logic [TABLE_LEVELS-1:0] same_prefix10;
   logic [TABLE_MACROS-1:0] same_address10;
 
   always_ff @(posedge clk) begin
     written10 <= written9;
+    replaced10 <= replaced9;
     same_prefix10 <= same_prefix9;
     same_address10 <= same_address9;
   end
 
   // Decide at edge 11 on the lowest flagged level that needs a table entry
   way_state_t              decision_state;
+  way_match_t              decision_match;
+  way_match_t              word_written;
+  way_match_t              word_replaced;
   logic [TABLE_LEVELS-1:0] candidate;
   logic [TABLE_LEVELS-1:0] room;
   logic [TABLE_LEVELS-1:0] chosen_way;
+  logic [TABLE_LEVELS-1:0] chosen_replaces;
   logic [1:0]              chosen_level;
   logic                    flagged;
   logic                    split_drop;
 
   assign decision_state = stage_way_state[LAST];
+  assign decision_match = stage_way_match[LAST];
 
+  // Add the write of the key ahead, decided in the last cycle
   always_comb begin
     for (int level = 0; level < TABLE_LEVELS; level++) begin
-      logic                  last_here;
+      for (int way = 0; way < TABLE_WAYS; way++) begin
+        logic last_write;
+        last_write = write_valid && write_level == 2'(level) && write_way == 1'(way) && same_address10[2 * level + way];
+        word_written[2 * level + way] = written10[2 * level + way] || last_write;
+        word_replaced[2 * level + way] = replaced10[2 * level + way] || (last_write && write_replaces);
+      end
+    end
+  end
+
+  // A prefix whose own entry is stale is written over that entry, so that it
+  // keeps its word and the request filter's references to it stay valid.
+  always_comb begin
+    for (int level = 0; level < TABLE_LEVELS; level++) begin
       logic                  own_current;
       logic                  already_written;
       logic [TABLE_WAYS-1:0] empty;
       logic [TABLE_WAYS-1:0] stale;
-      last_here = write_valid && write_level == 2'(level);
-      already_written = covered[LAST][level] || (last_here && same_prefix10[level]);
+      logic [TABLE_WAYS-1:0] own_stale;
+      already_written = covered[LAST][level] || (write_valid && write_level == 2'(level) && same_prefix10[level]);
       own_current = 1'b0;
       for (int way = 0; way < TABLE_WAYS; way++) begin
         logic taken;
-        taken = written10[2 * level + way] || (last_here && write_way == 1'(way) && same_address10[2 * level + way]);
+        taken = word_written[2 * level + way];
         empty[way] = !taken && decision_state[2 * level + way] == WAY_EMPTY;
         stale[way] = !taken && decision_state[2 * level + way] == WAY_STALE;
+        own_stale[way] = stale[way] && decision_match[2 * level + way];
         if (decision_state[2 * level + way] == WAY_OWN) begin
           own_current = 1'b1;
         end
       end
       candidate[level] = stage_valid[LAST] && est_valid[level] && est_split[level] && !own_current && !already_written;
       room[level] = |empty || |stale;
-      chosen_way[level] = empty[0] ? 1'b0 : (empty[1] ? 1'b1 : !stale[0]);
+      if (own_stale[0]) begin
+        chosen_way[level] = 1'b0;
+      end else if (own_stale[1]) begin
+        chosen_way[level] = 1'b1;
+      end else begin
+        chosen_way[level] = empty[0] ? 1'b0 : (empty[1] ? 1'b1 : !stale[0]);
+      end
+      chosen_replaces[level] = stale[chosen_way[level]] && !own_stale[chosen_way[level]];
     end
 
     flagged = |candidate;
@@ -268,26 +316,59 @@ module lachute_split
       write_way <= chosen_way[chosen_level];
       write_address <= address10[{chosen_level, chosen_way[chosen_level]}];
       write_tag <= level_tag(stage_key[LAST][KEY_BITS-1-:TAG_BITS], chosen_level);
+      write_replaces <= chosen_replaces[chosen_level];
     end
   end
 
   // Ask the list to take every prefix whose update reached the report threshold
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_valid <= '0;
-    end else begin
-      for (int level = 0; level < LEVELS; level++) begin
-        req_valid[level] <= stage_valid[LAST] && est_valid[level] && est_report[level];
-      end
+  logic [LEVELS-1:0] report;
+
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      report[level] = stage_valid[LAST] && est_valid[level] && est_report[level];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int level = 0; level < LEVELS; level++) begin
-      if (stage_valid[LAST] && est_valid[level] && est_report[level]) begin
-        req_prefix[level] <= level_prefix(stage_key[LAST], level);
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else begin
+      req_valid <= report;
+    end
+  end
+
+  // Name each longer prefix's parent by its table word, way 0 when both ways
+  // hold it, and mark a word that another prefix took since the lookup.
+  always_ff @(posedge clk) begin
+    if (report != '0) begin
+      req_key <= stage_key[LAST];
+      for (int level = 0; level < TABLE_LEVELS; level++) begin
+        logic way;
+        way = !decision_match[2 * level];
+        req_parent[level] <= {way, address10[{2'(level), way}]};
+        req_parent_replaced[level] <= word_replaced[{2'(level), way}];
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that no prefix holds both ways of its set. The flag starts at zero
+  // and exists only in simulation.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && stage_valid[LAST]) begin
+      for (int level = 0; level < TABLE_LEVELS; level++) begin
+        assert (!(decision_match[2 * level] && decision_match[2 * level + 1]));
+      end
+    end
+  end
+`endif
 
 endmodule

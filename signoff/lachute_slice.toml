@@ -194,8 +194,9 @@ files = [
   "rtl/lachute_intake.sv", "rtl/lachute_keypath.sv", "rtl/lachute_list.sv",
   "rtl/lachute_list_engine.sv", "rtl/lachute_list_insert.sv", "rtl/lachute_list_merge.sv",
   "rtl/lachute_list_stash.sv", "rtl/lachute_lookup.sv", "rtl/lachute_regfile.sv", "rtl/lachute_report_out.sv",
-  "rtl/lachute_report_stream.sv", "rtl/lachute_request_table.sv", "rtl/lachute_reset.sv",
-  "rtl/lachute_ring_node.sv", "rtl/lachute_split.sv", "rtl/lachute_status.sv", "rtl/list_ram_256x128.sv",
+  "rtl/lachute_report_stream.sv", "rtl/lachute_request_filter.sv", "rtl/lachute_request_queue.sv",
+  "rtl/lachute_reset.sv",
+  "rtl/lachute_ring_node.sv", "rtl/lachute_split.sv", "rtl/lachute_status.sv", "rtl/list_ram_256x128.sv", "rtl/queue_ram_256x64.sv",
   "rtl/sync_cell.sv", "rtl/table_ram_256x32.sv", "rtl/table_ram_256x64.sv",
   "tb/lachute_tb_pkg.sv", "tb/lachute_tb.sv",
 ]

@@ -1205,6 +1205,10 @@ module lachute_tb;
     return checked_prefix(registry.pick(level, parent));
   endfunction
 
+  function automatic logic [63:0] pick_spread_prefix(int level, logic [63:0] parent);
+    return checked_prefix(registry.pick_spread(level, parent));
+  endfunction
+
   // Runs
 
   task automatic start_watchdog(real limit_ns);
@@ -1885,16 +1889,19 @@ module lachute_tb;
   endtask
 
   // drain limit: more requests wait at the epoch end than the drain can insert
-  // Each level gets as many new prefixes as its table holds, so that no
-  // request is dropped on arrival and every drop is one that the drain limit
-  // leaves. Both list ways of every prefix lie in the first eight sets of its
-  // level, so that most inserts make four moves.
+  // Each level gets exactly the 64 new prefixes that it takes in an epoch, so
+  // that no request is refused on arrival and every drop is one that the
+  // drain limit leaves. Both list ways of every prefix lie in the first eight
+  // sets of its level, so a level has 16 ways and 4 stash entries for 64
+  // prefixes. Every insert after the first 20 of a level then makes four
+  // relocations of 2 cycles, 1,408 cycles in all, and at most about 40 of the
+  // 256 inserts finish before merge_start, so requests still wait at the limit.
 
-  localparam int CROWD_CHAINS = REQUEST_ENTRIES;
+  localparam int DRAIN_CHAINS = LEVEL_PREFIXES;
   localparam int CROWDED_SETS = 8;
 
   task automatic run_drain_limit();
-    logic [63:0] chains [CROWD_CHAINS][LEVELS];
+    logic [63:0] chains [DRAIN_CHAINS][LEVELS];
     logic [63:0] prefix;
     longint earlier [COUNTERS];
     longint later [COUNTERS];
@@ -1902,8 +1909,10 @@ module lachute_tb;
     longint lower;
     longint lost;
     longint dropped;
+    longint pause;
     int drain_epoch;
     int missing;
+    int listed;
 
     forget_prefixes();
     foreach (chains[index]) begin
@@ -1916,7 +1925,7 @@ module lachute_tb;
     // expand the chains down to /48 in an epoch without requests
     write_settings(make_settings(4096, 1, 1000000), 1);
     wait_epoch(current.number + 1);
-    $display("pause: epoch %0d expands %0d chains crowded into %0d list sets a way", current.number, CROWD_CHAINS, CROWDED_SETS);
+    $display("pause: epoch %0d expands %0d chains crowded into %0d list sets a way", current.number, DRAIN_CHAINS, CROWDED_SETS);
     for (int level = 0; level < LEVELS - 1; level++) begin
       foreach (chains[index]) push_key(chains[index][LEVELS - 1], 1);
       push_idle(20);
@@ -1933,33 +1942,47 @@ module lachute_tb;
     log_cycle.delete();
     log_data.delete();
     log_keys = 1;
-    wait_cycles(current.end_cycle - cycle - CROWD_CHAINS - 1);
+    wait_cycles(current.end_cycle - cycle - DRAIN_CHAINS - 1);
     foreach (chains[index]) push_key(chains[index][LEVELS - 1], 1);
     drain_keys();
     log_keys = 0;
     if (current.number != drain_epoch) fail("bench: drain limit keys ran past their epoch");
     $display("pause: last chain key taken %0d cycles before the end of epoch %0d",
-             books[drain_epoch].end_cycle - key_cycle(chains[CROWD_CHAINS - 1][LEVELS - 1], 0), drain_epoch);
+             books[drain_epoch].end_cycle - key_cycle(chains[DRAIN_CHAINS - 1][LEVELS - 1], 0), drain_epoch);
     wait_epoch(drain_epoch + 1);
     wait_marker(drain_epoch);
     take_snapshot(later);
 
-    // a prefix left out by a loss or a drop shows in the counters
+    // count the prefixes that a loss or a drop left out, and the records
     missing = 0;
+    listed = 0;
     foreach (chains[index]) begin
       for (int level = 0; level < LEVELS; level++) begin
         prefix = chains[index][level];
         lower = book_count(books[drain_epoch], level, prefix);
-        if (lower - sum_below(books[drain_epoch].records, prefix, level) >= 1 && !has_record(books[drain_epoch], prefix, level)) missing++;
+        if (has_record(books[drain_epoch], prefix, level)) listed++;
+        else if (lower - sum_below(books[drain_epoch].records, prefix, level) >= 1) missing++;
       end
     end
     lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
     dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
-    $display("pause: epoch %0d, %0d requests in its last %0d cycles, pause %0d cycles, %0d prefixes missed, %0d list losses and %0d dropped requests counted",
-             drain_epoch, LEVELS * CROWD_CHAINS, CROWD_CHAINS, books[drain_epoch + 1].start_cycle - books[drain_epoch].end_cycle,
-             missing, lost, dropped);
-    if (dropped == 0) fail("bench: every waiting request was inserted before the drain limit");
-    if (missing > lost + dropped) fail($sformatf("pause: %0d prefixes missed at the drain limit, more than the losses counted", missing));
+    pause = books[drain_epoch + 1].start_cycle - books[drain_epoch].end_cycle;
+    $display("pause: epoch %0d, %0d requests in its last %0d cycles, pause %0d cycles, %0d prefixes reported, %0d missed, %0d list losses and %0d dropped requests counted",
+             drain_epoch, LEVELS * DRAIN_CHAINS, DRAIN_CHAINS, pause, listed, missing, lost, dropped);
+
+    // check that the limit was reached, and that every drop and loss is counted
+    if (dropped == 0) fail("pause: no request dropped at the drain limit, although the inserts need far longer");
+    if (pause < MERGE_START_DELAY + DRAIN_LIMIT) fail($sformatf("pause: %0d requests dropped, but the pause of %0d cycles ends before the drain limit", dropped, pause));
+    if (missing > lost + dropped) fail($sformatf("pause: %0d prefixes missed at the drain limit, more than the losses and drops counted", missing));
+    if (listed + lost + dropped > LEVELS * DRAIN_CHAINS) fail($sformatf("pause: %0d reported, %0d losses and %0d drops counted for %0d requests",
+                                                                       listed, lost, dropped, LEVELS * DRAIN_CHAINS));
+
+    // Every request is taken on arrival, and a level can keep at most its
+    // crowded ways and its stash, so each request beyond those is a loss or a drop.
+    if (lost + dropped < LEVELS * (DRAIN_CHAINS - 2 * CROWDED_SETS - STASH_ENTRIES)) begin
+      fail($sformatf("pause: %0d losses and %0d drops counted, but at most %0d of the %0d requests fit the crowded sets and stashes",
+                     lost, dropped, LEVELS * (2 * CROWDED_SETS + STASH_ENTRIES), LEVELS * DRAIN_CHAINS));
+    end
     check_counters(values);
   endtask
 
@@ -2057,7 +2080,7 @@ module lachute_tb;
     $display("capacity: %0d of 128 burst prefixes reported, %0d records of other prefixes", listed, intruders.size());
     resolve_deferred();
 
-    // epoch 3: more heavy /16s than the list holds, every loss counted
+    // epoch 3: more heavy /16s than the level takes, every refusal and loss counted
     take_snapshot(earlier);
     wait_epoch(3);
 
@@ -2082,11 +2105,17 @@ module lachute_tb;
     dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
     $display("capacity: 150 heavy /16s, %0d reported, %0d list losses and %0d dropped requests counted", 150 - missing, lost, dropped);
     if (missing > lost + dropped) fail($sformatf("capacity: %0d heavy /16s missing, more than the losses counted", missing));
-    if (missing == 0) fail("capacity: 150 heavy /16s all reported, the list holds at most 132");
+    if (missing == 0) fail($sformatf("capacity: 150 heavy /16s all reported, the level takes at most %0d", LEVEL_PREFIXES));
+    if (150 - missing > LEVEL_PREFIXES) fail($sformatf("capacity: %0d heavy /16s reported, more than the %0d the level takes", 150 - missing, LEVEL_PREFIXES));
 
-    // The crossings are 12 cycles apart and an insert takes at most 11, so
-    // no request finds the table full.
-    if (dropped != 0) fail($sformatf("capacity: COUNTER[6] rose by %0d for crossings 12 cycles apart", dropped));
+    // Each /16 asks once, on its fourth key, so the first 64 are taken and
+    // every later one is refused. A refused /16 is never reported. A loss may
+    // give its place back to a later /16, which the lower bound allows for.
+    if (dropped > missing) fail($sformatf("capacity: COUNTER[6] rose by %0d, but only %0d heavy /16s are missing", dropped, missing));
+    if (dropped > 150 - LEVEL_PREFIXES) fail($sformatf("capacity: COUNTER[6] rose by %0d, more than the %0d /16s beyond the level's %0d",
+                                                       dropped, 150 - LEVEL_PREFIXES, LEVEL_PREFIXES));
+    if (dropped + lost < 150 - LEVEL_PREFIXES) fail($sformatf("capacity: COUNTER[6] rose by %0d and COUNTER[3] by %0d, fewer than the %0d /16s beyond the level's %0d",
+                                                              dropped, lost, 150 - LEVEL_PREFIXES, LEVEL_PREFIXES));
     check_counters(later);
   endtask
 
@@ -2541,7 +2570,6 @@ module lachute_tb;
     longint lost;
     int crowd_epoch;
     int missing;
-    int first_missing;
     int wrong;
 
     forget_prefixes();
@@ -2626,9 +2654,11 @@ module lachute_tb;
                      expected.size()));
     end
 
-    // epoch 6: forty /16s flagged once each on adjacent cycles, more than
-    // the table holds while the engine inserts one every 3 cycles
-    repeat (40) burst.push_back(pick_prefix(0, '0));
+    // epoch 6: forty /16s flagged once each on adjacent cycles, all taken
+    // Their first list ways avoid one another and that of the chain's /16,
+    // whose word of epoch 5 may still stand, so every insert finds its set free.
+    registry.list_users[0][int'(list_hash(0, chain[0]))] = 1;
+    repeat (40) burst.push_back(pick_spread_prefix(0, '0));
     wait_epoch(6);
     foreach (burst[index]) push_key(burst[index], 256);
     drain_keys();
@@ -2637,28 +2667,25 @@ module lachute_tb;
     resolve_deferred();
     later = counter_base;
     missing = 0;
-    first_missing = 0;
     wrong = 0;
     foreach (burst[index]) begin
-      if (!has_record(books[6], burst[index], 0)) begin
-        missing++;
-        if (index < REQUEST_ENTRIES) first_missing++;
-      end else if (record_count(books[6], burst[index], 0) != 256) begin
-        wrong++;
-      end
+      if (!has_record(books[6], burst[index], 0)) missing++;
+      else if (record_count(books[6], burst[index], 0) != 256) wrong++;
     end
     dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
     lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
     $display("review: %0d of 40 single-key /16s missed, %0d report requests dropped, %0d list losses counted", missing, dropped, lost);
+    if (missing > 0) fail($sformatf("review: %0d of 40 single-key /16s on adjacent cycles not reported", missing));
     if (wrong > 0) fail($sformatf("review: %0d single-key /16s reported with a count other than 256", wrong));
-    if (missing != dropped + lost) fail("review: missed /16s do not match the dropped requests and losses counted");
-    if (first_missing > lost) fail($sformatf("review: %0d of the first %0d /16s missed, although the table had room", first_missing, REQUEST_ENTRIES));
-    if (dropped == 0) fail("review: no request found the table full, the burst does not reach the specified depth");
+    if (dropped != 0) fail($sformatf("review: COUNTER[6] rose by %0d for 40 new /16s in one epoch", dropped));
+    if (lost != 0) fail($sformatf("review: COUNTER[3] rose by %0d for /16s in sets of their own", lost));
 
-    // next epoch: as many new /16s on adjacent cycles as the table holds,
-    // then the forty again, spaced, all listed
-    // The records of epoch 6 have all left, so none of them holds a list way.
-    repeat (REQUEST_ENTRIES) crowd.push_back(pick_prefix(0, '0));
+    // next epoch: new /16s on adjacent cycles, then the forty again, spaced,
+    // so that the level takes exactly its 64 prefixes
+    // The records of epoch 6 have all left, so none of them holds a list way,
+    // and the crowd takes the list sets that the burst left free.
+    registry.list_users[0].delete(int'(list_hash(0, chain[0])));
+    repeat (LEVEL_PREFIXES - burst.size()) crowd.push_back(pick_spread_prefix(0, '0));
     wait_epoch(current.number + 1);
     crowd_epoch = current.number;
     foreach (crowd[index]) push_key(crowd[index], 256);
@@ -2681,10 +2708,11 @@ module lachute_tb;
     dropped = later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED];
     lost = later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES];
     $display("review: epoch %0d, %0d adjacent and 40 spaced /16s, %0d missed, %0d report requests dropped, %0d list losses counted",
-             crowd_epoch, REQUEST_ENTRIES, missing, dropped, lost);
+             crowd_epoch, LEVEL_PREFIXES - burst.size(), missing, dropped, lost);
+    if (missing > 0) fail($sformatf("review: %0d of the %0d /16s of epoch %0d not reported", missing, LEVEL_PREFIXES, crowd_epoch));
     if (wrong > 0) fail($sformatf("review: %0d single-key /16s reported with a count other than 256", wrong));
-    if (dropped != 0) fail($sformatf("review: COUNTER[6] rose by %0d, although no request found the table full", dropped));
-    if (missing != lost) fail($sformatf("review: %0d /16s missed, %0d list losses counted", missing, lost));
+    if (dropped != 0) fail($sformatf("review: COUNTER[6] rose by %0d for %0d /16s in one epoch", dropped, LEVEL_PREFIXES));
+    if (lost != 0) fail($sformatf("review: COUNTER[3] rose by %0d for /16s in sets of their own", lost));
     begin
       longint values [COUNTERS];
       check_counters(values);
@@ -2797,7 +2825,7 @@ module lachute_tb;
     check_counters(values);
   endtask
 
-  // overflow: more heavy prefixes than the list holds at /32, /48 and /64
+  // overflow: more heavy prefixes than a level takes at /32, /48 and /64
 
   task automatic run_overflow();
     logic [63:0] chains [4][LEVELS];
@@ -2810,12 +2838,14 @@ module lachute_tb;
     int expand_epoch;
     int missing;
     int wrong;
+    int room;
 
     forget_prefixes();
     foreach (chains[index]) begin
       void'(pick_chain(chain));
       chains[index] = chain;
     end
+    room = LEVEL_PREFIXES - $size(chains);
     bring_up(make_settings(4096, 600, 1000000));
 
     for (int level = 1; level < LEVELS; level++) begin
@@ -2833,7 +2863,7 @@ module lachute_tb;
       if (current.number != expand_epoch) fail($sformatf("bench: overflow setup for /%0d ran into the epoch end", 16 * (level + 1)));
 
       // list the chains, then bring 150 new prefixes over the threshold on
-      // spaced keys, so that losses are the only way to miss one
+      // spaced keys, so that a refusal or a loss is the only way to miss one
       wait_epoch(expand_epoch + 1);
       for (int round = 0; round < 4; round++) begin
         foreach (chains[index]) begin
@@ -2852,7 +2882,7 @@ module lachute_tb;
       wait_marker(expand_epoch + 1);
       take_snapshot(later);
 
-      // every heavy prefix is reported exactly, or lost and counted
+      // every heavy prefix is reported exactly, or refused or lost and counted
       missing = 0;
       wrong = 0;
       foreach (heavy[index]) begin
@@ -2865,8 +2895,19 @@ module lachute_tb;
                16 * (level + 1), 150 - missing, lost, dropped);
       if (wrong > 0) fail($sformatf("overflow: %0d heavy /%0d prefixes reported with a count other than 1024", wrong, 16 * (level + 1)));
       if (missing > lost + dropped) fail($sformatf("overflow: %0d heavy /%0d prefixes missing, more than the losses counted", missing, 16 * (level + 1)));
-      if (missing == 0) fail($sformatf("overflow: all 150 heavy /%0d prefixes reported, the list holds at most 132", 16 * (level + 1)));
-      if (dropped != 0) fail($sformatf("overflow: COUNTER[6] rose by %0d for crossings 12 cycles apart", dropped));
+      if (missing == 0) fail($sformatf("overflow: all 150 heavy /%0d prefixes reported, the level takes at most %0d", 16 * (level + 1), room));
+      if (150 - missing > room) fail($sformatf("overflow: %0d heavy /%0d prefixes reported, more than the %0d that the level has room for",
+                                               150 - missing, 16 * (level + 1), room));
+
+      // The four chain prefixes of the level are taken first, and each heavy
+      // prefix asks once, so the first 60 heavy ones are taken and every
+      // later one is refused. A loss may give its place back.
+      if (dropped > missing) fail($sformatf("overflow: COUNTER[6] rose by %0d, but only %0d heavy /%0d prefixes are missing",
+                                            dropped, missing, 16 * (level + 1)));
+      if (dropped > 150 - room) fail($sformatf("overflow: COUNTER[6] rose by %0d, more than the %0d heavy /%0d prefixes beyond the level's room",
+                                               dropped, 150 - room, 16 * (level + 1)));
+      if (dropped + lost < 150 - room) fail($sformatf("overflow: COUNTER[6] rose by %0d and COUNTER[3] by %0d, fewer than the %0d heavy /%0d prefixes beyond the level's room",
+                                                      dropped, lost, 150 - room, 16 * (level + 1)));
     end
     begin
       longint values [COUNTERS];
@@ -2915,13 +2956,15 @@ module lachute_tb;
     $display("FIGURE keys_per_free_cycle %0.4f", real'(keys) / real'(offered - offered_stalls));
   endtask
 
-  // late: twelve /64s that each ask for the list once, while eight listed
-  // /64s under the same /48 ask on every cycle
+  // late: twelve /64s that each ask for the list once, while listed /64s
+  // under the same /48 ask in turn on every cycle
   // A late /64 takes 199 units and, 30 cycles later, the one unit that
   // brings it to the threshold, so that its second key is its only request.
+  // The steady and late /64s together are exactly the prefixes that the
+  // /64 level takes in an epoch.
 
-  localparam int STEADY_COUNT = 8;
   localparam int LATE_COUNT = 12;
+  localparam int STEADY_COUNT = LEVEL_PREFIXES - LATE_COUNT;
   localparam int LATE_SPACING = 90;
   localparam int LATE_OFFSET = 40;
   localparam int LATE_GAP = 30;
@@ -2945,14 +2988,15 @@ module lachute_tb;
     forget_prefixes();
     exact_mode = 1;
     void'(pick_chain(chain));
-    foreach (steady[index]) steady[index] = pick_prefix(3, chain[2]);
-    foreach (late[index]) late[index] = pick_prefix(3, chain[2]);
+    foreach (steady[index]) steady[index] = pick_spread_prefix(3, chain[2]);
+    foreach (late[index]) late[index] = pick_spread_prefix(3, chain[2]);
     log_keys = 1;
     bring_up(make_settings(20000, 1, LATE_THRESHOLD));
     take_snapshot(earlier);
 
     // expand the /16, /32 and /48 of one key, one level per key
-    $display("late: /48 %016h expanded by three keys 70 cycles apart", chain[2]);
+    $display("late: /48 %016h expanded by three keys 70 cycles apart, %0d steady and %0d late /64s below it", chain[2],
+             STEADY_COUNT, LATE_COUNT);
     repeat (3) begin
       push_key(chain[3], 1);
       push_idle(69);
@@ -3026,6 +3070,222 @@ module lachute_tb;
     check_counters(values);
   endtask
 
+  // paths: late /64s among forty expanded paths that keep asking
+  // Every key of a path raises four report flags, and a path's prefixes ask
+  // again only after 160 requests of the others. Each late /64 sits under
+  // the /48 of every third path and asks once, as in the late case.
+
+  localparam int PATH_COUNT = 40;
+  localparam int PATH_LATE_COUNT = 12;
+  localparam int PATH_SLOTS = 1400;
+  localparam int PATH_LATE_OFFSET = 20;
+  localparam int PATH_LATE_SPACING = 100;
+
+  task automatic run_forty_paths();
+    logic [63:0] paths [PATH_COUNT][LEVELS];
+    logic [63:0] late [PATH_LATE_COUNT];
+    logic [98:0] expected [$];
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+    longint due;
+    longint lowest;
+    longint highest;
+    logic [63:0] parent;
+    int turn;
+    int phase;
+    int missing;
+    int holding;
+
+    // pick prefixes that share no table set, sketch entry or first list way
+    forget_prefixes();
+    exact_mode = 1;
+    foreach (paths[index]) begin
+      paths[index][0] = pick_spread_prefix(0, '0);
+      for (int level = 1; level < LEVELS; level++) paths[index][level] = pick_spread_prefix(level, paths[index][level - 1]);
+    end
+    foreach (late[index]) late[index] = pick_spread_prefix(3, paths[3 * index][2]);
+    log_cycle.delete();
+    log_data.delete();
+    log_keys = 1;
+    ready_mode = READY_HIGH;
+    bring_up(make_settings(20000, 1, LATE_THRESHOLD));
+    take_snapshot(earlier);
+
+    // expand every path one level a round
+    $display("paths: %0d paths expanded to /48 in three rounds of one key each", PATH_COUNT);
+    repeat (3) foreach (paths[index]) push_key(paths[index][LEVELS - 1], 1);
+
+    // lift every path over the threshold, then run the paths in turn with
+    // a late /64 in place of a path key twice in every 100 slots
+    foreach (paths[index]) push_key(paths[index][LEVELS - 1], 256);
+    for (int slot = 0; slot < PATH_SLOTS; slot++) begin
+      turn = slot < PATH_LATE_OFFSET ? PATH_LATE_COUNT : (slot - PATH_LATE_OFFSET) / PATH_LATE_SPACING;
+      phase = (slot - PATH_LATE_OFFSET) % PATH_LATE_SPACING;
+      if (turn < PATH_LATE_COUNT && phase == 0) begin
+        push_key(late[turn], LATE_THRESHOLD - 1);
+      end else if (turn < PATH_LATE_COUNT && phase == LATE_GAP) begin
+        push_key(late[turn], 1);
+      end else begin
+        push_key(paths[slot % PATH_COUNT][LEVELS - 1], 1);
+      end
+    end
+    drain_keys();
+    if (current.number != 0) fail("bench: paths traffic ran past epoch 0");
+    $display("paths: %0d keys done at cycle %0d of epoch 0, %0d split stalls", current.keys, cycle - current.start_cycle,
+             current.stalls_seen.size());
+    foreach (late[index]) begin
+      if (book_count(current, 3, late[index]) != LATE_THRESHOLD) fail("bench: a late /64 of the paths missed its count");
+    end
+
+    wait_marker(0);
+    take_snapshot(later);
+    expected_merge(books[0], expected);
+
+    // every late /64 at exactly the threshold
+    missing = 0;
+    foreach (late[index]) begin
+      count = record_count(books[0], late[index], 3);
+      if (count != LATE_THRESHOLD) begin
+        missing++;
+        fail($sformatf("paths: late /64 %016h under path %0d, flagged only by its key at cycle %0d of epoch 0, %s", late[index],
+                       3 * index, key_cycle(late[index], 1) - books[0].start_cycle,
+                       count < 0 ? "not reported" : $sformatf("reported with %0d units", count)));
+      end
+    end
+    $display("paths: %0d of %0d late /64s reported with %0d units", PATH_LATE_COUNT - missing, PATH_LATE_COUNT, LATE_THRESHOLD);
+
+    // no /48 above a late /64 keeps its 200 units
+    holding = 0;
+    foreach (late[index]) begin
+      parent = paths[3 * index][2];
+      count = record_count(books[0], parent, 2);
+      due = -1;
+      foreach (expected[entry]) if (expected[entry][98:35] == parent && expected[entry][34:33] == 2) due = longint'(expected[entry][31:0]);
+      if (count != due) begin
+        holding++;
+        fail($sformatf("paths: /48 %016h above late /64 %016h %s, expected %s", parent, late[index],
+                       count < 0 ? "not reported" : $sformatf("reported with %0d units", count),
+                       due < 0 ? "no record" : $sformatf("%0d units", due)));
+      end
+    end
+    $display("paths: %0d of %0d /48s above a late /64 reported other than the merge gives", holding, PATH_LATE_COUNT);
+
+    // path /64s with the units taken
+    lowest = COUNT_MAX;
+    highest = 0;
+    foreach (paths[index]) begin
+      count = book_count(books[0], 3, paths[index][3]);
+      if (count < lowest) lowest = count;
+      if (count > highest) highest = count;
+      if (record_count(books[0], paths[index][3], 3) != count) begin
+        fail($sformatf("paths: /64 %016h of path %0d reported with %0d units, %0d taken", paths[index][3], index,
+                       record_count(books[0], paths[index][3], 3), count));
+      end
+    end
+    $display("paths: path /64s reported with %0d to %0d units", lowest, highest);
+
+    // the rest of the epoch as the merge gives it, once the late /64s are settled
+    if (missing == 0 && holding == 0 && compare_records("paths epoch 0", expected, books[0].records)) begin
+      $display("paths: epoch 0 delivered the %0d records of the merge", expected.size());
+    end
+    $display("paths: COUNTER[3] rose by %0d and COUNTER[6] by %0d over epoch 0",
+             later[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES],
+             later[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED]);
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("paths: a list loss was counted in epoch 0");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("paths: a report request was dropped in epoch 0");
+    log_keys = 0;
+    exact_mode = 0;
+    ready_mode = READY_RANDOM;
+    check_counters(values);
+  endtask
+
+  // first requests: forty new /16s on adjacent cycles, once in mid-epoch and
+  // once just before the pause, each flagged by one key
+
+  localparam int FIRST_COUNT = 40;
+  localparam int FIRST_LENGTH = 8192;
+  localparam int FIRST_MARGIN = 10;
+
+  task automatic run_first_requests();
+    logic [63:0] first [2][FIRST_COUNT];
+    logic [98:0] expected [$];
+    longint earlier [COUNTERS];
+    longint middle [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+    longint margin;
+    int missing;
+
+    // pick the /16s, each epoch's forty in first list ways of their own
+    forget_prefixes();
+    exact_mode = 1;
+    foreach (first[epoch]) begin
+      registry.list_users[0].delete();
+      foreach (first[epoch][index]) first[epoch][index] = pick_spread_prefix(0, '0);
+    end
+    log_cycle.delete();
+    log_data.delete();
+    log_keys = 1;
+    ready_mode = READY_HIGH;
+    bring_up(make_settings(FIRST_LENGTH, COUNT_MAX, LATE_THRESHOLD));
+    take_snapshot(earlier);
+
+    // epoch 0: the burst in the middle
+    wait_cycles(current.start_cycle + FIRST_LENGTH / 2 - cycle);
+    foreach (first[0][index]) push_key(first[0][index], 256);
+    drain_keys();
+    $display("first requests: %0d /16s taken on adjacent cycles from cycle %0d of epoch 0", FIRST_COUNT,
+             key_cycle(first[0][0], 0) - books[0].start_cycle);
+    wait_marker(0);
+    take_snapshot(middle);
+
+    // epoch 1: the burst ends just before key_ready falls for the pause
+    wait_epoch(1);
+    wait_cycles(current.end_cycle - cycle - FIRST_COUNT - FIRST_MARGIN - 1);
+    foreach (first[1][index]) push_key(first[1][index], 256);
+    drain_keys();
+    if (current.number != 1) fail("bench: first requests of epoch 1 ran past its end");
+    margin = books[1].end_cycle - key_cycle(first[1][FIRST_COUNT - 1], 0);
+    $display("first requests: %0d /16s taken on adjacent cycles, the last one %0d cycles before the pause of epoch 1",
+             FIRST_COUNT, margin);
+    if (margin < FIRST_MARGIN - 2 || margin > FIRST_MARGIN + 2) fail($sformatf("bench: last first request %0d cycles before the pause", margin));
+    wait_marker(1);
+    take_snapshot(later);
+
+    // every /16 in its own epoch's records with its 256 units
+    foreach (first[epoch]) begin
+      missing = 0;
+      foreach (first[epoch][index]) begin
+        count = record_count(books[epoch], first[epoch][index], 0);
+        if (count != 256) begin
+          missing++;
+          fail($sformatf("first requests: /16 %016h of epoch %0d, taken at cycle %0d, %s", first[epoch][index], epoch,
+                         key_cycle(first[epoch][index], 0) - books[epoch].start_cycle,
+                         count < 0 ? "not reported" : $sformatf("reported with %0d units", count)));
+        end
+      end
+      $display("first requests: epoch %0d reported %0d of %0d /16s with 256 units", epoch, FIRST_COUNT - missing, FIRST_COUNT);
+      expected.delete();
+      expected_merge(books[epoch], expected);
+      if (missing == 0) void'(compare_records($sformatf("first requests epoch %0d", epoch), expected, books[epoch].records));
+    end
+
+    // no request dropped or lost in either epoch
+    $display("first requests: COUNTER[3] rose by %0d and %0d, COUNTER[6] by %0d and %0d over epochs 0 and 1",
+             middle[COUNT_LIST_LOSSES] - earlier[COUNT_LIST_LOSSES], later[COUNT_LIST_LOSSES] - middle[COUNT_LIST_LOSSES],
+             middle[COUNT_REQUESTS_DROPPED] - earlier[COUNT_REQUESTS_DROPPED],
+             later[COUNT_REQUESTS_DROPPED] - middle[COUNT_REQUESTS_DROPPED]);
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("first requests: a list loss was counted");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("first requests: a report request was dropped");
+    log_keys = 0;
+    exact_mode = 0;
+    ready_mode = READY_RANDOM;
+    check_counters(values);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "directed": start_watchdog(4.0e6);
@@ -3047,6 +3307,8 @@ module lachute_tb;
       "review": begin
         run_review();
         run_late();
+        run_forty_paths();
+        run_first_requests();
       end
       "tables": run_tables();
       "overflow": run_overflow();

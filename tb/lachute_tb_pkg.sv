@@ -11,7 +11,10 @@ package lachute_tb_pkg;
   localparam int SPLIT_STALL_CYCLE = 12;
   localparam int SPLIT_WINDOW = 13;
   localparam int PAUSE_LIMIT = 2048;
-  localparam int REQUEST_ENTRIES = 16;
+  localparam int LEVEL_PREFIXES = 64;
+  localparam int STASH_ENTRIES = 4;
+  localparam int MERGE_START_DELAY = 13;
+  localparam int DRAIN_LIMIT = 580;
   localparam longint EPOCH_LENGTH_FLOOR = 4096;
   localparam int CORE_RESET_CLOCKS = 32;
   localparam int RING_RESET_CLOCKS = 3;
@@ -182,10 +185,12 @@ package lachute_tb_pkg;
   class prefix_registry;
     bit row_users [LEVELS][ROWS][int];
     bit table_users [LEVELS-1][int];
+    bit list_users [LEVELS][int];
 
     function void forget();
       foreach (row_users[level, row]) row_users[level][row].delete();
       foreach (table_users[level]) table_users[level].delete();
+      foreach (list_users[level]) list_users[level].delete();
     endfunction
 
     function bit table_free(int level, logic [63:0] prefix);
@@ -223,6 +228,22 @@ package lachute_tb_pkg;
           claim(level, value);
           return value;
         end
+      end
+      return '0;
+    endfunction
+
+    // A prefix under a parent whose first list way is a set that no prefix
+    // of its level placed so far uses, sharing no sketch entry and no table
+    // address. While nothing else of the level is listed, each of them is
+    // inserted into its first way, so none is lost.
+    function logic [63:0] pick_spread(int level, logic [63:0] parent);
+      logic [63:0] value;
+      for (int tries = 0; tries < 1000000; tries++) begin
+        value = candidate(level, parent);
+        if (value[63:48] == 0 || list_users[level].exists(int'(list_hash(0, value))) || !free(level, value)) continue;
+        claim(level, value);
+        list_users[level][int'(list_hash(0, value))] = 1;
+        return value;
       end
       return '0;
     endfunction

@@ -55,7 +55,12 @@ set table_channel 10.0
 # A 2 um band of rows runs between the tables and the slice halos, so that
 # the rows in each table channel join rails that the straps reach.
 set table_gap 2.0
-set tables [concat [instances_of_master fakeram7_256x32] [instances_of_master fakeram_256x64]]
+set tables {}
+foreach inst [concat [instances_of_master fakeram7_256x32] [instances_of_master fakeram_256x64]] {
+  if {[string match *u_lookup* [$inst getName]]} {
+    lappend tables $inst
+  }
+}
 if {[llength $tables] != 6} {
   error "floorplan: expected 6 expansion tables, found [llength $tables]"
 }
@@ -89,10 +94,29 @@ set list_width [microns [[[lindex $lists 0] getMaster] getWidth]]
 set list_height [microns [[[lindex $lists 0] getMaster] getHeight]]
 set list_y [expr {$spine_middle - $list_height / 2}]
 set x [expr {[microns [$core xMax]] - $list_strip - 2 * $list_width - $list_channel}]
+set list_west $x
 foreach inst $lists {
   place_fixed_macro $inst $x $list_y R0
   set x [expr {$x + $list_width + $list_channel}]
 }
+
+# place request queue
+# The queue macro stands west of the list macros, centred in the spine, with
+# its pins towards the request filter and the insert engine.
+set queues {}
+foreach inst [instances_of_master fakeram_256x64] {
+  if {[string match *u_queue* [$inst getName]]} {
+    lappend queues $inst
+  }
+}
+if {[llength $queues] != 1} {
+  error "floorplan: expected 1 request queue macro, found [llength $queues]"
+}
+set queue [lindex $queues 0]
+set queue_width [microns [[$queue getMaster] getWidth]]
+set queue_height [microns [[$queue getMaster] getHeight]]
+place_fixed_macro $queue [expr {$list_west - $list_channel - $queue_width}] \
+  [expr {$spine_middle - $queue_height / 2}] R0
 
 # keep the strip east of the list macros free
 # Left open, the placer filled it with list-engine and stash registers, and

@@ -8,7 +8,7 @@ module lachute_list_tb;
   localparam int QUERY_LATENCY = 8;  // result 9 cycles after the query, as the key path
   localparam logic [30:0] THRESHOLD = 31'd1000;
   localparam logic [30:0] MAX = 31'h7fffffff;
-  localparam int TABLE_ENTRIES = 16;
+  localparam int REQUEST_LIMIT = 64;
   localparam int PAUSE_LIMIT = 2048;
 
   // An insert that reaches the front register as the drain closes still
@@ -27,7 +27,11 @@ module lachute_list_tb;
   always #0.5 clk = ~clk;
   logic rst_n = 0;
   logic [3:0] req_valid = 0;
-  logic [3:0][63:0] req_prefix = '0;
+  logic [63:0] req_key = '0;
+  logic [2:0][8:0] req_parent = '0;
+  logic [2:0] req_parent_replaced = '0;
+  logic table_write_valid = 0; logic [1:0] table_write_level = 0; logic [8:0] table_write_word = 0;
+  logic table_write_replaces = 0;
   logic query_valid; logic [1:0] query_level; logic [63:0] query_prefix;
   logic query_result_valid = 0; logic [30:0] query_result_value = 0;
   logic epoch_bit = 0; logic [31:0] epoch_number = 0;
@@ -174,27 +178,67 @@ module lachute_list_tb;
     return dut.u_engine.stash_word[level][index];
   endfunction
 
-  // backdoor request table access
-  function automatic int table_waiting(int level);
-    return int'(dut.u_requests.level_waiting[level]);
+  // Give each parent prefix a table word of its own for the epoch, so that
+  // a name in the request filter always means one prefix.
+  int parent_word [3][logic [63:0]];
+  int words_used [3];
+  function automatic logic [8:0] word_of(int level, logic [63:0] parent);
+    if (!parent_word[level].exists(parent)) begin
+      if (words_used[level] == 512) begin
+        $display("ERROR at cycle %0d: more than 512 parent prefixes at level %0d in one epoch", cycle, level);
+        errors++;
+      end
+      parent_word[level][parent] = words_used[level];
+      words_used[level]++;
+    end
+    return 9'(parent_word[level][parent]);
   endfunction
 
-  // Model the request tables cycle by cycle: the prefixes that each level has
-  // taken in the epoch in order of arrival, how many of them the insert
-  // engine has taken, and the requests staged for the next edge.
-  logic [63:0] table_prefix [4][$];
-  int table_served [4];
-  logic [3:0] stage_valid = 0;
-  logic [3:0][63:0] stage_prefix;
-  int expected_request_drops = 0;
-  int level_request_drops [4];
-  int flushed_waiting = 0;
+  // give a parent another table word, as a split after it lost its own does
+  task automatic move_parent(int level, logic [63:0] parent);
+    parent_word[level][parent] = words_used[level];
+    words_used[level]++;
+  endtask
 
-  function automatic bit table_knows(int level, logic [63:0] p);
-    int taken = table_prefix[level].size();
-    for (int i = (taken > TABLE_ENTRIES) ? taken - TABLE_ENTRIES : 0; i < taken; i++)
-      if (table_prefix[level][i] == p) return 1;
-    return 0;
+  // Model the request path cycle by cycle: the names that each level has
+  // recorded in the epoch, the prefixes listed or waiting, and the rows of
+  // taken requests that wait for the insert engine. Rows may be popped in
+  // any order, the levels of a row from /16 down. A name is the prefix at
+  // /16 and the parent's table word with the last 16 bits below it.
+  bit names [4][logic [63:0]];
+  int taken_count [4];
+  int found_events [4];
+  logic [63:0] expected_key [$];
+  logic [3:0]  expected_levels [$];
+  bit          expected_started [$];
+  int expected_request_drops = 0;
+  int flushed_waiting = 0;
+  int rows_ahead = 0;
+
+  function automatic int expected_requests();
+    int total = 0;
+    foreach (expected_levels[i]) total += $countones(expected_levels[i]);
+    return total;
+  endfunction
+
+  // first level that a row still waits with, from /16 down
+  function automatic int next_level(logic [3:0] levels);
+    for (int l = 0; l < 4; l++) if (levels[l]) return l;
+    return -1;
+  endfunction
+
+  // Find the waiting row whose next level was popped. A row already begun is
+  // preferred, then the oldest, because rows of one prefix can wait together
+  // and only their later levels tell them apart.
+  function automatic int find_row(logic [1:0] level, logic [63:0] prefix);
+    int oldest = -1;
+    foreach (expected_key[i]) begin
+      if (next_level(expected_levels[i]) == int'(level) && (expected_key[i] & mask(level)) == prefix) begin
+        if (expected_started[i]) return i;
+        if (oldest < 0) oldest = i;
+      end
+    end
+    return oldest;
   endfunction
 
   // follow every request that the insert engine takes
@@ -202,45 +246,76 @@ module lachute_list_tb;
   logic [1:0]  popped_level [$];
   logic [63:0] popped_prefix [$];
   always @(posedge clk) begin
-    int waiting [4];
-    int l;
-    for (l = 0; l < 4; l++) begin
-      waiting[l] = table_prefix[l].size() - table_served[l];
-      if (rst_n && table_waiting(l) != waiting[l])
-        fail($sformatf("level %0d table: %0d requests wait, %0d in the model", l, table_waiting(l), waiting[l]));
-    end
+    logic [63:0] p;
+    logic [3:0] row_levels;
+    int row;
     if (dut.request_pop) begin
-      l = int'(dut.request_level);
       pops++;
       popped_level.push_back(dut.request_level);
       popped_prefix.push_back(dut.request_prefix);
-      if (waiting[l] == 0)
-        fail($sformatf("level %0d request %016x taken, none waits in the model", l, dut.request_prefix));
-      else if (table_prefix[l][table_served[l]] != dut.request_prefix)
-        fail($sformatf("level %0d request %016x taken, %016x expected", l, dut.request_prefix,
-                       table_prefix[l][table_served[l]]));
-      table_served[l]++;
-    end
-    for (l = 0; l < 4; l++) begin
-      if (stage_valid[l] && !table_knows(l, stage_prefix[l])) begin
-        if (dut.u_engine.merge_begin || waiting[l] == TABLE_ENTRIES) begin
-          expected_request_drops++;
-          level_request_drops[l]++;
-        end else begin
-          table_prefix[l].push_back(stage_prefix[l]);
+      row = find_row(dut.request_level, dut.request_prefix);
+      if (expected_key.size() == 0)
+        fail($sformatf("level %0d request %016x taken, none waits in the model", dut.request_level, dut.request_prefix));
+      else if (row < 0)
+        fail($sformatf("level %0d request %016x taken, the next level of no waiting row (%0d rows wait)",
+                       dut.request_level, dut.request_prefix, expected_key.size()));
+      else begin
+        if (dut.request_set != {list_hash(1, dut.request_prefix), list_hash(0, dut.request_prefix)})
+          fail($sformatf("level %0d request %016x taken with sets %03x, expected %03x", dut.request_level,
+                         dut.request_prefix, dut.request_set,
+                         {list_hash(1, dut.request_prefix), list_hash(0, dut.request_prefix)}));
+        if (!expected_started[row] && row != 0) rows_ahead++;
+        expected_levels[row][dut.request_level] = 1'b0;
+        expected_started[row] = 1'b1;
+        if (expected_levels[row] == '0) begin
+          expected_key.delete(row);
+          expected_levels.delete(row);
+          expected_started.delete(row);
         end
       end
     end
-    if (dut.u_engine.merge_begin) begin
-      flushed_waiting = waiting[0] + waiting[1] + waiting[2] + waiting[3];
-      expected_request_drops += flushed_waiting;
-      for (l = 0; l < 4; l++) begin
-        table_prefix[l].delete();
-        table_served[l] = 0;
+    row_levels = '0;
+    if (rst_n) for (int l = 0; l < 4; l++) if (req_valid[l]) begin
+      logic [63:0] name;
+      p = req_key & mask(l[1:0]);
+      name = (l == 0) ? p : {39'h0, req_parent[l-1], req_key[63 - 16 * l -: 16]};
+      if (names[l].exists(name)) continue;
+      if (taken_count[l] == REQUEST_LIMIT) begin
+        expected_request_drops++;
+      end else begin
+        names[l][name] = 1;
+        taken_count[l]++;
+        row_levels[l] = 1'b1;
       end
     end
-    stage_valid = rst_n ? req_valid : 4'b0;
-    for (l = 0; l < 4; l++) stage_prefix[l] = req_prefix[l] & mask(l[1:0]);
+    if (row_levels != '0) begin
+      expected_key.push_back(req_key);
+      expected_levels.push_back(row_levels);
+      expected_started.push_back(1'b0);
+    end
+
+    // A prefix that the insert finds current no longer counts. The model
+    // follows the engine's report here, and the reports are held to the
+    // list model's inserts.
+    if (rst_n && dut.found_current) begin
+      taken_count[dut.found_level]--;
+      found_events[dut.found_level]++;
+    end
+    if (dut.u_engine.merge_begin || list_clear_start) begin
+      flushed_waiting = expected_requests();
+      expected_request_drops += flushed_waiting;
+      expected_key.delete();
+      expected_levels.delete();
+      expected_started.delete();
+      for (int l = 0; l < 4; l++) begin
+        names[l].delete();
+        taken_count[l] = 0;
+      end
+      for (int l = 0; l < 3; l++) begin
+        parent_word[l].delete();
+        words_used[l] = 0;
+      end
+    end
   end
 
   // reference model of the list
@@ -248,6 +323,7 @@ module lachute_list_tb;
   word_t model_stash [4][4];
   int model_loss = 0;
   int model_moves = 0, model_stashed = 0;
+  int model_found [4];
 
   task automatic model_from_dut();
     for (int w = 0; w < 2; w++) for (int a = 0; a < 256; a++) model_way[w][a] = ram_word(w, a);
@@ -318,14 +394,17 @@ module lachute_list_tb;
     end
     if (is_live(word0) && word0.prefix == p) begin
       if (word0.epoch != e) model_way[0][address0] = fresh;
+      else model_found[level]++;
       return;
     end
     if (is_live(word1) && word1.prefix == p) begin
       if (word1.epoch != e) model_way[1][address1] = fresh;
+      else model_found[level]++;
       return;
     end
     if (stash_match >= 0) begin
       if (model_stash[level][stash_match].epoch != e) model_stash[level][stash_match] = fresh;
+      else model_found[level]++;
       return;
     end
     if (is_free(word0, e)) begin model_way[0][address0] = fresh; return; end
@@ -413,18 +492,17 @@ module lachute_list_tb;
     #0.1;
   endtask
 
-  // offer the requests of one cycle
-  task automatic request_cycle(logic [3:0] valid, logic [3:0][63:0] prefixes);
-    for (int l = 0; l < 4; l++) req_prefix[l] = prefixes[l] & mask(l[1:0]);
+  // offer the requests of one key, with the table words of its parents
+  task automatic request_key(logic [3:0] valid, logic [63:0] key);
+    req_key = key;
+    for (int l = 1; l < 4; l++) req_parent[l-1] = valid[l] ? word_of(l - 1, key & mask(2'(l - 1))) : 9'd0;
     req_valid = valid;
     tick();
     req_valid = 0;
   endtask
 
   task automatic request(int level, logic [63:0] p);
-    logic [3:0][63:0] prefixes = '0;
-    prefixes[level] = p;
-    request_cycle(4'b1 << level, prefixes);
+    request_key(4'b1 << level, p & mask(level[1:0]));
   endtask
 
   // insert into the list model what the engine has taken, in the same order
@@ -439,65 +517,59 @@ module lachute_list_tb;
     do begin
       tick();
       guard++;
-    end while ((dut.u_requests.waiting || !dut.u_engine.insert_idle) && guard < 10000);
+    end while ((dut.requests_waiting || !dut.u_engine.insert_idle) && guard < 10000);
     tick(2);
   endtask
 
-  // Drops leave the backlog one a cycle, so let it run out before the count
-  // is checked.
+  // Drops leave a backlog one a cycle, so wait until the events have
+  // stopped before the count is checked.
   task automatic check_request_drops(string where);
     int guard = 0;
-    while ((dut.u_requests.backlog != 0 || dut.u_requests.dropped != 0 || dut.u_requests.abandoned != 0
-            || dut.u_requests.ev_request_dropped) && guard < 70000) begin
+    int quiet = 0;
+    while (quiet < 8 && guard < 70000) begin
       tick();
+      quiet = ev_request_dropped ? 0 : quiet + 1;
       guard++;
     end
-    tick();
     if (request_drops != expected_request_drops)
       fail($sformatf("%s: %0d request drops counted, %0d expected", where, request_drops, expected_request_drops));
   endtask
 
   int pause_cycles, merge_cycles, pass0_cycles;
   int drain_cycles;
-  bit drain_closed;
+  int waiting_at_start;
   int level_cycles [4];
   logic [98:0] merge_expected [$];
   int merge_dropped;
 
-  // requests of the last cycles before merge_start, one entry per cycle
-  logic [3:0]       late_valid [$];
-  logic [3:0][63:0] late_prefix [$];
-
-  // backdoor check that a flush left the tables empty and forgetful
-  function automatic bit table_forgets();
-    return dut.u_requests.g_level[0].entry_used == 0 && dut.u_requests.g_level[1].entry_used == 0
-           && dut.u_requests.g_level[2].entry_used == 0 && dut.u_requests.g_level[3].entry_used == 0;
-  endfunction
+  // keys of the last cycles before merge_start, one a cycle
+  logic [3:0]  late_valid [$];
+  logic [63:0] late_key [$];
 
   // End an epoch as the epoch sequencer does: 14 cycles of key drain, the
-  // drain of the request tables, the merge and the sweep of the /16 slice
+  // drain of the request queue, the merge and the sweep of the /16 slice
   // after its pass. The list model follows the inserts of the drain, and the
   // merge model starts from the list as the merge begins.
   int worst_pause = 0;
+  int worst_drain = 0;
   task automatic end_epoch(bit expect_drop);
     int start_cycle, done_cycle = -1, pass0_cycle = -1, merge_begin_cycle = -1;
     int last_pass = 0;
     merge_expected.delete();
     merge_dropped = 0;
-    drain_closed = 0;
     if (late_valid.size() != 0 && ready_percent != 0) fail("late requests need report_ready low");
     if (late_valid.size() < 14) tick(14 - late_valid.size());
-    foreach (late_valid[i]) request_cycle(late_valid[i], late_prefix[i]);
+    foreach (late_valid[i]) request_key(late_valid[i], late_key[i]);
     late_valid.delete();
-    late_prefix.delete();
+    late_key.delete();
     merge_start = 1;
     start_cycle = cycle;
+    waiting_at_start = expected_requests();
     if (dut.drop_reports != expect_drop) fail($sformatf("drop decision %0d, expected %0d", dut.drop_reports, expect_drop));
     tick();
     merge_start = 0;
     last_pass = cycle;
     while (done_cycle < 0 || pass0_cycle < 0 || cycle < pass0_cycle + 140) begin
-      if (dut.u_engine.drain_closed) drain_closed = 1;
       if (dut.u_engine.merge_begin && merge_begin_cycle < 0) begin
         merge_begin_cycle = cycle;
         last_pass = cycle;
@@ -506,7 +578,7 @@ module lachute_list_tb;
         model_merge(epoch_bit, THRESHOLD, expect_drop, merge_expected, merge_dropped);
       end
       if (merge_begin_cycle >= 0 && cycle == merge_begin_cycle + 1) begin
-        if (dut.u_requests.waiting || !table_forgets()) fail("request tables not empty after the flush");
+        if (dut.queue_waiting || dut.request_valid) fail("requests left in the queue after the flush");
       end
       if (pass_done[0]) pass0_cycle = cycle;
       for (int l = 3; l >= 0; l--) if (dut.u_engine.merge_pass_end[l]) begin
@@ -524,13 +596,14 @@ module lachute_list_tb;
     merge_cycles = done_cycle - start_cycle;
     pass0_cycles = pass0_cycle - start_cycle;
     pause_cycles = 14 + ((done_cycle > pass0_cycle + 140) ? done_cycle : pass0_cycle + 140) - start_cycle;
-    $display("  pause %0d cycles: drain %0d, /64 %0d, /48 %0d, /32 %0d, /16 %0d, last query %0d, merge done %0d",
-             pause_cycles, drain_cycles, level_cycles[3], level_cycles[2], level_cycles[1], level_cycles[0],
-             pass0_cycles, merge_cycles);
+    $display("  pause %0d cycles: %0d requests wait at merge_start, drain %0d, /64 %0d, /48 %0d, /32 %0d, /16 %0d, last query %0d, merge done %0d",
+             pause_cycles, waiting_at_start, drain_cycles, level_cycles[3], level_cycles[2], level_cycles[1],
+             level_cycles[0], pass0_cycles, merge_cycles);
     if (pause_cycles > PAUSE_LIMIT)
       fail($sformatf("pause of %0d cycles: merge_start at cycle %0d, merge begins at %0d, last /16 result at %0d, merge done at %0d",
                      pause_cycles, start_cycle, merge_begin_cycle, pass0_cycle, done_cycle));
     if (pause_cycles > worst_pause) worst_pause = pause_cycles;
+    if (drain_cycles > worst_drain) worst_drain = drain_cycles;
     if (drain_cycles > dut.u_engine.DRAIN_LIMIT + 1 + DRAIN_FINISH)
       fail($sformatf("drain of %0d cycles, limit %0d", drain_cycles, dut.u_engine.DRAIN_LIMIT));
     show_profile();
@@ -632,7 +705,7 @@ module lachute_list_tb;
     end
     // random inserts in every level, the estimate field from the threshold in force
     for (int i = 0; i < 60; i++) begin
-      int level = $urandom_range(3);
+      int level = i % 4;
       active_report_threshold = (i < 20) ? THRESHOLD : (i < 40) ? 31'd1 : 31'd2345;
       p = {$urandom, $urandom} & mask(level[1:0]);
       request(level, p);
@@ -651,45 +724,37 @@ module lachute_list_tb;
   task automatic run_burst();
     logic [63:0] flow [32];
     int start = cycle;
+    int pops_before = pops;
     int drops_before = request_drops;
     int listed = 0;
-    $display("burst of 128 requests: 32 flows at four levels, one flow per cycle");
+    $display("burst of 128 requests: 32 flows at four levels, one flow per cycle, three rounds");
     for (int f = 0; f < 32; f++) flow[f] = {8'(f), 8'hA5, $urandom, 16'($urandom)};
-    for (int round = 0; round < 200 && listed < 128; round++) begin
-      for (int f = 0; f < 32; f++) request_cycle(4'b1111, {4{flow[f]}});
-      listed = 0;
-      model_from_dut();
-      for (int f = 0; f < 32; f++) for (int l = 0; l < 4; l++) if (listed_in_model(l, flow[f] & mask(l[1:0]))) listed++;
-      if (listed == 128) $display("  all 128 listed after %0d rounds of 32 cycles (%0d cycles), %0d requests dropped and counted",
-                                  round + 1, cycle - start, request_drops - drops_before);
-    end
-    if ($test$plusargs("burst_trace")) for (int l = 0; l < 4; l++) begin
-      string line = "";
-      for (int i = 0; i < table_prefix[l].size(); i++)
-        for (int f = 0; f < 32; f++) if ((flow[f] & mask(l[1:0])) == table_prefix[l][i]) line = {line, $sformatf(" %0d", f)};
-      $display("    level %0d takes:%s", l, line);
-    end
+    for (int round = 0; round < 3; round++)
+      for (int f = 0; f < 32; f++) request_key(4'b1111, flow[f]);
+    wait_idle();
+    model_from_dut();
+    for (int f = 0; f < 32; f++) for (int l = 0; l < 4; l++) if (listed_in_model(l, flow[f] & mask(l[1:0]))) listed++;
+    $display("  %0d of 128 listed after %0d cycles with %0d inserts, %0d requests dropped", listed, cycle - start,
+             pops - pops_before, request_drops - drops_before);
+    if (pops - pops_before != 128) fail($sformatf("burst: %0d inserts, 128 expected", pops - pops_before));
     if (listed != 128) begin
       fail($sformatf("burst: only %0d of 128 listed", listed));
       for (int l = 0; l < 4; l++) for (int f = 0; f < 32; f++) if (!listed_in_model(l, flow[f] & mask(l[1:0])))
         $display("    level %0d flow %0d never listed", l, f);
     end
-    wait_idle();
     tick(4);
     check_request_drops("burst");
     for (int f = 0; f < 32; f++) for (int l = 0; l < 4; l++) set_estimate(l, flow[f] & mask(l[1:0]));
     model_from_dut();
   endtask
 
-  task automatic run_table();
+  // repeats within the epoch, up to the 64th prefix of a level
+  task automatic run_repeats();
     logic [63:0] p;
     int address;
     int pops_before;
-    int drops_before;
-    int level_drops;
-    int others_before [4];
-    logic [3:0][63:0] prefixes;
-    $display("request tables: repeats, the last 16 prefixes, a full table");
+    int fresh;
+    $display("request filter: repeats in the epoch, up to 64 prefixes a level");
 
     // store a prefix repeated on eight cycles once
     do p = {$urandom, $urandom} & mask(1); while (!is_free(model_way[0][64 + list_hash(0, p)], epoch_bit));
@@ -714,41 +779,47 @@ module lachute_list_tb;
     if (pops != pops_before) fail($sformatf("repeat after the insert: %0d inserts, none expected", pops - pops_before));
     compare_with_dut("repeat after the insert");
 
-    // take the prefix again once 16 newer ones have pushed it out
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    // fill the level up to 64 with new prefixes, and the first one is still a repeat
+    fresh = REQUEST_LIMIT - taken_count[1];
+    for (int i = 0; i < fresh; i++) begin
       request(1, {$urandom, $urandom});
       wait_idle();
     end
     pops_before = pops;
     request(1, p);
     wait_idle();
-    if (pops - pops_before != 1) fail($sformatf("prefix older than the last 16: %0d inserts, 1 expected", pops - pops_before));
+    if (pops != pops_before) fail($sformatf("repeat among 64 prefixes: %0d inserts, none expected", pops - pops_before));
     follow_inserts();
-    compare_with_dut("prefix older than the last 16");
-    if (ram_word(0, address).epoch != epoch_bit) fail("prefix older than the last 16 not refreshed");
-    $display("  a prefix on 8 cycles and 4 later repeats inserted once, and again after 16 newer prefixes");
+    model_way[0][address].epoch = epoch_bit;
+    ram_put(0, address, model_way[0][address]);
+    compare_with_dut("repeat among 64 prefixes");
+    $display("  a prefix on 8 cycles and 5 later repeats inserted once, the last after %0d newer prefixes of its level",
+             fresh);
+  endtask
 
-    // Offer a new /48 prefix every cycle, faster than the engine inserts,
-    // and a new prefix at every other level every eighth cycle.
+  // a new /48 prefix every cycle, faster than the engine inserts, and every
+  // eighth key new at the other levels too
+  task automatic run_level_burst();
+    int pops_before;
+    int drops_before = request_drops;
+    $display("request queue: 64 new /48 prefixes in 64 cycles, every eighth key new at every level");
+
+    // let the streamer empty the pending words first, so that the model's
+    // inserts see the same free ways
+    ready_percent = 100;
+    wait_stream(expected_all.size());
+    tick(20);
+    model_from_dut();
     pops_before = pops;
-    drops_before = expected_request_drops;
-    for (int l = 0; l < 4; l++) others_before[l] = level_request_drops[l];
-    for (int i = 0; i < 48; i++) begin
-      for (int l = 0; l < 4; l++) prefixes[l] = {$urandom, $urandom};
-      request_cycle((i % 8 == 0) ? 4'b1111 : 4'b0100, prefixes);
-    end
+    for (int i = 0; i < 64; i++) request_key((i % 8 == 0) ? 4'b1111 : 4'b0100, {$urandom, $urandom});
     wait_idle();
     tick(4);
-    level_drops = expected_request_drops - drops_before;
-    check_request_drops("full /48 table");
-    if (level_drops == 0) fail("full /48 table: no request dropped");
-    for (int l = 0; l < 4; l++)
-      if (l != 2 && level_request_drops[l] != others_before[l]) fail($sformatf("full /48 table: level %0d dropped requests", l));
-    if (pops - pops_before != 48 + 18 - level_drops)
-      fail($sformatf("full /48 table: %0d inserts, %0d expected", pops - pops_before, 48 + 18 - level_drops));
+    check_request_drops("/48 burst");
+    if (request_drops != drops_before) fail("/48 burst: requests dropped");
+    if (pops - pops_before != 64 + 24) fail($sformatf("/48 burst: %0d inserts, 88 expected", pops - pops_before));
     follow_inserts();
-    compare_with_dut("full /48 table");
-    $display("  48 new /48 prefixes in 48 cycles: %0d dropped and counted, the other levels' 18 all inserted", level_drops);
+    compare_with_dut("/48 burst");
+    $display("  %0d inserts, %0d requests dropped", pops - pops_before, request_drops - drops_before);
   endtask
 
   // merge with the model; report_ready as given
@@ -830,49 +901,51 @@ module lachute_list_tb;
     end
   endtask
 
-  // Pick 64 new prefixes a level for a pause case, with both sets of each in
-  // a small range of sets. Each prefix is the one of 16 tries that makes the
-  // most relocations in the model without a loss. Every prefix below /16 is
-  // under a listed /16 and under no listed /32 or /48, so that each ancestor
-  // search ends with an update.
+  // Pick 64 keys for a pause case, each new at all four levels. Crowded
+  // prefixes have both sets in a small range of sets, and each is the best
+  // of a few tries under its key's prefix of the level above, the one that
+  // makes the most relocations in the model without a loss. Other prefixes
+  // take the first random try, as the list's capacity assumes.
   logic [63:0] pause_prefix [4][$];
-  task automatic pick_pause_prefixes(int base, int sets);
+  task automatic pick_pause_prefixes(int base, int sets, int wanted);
     word_t saved_way [2][256];
     word_t saved_stash [4][4];
     int saved_loss = model_loss, saved_moves = model_moves, saved_stashed = model_stashed;
+    int saved_found [4];
+    bit crowded = wanted > 1;
+    int limit = sets;
+    int tries = 0;
     saved_way = model_way;
     saved_stash = model_stash;
+    saved_found = model_found;
     model_moves = 0;
     model_stashed = 0;
-    for (int level = 0; level < 4; level++) begin
-      int limit = sets;
-      int tries = 0;
-      pause_prefix[level].delete();
-      while (pause_prefix[level].size() < 64) begin
+    model_loss = 0;
+    for (int level = 0; level < 4; level++) pause_prefix[level].delete();
+    for (int index = 0; index < 64; index++) begin
+      for (int level = 0; level < 4; level++) begin
         logic [63:0] best;
         int best_moves = -1;
         int tried = 0;
-        while (tried < 16 || best_moves < 0) begin
+        while (tried < wanted || best_moves < 0) begin
           logic [63:0] p;
           word_t way_before [2][64];
           word_t stash_before [4];
           int loss_before = model_loss, moves_before = model_moves, stashed_before = model_stashed;
           int set0, set1;
           p = {$urandom, $urandom} & mask(level[1:0]);
-          if (level > 0) p = (pause_prefix[0][$urandom_range(63)] & mask(0)) | (p & ~mask(0));
+          if (level > 0) p = (pause_prefix[level-1][index] & mask(2'(level - 1))) | (p & ~mask(2'(level - 1)));
           tries++;
           if (tries % 20000 == 0 && limit < 64) limit++;
-          if (level > 1 && (p & mask(1)) inside {pause_prefix[1]}) continue;
-          if (level > 2 && (p & mask(2)) inside {pause_prefix[2]}) continue;
           set0 = (list_hash(0, p) - base) & 63;
           set1 = (list_hash(1, p) - base) & 63;
           if (set0 >= limit || set1 >= limit) continue;
-          if (listed_in_model(level, p)) continue;
+          if (listed_in_model(level, p) || p inside {pause_prefix[level]}) continue;
           tried++;
           for (int w = 0; w < 2; w++) for (int s = 0; s < 64; s++) way_before[w][s] = model_way[w][level * 64 + s];
           stash_before = model_stash[level];
           model_insert(level, p, insert_estimate(), epoch_bit);
-          if (model_loss == loss_before && model_moves - moves_before > best_moves) begin
+          if ((model_loss == loss_before || !crowded) && model_moves - moves_before > best_moves) begin
             best = p;
             best_moves = model_moves - moves_before;
           end
@@ -887,38 +960,71 @@ module lachute_list_tb;
         set_estimate(level, best);
       end
     end
-    $display("  both sets of every prefix in %0d sets from set %0d: %0d relocations and %0d stash placements in the model",
-             sets, base, model_moves, model_stashed);
+    if (crowded)
+      $display("  both sets of every prefix in %0d sets from set %0d, best of %0d: %0d relocations, %0d stash placements and %0d losses in the model",
+               limit, base, wanted, model_moves, model_stashed, model_loss);
+    else
+      $display("  random sets: %0d relocations, %0d stash placements and %0d losses in the model", model_moves,
+               model_stashed, model_loss);
     model_way = saved_way;
     model_stash = saved_stash;
+    model_found = saved_found;
     model_loss = saved_loss;
     model_moves = saved_moves;
     model_stashed = saved_stashed;
   endtask
 
-  // 64 new prefixes a level, crowded, report_ready low through the pause,
-  // inserted in the epoch or all arriving in its last 64 cycles
-  task automatic run_pause(bit late);
+  // Pause cases: 64 keys new at all four levels with report_ready low through
+  // the pause. The requests are inserted in the epoch, or they all arrive in
+  // the last cycles before merge_start, which is the queue's worst backlog
+  // of 256 requests, as 64 rows of four levels or as 256 rows of one level in
+  // level order. Crowded prefixes make the drain reach its limit, where a
+  // request still waiting may be dropped if it is counted. Partly crowded
+  // ones keep the drain just under the limit with every request inserted.
+  // None may be dropped on random sets.
+  string pause_name [$];
+  int    pause_waiting [$];
+  int    pause_drain [$];
+  int    pause_dropped [$];
+  int    pause_losses [$];
+  int    pause_length [$];
+  int    allowed_drops = 0;
+
+  task automatic run_pause(bit late, int sets, int wanted, bit one_level);
+    bit crowded = wanted > 1;
     int losses_before = loss_events;
     int pops_before = pops;
     int drops_before;
+    int inserts;
+    int dropped;
+    string name;
     ready_percent = 100;
     wait_stream(expected_all.size());
     ready_percent = 0;
     tick(40);
     model_from_dut();
-    if (late) $display("pause case: 64 new prefixes a level in the last 64 cycles before merge_start, report_ready low");
-    else $display("pause case: 64 new prefixes a level inserted in the epoch, report_ready low");
-    pick_pause_prefixes(late ? 30 : 0, 34);
-    for (int i = 0; i < 64; i++) begin
-      logic [3:0][63:0] prefixes;
-      for (int l = 0; l < 4; l++) prefixes[l] = pause_prefix[l][i];
-      if (late) begin
-        late_valid.push_back(4'b1111);
-        late_prefix.push_back(prefixes);
-      end else begin
-        request_cycle(4'b1111, prefixes);
-        wait_idle();
+    if (!late) name = "requests in the epoch";
+    else if (one_level) name = "late, 256 rows of one level";
+    else name = "late, 64 rows of four levels";
+    if (!crowded) name = {name, ", random sets"};
+    else if (sets < 64 - 16) name = {name, ", crowded sets"};
+    else name = {name, ", partly crowded sets"};
+    $display("pause case: %s, report_ready low", name);
+    pick_pause_prefixes(late ? 30 : 0, sets, wanted);
+    if (late && one_level) begin
+      for (int level = 0; level < 4; level++) for (int i = 0; i < 64; i++) begin
+        late_valid.push_back(4'b1 << level);
+        late_key.push_back(pause_prefix[3][i]);
+      end
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (late) begin
+          late_valid.push_back(4'b1111);
+          late_key.push_back(pause_prefix[3][i]);
+        end else begin
+          request_key(4'b1111, pause_prefix[3][i]);
+          wait_idle();
+        end
       end
     end
     if (!late) begin
@@ -927,12 +1033,78 @@ module lachute_list_tb;
       compare_with_dut("inserts of the epoch");
     end
     drops_before = request_drops;
-    run_merge(late ? "late requests" : "requests in the epoch");
-    $display("  %0d inserts, %0d list losses, %0d requests dropped, %0d of them waiting at the drain limit",
-             pops - pops_before, loss_events - losses_before, request_drops - drops_before, flushed_waiting);
+    run_merge(name);
+    inserts = pops - pops_before;
+    dropped = request_drops - drops_before;
+    $display("  %0d requests wait at merge_start, %0d inserted, %0d dropped at the drain limit and counted, %0d list losses",
+             waiting_at_start, inserts, flushed_waiting, loss_events - losses_before);
     $display("  pause %0d cycles: drain %0d, passes and sweep %0d, margin %0d to %0d",
              pause_cycles, drain_cycles, pause_cycles - 14 - drain_cycles, PAUSE_LIMIT - pause_cycles, PAUSE_LIMIT);
-    if (late && !(drain_closed && flushed_waiting > 0)) fail("late requests: none left waiting at the drain limit");
+
+    // every request inserted, or dropped at the limit and counted
+    if (inserts + flushed_waiting != 256)
+      fail($sformatf("pause case: %0d inserts and %0d drops at the drain limit, 256 requests", inserts, flushed_waiting));
+    if (dropped != flushed_waiting)
+      fail($sformatf("pause case: %0d requests counted as dropped, %0d left at the drain limit", dropped, flushed_waiting));
+    if (!crowded && flushed_waiting != 0)
+      fail($sformatf("pause case on random sets: %0d requests dropped at the drain limit", flushed_waiting));
+    allowed_drops += flushed_waiting;
+    pause_name.push_back(name);
+    pause_waiting.push_back(waiting_at_start);
+    pause_drain.push_back(drain_cycles);
+    pause_dropped.push_back(flushed_waiting);
+    pause_losses.push_back(loss_events - losses_before);
+    pause_length.push_back(pause_cycles);
+  endtask
+
+  // A parent that comes back in another table word renames its children, so
+  // the filter takes a listed /48 again. The insert finds it current and
+  // gives it back, so a new /48 is still taken with 63 listed.
+  task automatic run_retake();
+    logic [63:0] listed [63];
+    logic [63:0] fresh;
+    logic [63:0] refused;
+    int pops_before;
+    int found_before;
+    int drops_before;
+    $display("retake: a listed /48 renamed by its parent's new table word, given back by the insert");
+    ready_percent = 100;
+    wait_stream(expected_all.size());
+    tick(20);
+    model_from_dut();
+    pops_before = pops;
+    found_before = found_events[2];
+    drops_before = expected_request_drops;
+    for (int i = 0; i < 63; i++) begin
+      listed[i] = {$urandom, $urandom} & mask(2);
+      request(2, listed[i]);
+      wait_idle();
+    end
+
+    // the parent of the first moves, and the first asks again
+    move_parent(1, listed[0] & mask(1));
+    request(2, listed[0]);
+    wait_idle();
+    if (found_events[2] - found_before != 1)
+      fail($sformatf("retake: %0d prefixes given back, 1 expected", found_events[2] - found_before));
+
+    // one new prefix is taken, the next is refused
+    fresh = {$urandom, $urandom} & mask(2);
+    refused = {$urandom, $urandom} & mask(2);
+    request(2, fresh);
+    wait_idle();
+    request(2, refused);
+    wait_idle();
+    follow_inserts();
+    compare_with_dut("retake");
+    if (pops - pops_before != 65) fail($sformatf("retake: %0d inserts, 65 expected", pops - pops_before));
+    if (expected_request_drops - drops_before != 1)
+      fail($sformatf("retake: %0d requests refused, 1 expected", expected_request_drops - drops_before));
+    tick(4);
+    check_request_drops("retake");
+    allowed_drops += 1;
+    $display("  %0d inserts, %0d given back, %0d refused with 64 listed", pops - pops_before,
+             found_events[2] - found_before, expected_request_drops - drops_before);
   endtask
 
   initial begin
@@ -949,7 +1121,7 @@ module lachute_list_tb;
 
     run_burst();
     run_inserts();
-    run_table();
+    run_repeats();
 
     // estimates for what the insert tests left, then the first merge
     model_from_dut();
@@ -959,6 +1131,14 @@ module lachute_list_tb;
       if (is_live(model_stash[l][i])) set_estimate(l, model_stash[l][i].prefix);
     ready_percent = 70;
     run_merge("insert leftovers, ready 70%");
+
+    // a level burst in an epoch of its own
+    run_level_burst();
+    run_merge("/48 burst, ready 100%");
+
+    // a renamed /48 taken again and given back, in an epoch of its own
+    run_retake();
+    run_merge("retake, ready 100%");
 
     // refresh a candidate of the merged epoch in place
     begin
@@ -1007,13 +1187,18 @@ module lachute_list_tb;
     check_stream("first four epochs");
 
     // pause cases
-    run_pause(0);
-    run_pause(1);
+    run_pause(0, 34, 16, 0);
+    run_pause(1, 34, 16, 0);
+    run_pause(1, 64, 1, 0);
+    run_pause(1, 34, 16, 1);
+    run_pause(1, 64, 1, 1);
+    run_pause(1, 52, 2, 1);
     ready_percent = 100;
     wait_stream(expected_all.size());
     check_stream("pause epochs");
 
-    // worst case: full sets, stash filled by inserts, tables full at merge start
+    // full sets and stash, more candidates than an epoch can take, so that
+    // the passes are at their longest
     ready_percent = 0;
     tick(40);
     fill_full();
@@ -1026,23 +1211,7 @@ module lachute_list_tb;
       request(level, p);
       wait_idle();
     end
-    for (int i = 0; i < 20; i++) begin
-      // new prefixes at every level in the last 20 cycles
-      logic [3:0][63:0] prefixes;
-      for (int l = 0; l < 4; l++) begin
-        prefixes[l] = ({$urandom, $urandom} | 64'h1 << (64 - 16 * (l + 1))) & mask(l[1:0]);
-        estimate_table[{l[1:0], prefixes[l]}] = 31'd5000;
-      end
-      late_valid.push_back(4'b1111);
-      late_prefix.push_back(prefixes);
-    end
-    begin
-      int drops_before;
-      drops_before = request_drops;
-      run_merge("full sets and stash, tables full at merge start, report_ready low");
-      $display("  %0d requests dropped, %0d of them waiting at the drain limit", request_drops - drops_before, flushed_waiting);
-      if (!(drain_closed && flushed_waiting > 0)) fail("full sets: no request left waiting at the drain limit");
-    end
+    run_merge("full sets and stash, report_ready low");
 
     // full sets again, every child under one of two parents, so that the
     // ancestor updates of consecutive candidates meet in flight
@@ -1066,6 +1235,18 @@ module lachute_list_tb;
     tick(200);
     check_stream("all epochs");
     check_request_drops("end of the run");
+    if (request_drops != allowed_drops)
+      fail($sformatf("%0d requests dropped in the run, %0d expected", request_drops, allowed_drops));
+    for (int l = 0; l < 4; l++)
+      if (found_events[l] != model_found[l])
+        fail($sformatf("level %0d: %0d prefixes reported current by the insert, %0d in the model", l, found_events[l],
+                       model_found[l]));
+    $display("pause cases:");
+    foreach (pause_name[i])
+      $display("  %s: %0d wait at merge_start, drain %0d cycles, %0d dropped at the drain limit, %0d list losses, pause %0d cycles",
+               pause_name[i], pause_waiting[i], pause_drain[i], pause_dropped[i], pause_losses[i], pause_length[i]);
+    $display("longest pause %0d cycles, longest drain %0d cycles", worst_pause, worst_drain);
+    $display("rows served ahead of an older waiting row: %0d", rows_ahead);
     $display("FIGURE worst_pause_cycles %0d", worst_pause);
     // every pending word has been sent and written empty
     for (int w = 0; w < 2; w++) for (int a = 0; a < 256; a++)

@@ -24,35 +24,25 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 
 ## Status
 
-The RTL at the head of main is not signed off in either revision, and it is not a release. Since release 1.1 it carries two corrections of the top, and the slices are unchanged:
+The RTL at the head of main is not signed off in either revision, and it is not a release. Since release 1.1 the
+top has changed twice, and the slices are unchanged:
 - The insert queue's level search was computed in signed arithmetic, so a simulator that follows the standard
-  never served /48 and /64 requests. It is now unsigned, and `make requests-test` runs the search in Icarus.
-- A heavy prefix whose flagged updates all met a full one-entry insert queue was never listed. Each level now has a
-  request table of 16 entries that is both the repeat filter and the queue (doc/plan.rst, Expansion tables and
-  list; findings 16 and 22 to 28 of doc/design_review.rst). A table that holds every prefix of an epoch up to the
-  list's capacity of 64 does not fit the top's outline (run 023), so a prefix can still be missed, and counted,
-  when 16 requests of its level wait.
+  never served /48 and /64 requests. The search is now unsigned, and the request path that replaced the queue has
+  no signed index.
+- A heavy prefix whose flagged updates all met a full insert queue was never listed. The 16-entry request tables
+  that first replaced the queue still lost such prefixes while the list had room. A request filter now keeps a
+  name for every prefix that each level has taken in the epoch, and a queue of 256 rows in a 41st macro holds
+  every request taken, so a prefix that raises the report flag is listed unless 64 prefixes of its level are
+  taken before it, the insert finds no room, or it still waits 580 cycles after merge_start, each counted
+  (doc/plan.rst, Report requests; findings 16 and 22 to 29 of doc/design_review.rst).
 
-Run 024 (runs/024_request_tables_signoff.rst) carried the new RTL (commit f8f87c5), with the timing ECO's
-straightened scan input chains (f3f9eac) and the DRT-1231 reruns (c8273eb), through the timing ECO and final,
-in the main checkout's build folder over several make invocations. The slice gave SIGNOFF PASS (29 checks, the
-same figures as the clean checkout's run below). The base top is not signed off: its whole run (`signoff run
-signoff/lachute.toml --record -j 8`) failed the clocks check, on five clock pins of one stash entry's gated branch
-(u_list/u_engine/u_stash/g_level[2].g_entry[0]) at 61.2 ps of slew at TT against 60 ps, in both modes. Its
-slack, electrical, equiv, lvs, drc, routing, ir, power, bench, coverage, gatesim, crossings and the other checks
-that had reported when this was written passed. The ECO's own timing gave +2.7 ps of setup at SS and +5.8 ps of
-hold at FF, and the project's checks passed on the base: flat skew 81.8, 81.6 and 81.4 ps at SS, TT and FF
-(limit 90 ps), insertion 338.9 to 420.7 ps at SS, slice clock pins 5.7 ps apart at SS, ring_clk skew 40.8 ps,
-SLVT 19.52% of the top's cells (13.72% with the slices), 96 scan chains of 15,050 flops flushed, the four-state
-reset check, and the spares (1,014 cells in 39 clusters, farthest register 31.4 um).
-The revised floorplan on that base routed clean but missed setup at SS by 55.2 ps on report_valid: the setup
-repair from report_ready cloned three of the report streamer's enable gates onto the report_valid register's
-net. The revision now puts those loads behind a buffer beside the register (commit 7c94fa9); that
-change was run up to the placed repair only (report_valid +55.3 ps on the placement estimate, against -54.3 ps
-without it); its routed run was stopped for memory, so it is not routed or signed off. A build from a clean checkout (`make -j3 signoff` from a fresh clone into an empty folder)
-was started at ea41c97, gave SIGNOFF PASS for the slice (29 checks) and was stopped at the top's global route,
-so no build of the new RTL is yet a release; the hand-off views, doc/integration.rst and the revision's figures
-below are release 1.1's.
+The request filter and queue RTL has been synthesised and placed in trials only (run 025,
+runs/025_request_filter.rst): it is not routed, and no build of it is signed off. signoff/pending lists each
+check of the top and the revision that this leaves open. Run 024 (runs/024_request_tables_signoff.rst) laid out the
+RTL before it, with the 16-entry tables: the slice gave SIGNOFF PASS (29 checks), the base top failed the clocks
+check on five clock pins at 61.2 ps of slew at TT against 60 ps, and the revised floorplan missed setup on
+report_valid by 55.2 ps. Those layouts are superseded, and the hand-off views, doc/integration.rst and the
+figures in the table below are release 1.1's.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -67,10 +57,10 @@ another run is named.
 | Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +89.9 ps, hold +1.4 ps (FF); top: every slack item passes (setup and hold, three corners, func and shift), +13.8 ps setup at SS, +5.7 ps hold at FF | every slack item passes with the revised budgets (key inputs 490 ps, report outputs 519 ps): +13.3 ps setup at SS, +5.6 ps hold at FF (func and shift), report_valid +47.1 ps | run 022 at c24afac |
 | Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,977 top and 6,788 a slice at synthesis; the new RTL's top 78,023 | same netlist | run 022; run 023 |
 | Outline | at most 57,195 um2 top, 6,651 um2 slice | 246.888 x 231.66 um (57,194 um2), slice 117.288 x 56.70 um (6,650 um2) | same | run 022; doc/plan.rst |
-| Macros | 40 | 40 (32 in the slices, 8 in the spine) | same | run 022 |
+| Macros | 40 | 40 (32 in the slices, 8 in the spine); the request filter RTL adds the request queue, 41 | same | run 022; run 025 |
 | Keys per free cycle, key rate | 1.0, at least 595 Mpps | 1.0000; 0.8304 keys per cycle at 943 ps, 881 Mpps | same RTL | run 022 |
 | Key-to-sketch-write latency | at most 11 cycles | 7 cycles for all 676,473 keys of six runs on the new RTL (137,723 at c24afac) | same RTL | `make bench-latency` |
-| Epoch-end pause | at most 2,048 cycles | new RTL: 1,435 in the testbench (+test=pause); 1,985 in `make list-test` with 132 candidates a level and the request tables full; about 1,992 worst case | same RTL | `make test` on the new RTL; doc/plan.rst |
+| Epoch-end pause | at most 2,048 cycles | release 1.1: 1,985 in `make list-test` with 132 candidates a level; request filter RTL: 1,949 at most in `make list-test` over ten seeds, with a drain limit of 580 cycles | same RTL | run 022; doc/plan.rst, Epoch-end pause |
 | Slice utilisation | 52% to 54% | 53.19% routed | same slices (compared equal) | `make slice-utilisation`, run 022 |
 | SLVT share | at most 25% of cells | slice 0.26%; top 17.43%, 11.33% with the slices | top 17.40%, 11.33% with the slices | `make vt-share` (on the revision with TOP_ODB=build/lachute_eco/6_final.odb), run 022 |
 | Insertion delay, skew (flat) | 595 ps, 100 ps (90 ps in the base) | 326.4 to 404.8 ps at SS; skew 78.4 ps SS, 82.6 ps TT, 84.1 ps FF; slice clock pins 7.4, 4.2, 3.2 ps apart (10 ps); ring_clk skew 42.4, 31.4, 24.9 ps | 324.4 to 405.1 ps at SS; skew 80.7 ps SS, 84.7 ps TT, 85.3 ps FF; slice clock pins 5.8, 2.5, 1.5 ps apart; ring_clk skew 42.4, 31.4, 24.9 ps | `make flat-timing`, `make eco-flat-timing`, run 022 |
@@ -106,7 +96,7 @@ README, the integration guide, the design review table and the layout pictures.
 ## What is closed and what is open
 
 Closed:
-- Full-size RTL of both levels (the top's request tables after release 1.1); the reference model with its checks; the specification, the interface
+- Full-size RTL of both levels (the top's request filter and queue after release 1.1); the reference model with its checks; the specification, the interface
   description, the design review table with its implementation findings, and the integration guide.
 - The testbench: all runs pass at both levels, with the held-pins and row-paths cases that bring mutants above
   the bar at both levels, the key-to-write latency bench (7 cycles) and the slice mutants' equivalence proofs.
@@ -144,27 +134,30 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The new RTL (request tables and the unsigned level search) is not signed off in either revision. In run 024 the
-  base top failed only the clocks check among the checks that had reported: five clock pins behind the gate of
-  stash entry g_level[2].g_entry[0] at 61.2 ps of slew at TT (limit 60 ps). The branch was not traced yet; the
-  timing ECO's clock trim resizes the feeds of the clock gates and does not check the slew at the sinks. The revised floorplan on that base missed setup on report_valid by 55.2 ps; the change
-  that keeps report_valid's register to its port path (commit 7c94fa9) was run to the placed repair only
-  (+55.3 ps on the estimate); its routed run was stopped during detailed routing, when it and the top's sign-off run
-  had used all of the machine's memory. Still to do: the revision's sign-off, runs/signoff.csv's rows
-  of lachute_eco (still release 1.1's, so the revision's record check fails until a --record run on the new
-  base), the build of both revisions from a clean checkout into an empty folder, the hand-off views, the revised
-  floorplan's picture and doc/integration.rst, which all still describe release 1.1.
-- Setup at SS on run 024's base is +2.7 ps in the ECO's timing, on one path from a stash status flop to the
-  merge engine's search target (u_list/u_engine/u_merge/search_target[1]); the next endpoints have 28 ps.
-- A request table keeps the last 16 prefixes of its level, so when more than 16 listed prefixes of a level keep
-  asking in turn, or more than 16 new ones arrive in a burst, a prefix that asks only then can be missed; each such
-  request is counted in COUNTER[6]. With 20 listed /64 prefixes in place of the 8 of the late case in `+test=review`,
-  6 of the 12 late prefixes were missed (a variant of that case, not in the bench). The 64-entry table that would close
-  this does not fit the outline (run 023).
-- COUNTER[6] leaves its backlog one drop per cycle; with drops from several levels in many cycles the backlog of
-  65,535 can fill and later drops are not counted (doc/design_review.rst finding 28).
-- Requests still waiting 44 cycles after merge_start are dropped and counted, so that the pause stays within its
-  limit; `+test=pause` drops 37 at that limit.
+- The request filter and queue RTL is not laid out or signed off in either revision (signoff/pending). Still to do:
+  the base and the revision in the main build, runs/signoff.csv's rows of both (release 1.1's now), the build
+  from a clean checkout into an empty folder, the hand-off views, the pictures and doc/integration.rst.
+- Run 024's base failed the clocks check on five clock pins behind the gate of stash entry g_level[2].g_entry[0]
+  (61.2 ps of slew at TT, limit 60 ps). Their leaf buffer is already a BUFx24 with 20.1 ps at its output; the
+  routed wire to the far flops adds up to 15.6 ps (doc/design_review.rst I36). The new layout can meet the same
+  miss; nothing in the flow has been changed for it yet.
+- The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
+  buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
+- The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
+  queue of 256 rows fits the spine in flops.
+- At placement the top's cells take 12,727 um2 against 10,720 um2 with the 16-entry tables, and the global placer
+  raised its density target to 0.77 (0.60 before); its global route had no overflow in a trial of run 025, but
+  the detailed route has not been run.
+- A drain that reaches 580 cycles after merge_start drops what still waits, counted in COUNTER[6], so that the
+  pause stays within 2,048 cycles. In `make list-test` over ten seeds, 225 requests waiting at merge_start (64 new
+  prefixes a level in the epoch's last cycles) drained in 476 to 538 cycles on random sets with nothing dropped,
+  and sets crowded on purpose dropped 55 to 78 requests at the limit, each counted. The longest pause was 1,949
+  cycles.
+- A prefix is taken again after a split gives its parent's table entry to another prefix, and when more than 64
+  names are recorded at a level in an epoch the oldest names are forgotten. The insert finds such a prefix listed
+  and gives it back, but while such takes wait they count against the level's 64.
+- COUNTER[6] leaves its backlog one drop per cycle; a backlog of more than 65,535 drops is not counted in full
+  (doc/design_review.rst finding 29).
 - The flat skew of run 024's base is 81.8, 81.6 and 81.4 ps at SS, TT and FF, 8.2 ps under the base's limit of
   90 ps (84.1 ps at FF in release 1.1).
 - The slice models that the top's flow and sign-off read (build/lachute_slice/views) are 14 to 17 ps short of
@@ -202,7 +195,7 @@ it needs beyond those.
 
     make test
 
-This runs the reference model's checks, the list unit bench (`make list-test`), the request table bench in Icarus (`make requests-test`), `signoff run --only
+This runs the reference model's checks, the list unit bench (`make list-test`), the request path bench in Icarus (`make requests-test`), `signoff run --only
 lock,design,bench,mutants,coverage` for both levels, the saturation bench (`make bench-saturation`), the slice
 flow through placement with its constraint, macro and supply checks, the floorplan and scan check (and its
 failure on a damaged copy), `signoff run --early` on the placed slice and on the top's netlist, the key-to-write
