@@ -526,3 +526,9 @@ finding names the run that covers its fix, or says that it is open.
        finer split of the leaves below the stash gates, are the candidates, and the new layout is to show
        whether the miss recurs.
      - run 024, clocks
+   * - I37
+     - With the request filter's 5,824 name flops the top's 78 core chains hold 62 to 288 flops, and the
+       floorplan check, which held them to a slice chain's 154, failed on the placed top of run 025.
+     - The top keeps 96 scan ports, since more would add port wires on the south edge (I1), and a shift takes
+       288 cycles. The check holds the top's chains to 300 flops.
+     - run 025, check_floorplan

@@ -976,9 +976,11 @@ Scan
 
 Full scan. Flops are swapped to SDFH cells and stitched by location by the project's own scripts. Each slice has
 four chains of 154 flops, and the top passes each slice chain to a port of its own (scan_in and scan_out 0 to
-15). The top's own core flops, about 10,000, form 78 chains of 62 to 144 (ports 16 to 93), so that no top chain is
-longer than a slice chain, and its 300 ring-clock flops form two chains of 150 (ports 94 and 95), so no chain
-changes clock and no lockup latch is needed. No chain ends on a synchroniser's first stage. Every top scan port
+15). The top's own core flops, about 16,200 with the request filter's names, form 78 chains of 62 to 288 (ports
+16 to 93), and its 300 ring-clock flops form two chains of 150 (ports 94 and 95), so no chain changes clock and no
+lockup latch is needed. A shift therefore takes 288 cycles, against 154 before the filter. More chains would need
+more scan ports on the south edge, whose wires already climb over the slices (finding I1 of *lachute design
+review*), so the ports stay at 96 and the floorplan check holds the top's chains to 300 flops. No chain ends on a synchroniser's first stage. Every top scan port
 has a buffer of its own after the stitch. A scan-shift simulation (``make scan-flush``) flushes every chain of
 both levels.
 

@@ -21,7 +21,10 @@ TARGETS = {
         "top_layer": "M7",
         "supply_layer": "M7",
         "chains": [(f"scan_in[{c}]", f"scan_out[{c}]") for c in range(16, 96)],
-        "longest_chain": 154,
+        # The request filter's names brought the top's core flops to about
+        # 16,200 on the same 78 chains, so the top's chains are held to 300
+        # flops rather than to a slice chain's 154.
+        "longest_chain": 300,
         "channel": (8.0, 12.0),
         "slices": {"u_slice16": ("R0", "NW"), "u_slice32": ("MY", "NE"),
                    "u_slice48": ("MX", "SW"), "u_slice64": ("R180", "SE")},
@@ -263,7 +266,7 @@ class Checker:
         self.check(not missing, f"{len(missing)} scan flops are on no chain")
         if lengths and "longest_chain" in self.target:
             self.check(max(lengths) <= self.target["longest_chain"],
-                       f"the longest chain holds {max(lengths)} flops, more than a slice chain's "
+                       f"the longest chain holds {max(lengths)} flops, more than the level's "
                        f"{self.target['longest_chain']}")
         if lengths:
             self.check(max(lengths) - min(lengths) <= 1 or self.level == "lachute",
