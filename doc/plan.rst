@@ -484,12 +484,12 @@ request queue adds a 256x64 macro and 1,024 flops of level flags.
    * - top without the slices
      - 74,934
      - 16,522
-     - 86,810
+     - 87,603
      - 9
    * - block, four slices and the top
      - 104,602
      - 18,986
-     - 4 x 6,788 + 86,810 = 113,962
+     - 4 x 6,788 + 87,603 = 114,755
      - 41
 
 Generic cells are the internal gates of a Yosys ``synth`` run of the RTL with the macros and the slices as black

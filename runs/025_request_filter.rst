@@ -70,10 +70,63 @@ drives only the stash's enables.
      - 12,727.2
      - -45.1
      - -1.7
+   * - new rows past the queue macro, list write data chosen by mode
+     - 3,819.2
+     - 87,603
+     - 12,728.5
+     - -40.6
+     - -0.2
 
-In the last trial the worst path is the one that run 024's timing ECO left at +2.7 ps, from a stash status flop
+In the fourth trial the worst path is the one that run 024's timing ECO left at +2.7 ps, from a stash status flop
 through the merge engine's ancestor search into its search sum (-45.1 ps at placement), and the request path has
 no endpoint among the worst. The global placer set its density target to 0.77 (0.60 with the 16-entry tables).
+
+The list unit bench then showed that the queue's one port, written in every cycle of a burst of new prefixes,
+kept the engine idle until the burst ended, so 256 requests could wait at merge_start and a drain limit that
+keeps the pause within 2,048 cycles dropped some of them on random sets (5 in one case at a limit of 580). A new
+row now goes past the macro into the fetch register when that is free. The fifth trial placed with a worst path
+from the list port's read register through the insert decision into the list macros' write data (-92.2 ps), since
+the 128-bit data select followed the insert's decision; the data is now chosen by the mode. The last trial is the
+fifth row's netlist, carried on by ``make route-top`` (8 threads): after the clock tree the flow's summary read::
+
+   timing: stage 4_cts, setup_wns_ps 12.8, setup_tns_ps 0.0, hold_wns_ps 5.7, instances 96296, cell_area_um2 13502.3
+
+Scan chains
+-----------
+
+The top keeps 78 core chains, and the request filter's names bring them to 62 to 288 flops, so the floorplan
+check, which held them to a slice chain's 154 flops, failed on the placed top::
+
+   check_floorplan: FAIL the longest chain holds 288 flops, more than a slice chain's 154
+
+It now holds the top's chains to 300 flops (finding I37 of *lachute design review*) and passes on the same
+placement.
+
+Benches
+-------
+
+Against the RTL of the last trial:
+
+- ``make requests-test`` (the filter and queue in Icarus, with a shadow set of taken prefixes and a model of the
+  insert's give-back) passed on seeds 1 to 5, with 28,000 to 31,000 requests a seed; copies of the filter with
+  the give-back ignored, the replaced check removed, the limit at 63, names kept after a replacing write, and a
+  queue that serves a row twice, each failed it.
+- ``make list-test`` passed. Over ten simulator seeds the longest pause was 1,949 cycles and the longest drain
+  591 cycles; 225 requests waited at merge_start in the largest cases, random sets dropped nothing, and sets
+  crowded on purpose dropped 55 to 78 requests at the limit, each counted.
+- The top's testbench passed all twelve runs on seed 1 and the changed runs (review, pause, capacity,
+  overflow) on seeds 1 to 5. On the 16-entry tables its review run failed with 43 errors, among them::
+
+     ERROR paths: late /64 0fe419e90343b1e8 under path 3, flagged only by its key at cycle 939 of epoch 0, not reported
+     ERROR paths: /48 0fe419e903430000 above late /64 0fe419e90343b1e8 reported with 201 units, expected no record
+     ERROR first requests: /16 db7d000000000000 of epoch 0, taken at cycle 4122, not reported
+     BENCH FAIL: review, 43 errors
+
+- ``make bench-saturation`` and ``make bench-latency`` (7 cycles for every key) passed.
+- ``make function-top`` passed bench and coverage (98.3% lines, 98.0% branches) and failed mutants: 23 of 30
+  caught in the draw over all modules (85% needed), with 2 more proved equivalent; the control draw passed
+  (80%). Its survivors are listed in the command's report and are the next work on the bench.
+
 
 Global route
 ------------
@@ -88,5 +141,5 @@ of the clean checkout of run 024::
 What was not run
 ----------------
 
-No trial went past placement in the flow, so the clock tree, the detailed route, the timing ECO and every sign-off
-check of the new RTL are still to come.
+Only the last trial went past placement. The detailed route, the timing ECO, the revision and every sign-off
+check of the new RTL on a layout are still to come, and the mutant check has not passed.

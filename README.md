@@ -55,7 +55,7 @@ another run is named.
 | Target | Goal | Base revision | Revised floorplan | Run, commit |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps | slice: setup +89.9 ps, hold +1.4 ps (FF); top: every slack item passes (setup and hold, three corners, func and shift), +13.8 ps setup at SS, +5.7 ps hold at FF | every slack item passes with the revised budgets (key inputs 490 ps, report outputs 519 ps): +13.3 ps setup at SS, +5.6 ps hold at FF (func and shift), report_valid +47.1 ps | run 022 at c24afac |
-| Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,977 top and 6,788 a slice at synthesis; the new RTL's top 78,023 | same netlist | run 022; run 023 |
+| Cells | 110,000 top, 14,000 slice (twice the synthesised count) | 60,977 top and 6,788 a slice at synthesis; the request filter RTL's top 87,603 | same netlist | run 022; run 025 |
 | Outline | at most 57,195 um2 top, 6,651 um2 slice | 246.888 x 231.66 um (57,194 um2), slice 117.288 x 56.70 um (6,650 um2) | same | run 022; doc/plan.rst |
 | Macros | 40 | 40 (32 in the slices, 8 in the spine); the request filter RTL adds the request queue, 41 | same | run 022; run 025 |
 | Keys per free cycle, key rate | 1.0, at least 595 Mpps | 1.0000; 0.8304 keys per cycle at 943 ps, 881 Mpps | same RTL | run 022 |
