@@ -76,3 +76,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 75,lachute,timing ECO with the scan input chains into spine flops set along their routes (after its route),3.4,0.0,6.0,0,0,not measured,023_request_tables.rst
 76,lachute,slew pass of run 075 (third run after DRT-1231 on two pins),2.7,0.0,5.8,0,0,not measured,023_request_tables.rst
 77,lachute_eco,revised floorplan at c8273eb on run 076's base (report_valid missed; stage's own timing),-55.2,not recorded,6.0,0,0,not measured,024_request_tables_signoff.rst
+78,lachute,placed: request filter with write enables (density target raised to 0.83),-37.7,-23777.3,-0.3,not routed,not routed,13518.2,025_request_filter.rst
+79,lachute,placed: names shifted in; queue read on the insert's pop,-76.8,-83386.8,-0.4,not routed,not routed,12707.0,025_request_filter.rst
+80,lachute,placed: queue front and stash bus decoupled from the insert decision,-45.1,-1720.3,-0.3,not routed,not routed,12727.2,025_request_filter.rst
+81,lachute,placed: new rows past the queue macro,-92.2,-11580.4,-0.4,not routed,not routed,12779.4,025_request_filter.rst
+82,lachute,placed: list write data chosen by mode,-40.6,-232.5,-0.3,not routed,not routed,12728.5,025_request_filter.rst
+83,lachute,clock tree on run 082's placement,12.8,0.0,5.7,not routed,not routed,13502.3,025_request_filter.rst
