@@ -20,3 +20,11 @@ set region [list [expr {[$core xMin] / double($dbu)}] [expr {$south / double($db
   [expr {[$core xMax] / double($dbu)}] [expr {$north / double($dbu)}]]
 utl::info FLW 962 "grt layers: M2 adjustment 0.5 in the spine, $region um"
 set_global_routing_region_adjustment $region -layer M2 -adjustment 0.5
+
+# allow more rounds against overflow
+# With the request filter's cells, run 025's global route still had 25 gcells
+# of overflow after the flow's 30 rounds, all on scan and ring port nets that
+# climb over the south slices from their pins, and 6 or fewer from round 25
+# on. The repair's full route reads the same arguments.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
+utl::info FLW 963 "grt layers: global route arguments $::env(GLOBAL_ROUTE_ARGS)"
