@@ -184,17 +184,19 @@ Candidate list
 ~~~~~~~~~~~~~~
 
 An update whose estimate is at or above the report threshold asks the candidate list to hold its prefix. Each
-level takes at most 64 prefixes in an epoch: a prefix counts from its first take, whether it waits, is listed or
-is lost by the insert. A request for a prefix that its level has already
-taken in the epoch is a repeat and is dropped without counting. Any other request is taken, or is dropped and
-counted (COUNTER[6]) when 64 prefixes of its level already count. A prefix can be taken again after
-a split has given its parent's expansion-table entry to another prefix, or has moved its parent to another entry,
-and after more than 64 prefixes of its level have been taken in the epoch. The insert then finds it listed, and it
-no longer counts twice. Such a request is refused and counted like a new one when 64 prefixes of its level
-already count. The taken requests wait in a queue of 256 rows, one row per key, and the insert engine takes the levels of one
-key from /16 down. The order of the rows is free: a row that finds the engine's fetch register free goes straight
-to it, ahead of older rows that wait. The levels forget their prefixes when
-the merge begins.
+level takes at most 64 prefixes in an epoch, and a prefix counts from its first take, whether it waits, is listed
+or is lost by the insert. A request for a prefix that its level has already taken in the epoch is a repeat and is
+dropped without counting. Any other request is taken, or is dropped and counted (COUNTER[6]) when 64 prefixes of
+its level already count.
+
+A prefix can be taken a second time in three cases: a split has given its parent's expansion-table entry to
+another prefix while its request was on the way, its parent lost its entry and was split again into another one,
+or more than 64 prefixes of its level have been taken in the epoch. The insert then finds it listed, and it counts
+once. Such a request is refused and counted like a new one when 64 prefixes of its level already count.
+
+The taken requests wait in a queue of 256 rows, one row per key, and the insert engine takes the levels of one key
+from /16 down. The order of the rows is free: a row that finds the engine's fetch register free goes straight to
+it, ahead of older rows that wait. The levels forget their prefixes when the merge begins.
 
 At the epoch end the engine inserts the requests that still wait, for at most 580 cycles after merge_start, and
 finishes the inserts that it has taken. Requests still waiting then are dropped and counted (COUNTER[6]), and the
