@@ -1183,13 +1183,20 @@ configurations of the top and of the slice, where mutants and coverage still inc
 ``make bench-saturation``, which fails unless its last line is ``BENCH PASS``. Findings 8 and 20 of *lachute
 design review* rest on this run alone.
 
-The twelve runs of the sign-off bench take about 8 s together, of which the resets run takes 5 s. Epoch-end
+The twelve runs of the sign-off bench take about 16 s together, of which the collisions run takes 7 s and the
+resets run 4 s. Epoch-end
 checks run in a process of their own, because a function inlined into the clocked monitor would build and free
 its local queues on every clock edge.
 
-Mutants are drawn with the sign-off command's default seed. The draw on the present RTL gives 26 of 30 over all
-modules (86.7%) and 17 of 20 in control logic at the top, and 27 of 30 (90%) and 18 of 20 in the slice, the
-slice's figure the same in two runs. Two new cases in the collisions run caught the rest: a held-pins case, in
+Mutants are drawn with the sign-off command's default seed. The draw on the present RTL gives 27 of 30 over all
+modules (90%) and 20 of 20 in control logic at the top, and on the slice's RTL 27 of 30 (90%) and 18 of 20, the
+slice's figure the same in two runs. The top's draw on the request filter RTL first caught 23 of 30; five cases
+were added for its survivors: two pairs of /16 parents that share a table address in one way, whose /32 children
+have the same last 16 bits (tables run); a split that gives a stale /32's table word to another /32, whose /48
+child has the same last bits as the old one's (splits run); six /16s that share both list sets, so that inserts
+relocate and fill the stash, with listed children and stale words that the next merge must empty, and a burst of
+252 new prefixes of single levels that leaves about 144 rows in the queue macro (capacity run); and a new /16 in
+the way beside a record held across a pause (review run). Two earlier cases in the collisions run caught the rest: a held-pins case, in
 which the /64 key of the merge's last query of the epoch before stays on the pins through the epoch-end table
 sweep, so that a /64 update without a key (top mutant 20) adds units to a prefix that is later reported at /64;
 and a row-paths case, in which twelve /16s each keep one private sketch row and pass one update path each
@@ -1216,22 +1223,16 @@ fills before any key. The other survivors are listed below.
    * - Mutant
      - Change
      - Why no run fails
-   * - top 10
+   * - top 12
      - the /48 slice's busy output rises one cycle late after a sweep command
      - the epoch controller waits to see busy high before it takes busy low as done; not proved
-   * - top 11
-     - bit 30 of the stored estimate set in a word moved by a cuckoo step
+   * - top 13
+     - bit 61 (the estimate's top bit) of a word moved by a cuckoo step set
      - the field is only tested for zero, and the merge writes the slice's final estimate back over it; not
        proved
-   * - top 17
-     - a list macro read in every cycle
-     - every read result is registered in the cycle after its read, so extra reads are not seen; not proved
-   * - top 27
+   * - top 29
      - one /48 sketch bank written on the falling clock edge
      - the written word is forwarded to every read of the next cycle, so the early write is not seen; not proved
-   * - top 91, 92, 109 (control)
-     - merge slot clear, insert stash release and ancestor probe conditions
-     - not analysed
    * - slice 7
      - a term of the written path of row 0
      - seen only after about 642,600 updates of 256 units two cycles apart, beyond a short run

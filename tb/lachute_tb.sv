@@ -1836,6 +1836,97 @@ module lachute_tb;
     check_counters(values);
   endtask
 
+  // replacing split: a /32 split that takes the stale table word of another
+  // In epoch 0 the /32 `first` is expanded into way 0 and its /48 is listed.
+  // In epoch 1 `first` is stale, and its /48 is taken again under its word.
+  // `blocker` then takes way 1 of the set that `second` shares with `first`
+  // in way 0, so that the split of `second` writes over the word of `first`.
+  // The /48 of `second` with the low bits of the /48 of `first` has a name
+  // that the filter must have removed with that split.
+
+  task automatic run_replacing_split();
+    logic [63:0] parent;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] blocker;
+    logic [63:0] filler;
+    logic [63:0] first_child;
+    logic [63:0] second_child;
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+
+    // pick the /32s by their table addresses at level 1
+    forget_prefixes();
+    exact_mode = 1;
+    parent = pick_prefix(0, '0);
+    first = pick_prefix(1, parent);
+    second = checked_prefix(registry.pick_table_mate(1, parent, first, 0));
+    blocker = checked_prefix(registry.pick_table_mate(1, parent, second, 1));
+    filler = checked_prefix(registry.pick_table_mate(1, parent, blocker, 0));
+    first_child = checked_prefix(registry.pick_twin(2, first, second, second_child));
+    $display("replacing split: /32s %016h and %016h share way 0 address %02h, %016h and %016h way 0 address %02h",
+             first, second, table_hash(2, first), blocker, filler, table_hash(2, blocker));
+    bring_up(make_settings(4096, 1000, 300));
+    take_snapshot(earlier);
+
+    // epoch 0: expand the /16, then `first` and `filler` into way 0
+    push_keys(first_child, 256, 4);
+    push_idle(20);
+    push_keys(first_child, 256, 4);
+    push_idle(20);
+    push_keys(filler, 256, 4);
+    push_idle(20);
+    push_keys(first_child, 256, 2);
+    drain_keys();
+
+    // epoch 1: refresh the /16, split `blocker` into way 1 beside the stale
+    // `filler`, then `second` over the stale word of `first`
+    wait_epoch(1);
+    push_keys(first_child, 256, 2);
+    push_idle(20);
+    push_keys(blocker, 256, 4);
+    push_idle(20);
+    push_keys(second, 256, 4);
+    drain_keys();
+
+    // Drop `first` from the key model's tables once the split has landed,
+    // because the model keeps every entry written in the epoch before.
+    wait_cycles(SPLIT_WINDOW + 1);
+    carried[1].delete(first);
+    push_key(first_child, 256);
+    push_idle(20);
+    push_keys(second_child, 256, 2);
+    drain_keys();
+    exact_mode = 0;
+    wait_marker(1);
+    take_snapshot(later);
+
+    // both /48s reported, each taken under its parent's word
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      count = record_count(books[epoch], first_child, 2);
+      if (count != 512) fail($sformatf("replacing split: /48 %016h of epoch %0d reported with %0d units, expected 512", first_child, epoch, count));
+    end
+    count = record_count(books[1], second_child, 2);
+    if (count != 512) begin
+      fail($sformatf("replacing split: /48 %016h, under /32 %016h that took the stale word of /32 %016h, reported with %0d units, expected 512",
+                     second_child, second, first, count));
+    end
+    $display("replacing split: /48s %016h and %016h reported in epoch 1 with %0d and %0d units", first_child, second_child,
+             record_count(books[1], first_child, 2), record_count(books[1], second_child, 2));
+
+    // three splits in each epoch, none dropped, and no request lost
+    if (books[0].stalls_seen.size() != 3 || books[1].stalls_seen.size() != 3) begin
+      fail($sformatf("replacing split: %0d and %0d split stalls in epochs 0 and 1, expected 3 each", books[0].stalls_seen.size(),
+                     books[1].stalls_seen.size()));
+    end
+    if (later[COUNT_SPLITS_DROPPED] != earlier[COUNT_SPLITS_DROPPED]) fail("replacing split: a split was dropped");
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("replacing split: a list loss was counted");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("replacing split: a report request was dropped");
+    check_counters(values);
+  endtask
+
   // pause: report_ready low through a whole pause
 
   task automatic run_pause();
@@ -2117,6 +2208,201 @@ module lachute_tb;
     if (dropped + lost < 150 - LEVEL_PREFIXES) fail($sformatf("capacity: COUNTER[6] rose by %0d and COUNTER[3] by %0d, fewer than the %0d /16s beyond the level's %0d",
                                                               dropped, lost, 150 - LEVEL_PREFIXES, LEVEL_PREFIXES));
     check_counters(later);
+  endtask
+
+  // crowded list: six /16s on one pair of list sets, and stale /32s left
+  // The six /16s share both list sets, so their inserts relocate residents
+  // four times and fill the level's stash. Way 1's set has bit 1 set, so a
+  // relocation to a wrong set would change it. Each /16 has a reported /32,
+  // whose ancestor search must find the /16 where the inserts left it, and
+  // two unlisted /32s that keep the /16 over the threshold.
+  // Beside them, four /32s under one /16 are listed with a descendant sum
+  // and not reported. Their words are stale in the next epoch and must be
+  // emptied by its merge, or they would count again when the epoch bit comes
+  // round and take their sums from the /16. Their first list sets take each
+  // residue of four, and the /16's set is a multiple of eight, so that every
+  // buffer entry of the merge passes over one of the stale words.
+
+  localparam int CROWD_COUNT = 6;
+  localparam int CROWD_THRESHOLD = 700;
+  localparam int STALE_COUNT = 4;
+
+  task automatic run_crowded_list();
+    logic [63:0] crowd [CROWD_COUNT];
+    logic [63:0] listed_child [CROWD_COUNT];
+    logic [63:0] plain_child [CROWD_COUNT][2];
+    logic [5:0] crowd_set [2];
+    logic [63:0] top;
+    logic [63:0] stale [STALE_COUNT];
+    logic [63:0] stale_child [STALE_COUNT];
+    bit used_set [64];
+    logic [98:0] expected [$];
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+    int missing;
+
+    // pick the crowd on sets where way 1 has bit 1 set
+    forget_prefixes();
+    do begin
+      crowd[0] = pick_prefix(0, '0);
+      crowd_set[0] = list_hash(0, crowd[0]);
+      crowd_set[1] = list_hash(1, crowd[0]);
+      missing = 0;
+      if (crowd_set[1][1]) begin
+        for (int index = 1; index < CROWD_COUNT; index++) begin
+          crowd[index] = registry.pick_list_sets(0, '0, crowd_set[0], crowd_set[1]);
+          if (crowd[index] == 0) missing++;
+        end
+      end
+    end while (!crowd_set[1][1] || missing > 0);
+    foreach (crowd[index]) begin
+      listed_child[index] = pick_prefix(1, crowd[index]);
+      foreach (plain_child[index][child]) plain_child[index][child] = pick_prefix(1, crowd[index]);
+    end
+
+    // pick the stale /32s and their /16 by their first list sets
+    do top = pick_prefix(0, '0);
+    while (list_hash(0, top) % 8 != 0 || list_hash(0, top) == crowd_set[0] || list_hash(1, top) == crowd_set[1]);
+    foreach (listed_child[index]) used_set[list_hash(0, listed_child[index])] = 1;
+    foreach (stale[index]) begin
+      do stale[index] = pick_prefix(1, top);
+      while (list_hash(0, stale[index]) % STALE_COUNT != index || used_set[list_hash(0, stale[index])]);
+      stale_child[index] = pick_prefix(2, stale[index]);
+    end
+    $display("crowded list: %0d /16s on list sets %0d and %0d, %0d stale /32s under /16 %016h", CROWD_COUNT, crowd_set[0],
+             crowd_set[1], STALE_COUNT, top);
+
+    // epoch 0: expand the crowd and the stale /32s, without report requests
+    exact_mode = 1;
+    bring_up(make_settings(4096, 500, 1000000));
+    take_snapshot(earlier);
+    foreach (crowd[index]) push_keys(plain_child[index][0], 256, 2);
+    push_idle(20);
+    push_keys(stale_child[0], 256, 2);
+    push_idle(20);
+    foreach (stale_child[index]) push_keys(stale_child[index], 256, 2);
+    drain_keys();
+    write_settings(make_settings(4096, 1000000, CROWD_THRESHOLD), 1);
+
+    // epoch 1: each /16 crosses the threshold 20 cycles after the last, then
+    // its listed /32
+    wait_epoch(1);
+    foreach (crowd[index]) begin
+      push_keys(plain_child[index][0], 256, 2);
+      push_keys(plain_child[index][1], 256, 2);
+      push_keys(listed_child[index], 256, 3);
+      push_idle(20);
+    end
+    foreach (stale_child[index]) push_keys(stale_child[index], 256, 3);
+    drain_keys();
+
+    // epoch 2: nothing, epoch 3: the stale /32s' /16 alone
+    wait_epoch(3);
+    push_keys(top, 256, 3);
+    drain_keys();
+    exact_mode = 0;
+    wait_marker(3);
+    take_snapshot(later);
+
+    // every crowded /16 and its listed /32 reported as counted
+    missing = 0;
+    foreach (crowd[index]) begin
+      count = record_count(books[1], crowd[index], 0);
+      if (count != 1024) begin
+        missing++;
+        fail($sformatf("crowded list: /16 %016h reported with %0d units, expected 1,024 after its listed /32", crowd[index], count));
+      end
+      count = record_count(books[1], listed_child[index], 1);
+      if (count != 768) fail($sformatf("crowded list: /32 %016h reported with %0d units, expected 768", listed_child[index], count));
+    end
+    $display("crowded list: %0d of %0d crowded /16s reported with 1,024 units", CROWD_COUNT - missing, CROWD_COUNT);
+    expected_merge(books[1], expected);
+    void'(compare_records("crowded list epoch 1", expected, books[1].records));
+
+    // the /16 above the stale /32s with no descendant sum
+    count = record_count(books[3], top, 0);
+    $display("crowded list: /16 %016h reported in epoch 3 with %0d units", top, count);
+    if (count != 768) fail($sformatf("crowded list: /16 %016h reported in epoch 3 with %0d units, expected 768 with no listed descendant",
+                                     top, count));
+
+    // six /16s fill both ways and the stash, with no loss
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("crowded list: a list loss was counted");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("crowded list: a report request was dropped");
+    check_counters(values);
+  endtask
+
+  // queue rows: a burst of single-level rows that waits in the queue macro
+  // The /16, /32 and /48 of one chain are listed by one key, and then each
+  // key of the burst is the only key of a new prefix under the chain, one
+  // level at a time: new /16s, /32s, /48s and last /64s, 64 prefixes a
+  // level in all. Rows arrive on every cycle, faster than the inserts, so
+  // that most of them wait in the macro until the burst ends. The last rows
+  // written there are /64s, and the rows before them hold other levels.
+
+  task automatic run_queue_rows();
+    logic [63:0] chain [LEVELS];
+    logic [63:0] burst [LEVELS][$];
+    logic [98:0] expected [$];
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+    int missing;
+
+    // pick each level's prefixes in first list ways of their own
+    forget_prefixes();
+    chain[0] = pick_spread_prefix(0, '0);
+    for (int level = 1; level < LEVELS; level++) chain[level] = pick_spread_prefix(level, chain[level - 1]);
+    for (int level = 0; level < LEVELS; level++) begin
+      while (burst[level].size() < LEVEL_PREFIXES - 1) burst[level].push_back(pick_spread_prefix(level, level > 0 ? chain[level - 1] : '0));
+    end
+
+    // epoch 0: expand the chain
+    exact_mode = 1;
+    bring_up(make_settings(4096, 500, 1000000));
+    take_snapshot(earlier);
+    for (int level = 0; level < LEVELS - 1; level++) begin
+      push_keys(chain[3], 256, 2);
+      push_idle(20);
+    end
+    drain_keys();
+    write_settings(make_settings(4096, 1000000, 200), 1);
+
+    // epoch 1: the chain's row, then the burst, one level after another
+    wait_epoch(1);
+    push_idle(20);
+    push_key(chain[3], 256);
+    push_idle(20);
+    for (int level = 0; level < LEVELS; level++) foreach (burst[level][index]) push_key(burst[level][index], 256);
+    drain_keys();
+    $display("queue rows: %0d single-level rows on adjacent cycles, the last at cycle %0d of epoch 1", LEVELS * (LEVEL_PREFIXES - 1),
+             cycle - current.start_cycle);
+    exact_mode = 0;
+    wait_marker(1);
+    take_snapshot(later);
+
+    // every burst prefix with the units of its one key
+    missing = 0;
+    for (int level = 0; level < LEVELS; level++) begin
+      foreach (burst[level][index]) begin
+        count = record_count(books[1], burst[level][index], level);
+        if (count != 256) begin
+          missing++;
+          fail($sformatf("queue rows: /%0d %016h, row %0d of the burst, %s", 16 * (level + 1), burst[level][index],
+                         level * (LEVEL_PREFIXES - 1) + index,
+                         count < 0 ? "not reported" : $sformatf("reported with %0d units", count)));
+        end
+      end
+    end
+    $display("queue rows: %0d of %0d burst prefixes reported with 256 units", LEVELS * (LEVEL_PREFIXES - 1) - missing,
+             LEVELS * (LEVEL_PREFIXES - 1));
+    expected_merge(books[1], expected);
+    void'(compare_records("queue rows epoch 1", expected, books[1].records));
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("queue rows: a list loss was counted");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("queue rows: a report request was dropped");
+    check_counters(values);
   endtask
 
   // config: settings written in mid-epoch act from the next epoch
@@ -2744,6 +3030,9 @@ module lachute_tb;
     logic [7:0] address;
     logic [7:0] target;
     logic [7:0] home;
+    logic [63:0] twin_parent [2][2];
+    logic [63:0] twin_child [2][2];
+    string twin_text [2];
     longint values [COUNTERS];
     int counted;
 
@@ -2779,6 +3068,30 @@ module lachute_tb;
       end
     end
     $display("tables: %0d prefixes in address pairs, %0d blockers", members.size(), blockers.size());
+
+    // Add two pairs of /16s whose /32s share their low 16 bits, so that the
+    // request filter tells a pair's /32s apart only by the table words that
+    // hold their parents. The first pair shares its way 1 address and is
+    // held in way 0 at two addresses. The second shares its way 0 address
+    // and is held in both ways of that set.
+    do address = 8'($urandom);
+    while (!alias_free(0, 0, address));
+    twin_parent[0][0] = checked_prefix(registry.pick_table_address(0, '0, 0, address));
+    alias_claim(0, 0, address);
+    do twin_parent[0][1] = checked_prefix(registry.pick_table_address(0, '0, 1, table_hash(1, twin_parent[0][0])));
+    while (!alias_free(0, 0, table_hash(0, twin_parent[0][1])));
+    alias_claim(0, 0, table_hash(0, twin_parent[0][1]));
+    twin_text[0] = $sformatf("way 0 addresses %02h and %02h, way 1 address %02h", table_hash(0, twin_parent[0][0]),
+                             table_hash(0, twin_parent[0][1]), table_hash(1, twin_parent[0][0]));
+    do address = 8'($urandom);
+    while (!alias_free(0, 0, address));
+    twin_parent[1][0] = checked_prefix(registry.pick_table_address(0, '0, 0, address));
+    alias_claim(0, 0, address);
+    do twin_parent[1][1] = checked_prefix(registry.pick_table_address(0, '0, 0, address));
+    while (!alias_free(0, 1, table_hash(1, twin_parent[1][1])));
+    alias_claim(0, 1, table_hash(1, twin_parent[1][1]));
+    twin_text[1] = $sformatf("way 0 address %02h, the second in way 1 at %02h", address, table_hash(1, twin_parent[1][1]));
+    foreach (twin_parent[pair]) $display("tables: /16s %016h and %016h, %s", twin_parent[pair][0], twin_parent[pair][1], twin_text[pair]);
     bring_up(make_settings(4096, 500, 1000000));
 
     // epoch 0: expand the chain, then way 0 and the blockers, then way 1
@@ -2787,9 +3100,12 @@ module lachute_tb;
       push_idle(20);
     end
     foreach (members[index]) if (member_way[index] == 0) push_keys(members[index], 256, 2);
+    foreach (twin_parent[pair]) push_keys(twin_parent[pair][0], 256, 2);
+    push_keys(twin_parent[0][1], 256, 2);
     foreach (blockers[index]) push_keys(blockers[index], 256, 2);
     push_idle(20);
     foreach (members[index]) if (member_way[index] == 1) push_keys(members[index], 256, 2);
+    push_keys(twin_parent[1][1], 256, 2);
     drain_keys();
     write_settings(make_settings(4096, 1000000, 700), 1);
     if (current.number != 0) fail("bench: tables traffic of epoch 0 ran into the epoch end");
@@ -2797,12 +3113,18 @@ module lachute_tb;
     // epoch 1: one child under every pair member, level by level, with the
     // crossing key of each spaced so that no insert request is dropped
     foreach (members[index]) children.push_back(pick_prefix(member_level[index] + 1, members[index]));
+    foreach (twin_parent[pair]) twin_child[pair][0] = checked_prefix(registry.pick_twin(1, twin_parent[pair][0], twin_parent[pair][1], twin_child[pair][1]));
     wait_epoch(1);
     for (int level = 0; level < LEVELS - 1; level++) begin
       for (int round = 0; round < 3; round++) begin
         foreach (children[index]) begin
           if (member_level[index] != level) continue;
           push_key(children[index], 256);
+          if (round == 2) push_idle(11);
+        end
+        if (level > 0) continue;
+        foreach (twin_child[pair, index]) begin
+          push_key(twin_child[pair][index], 256);
           if (round == 2) push_idle(11);
         end
       end
@@ -2822,6 +3144,19 @@ module lachute_tb;
       end
     end
     $display("tables: %0d of %0d children counted below their expanded parents", counted, children.size());
+
+    // every twin reported, each under its own parent's table word
+    foreach (twin_child[pair, index]) begin
+      if (record_count(books[1], twin_child[pair][index], 1) != 768) begin
+        fail($sformatf("tables: /32 %016h, twin of /32 %016h under /16s at %s, reported with %0d units, expected 768",
+                       twin_child[pair][index], twin_child[pair][1 - index], twin_text[pair],
+                       record_count(books[1], twin_child[pair][index], 1)));
+      end
+    end
+    foreach (twin_child[pair]) begin
+      $display("tables: /32s %016h and %016h reported with %0d and %0d units", twin_child[pair][0], twin_child[pair][1],
+               record_count(books[1], twin_child[pair][0], 1), record_count(books[1], twin_child[pair][1], 1));
+    end
     check_counters(values);
   endtask
 
@@ -3286,6 +3621,82 @@ module lachute_tb;
     check_counters(values);
   endtask
 
+  // held clear: a record streamed from way 0 beside a new word in way 1
+  // report_ready is low from the end of epoch 0 until well into epoch 1, so
+  // the streamer stops after the first few records of epoch 0. The /16s
+  // ahead of `held` in the list's order keep its record waiting, and `late`,
+  // whose both list sets are the way 0 set of `held`, is then inserted into
+  // way 1 of that set. Emptying the word of `held` must leave `late` alone.
+
+  localparam int HEAD_COUNT = 6;
+
+  task automatic run_held_clear();
+    logic [63:0] heads [HEAD_COUNT];
+    logic [63:0] held;
+    logic [63:0] late;
+    logic [5:0] set;
+    logic [5:0] other;
+    longint earlier [COUNTERS];
+    longint later [COUNTERS];
+    longint values [COUNTERS];
+    longint count;
+
+    // pick the /16s by their list sets
+    forget_prefixes();
+    set = 6'($urandom_range(HEAD_COUNT + 2, 63));
+    do other = 6'($urandom);
+    while (other == set);
+    held = checked_prefix(registry.pick_list_sets(0, '0, set, other));
+    late = checked_prefix(registry.pick_list_sets(0, '0, set, set));
+    foreach (heads[index]) begin
+      do other = 6'($urandom);
+      while (other == set);
+      heads[index] = checked_prefix(registry.pick_list_sets(0, '0, 6'(index), other));
+    end
+    $display("held clear: /16 %016h in list set %0d of way 0, /16 %016h for way 1 of that set, %0d /16s ahead", held, set, late,
+             HEAD_COUNT);
+
+    // epoch 0: list the heads and `held`
+    exact_mode = 1;
+    bring_up(make_settings(4096, COUNT_MAX, 500));
+    take_snapshot(earlier);
+    foreach (heads[index]) push_keys(heads[index], 256, 2);
+    push_keys(held, 256, 2);
+    drain_keys();
+    wait_cycles(current.end_cycle - cycle - 20);
+    ready_mode = READY_LOW;
+
+    // epoch 1: insert `late` while the record of `held` waits
+    wait_epoch(1);
+    push_idle(20);
+    push_keys(late, 256, 2);
+    drain_keys();
+    wait_cycles(200);
+    ready_mode = READY_RANDOM;
+    exact_mode = 0;
+    wait_marker(1);
+    take_snapshot(later);
+
+    // every /16 of both epochs with its 512 units
+    foreach (heads[index]) begin
+      count = record_count(books[0], heads[index], 0);
+      if (count != 512) fail($sformatf("held clear: /16 %016h of epoch 0 reported with %0d units, expected 512", heads[index], count));
+    end
+    count = record_count(books[0], held, 0);
+    if (count != 512) fail($sformatf("held clear: /16 %016h of epoch 0 reported with %0d units, expected 512", held, count));
+    count = record_count(books[1], late, 0);
+    if (count != 512) begin
+      fail($sformatf("held clear: /16 %016h of epoch 1, in way 1 of the set whose way 0 record was sent later, reported with %0d units, expected 512",
+                     late, count));
+    end
+    $display("held clear: epochs 0 and 1 delivered %0d and %0d records, /16 %016h with %0d units", books[0].records.size(),
+             books[1].records.size(), late, count);
+    if (later[COUNT_LIST_LOSSES] != earlier[COUNT_LIST_LOSSES]) fail("held clear: a list loss was counted");
+    if (later[COUNT_REQUESTS_DROPPED] != earlier[COUNT_REQUESTS_DROPPED]) fail("held clear: a report request was dropped");
+    if (later[COUNT_REPORTS_DROPPED] != earlier[COUNT_REPORTS_DROPPED]) fail("held clear: a report was dropped");
+    check_counters(values);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "directed": start_watchdog(4.0e6);
@@ -3297,9 +3708,16 @@ module lachute_tb;
     case (name)
       "directed": run_directed();
       "collisions": run_collisions();
-      "splits": run_splits();
+      "splits": begin
+        run_splits();
+        run_replacing_split();
+      end
       "pause": run_pause();
-      "capacity": run_capacity();
+      "capacity": begin
+        run_capacity();
+        run_crowded_list();
+        run_queue_rows();
+      end
       "config": run_config();
       "saturation": run_saturation();
       "ring": run_ring();
@@ -3309,6 +3727,7 @@ module lachute_tb;
         run_late();
         run_forty_paths();
         run_first_requests();
+        run_held_clear();
       end
       "tables": run_tables();
       "overflow": run_overflow();

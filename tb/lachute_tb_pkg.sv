@@ -334,6 +334,68 @@ package lachute_tb_pkg;
       return '0;
     endfunction
 
+    // A prefix under a parent that meets `target` at the address of one
+    // table way, with the other way's address and its sketch rows its own
+    function logic [63:0] pick_table_mate(int level, logic [63:0] parent, logic [63:0] target, int way);
+      logic [63:0] value;
+      int other;
+      bit good;
+      for (int tries = 0; tries < 4000000; tries++) begin
+        value = candidate(level, parent);
+        if (value[63:48] == 0 || value == target) continue;
+        if (table_hash(2 * level + way, value) != table_hash(2 * level + way, target)) continue;
+        other = (1 - way) * 256 + int'(table_hash(2 * level + 1 - way, value));
+        if (table_users[level].exists(other)) continue;
+        good = 1;
+        for (int row = 0; row < ROWS; row++) if (row_users[level][row].exists(int'(row_hash(row, value)))) good = 0;
+        if (good) begin
+          claim(level, value);
+          return value;
+        end
+      end
+      return '0;
+    endfunction
+
+    // A prefix under a parent, and its twin under `twin_parent` with the same
+    // bits below the parents' level, both free
+    function logic [63:0] pick_twin(int level, logic [63:0] parent, logic [63:0] twin_parent, output logic [63:0] twin);
+      logic [63:0] value;
+      bit clash;
+      twin = '0;
+      for (int tries = 0; tries < 100000; tries++) begin
+        value = candidate(level, parent);
+        twin = prefix_of(twin_parent, level - 1) | (value & ~level_mask(level - 1));
+        if (value[63:48] == 0 || !free(level, value) || !free(level, twin)) continue;
+        clash = 0;
+        for (int row = 0; row < ROWS; row++) if (row_hash(row, value) == row_hash(row, twin)) clash = 1;
+        if (clash) continue;
+        claim(level, value);
+        claim(level, twin);
+        return value;
+      end
+      twin = '0;
+      return '0;
+    endfunction
+
+    // A free prefix under a parent whose list sets are `set0` in way 0 and
+    // `set1` in way 1. The 16 bits of the level are searched in full, because
+    // few values meet both sets.
+    function logic [63:0] pick_list_sets(int level, logic [63:0] parent, logic [5:0] set0, logic [5:0] set1);
+      logic [63:0] value;
+      logic [63:0] above;
+      int start;
+      above = level > 0 ? prefix_of(parent, level - 1) : '0;
+      start = $urandom_range(0, 65535);
+      for (int step = 0; step < 65536; step++) begin
+        value = above | (64'((start + step) % 65536) << (48 - 16 * level));
+        if (value[63:48] == 0 || list_hash(0, value) != set0 || list_hash(1, value) != set1) continue;
+        if (!free(level, value)) continue;
+        claim(level, value);
+        return value;
+      end
+      return '0;
+    endfunction
+
     // Every prefix of a level in the map has a sketch row to itself
     function string shared_rows(longint counts [bit [63:0]]);
       int users [ROWS][int];
