@@ -91,6 +91,31 @@ fifth row's netlist, carried on by ``make route-top`` (8 threads): after the clo
 
    timing: stage 4_cts, setup_wns_ps 12.8, setup_tns_ps 0.0, hold_wns_ps 5.7, instances 96296, cell_area_um2 13502.3
 
+Global route of the last trial
+------------------------------
+
+``make route-top`` carried the last trial into the global route. After the flow's 30 rounds it still had 25
+gcells of overflow, all on scan and ring port nets that climb over the south slices from their pins, and no more
+than 6 from round 25 on, so the stage stopped::
+
+   Total          3357685       1138439           33.91%             3 /  3 / 25
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With 60 rounds allowed (flow/lachute/grt_layers.tcl) the route cleared after 34 extra rounds, with 831,591 um of
+wire against 713,034 um on the 16-entry tables' placement. The project's repair on the global routes then read::
+
+   [INFO FLW-0960] grt repair: before repair (global-route parasitics)
+   worst slack max -918.93
+   worst slack min -89.06
+   final |       0 |    1380 |      246 |     26 |   160 |    +0.1% | -108.861 |    -1814.2 |    -2577.8 |    171 | u_list/u_engine/u_merge/issue_set\[33\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+so setup ended at -108.9 ps on the merge engine's issue_set register after 55 minutes of repair, and the hold
+repair started with 1,439 endpoints below its margin, the worst at -89 ps on stash entries. The stash's write bus
+and the list macros' write data now take the insert's word by default, which shortens their data paths, so the
+stash's hold misses may come from that change; neither path was traced before the session ended, and the stage
+had not finished.
+
 Scan chains
 -----------
 
@@ -125,7 +150,8 @@ Against the RTL of the last trial:
 - ``make bench-saturation`` and ``make bench-latency`` (7 cycles for every key) passed.
 - ``make function-top`` passed bench and coverage (98.3% lines, 98.0% branches) and failed mutants: 23 of 30
   caught in the draw over all modules (85% needed), with 2 more proved equivalent; the control draw passed
-  (80%). Its survivors are listed in the command's report and are the next work on the bench.
+  (80%). Five bench cases for the survivors (*lachute specification*, Verification) then gave 27 of 30 and 20 of
+  20 in ``signoff run --only lock,design,bench,mutants``.
 
 
 Global route
@@ -141,5 +167,6 @@ of the clean checkout of run 024::
 What was not run
 ----------------
 
-Only the last trial went past placement. The detailed route, the timing ECO, the revision and every sign-off
-check of the new RTL on a layout are still to come, and the mutant check has not passed.
+Only the last trial went past placement, and its global route stage did not finish. The setup miss on the global
+routes, the hold misses at the stash, the detailed route, the timing ECO, the revision and every sign-off check of
+the new RTL on a layout are still to come.

@@ -82,3 +82,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 81,lachute,placed: new rows past the queue macro,-92.2,-11580.4,-0.4,not routed,not routed,12779.4,025_request_filter.rst
 82,lachute,placed: list write data chosen by mode,-40.6,-232.5,-0.3,not routed,not routed,12728.5,025_request_filter.rst
 83,lachute,clock tree on run 082's placement,12.8,0.0,5.7,not routed,not routed,13502.3,025_request_filter.rst
+84,lachute,global route on run 083's clock tree: 30 rounds (stopped on 25 gcells of overflow at south port nets),not timed,not timed,not timed,25,not routed,not measured,025_request_filter.rst
+85,lachute,global route with 60 rounds and the project's setup repair (stage not finished: hold repair running),-108.9,-1814.2,-89.1,0,not routed,not measured,025_request_filter.rst

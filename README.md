@@ -145,9 +145,11 @@ Open and known weaknesses:
   buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
   queue of 256 rows fits the spine in flops.
-- At placement the top's cells take 12,727 um2 against 10,720 um2 with the 16-entry tables, and the global placer
-  raised its density target to 0.77 (0.60 before); its global route had no overflow in a trial of run 025, but
-  the detailed route has not been run.
+- At placement the top's cells take 12,729 um2 against 10,720 um2 with the 16-entry tables, and the global placer
+  raised its density target to 0.77 (0.60 before). The global route of run 025 needed 34 extra rounds to clear
+  overflow on south port nets (the flow now allows 60), and its setup repair on the global routes ended at
+  -108.9 ps on the merge engine's issue_set register, where release 1.1 ended above zero. The detailed route has
+  not been run.
 - A drain that reaches 580 cycles after merge_start drops what still waits, counted in COUNTER[6], so that the
   pause stays within 2,048 cycles. In `make list-test` over ten seeds, 225 requests waiting at merge_start (64 new
   prefixes a level in the epoch's last cycles) drained in 476 to 538 cycles on random sets with nothing dropped,
