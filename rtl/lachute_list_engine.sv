@@ -344,15 +344,13 @@ module lachute_list_engine
     end
   end
 
-  // The insert's word is the default, so that its late decision drives only
-  // the write enables and not the select of the 128-bit bus.
   always_comb begin
     if (merge_stash_write != '0) begin
       stash_write_word = merge_stash_word;
-    end else if (mode == MODE_CLEAR || (stream_grant && stream_stash && stream_write)) begin
-      stash_write_word = '0;
-    end else begin
+    end else if (insert_stash_write != '0) begin
       stash_write_word = insert_stash_word;
+    end else begin
+      stash_write_word = '0;
     end
   end
 

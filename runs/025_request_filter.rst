@@ -86,7 +86,8 @@ kept the engine idle until the burst ended, so 256 requests could wait at merge_
 keeps the pause within 2,048 cycles dropped some of them on random sets (5 in one case at a limit of 580). A new
 row now goes past the macro into the fetch register when that is free. The fifth trial placed with a worst path
 from the list port's read register through the insert decision into the list macros' write data (-92.2 ps), since
-the 128-bit data select followed the insert's decision; the data is now chosen by the mode. The last trial is the
+the 128-bit data select followed the insert's decision; the data is now chosen by the mode. (The same change on
+the stash's write bus was put back after the global route, as told below.) The last trial is the
 fifth row's netlist, carried on by ``make route-top`` (8 threads): after the clock tree the flow's summary read::
 
    timing: stage 4_cts, setup_wns_ps 12.8, setup_tns_ps 0.0, hold_wns_ps 5.7, instances 96296, cell_area_um2 13502.3
@@ -112,9 +113,11 @@ wire against 713,034 um on the 16-entry tables' placement. The project's repair 
 
 so setup ended at -108.9 ps on the merge engine's issue_set register after 55 minutes of repair, and the hold
 repair started with 1,439 endpoints below its margin, the worst at -89 ps on stash entries. The stash's write bus
-and the list macros' write data now take the insert's word by default, which shortens their data paths, so the
-stash's hold misses may come from that change; neither path was traced before the session ended, and the stage
-had not finished.
+took the insert's word by default in this netlist, which shortened the data path into stash entries whose gated
+clocks arrive late; the bus select of run 024, which closed hold there, was put back, and the stage was stopped
+before its hold repair ended. The setup miss is a path inside the merge engine, from candidate_read to issue_set,
+whose launch clock arrived 85 ps after its capture clock after the tree (419.4 against 334.0 ps at SS), with
++53.0 ps on the placement estimate.
 
 Scan chains
 -----------
