@@ -36,8 +36,11 @@ top has changed twice, and the slices are unchanged:
   taken before it, the insert finds no room, or it still waits 580 cycles after merge_start, each counted
   (doc/plan.rst, Report requests; findings 16 and 22 to 29 of doc/design_review.rst).
 
-The request filter and queue RTL has been synthesised and placed in trials only (run 025,
-runs/025_request_filter.rst): it is not routed, and no build of it is signed off. signoff/pending lists each
+The request filter and queue RTL has been synthesised, placed and taken through the clock tree and into the
+global route in the main build (run 025, runs/025_request_filter.rst, at commit 3a9c414 with the flow change
+b4ae308; commit bcba5aa then put back the stash's write bus of run 024): it is not routed, and no build of it is
+signed off. Its unit benches and the top's testbench (twelve runs) pass on the RTL of bcba5aa, and the mutant
+draw passed on 3a9c414 with the testbench of a47018e. signoff/pending lists each
 check of the top and the revision that this leaves open. Run 024 (runs/024_request_tables_signoff.rst) laid out the
 RTL before it, with the 16-entry tables: the slice gave SIGNOFF PASS (29 checks), the base top failed the clocks
 check on five clock pins at 61.2 ps of slew at TT against 60 ps, and the revised floorplan missed setup on
