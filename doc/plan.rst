@@ -1245,8 +1245,8 @@ sign-off bench and pairs each accepted key with the next update strobe of the /1
 and clear writes out. It was 7 cycles for every one of 676,473 keys over the directed, collisions, splits,
 resets, review and workload runs. ``make bench-latency-damaged`` lowers the limit to 6 and fails on the first key.
 
-Coverage of the request filter RTL reached 98.3% of lines and 98.0% of branches at the top from the sign-off
-bench alone, against 90% for each, before the five cases above were added, and the slice 98.6% of lines and 97.9% of branches. ``make test`` measures both
+Coverage of the request filter RTL reaches 98.3% of lines and 98.0% of branches at the top from the sign-off
+bench alone, against 90% for each, and the slice 98.6% of lines and 97.9% of branches. ``make test`` measures both
 through the sign-off command, and ``make coverage-top`` and ``make coverage-slice`` run the coverage check
 alone. The points left were not listed for the present RTL.
 
