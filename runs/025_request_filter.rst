@@ -154,7 +154,8 @@ Against the RTL of the last trial:
 - ``make function-top`` passed bench and coverage (98.3% lines, 98.0% branches) and failed mutants: 23 of 30
   caught in the draw over all modules (85% needed), with 2 more proved equivalent; the control draw passed
   (80%). Five bench cases for the survivors (*lachute specification*, Verification) then gave 27 of 30 and 20 of
-  20 in ``signoff run --only lock,design,bench,mutants``.
+  20 in ``signoff run --only lock,design,bench,mutants``, and ``make function-top`` on commit bcba5aa passed every
+  group it runs: bench 16 of 16, coverage 98.3% of lines and 98.0% of branches, mutants 90% and 100%.
 
 
 Global route
