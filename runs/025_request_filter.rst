@@ -119,6 +119,12 @@ before its hold repair ended. The setup miss is a path inside the merge engine, 
 whose launch clock arrived 85 ps after its capture clock after the tree (419.4 against 334.0 ps at SS), with
 +53.0 ps on the placement estimate.
 
+With the stash's bus put back (commit bcba5aa) the top was placed and its clock tree built again, and the build
+folder holds that clock tree for the next stage::
+
+   timing: stage 3_place, setup_wns_ps -42.3, setup_tns_ps -9563.4, hold_wns_ps -0.3, instances 92650, cell_area_um2 12758.2
+   timing: stage 4_cts, setup_wns_ps 11.6, setup_tns_ps 0.0, hold_wns_ps 2.2, instances 96506, cell_area_um2 13519.3
+
 Scan chains
 -----------
 

@@ -84,3 +84,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 83,lachute,clock tree on run 082's placement,12.8,0.0,5.7,not routed,not routed,13502.3,025_request_filter.rst
 84,lachute,global route on run 083's clock tree: 30 rounds (stopped on 25 gcells of overflow at south port nets),not timed,not timed,not timed,25,not routed,not measured,025_request_filter.rst
 85,lachute,global route with 60 rounds and the project's setup repair (stage not finished: hold repair running),-108.9,-1814.2,-89.1,0,not routed,not measured,025_request_filter.rst
+86,lachute,placed: stash write bus as in run 024 (commit bcba5aa),-42.3,-9563.4,-0.3,not routed,not routed,12758.2,025_request_filter.rst
+87,lachute,clock tree on run 086's placement (global route not started),11.6,0.0,2.2,not routed,not routed,13519.3,025_request_filter.rst
