@@ -38,8 +38,9 @@ top has changed twice, and the slices are unchanged:
 
 The request filter and queue RTL has been synthesised, placed and taken through the clock tree and into the
 global route in the main build (run 025, runs/025_request_filter.rst, at commit 3a9c414 with the flow change
-b4ae308; commit bcba5aa then put back the stash's write bus of run 024): it is not routed, and no build of it is
-signed off. On the RTL of bcba5aa its unit benches pass, and `make function-top` passes the top's testbench
+b4ae308; commit bcba5aa then put back the stash's write bus of run 024, and the main build holds the clock tree of
+that commit, +11.6 ps of setup and +2.2 ps of hold on the placement estimate): it is not routed, and no build of it
+is signed off. On the RTL of bcba5aa its unit benches pass, and `make function-top` passes the top's testbench
 (twelve runs), coverage (98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20). signoff/pending lists each
 check of the top and the revision that this leaves open. Run 024 (runs/024_request_tables_signoff.rst) laid out the
 RTL before it, with the 16-entry tables: the slice gave SIGNOFF PASS (29 checks), the base top failed the clocks
