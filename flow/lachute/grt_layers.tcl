@@ -21,6 +21,23 @@ set region [list [expr {[$core xMin] / double($dbu)}] [expr {$south / double($db
 utl::info FLW 962 "grt layers: M2 adjustment 0.5 in the spine, $region um"
 set_global_routing_region_adjustment $region -layer M2 -adjustment 0.5
 
+# more horizontal tracks on M4 and M6
+# In run 025 on commit bcba5aa the global route ended after its 60 rounds
+# with 16 gcells of overflow by one track each, all horizontal: 5 in the
+# 1.08 um band between the die's south edge and the core and the gcell row
+# above it, at the mouth of the channel between the south slices (x 114.6 to
+# 116.9 um), where scan and ring port nets from pins over slice u_slice48
+# turn east along the band, and one in the spine. M4 and M6 carried 43% and
+# 22% of their derated resources there, and no cell pin lies on them, so
+# they keep back 15% of their tracks in place of the platform's 25%. A region
+# adjustment over the band cannot serve: it keeps back more tracks, not
+# fewer (its resource table fell on every layer), and on M7 it left the
+# resources corrupt (-654% reduction) and the capacity over the slices at
+# zero.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+utl::info FLW 965 "grt layers: adjustment 0.15 on M4 and M6"
+
 # allow more rounds against overflow
 # With the request filter's cells, run 025's global route still had 25 gcells
 # of overflow after the flow's 30 rounds, all on scan and ring port nets that
