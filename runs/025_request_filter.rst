@@ -174,6 +174,57 @@ of the clean checkout of run 024::
    first trial      Total          3358759        985941           29.35%             0 /  0 /  0
    16-entry tables  Total          3430245        991051           28.89%             0 /  0 /  0
 
+Global route of bcba5aa
+-----------------------
+
+On the clock tree of bcba5aa the global route with 60 rounds (main build, 12 threads) did not clear its
+overflow::
+
+   M4                   646634        276965           42.83%             1 /  0 /  1
+   M6                   509734        110151           21.61%             1 /  0 /  1
+   Total                3357718       1135857           33.83%             3 /  3 / 16
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every overflowing gcell was short of one horizontal track. Five lay at the mouth of the 10 um channel between
+the south slices (x 114.6 to 116.9 um, y 0 to 1.71 um), in the 1.08 um band below the core and the gcell row
+above it, where scan and ring port nets from pins over u_slice48 turn east along the band; one lay in the spine
+beside the list engine (x 173.9, y 162.5 um). A region adjustment over the band was tried and stopped in its
+first minutes: it kept back more tracks, not fewer (the derated M2 fell from 319,297 to 310,686 tracks and every
+other layer fell too), and on M7 it left the resources corrupt::
+
+   M7         Vertical       505607       3813920        -654.33%
+
+with 6,786 gcells over the slices at a capacity of 0 by round 30. M4 and M6 carry no cell pins and used 43% and
+22% of their derated tracks, so they now keep back 15% of their tracks in place of the platform's 25%
+(flow/lachute/grt_layers.tcl, commit 7ae2a8a). The route then had no overflow after 12 extra rounds, and the
+project's repair on the global routes gave::
+
+   M4         Horizontal     868695        720770          17.03%
+   M6         Horizontal     753077        582674          22.63%
+   Total          3504794       1080302           30.82%             0 /  0 /  0
+   [INFO FLW-0960] grt repair: before repair (global-route parasitics)
+   worst slack max -163.05
+   tns max -170283.44
+   worst slack min -57.29
+   final |       0 |     654 |      128 |      7 |    46 |    +0.0% |   43.365 |        0.0 |        0.0 |      9 | u_slice64/scan_in[1]
+   final |       0 |      22 |            0 |    +0.2% | -22.106 | -28.053 | u_list/u_engine/u_stash/g_level[1].g_entry[2].prefix[17]$_DFF_P_/SI
+   [INFO FLW-0960] grt repair: after repair
+   worst slack max 18.46
+   tns max 0.00
+   worst slack min -21.76
+   timing: stage 5_1_grt, setup_wns_ps 38.3, setup_tns_ps 0.0, hold_wns_ps 6.0, instances 97745, cell_area_um2 13622.2
+
+A fresh clone of commit 705f85b into an empty build folder (``make -j3 views-slice cts-top``), pulled to commit
+7ae2a8a before ``make grt-top``, repeated the clock tree and this stage to the last figure of both lines.
+
+Setup repair took 12 minutes and hold repair 27. The stage does not list its worst paths; in a separate global
+route of the same clock tree (30 rounds with congestion allowed, 3 threads, not a flow stage) the worst setup
+path before repair, at -98.7 ps, ran from the list engine's read_word registers, on late leaves of the register
+tree (439 ps at SS), into a stash entry behind its clock gate (354 ps), 85 ps of adverse skew, as the merge path of
+the first trial did. The hold repair left a shift
+path into one stash entry's scan input at -22.1 ps (scan_en free, as the flow leaves it); the stage's own report
+holds scan_en low, which gives +6.0 ps. Those misses go to the timing ECO on the routed database.
+
 What was not run
 ----------------
 

@@ -86,3 +86,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 85,lachute,global route with 60 rounds and the project's setup repair (stage not finished: hold repair running),-108.9,-1814.2,-89.1,0,not routed,not measured,025_request_filter.rst
 86,lachute,placed: stash write bus as in run 024 (commit bcba5aa),-42.3,-9563.4,-0.3,not routed,not routed,12758.2,025_request_filter.rst
 87,lachute,clock tree on run 086's placement (global route not started),11.6,0.0,2.2,not routed,not routed,13519.3,025_request_filter.rst
+88,lachute,global route on run 087's clock tree: 60 rounds (stopped on 16 gcells of overflow at the south channel's mouth and in the spine),not timed,not timed,not timed,16,not routed,not measured,025_request_filter.rst
+89,lachute,global route with M4 and M6 at 0.15 (commit 7ae2a8a) and the project's repair; the same in the clean checkout,38.3,0.0,6.0,0,not routed,13622.2,025_request_filter.rst
