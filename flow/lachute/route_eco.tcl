@@ -272,14 +272,41 @@ unset_path_exceptions -setup -from $scan_inputs
 eco_slack "setup repaired"
 
 # add delay cells in front of each hold miss
-# A delay cell on the endpoint's own pin delays that pin alone. It is kept
-# only where the pin's setup slack can pay for it. The HB cells are about 12,
-# 20, 28 and 36 ps at the fast corner.
+# A delay cell on the endpoint's own pin delays that pin alone. Each miss
+# tries the cells from the fastest up, on the one inserted instance: the
+# first that brings the pin's hold slack at the fast corner to the margin
+# and leaves its setup slack at the slow corner at least setup_floor ps
+# stays. A cell that meets hold but not the floor ends the search, since the
+# slower cells cost more setup; the pin then keeps the slowest cell that held
+# the floor, or none. The floor leaves room for the new cell's wire, which
+# this session times without parasitics. In run 025 a fixed rule (a cell by
+# the hold need, kept where setup was at least three times the need plus 30
+# ps) put an HB1xp67 on list macro pin wd_in[123] of g_way[1]: driving the
+# macro's pin it took 69.9 ps at SS, and the pin missed setup by 34.4 ps
+# after the ECO's route with 33.7 ps of hold to spare.
 set hold_margin 8
+set setup_floor 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+  HB4xp67_ASAP7_75t_R}
+set db [ord::get_db]
+proc eco_pin_slack {pin min_max scene} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $min_max -scenes $scene] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+# Take an inserted delay cell out again: its load goes back to the cell's
+# input net.
+proc eco_hold_undo {cell iterm} {
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $in_net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+}
 set dbu [$block getDbUnitsPerMicron]
 set index 0
+set undone {}
 for {set round 1} {$round <= 3} {incr round} {
   set misses [eco_hold_misses $hold_margin]
   utl::info FLW 970 "eco: hold round $round, [llength $misses] endpoints below $hold_margin ps"
@@ -287,28 +314,46 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach miss $misses {
     lassign $miss pin slack
     set need [expr {$hold_margin - $slack}]
-    set setup_path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-    set setup [expr {$setup_path eq "" ? 1e6 : [get_property $setup_path slack]}]
-    if {$setup < 3 * $need + 30} {
+    if {[get_full_name $pin] in $undone || [eco_pin_slack $pin max slow] < $need + $setup_floor} {
       continue
     }
-    set cell [lindex $delay_cells [expr {min(3, int($need / 10))}]]
     # The cell goes to the pin itself. At its instance's origin, a macro pin's
     # delay cell stood up to 55 um from the pin, and the weak cell then drove
     # that wire (wd_in[53] of a list macro: 15.9 fF, 194 ps, setup -141.9 ps
     # after the route, runs/012).
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
     if {!$found} {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lassign [[$iterm getInst] getLocation] x y
     }
-    insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
+    set name [get_full_name $pin]
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $name] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    set cell [[[$iterm getNet] getFirstOutput] getInst]
+    set kept ""
+    foreach master $delay_cells {
+      $cell swapMaster [$db findMaster $master]
+      set hold [eco_pin_slack $pin min fast]
+      set setup [eco_pin_slack $pin max slow]
+      if {$setup < $setup_floor} break
+      set kept $master
+      if {$hold >= $hold_margin} break
+    }
+    if {$kept eq ""} {
+      eco_hold_undo $cell $iterm
+      lappend undone $name
+      utl::info FLW 975 [format "eco: no delay cell for %s (hold %.1f ps, setup %.1f ps with %s)" \
+        $name $slack $setup [lindex $delay_cells 0]]
+      continue
+    }
+    $cell swapMaster [$db findMaster $kept]
     incr index
     incr added
   }
   if {$added == 0} break
 }
+utl::info FLW 975 "eco: $index delay cells kept, [llength $undone] taken out again"
 eco_slack "hold repaired"
 
 # legalise the new and resized cells alone
