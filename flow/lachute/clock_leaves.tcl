@@ -43,9 +43,14 @@ proc clock_leaf_clusters {sinks span} {
 }
 
 # The loads of a clock leaf as a list of {iterm x y}, or an empty list when
-# the net is no leaf: a leaf is driven by a buffer and has at least one
-# register clock pin among its loads. Buffers among the loads (the next
-# level of a mixed net, or the tree builder's dummy loads) count like a sink.
+# the net is no leaf: a leaf is driven by a buffer, has at least one
+# register clock pin among its loads and no buffer or inverter that drives
+# loads of its own. The tree builder's dummy loads, which drive nothing,
+# count like a sink. A mixed net, which feeds the next level of the tree as
+# well as registers, is left as the tree builder balanced it: in run 025 the
+# clones of 13 such nets of the register tree (clknet_5_*) hung 2 to 6
+# buffers each on the level above, and the tree's two halves came out 50 ps
+# apart (335 to 386 against 362 to 447 ps at SS on the routed top).
 # Nets that feed a clock gate are left to the gate balancing.
 proc clock_leaf_sinks {net} {
   if {[$net getSigType] ne "CLOCK"} {
@@ -66,6 +71,11 @@ proc clock_leaf_sinks {net} {
     }
     if {![scan_is_buffer $load] && ![string match INV* $name]} {
       incr registers
+    } else {
+      set next [[$load findITerm Y] getNet]
+      if {$next ne "NULL" && [llength [$next getITerms]] > 1} {
+        return {}
+      }
     }
     lassign [clock_leaf_centre $load] x y
     lappend sinks [list $iterm $x $y]
