@@ -522,13 +522,32 @@ finding names the run that covers its fix, or says that it is open.
        at 61.2 ps of slew at TT (63.2 ps at SS) against 60 ps. The leaf buffer in front of them is a BUFx24
        driving 23 flops in a 13 x 19 um box with 20.1 ps of slew at its output, and the routed wire to the far
        flops adds up to 15.6 ps of delay, so no size of the leaf buffer mends it.
-     - Open. The clock nets are routed with the signal nets on M2 to M7; routing them on higher layers, or a
-       finer split of the leaves below the stash gates, are the candidates, and the new layout is to show
-       whether the miss recurs.
-     - run 024, clocks
+     - Open. On run 025's routed base (request filter RTL, before the timing ECO) the register clock pins saw at
+       most 37.8 ps of slew at SS (stash entry g_level[2].g_entry[0]), in a timing session on the extracted
+       route. The run 024 layout that missed is superseded, and nothing in the flow was changed for it.
+     - runs 024 and 025, clocks
    * - I37
      - With the request filter's 5,824 name flops the top's 78 core chains hold 62 to 288 flops, and the
        floorplan check, which held them to a slice chain's 154, failed on the placed top of run 025.
      - The top keeps 96 scan ports, since more would add port wires on the south edge (I1), and a shift takes
        288 cycles. The check holds the top's chains to 300 flops.
      - run 025, check_floorplan
+   * - I38
+     - The flat skew of run 025's base is 125.6, 104.8 and 101.3 ps at SS, TT and FF against the base's 90 ps
+       (the requirement's 100 ps less 10 ps for the revision). Of the register tree's 7,335 flops, the half
+       below clkbuf_1_0_0_clk_regs arrives from 335.1 to 386.1 ps and the half below clkbuf_1_1_0_clk_regs from
+       362.2 to 447.2 ps at SS; the latest sinks hang below level-5 buffers (clkbuf_5_31_0 421.0 to 447.2 ps)
+       whose nets the leaf cloning after the tree had split: 13 mixed nets of the register tree (which drive the
+       next level's buffers as well as flops) were each replaced by 2 to 6 clones on the level above.
+     - Open. The leaf cloning now leaves mixed nets as the tree builder balanced them (commit b0621f9);
+       its effect is judged at the clock tree and has not been routed.
+     - run 025, flat-timing
+   * - I39
+     - The timing ECO's hold round put an HB1xp67 on list macro pin wd_in[123] by a fixed rule (a cell by the
+       hold need, kept where setup was three times the need plus 30 ps). Driving the macro pin it took 69.9 ps
+       at SS, and after the ECO's route the pin missed setup by 34.4 ps (wd_in[118] by 22.9 ps) with 33.7 ps of
+       hold to spare.
+     - Each miss now tries BUFx2 and then HB1 to HB4 on one inserted cell and keeps the first that meets the
+       hold margin with 10 ps of setup left, or takes the cell out (commit 662a37d). Run to the end of the hold
+       round on run 025's routed database, not yet routed.
+     - run 025, timing ECO

@@ -225,9 +225,96 @@ the first trial did. The hold repair left a shift
 path into one stash entry's scan input at -22.1 ps (scan_en free, as the flow leaves it); the stage's own report
 holds scan_en low, which gives +6.0 ps. Those misses go to the timing ECO on the routed database.
 
+Detailed route, timing ECO and slew pass
+----------------------------------------
+
+From here on the stages ran only in the fresh clone (commit 7ae2a8a, 12 threads; ``make route-top``, then
+``make -j3 signoff``). Stage targets finished (UTC): slice views 17:15, top synthesis 16:56, floorplan 17:17,
+placement 17:24, clock tree 17:36, global route 18:46 (started about 18:05, after the pull), detailed route 19:32,
+timing ECO with its slew pass 21:09, final 21:14.
+
+The detailed route ended clean after seven passes (28,544, 3,661, 2,953, 87, 9, 6, 6 and 0 violations; 956,245
+vias). On the extracted routed database the timing ECO read::
+
+   eco: routed, slow setup WNS 13.6 ps, TNS 0.0 ps, 0 endpoints
+   eco: routed, fast hold WNS -17.1 ps, TNS -26.8 ps, 2 endpoints
+   clock trim: clk, 21 buffers sized, every sink from 334.7 to 458.5 ps (123.8 ps)
+   eco: setup repaired, slow setup WNS 17.9 ps, TNS 0.0 ps, 0 endpoints
+   eco: hold round 1, 83 endpoints below 8 ps
+   eco: hold repaired, slow setup WNS 2.5 ps, TNS 0.0 ps, 0 endpoints
+   eco: hold repaired, fast hold WNS 8.0 ps, TNS 0.0 ps, 0 endpoints
+   eco: 125 cells added, 54 resized, 0 removed, 348 nets to reroute
+   eco: 0 routing violations
+   eco: after ECO, slow setup WNS -34.4 ps, TNS -57.3 ps, 2 endpoints
+   eco: after ECO, fast hold WNS -1.2 ps, TNS -1.2 ps, 1 endpoints
+
+Its detailed route (passes 28,007 to 0) took 43 minutes of the stage's 3,227 s (peak 33.5 GB). The two setup misses are pins of list
+macro g_way[1] (wd_in[123] -34.4 ps, wd_in[118] -22.9 ps). A timing session on the ECO's database traced
+wd_in[123]: from writeback_pointer[1] of the merge engine through its fan-out buffers and the write-data mux
+into an HB1xp67 that the hold round had set on the macro pin, which took 69.9 ps at SS driving the pin (5.2 fF,
+88.7 ps of slew), while the pin's hold slack at FF came out at +33.7 ps. The rule of that round picked a cell by
+the hold need alone and kept it where setup was at least three times the need plus 30 ps, which a delay cell
+on a macro pin costs more than. The slew pass then sized 27 drivers and added 4 buffers on 29 nets with a pin
+over 288 ps (slice_split_threshold nets up to 463 ps, scan port nets), rerouted clean, and ended at::
+
+   eco: slow corner, setup -32.7 ps, hold 11.2 ps
+   eco: fast corner, setup 267.3 ps, hold -0.5 ps
+
+Commit 662a37d changes the hold round: each miss tries BUFx2 and then HB1 to HB4 on one inserted cell and keeps
+the first that brings its hold slack at FF to the margin while its setup slack at SS stays at least 10 ps, or
+takes the cell out. A probe session ran the changed script to the end of its hold round on this routed database
+(not routed; it read the main build's older 5_route.sdc, so its figures are near but not equal to the stage's):
+hold +8.0 ps at FF with 114 cells, setup +17.9 ps at SS after the cells, and wd_in[123] with a BUFx2 at +25.9 ps
+of setup before the route. The ECO stage has not been run again with it.
+
+The clock pins of registers on the routed database before the ECO (extracted, timing session) saw at most 37.8 ps
+of slew at SS (stash entry g_level[2].g_entry[0]); the clock gates' own clock inputs, fed through the balancing
+buffers, saw up to 111.9 ps (u_filter g_level[2]).
+
+The slice in the fresh clone: ``make signoff-slice-run`` (before the top's ECO) gave::
+
+   SIGNOFF PASS lachute_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks and flat skew of the fresh clone
+-----------------------------------------------
+
+``make -j3 signoff`` ran the project's checks beside the top's sign-off run. vt-share passed (SLVT 15.13% of the
+top's cells, 11.03% with the slices) and slice-utilisation passed (53.19%). The spare check failed: the layout holds
+1,066 spare cells in 41 clusters (farthest register 43.7 um from its cluster, within 50 um), and the committed
+table, written from run 024's base, lists 1,014 others (1,170 findings, names missing or not listed). The checks'
+make then stopped: scan-flush and reset-xcheck did not run. Flat timing missed the skew::
+
+   flat_timing: insertion delay 335.1 to 460.7 ps (earliest early arrival 291.1 ps) over 18868 sinks, limit 595 ps
+   flat_timing: MISS skew 125.6 ps over the limit of 90 ps
+   flat_timing: slice clock pins from 263.8 to 272.5 ps (8.7 ps apart), limits 300 ps and 10 ps apart
+   flat_timing: MISS skew 104.8 ps over the limit of 90 ps        (typical)
+   flat_timing: MISS skew 101.3 ps over the limit of 90 ps        (fast)
+
+A timing session on the final database (its 6_final.spef, SS) grouped the register flops by the buffers above
+them. The register tree's 7,335 ungated flops split at clkbuf_0_clk_regs into 2,691 below clkbuf_1_0_0 (335.1 to
+386.1 ps) and 4,644 below clkbuf_1_1_0 (362.2 to 447.2 ps); below clkbuf_3_7_0 the flops of clkbuf_5_31_0 came at
+421.0 to 447.2 ps and those of clkbuf_5_28_0 at 389.9 to 417.8 ps, while clones hung directly on clkbuf_3_7_0's
+net came at 382.8 to 411.0 ps. The leaf cloning after the tree (clock_clone_leaves 20 14) had taken 13 mixed nets
+of the register tree (clknet_5_*, which drive the next level's buffers as well as flops) for leaves and replaced
+each buffer by 2 to 6 clones on the net above, which loads that net and takes the tree builder's balance away.
+Commit b0621f9 leaves such nets alone. The main build's clock tree stage on the same placement then printed
+(placement estimate; before the change in brackets)::
+
+   clock: 102 clock leaves cloned into 381 buffers, 8 leaf buffers moved      (118 into 448)
+   clock: clk flops from 361.2 to 418.9 ps                                    (368.6 to 439.4)
+   clock: clk flops from 337.2 to 429.0 ps                                    (344.1 to 441.8, after gates and macros)
+
+The window narrows by 13 ps on the ungated flops and by 6 ps over all flops on the estimate, which read 70.8 ps
+where the routed base read 112 ps, so this change alone may not bring the routed skew to 90 ps. It has not been
+routed.
+
 What was not run
 ----------------
 
-Only the last trial went past placement, and its global route stage did not finish. The setup miss on the global
-routes, the hold misses at the stash, the detailed route, the timing ECO, the revision and every sign-off check of
-the new RTL on a layout are still to come.
+The top's sign-off run in the fresh clone (``make -j3 signoff``, started 21:15 UTC) had reported lock, size,
+design, coverage, and with only their stale pending rows failing placement, grid, structure, equiv, lvs,
+crossings, parasitics, electrical and corners, and the slack check open on the misses above, when this record was
+written; its other checks had not reported. The revision, its sign-off and checks, the spare table of the new
+base, ``--record`` rows, scan-flush and reset-xcheck on the new base, the hand-off views and the integration guide
+were not run. The timing ECO with the changed hold round (662a37d) and the clock tree with the changed leaf
+cloning (b0621f9) have not been routed; a global route of the latter was started in the main build.

@@ -88,3 +88,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 87,lachute,clock tree on run 086's placement (global route not started),11.6,0.0,2.2,not routed,not routed,13519.3,025_request_filter.rst
 88,lachute,global route on run 087's clock tree: 60 rounds (stopped on 16 gcells of overflow at the south channel's mouth and in the spine),not timed,not timed,not timed,16,not routed,not measured,025_request_filter.rst
 89,lachute,global route with M4 and M6 at 0.15 (commit 7ae2a8a) and the project's repair; the same in the clean checkout,38.3,0.0,6.0,0,not routed,13622.2,025_request_filter.rst
+90,lachute,detailed route in the fresh clone of 7ae2a8a (timing ECO's reading of the extracted route),13.6,0.0,-17.1,0,0,not measured,025_request_filter.rst
+91,lachute,timing ECO on run 090 (hold cells by the old rule; after its route),-34.4,-57.3,-1.2,0,0,not measured,025_request_filter.rst
+92,lachute,slew pass of run 091 (final database of the fresh clone),-32.7,not recorded,-0.5,0,0,not measured,025_request_filter.rst
+93,lachute,clock tree with mixed nets left out of the leaf cloning (commit b0621f9; main build),16.3,0.0,2.2,not routed,not routed,13464.5,025_request_filter.rst

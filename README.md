@@ -36,17 +36,20 @@ top has changed twice, and the slices are unchanged:
   taken before it, the insert finds no room, or it still waits 580 cycles after merge_start, each counted
   (doc/plan.rst, Report requests; findings 16 and 22 to 29 of doc/design_review.rst).
 
-The request filter and queue RTL has been synthesised, placed and taken through the clock tree and into the
-global route in the main build (run 025, runs/025_request_filter.rst, at commit 3a9c414 with the flow change
-b4ae308; commit bcba5aa then put back the stash's write bus of run 024, and the main build holds the clock tree of
-that commit, +11.6 ps of setup and +2.2 ps of hold on the placement estimate): it is not routed, and no build of it
-is signed off. On the RTL of bcba5aa its unit benches pass, and `make function-top` passes the top's testbench
-(twelve runs), coverage (98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20). signoff/pending lists each
-check of the top and the revision that this leaves open. Run 024 (runs/024_request_tables_signoff.rst) laid out the
-RTL before it, with the 16-entry tables: the slice gave SIGNOFF PASS (29 checks), the base top failed the clocks
-check on five clock pins at 61.2 ps of slew at TT against 60 ps, and the revised floorplan missed setup on
-report_valid by 55.2 ps. Those layouts are superseded, and the hand-off views, doc/integration.rst and the
-figures in the table below are release 1.1's.
+The request filter and queue RTL (commit bcba5aa) has been laid out once, in a fresh clone of commit 7ae2a8a
+into an empty build folder (run 025, runs/025_request_filter.rst): the slice gave SIGNOFF PASS (29 checks); the
+base top routed with 0 router violations, but its timing ECO left setup at -32.7 ps at SS on two list macro
+write-data pins (a hold delay cell chosen by a fixed rule), hold at -0.5 ps at FF, and the flat skew at 125.6 ps at
+SS against the base's 90 ps (the leaf cloning after the clock tree had unbalanced the register tree), and the spare
+table of run 024 no longer matches the layout. The top's sign-off run on that build had not ended when these
+figures were written; the revised floorplan was not run. Two flow changes for those misses follow the build and
+have not been routed: the hold round of the timing ECO takes the fastest delay cell that keeps 10 ps of setup
+(commit 662a37d), and the leaf cloning leaves mixed nets of the clock tree alone (commit b0621f9). On the RTL
+of bcba5aa its unit benches pass, and `make function-top` passes the top's testbench (twelve runs), coverage
+(98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20). signoff/pending lists each check of
+the top and the revision that is open. Run 024 (runs/024_request_tables_signoff.rst) laid out the RTL before it,
+with the 16-entry tables; that layout is superseded, and the hand-off views, doc/integration.rst and the figures
+in the table below are release 1.1's.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -109,7 +112,8 @@ Closed:
   slice utilisation, flat timing with the slice clock pins and ring_clk, scan flush with the scan description,
   four-state reset, spare cells; touched instances, clock arrivals, slice comparison and flat timing of the
   revision).
-- Spare cells in both levels: 1,014 at the top in 39 clusters on run 024's base (754 in 29 in release 1.1) and 130
+- Spare cells in both levels: 1,014 at the top in 39 clusters on run 024's base (754 in 29 in release 1.1; run 025's
+  base holds 1,066 in 41 clusters, which the committed table does not list yet) and 130
   in each slice in 10, placed after global placement, inputs tied, gates dont_touch, flops on the clock tree and off the chains; `make spares` reads each
   routed level against its committed table (doc/spares) and fails on five kinds of damage.
 - The hand-off views of release 1.1 (`make views` on run 022's build): shift constraints that a stock OpenSTA
@@ -138,22 +142,30 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The request filter and queue RTL is not laid out or signed off in either revision (signoff/pending). Still to do:
-  the base and the revision in the main build, runs/signoff.csv's rows of both (release 1.1's now), the build
-  from a clean checkout into an empty folder, the hand-off views, the pictures and doc/integration.rst.
+- The request filter and queue RTL is not signed off in either revision (signoff/pending). Run 025's fresh clone
+  of 7ae2a8a built the slice (SIGNOFF PASS) and the base top to GDS; still to do: the base again with the two flow
+  changes that follow it (commits 662a37d and b0621f9), its sign-off, the revision and its
+  sign-off, runs/signoff.csv's rows of both (release 1.1's now), the spare table of the new base, the hand-off
+  views and doc/integration.rst.
 - Run 024's base failed the clocks check on five clock pins behind the gate of stash entry g_level[2].g_entry[0]
-  (61.2 ps of slew at TT, limit 60 ps). Their leaf buffer is already a BUFx24 with 20.1 ps at its output; the
-  routed wire to the far flops adds up to 15.6 ps (doc/design_review.rst I36). The new layout can meet the same
-  miss; nothing in the flow has been changed for it yet.
+  (61.2 ps of slew at TT, limit 60 ps; doc/design_review.rst I36). On run 025's routed base the register clock
+  pins saw at most 37.8 ps at SS before the timing ECO; nothing in the flow was changed for it.
+- Run 025's base missed the flat skew: 125.6, 104.8 and 101.3 ps at SS, TT and FF against 90 ps (I38). The two
+  halves of the register tree arrive 335 to 386 and 362 to 447 ps at SS; the leaf cloning after the tree had
+  replaced 13 mixed nets of the register tree by 2 to 6 clones each. The cloning now skips mixed nets, which is
+  judged at the clock tree only. The project's checks of that build stopped at the spare check (run 024's table),
+  so its scan flush and four-state reset check did not run.
+- Run 025's timing ECO left two list macro write-data pins at -34.4 and -22.9 ps of setup at SS behind hold delay
+  cells of its fixed rule (I39), -32.7 ps after the slew pass, and hold at -0.5 ps at FF; the changed rule (commit
+  662a37d) was run to the end of its hold round only.
 - The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
   buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
   queue of 256 rows fits the spine in flops.
-- At placement the top's cells take 12,729 um2 against 10,720 um2 with the 16-entry tables, and the global placer
-  raised its density target to 0.77 (0.60 before). The global route of run 025 needed 34 extra rounds to clear
-  overflow on south port nets (the flow now allows 60), and its setup repair on the global routes ended at
-  -108.9 ps on the merge engine's issue_set register, where release 1.1 ended above zero. The detailed route has
-  not been run.
+- At placement the top's cells take 12,758 um2 against 10,720 um2 with the 16-entry tables, and the global placer
+  raised its density target to 0.77 (0.60 before). The global route of bcba5aa cleared its overflow only with M4
+  and M6 keeping back 15% of their tracks in place of 25% (12 extra rounds; 16 gcells of overflow after 60 rounds
+  before), on south port nets at the mouth of the channel between the south slices.
 - A drain that reaches 580 cycles after merge_start drops what still waits, counted in COUNTER[6], so that the
   pause stays within 2,048 cycles. In `make list-test` over ten seeds, 225 requests waiting at merge_start (64 new
   prefixes a level in the epoch's last cycles) drained in 476 to 538 cycles on random sets with nothing dropped,
@@ -164,8 +176,6 @@ Open and known weaknesses:
   and gives it back, but while such takes wait they count against the level's 64.
 - COUNTER[6] leaves its backlog one drop per cycle; a backlog of more than 65,535 drops is not counted in full
   (doc/design_review.rst finding 29).
-- The flat skew of run 024's base is 81.8, 81.6 and 81.4 ps at SS, TT and FF, 8.2 ps under the base's limit of
-  90 ps (84.1 ps at FF in release 1.1).
 - The slice models that the top's flow and sign-off read (build/lachute_slice/views) are 14 to 17 ps short of
   flat timing at SS inside the slice (the fault that the hand-off models had; doc/design_review.rst I32). The
   trim reads them, so the slices' sinks come out the latest (404.8 ps at SS in run 022, 420.7 ps in run 024). Flat timing, which
