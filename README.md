@@ -8,9 +8,11 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 024, the request-table base in the main build: slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
+![routed top of run 025, the request filter RTL's base from a fresh clone of 7ae2a8a (not signed off): slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
 
-The routed and placed top pictures are of run 024's base (the request-table RTL, main build). The revised
+The routed top picture is of run 025's base (the request filter RTL, fresh clone of 7ae2a8a, written by
+scripts/layout_image.sh from its 6_final.odb), which missed setup, hold and the flat skew; the request queue is the
+macro west of the two list macros. The placed top picture is of run 024's base. The revised
 floorplan's picture, doc/images/lachute_eco_routed.png, and the slice pictures are still those of run 022
 (release 1.1); the slice has not changed since.
 
