@@ -538,7 +538,8 @@ finding names the run that covers its fix, or says that it is open.
        below clkbuf_1_0_0_clk_regs arrives from 335.1 to 386.1 ps and the half below clkbuf_1_1_0_clk_regs from
        362.2 to 447.2 ps at SS; the latest sinks hang below level-5 buffers (clkbuf_5_31_0 421.0 to 447.2 ps)
        whose nets the leaf cloning after the tree had split: 13 mixed nets of the register tree (which drive the
-       next level's buffers as well as flops) were each replaced by 2 to 6 clones on the level above.
+       next level's buffers as well as flops) were each replaced by 2 to 6 clones on the level above. The
+       sign-off clocks check failed the port skew at SS on the same layout (51.6 ps against 47.15 ps).
      - Open. The leaf cloning now leaves mixed nets as the tree builder balanced them (commit b0621f9);
        its effect is judged at the clock tree and has not been routed.
      - run 025, flat-timing
