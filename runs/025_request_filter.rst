@@ -311,23 +311,36 @@ routed.
 What was not run
 ----------------
 
-The top's sign-off run in the fresh clone (``make -j3 signoff``, started 21:15 UTC, without ``--record``) had
-reported these checks by 22:24 UTC, about 3,700 s into the run: lock, size, design, coverage, bench (16 of 16),
-exceptions, constrained and sdc passed; placement, grid, structure, equiv, lvs, crossings, parasitics, electrical,
-corners, macros, power, ir, routing and gatesim passed but for their pending rows, which covered nothing (antenna
-is not applicable: the kit has no antenna rules); slack was open on the misses above::
+The top's sign-off run in the fresh clone (``make -j3 signoff``, started 21:15 UTC, without ``--record``) ended
+at about 22:35 UTC::
+
+   SIGNOFF FAIL lachute (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, electrical, levels, goals; open: slack, clocks, record; not applicable: frozen, rebuilt, faults
+
+Each check named as failed failed only on its pending row, which covered nothing ("nothing fails under the
+pending row"); their own items passed (antenna: the kit has no antenna rules). lock, size, design, coverage, bench
+(16 of 16), mutants (90.0% and 90.0% by the design's own bench), exceptions, constrained and sdc passed. Open on
+their pending rows: slack, on the misses above::
 
    fail setup/func/SS: -0.032746 ns (at least 0), u_list/u_engine/u_merge/writeback_pointer[1]$_SDFFE_PP0P_/QN to u_list/g_way[1].u_ram/u_ram/wd_in[123]; 2 of 34141 endpoints miss
    fail hold/func/FF: -0.000488 ns (at least 0), u_list/u_filter/row_key[39]$_DFFE_PP_/QN to u_list/u_queue/u_ram/u_ram/wd_in[39]; 1 of 34039 endpoints miss
 
-and clocks was open on the port skew, from the same tree imbalance::
+clocks, on the port skew from the same tree imbalance::
 
    fail port_skew/func/SS/clk: 0.051594 ns (at most 0.04715), u_list/u_engine/u_stash/g_level[3].g_entry[3].status[11]$_DFF_P_/CLK at 0.4081, mean 0.3565; 2 of 358 port registers over
 
-drc, rtl, mutants, goals, levels and record had not reported. signoff/pending now holds rows only for the checks
-that failed or had not reported.
+and record, on figures that the new RTL moves (cell area 13,663 against 9,070 um2, 87,605 synthesised cells
+against 60,977, power 306.36 against 300.23 mW, setup -32.7 against +13.8 ps). signoff/pending now holds rows only
+for these three checks of the top and for the revision.
 
 The revision, its sign-off and checks, the spare table of the new
 base, ``--record`` rows, scan-flush and reset-xcheck on the new base, the hand-off views and the integration guide
 were not run. The timing ECO with the changed hold round (662a37d) and the clock tree with the changed leaf
-cloning (b0621f9) have not been routed; a global route of the latter was started in the main build.
+cloning (b0621f9) have not been routed. A global route of the latter in the main build (same grt_layers.tcl,
+12 threads) had no overflow, and before its repair read::
+
+   worst slack max -86.06
+   tns max -58294.02
+   worst slack min -19.69
+
+against -163.05, -170,283.44 and -57.29 ps on the clock tree before the change; its setup repair ended in 783 s
+and its hold repair had not ended at the stop.

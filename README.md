@@ -43,10 +43,11 @@ into an empty build folder (run 025, runs/025_request_filter.rst): the slice gav
 base top routed with 0 router violations, but its timing ECO left setup at -32.7 ps at SS on two list macro
 write-data pins (a hold delay cell chosen by a fixed rule), hold at -0.5 ps at FF, and the flat skew at 125.6 ps at
 SS against the base's 90 ps (the leaf cloning after the clock tree had unbalanced the register tree), and the spare
-table of run 024 no longer matches the layout. The top's sign-off run on that build (without `--record`) failed
-slack on those misses and clocks on the port skew at SS (51.6 ps against 47.15 ps, from the same tree imbalance),
-and passed every other check that had reported when these figures were written (drc, rtl, mutants, goals and
-record had not); the revised floorplan was not run. Two flow changes for those misses follow the build and
+table of run 024 no longer matches the layout. The top's sign-off run on that build (without `--record`) gave
+SIGNOFF FAIL: slack on those misses, clocks on the port skew at SS (51.6 ps against 47.15 ps, from the same tree
+imbalance) and record on the figures that the new RTL moves; every other check passed its own items and failed
+only on a pending row that covered nothing, since the list then held a row for every check. The revised floorplan
+was not run. Two flow changes for those misses follow the build and
 have not been routed: the hold round of the timing ECO takes the fastest delay cell that keeps 10 ps of setup
 (commit 662a37d), and the leaf cloning leaves mixed nets of the clock tree alone (commit b0621f9). On the RTL
 of bcba5aa its unit benches pass, and `make function-top` passes the top's testbench (twelve runs), coverage
