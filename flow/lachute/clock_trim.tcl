@@ -14,9 +14,10 @@
 # buffer with its sinks: the flops behind a clock gate, a memory's clock
 # pins, or a slice's clock pin widened by the earliest and latest insertion
 # delay of the slice's own tree (its slow model's clock tree path arcs). The
-# flops on the register tree itself stay as they are and give the middle of
-# the window. Each slice's clock pin is brought as close as it can to the
-# arrival that centres the slice's window on the middle, so that the four
+# buffers of the register tree itself are sized first (clock_trim_tree), and
+# its flops then give the middle of the window. Each slice's clock pin is
+# brought as close as it can to the arrival that centres the slice's window
+# on the middle, so that the four
 # slice clock pins come within the plan's 10 ps of each other: its feed
 # buffer takes the L buffer of the kit that comes closest, and a slice that
 # stays more than 3 ps early gets a second L buffer in series at its pin,
@@ -216,6 +217,141 @@ proc clock_trim_slices {groups root target masters} {
   return $changed
 }
 
+# The register tree below a clock port: a dict from buffer name to
+# {depth pins}, where pins are the clock pins of the flops below the buffer
+# through buffers and inverters only. The feed buffers of the clock gates,
+# memories and slices, and the trim's own series buffers, are left out:
+# their groups are trimmed after the tree.
+proc clock_trim_tree_walk {net depth nodes_var} {
+  upvar 1 $nodes_var nodes
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $name/CLK
+      }
+    } elseif {[scan_is_buffer $inst] || [string match INV* $master]} {
+      if {[string match clock_gate_buffer_* $name] || [string match clock_macro_buffer_* $name]
+          || [string match clock_trim_buffer_* $name]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set below [clock_trim_tree_walk $output [expr {$depth + 1}] nodes]
+      if {$below ne ""} {
+        dict set nodes $name [list $depth $below]
+        lappend pins {*}$below
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_trim_tree_nodes {root} {
+  set bterm [[ord::get_db_block] findBTerm $root]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock trim: no net on clock port $root"
+  }
+  set nodes [dict create]
+  set pins [clock_trim_tree_walk [$bterm getNet] 0 nodes]
+  return [list $nodes $pins]
+}
+
+# Size the buffers of the register tree itself, level by level from the
+# root. The tree builder balanced the tree on the placement estimate; on the
+# routed wires of run 025 the ungated flops of its two halves came at 335.1
+# to 386.1 and 362.2 to 447.2 ps (SS), and single leaves of one branch 30 ps
+# apart, which no feed buffer below the tree can mend. A buffer whose flops
+# reach farther than reach (ps) from the middle of the window of every tree
+# flop tries each L buffer (the tree's flavour, which scales with the
+# corners as the rest of the tree does) and takes the one that narrows that
+# whole window most, if by 1 ps or more and with its middle within drift
+# (ps) of where it started. The whole window is the judge, and not the
+# buffer's own flops, because a buffer's input load moves every branch of
+# the net above it. The feeds of the gates, memories and slices are trimmed
+# after the tree, towards its middle. A buffer above every flop would shift
+# them all and is left alone. The trim needs extracted parasitics, which
+# sizing keeps: on a placement estimate, replace_cell drops the estimate of
+# the buffer's nets, and a leaf's arrival read 286.6 ps after a buffer above
+# it was sized and sized back, against 303.5 ps before. A probe of this trim
+# on the slice's routed database (its SPEF, SS, reach 5 ps) narrowed the
+# slice's flops from 47.6 to 29.8 ps by sizing 9 buffers; the slice keeps its
+# own tree as built. The slew at the buffer's loads stays within what
+# it had or 60 ps. Returns the number of buffers sized.
+proc clock_trim_tree {root masters reach drift} {
+  lassign [clock_trim_tree_nodes $root] nodes pins
+  if {$pins eq ""} {
+    error "clock trim: no flop hangs on the register tree of $root"
+  }
+  set all {}
+  foreach pin $pins {
+    lappend all [list $pin 0.0 0.0]
+  }
+  set depth_max 0
+  dict for {name node} $nodes {
+    set depth_max [expr {max($depth_max, [lindex $node 0])}]
+  }
+  lassign [clock_trim_range $all] low_start high_start
+  set middle_start [expr {($low_start + $high_start) / 2.0}]
+  set low_all $low_start
+  set high_all $high_start
+  set block [ord::get_db_block]
+  set sized 0
+  for {set depth 0} {$depth <= $depth_max} {incr depth} {
+    set level_sized 0
+    dict for {name node} $nodes {
+      lassign $node node_depth node_pins
+      if {$node_depth != $depth || [llength $node_pins] == [llength $pins]} continue
+      set middle [expr {($low_all + $high_all) / 2.0}]
+      set sinks {}
+      foreach pin $node_pins {
+        lappend sinks [list $pin 0.0 0.0]
+      }
+      lassign [clock_trim_range $sinks] low high
+      if {max($high - $middle, $middle - $low) <= $reach} continue
+      set inst [$block findInst $name]
+      set from [[$inst getMaster] getName]
+      set slew_limit [expr {max([clock_trim_slew $inst], 60.0)}]
+      set best $from
+      set best_range [list $low_all $high_all]
+      set best_spread [expr {$high_all - $low_all - 1.0}]
+      foreach master $masters {
+        if {$master eq $from} continue
+        replace_cell [get_cells $name] $master
+        if {[clock_trim_slew $inst] > $slew_limit} continue
+        lassign [clock_trim_range $all] trial_low trial_high
+        if {abs(($trial_low + $trial_high) / 2.0 - $middle_start) > $drift} continue
+        if {$trial_high - $trial_low < $best_spread} {
+          set best $master
+          set best_range [list $trial_low $trial_high]
+          set best_spread [expr {$trial_high - $trial_low}]
+        }
+      }
+      replace_cell [get_cells $name] $best
+      if {$best eq $from} {
+        utl::info FLW 957 [format "clock trim: tree %s %s stays, its flops %.1f to %.1f ps, all %.1f to %.1f ps" \
+          $name $from $low $high $low_all $high_all]
+        continue
+      }
+      lassign [clock_trim_range $sinks] after_low after_high
+      utl::info FLW 958 [format "clock trim: tree %s %s -> %s, its flops %.1f to %.1f ps -> %.1f to %.1f ps, all %.1f to %.1f ps -> %.1f to %.1f ps" \
+        $name $from $best $low $high $after_low $after_high $low_all $high_all {*}$best_range]
+      lassign $best_range low_all high_all
+      incr level_sized
+    }
+    utl::info FLW 959 [format "clock trim: %s tree level %d, %d buffers sized, flops from %.1f to %.1f ps" \
+      $root $depth $level_sized $low_all $high_all]
+    incr sized $level_sized
+  }
+  lassign [clock_trim_range $all] low_end high_end
+  utl::info FLW 949 [format "clock trim: %s tree, %d buffers sized, %d flops from %.1f to %.1f ps (%.1f ps) -> %.1f to %.1f ps (%.1f ps)" \
+    $root $sized [llength $pins] $low_start $high_start [expr {$high_start - $low_start}] \
+    $low_end $high_end [expr {$high_end - $low_end}]]
+  return $sized
+}
+
 # Trim every group of the clock root. reach is the distance from the middle
 # (ps) within which a gate's or memory's sinks may stay; gate_slew is the
 # highest slew (ps) allowed at a clock gate's clock pin, and a macro's pin
@@ -226,6 +362,15 @@ proc clock_trim {root slice_views dont_use reach gate_slew} {
   utl::info FLW 950 [format "clock trim: slice tree from %.1f to %.1f ps" {*}$slice_window]
   set groups [clock_trim_groups $slice_window]
   set masters [clock_trim_masters $dont_use]
+
+  # the register tree itself
+  set tree_masters {}
+  foreach master $masters {
+    if {[string match *_ASAP7_75t_L $master]} {
+      lappend tree_masters $master
+    }
+  }
+  set tree_sized [clock_trim_tree $root $tree_masters [expr {$reach / 2.0}] 10.0]
 
   # the window of the register tree's own flops
   set fixed {}
@@ -250,7 +395,7 @@ proc clock_trim {root slice_views dont_use reach gate_slew} {
     }
   }
   set slice_target [expr {$middle - ([lindex $slice_window 0] + [lindex $slice_window 1]) / 2.0}]
-  set sized [clock_trim_slices $groups $root $slice_target $slice_masters]
+  set sized [expr {$tree_sized + [clock_trim_slices $groups $root $slice_target $slice_masters]}]
 
   # then the gates and memories
   dict for {name group} $groups {
