@@ -92,3 +92,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 91,lachute,timing ECO on run 090 (hold cells by the old rule; after its route),-34.4,-57.3,-1.2,0,0,not measured,025_request_filter.rst
 92,lachute,slew pass of run 091 (final database of the fresh clone),-32.7,not recorded,-0.5,0,0,not measured,025_request_filter.rst
 93,lachute,clock tree with mixed nets left out of the leaf cloning (commit b0621f9; main build),16.3,0.0,2.2,not routed,not routed,13464.5,025_request_filter.rst
+94,lachute,clock tree of b0621f9 on a new machine (clean build folder; the same figures as row 93),16.3,0.0,2.2,not routed,not routed,13464.5,026_tree_trim.rst
+95,lachute,global route and the project's repair (stage report; func with scan_en held low),-34.1,-48.0,6.0,0,not routed,13544.3,026_tree_trim.rst
+96,lachute,detailed route (timing ECO's reading of the extracted route),21.0,0.0,1.2,0,0,not measured,026_tree_trim.rst
+97,lachute,timing ECO with the register tree trim (93b0a4c; after its route),-6.4,-6.4,-0.3,0,0,not measured,026_tree_trim.rst

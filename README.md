@@ -56,6 +56,8 @@ the top and the revision that is open. Run 024 (runs/024_request_tables_signoff.
 with the 16-entry tables; that layout is superseded, and the hand-off views, doc/integration.rst and the figures
 in the table below are release 1.1's.
 
+Run 026 (runs/026_tree_trim.rst) built the same RTL again on a new machine from an empty build folder, with those two changes and a third: the timing ECO's clock trim now sizes the register tree's own buffers on the extracted wires (commit 93b0a4c). The slice gave SIGNOFF PASS (29 checks) again. The routed top read +21.0 ps setup at SS and +1.2 ps hold at FF before the ECO, and the trim brought every clock sink within 86.5 ps at SS (334.3 to 420.8 ps, slice trees counted), against 125.6 ps flat in run 025. The ECO's route left one setup miss at SS (-6.4 ps, scan port wire into u_slice32) and one hold miss at FF (-0.3 ps, a scan input of the request queue); the top reached its final database, but its sign-off, flat timing, the spare table, the revision and the views were not run on it.
+
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
 lachute_slice (29 checks), lachute (30) and lachute_eco (31), exit status 0 for the project's checks
