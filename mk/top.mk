@@ -42,15 +42,31 @@ $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 # ECO's own route left near the slew limit, on its extraction.
 # A slew pass whose route stops on DRT-1231 runs again while its list of
 # unreached nets grows (route_retry in the Makefile), as the revision does.
+# A pass that leaves pins over 95% of the slew limit on its own extraction
+# (route_slew_over.txt) is followed by another on its result, while the
+# last pass resized or added cells, three passes at most; the first reads
+# the timing ECO's extraction, each later one its predecessor's. Pass N
+# logs to route_slew.log, route_slew_2.log and route_slew_3.log.
 SLEW_UNREACHED := $(TOP_REPORTS)/route_slew_drc_unreached.txt
-slew_run = $(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_slew.tcl RUN_LOG_NAME_STEM=route_slew)
+SLEW_OVER := $(TOP_REPORTS)/route_slew_over.txt
+SLEW_CHANGED := $(TOP_REPORTS)/route_slew_changed.txt
+slew_run = $(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_slew.tcl \
+	SLEW_INPUT=$$input RUN_LOG_NAME_STEM=route_slew$$suffix)
 
 $(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route.done
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		ECO_EXTRACT_ONLY=1 RUN_LOG_NAME_STEM=route_eco_extract)
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		RUN_LOG_NAME_STEM=route_eco)
-	$(call route_retry,$(slew_run),$(SLEW_UNREACHED),the slew pass's route)
+	rm -f $(SLEW_OVER) $(SLEW_CHANGED)
+	for pass in 1 2 3; do \
+	  if [ $$pass = 1 ]; then input=route_eco; suffix=; else input=route_slew; suffix=_$$pass; fi; \
+	  $(call route_retry,$(slew_run),$(SLEW_UNREACHED),the slew pass's route); \
+	  test -f $(SLEW_OVER) -a -f $(SLEW_CHANGED) || { echo "eco: slew pass $$pass wrote no pin list"; exit 1; }; \
+	  over=$$(grep -c . $(SLEW_OVER)); changed=$$(cat $(SLEW_CHANGED)); \
+	  echo "eco: slew pass $$pass changed $$changed cells and left $$over pins over 95% of the limit"; \
+	  if [ $$over = 0 ] || [ $$changed = 0 ]; then break; fi; \
+	done
 	touch $@
 
 $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done

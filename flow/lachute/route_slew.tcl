@@ -13,6 +13,16 @@
 # while its driver is sized, so each step is timed on the real wire. An
 # input port's wire, which has no driver to size, and a wire that the
 # largest driver cannot mend get a buffer instead.
+# The route of one pass can itself leave a pin slower than the pass saw it:
+# in run 026 the top's sign-off read 320.8 ps at SS (limit 320 ps) on the
+# input of hold12774 after the slew pass. So each pass ends by listing the
+# pins of its own extraction that stand over 95% of the limit, the share
+# at which a pass splits a wire, in route_slew_over.txt, and the number of
+# cells it resized or added in route_slew_changed.txt; make runs another
+# pass on that result while pins are listed and the last pass changed
+# something, three passes at most (mk/top.mk). SLEW_INPUT names the SPEF
+# that a pass reads: the timing ECO's (route_eco) for the first pass, the
+# previous pass's (route_slew) for the next.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -21,7 +31,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start [clock seconds]
-set spef $::env(RESULTS_DIR)/route_eco.spef
+set spef $::env(RESULTS_DIR)/$::env(SLEW_INPUT).spef
+if {![file exists $spef]} {
+  utl::error FLW 997 "eco: $spef, the extraction that the slew pass reads, is missing"
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
@@ -186,7 +199,8 @@ if {$unmet ne ""} {
 }
 
 set changes [eco_changes $block $before]
-if {[dict get $changes resized] == 0 && [dict get $changes added] == 0} {
+set changed [expr {[dict get $changes resized] + [dict get $changes added]}]
+if {$changed == 0} {
   global_route -end_incremental
   utl::info FLW 994 "eco: no cell resized or added, the ECO's database stands"
 } else {
@@ -219,6 +233,33 @@ foreach scene {slow fast} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
   utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
+}
+
+# pins over 95% of the slew limit at either corner, for the next pass
+set margin_limit [expr {0.95 * $limit}]
+set listed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $margin_limit} {
+      lappend listed [format "%s %.1f" [$iterm getName] $slew]
+    }
+  }
+}
+set channel [open $::env(REPORTS_DIR)/route_slew_over.txt w]
+if {$listed ne ""} {
+  puts $channel [join $listed "\n"]
+}
+close $channel
+set channel [open $::env(REPORTS_DIR)/route_slew_changed.txt w]
+puts $channel $changed
+close $channel
+utl::info FLW 908 [format "eco: %d pins over %.1f ps after this pass, which resized or added %d cells" \
+  [llength $listed] $margin_limit $changed]
+foreach line $listed {
+  utl::info FLW 999 "eco: over [format %.1f $margin_limit] ps: $line"
 }
 report_check_types -max_slew -max_capacitance -violators -digits 4
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
