@@ -96,3 +96,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 95,lachute,global route and the project's repair (stage report; func with scan_en held low),-34.1,-48.0,6.0,0,not routed,13544.3,026_tree_trim.rst
 96,lachute,detailed route (timing ECO's reading of the extracted route),21.0,0.0,1.2,0,0,not measured,026_tree_trim.rst
 97,lachute,timing ECO with the register tree trim (93b0a4c; after its route),-6.4,-6.4,-0.3,0,0,not measured,026_tree_trim.rst
+98,lachute,slew pass 1 (f37943d; on its own extraction; the database that 7c72aed takes to the final stage),-8.5,not measured,0.6,0,0,not measured,027_slew_passes.rst
+99,lachute,slew pass 2 (f37943d; on its own extraction),-8.9,not measured,4.9,0,0,not measured,027_slew_passes.rst
+100,lachute,slew pass 3 (f37943d; on its own extraction; 0 pins over 304 ps),-16.9,not measured,4.8,0,0,not measured,027_slew_passes.rst

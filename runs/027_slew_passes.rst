@@ -1,0 +1,117 @@
+Repeated slew passes on the request filter base: clean-machine build of the top
+===============================================================================
+
+A sign-off run of a clean checkout of commit 7c72aed, made on other machines (its report is not kept in runs/),
+read one pin over the slew limit, in func and shift at
+SS::
+
+   lachute:electrical:slew/func/SS: 1 pins over; worst hold12774/A 0.3208 ns (at most 0.32)
+   lachute:electrical:slew/shift/SS: 1 pins over; worst hold12774/A 0.3208 ns (at most 0.32)
+
+Commit f37943d lets the slew pass of the timing ECO stage run again on its own result: each pass lists the pins
+of its closing extraction over 95% of the limit (304.0 ps) and the cells it resized or added, and make runs
+another pass, reading the previous pass's SPEF, while pins are listed and the last pass changed something, three
+passes at most (flow/lachute/route_slew.tcl, mk/top.mk). This run built the RTL of bcba5aa with that commit on a
+new machine in the main checkout, from an empty build folder: ``make -j3 route-top signoff-slice-run``, then
+``make final-top`` (top on 12 threads, slice on 4). Before the slew pass nothing differs from commit 7c72aed, so
+the stages up to the timing ECO repeat run 026, and the first slew pass works on the same database as
+7c72aed's only pass.
+
+Probe on the slice
+------------------
+
+Before the top reached the slew pass, a copy of the script with the limit tightened to 200 ps (an added
+``set_max_transition 200``) ran twice on a copy of the routed slice, on 2 threads, the first pass on an
+extraction of the routed database::
+
+   eco: 96 nets with a pin over 180.0 ps
+   eco: 4 cells added, 91 resized, 0 removed, 200 nets to reroute
+   eco: 0 routing violations
+   eco: 61 pins over 190.0 ps after this pass, which resized or added 95 cells
+   (second pass, on the first pass's SPEF)
+   eco: 5 nets with a pin over 180.0 ps
+   eco: 0 cells added, 2 resized, 0 removed, 4 nets to reroute
+   eco: 0 pins over 190.0 ps after this pass, which resized or added 2 cells
+
+The first pass's split buffer on a scan enable wire left its net at 247.4 ps, which the second pass sized to
+BUFx24 (177.7 ps). The probe showed the listing, the second pass's input and the route on a real database; it is
+not a check of the project and nothing of it is committed.
+
+Slice
+-----
+
+``make signoff-slice-run`` gave SIGNOFF PASS for lachute_slice (exit status 0), as in run 026.
+
+Top up to the timing ECO
+------------------------
+
+The stages repeated run 026 (runs.csv rows 94 to 97) to the figure: the global route's stage report read -34.1 ps
+setup, -48.0 ps TNS, +6.0 ps hold, 96,952 instances and 13,544.3 um2; the timing ECO read +21.0 ps setup at SS and
++1.2 ps hold at FF on the routed extraction, the clock trim brought every sink within 334.3 to 420.8 ps (86.5 ps),
+and after its route::
+
+   eco: after ECO, slow setup WNS -6.4 ps, TNS -6.4 ps, 1 endpoints
+   eco: after ECO, fast hold WNS -0.3 ps, TNS -0.3 ps, 1 endpoints
+
+Stage ends: placement 15:00, tree 15:11, global route 16:06, detailed route 16:51, timing ECO 18:06 (4,197 s to its
+routed result), from a start at 14:31.
+
+Slew passes
+-----------
+
+Pass 1 (route_slew.log) found 32 nets with a pin over 288.0 ps on the ECO's extraction, sized 26 drivers, buffered
+the port wires of scan_in[59], [63] and [65] and split two wires in u_list/u_engine/u_insert; its route
+(2,193 nearby nets rerouted) ended with 0 violations, 2,513 s to the routed result. Its own extraction::
+
+   eco: slow corner, setup -8.5 ps, hold 15.2 ps
+   eco: fast corner, setup 207.0 ps, hold 0.6 ps
+   eco: 7 pins over 304.0 ps after this pass, which resized or added 31 cells
+   eco: over 304.0 ps: hold12774/A 320.8
+   eco: over 304.0 ps: u_slice32/cfg_split_threshold[17] 348.5
+   eco: over 304.0 ps: u_slice16/cfg_split_threshold[17] 342.8
+   (and four more between 309.1 and 316.1 ps)
+
+hold12774/A reads 320.8 ps here, the figure of sign-off on 7c72aed's database, which is this one. It is the load
+of the scan_in[57] port wire, which pass 1's own list did not hold (under 288 ps on the ECO's extraction): the
+pass's route of the wires near its three port buffers, a few um away on the same slice edge, made it slower.
+
+Pass 2 (route_slew_2.log, on pass 1's SPEF) found 11 nets, buffered scan_in[57] and scan_in[30] where they leave
+the slice in front of them, sized 6 drivers and split one wire in the stash; 964 nearby nets rerouted, 0
+violations, 1,823 s. Its extraction::
+
+   eco: slow corner, setup -8.9 ps, hold 15.2 ps
+   eco: fast corner, setup 206.7 ps, hold 4.9 ps
+   eco: 5 pins over 304.0 ps after this pass, which resized or added 9 cells
+   eco: over 304.0 ps: hold12252/A 323.3
+   eco: over 304.0 ps: u_slice32/cfg_split_threshold[24] 325.2
+   eco: over 304.0 ps: u_slice16/cfg_split_threshold[24] 334.2
+   eco: over 304.0 ps: u_slice32/cfg_split_threshold[20] 315.1
+   eco: over 304.0 ps: u_slice16/cfg_split_threshold[20] 319.3
+
+So the pass mended hold12774/A and its route made another hold buffer's input, hold12252/A, slow: 323.3 ps, over
+the limit. Make started pass 3 at 19:24.
+
+Pass 3 (route_slew_3.log, on pass 2's SPEF) found 8 nets, buffered the port wires of scan_in[32] (hold12252/A,
+323.3 ps), scan_in[37] and scan_in[59] (again, in front of pass 1's buffer) and sized 3 drivers; 529 nearby nets
+rerouted, 0 violations, 2,070 s. Its extraction::
+
+   eco: slow corner, setup -16.9 ps, hold 16.1 ps
+   eco: fast corner, setup 200.0 ps, hold 4.8 ps
+   eco: 0 pins over 304.0 ps after this pass, which resized or added 6 cells
+
+No pin, the slices' configuration pins included, reads over 304 ps there. Setup at SS fell from -8.9 to -16.9 ps
+with the new port buffers; the path was not read in the session.
+
+The slices' configuration pins (cfg_split_threshold) read over 304 ps in every pass, and over 320 ps in some;
+sign-off on 7c72aed listed none of them (only hold12774/A), so it does not hold the slices' input pins to this
+limit. They were noticed and left alone.
+
+What was not run
+----------------
+
+The final stage (started after pass 3 at about 20:04) and the top's sign-off run on this build had not ended
+when the session's time for runs was out, so the slew limit is shown met only on the flow's own extraction, which
+read hold12774/A at the sign-off figure to the tenth of a ps on 7c72aed's database. A pass's route of the wires near its edits can slow an untouched wire past the limit, as passes 1
+and 2 did on scan port wires; the passes mend what the one before left, but nothing yet keeps a pass from leaving
+a new one. The timing misses of run 026 stand in this build too, and the passes' port buffers deepen the setup miss
+(-16.9 ps at SS after pass 3).

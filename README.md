@@ -58,6 +58,16 @@ in the table below are release 1.1's.
 
 Run 026 (runs/026_tree_trim.rst) built the same RTL again on a new machine from an empty build folder, with those two changes and a third: the timing ECO's clock trim now sizes the register tree's own buffers on the extracted wires (commit 93b0a4c). The slice gave SIGNOFF PASS (29 checks) again. The routed top read +21.0 ps setup at SS and +1.2 ps hold at FF before the ECO, and the trim brought every clock sink within 86.5 ps at SS (334.3 to 420.8 ps, slice trees counted), against 125.6 ps flat in run 025. The ECO's route left one setup miss at SS (-6.4 ps, scan port wire into u_slice32) and one hold miss at FF (-0.3 ps, a scan input of the request queue); the top reached its final database, but its sign-off, flat timing, the spare table, the revision and the views were not run on it.
 
+A sign-off run of a clean checkout of commit 7c72aed (that build) read one pin over the slew limit at SS, in func and
+shift: hold12774/A at 320.8 ps against 320 ps, the load of the scan_in[57] port wire, which the slew pass's own
+route had made slower. The slew pass now runs again on its own result while its extraction shows pins over 95% of
+the limit, three passes at most (commit f37943d). Run 027 (runs/027_slew_passes.rst) built the top again with it
+from an empty build folder: the first pass read hold12774/A at 320.8 ps, the same figure; the second buffered that
+wire and its route left hold12252/A at 323.3 ps; the third buffered that one and left no pin over 304 ps on its own
+extraction (the flow's reading, not sign-off's), with setup at -16.9 ps at SS and hold at +4.8 ps at FF. The
+final stage and the top's sign-off run on that result had not ended when the session's time for runs was out, so
+the slew limit at the top is not shown met by sign-off.
+
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
 lachute_slice (29 checks), lachute (30) and lachute_eco (31), exit status 0 for the project's checks
@@ -149,6 +159,12 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
+- The slew limit at the top (run 027): a slew pass's route of the wires near its edits can slow an untouched
+  wire past the limit; passes 1 and 2 each did so to a scan port wire's hold buffer (hold12774/A, then
+  hold12252/A). Each further pass mends what the one before left, but nothing keeps a pass from leaving a new
+  one, and a fourth pass is not run; in run 027 the third left none over 304 ps on its own extraction, and sign-off was
+  not run on it. The scan port buffers of the passes cost setup: -8.5, -8.9 and -16.9 ps at SS after passes 1
+  to 3 (the flow's extraction), against -6.4 ps after the timing ECO's route.
 - The request filter and queue RTL is not signed off in either revision (signoff/pending). Run 025's fresh clone
   of 7ae2a8a built the slice (SIGNOFF PASS) and the base top to GDS; still to do: the base again with the two flow
   changes that follow it (commits 662a37d and b0621f9), its sign-off, the revision and its
