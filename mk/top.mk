@@ -11,9 +11,12 @@ $(TOP)/stamps/grt.hash: $(TOP)/stamps/cts.hash FORCE
 $(TOP)/stamps/route.hash: $(TOP)/stamps/grt.hash FORCE
 	@scripts/stamp.sh $@ $<
 
-$(TOP)/stamps/eco.hash: $(TOP)/stamps/route.hash FORCE
-	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/route_slew.tcl flow/lachute/eco_lib.tcl \
+$(TOP)/stamps/route_eco.hash: $(TOP)/stamps/route.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lachute/route_eco.tcl flow/lachute/eco_lib.tcl \
 		flow/lachute/clock_trim.tcl flow/lib/clock_balance.tcl flow/lib/clock.tcl flow/lib/scan.tcl
+
+$(TOP)/stamps/eco.hash: $(TOP)/stamps/route_eco.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lachute/route_slew.tcl flow/lachute/eco_lib.tcl
 
 $(TOP)/stamps/final.hash: $(TOP)/stamps/eco.hash FORCE
 	@scripts/stamp.sh $@ $<
@@ -37,36 +40,57 @@ $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 	touch $@
 
 # The last setup and hold misses are mended on the routed database. The ECO
-# reads a copy of it, so that it can run again, and writes 5_route.odb, which
-# the final stage reads. A last session sizes up the drivers of nets that the
-# ECO's own route left near the slew limit, on its extraction.
+# reads a copy of it, so that it can run again, and writes 5_route.odb, kept
+# as route_eco.odb so that the passes after it can run again alone. Then
+# passes size up the drivers of nets that the ECO's own route left near the
+# slew limit, and the cells of paths under the setup margin, on the
+# extraction of the route before them, and write 5_route.odb, which the
+# final stage reads.
 # A slew pass whose route stops on DRT-1231 runs again while its list of
 # unreached nets grows (route_retry in the Makefile), as the revision does.
-# A pass that leaves pins over 95% of the slew limit on its own extraction
-# (route_slew_over.txt) is followed by another on its result, while the
-# last pass resized or added cells, three passes at most; the first reads
-# the timing ECO's extraction, each later one its predecessor's. Pass N
-# logs to route_slew.log, route_slew_2.log and route_slew_3.log.
+# A pass that leaves pins over 95% of the slew limit (route_slew_over.txt),
+# or a negative worst setup slack at SS or hold slack at FF
+# (route_slew_timing.txt), on its own extraction is followed by another on
+# its result, while the last pass resized or added cells, three passes at
+# most; the first reads the timing ECO's extraction, each later one its
+# predecessor's. Pass N logs to route_slew.log, route_slew_2.log and
+# route_slew_3.log. The stage fails if the last pass's extraction leaves a
+# pin over the slew limit itself (route_slew_unmet.txt).
 SLEW_UNREACHED := $(TOP_REPORTS)/route_slew_drc_unreached.txt
 SLEW_OVER := $(TOP_REPORTS)/route_slew_over.txt
+SLEW_UNMET := $(TOP_REPORTS)/route_slew_unmet.txt
+SLEW_TIMING := $(TOP_REPORTS)/route_slew_timing.txt
 SLEW_CHANGED := $(TOP_REPORTS)/route_slew_changed.txt
 slew_run = $(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_slew.tcl \
 	SLEW_INPUT=$$input RUN_LOG_NAME_STEM=route_slew$$suffix)
 
-$(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route.done
+$(TOP)/route_eco.done: $(TOP)/stamps/route_eco.hash $(TOP)/route.done
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		ECO_EXTRACT_ONLY=1 RUN_LOG_NAME_STEM=route_eco_extract)
 	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_eco.tcl ECO_INPUT=routed_base \
 		RUN_LOG_NAME_STEM=route_eco)
-	rm -f $(SLEW_OVER) $(SLEW_CHANGED)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/route_eco.odb
+	touch $@
+
+$(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route_eco.done
+	cp $(TOP_RESULTS)/route_eco.odb $(TOP_RESULTS)/5_route.odb
+	rm -f $(SLEW_OVER) $(SLEW_UNMET) $(SLEW_TIMING) $(SLEW_CHANGED)
 	for pass in 1 2 3; do \
 	  if [ $$pass = 1 ]; then input=route_eco; suffix=; else input=route_slew; suffix=_$$pass; fi; \
 	  $(call route_retry,$(slew_run),$(SLEW_UNREACHED),the slew pass's route); \
-	  test -f $(SLEW_OVER) -a -f $(SLEW_CHANGED) || { echo "eco: slew pass $$pass wrote no pin list"; exit 1; }; \
-	  over=$$(grep -c . $(SLEW_OVER)); changed=$$(cat $(SLEW_CHANGED)); \
-	  echo "eco: slew pass $$pass changed $$changed cells and left $$over pins over 95% of the limit"; \
-	  if [ $$over = 0 ] || [ $$changed = 0 ]; then break; fi; \
-	done
+	  for file in $(SLEW_OVER) $(SLEW_UNMET) $(SLEW_TIMING) $(SLEW_CHANGED); do \
+	    test -f $$file || { echo "eco: slew pass $$pass wrote no $$file"; exit 1; }; \
+	  done; \
+	  over=$$(grep -c . $(SLEW_OVER) || true); changed=$$(cat $(SLEW_CHANGED)); \
+	  read setup hold < $(SLEW_TIMING); \
+	  echo "eco: pass $$pass changed $$changed cells and left $$over pins over 95% of the slew limit," \
+	    "setup $$setup ps at SS, hold $$hold ps at FF"; \
+	  if [ $$changed = 0 ]; then break; fi; \
+	  if [ $$over = 0 ] && awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s >= 0 && h >= 0) }'; then break; fi; \
+	done; \
+	if grep -q . $(SLEW_UNMET); then \
+	  echo "eco: the last pass's extraction leaves pins over the slew limit:"; cat $(SLEW_UNMET); exit 1; \
+	fi
 	touch $@
 
 $(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done

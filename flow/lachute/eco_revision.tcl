@@ -531,6 +531,7 @@ foreach scene {slow fast} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
   utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
 }
+report_check_types -max_slew -max_capacitance -violators -digits 4
 report_checks -path_delay max -to [get_ports {report_valid report_data[*]}] -format end \
   -group_path_count 5
 report_checks -path_delay max -from [get_ports report_ready] -format end -group_path_count 5
@@ -538,3 +539,30 @@ report_checks -path_delay min -through [get_ports {report_*}] -format end -group
 report_checks -path_delay max -from [get_ports {key_valid key_data[*] key_len[*]}] -format end \
   -group_path_count 5
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+# The revision's route must leave every pin under the slew limit on its own
+# extraction, as the base's passes must (mk/top.mk); the pins over it go to
+# eco_revision_slew_unmet.txt and the stage fails rather than hand the
+# layout to sign-off.
+set limit [sta::max_slew_check_limit]
+set unmet {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $limit} {
+      lappend unmet [format "%s %.1f" [$iterm getName] $slew]
+    }
+  }
+}
+set channel [open $::env(REPORTS_DIR)/eco_revision_slew_unmet.txt w]
+if {$unmet ne ""} {
+  puts $channel [join $unmet "\n"]
+}
+close $channel
+if {$unmet ne ""} {
+  utl::error FLW 915 [format "eco: %d pins over the %.1f ps slew limit after the revision's route: %s" \
+    [llength $unmet] $limit [join $unmet ", "]]
+}
+utl::info FLW 916 [format "eco: no pin over the %.1f ps slew limit after the revision's route" $limit]

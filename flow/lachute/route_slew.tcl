@@ -23,6 +23,14 @@
 # something, three passes at most (mk/top.mk). SLEW_INPUT names the SPEF
 # that a pass reads: the timing ECO's (route_eco) for the first pass, the
 # previous pass's (route_slew) for the next.
+# A pass also sizes up cells on the worst path of each endpoint under the
+# setup margin at SS (setup_sizing below): in run 027 the path from the
+# scan_in[5] port into u_slice32/scan_in[1], behind a BUFx2 driving 27 fF
+# of wire, stood at -6.4 ps at SS after the timing ECO's route and at
+# -16.9 ps after the third pass. The pass's worst setup slack at SS and hold slack at FF go to route_slew_timing.txt,
+# and make runs another pass while either is negative, as for slew. The
+# pins over the limit itself go to route_slew_unmet.txt, and make fails the
+# stage if the last pass leaves any, rather than hand the database on.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -198,6 +206,98 @@ if {$unmet ne ""} {
   utl::warn FLW 993 "eco: [llength $unmet] nets stay over the slew limit: [join $unmet]"
 }
 
+# setup sizing on the slow corner
+# For each endpoint under the setup margin at SS, each cell that drives a
+# signal net on its worst path is tried at every larger size of its family
+# (larger_cells). A size counts if it gains at least 0.5 ps on the endpoint,
+# the design's worst setup slack at SS does not fall below the smaller of
+# what it was and the endpoint's new slack, the worst hold slack at FF stays
+# at or above the smaller of zero and what it was, and the cell's nets stay
+# under the slew target. Of the sizes that bring the endpoint to the margin
+# the smallest in area is kept, else the one that gains most; up to four
+# cells an endpoint. The wires stay as extracted, so each trial is timed on
+# the real wire; the sized cells' nets are routed again below.
+set setup_margin 5.0
+proc scene_slack {scene kind} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]
+}
+proc endpoint_path {pin} {
+  lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0
+}
+proc cell_slew_ok {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[net_slew $net] > $::target} {
+      return 0
+    }
+  }
+  return 1
+}
+proc setup_sizing {block margin steps} {
+  set sized 0
+  set names {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 20 \
+                 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    lappend names [get_full_name [get_property $end endpoint]]
+  }
+  utl::info FLW 912 [format "eco: %d endpoints under %.1f ps of setup slack at SS" [llength $names] $margin]
+  foreach name $names {
+    set pin [get_pins $name]
+    for {set step 0} {$step < $steps} {incr step} {
+      set end [endpoint_path $pin]
+      set slack [get_property $end slack]
+      if {$slack >= $margin} break
+      set wns [scene_slack slow max]
+      set hold_floor [expr {min([scene_slack fast min], 0.0)}]
+      set best {}
+      set best_slack $slack
+      set best_area 0.0
+      foreach point [get_property $end points] {
+        set driver [get_property $point pin]
+        if {[get_property $driver direction] ne "output"} continue
+        set iterm [$block findITerm [get_full_name $driver]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set from [[$inst getMaster] getName]
+        set from_area [get_property [lindex [get_lib_cells */$from] 0] area]
+        foreach size [larger_cells $from] {
+          replace_cell [get_cells [$inst getName]] $size
+          set trial [get_property [endpoint_path $pin] slack]
+          set area [expr {[get_property [lindex [get_lib_cells */$size] 0] area] - $from_area}]
+          if {$trial > $slack + 0.5 && [scene_slack slow max] >= min($wns, $trial)
+              && [scene_slack fast min] >= $hold_floor && [cell_slew_ok $inst]} {
+            set meets [expr {$trial >= $margin}]
+            set best_meets [expr {$best_slack >= $margin}]
+            if {($meets && (!$best_meets || $area < $best_area))
+                || (!$meets && !$best_meets && $trial > $best_slack)} {
+              set best [list $inst $size $from]
+              set best_slack $trial
+              set best_area $area
+            }
+          }
+        }
+        replace_cell [get_cells [$inst getName]] $from
+      }
+      if {$best eq ""} break
+      lassign $best inst size from
+      replace_cell [get_cells [$inst getName]] $size
+      utl::info FLW 913 [format "eco: setup at %s, %s %s -> %s, %.1f ps -> %.1f ps" \
+        $name [$inst getName] $from $size $slack $best_slack]
+      incr sized
+    }
+    if {[get_property [endpoint_path $pin] slack] < $margin} {
+      utl::warn FLW 914 [format "eco: setup at %s stays at %.1f ps" $name \
+        [get_property [endpoint_path $pin] slack]]
+    }
+  }
+  return $sized
+}
+setup_sizing $block $setup_margin 4
+
 set changes [eco_changes $block $before]
 set changed [expr {[dict get $changes resized] + [dict get $changes added]}]
 if {$changed == 0} {
@@ -234,10 +334,14 @@ foreach scene {slow fast} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
   utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
 }
+set channel [open $::env(REPORTS_DIR)/route_slew_timing.txt w]
+puts $channel [format "%.1f %.1f" [scene_slack slow max] [scene_slack fast min]]
+close $channel
 
 # pins over 95% of the slew limit at either corner, for the next pass
 set margin_limit [expr {0.95 * $limit}]
 set listed {}
+set unmet_pins {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   foreach iterm [$net getITerms] {
@@ -246,11 +350,19 @@ foreach net [$block getNets] {
     if {$slew > $margin_limit} {
       lappend listed [format "%s %.1f" [$iterm getName] $slew]
     }
+    if {$slew > $limit} {
+      lappend unmet_pins [format "%s %.1f" [$iterm getName] $slew]
+    }
   }
 }
 set channel [open $::env(REPORTS_DIR)/route_slew_over.txt w]
 if {$listed ne ""} {
   puts $channel [join $listed "\n"]
+}
+close $channel
+set channel [open $::env(REPORTS_DIR)/route_slew_unmet.txt w]
+if {$unmet_pins ne ""} {
+  puts $channel [join $unmet_pins "\n"]
 }
 close $channel
 set channel [open $::env(REPORTS_DIR)/route_slew_changed.txt w]
