@@ -106,12 +106,40 @@ The slices' configuration pins (cfg_split_threshold) read over 304 ps in every p
 sign-off on 7c72aed listed none of them (only hold12774/A), so it does not hold the slices' input pins to this
 limit. They were noticed and left alone.
 
+Final stage and sign-off
+------------------------
+
+The final stage (do-finish do-gds) ended at 20:08, before the session stopped; its database and GDS stayed in the
+build folder. The next session ran the top's sign-off on them in the same build folder, with the slice's run of
+this build in place (``signoff run signoff/lachute.toml -j 6``, started at 22:08 and ended at about 23:27, without
+``--record``)::
+
+   PASS  electrical   13 of 13 items passed, 2623 s
+   OPEN  slack        35 of 36 items passed, 2628 s
+           fail setup/func/SS: -0.023647 ns (at least 0), scan_in[5] to u_slice32/scan_in[1]; 1 of 34141 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 3388 s
+           fail pending/*: nothing fails under the pending row lachute:clocks: remove the row
+   OPEN  record       13 of 18 items passed
+   figures: ... synth_cells=87605 cell_area_um2=13586 wire_length_um=6.2352e+05 power_mw=305.75
+            setup_slack_ns=-0.023647 hold_slack_ns=0.005719 timed_endpoints=68682 ...
+   SIGNOFF FAIL lachute (not signed off): 27 passed; failed: clocks; open: slack, record
+
+So on sign-off's reading this layout meets the slew limit in every mode and corner, the clock checks (the port
+skew included, which run 025 missed) and hold (+5.7 ps at FF), and misses setup on one endpoint: the path from
+the scan_in[5] port into u_slice32/scan_in[1], -23.6 ps in func at SS (the flow's extraction read -16.9 ps; sign-off
+takes the port's input delay from a register clock that arrives 6.7 ps later). On that path a BUFx2
+(wire14171) drives 26.7 fF of wire to a BUFx16f in front of the slice, and its far end reads 276 ps of slew. The
+next worst endpoint at SS reads +14.3 ps. The clocks check fails only on its pending row, which covered nothing;
+the record check fails on the figures that the new RTL moves (runs/signoff.csv holds release 1.1's).
+
+On the same database, a session that sized wire14171 to each larger buffer of its family on the extracted
+wires (without a route) read the endpoint at +20.2 ps at SS with a BUFx12f, the worst setup slack of the design
+at +14.3 ps and hold at FF unchanged at +4.8 ps, on the flow's timing.
+
 What was not run
 ----------------
 
-The final stage (started after pass 3 at about 20:04) and the top's sign-off run on this build had not ended
-when the session's time for runs was out, so the slew limit is shown met only on the flow's own extraction, which
-read hold12774/A at the sign-off figure to the tenth of a ps on 7c72aed's database. A pass's route of the wires near its edits can slow an untouched wire past the limit, as passes 1
-and 2 did on scan port wires; the passes mend what the one before left, but nothing yet keeps a pass from leaving
-a new one. The timing misses of run 026 stand in this build too, and the passes' port buffers deepen the setup miss
-(-16.9 ps at SS after pass 3).
+The project's own checks, the revision and the views were not run on this build in the session that built it. A
+pass's route of the wires near its edits can slow an untouched wire past the limit, as passes 1 and 2 did on scan port wires; the passes mend what the one before left, but nothing yet keeps a pass from leaving
+a new one. Of run 026's timing misses, hold at FF was mended by the passes (+4.8 ps on the
+flow's extraction, +5.7 ps in sign-off); setup at SS on the scan_in[5] path stands, deeper after the passes.

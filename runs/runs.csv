@@ -99,3 +99,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 98,lachute,slew pass 1 (f37943d; on its own extraction; the database that 7c72aed takes to the final stage),-8.5,not measured,0.6,0,0,not measured,027_slew_passes.rst
 99,lachute,slew pass 2 (f37943d; on its own extraction),-8.9,not measured,4.9,0,0,not measured,027_slew_passes.rst
 100,lachute,slew pass 3 (f37943d; on its own extraction; 0 pins over 304 ps),-16.9,not measured,4.8,0,0,not measured,027_slew_passes.rst
+101,lachute,sign-off of the final database (f37943d; func SS setup; hold at FF),-23.6,-23.6,5.7,0,0,13586,027_slew_passes.rst

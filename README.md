@@ -27,7 +27,7 @@ table doc/design_review.rst. runs/ keeps the record of every run that decided so
 ## Status
 
 The RTL at the head of main is not signed off in either revision, and it is not a release. Since release 1.1 the
-top has changed twice, and the slices are unchanged:
+top's RTL has changed twice, and the slices' is unchanged:
 - The insert queue's level search was computed in signed arithmetic, so a simulator that follows the standard
   never served /48 and /64 requests. The search is now unsigned, and the request path that replaced the queue has
   no signed index.
@@ -38,35 +38,25 @@ top has changed twice, and the slices are unchanged:
   taken before it, the insert finds no room, or it still waits 580 cycles after merge_start, each counted
   (doc/plan.rst, Report requests; findings 16 and 22 to 29 of doc/design_review.rst).
 
-The request filter and queue RTL (commit bcba5aa) has been laid out once, in a fresh clone of commit 7ae2a8a
-into an empty build folder (run 025, runs/025_request_filter.rst): the slice gave SIGNOFF PASS (29 checks); the
-base top routed with 0 router violations, but its timing ECO left setup at -32.7 ps at SS on two list macro
-write-data pins (a hold delay cell chosen by a fixed rule), hold at -0.5 ps at FF, and the flat skew at 125.6 ps at
-SS against the base's 90 ps (the leaf cloning after the clock tree had unbalanced the register tree), and the spare
-table of run 024 no longer matches the layout. The top's sign-off run on that build (without `--record`) gave
-SIGNOFF FAIL: slack on those misses, clocks on the port skew at SS (51.6 ps against 47.15 ps, from the same tree
-imbalance) and record on the figures that the new RTL moves; every other check passed its own items and failed
-only on a pending row that covered nothing, since the list then held a row for every check. The revised floorplan
-was not run. Two flow changes for those misses follow the build and
-have not been routed: the hold round of the timing ECO takes the fastest delay cell that keeps 10 ps of setup
-(commit 662a37d), and the leaf cloning leaves mixed nets of the clock tree alone (commit b0621f9). On the RTL
-of bcba5aa its unit benches pass, and `make function-top` passes the top's testbench (twelve runs), coverage
-(98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20). signoff/pending lists each check of
-the top and the revision that is open. Run 024 (runs/024_request_tables_signoff.rst) laid out the RTL before it,
-with the 16-entry tables; that layout is superseded, and the hand-off views, doc/integration.rst and the figures
-in the table below are release 1.1's.
+The last signed-off layout is release 1.1 (commit c24afac), and it still carries both faults above; the hand-off
+views, doc/integration.rst and the figures in the table below are release 1.1's. On the RTL of main (the request
+filter and queue of commit bcba5aa) the unit benches pass, and `make function-top` passes the top's testbench
+(twelve runs), coverage (98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20).
 
-Run 026 (runs/026_tree_trim.rst) built the same RTL again on a new machine from an empty build folder, with those two changes and a third: the timing ECO's clock trim now sizes the register tree's own buffers on the extracted wires (commit 93b0a4c). The slice gave SIGNOFF PASS (29 checks) again. The routed top read +21.0 ps setup at SS and +1.2 ps hold at FF before the ECO, and the trim brought every clock sink within 86.5 ps at SS (334.3 to 420.8 ps, slice trees counted), against 125.6 ps flat in run 025. The ECO's route left one setup miss at SS (-6.4 ps, scan port wire into u_slice32) and one hold miss at FF (-0.3 ps, a scan input of the request queue); the top reached its final database, but its sign-off, flat timing, the spare table, the revision and the views were not run on it.
+The latest layout of that RTL is run 027's base (runs/027_slew_passes.rst): the flow of commit f37943d from an
+empty build folder, to GDS. The slice gave SIGNOFF PASS (29 checks). The top's sign-off run on its final database,
+without `--record`, passed every check but three: slack, on one setup miss of -23.6 ps in func at SS on the path
+from the scan_in[5] port into u_slice32/scan_in[1] (1 of 34,141 endpoints; hold +5.7 ps at FF); record, on the
+figures that the new RTL moves from release 1.1's; and clocks, only on a pending row that covered nothing, since
+removed. So on sign-off's reading that layout meets the slew limit (worst pins under 0.32 ns in every mode and
+corner), the port skew and every other check. The revised floorplan has not been run on this RTL, and
+signoff/pending lists each check of the top and the revision that is open.
 
-A sign-off run of a clean checkout of commit 7c72aed (that build) read one pin over the slew limit at SS, in func and
-shift: hold12774/A at 320.8 ps against 320 ps, the load of the scan_in[57] port wire, which the slew pass's own
-route had made slower. The slew pass now runs again on its own result while its extraction shows pins over 95% of
-the limit, three passes at most (commit f37943d). Run 027 (runs/027_slew_passes.rst) built the top again with it
-from an empty build folder: the first pass read hold12774/A at 320.8 ps, the same figure; the second buffered that
-wire and its route left hold12252/A at 323.3 ps; the third buffered that one and left no pin over 304 ps on its own
-extraction (the flow's reading, not sign-off's), with setup at -16.9 ps at SS and hold at +4.8 ps at FF. The
-final stage and the top's sign-off run on that result had not ended when the session's time for runs was out, so
-the slew limit at the top is not shown met by sign-off.
+The flow after run 027 (flow/lachute/route_slew.tcl, mk/top.mk): each slew pass of the timing ECO stage also sizes
+up the cells of the worst path of every endpoint under 5 ps of setup slack at SS, on its extraction; another pass
+runs while pins stand over 95% of the slew limit or setup at SS or hold at FF is negative, three passes at most;
+and the stage fails if the last pass's extraction leaves a pin over the slew limit, as the revision's stage now
+does after its route. No sign-off run has read a layout of it yet.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -159,28 +149,21 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The slew limit at the top (run 027): a slew pass's route of the wires near its edits can slow an untouched
-  wire past the limit; passes 1 and 2 each did so to a scan port wire's hold buffer (hold12774/A, then
-  hold12252/A). Each further pass mends what the one before left, but nothing keeps a pass from leaving a new
-  one, and a fourth pass is not run; in run 027 the third left none over 304 ps on its own extraction, and sign-off was
-  not run on it. The scan port buffers of the passes cost setup: -8.5, -8.9 and -16.9 ps at SS after passes 1
-  to 3 (the flow's extraction), against -6.4 ps after the timing ECO's route.
-- The request filter and queue RTL is not signed off in either revision (signoff/pending). Run 025's fresh clone
-  of 7ae2a8a built the slice (SIGNOFF PASS) and the base top to GDS; still to do: the base again with the two flow
-  changes that follow it (commits 662a37d and b0621f9), its sign-off, the revision and its
-  sign-off, runs/signoff.csv's rows of both (release 1.1's now), the spare table of the new base, the hand-off
-  views and doc/integration.rst.
+- The slew passes at the top: a pass's route of the wires near its edits can slow an untouched wire. In run 027
+  passes 1 and 2 each did so to a scan port wire's hold buffer (hold12774/A, then hold12252/A, 320.8 and 323.3 ps
+  on the flow's extraction); pass 3 left none over 304 ps, and sign-off read none over the limit. Nothing keeps
+  the third pass from leaving a new one: the stage then fails rather than go on, and no fourth pass runs.
+- The request filter and queue RTL is not signed off in either revision (signoff/pending). Still to do: a base
+  that meets setup at SS in sign-off (run 027 missed by 23.6 ps on one scan port path), its sign-off with
+  `--record` and runs/signoff.csv's rows (release 1.1's now), the project's checks on it and the spare table of
+  the new base, the revision and its sign-off, the hand-off views and doc/integration.rst.
 - Run 024's base failed the clocks check on five clock pins behind the gate of stash entry g_level[2].g_entry[0]
-  (61.2 ps of slew at TT, limit 60 ps; doc/design_review.rst I36). On run 025's routed base the register clock
-  pins saw at most 37.8 ps at SS before the timing ECO; nothing in the flow was changed for it.
-- Run 025's base missed the flat skew: 125.6, 104.8 and 101.3 ps at SS, TT and FF against 90 ps (I38). The two
-  halves of the register tree arrive 335 to 386 and 362 to 447 ps at SS; the leaf cloning after the tree had
-  replaced 13 mixed nets of the register tree by 2 to 6 clones each. The cloning now skips mixed nets, which is
-  judged at the clock tree only. The project's checks of that build stopped at the spare check (run 024's table),
-  so its scan flush and four-state reset check did not run.
-- Run 025's timing ECO left two list macro write-data pins at -34.4 and -22.9 ps of setup at SS behind hold delay
-  cells of its fixed rule (I39), -32.7 ps after the slew pass, and hold at -0.5 ps at FF; the changed rule (commit
-  662a37d) was run to the end of its hold round only.
+  (61.2 ps of slew at TT, limit 60 ps; doc/design_review.rst I36). Nothing in the flow was changed for it; run
+  027's base passed the clocks check.
+- Run 025's base missed the flat skew (125.6 ps at SS against 90 ps, I38) after the leaf cloning split mixed nets
+  of the register tree; the cloning now skips mixed nets, and the timing ECO's trim sizes the register tree's
+  buffers on the routed wires. In run 027 the trim brought every clock sink within 86.5 ps at SS on the flow's
+  timing (slice trees counted), and sign-off's clocks check passed; `make flat-timing` has not read that layout.
 - The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
   buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
