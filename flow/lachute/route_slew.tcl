@@ -245,18 +245,24 @@ proc setup_sizing {block margin steps} {
   foreach name $names {
     set pin [get_pins $name]
     for {set step 0} {$step < $steps} {incr step} {
+      # A path end is read at once: any later timing update frees it.
       set end [endpoint_path $pin]
       set slack [get_property $end slack]
       if {$slack >= $margin} break
+      set drivers {}
+      foreach point [get_property $end points] {
+        set driver [get_property $point pin]
+        if {[get_property $driver direction] eq "output"} {
+          lappend drivers [get_full_name $driver]
+        }
+      }
       set wns [scene_slack slow max]
       set hold_floor [expr {min([scene_slack fast min], 0.0)}]
       set best {}
       set best_slack $slack
       set best_area 0.0
-      foreach point [get_property $end points] {
-        set driver [get_property $point pin]
-        if {[get_property $driver direction] ne "output"} continue
-        set iterm [$block findITerm [get_full_name $driver]]
+      foreach driver $drivers {
+        set iterm [$block findITerm $driver]
         if {$iterm eq "NULL"} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -298,6 +304,33 @@ proc setup_sizing {block margin steps} {
 }
 setup_sizing $block $setup_margin 4
 
+# slice clock pins
+# The timing ECO's clock trim sets the four slices' clock pins on the routed
+# wires before its own route, which routes the register tree's nets that
+# the trim touched again. In run 027 the pins came out 226.2 to 238.4 ps at
+# SS on the flow's extraction of the final database, where the trim had set
+# them 227.5 to 231.3 ps (flat timing: 11.9 ps apart against the plan's
+# 10 ps). The pass does not move them; it reports them on its extraction.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lachute_slice"} {
+    lappend slice_pins "[$inst getName]/clk"
+  }
+}
+if {[llength $slice_pins] != 4} {
+  utl::error FLW 918 "eco: [llength $slice_pins] slice clock pins found, not 4"
+}
+proc arrival_range {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  list $low $high
+}
+
 set changes [eco_changes $block $before]
 set changed [expr {[dict get $changes resized] + [dict get $changes added]}]
 if {$changed == 0} {
@@ -334,6 +367,8 @@ foreach scene {slow fast} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
   utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
 }
+lassign [arrival_range $slice_pins] low high
+utl::info FLW 927 [format "eco: slice clock pins from %.1f to %.1f ps at SS after this pass" $low $high]
 set channel [open $::env(REPORTS_DIR)/route_slew_timing.txt w]
 puts $channel [format "%.1f %.1f" [scene_slack slow max] [scene_slack fast min]]
 close $channel
