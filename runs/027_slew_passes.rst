@@ -136,10 +136,43 @@ On the same database, a session that sized wire14171 to each larger buffer of it
 wires (without a route) read the endpoint at +20.2 ps at SS with a BUFx12f, the worst setup slack of the design
 at +14.3 ps and hold at FF unchanged at +4.8 ps, on the flow's timing.
 
+The project's checks on the final database
+------------------------------------------
+
+In the same session, on copies of the final database, netlist and SPEF (the top's build folder was rebuilding
+the passes), ``make vt-share slice-utilisation scan-flush reset-xcheck spares`` and ``make flat-timing`` with
+TOP_NETLIST and TOP_SPEF set to the copies:
+
+- vt-share, slice-utilisation, reset-xcheck: PASS. scan-flush: PASS, 96 chains of the top and 4 of the slice.
+- spares: the slice PASS; the top FAIL with 1,170 findings against run 024's table, as the new RTL moved every
+  cluster. ``make spare-tables`` then wrote the table from this database (1,066 cells in 41 clusters) and
+  ``make spares`` passed at both levels, the farthest top register 43.7 um from its cluster (at most 50 um).
+- flat-timing: FAIL at every corner on one check, the slice clock pins::
+
+     flat_timing: skew 83.4 ps, limit 90 ps (requirement 100 ps less 10 ps kept for the ECO)
+     flat_timing: slice clock pins from 231.5 to 243.4 ps (11.9 ps apart), limits 300 ps and 10 ps apart
+     flat_timing: MISS slice clock pins 11.9 ps apart, over 10 ps
+     flat_timing: FAIL slow corner, 1 checks missed
+     (typical: skew 82.7 ps, pins 10.9 ps apart; fast: skew 88.6 ps, pins 10.5 ps apart; ring_clk 42.2,
+     25.1 and 15.7 ps)
+
+  The flow's own timing of the final database read the pins at 226.2 (u_slice32), 231.7 (u_slice48), 233.4
+  (u_slice64) and 238.4 ps (u_slice16) at SS, where the timing ECO's clock trim had set them 227.5 to 231.3 ps
+  before its route. u_slice16's clock comes through clkbuf_1_0_0_clk_regs (47.4 ps, against 37.1 ps for its
+  sibling clkbuf_1_1_0_clk_regs) on clknet_0_clk_regs, the net of the two feed buffers that the trim resized for
+  u_slice48 and u_slice64, which the ECO's route then routed again. Flat timing's setup paths, which it prints for
+  information, put the scan_in[5] path at -75.0 ps into u_slice32's flop command_prefix[38] (sign-off, on the
+  slice's model: -23.6 ps at its pin); the gap was not traced.
+
+A trial of a slew pass that gives an early slice a buffer in series at its clock pin (on the final database, timing
+only, no route) found that such a buffer adds 9.1 ps at the least (u_slice48; 16.8 ps at u_slice32), so that no
+choice, one slice at a time, brought the four pins 1 ps closer; and later slice clocks would raise the flat skew,
+88.6 ps of 90 ps at FF. The trial was not committed.
+
 What was not run
 ----------------
 
-The project's own checks, the revision and the views were not run on this build in the session that built it. A
+The revision and the views were not run on this build. A
 pass's route of the wires near its edits can slow an untouched wire past the limit, as passes 1 and 2 did on scan port wires; the passes mend what the one before left, but nothing yet keeps a pass from leaving
 a new one. Of run 026's timing misses, hold at FF was mended by the passes (+4.8 ps on the
 flow's extraction, +5.7 ps in sign-off); setup at SS on the scan_in[5] path stands, deeper after the passes.
