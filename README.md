@@ -49,7 +49,10 @@ without `--record`, passed every check but three: slack, on one setup miss of -2
 from the scan_in[5] port into u_slice32/scan_in[1] (1 of 34,141 endpoints; hold +5.7 ps at FF); record, on the
 figures that the new RTL moves from release 1.1's; and clocks, only on a pending row that covered nothing, since
 removed. So on sign-off's reading that layout meets the slew limit (worst pins under 0.32 ns in every mode and
-corner), the port skew and every other check. The revised floorplan has not been run on this RTL, and
+corner), the port skew and every other check. Of the project's checks on that database, vt-share,
+slice-utilisation, scan-flush, reset-xcheck and spares (with the spare table written from it) pass, and
+flat-timing fails on the slice clock pins alone: 11.9, 10.9 and 10.5 ps apart at SS, TT and FF against the plan's
+10 ps (skew 83.4, 82.7 and 88.6 ps against 90 ps). The revised floorplan has not been run on this RTL, and
 signoff/pending lists each check of the top and the revision that is open.
 
 The flow after run 027 (flow/lachute/route_slew.tcl, mk/top.mk): each slew pass of the timing ECO stage also sizes
@@ -119,8 +122,8 @@ Closed:
   slice utilisation, flat timing with the slice clock pins and ring_clk, scan flush with the scan description,
   four-state reset, spare cells; touched instances, clock arrivals, slice comparison and flat timing of the
   revision).
-- Spare cells in both levels: 1,014 at the top in 39 clusters on run 024's base (754 in 29 in release 1.1; run 025's
-  base holds 1,066 in 41 clusters, which the committed table does not list yet) and 130
+- Spare cells in both levels: 1,066 at the top in 41 clusters on the request filter RTL's base (table written from
+  run 027's final database; 754 in 29 in release 1.1) and 130
   in each slice in 10, placed after global placement, inputs tied, gates dont_touch, flops on the clock tree and off the chains; `make spares` reads each
   routed level against its committed table (doc/spares) and fails on five kinds of damage.
 - The hand-off views of release 1.1 (`make views` on run 022's build): shift constraints that a stock OpenSTA
@@ -164,6 +167,14 @@ Open and known weaknesses:
   of the register tree; the cloning now skips mixed nets, and the timing ECO's trim sizes the register tree's
   buffers on the routed wires. In run 027 the trim brought every clock sink within 86.5 ps at SS on the flow's
   timing (slice trees counted), and sign-off's clocks check passed; `make flat-timing` has not read that layout.
+- The slice clock pins of run 027's base stand 11.9 ps apart at SS in flat timing (10 ps allowed): the timing
+  ECO's clock trim sets them on the routed wires, and the ECO's own route then routes again the register tree
+  nets above the feed buffers that the trim resized, which moved u_slice16 11 ps later. Nothing in the flow mends
+  them after that route yet; a buffer in series at an early slice's pin adds 9.1 ps at the least, and the flat skew
+  at FF (88.6 ps of 90 ps) leaves no room for later slice clocks. The slew passes report the pins (FLW 927).
+- Flat timing prints the scan_in[5] path into u_slice32 at -75.0 ps of setup at SS (to the flop inside the slice),
+  where sign-off, on the slice's model, reads -23.6 ps at the slice pin; flat setup is printed for information and
+  not judged, and the gap was not traced.
 - The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
   buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
