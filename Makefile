@@ -24,9 +24,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # orfs LEVEL TARGETS...
 # Each flow session runs on one job, so that a parallel make of the levels
 # never runs two steps of one level at once.
-# route stages that stop on DRT-1231
-# An ECO route that meets a pin without access point appends the pin's net
-# to the stage's list (eco_lib.tcl) and stops; the stage's next run removes
+# route stages that stop on DRT-1231 or on routing violations
+# An ECO route that meets a pin without access point, or that ends with
+# routing violations, appends the nets concerned to the stage's list
+# (eco_lib.tcl) and stops; the stage's next run removes
 # the wires of every listed net before it routes. A stage runs again while
 # its list grows, three times more at most: in run 024 the slew pass stopped
 # on a second pin once the first was cleared. Arguments: the command, the
@@ -35,7 +36,7 @@ route_retry = rm -f $(2); listed=0; for attempt in 1 2 3 4; do \
 	  if $(1); then listed=done; break; fi; \
 	  now=$$(cat $(2) 2>/dev/null | wc -l); \
 	  if [ $$attempt = 4 ] || [ $$now -le $$listed ]; then exit 1; fi; \
-	  listed=$$now; echo "eco: $(3) stopped on DRT-1231 ($$now nets listed), running it again"; \
+	  listed=$$now; echo "eco: $(3) stopped on DRT-1231 or routing violations ($$now nets listed), running it again"; \
 	done
 
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \

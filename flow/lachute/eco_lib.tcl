@@ -298,6 +298,45 @@ proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
     close $report
   }
   utl::info FLW 968 "eco: $violations routing violations"
+
+  # A route that ends with violations is not handed on. The nets that the
+  # report names are listed as for DRT-1231, and the stage's next run removes
+  # their wires before the router reads the design, so that they are routed
+  # afresh. In run 028 the second slew pass left one M3 spacing violation
+  # between scan_in[91] and the u_slice48 obstruction. Violations on nets
+  # that an earlier run listed already end the stage.
+  if {$violations > 0} {
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    set fresh [eco_violation_nets $block $text $unreached]
+    if {$fresh eq ""} {
+      utl::error FLW 982 "eco: $violations routing violations left on nets that were already routed afresh"
+    }
+    set channel [open $unreached_file a]
+    puts $channel [join $fresh "\n"]
+    close $channel
+    utl::error FLW 983 "eco: $violations routing violations on [join $fresh {, }], listed in $unreached_file; run the stage again to route them afresh"
+  }
+}
+
+# eco_violation_nets BLOCK TEXT LISTED
+# The nets that a router violation report names (srcs: net:NAME), found in
+# the block and not in LISTED, each once.
+proc eco_violation_nets {block text listed} {
+  set fresh {}
+  foreach {match name} [regexp -all -inline -- {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {[lsearch -exact $listed $name] < 0 && [lsearch -exact $fresh $name] < 0} {
+      lappend fresh $name
+    }
+  }
+  return $fresh
 }
 
 # eco_legalise BLOCK NAMES
