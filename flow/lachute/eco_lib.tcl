@@ -160,8 +160,8 @@ proc eco_route_all {block touched drc_report} {
 # reroute of every net (runs/014) moved a ring-clock arrival by 5.6 ps,
 # lengthened an untouched net past the slew limit and left a marker at a
 # port wire. The caller has opened the incremental global route, which this
-# closes.
-proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
+# closes. KEPT names signal nets whose wires stay too, as the clock nets'.
+proc eco_reroute_near {block touched_names regions margin_um drc_report log {kept_names {}}} {
   set dbu [$block getDbUnitsPerMicron]
   array set touched {}
   foreach name $touched_names {
@@ -188,8 +188,13 @@ proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
   utl::info FLW 984 "eco: [llength $regions] edited cells and pins mark [array size near] bins"
 
   # remove the wires that pass the edits
+  array set kept {}
+  foreach name $kept_names {
+    set kept($name) 1
+  }
   set removed 0
   set clocks_kept 0
+  set signals_kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [info exists touched([$net getName])]} continue
     set hit 0
@@ -211,10 +216,14 @@ proc eco_reroute_near {block touched_names regions margin_um drc_report log} {
       incr clocks_kept
       continue
     }
+    if {[info exists kept([$net getName])]} {
+      incr signals_kept
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
     incr removed
   }
-  utl::info FLW 985 "eco: wires of [llength $touched_names] touched and $removed nearby nets removed, $clocks_kept clock nets near the edits kept"
+  utl::info FLW 985 "eco: wires of [llength $touched_names] touched and $removed nearby nets removed, $clocks_kept clock nets and $signals_kept listed nets near the edits kept"
 
   # remove the wires of the nets that an earlier run could not reach
   set unreached_file [file rootname $drc_report]_unreached.txt

@@ -304,6 +304,34 @@ proc setup_sizing {block margin steps} {
 }
 setup_sizing $block $setup_margin 4
 
+# the signal nets on the worst path of each endpoint under the margin at SS,
+# but the touched ones, which are routed again in any case
+set critical_margin 20.0
+proc setup_critical_nets {block margin touched} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } else {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} continue
+        set net [$bterm getNet]
+      }
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set net_name [$net getName]
+      if {$net_name ni $touched && $net_name ni $names} {
+        lappend names $net_name
+      }
+    }
+  }
+  return $names
+}
+
 # slice clock pins
 # The timing ECO's clock trim sets the four slices' clock pins on the routed
 # wires before its own route, which routes the register tree's nets that
@@ -346,8 +374,15 @@ if {$changed == 0} {
   foreach name [dict get $changes instances] {
     lappend regions [[$block findInst $name] getBBox]
   }
+  # The nets of paths near the setup limit keep their wires where they pass
+  # the edits: in run 028 the three passes' routes of wires near their port
+  # buffers took the scan_in[5] path into u_slice32 from +10.8 ps, as the
+  # first pass's sizing left it, to -3.2 ps at SS.
+  set kept_nets [setup_critical_nets $block $critical_margin [dict get $changes nets]]
+  utl::info FLW 928 [format "eco: %d nets of paths under %.1f ps of setup slack at SS keep their wires" \
+    [llength $kept_nets] $critical_margin]
   eco_reroute_near $block [dict get $changes nets] $regions $reroute_margin \
-    $::env(REPORTS_DIR)/route_slew_drc.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    $::env(REPORTS_DIR)/route_slew_drc.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log $kept_nets
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
