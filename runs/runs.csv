@@ -100,3 +100,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 99,lachute,slew pass 2 (f37943d; on its own extraction),-8.9,not measured,4.9,0,0,not measured,027_slew_passes.rst
 100,lachute,slew pass 3 (f37943d; on its own extraction; 0 pins over 304 ps),-16.9,not measured,4.8,0,0,not measured,027_slew_passes.rst
 101,lachute,sign-off of the final database (f37943d; func SS setup; hold at FF),-23.6,-23.6,5.7,0,0,13586,027_slew_passes.rst
+102,lachute,slew pass 1 with setup sizing (76094aa; on its own extraction),6.7,not measured,0.6,0,0,not measured,028_setup_sizing.rst
+103,lachute,slew pass 2 with setup sizing (76094aa; on its own extraction; 1 router violation),5.4,not measured,4.8,0,1,not measured,028_setup_sizing.rst
+104,lachute,slew pass 3 with setup sizing (76094aa; on its own extraction; 0 pins over 304 ps),-3.2,not measured,4.8,0,1,not measured,028_setup_sizing.rst
+105,lachute,sign-off of the final database (76094aa; func SS setup; hold at FF),-9.9,-9.9,5.8,0,1,13586,028_setup_sizing.rst

@@ -8,13 +8,13 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 025, the request filter RTL's base from a fresh clone of 7ae2a8a (not signed off): slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
+![routed top of run 028, the request filter RTL's base (not signed off): slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
 
-The routed top picture is of run 025's base (the request filter RTL, fresh clone of 7ae2a8a, written by
-scripts/layout_image.sh from its 6_final.odb), which missed setup, hold and the flat skew; the request queue is the
-macro west of the two list macros. The placed top picture is of run 024's base. The revised
-floorplan's picture, doc/images/lachute_eco_routed.png, and the slice pictures are still those of run 022
-(release 1.1); the slice has not changed since.
+The routed top picture is of run 028's base (the request filter RTL, flow of commit 76094aa, written by
+scripts/layout_image.sh from its 6_final.odb), and the placed top picture of the same build's placement (runs 027
+and 028 share it); the request queue is the macro west of the two list macros. The revised floorplan's picture,
+doc/images/lachute_eco_routed.png, and the slice pictures are still those of run 022 (release 1.1); the slice has
+not changed since.
 
 Two revisions are handed to chip integration. The base revision has the report bus on the north edge. The
 revised floorplan moves it to the east edge and raises the key input delay to 490 ps and the report output
@@ -43,23 +43,29 @@ views, doc/integration.rst and the figures in the table below are release 1.1's.
 filter and queue of commit bcba5aa) the unit benches pass, and `make function-top` passes the top's testbench
 (twelve runs), coverage (98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20).
 
-The latest layout of that RTL is run 027's base (runs/027_slew_passes.rst): the flow of commit f37943d from an
-empty build folder, to GDS. The slice gave SIGNOFF PASS (29 checks). The top's sign-off run on its final database,
-without `--record`, passed every check but three: slack, on one setup miss of -23.6 ps in func at SS on the path
-from the scan_in[5] port into u_slice32/scan_in[1] (1 of 34,141 endpoints; hold +5.7 ps at FF); record, on the
-figures that the new RTL moves from release 1.1's; and clocks, only on a pending row that covered nothing, since
-removed. So on sign-off's reading that layout meets the slew limit (worst pins under 0.32 ns in every mode and
-corner), the port skew and every other check. Of the project's checks on that database, vt-share,
-slice-utilisation, scan-flush, reset-xcheck and spares (with the spare table written from it) pass, and
-flat-timing fails on the slice clock pins alone: 11.9, 10.9 and 10.5 ps apart at SS, TT and FF against the plan's
-10 ps (skew 83.4, 82.7 and 88.6 ps against 90 ps). The revised floorplan has not been run on this RTL, and
-signoff/pending lists each check of the top and the revision that is open.
+The latest layout of that RTL is run 028's base (runs/028_setup_sizing.rst), built with the flow of commit
+76094aa in run 027's build folder (runs/027_slew_passes.rst; that build started from an empty folder at commit
+f37943d, and only the timing ECO and its slew passes were run again). The slice gave SIGNOFF PASS (29 checks) in run
+027. The top's sign-off run on run 028's final database, without `--record`, passed every check but three:
+- slack: one setup miss of -9.9 ps in func at SS on the path from the scan_in[5] port into u_slice32/scan_in[1]
+  (1 of 34,141 endpoints; the next +14.5 ps; hold +5.8 ps at FF). Run 027's base missed the same path by 23.6 ps.
+- routing: one M3 spacing violation between the wire of scan_in[91] and the u_slice48 obstruction, which the
+  second slew pass's route left.
+- record: the figures that the new RTL moves from release 1.1's.
 
-The flow after run 027 (flow/lachute/route_slew.tcl, mk/top.mk): each slew pass of the timing ECO stage also sizes
-up the cells of the worst path of every endpoint under 5 ps of setup slack at SS, on its extraction; another pass
-runs while pins stand over 95% of the slew limit or setup at SS or hold at FF is negative, three passes at most;
-and the stage fails if the last pass's extraction leaves a pin over the slew limit, as the revision's stage now
-does after its route. No sign-off run has read a layout of it yet.
+Both builds meet the slew limit in every mode and corner on sign-off's reading, and the clock checks (the port
+skew included). Of the project's checks on run 028's base, vt-share, scan-flush, reset-xcheck and spares (the table
+written from run 027's base) pass, and flat-timing fails on the slice clock pins alone: 12.0, 11.0 and 10.5 ps
+apart at SS, TT and FF against the plan's 10 ps (skew 83.6, 82.9 and 88.6 ps against 90 ps). The revised
+floorplan has not been run on this RTL, and signoff/pending lists each check of the top and the revision that is
+open.
+
+The flow at the head of main differs from run 028's in two ways that have not been through a route: an ECO route
+that ends with routing violations lists their nets and runs again (commit 08d7bac), and a slew pass keeps the
+wires of nets on paths under 20 ps of setup slack at SS out of its neighbour reroute (commit 2be9f13). The timing
+ECO's stage runs up to three slew passes; each sizes up the cells of paths under 5 ps of setup slack at SS as
+well as slow wires, and the stage fails if the last pass leaves a pin over the slew limit, as the revision's stage
+now does after its route.
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -152,29 +158,32 @@ Closed:
 - CI: `.ci/run` passed on a fresh clone of c24afac with an empty HOME in 17 min 52 s on this machine.
 
 Open and known weaknesses:
-- The slew passes at the top: a pass's route of the wires near its edits can slow an untouched wire. In run 027
-  passes 1 and 2 each did so to a scan port wire's hold buffer (hold12774/A, then hold12252/A, 320.8 and 323.3 ps
-  on the flow's extraction); pass 3 left none over 304 ps, and sign-off read none over the limit. Nothing keeps
-  the third pass from leaving a new one: the stage then fails rather than go on, and no fourth pass runs.
+- The slew passes at the top: a pass's route of the wires near its edits can slow an untouched wire. In runs 027
+  and 028 passes 1 and 2 each did so to a scan port wire's hold buffer (hold12774/A, then hold12252/A, about 320
+  and 323.3 ps on the flow's extraction), and in run 028 to the scan_in[5] path's setup (+10.8 to -3.2 ps); pass 3
+  left no pin over 304 ps, and sign-off read none over the limit. Nothing keeps the third pass from leaving a new
+  slew miss: the stage then fails rather than go on, and no fourth pass runs.
 - The request filter and queue RTL is not signed off in either revision (signoff/pending). Still to do: a base
-  that meets setup at SS in sign-off (run 027 missed by 23.6 ps on one scan port path), its sign-off with
-  `--record` and runs/signoff.csv's rows (release 1.1's now), the project's checks on it and the spare table of
-  the new base, the revision and its sign-off, the hand-off views and doc/integration.rst.
+  that meets setup at SS (run 028 missed by 9.9 ps on one scan port path), the routing check and the slice clock
+  pins, its sign-off with `--record` and runs/signoff.csv's rows (release 1.1's now), the revision and its sign-off,
+  the hand-off views and doc/integration.rst.
 - Run 024's base failed the clocks check on five clock pins behind the gate of stash entry g_level[2].g_entry[0]
   (61.2 ps of slew at TT, limit 60 ps; doc/design_review.rst I36). Nothing in the flow was changed for it; run
-  027's base passed the clocks check.
+  027's and run 028's bases passed the clocks check.
 - Run 025's base missed the flat skew (125.6 ps at SS against 90 ps, I38) after the leaf cloning split mixed nets
   of the register tree; the cloning now skips mixed nets, and the timing ECO's trim sizes the register tree's
   buffers on the routed wires. In run 027 the trim brought every clock sink within 86.5 ps at SS on the flow's
-  timing (slice trees counted), and sign-off's clocks check passed; `make flat-timing` has not read that layout.
-- The slice clock pins of run 027's base stand 11.9 ps apart at SS in flat timing (10 ps allowed): the timing
-  ECO's clock trim sets them on the routed wires, and the ECO's own route then routes again the register tree
-  nets above the feed buffers that the trim resized, which moved u_slice16 11 ps later. Nothing in the flow mends
-  them after that route yet; a buffer in series at an early slice's pin adds 9.1 ps at the least, and the flat skew
-  at FF (88.6 ps of 90 ps) leaves no room for later slice clocks. The slew passes report the pins (FLW 927).
-- Flat timing prints the scan_in[5] path into u_slice32 at -75.0 ps of setup at SS (to the flop inside the slice),
-  where sign-off, on the slice's model, reads -23.6 ps at the slice pin; flat setup is printed for information and
-  not judged, and the gap was not traced.
+  timing (slice trees counted), and sign-off's clocks check passed; flat timing read 83.4 ps at SS (83.6 ps in run
+  028) and 88.6 ps at FF in both.
+- The slice clock pins of runs 027 and 028 stand 11.9 and 12.0 ps apart at SS in flat timing (10 ps allowed): the
+  timing ECO's clock trim sets them on the routed wires, and the ECO's own route then routes again the register
+  tree nets above the feed buffers that the trim resized, which moved u_slice16 11 ps later. Nothing in the flow
+  mends them after that route yet; a buffer in series at an early slice's pin adds 9.1 ps at the least, and the
+  flat skew at FF (88.6 ps of 90 ps) leaves no room for later slice clocks. The slew passes report the pins
+  (FLW 927).
+- Flat timing prints the scan_in[5] path into u_slice32 at -64.5 ps of setup at SS in run 028 (to the flop inside
+  the slice), where sign-off, on the slice's model, reads -9.9 ps at the slice pin; flat setup is printed for
+  information and not judged, and the gap was not traced.
 - The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
   buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
