@@ -20,8 +20,9 @@ filter and a request queue, with a 41st macro, replaced the recent-request filte
 (*lachute specification*, section Report requests), and mend two faults that release 1.1 still carries: its insert
 queue's level search reads a signed index, so a four-state simulator never serves /48 and /64 requests, and it
 loses heavy prefixes while the list has room. The new RTL has been laid out to GDS in the base revision only
-(run record *Repeated slew passes on the request filter base: clean-machine build of the top*), where the top's sign-off missed setup at SS on
-one path, and the ECO revision has not been built on it; it is not signed off in either revision, so no build of it
+(run records *Repeated slew passes on the request filter base: clean-machine build of the top* and *Slew passes
+with setup sizing on the request filter base*), where the top's sign-off missed setup at SS on one path and, in the
+latter, one routing rule, and the ECO revision has not been built on it; it is not signed off in either revision, so no build of it
 is handed over. For release 1.1, one build from a clean checkout (run record *Release 1.1
 build from a clean checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, the project's own checks
 passed on both revisions, and the views of this guide were written from that build and passed their checks. The
