@@ -31,6 +31,9 @@
 # and make runs another pass while either is negative, as for slew. The
 # pins over the limit itself go to route_slew_unmet.txt, and make fails the
 # stage if the last pass leaves any, rather than hand the database on.
+# Before its repairs, a pass trims the slices' clock pins by the threshold
+# voltage of their feed buffers (slice_clock_trim below), which needs no
+# route, and it ends by reporting the pins at SS and FF.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -88,6 +91,163 @@ proc larger_cells {master} {
   }
   return [lmap cell [lsort -real -index 1 $cells] {lindex $cell 0}]
 }
+
+# slice clock pins
+# The timing ECO's clock trim sets the four slices' clock pins on the routed
+# wires before its own route, which routes every net again. In run 027 the
+# pins came out 226.2 to 238.4 ps at SS on the flow's extraction of the
+# final database, where the trim had set them 227.5 to 231.3 ps, and flat
+# timing of run 028 read them 12.0, 11.0 and 10.5 ps apart at SS, TT and FF
+# against the plan's 10 ps. A feed buffer sized again would need its nets
+# routed again, which moves the pins once more, so the pass trims them here
+# by the threshold voltage of each slice's feed buffer alone: the kit's L, R
+# and SL cells of one size share their layout but for the implant layers,
+# so a swap keeps every wire and needs no route. The swaps are made before
+# the pass's snapshot and so are not counted as changes to route. Each feed
+# buffer is timed in each flavour at SS and FF (late arrival, as flat timing
+# reads the pins); of the combinations whose latest pin at either corner
+# comes no later than before, so that the slices, which hold the latest
+# sinks of the tree, do not widen the skew, the one with the least spread
+# over both corners is kept if it gains 1 ps. It is then kept only if the
+# worst setup slack at SS and hold slack at FF do not fall below the smaller
+# of zero and what they were; else the next one is tried.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lachute_slice"} {
+    lappend slice_pins "[$inst getName]/clk"
+  }
+}
+if {[llength $slice_pins] != 4} {
+  utl::error FLW 918 "eco: [llength $slice_pins] slice clock pins found, not 4"
+}
+# The late clock arrival at a slice's clock pin in a scene, in ps: the
+# capture clock delay of a hold check on the slice's scan input. At SS it
+# must equal the pin's own late arrival, which is the latest over the scenes.
+proc slice_arrival {pin scene} {
+  set inst [file dirname $pin]
+  set end [lindex [find_timing_paths -path_delay min -scenes $scene -to [get_pins $inst/scan_in[0]]] 0]
+  if {$end eq ""} {
+    utl::error FLW 929 "eco: no hold path into $inst/scan_in\[0\] in scene $scene"
+  }
+  set arrival [sta::time_sta_ui [$end target_clk_delay]]
+  if {$scene eq "slow"} {
+    set own [get_property [get_pins $pin] arrival_max_rise]
+    if {abs($own - $arrival) > 0.5} {
+      utl::error FLW 929 [format "eco: %s reads %.1f ps as a hold capture at SS and %.1f ps as its arrival" \
+        $pin $arrival $own]
+    }
+  }
+  return $arrival
+}
+proc slice_spread {arrivals} {
+  set spread 0.0
+  foreach scene {slow fast} {
+    set values [lmap pin [dict keys $arrivals] {dict get $arrivals $pin $scene}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $spread
+}
+proc slice_latest {arrivals scene} {
+  tcl::mathfunc::max {*}[lmap pin [dict keys $arrivals] {dict get $arrivals $pin $scene}]
+}
+proc slice_clock_trim {block pins} {
+  # each slice's feed buffer and its flavours
+  set options [dict create]
+  set now [dict create]
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    set feed [[[$iterm getNet] getFirstOutput] getInst]
+    set from [[$feed getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)(L|R|SL)$} $from -> stem]} {
+      utl::error FLW 929 "eco: $pin is fed by [$feed getName] $from, not a buffer of the kit"
+    }
+    set trials [dict create]
+    foreach flavour {L R SL} {
+      set master $stem$flavour
+      if {[get_lib_cells -quiet */$master] eq ""} continue
+      replace_cell [get_cells [$feed getName]] $master
+      dict set trials $master [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]
+    }
+    replace_cell [get_cells [$feed getName]] $from
+    dict set options $pin [list [$feed getName] $from $trials]
+    dict set now $pin [dict get $trials $from]
+  }
+  set spread [slice_spread $now]
+  utl::info FLW 929 [format "eco: slice clock pins %.1f ps apart before the trim (SS %s, FF %s)" $spread \
+    [join [lmap pin $pins {format %.1f [dict get $now $pin slow]}] " "] \
+    [join [lmap pin $pins {format %.1f [dict get $now $pin fast]}] " "]]
+
+  # every combination, each pin's arrival taken as its own feed's alone
+  set combos {{}}
+  foreach pin $pins {
+    set next {}
+    foreach combo $combos {
+      foreach master [dict keys [lindex [dict get $options $pin] 2]] {
+        lappend next [concat $combo [list $master]]
+      }
+    }
+    set combos $next
+  }
+  set ranked {}
+  foreach combo $combos {
+    set arrivals [dict create]
+    foreach pin $pins master $combo {
+      dict set arrivals $pin [dict get [lindex [dict get $options $pin] 2] $master]
+    }
+    if {[slice_latest $arrivals slow] > [slice_latest $now slow] + 0.05
+        || [slice_latest $arrivals fast] > [slice_latest $now fast] + 0.05} continue
+    set trial [slice_spread $arrivals]
+    if {$trial > $spread - 1.0} continue
+    set swaps 0
+    foreach pin $pins master $combo {
+      if {$master ne [lindex [dict get $options $pin] 1]} {
+        incr swaps
+      }
+    }
+    lappend ranked [list $combo $trial $swaps]
+  }
+  set ranked [lsort -real -index 1 [lsort -integer -index 2 $ranked]]
+
+  set wns [scene_slack slow max]
+  set whs [scene_slack fast min]
+  foreach choice [lrange $ranked 0 9] {
+    lassign $choice combo trial
+    foreach pin $pins master $combo {
+      replace_cell [get_cells [lindex [dict get $options $pin] 0]] $master
+    }
+    set setup [scene_slack slow max]
+    set hold [scene_slack fast min]
+    set arrivals [dict create]
+    foreach pin $pins {
+      dict set arrivals $pin [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]
+    }
+    set measured [slice_spread $arrivals]
+    if {$setup >= min($wns, 0.0) && $hold >= min($whs, 0.0) && $measured <= $spread - 1.0} {
+      foreach pin $pins master $combo {
+        lassign [dict get $options $pin] feed from
+        if {$master ne $from} {
+          utl::info FLW 929 [format "eco: %s feed %s %s -> %s, %.1f -> %.1f ps at SS, %.1f -> %.1f ps at FF" \
+            $pin $feed $from $master [dict get $now $pin slow] [dict get $arrivals $pin slow] \
+            [dict get $now $pin fast] [dict get $arrivals $pin fast]]
+        }
+      }
+      utl::info FLW 929 [format "eco: slice clock pins %.1f ps apart after the trim, setup %.1f ps at SS, hold %.1f ps at FF" \
+        $measured $setup $hold]
+      return
+    }
+    utl::info FLW 929 [format "eco: trim {%s} refused: %.1f ps apart, setup %.1f ps, hold %.1f ps" \
+      [join $combo] $measured $setup $hold]
+    foreach pin $pins {
+      lassign [dict get $options $pin] feed from
+      replace_cell [get_cells $feed] $from
+    }
+  }
+  utl::info FLW 929 "eco: slice clock feeds stay"
+}
+proc scene_slack {scene kind} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]
+}
+slice_clock_trim $block $slice_pins
 
 # list the nets over the target
 set over {}
@@ -218,9 +378,6 @@ if {$unmet ne ""} {
 # cells an endpoint. The wires stay as extracted, so each trial is timed on
 # the real wire; the sized cells' nets are routed again below.
 set setup_margin 5.0
-proc scene_slack {scene kind} {
-  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]
-}
 proc endpoint_path {pin} {
   lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0
 }
@@ -332,33 +489,6 @@ proc setup_critical_nets {block margin touched} {
   return $names
 }
 
-# slice clock pins
-# The timing ECO's clock trim sets the four slices' clock pins on the routed
-# wires before its own route, which routes the register tree's nets that
-# the trim touched again. In run 027 the pins came out 226.2 to 238.4 ps at
-# SS on the flow's extraction of the final database, where the trim had set
-# them 227.5 to 231.3 ps (flat timing: 11.9 ps apart against the plan's
-# 10 ps). The pass does not move them; it reports them on its extraction.
-set slice_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lachute_slice"} {
-    lappend slice_pins "[$inst getName]/clk"
-  }
-}
-if {[llength $slice_pins] != 4} {
-  utl::error FLW 918 "eco: [llength $slice_pins] slice clock pins found, not 4"
-}
-proc arrival_range {pins} {
-  set low 1e9
-  set high -1e9
-  foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
-  }
-  list $low $high
-}
-
 set changes [eco_changes $block $before]
 set changed [expr {[dict get $changes resized] + [dict get $changes added]}]
 if {$changed == 0} {
@@ -402,8 +532,12 @@ foreach scene {slow fast} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
   utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
 }
-lassign [arrival_range $slice_pins] low high
-utl::info FLW 927 [format "eco: slice clock pins from %.1f to %.1f ps at SS after this pass" $low $high]
+foreach scene {slow fast} {
+  set values [lmap pin $slice_pins {slice_arrival $pin $scene}]
+  utl::info FLW 927 [format "eco: slice clock pins at %s after this pass: %s, %.1f ps apart" $scene \
+    [join [lmap pin $slice_pins value $values {format "%s %.1f" $pin $value}] ", "] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
 set channel [open $::env(REPORTS_DIR)/route_slew_timing.txt w]
 puts $channel [format "%.1f %.1f" [scene_slack slow max] [scene_slack fast min]]
 close $channel
