@@ -49,8 +49,9 @@ $(TOP)/route.done: $(TOP)/stamps/route.hash $(TOP)/grt.done
 # A slew pass whose route stops on DRT-1231 runs again while its list of
 # unreached nets grows (route_retry in the Makefile), as the revision does.
 # A pass that leaves pins over 95% of the slew limit (route_slew_over.txt),
-# or a negative worst setup slack at SS or hold slack at FF
-# (route_slew_timing.txt), on its own extraction is followed by another on
+# a negative worst setup slack at SS or hold slack at FF, or slice clock
+# pins more than SLICE_PIN_SPREAD apart (route_slew_timing.txt), on its own
+# extraction is followed by another on
 # its result, while the last pass resized or added cells, three passes at
 # most; the first reads the timing ECO's extraction, each later one its
 # predecessor's. Pass N logs to route_slew.log, route_slew_2.log and
@@ -61,6 +62,9 @@ SLEW_OVER := $(TOP_REPORTS)/route_slew_over.txt
 SLEW_UNMET := $(TOP_REPORTS)/route_slew_unmet.txt
 SLEW_TIMING := $(TOP_REPORTS)/route_slew_timing.txt
 SLEW_CHANGED := $(TOP_REPORTS)/route_slew_changed.txt
+# slice clock pins' spread over SS and FF, in ps, under which a pass that
+# meets the rest ends the passes (flat timing allows 10 ps)
+SLICE_PIN_SPREAD := 6.0
 slew_run = $(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/route_slew.tcl \
 	SLEW_INPUT=$$input RUN_LOG_NAME_STEM=route_slew$$suffix)
 
@@ -82,11 +86,12 @@ $(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route_eco.done
 	    test -f $$file || { echo "eco: slew pass $$pass wrote no $$file"; exit 1; }; \
 	  done; \
 	  over=$$(grep -c . $(SLEW_OVER) || true); changed=$$(cat $(SLEW_CHANGED)); \
-	  read setup hold < $(SLEW_TIMING); \
+	  read setup hold spread < $(SLEW_TIMING); \
 	  echo "eco: pass $$pass changed $$changed cells and left $$over pins over 95% of the slew limit," \
-	    "setup $$setup ps at SS, hold $$hold ps at FF"; \
+	    "setup $$setup ps at SS, hold $$hold ps at FF, slice clock pins $$spread ps apart"; \
 	  if [ $$changed = 0 ]; then break; fi; \
-	  if [ $$over = 0 ] && awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s >= 0 && h >= 0) }'; then break; fi; \
+	  if [ $$over = 0 ] && awk -v s=$$setup -v h=$$hold -v p=$$spread \
+	    'BEGIN { exit !(s >= 0 && h >= 0 && p <= $(SLICE_PIN_SPREAD)) }'; then break; fi; \
 	done; \
 	if grep -q . $(SLEW_UNMET); then \
 	  echo "eco: the last pass's extraction leaves pins over the slew limit:"; cat $(SLEW_UNMET); exit 1; \

@@ -27,8 +27,10 @@
 # setup margin at SS (setup_sizing below): in run 027 the path from the
 # scan_in[5] port into u_slice32/scan_in[1], behind a BUFx2 driving 27 fF
 # of wire, stood at -6.4 ps at SS after the timing ECO's route and at
-# -16.9 ps after the third pass. The pass's worst setup slack at SS and hold slack at FF go to route_slew_timing.txt,
-# and make runs another pass while either is negative, as for slew. The
+# -16.9 ps after the third pass. The pass's worst setup slack at SS, hold
+# slack at FF and the slice clock pins' spread go to route_slew_timing.txt,
+# and make runs another pass while either slack is negative or the pins
+# stand too far apart, as for slew. The
 # pins over the limit itself go to route_slew_unmet.txt, and make fails the
 # stage if the last pass leaves any, rather than hand the database on.
 # Before its repairs, a pass trims the slices' clock pins by the threshold
@@ -98,19 +100,27 @@ proc larger_cells {master} {
 # pins came out 226.2 to 238.4 ps at SS on the flow's extraction of the
 # final database, where the trim had set them 227.5 to 231.3 ps, and flat
 # timing of run 028 read them 12.0, 11.0 and 10.5 ps apart at SS, TT and FF
-# against the plan's 10 ps. A feed buffer sized again would need its nets
-# routed again, which moves the pins once more, so the pass trims them here
-# by the threshold voltage of each slice's feed buffer alone: the kit's L, R
-# and SL cells of one size share their layout but for the implant layers,
-# so a swap keeps every wire and needs no route. The swaps are made before
-# the pass's snapshot and so are not counted as changes to route. Each feed
-# buffer is timed in each flavour at SS and FF (late arrival, as flat timing
-# reads the pins); of the combinations whose latest pin at either corner
-# comes no later than before, so that the slices, which hold the latest
-# sinks of the tree, do not widen the skew, the one with the least spread
-# over both corners is kept if it gains 1 ps. It is then kept only if the
-# worst setup slack at SS and hold slack at FF do not fall below the smaller
-# of zero and what they were; else the next one is tried.
+# against the plan's 10 ps; the timing ECO of run 029 left them 18.4 ps
+# apart. A feed buffer sized again would need its nets routed again, which
+# moves the pins once more, so the pass trims them first by the threshold
+# voltage of the buffers in front of each pin: the kit's L, R and SL cells
+# of one size share their layout but for the implant layers, so a swap keeps
+# every wire and needs no route. Each combination is timed at SS and FF
+# (late arrival, as flat timing reads the pins). Of the combinations whose
+# latest pin at either corner comes no later than before, so that the
+# slices, which hold the latest sinks of the tree, do not widen the skew,
+# the one with the least spread over both corners is kept if it gains 1 ps,
+# and only if the worst setup slack at SS and hold slack at FF stay at or
+# above zero, or no more than 0.5 ps below a negative figure (the change
+# that a swap's pin capacitance makes on the tree net's other branches);
+# else the next is tried. Where flavours leave the pins more than 6 ps
+# apart, a slice whose latest option at SS or FF stays more than 6 ps
+# before the earliest option of the latest slice gets a series buffer at
+# its pin, as in the
+# timing ECO's trim; its size and flavour and its feed's flavour are chosen
+# with the others', its nets are routed by the pass, and the next pass times
+# them as routed and trims the flavours again. The trim runs before the
+# pass's snapshot, so swaps are not counted as changes to route.
 set slice_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lachute_slice"} {
@@ -150,104 +160,289 @@ proc slice_spread {arrivals} {
 proc slice_latest {arrivals scene} {
   tcl::mathfunc::max {*}[lmap pin [dict keys $arrivals] {dict get $arrivals $pin $scene}]
 }
-proc slice_clock_trim {block pins} {
-  # each slice's feed buffer and its flavours
-  set options [dict create]
-  set now [dict create]
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    set feed [[[$iterm getNet] getFirstOutput] getInst]
-    set from [[$feed getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)(L|R|SL)$} $from -> stem]} {
-      utl::error FLW 929 "eco: $pin is fed by [$feed getName] $from, not a buffer of the kit"
-    }
-    set trials [dict create]
-    foreach flavour {L R SL} {
-      set master $stem$flavour
-      if {[get_lib_cells -quiet */$master] eq ""} continue
-      replace_cell [get_cells [$feed getName]] $master
-      dict set trials $master [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]
-    }
-    replace_cell [get_cells [$feed getName]] $from
-    dict set options $pin [list [$feed getName] $from $trials]
-    dict set now $pin [dict get $trials $from]
+# Each slice's flavour options: a dict from pin to a list of options, each
+# {masters arrivals}, where masters lists the master of each cell in front
+# of the pin (the feed buffer, and a series buffer if there is one) and
+# arrivals is {slow S fast F}. cells lists the names of those cells per pin.
+proc cell_master {name} {
+  [[[ord::get_db_block] findInst $name] getMaster] getName
+}
+proc slice_flavours {master} {
+  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+    return {}
   }
-  set spread [slice_spread $now]
-  utl::info FLW 929 [format "eco: slice clock pins %.1f ps apart before the trim (SS %s, FF %s)" $spread \
-    [join [lmap pin $pins {format %.1f [dict get $now $pin slow]}] " "] \
-    [join [lmap pin $pins {format %.1f [dict get $now $pin fast]}] " "]]
-
-  # every combination, each pin's arrival taken as its own feed's alone
-  set combos {{}}
-  foreach pin $pins {
+  set found {}
+  foreach flavour {L R SL} {
+    if {[get_lib_cells -quiet */$stem$flavour] ne ""} {
+      lappend found $stem$flavour
+    }
+  }
+  return $found
+}
+proc slice_options {pin cells} {
+  set lists {{}}
+  foreach cell $cells {
     set next {}
-    foreach combo $combos {
-      foreach master [dict keys [lindex [dict get $options $pin] 2]] {
+    foreach combo $lists {
+      foreach master [slice_flavours [cell_master $cell]] {
         lappend next [concat $combo [list $master]]
       }
     }
-    set combos $next
+    set lists $next
   }
-  set ranked {}
-  foreach combo $combos {
-    set arrivals [dict create]
-    foreach pin $pins master $combo {
-      dict set arrivals $pin [dict get [lindex [dict get $options $pin] 2] $master]
+  set from [lmap cell $cells {cell_master $cell}]
+  set options {}
+  foreach combo $lists {
+    foreach cell $cells master $combo {
+      replace_cell [get_cells $cell] $master
     }
-    if {[slice_latest $arrivals slow] > [slice_latest $now slow] + 0.05
-        || [slice_latest $arrivals fast] > [slice_latest $now fast] + 0.05} continue
-    set trial [slice_spread $arrivals]
-    if {$trial > $spread - 1.0} continue
-    set swaps 0
-    foreach pin $pins master $combo {
-      if {$master ne [lindex [dict get $options $pin] 1]} {
-        incr swaps
+    lappend options [list $combo [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]]
+  }
+  foreach cell $cells master $from {
+    replace_cell [get_cells $cell] $master
+  }
+  return $options
+}
+# The cells in front of a slice's clock pin: its driver, and the driver's
+# driver if the first is one of the pass's own series buffers.
+proc slice_cells {block pin} {
+  set driver [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
+  set cells [list [$driver getName]]
+  if {[string match slice_trim_buffer_* [$driver getName]]} {
+    set feed [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    set cells [list [$feed getName] [$driver getName]]
+  }
+  foreach cell $cells {
+    if {[slice_flavours [cell_master $cell]] eq ""} {
+      utl::error FLW 929 "eco: $pin is fed by $cell, not a buffer of the kit"
+    }
+  }
+  return $cells
+}
+# The best combination of options: of those whose latest pin at either
+# corner comes no later than limit (a dict of slow and fast), the one with
+# the least spread, then the fewest cells changed; returns a ranked list of
+# {choice spread changes}, choice being one option index per pin.
+proc slice_rank {pins options limits currents} {
+  set choices {{}}
+  foreach pin $pins {
+    set next {}
+    foreach choice $choices {
+      for {set i 0} {$i < [llength [dict get $options $pin]]} {incr i} {
+        lappend next [concat $choice [list $i]]
       }
     }
-    lappend ranked [list $combo $trial $swaps]
+    set choices $next
   }
-  set ranked [lsort -real -index 1 [lsort -integer -index 2 $ranked]]
-
+  set ranked {}
+  foreach choice $choices {
+    set arrivals [dict create]
+    set changes 0
+    foreach pin $pins index $choice {
+      lassign [lindex [dict get $options $pin] $index] masters arrival
+      dict set arrivals $pin $arrival
+      foreach master $masters current [dict get $currents $pin] {
+        if {$master ne $current} {
+          incr changes
+        }
+      }
+    }
+    if {[slice_latest $arrivals slow] > [dict get $limits slow] + 0.05
+        || [slice_latest $arrivals fast] > [dict get $limits fast] + 0.05} continue
+    lappend ranked [list $choice [slice_spread $arrivals] $changes]
+  }
+  lsort -real -index 1 [lsort -integer -index 2 $ranked]
+}
+proc slice_measure {pins} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    dict set arrivals $pin [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]
+  }
+  return $arrivals
+}
+proc slice_report {label arrivals pins} {
+  utl::info FLW 929 [format "eco: slice clock pins %.1f ps apart %s (SS %s, FF %s)" [slice_spread $arrivals] $label \
+    [join [lmap pin $pins {format %.1f [dict get $arrivals $pin slow]}] " "] \
+    [join [lmap pin $pins {format %.1f [dict get $arrivals $pin fast]}] " "]]
+}
+# Trim the slices' clock pins. Returns the names of the series buffers
+# added, whose nets the pass routes.
+proc slice_clock_trim {block pins} {
+  set now [slice_measure $pins]
+  set spread [slice_spread $now]
+  slice_report "before the trim" $now $pins
+  set limits [dict create slow [slice_latest $now slow] fast [slice_latest $now fast]]
   set wns [scene_slack slow max]
   set whs [scene_slack fast min]
-  foreach choice [lrange $ranked 0 9] {
-    lassign $choice combo trial
-    foreach pin $pins master $combo {
-      replace_cell [get_cells [lindex [dict get $options $pin] 0]] $master
+  # A slack that is negative may fall by 0.5 ps, the change that a swap's
+  # pin capacitance makes on the other branches of a tree net.
+  set setup_floor [expr {$wns < 0.0 ? $wns - 0.5 : 0.0}]
+  set hold_floor [expr {$whs < 0.0 ? $whs - 0.5 : 0.0}]
+
+  # flavours alone
+  set cells [dict create]
+  set options [dict create]
+  set currents [dict create]
+  foreach pin $pins {
+    dict set cells $pin [slice_cells $block $pin]
+    dict set currents $pin [lmap cell [dict get $cells $pin] {cell_master $cell}]
+    dict set options $pin [slice_options $pin [dict get $cells $pin]]
+  }
+  set ranked [slice_rank $pins $options $limits $currents]
+  set best [expr {$ranked eq "" ? $spread : [lindex $ranked 0 1]}]
+
+  # A slice that flavours cannot bring within 6 ps gets a series buffer at
+  # its pin, as the clock trim of the timing ECO does: each slice whose
+  # latest flavour option at SS or FF stays more than 6 ps before the
+  # earliest that the latest slice can reach. Its size and flavour and its feed's
+  # flavour are then chosen with the others'. The new wires are estimated
+  # here, and the next pass times them as routed.
+  set added {}
+  if {$best > 6.0} {
+    set needs {}
+    foreach scene {slow fast} {
+      set latest_now [lindex [lsort -real -decreasing -stride 2 -index 1 [slice_scene $now $scene]] 0]
+      set floor [tcl::mathfunc::min {*}[lmap option [dict get $options $latest_now] \
+        {dict get [lindex $option 1] $scene}]]
+      foreach pin $pins {
+        set reach [tcl::mathfunc::max {*}[lmap option [dict get $options $pin] {dict get [lindex $option 1] $scene}]]
+        if {$reach < $floor - 6.0 && $pin ni $needs} {
+          lappend needs $pin
+        }
+      }
+    }
+    set masters [slice_series_masters]
+    foreach pin $pins {
+      if {[llength [dict get $cells $pin]] > 1 || $pin ni $needs} continue
+      set iterm [$block findITerm $pin]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] slice_trim_buffer_*]]
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slice_trim_buffer_$index -net_name slice_trim_net_$index
+      set series [[[$iterm getNet] getFirstOutput] getInst]
+      if {![string match slice_trim_buffer_* [$series getName]]} {
+        utl::error FLW 929 "eco: the series buffer in front of $pin was not added"
+      }
+      lappend added [$series getName]
+      set feed [lindex [dict get $cells $pin] 0]
+      dict set cells $pin [list $feed [$series getName]]
+      dict set currents $pin [list [lindex [dict get $currents $pin] 0] BUFx24_ASAP7_75t_L]
+      # every size and flavour of the series buffer with each flavour of the feed
+      set pin_options {}
+      set slew_limit [expr {max([get_property [get_pins $pin] slew_max], 45.0)}]
+      foreach feed_master [slice_flavours [lindex [dict get $currents $pin] 0]] {
+        replace_cell [get_cells $feed] $feed_master
+        foreach master $masters {
+          replace_cell [get_cells [$series getName]] $master
+          if {[get_property [get_pins $pin] slew_max] > $slew_limit} continue
+          lappend pin_options [list [list $feed_master $master] \
+            [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]]
+        }
+      }
+      replace_cell [get_cells $feed] [lindex [dict get $currents $pin] 0]
+      replace_cell [get_cells [$series getName]] BUFx24_ASAP7_75t_L
+      dict set options $pin $pin_options
+      utl::info FLW 929 [format "eco: %s gets series buffer %s, %d options" $pin [$series getName] \
+        [llength $pin_options]]
+    }
+    if {$added ne ""} {
+      set ranked [slice_rank $pins $options $limits $currents]
+    }
+  }
+
+  foreach entry [lrange $ranked 0 9] {
+    lassign $entry choice predicted
+    if {$predicted > $spread - 1.0 && $added eq ""} break
+    foreach pin $pins index $choice {
+      foreach cell [dict get $cells $pin] master [lindex [dict get $options $pin] $index 0] {
+        replace_cell [get_cells $cell] $master
+      }
     }
     set setup [scene_slack slow max]
     set hold [scene_slack fast min]
-    set arrivals [dict create]
-    foreach pin $pins {
-      dict set arrivals $pin [dict create slow [slice_arrival $pin slow] fast [slice_arrival $pin fast]]
-    }
+    set arrivals [slice_measure $pins]
     set measured [slice_spread $arrivals]
-    if {$setup >= min($wns, 0.0) && $hold >= min($whs, 0.0) && $measured <= $spread - 1.0} {
-      foreach pin $pins master $combo {
-        lassign [dict get $options $pin] feed from
-        if {$master ne $from} {
-          utl::info FLW 929 [format "eco: %s feed %s %s -> %s, %.1f -> %.1f ps at SS, %.1f -> %.1f ps at FF" \
-            $pin $feed $from $master [dict get $now $pin slow] [dict get $arrivals $pin slow] \
-            [dict get $now $pin fast] [dict get $arrivals $pin fast]]
+    if {$setup >= $setup_floor && $hold >= $hold_floor && ($measured <= $spread - 1.0 || $added ne "")} {
+      foreach pin $pins index $choice {
+        set masters [lindex [dict get $options $pin] $index 0]
+        foreach cell [dict get $cells $pin] master $masters current [dict get $currents $pin] {
+          if {$master ne $current} {
+            utl::info FLW 929 [format "eco: %s: %s %s -> %s" $pin $cell $current $master]
+          }
         }
       }
-      utl::info FLW 929 [format "eco: slice clock pins %.1f ps apart after the trim, setup %.1f ps at SS, hold %.1f ps at FF" \
-        $measured $setup $hold]
-      return
+      slice_report [format "after the trim, setup %.1f ps at SS, hold %.1f ps at FF," $setup $hold] $arrivals $pins
+      return $added
     }
     utl::info FLW 929 [format "eco: trim {%s} refused: %.1f ps apart, setup %.1f ps, hold %.1f ps" \
-      [join $combo] $measured $setup $hold]
+      [join [lmap pin $pins index $choice {join [lindex [dict get $options $pin] $index 0] +}]] \
+      $measured $setup $hold]
     foreach pin $pins {
-      lassign [dict get $options $pin] feed from
-      replace_cell [get_cells $feed] $from
+      foreach cell [dict get $cells $pin] master [dict get $currents $pin] {
+        replace_cell [get_cells $cell] $master
+      }
     }
   }
+  # Without a trim that keeps setup and hold, the series buffers come out
+  # again and the pass's extraction is read once more, since the insertion
+  # dropped the feed nets' parasitics.
+  if {$added ne ""} {
+    foreach pin $pins {
+      if {[llength [dict get $cells $pin]] < 2} continue
+      set series [$block findInst [lindex [dict get $cells $pin] 1]]
+      if {[lsearch -exact $added [$series getName]] < 0} continue
+      set in_net [[$series findITerm A] getNet]
+      set out_net [[$series findITerm Y] getNet]
+      set iterm [$block findITerm $pin]
+      $iterm disconnect
+      $iterm connect $in_net
+      odb::dbInst_destroy $series
+      odb::dbNet_destroy $out_net
+    }
+    read_spef -corner slow $::spef
+    read_spef -corner fast $::spef
+    slice_report "with the series buffers taken out again" [slice_measure $pins] $pins
+  }
   utl::info FLW 929 "eco: slice clock feeds stay"
+  return {}
+}
+# every BUF of the kit in the L, R and SL flavours that the flow may use
+proc slice_series_masters {} {
+  set masters {}
+  foreach cell [get_lib_cells {*/BUFx*_ASAP7_75t_L */BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_SL}] {
+    set name [get_name $cell]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $name]} continue
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded && $name ni $masters} {
+      lappend masters $name
+    }
+  }
+  return $masters
+}
+# a dict from pin to its arrival in one scene
+proc slice_scene {arrivals scene} {
+  set values [dict create]
+  foreach pin [dict keys $arrivals] {
+    dict set values $pin [dict get $arrivals $pin $scene]
+  }
+  return $values
 }
 proc scene_slack {scene kind} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]
 }
-slice_clock_trim $block $slice_pins
+remove_fillers
+global_route -start_incremental
+set slice_added [slice_clock_trim $block $slice_pins]
 
 # list the nets over the target
 set over {}
@@ -260,8 +455,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 990 [format "eco: %d nets with a pin over %.1f ps" [llength $over] $target]
 
-remove_fillers
-global_route -start_incremental
 set before [eco_snapshot $block]
 eco_port_geometry $block
 set port_buffer BUFx4f_ASAP7_75t_R
@@ -489,14 +682,30 @@ proc setup_critical_nets {block margin touched} {
   return $names
 }
 
-set changes [eco_changes $block $before]
+# The series buffers that the slice clock trim added are in the snapshot,
+# so they are added to the changes here.
+proc pass_changes {block before added} {
+  set changes [eco_changes $block $before]
+  foreach name $added {
+    set inst [$block findInst $name]
+    dict lappend changes instances $name
+    dict incr changes added
+    set nets [dict get $changes nets]
+    foreach pin {A Y} {
+      lappend nets [[[$inst findITerm $pin] getNet] getName]
+    }
+    dict set changes nets [lsort -unique $nets]
+  }
+  return $changes
+}
+set changes [pass_changes $block $before $slice_added]
 set changed [expr {[dict get $changes resized] + [dict get $changes added]}]
 if {$changed == 0} {
   global_route -end_incremental
   utl::info FLW 994 "eco: no cell resized or added, the ECO's database stands"
 } else {
   eco_legalise $block [dict get $changes instances]
-  set changes [eco_changes $block $before]
+  set changes [pass_changes $block $before $slice_added]
   utl::info FLW 962 [format "eco: %d cells added, %d resized, %d removed, %d nets to reroute" \
     [dict get $changes added] [dict get $changes resized] [dict get $changes removed] \
     [llength [dict get $changes nets]]]
@@ -532,14 +741,16 @@ foreach scene {slow fast} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
   utl::info FLW 976 [format "eco: %s corner, setup %.1f ps, hold %.1f ps" $scene $setup $hold]
 }
+set slice_after [slice_measure $slice_pins]
 foreach scene {slow fast} {
-  set values [lmap pin $slice_pins {slice_arrival $pin $scene}]
+  set values [lmap pin $slice_pins {dict get $slice_after $pin $scene}]
   utl::info FLW 927 [format "eco: slice clock pins at %s after this pass: %s, %.1f ps apart" $scene \
     [join [lmap pin $slice_pins value $values {format "%s %.1f" $pin $value}] ", "] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 set channel [open $::env(REPORTS_DIR)/route_slew_timing.txt w]
-puts $channel [format "%.1f %.1f" [scene_slack slow max] [scene_slack fast min]]
+puts $channel [format "%.1f %.1f %.1f" [scene_slack slow max] [scene_slack fast min] \
+  [slice_spread $slice_after]]
 close $channel
 
 # pins over 95% of the slew limit at either corner, for the next pass
