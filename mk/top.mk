@@ -18,7 +18,10 @@ $(TOP)/stamps/route_eco.hash: $(TOP)/stamps/route.hash FORCE
 $(TOP)/stamps/eco.hash: $(TOP)/stamps/route_eco.hash FORCE
 	@scripts/stamp.sh $@ $< flow/lachute/route_slew.tcl flow/lachute/eco_lib.tcl
 
-$(TOP)/stamps/final.hash: $(TOP)/stamps/eco.hash FORCE
+$(TOP)/stamps/clock_eco.hash: $(TOP)/stamps/eco.hash FORCE
+	@scripts/stamp.sh $@ $< flow/lachute/clock_eco.tcl
+
+$(TOP)/stamps/final.hash: $(TOP)/stamps/clock_eco.hash FORCE
 	@scripts/stamp.sh $@ $<
 
 grt-top: $(TOP)/grt.done
@@ -98,7 +101,14 @@ $(TOP)/eco.done: $(TOP)/stamps/eco.hash $(TOP)/route_eco.done
 	fi
 	touch $@
 
-$(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/eco.done
+# The clock ECO swaps the threshold voltage of named cells on the passes'
+# database (flow/lachute/clock_eco.tcl says which and why) and writes it
+# back as 5_route.odb; it needs no route.
+$(TOP)/clock_eco.done: $(TOP)/stamps/clock_eco.hash $(TOP)/eco.done
+	$(call orfs,lachute,run RUN_SCRIPT=$(CURDIR)/flow/lachute/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco)
+	touch $@
+
+$(TOP)/final.done: $(TOP)/stamps/final.hash $(TOP)/clock_eco.done
 	$(call orfs,lachute,do-finish do-gds)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP)/
 	touch $@
