@@ -19,11 +19,10 @@ Release 1.1 of both revisions is signed off, and this guide describes it. The RT
 filter and a request queue, with a 41st macro, replaced the recent-request filter and the one-entry insert queue
 (*lachute specification*, section Report requests), and mend two faults that release 1.1 still carries: its insert
 queue's level search reads a signed index, so a four-state simulator never serves /48 and /64 requests, and it
-loses heavy prefixes while the list has room. The new RTL has been laid out to GDS in the base revision only
-(run records *Repeated slew passes on the request filter base: clean-machine build of the top* and *Slew passes
-with setup sizing on the request filter base*), where the top's sign-off missed setup at SS on one path and, in the
-latter, one routing rule, and the ECO revision has not been built on it; it is not signed off in either revision, so no build of it
-is handed over. For release 1.1, one build from a clean checkout (run record *Release 1.1
+loses heavy prefixes while the list has room. The new RTL's base revision is signed off at the top (run record
+*Slice clock trim in the slew passes*: SIGNOFF PASS with setup +2.6 ps at SS and hold +2.2 ps at FF, and the
+project's checks pass), but the ECO revision has not been built on it and no views of it have been written, so no
+build of it is handed over. For release 1.1, one build from a clean checkout (run record *Release 1.1
 build from a clean checkout*) gave SIGNOFF PASS for the slice, the base and the ECO revision, the project's own checks
 passed on both revisions, and the views of this guide were written from that build and passed their checks. The
 figures in this guide come from that build unless a section says otherwise. Release 1.1 carries spare cells in

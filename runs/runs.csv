@@ -104,3 +104,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 103,lachute,slew pass 2 with setup sizing (76094aa; on its own extraction; 1 router violation),5.4,not measured,4.8,0,1,not measured,028_setup_sizing.rst
 104,lachute,slew pass 3 with setup sizing (76094aa; on its own extraction; 0 pins over 304 ps),-3.2,not measured,4.8,0,1,not measured,028_setup_sizing.rst
 105,lachute,sign-off of the final database (76094aa; func SS setup; hold at FF),-9.9,-9.9,5.8,0,1,13586,028_setup_sizing.rst
+106,lachute,slew pass 1 with the slice clock trim (ad808f9; on its own extraction; slice pins 5.0 ps apart),9.0,not measured,1.6,0,0,not measured,029_slice_clock_trim.rst
+107,lachute,slew pass 2 with the slice clock trim (ad808f9; on its own extraction; slice pins 6.0 ps apart),7.5,not measured,2.0,0,0,not measured,029_slice_clock_trim.rst
+108,lachute,slew pass 3 with the slice clock trim (ad808f9; on its own extraction; 0 pins over 304 ps),7.5,not measured,2.2,0,0,not measured,029_slice_clock_trim.rst
+109,lachute,sign-off before the clock ECO (ad808f9; stopped after slack and bench; flat skew 90.1 ps at FF),0.3,not recorded,2.2,0,not reached,not recorded,029_slice_clock_trim.rst
+110,lachute,sign-off of the final database after the clock ECO (0d0723d; --record; SIGNOFF PASS 29 checks),2.6,0.0,2.2,0,0,13586,029_slice_clock_trim.rst

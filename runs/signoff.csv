@@ -1,20 +1,20 @@
 name,figure,value
 lachute,bench_keys_per_cycle,0.8304
 lachute,bench_keys_per_free_cycle,1
-lachute,cell_area_um2,9070.03
+lachute,cell_area_um2,13586.3
 lachute,core_area_um2,56165.1
 lachute,die_area_um2,57194.1
 lachute,excepted_endpoints,632
 lachute,exceptions,16
-lachute,hold_slack_ns,0.005735
+lachute,hold_slack_ns,0.002161
 lachute,key_rate_mpps,880.594
 lachute,max_delays_ns,0.943
 lachute,period_ns,0.943
-lachute,power_mw,300.225
-lachute,setup_slack_ns,0.013807
-lachute,synth_cells,60977
-lachute,timed_endpoints,43796
-lachute,wire_length_um,474382
+lachute,power_mw,305.772
+lachute,setup_slack_ns,0.002586
+lachute,synth_cells,87605
+lachute,timed_endpoints,68682
+lachute,wire_length_um,623560
 lachute_eco,bench_keys_per_cycle,0.8304
 lachute_eco,bench_keys_per_free_cycle,1
 lachute_eco,cell_area_um2,9109.25

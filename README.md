@@ -8,11 +8,11 @@ threshold. Registers sit on a daisy-chained ring with a 100 MHz clock of its own
 as four copies of one hardened level slice (eight 128x64 register files each) around a spine that holds the key
 path, six expansion-table macros and the two candidate-list macros: 40 macros in all.
 
-![routed top of run 028, the request filter RTL's base (not signed off): slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
+![routed top of run 029, the request filter RTL's base (signed off at the top): slices and macros in orange, cells in blue, spare cells in green, pins in red](doc/images/lachute_routed.png)
 
-The routed top picture is of run 028's base (the request filter RTL, flow of commit 76094aa, written by
-scripts/layout_image.sh from its 6_final.odb), and the placed top picture of the same build's placement (runs 027
-and 028 share it); the request queue is the macro west of the two list macros. The revised floorplan's picture,
+The routed top picture is of run 029's base before its clock ECO (the request filter RTL, flow of commit ad808f9,
+written by scripts/layout_image.sh from its 6_final.odb; the clock ECO changes only four cells' threshold voltage,
+not the layout), and the placed top picture of the same build's placement (runs 027 to 029 share it); the request queue is the macro west of the two list macros. The revised floorplan's picture,
 doc/images/lachute_eco_routed.png, and the slice pictures are still those of run 022 (release 1.1); the slice has
 not changed since.
 
@@ -38,34 +38,32 @@ top's RTL has changed twice, and the slices' is unchanged:
   taken before it, the insert finds no room, or it still waits 580 cycles after merge_start, each counted
   (doc/plan.rst, Report requests; findings 16 and 22 to 29 of doc/design_review.rst).
 
-The last signed-off layout is release 1.1 (commit c24afac), and it still carries both faults above; the hand-off
-views, doc/integration.rst and the figures in the table below are release 1.1's. On the RTL of main (the request
-filter and queue of commit bcba5aa) the unit benches pass, and `make function-top` passes the top's testbench
-(twelve runs), coverage (98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of 20).
+The last layout signed off in both revisions is release 1.1 (commit c24afac), and it still carries both faults
+above; the hand-off views, doc/integration.rst and the figures in the table below are release 1.1's. On the RTL of
+main (the request filter and queue of commit bcba5aa) the unit benches pass, and `make function-top` passes the
+top's testbench (twelve runs), coverage (98.3% of lines, 98.0% of branches) and the mutant draws (27 of 30, 20 of
+20).
 
-The latest layout of that RTL is run 028's base (runs/028_setup_sizing.rst), built with the flow of commit
-76094aa in run 027's build folder (runs/027_slew_passes.rst; that build started from an empty folder at commit
-f37943d, and only the timing ECO and its slew passes were run again). The slice gave SIGNOFF PASS (29 checks) in run
-027. The top's sign-off run on run 028's final database, without `--record`, passed every check but three:
-- slack: one setup miss of -9.9 ps in func at SS on the path from the scan_in[5] port into u_slice32/scan_in[1]
-  (1 of 34,141 endpoints; the next +14.5 ps; hold +5.8 ps at FF). Run 027's base missed the same path by 23.6 ps.
-- routing: one M3 spacing violation between the wire of scan_in[91] and the u_slice48 obstruction, which the
-  second slew pass's route left.
-- record: the figures that the new RTL moves from release 1.1's.
+The base revision of that RTL is signed off at the top: run 029 (runs/029_slice_clock_trim.rst), built with the
+flow of commit 0d0723d in run 027's build folder (runs/027_slew_passes.rst; that build started from an empty
+folder at commit f37943d, and run 029 ran the timing ECO, its slew passes, the new clock ECO and the final stage
+again), gave SIGNOFF PASS for lachute with `--record` (29 checks; runs/signoff.csv holds its figures):
+setup +2.6 ps in func at SS (the scan_in[5] port into u_slice32/scan_in[1]), hold +2.2 ps at FF (a scan input of
+u_list/u_queue/next_row[2]), no pin over the slew limit, clocks 16 of 16, routing, drc and lvs clean. The slice
+gave SIGNOFF PASS (29 checks) in run 027 and is unchanged since. Every project check passes on run 029's base:
+vt-share (top 15.26% SLVT, 11.10% with the slices), slice-utilisation, flat-timing (skew 88.1, 82.4 and 86.9 ps at
+SS, TT and FF against 90 ps; slice clock pins 7.6, 4.0 and 3.3 ps apart against 10 ps), scan-flush (96 chains),
+reset-xcheck and spares (1,066 cells in 41 clusters, farthest register 43.7 um against 50 um).
 
-Both builds meet the slew limit in every mode and corner on sign-off's reading, and the clock checks (the port
-skew included). Of the project's checks on run 028's base, vt-share, scan-flush, reset-xcheck and spares (the table
-written from run 027's base) pass, and flat-timing fails on the slice clock pins alone: 12.0, 11.0 and 10.5 ps
-apart at SS, TT and FF against the plan's 10 ps (skew 83.6, 82.9 and 88.6 ps against 90 ps). The revised
-floorplan has not been run on this RTL, and signoff/pending lists each check of the top and the revision that is
-open.
+Not done on this RTL: the revised floorplan and its sign-off, a whole `make signoff` from a clean checkout, the
+hand-off views and doc/integration.rst; signoff/pending lists each check of the revision as open.
 
-The flow at the head of main differs from run 028's in two ways that have not been through a route: an ECO route
-that ends with routing violations lists their nets and runs again (commit 08d7bac), and a slew pass keeps the
-wires of nets on paths under 20 ps of setup slack at SS out of its neighbour reroute (commit 2be9f13). The timing
-ECO's stage runs up to three slew passes; each sizes up the cells of paths under 5 ps of setup slack at SS as
-well as slow wires, and the stage fails if the last pass leaves a pin over the slew limit, as the revision's stage
-now does after its route.
+The timing ECO's stage runs up to three slew passes. Each first trims the slice clock pins by the threshold voltage
+of the buffers in front of them, with a series buffer at a pin that flavours cannot bring within 6 ps, and then
+sizes up slow wires' drivers and the cells of paths under 5 ps of setup slack at SS; the stage fails if the last
+pass leaves a pin over the slew limit, as the revision's stage does after its route. A clock ECO stage after the
+passes swaps named cells between flavours of one layout (flow/lachute/clock_eco.tcl: four leaf buffers of the list
+filter's level 1 gate, for the flat skew at FF).
 
 Release 1.1 is signed off at both levels and in both revisions (run 022, runs/022_release_1_1.rst): one
 `make -j3 signoff` from a fresh clone of commit c24afac into an empty build folder gave SIGNOFF PASS for
@@ -159,31 +157,41 @@ Closed:
 
 Open and known weaknesses:
 - The slew passes at the top: a pass's route of the wires near its edits can slow an untouched wire. In runs 027
-  and 028 passes 1 and 2 each did so to a scan port wire's hold buffer (hold12774/A, then hold12252/A, about 320
-  and 323.3 ps on the flow's extraction), and in run 028 to the scan_in[5] path's setup (+10.8 to -3.2 ps); pass 3
-  left no pin over 304 ps, and sign-off read none over the limit. Nothing keeps the third pass from leaving a new
-  slew miss: the stage then fails rather than go on, and no fourth pass runs.
-- The request filter and queue RTL is not signed off in either revision (signoff/pending). Still to do: a base
-  that meets setup at SS (run 028 missed by 9.9 ps on one scan port path), the routing check and the slice clock
-  pins, its sign-off with `--record` and runs/signoff.csv's rows (release 1.1's now), the revision and its sign-off,
-  the hand-off views and doc/integration.rst.
+  to 029 the first passes each did so to scan port wires' hold buffers or slice configuration nets (up to 349.0 ps
+  in run 029's pass 1 on the flow's extraction), which the next pass mended; the third pass left no pin over 304 ps
+  in runs 027 to 029, and sign-off read none over the limit. Nothing keeps the third pass from leaving a new slew
+  miss: the stage then fails rather than go on, and no fourth pass runs.
+- The request filter and queue RTL is signed off at the top in the base revision only (run 029), with thin
+  margins: setup +2.6 ps at SS on the scan_in[5] path into u_slice32, where the flow's own extraction read +7.5 ps,
+  and hold +2.2 ps at FF. Still to do: the revision and its sign-off, a whole `make signoff` from a clean checkout
+  with `--record` (runs/signoff.csv holds run 029's top figures and release 1.1's slice and revision figures), the
+  hand-off views and doc/integration.rst.
+- The clock ECO stage names its four cells (flow/lachute/clock_eco.tcl); it fails on another build whose cells
+  differ, rather than trim a clock it was not measured on. The passes' slice clock trim sees the pins only, so a
+  slice fed with a slow edge (u_slice64, about 44 ps from its BUFx4 feed) has its internal sinks later than its pin
+  shows: in run 029 it held the latest sinks at every corner though u_slice32's pin was 5.5 ps later at SS.
 - Run 024's base failed the clocks check on five clock pins behind the gate of stash entry g_level[2].g_entry[0]
   (61.2 ps of slew at TT, limit 60 ps; doc/design_review.rst I36). Nothing in the flow was changed for it; run
-  027's and run 028's bases passed the clocks check.
+  027's to 029's bases passed the clocks check.
 - Run 025's base missed the flat skew (125.6 ps at SS against 90 ps, I38) after the leaf cloning split mixed nets
   of the register tree; the cloning now skips mixed nets, and the timing ECO's trim sizes the register tree's
   buffers on the routed wires. In run 027 the trim brought every clock sink within 86.5 ps at SS on the flow's
   timing (slice trees counted), and sign-off's clocks check passed; flat timing read 83.4 ps at SS (83.6 ps in run
-  028) and 88.6 ps at FF in both.
-- The slice clock pins of runs 027 and 028 stand 11.9 and 12.0 ps apart at SS in flat timing (10 ps allowed): the
-  timing ECO's clock trim sets them on the routed wires, and the ECO's own route then routes again the register
-  tree nets above the feed buffers that the trim resized, which moved u_slice16 11 ps later. Nothing in the flow
-  mends them after that route yet; a buffer in series at an early slice's pin adds 9.1 ps at the least, and the
-  flat skew at FF (88.6 ps of 90 ps) leaves no room for later slice clocks. The slew passes report the pins
-  (FLW 927).
-- Flat timing prints the scan_in[5] path into u_slice32 at -64.5 ps of setup at SS in run 028 (to the flop inside
-  the slice), where sign-off, on the slice's model, reads -9.9 ps at the slice pin; flat setup is printed for
-  information and not judged, and the gap was not traced.
+  028) and 88.6 ps at FF in both. Run 029's base read 88.1, 82.4 and 86.9 ps at SS, TT and FF after its clock ECO
+  (90.1 ps at FF before it), so the SS skew keeps 1.9 ps of the base's 90 ps.
+- The slice clock pins of runs 027 and 028 stood 11.9 and 12.0 ps apart at SS in flat timing (10 ps allowed): the
+  timing ECO's clock trim sets them on the routed wires, and the ECO's own route then routes every net again (run
+  029: 18.4 ps apart on the flow's extraction after it). The slew passes now trim them again (run 029: 7.6, 4.0 and
+  3.3 ps apart in flat timing), but the timing ECO's own trim of the slices still works on wires that its route
+  then replaces.
+- Flat timing prints the scan_in[5] path into u_slice32 at -64.5 ps of setup at SS in run 028 and -53.2 ps in run
+  029 (to the flop inside the slice), where sign-off, on the slice's model, reads -9.9 and +2.6 ps at the slice
+  pin; flat setup is printed for
+  information and not judged. A flat report of that path on run 028's final database shows where the gap lies:
+  the top's wire reaches u_slice32/scan_in[1] at 160.8 ps of slew, and the five hold buffers behind that pin
+  inside the slice take 211 ps to the flop's scan input, the first of them 71.8 ps at that slew. The slice's
+  model gives the pin one setup figure (52.6 ps, rise), written without an input slew, so it does not grow with
+  the slew that the top delivers. The path ends on a scan input, which func mode holds unselected.
 - The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
   buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
