@@ -188,10 +188,29 @@ The project's checks all passed (exit status 0):
 - spares: 1,066 cells in 41 clusters at the top, farthest register 43.7 um (50 um); the slice's 130 in 10, 21.9 um
   (28 um).
 
+Revised floorplan, first route
+------------------------------
+
+``make eco-revision`` ran on this base from 09:00 to 09:39 (12 threads, alone on the machine). Its log::
+
+   eco: 313 repeaters added on 101 report nets
+   eco: u_list/u_out/_0876_ keeps report_valid's register, 4 loads moved behind eco_valid_buffer14304
+   eco: setup repair added 24 cells, resized 88, removed 2
+   eco: wires of 271 touched and 3928 nearby nets removed, 83 clock nets and 0 listed nets near the edits kept
+   eco: 0 routing violations
+   eco: slow corner, setup -8.0 ps, hold 15.1 ps
+   eco: fast corner, setup 174.2 ps, hold 3.8 ps
+   eco: no pin over the 320.0 ps slew limit after the revision's route
+
+On the stage's own extraction the report outputs meet their revised budgets (report_valid +85.1 ps, the worst
+report_data +76.8 ps; run 024's revision missed report_valid by 55.2 ps), and the paths from report_ready reach
++31.5 ps. The endpoint of the -8.0 ps at SS is not among the stage's reports and was not looked up. Neither the
+revision's sign-off nor its checks were run.
+
 What is left
 ------------
 
-The revised floorplan on this base, its sign-off and its checks; a whole ``make signoff`` from a clean checkout
+The revision's -8.0 ps at SS, its sign-off and its checks; a whole ``make signoff`` from a clean checkout
 with ``--record``; the hand-off views of both revisions and the integration guide. The slice's sign-off is run
 027's (no slice input has changed since). The picture doc/images/lachute_routed.png was written from the final
 database before the clock ECO.

@@ -55,7 +55,9 @@ vt-share (top 15.26% SLVT, 11.10% with the slices), slice-utilisation, flat-timi
 SS, TT and FF against 90 ps; slice clock pins 7.6, 4.0 and 3.3 ps apart against 10 ps), scan-flush (96 chains),
 reset-xcheck and spares (1,066 cells in 41 clusters, farthest register 43.7 um against 50 um).
 
-Not done on this RTL: the revised floorplan and its sign-off, a whole `make signoff` from a clean checkout, the
+The revised floorplan has been routed once on run 029's base (0 routing violations, no pin over the slew limit;
+on its own extraction setup -8.0 ps at SS, hold +3.8 ps at FF, report_valid +85.1 ps) and not signed off. Not done
+on this RTL: the revision's setup at SS and its sign-off, a whole `make signoff` from a clean checkout, the
 hand-off views and doc/integration.rst; signoff/pending lists each check of the revision as open.
 
 The timing ECO's stage runs up to three slew passes. Each first trims the slice clock pins by the threshold voltage
@@ -192,8 +194,9 @@ Open and known weaknesses:
   inside the slice take 211 ps to the flop's scan input, the first of them 71.8 ps at that slew. The slice's
   model gives the pin one setup figure (52.6 ps, rise), written without an input slew, so it does not grow with
   the slew that the top delivers. The path ends on a scan input, which func mode holds unselected.
-- The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; the
-  buffer that now takes those loads (commit 7c94fa9) was run to the placed repair only (+55.3 ps on the estimate).
+- The revision of run 024 missed report_valid by 55.2 ps after the setup repair's clones loaded its register; with
+  the buffer that now takes those loads (commit 7c94fa9) the revision of run 029's base reads report_valid at
+  +85.1 ps on its own extraction, but -8.0 ps of setup at SS elsewhere (endpoint not yet looked up).
 - The request queue is a 41st macro, one more than the requirements' 40 (doc/design_review.rst finding 26); no
   queue of 256 rows fits the spine in flops.
 - At placement the top's cells take 12,758 um2 against 10,720 um2 with the 16-entry tables, and the global placer
